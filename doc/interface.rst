@@ -1,0 +1,204 @@
+Debayer engine interface
+========================
+
+This is what you see at the ports and registers of ``debayer_engine``. The
+function behind it is given in the specification.
+
+Ports
+-----
+
+============================ ====== ========= =====================================================
+port                         dir    clock     description
+============================ ====== ========= =====================================================
+pix_clk                      in               pixel clock, 82.5 MHz
+pix_rst_n                    in     async     pixel domain reset, active low
+in_valid                     in     pix_clk   a pixel is on ``in_pixel``
+in_pixel[11:0]               in     pix_clk   Bayer sample
+in_frame_start               in     pix_clk   with the first pixel of a frame
+in_line_end                  in     pix_clk   with the last (512th) pixel of a line
+in_frame_end                 in     pix_clk   with the last pixel of a frame
+out_valid                    out    pix_clk   a pixel is on ``out_red``, ``out_green``, ``out_blue``
+out_red[11:0]                out    pix_clk   red
+out_green[11:0]              out    pix_clk   green
+out_blue[11:0]               out    pix_clk   blue
+out_frame_start              out    pix_clk   with the first output pixel of a frame
+out_line_end                 out    pix_clk   with the last (480th) output pixel of a row
+out_frame_end                out    pix_clk   with the last output pixel of a frame
+apb_pclk                     in               APB clock, up to 50 MHz, asynchronous to pix_clk
+apb_presetn                  in     async     APB domain reset, active low
+apb_psel, apb_penable        in     apb_pclk  APB3
+apb_pwrite                   in     apb_pclk  APB3
+apb_paddr[11:0]              in     apb_pclk  byte address, bits 1 and 0 ignored
+apb_pwdata[31:0]             in     apb_pclk  APB3
+apb_prdata[31:0]             out    apb_pclk  APB3
+apb_pready                   out    apb_pclk  APB3, low while the APB domain is in reset or restoring
+apb_pslverr                  out    apb_pclk  APB3, see the register map
+scan_en                      in               scan shift enable, 0 in functional use
+test_mode                    in               bypasses the reset synchronizers, 0 in functional use
+scan_in[3:0]                 in               scan chain inputs
+scan_out[3:0]                out              scan chain outputs
+============================ ====== ========= =====================================================
+
+All outputs are driven from registers. The flags ``in_*`` are taken only
+together with ``in_valid``, and ``out_*`` flags are high only with
+``out_valid``.
+
+Pixel input
+-----------
+
+A line is 512 pixels on 512 consecutive clocks. It starts with an
+``in_valid`` that arrives while the engine waits for a line. The engine then
+takes the following 511 clocks as the rest of the line, whatever
+``in_valid`` does, and ignores the input for the 32 clocks after the line.
+Lines therefore come back to back with 32 clocks of blanking or more.
+
+A frame starts with ``in_frame_start`` on the first pixel of a line and ends
+with ``in_frame_end`` on its last line. Its height H must be a multiple of 4,
+from 8 to 4092 rows. After the frame's last pixel, the engine needs seven line
+periods (3808 clocks) before the next ``in_frame_start``, because its last six
+output rows are produced from its own line timer in the six line periods that
+follow the last row. A 2160-row frame at 60 frames per second leaves about 367
+line periods.
+
+The output of row r leaves in the line period in which input row r+6 arrives,
+or the corresponding flush line, at a fixed number of clocks behind the same
+column of the input. The delay from an input pixel to the output pixel of the
+same row and column is therefore at most six line periods plus 64 clocks:
+3328 clocks with lines of 544 clocks. Each output row carries columns 16 to
+495 on 480 consecutive clocks.
+
+Input errors
+~~~~~~~~~~~~
+
+Each error has a defined outcome and sets a sticky flag in ``STATUS``.
+
+=========================================== ================================================================ ====================
+case                                        outcome                                                          flag
+=========================================== ================================================================ ====================
+``in_valid`` low inside a line (short line) the line keeps its 512 clocks, and each missing pixel repeats    ``line_error``
+                                            the last pixel taken
+``in_line_end`` not on the 512th pixel      ignored                                                          ``line_error``
+``in_valid`` in the 32 clocks after a line  dropped (a long line, or blanking too short)                      ``line_error``
+a line with no frame open                   dropped                                                          ``frame_error``
+``in_frame_start`` in a frame               ignored: the line is the next row of the open frame              ``frame_error``
+(``in_frame_end`` missing)
+``in_frame_start`` during the flush         the whole new frame is dropped, until a frame start arrives      ``frame_error``
+                                            while the engine is idle
+``in_frame_start`` not on a line's first    ignored                                                          ``frame_error``
+pixel
+H not a multiple of 4, or under 8           the frame gives H output rows with their flags, and the values   ``height_error``
+                                            of its pixels are not specified
+=========================================== ================================================================ ====================
+
+A frame start that comes earlier than 3808 clocks after the last pixel of the
+previous frame falls in the flush, so it is dropped with its frame.
+
+Pixel output
+------------
+
+``out_valid`` is high for 480 consecutive clocks a row, with no other
+handshake. The merger must take every pixel. ``out_frame_start`` marks column
+16 of row 0, ``out_line_end`` marks column 495 of every row, and
+``out_frame_end`` marks column 495 of row H-1.
+
+Registers
+---------
+
+The register file is an APB3 target in the ``apb_pclk`` domain. Accesses take
+two clocks, with no wait states, except while ``apb_pready`` is low after an
+APB reset. Addresses are byte addresses of 32-bit words.
+
+========= ============= ====== ======= =========================================================
+address   name          access reset   fields
+========= ============= ====== ======= =========================================================
+0x000     CONTROL       rw             [1:0] ``bayer_order`` (0), [2] ``mask_enable`` (1),
+                                       [3] ``clear_status`` (0)
+0x004     FINE_BAND     rw             [7:0] ``core0`` (2), [15:8] ``gain0`` (24)
+0x008     COARSE_BAND   rw             [7:0] ``core1`` (2), [15:8] ``gain1`` (20)
+0x00C     MOIRE         rw             [11:0] ``moire_threshold`` (256, signed), [14:12] ``moire_shift`` (4)
+0x010     COMMIT        rw             write: [0] 1 requests a commit. read: [0] ``pending``
+0x014     STATUS        ro             [15:0] ``frame_count``, [16] ``line_error``,
+                                       [17] ``frame_error``, [18] ``height_error``
+========= ============= ====== ======= =========================================================
+
+Unused bits read as zero and ignore writes. A read or write of any other
+address, and a write to STATUS, completes with ``apb_pslverr`` high and has no
+effect.
+
+Parameter sets
+~~~~~~~~~~~~~~
+
+The fields of CONTROL, FINE_BAND, COARSE_BAND and MOIRE stand in three banks:
+
+#. The staged bank, which APB writes set and reads return. It accepts every
+   write, at any time.
+#. The hold bank, which takes the staged bank at a commit.
+#. The active bank in the pixel domain, which the pipeline uses. It takes the
+   hold bank at the first accepted frame start after the commit, and holds
+   its value until the end of that frame's flush.
+
+A write of 1 to ``COMMIT[0]`` while no commit is pending copies the staged
+bank into the hold bank and sets ``pending``. ``pending`` stays set until the
+pixel domain has taken the hold bank and the handshake has returned to idle,
+three to six APB clocks after the frame start. A second commit while
+``pending`` is set completes with ``apb_pslverr`` high and has no effect;
+writes to the staged bank are still accepted, and a later commit carries
+them.
+
+``clear_status`` sets the frame count and the sticky flags to zero right
+after the frame start that takes the committed set, so that frame start is
+not counted. The bit acts once for each commit that carries it.
+
+STATUS is copied continuously from the pixel domain. It is never more than
+eight APB clocks plus six pixel clocks old, and a read returns one consistent
+copy of all its fields. ``frame_count`` counts accepted frame starts and
+wraps at 65536.
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+=============================================================== ===================================================================
+case                                                            outcome
+=============================================================== ===================================================================
+commit and frame start close together                           a commit whose access ends at least 3 APB clocks and 4 pixel
+                                                                clocks before the frame start's first pixel takes effect at that
+                                                                frame; one that ends after it, at the next frame. In between, the
+                                                                order is free, and either outcome is one whole set.
+second commit while pending                                     refused with ``apb_pslverr``
+write to a staged register while a commit is pending            accepted; the pending commit carries the values of its own
+                                                                commit
+commit with no frames flowing                                   stays pending; the set takes effect at the next frame start
+STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
+two APB accesses                                                APB serializes them
+=============================================================== ===================================================================
+
+Resets
+------
+
+Each domain can be reset alone. No port accepts a transfer while the logic
+behind it is in reset: ``in_*`` is ignored while the pixel domain is in
+reset, and ``apb_pready`` is low while the APB domain is in reset.
+
+Pixel reset alone
+  Empties the pipeline: the current frame, its flush and any output stop at
+  once, and ``out_valid`` falls. The input is dropped until the next frame
+  start, which must come on the fourth rising edge of ``pix_clk`` after
+  ``pix_rst_n`` rises, or later. The release passes a two-stage synchronizer,
+  so a frame start on the first two edges is always ignored with its whole
+  frame, and one on the third edge may be. Eight engines whose resets are
+  released together therefore all take a frame that keeps this gap. The active bank, the frame count and the sticky flags
+  return to their reset values. APB accesses go on. A pending commit stays
+  pending, and takes effect at the first frame start after the reset.
+
+APB reset alone
+  Drops a pending commit request and leaves the pixel pipeline running on its
+  active bank. If the pixel domain sees a frame start within three pixel
+  clocks of the reset's assertion, it can still take the hold bank, which is
+  the whole set of the dropped commit. After the reset ends, the staged bank
+  is loaded with its reset values once the handshake reads idle, and
+  ``apb_pready`` stays low until then (at most eight APB clocks and four pixel
+  clocks). An access that starts in the first clock after the reset ends is
+  stretched until ``apb_pready`` rises and then completes normally.
+
+The hold bank and the STATUS holding register have no reset, so that a reset
+never changes data that the other domain may be sampling.

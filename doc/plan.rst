@@ -1,0 +1,376 @@
+Debayer engine specification
+============================
+
+The debayer engine turns a stripe of 12-bit Bayer pixels into 12-bit RGB at one
+pixel per pixel clock. Eight engines run side by side in a camera's debayer
+processor. Each takes a stripe of 512 pixels, which holds 480 pixels of its own
+and a 16-pixel apron on each side, so eight stripes cover a 3840-pixel line.
+The engine is one flat hardened block, ``debayer_engine``, in sky130hd with nine
+SRAM macros. The ports, registers and error behaviour are given in the
+interface description. This document gives the function, bit-exact, the line
+schedule, the memories, the clocks and the floorplan.
+
+Processing
+----------
+
+A frame has ``H`` rows of 512 pixels. Rows are numbered from 0 at the frame
+start and columns from 0 at the west edge of the stripe. The output holds
+columns 16 to 495 of every row. The processing steps are:
+
+#. A 5x5 window of Bayer samples around each pixel.
+#. Demosaic: green along the direction of the lowest gradient with a Laplacian
+   correction, then red and blue from color differences.
+#. Conversion to Y (12 bits), Cb and Cr (10 bits, signed).
+#. A moire mask of 4 bits for every pixel.
+#. A two-level Laplacian pyramid of Y.
+#. Reconstruction: each detail band is cored, scaled and attenuated by the mask,
+   the bands are added coarse to fine, and the result is converted back to RGB
+   and clamped.
+
+All arithmetic is on integers. ``a >> n`` is an arithmetic shift, that is
+floor division by 2^n, also for negative values. ``clamp(v, lo, hi)`` limits v
+to the range. Every figure below is exact, and the reference model in
+``model/`` computes it the same way.
+
+Window and borders
+~~~~~~~~~~~~~~~~~~
+
+``W[i][j]`` is the sample at row ``r+i`` and column ``c+j`` for ``i`` and ``j``
+from -2 to 2, around the center pixel at row r and column c. Rows outside the
+frame are mirrored about the first and last rows, so that the Bayer pattern
+holds: row -1 is row 1, row -2 is row 2, row H is row H-2 and row H+1 is row
+H-3. Columns outside the stripe are not specified. No output column depends on
+them, because every output column depends only on input columns within 12 of
+it.
+
+The color of a sample follows from the parities of its row and column and the
+``bayer_order`` field (``R`` at even row and even column for order 0):
+
+===== ======= ============= ============= ============
+order pattern even row,     even row,     odd row,
+              even column   odd column    odd column
+===== ======= ============= ============= ============
+0     RGGB    R             G             B
+1     GRBG    G             R             G
+2     GBRG    G             B             G
+3     BGGR    B             G             R
+===== ======= ============= ============= ============
+
+In every order, the two samples of a 2x2 quad that are not green lie on one
+diagonal, and a green sample on a row with red is called Gr, a green on a row
+with blue Gb.
+
+Gradients
+~~~~~~~~~
+
+The sizing parameter ``EDGE_DIRECTIONS`` (D, from 2 to 8, set to 4) selects the
+first D of the following directions. Each gradient is a sum of five absolute
+differences.
+
+Directions 0 to 3 use pairs of samples of one color, two apart:
+
+=== ========= ==================================================================================
+d   angle     pairs
+=== ========= ==================================================================================
+0   0         (0,-2)(0,0); (0,0)(0,2); (0,-1)(0,1); (-1,-1)(-1,1); (1,-1)(1,1)
+1   90        (-2,0)(0,0); (0,0)(2,0); (-1,0)(1,0); (-1,-1)(1,-1); (-1,1)(1,1)
+2   45        (2,-2)(0,0); (0,0)(-2,2); (1,-1)(-1,1); (2,0)(0,2); (0,-2)(-2,0)
+3   135       (-2,-2)(0,0); (0,0)(2,2); (-1,-1)(1,1); (-2,0)(0,2); (0,-2)(2,0)
+=== ========= ==================================================================================
+
+where ``(i,j)(k,l)`` stands for ``|W[i][j] - W[k][l]|``.
+
+Directions 4 to 7 lie between those and have no pairs of one color inside the
+window. They use the sums of 2x2 quads, ``S[i][j] = W[i][j] + W[i][j+1] +
+W[i+1][j] + W[i+1][j+1]`` for i and j from -2 to 1, which hold one red, two
+green and one blue sample wherever they stand. The gradient is the sum of five
+differences of quad sums, shifted right by 2:
+
+=== ========= ==================================================================================
+d   angle     pairs of quad sums
+=== ========= ==================================================================================
+4   26.6      (-1,-2)(-2,0); (0,-2)(-1,0); (1,-2)(0,0); (0,-1)(-1,1); (1,-1)(0,1)
+5   63.4      (0,-2)(-2,-1); (1,-2)(-1,-1); (0,-1)(-2,0); (1,-1)(-1,0); (1,0)(-1,1)
+6   116.6     (-2,-2)(0,-1); (-1,-2)(1,-1); (-2,-1)(0,0); (-1,-1)(1,0); (-2,0)(0,1)
+7   153.4     (-2,-2)(-1,0); (-1,-2)(0,0); (0,-2)(1,0); (-2,-1)(-1,1); (-1,-1)(0,1)
+=== ========= ==================================================================================
+
+Gradients are 15-bit unsigned values. ``gmin`` and ``gmax`` are the smallest
+and largest of the D gradients, and ``dmin`` is the direction of ``gmin``; on a
+tie the lower direction wins. The green estimator follows from ``dmin``:
+horizontal for directions 0, 4 and 7, vertical for 1, 5 and 6, and the average
+of all four neighbours for 2 and 3.
+
+Demosaic
+~~~~~~~~
+
+Green at the center, ``G0``:
+
+- At a green site, ``G0 = W[0][0]``.
+- At a red or blue site, with ``X = W[0][0]``:
+
+  - horizontal: ``GH = (2*(W[0][-1] + W[0][1]) + 2*X - W[0][-2] - W[0][2]) >> 2``
+  - vertical: ``GV = (2*(W[-1][0] + W[1][0]) + 2*X - W[-2][0] - W[2][0]) >> 2``
+  - average: ``GA = (2*(W[-1][0] + W[1][0] + W[0][-1] + W[0][1]) + 4*X - W[-2][0] - W[2][0] - W[0][-2] - W[0][2]) >> 3``
+
+  ``G0 = clamp(G, 0, 4095)`` for the estimator that ``dmin`` selects.
+
+Green at a neighbour that is not a green site is taken bilinearly, as the sum
+of its four neighbours: ``N(i,j) = W[i-1][j] + W[i+1][j] + W[i][j-1] +
+W[i][j+1]`` (four times the green value). Red and blue then follow from the
+color differences of their nearest sites:
+
+- At a red site, ``R = X`` and
+  ``B = G0 + ((4*(W[-1][-1] + W[-1][1] + W[1][-1] + W[1][1]) - N(-1,-1) - N(-1,1) - N(1,-1) - N(1,1)) >> 4)``.
+- At a blue site, ``B = X`` and R is formed the same way from the diagonals.
+- At a Gr site, ``R = G0 + ((4*(W[0][-1] + W[0][1]) - N(0,-1) - N(0,1)) >> 3)`` and
+  ``B = G0 + ((4*(W[-1][0] + W[1][0]) - N(-1,0) - N(1,0)) >> 3)``.
+- At a Gb site, red and blue change places: red comes from the vertical
+  neighbours and blue from the horizontal ones.
+
+R, G and B are then clamped to 0 to 4095. In a flat field every formula is
+exact, so a field of R 3000, G 1000 and B 500 comes out unchanged on every
+row, the mirrored first and last two rows included.
+
+Color conversion
+~~~~~~~~~~~~~~~~
+
+The coefficients are those of ITU-R BT.709, scaled to 8 fractional bits::
+
+    Y  = (54*R + 183*G + 19*B + 128) >> 8
+    Cb = clamp((138*(B - Y) + 512) >> 10, -512, 511)
+    Cr = clamp((163*(R - Y) + 512) >> 10, -512, 511)
+
+Y has 12 bits and Cb and Cr are 10-bit two's complement values, so one step of
+Cb or Cr is about four codes of B - Y or R - Y.
+
+Moire mask
+~~~~~~~~~~
+
+The detector scores each pixel from the same window. Chroma energy is the
+modulation of the four 2x2 quads that hold the center::
+
+    E = |W[-1][-1] + W[0][0] - W[-1][0] - W[0][-1]| + |W[-1][0] + W[0][1] - W[-1][1] - W[0][0]|
+      + |W[0][-1] + W[1][0] - W[0][0] - W[1][-1]| + |W[0][0] + W[1][1] - W[0][1] - W[1][0]|
+
+Its value is zero in a flat gray or flat colored field and large where a
+pattern near the sampling frequency folds into false color. Gradient
+disagreement is high when no direction stands out: ``gmin`` is then large and
+close to ``gmax``. The score and the mask are::
+
+    score = (E >> 2) + gmin - (gmax - gmin)
+    mask  = clamp((score - moire_threshold) >> moire_shift, 0, 15)
+
+``score`` is a signed 17-bit value. ``moire_threshold`` (12 bits, two's
+complement, so that a negative threshold can force the mask on) and
+``moire_shift`` (3 bits) are register fields.
+
+Luma pyramid
+~~~~~~~~~~~~
+
+``Y0`` is the full-resolution luma. The half-resolution level ``Y1`` has
+``H/2`` rows of 256 samples and the quarter level ``Y2`` has ``H/4`` rows of
+128 samples. Each REDUCE applies the kernel (1, 2, 1) in both directions,
+centered on the even rows and columns of the level below::
+
+    Y1[k][m] = (sum over a, b in -1..1 of w[a]*w[b]*Y0[2k+a][2m+b] + 8) >> 4,  w = (1, 2, 1)
+    Y2[q][n] = the same on Y1
+
+At the top of the frame, ``Y0[-1]`` is ``Y0[1]`` and ``Y1[-1]`` is ``Y1[1]``.
+Because H is a multiple of 4, neither level needs a row below the frame.
+
+EXPAND doubles a level with bilinear interpolation. It is kept in units of a
+quarter of the lower level's step, so that it is linear and exact. For a
+half-resolution field ``A``, the full-resolution ``E4(A)`` at row y and column
+x, with ``k = y >> 1`` and ``m = x >> 1``, is:
+
+- the row value ``V[m'] = 2*A[k][m']`` for even y and ``A[k][m'] + A[k+1][m']``
+  for odd y,
+- ``E4(A)[y][x] = 2*V[m]`` for even x and ``V[m] + V[m+1]`` for odd x.
+
+The row ``A[k+1]`` below the last half row is mirrored, ``A[H/2]`` is
+``A[H/2-2]``.
+
+The quarter-to-half EXPAND, which gives the coarse band ``C1`` in quarter
+steps, differs in its odd rows. An odd half row 2q+1 lies between quarter rows
+q and q+1, and quarter row q+1 is complete only when luma row 4q+7 has been
+produced, two rows later than the schedule allows (see the line schedule).
+The odd half rows are therefore predicted by linear extrapolation from the two
+newest quarter rows:
+
+- the row value ``U[n] = 2*Y2[q][n]`` for half row ``h = 2q`` and
+  ``3*Y2[q][n] - Y2[q-1][n]`` for ``h = 2q+1``, with ``Y2[-1]`` taken as
+  ``Y2[0]``,
+- ``C1[h][m] = 2*U[n]`` for even ``m = 2n`` and ``U[n] + U[n+1]`` for odd
+  ``m = 2n+1``.
+
+The prediction is not limited. It is exact on a vertical ramp. On a
+horizontal step of height S between quarter rows q-1 and q it overshoots by
+S/2 in half row 2q+1, where a centered interpolation would give the step's
+full height. The detail band below is formed against the same prediction, so
+the pyramid still reconstructs exactly at unity gains. With the mask fully on,
+the detail is removed and the overshoot reaches the output, attenuated by the
+half-to-full EXPAND, as a ripple of at most S/4 on the rows next to the step.
+A centered interpolation would need luma row r+6 for output rows with r mod 4
+= 1. A lagged interpolation, which would also fit, moves the coarse band by
+two rows and makes horizontal edges jog at every mask boundary.
+
+The half-resolution detail band, in quarter steps, is ``L1 = 4*Y1 - C1``, a
+16-bit signed value.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+Each band is cored and scaled by its own register fields, core ``t`` (8 bits)
+and gain ``g`` (8 bits, 16 is unity), in its own units ``u`` (4 for L1 and 16
+for L0)::
+
+    f(L, t, g, u) = (sign(L) * max(|L| - t*u, 0) * g) >> 4
+
+The mask attenuates a band B as ``a(B) = (B * (16 - m)) >> 4``, where m is the
+pixel's mask, or 0 when ``mask_enable`` is clear. At full resolution, in
+sixteenths of a luma step::
+
+    base = E4(C1)
+    B1   = a(E4(f(L1, core1, gain1, 4)))
+    L0   = 16*Y0 - E4(C1 + L1)
+    B0   = a(f(L0, core0, gain0, 16))
+    Yr   = clamp((base + B1 + B0 + 8) >> 4, 0, 4095)
+
+Because ``C1 + L1`` equals ``4*Y1``, ``Yr`` equals ``Y0`` exactly when both
+gains are 16, both cores are 0 and the mask is off.
+
+The output color comes from ``Yr`` and the pixel's own Cb and Cr, with the
+inverse BT.709 matrix, then clamped to 0 to 4095::
+
+    R = Yr + ((1613*Cr + 128) >> 8)
+    G = Yr - ((479*Cr + 192*Cb + 128) >> 8)
+    B = Yr + ((1900*Cb + 128) >> 8)
+
+The round trip through Cb and Cr is not exact, since Cb and Cr have 10 bits. A
+flat field of R 3000, G 1000 and B 500 gives Y 1385, Cb -119 and Cr 257, and
+comes out as R 3004, G 993 and B 502 at unity gains with the mask off. The
+testbench checks flat fields against these figures, which follow from the
+formulas alone.
+
+Line schedule
+-------------
+
+The engine works line by line. Line n is the period in which input row n
+arrives, and in which a fixed schedule of rows is processed:
+
+- the window centers on row n-2, which the demosaic, the detector and the
+  conversion turn into Y0, Cb, Cr and the mask of row n-2,
+- the reconstruction produces output row n-6.
+
+The latency is therefore six line periods plus the pipeline, within the 64
+clocks of the latency limit (3328 clocks with lines of 544 clocks). Output row
+r needs the coarse band of its rows, and that is complete only once luma row
+r+4 exists. Luma row r+4 is produced in line r+6, the same line as the output
+row, so the reconstruction takes the newest quarter row and detail pair
+straight from the pyramid, behind them in the same line.
+
+For one group of four rows (p counts the groups, ``r = 4p + j``):
+
+===== ============ ============== =================== ======================== ==================
+line  luma row     half row       quarter row and     output row and its       newest luma row
+      produced     produced       detail pair         half rows and quarter    that it needs
+                                  produced            rows
+===== ============ ============== =================== ======================== ==================
+4p+5  4p+3         2p+1           Y2[p], pair p       4p-1: 2p-1, 2p; p-2..p   4p+3 (r+4)
+4p+6  4p+4         none           none                4p: 2p; p                4p+3 (r+3)
+4p+7  4p+5         2p+2           none                4p+1: 2p, 2p+1; p-1, p   4p+3 (r+2)
+4p+8  4p+6         none           none                4p+2: 2p+1; p-1, p       4p+3 (r+1)
+===== ============ ============== =================== ======================== ==================
+
+Output row 4p+3 falls in line 4p+9, which is the first line of the next group.
+With a centered EXPAND it would need quarter row p+1 for half row 2p+2 and
+quarter rows p and p+1 for half row 2p+1, and it would need luma row 4p+7, the
+row of line 4p+9 itself, for half row 2p+2. The odd half rows, predicted from
+quarter rows p and p-1, need no quarter row beyond p.
+
+Horizontal look-ahead is the one constraint within a line. Quarter column n
+needs luma column 4n+3, and the coarse band at full column x needs quarter
+column ``(x >> 2) + 1``. The reconstruction therefore runs a fixed number of
+clocks behind the window. The budget of the 64 clocks is:
+
+========================================================= ======
+stage                                                     clocks
+========================================================= ======
+input register and line control                           2
+window look-ahead (two columns) and memory read           3
+demosaic, detector and conversion                         8
+REDUCE to half and quarter resolution and look-ahead      16
+coarse band, reconstruction and RGB conversion            12
+output register                                           1
+========================================================= ======
+
+The exact figure is a package constant of the RTL, and the testbench checks
+the bound on every output pixel.
+
+At a frame's end the engine produces its last six output rows from its own
+line timer, in lines H to H+5, at the input's cadence of 544 clocks a line.
+In lines H and H+1 the window takes its bottom rows by mirroring. The flush has
+finished when the frame's last output pixel has left. The interface therefore
+requires at least seven line periods (3808 clocks) between a frame's last
+pixel and the next frame start. A 2160-line frame at 60 frames per second
+leaves about 367 line periods.
+
+Memories
+--------
+
+Every memory is a sky130 1RW+1R macro behind a wrapper, ``sram_512x32`` or
+``sram_256x32``. Port 0 writes, by byte mask, and port 1 reads. The read data,
+which the macro launches after the falling edge, is registered at once in the
+wrapper. Every memory is a circular store in which a word is read before it is
+overwritten, at least two clocks later, in the same line. The reconstruction
+takes the words it needs from the same reads, through registers that delay
+them to its own column, and takes a word written in the same line straight
+from the logic that wrote it.
+
+======================= =================== ===================================================================== ======================
+memory                  word                contents                                                              read to write offset
+======================= =================== ===================================================================== ======================
+u_bayer_ram0            column c            [15:0] slot 0, [31:16] slot 1                                         window and detector
+u_bayer_ram1            column c            [15:0] slot 2, [31:16] slot 3                                         latency
+u_luma_ram              column c            [11:0] Y0 of the even row, [23:12] Y0 of the odd row                  REDUCE look-ahead
+u_pyramid_ram           0 to 255            [11:0] Y1 of the even half row, [23:12] of the odd half row           REDUCE look-ahead
+u_pyramid_ram           256 to 383          [11:0] Y2 of the even quarter row, [23:12] of the odd quarter row     REDUCE look-ahead
+u_detail_ram            half column m       [15:0] L1 of half row 2p, [31:16] of half row 2p+1                    coarse band look-ahead
+u_delay_ram0 to 3       column c            [11:0] Y, [21:12] Cb, [31:22] Cr of row r, in memory r mod 4          conversion latency
+======================= =================== ===================================================================== ======================
+
+A Bayer slot holds one input row, row n in slot n mod 4, as 12 pixel bits and
+in bits 15 to 12 the moire mask of row n-2. The mask byte also holds pixel
+bits 11 to 8, so the write of row n waits for the window and detector
+latency, and pixel and mask go into the slot in one write. The mask of row r
+comes back out when its slot is read as the oldest row, in line r+6, which is
+the line of output row r. In lines H and H+1 the window writes its mirrored
+incoming row with the mask, so that the last two masks also reach the output.
+
+Only one delay memory is active in each line, since row r is written in line
+r+2 and read in line r+6, both from memory r mod 4.
+
+Unused bits of a word are written as zero.
+
+Clocks and resets
+-----------------
+
+========== ============ =========================== ===========================
+SDC clock  port         functional mode ``func``    scan shift mode ``shift``
+========== ============ =========================== ===========================
+pix_clk    pix_clk      12.121 ns (82.5 MHz)        40 ns
+apb_clk    apb_pclk     20 ns, asynchronous         40 ns, in phase with pix_clk
+========== ============ =========================== ===========================
+
+Each domain has its own asynchronous reset, asserted at once and released
+through a two-stage synchronizer. In ``test_mode`` the synchronizers are
+bypassed, so that the tester controls the resets. The register file is the
+only logic in the APB domain. The active parameter set, the frame control and
+the whole pipeline are in the pixel domain.
+
+Clock gates (``clock_gate``, an sdlclkp cell with its test enable on
+``scan_en``) stop the staged registers between APB writes, the active
+registers between commits, the half- and quarter-resolution stages of the
+pyramid on the clocks and lines in which they have no sample, and the whole
+pipeline while no frame is in progress or flushing.
