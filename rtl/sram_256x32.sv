@@ -1,0 +1,36 @@
+// 256x32 memory wrapper
+
+module sram_256x32 (
+  input  logic        clk,
+  input  logic        write_enable,
+  input  logic [3:0]  write_mask,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data
+);
+
+  logic [31:0] macro_dout0;
+  logic [31:0] macro_dout1;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~write_enable),
+    .web0   (~write_enable),
+    .wmask0 (write_mask),
+    .addr0  (write_address),
+    .din0   (write_data),
+    .dout0  (macro_dout0),
+    .clk1   (clk),
+    .csb1   (~read_enable),
+    .addr1  (read_address),
+    .dout1  (macro_dout1)
+  );
+
+  // Capture read data at the next rising edge, next to the macro pins
+  always_ff @(posedge clk) begin
+    read_data <= macro_dout1;
+  end
+
+endmodule
