@@ -40,8 +40,8 @@ from -2 to 2, around the center pixel at row r and column c. Rows outside the
 frame are mirrored about the first and last rows, so that the Bayer pattern
 holds: row -1 is row 1, row -2 is row 2, row H is row H-2 and row H+1 is row
 H-3. Columns outside the stripe are not specified. No output column depends on
-them, because every output column depends only on input columns within 12 of
-it.
+them: input columns 0 to 10 and 502 to 511 never reach the output, which the
+reference model's self-check shows.
 
 The color of a sample follows from the parities of its row and column and the
 ``bayer_order`` field (``R`` at even row and even column for order 0):
@@ -147,14 +147,20 @@ Cb or Cr is about four codes of B - Y or R - Y.
 Moire mask
 ~~~~~~~~~~
 
-The detector scores each pixel from the same window. Chroma energy is the
-modulation of the four 2x2 quads that hold the center::
+The detector scores each pixel from the same window. Each 2x2 quad with its
+upper left sample at ``(i,j)`` has the modulation ``M(i,j) = W[i][j] +
+W[i+1][j+1] - W[i][j+1] - W[i+1][j]``. In a flat field of any color the
+modulation is the same in every quad but for its sign, which alternates from
+one quad to the next, so the sums of neighbouring quads cancel. They do not
+cancel where the color changes within a few pixels, which is what a pattern
+near the sampling frequency folds into. Chroma energy is taken over the four
+quads that hold the center::
 
-    E = |W[-1][-1] + W[0][0] - W[-1][0] - W[0][-1]| + |W[-1][0] + W[0][1] - W[-1][1] - W[0][0]|
-      + |W[0][-1] + W[1][0] - W[0][0] - W[1][-1]| + |W[0][0] + W[1][1] - W[0][1] - W[1][0]|
+    E = |M(-1,-1) + M(-1,0)| + |M(0,-1) + M(0,0)| + |M(-1,-1) + M(0,-1)| + |M(-1,0) + M(0,0)|
 
-Its value is zero in a flat gray or flat colored field and large where a
-pattern near the sampling frequency folds into false color. Gradient
+E is a 16-bit value, and zero in a flat field of any color. Note that a
+one-pixel gray checkerboard is sampled exactly like a flat colored field, so
+no detector that works on the raw samples can tell the two apart. Gradient
 disagreement is high when no direction stands out: ``gmin`` is then large and
 close to ``gmax``. The score and the mask are::
 
@@ -162,8 +168,9 @@ close to ``gmax``. The score and the mask are::
     mask  = clamp((score - moire_threshold) >> moire_shift, 0, 15)
 
 ``score`` is a signed 17-bit value. ``moire_threshold`` (12 bits, two's
-complement, so that a negative threshold can force the mask on) and
-``moire_shift`` (3 bits) are register fields.
+complement, so that a negative threshold raises the mask wherever the
+gradients are not strongly directed) and ``moire_shift`` (3 bits) are register
+fields.
 
 Luma pyramid
 ~~~~~~~~~~~~
@@ -208,9 +215,15 @@ The prediction is not limited. It is exact on a vertical ramp. On a
 horizontal step of height S between quarter rows q-1 and q it overshoots by
 S/2 in half row 2q+1, where a centered interpolation would give the step's
 full height. The detail band below is formed against the same prediction, so
-the pyramid still reconstructs exactly at unity gains. With the mask fully on,
-the detail is removed and the overshoot reaches the output, attenuated by the
-half-to-full EXPAND, as a ripple of at most S/4 on the rows next to the step.
+the pyramid still reconstructs exactly at unity gains. Where the bands are
+attenuated, the overshoot reaches the output. With the mask at 15, a
+sixteenth of each band remains, and an ideal step between quarter rows
+overshoots by up to S/2 on full row 4q+2, which copies the predicted half
+row, and by S/4 on rows 4q+1 and 4q+3. On the ``step`` test case (S = 480
+codes, gains 32 and 8) the model gives an overshoot of 135 codes, or 0.28 S.
+At the frame's top and bottom the mirrored rows add their own error: on the
+``ramp`` case (8 codes a row) the first eight rows are off by up to 9 codes
+and the last row by 15 codes of luma.
 A centered interpolation would need luma row r+6 for output rows with r mod 4
 = 1. A lagged interpolation, which would also fit, moves the coarse band by
 two rows and makes horizontal edges jog at every mask boundary.
