@@ -140,7 +140,7 @@ The fields of CONTROL, FINE_BAND, COARSE_BAND and MOIRE stand in three banks:
 A write of 1 to ``COMMIT[0]`` while no commit is pending copies the staged
 bank into the hold bank and sets ``pending``. ``pending`` stays set until the
 pixel domain has taken the hold bank and the handshake has returned to idle,
-three to six APB clocks after the frame start. A second commit while
+which is 2 to 4 pixel clocks plus 3 to 8 APB clocks after the frame start. A second commit while
 ``pending`` is set completes with ``apb_pslverr`` high and has no effect;
 writes to the staged bank are still accepted, and a later commit carries
 them.
@@ -149,9 +149,11 @@ them.
 after the frame start that takes the committed set, so that frame start is
 not counted. The bit acts once for each commit that carries it.
 
-STATUS is copied continuously from the pixel domain. It is never more than
-eight APB clocks plus six pixel clocks old, and a read returns one consistent
-copy of all its fields. ``frame_count`` counts accepted frame starts and
+STATUS is copied continuously from the pixel domain through a toggle
+handshake. It is never more than nine APB clocks plus four pixel clocks old,
+and a read returns one consistent copy of all its fields. After an APB reset,
+STATUS reads zero until the first copy arrives, at most about three APB
+clocks plus four pixel clocks after ``apb_pready`` rises. ``frame_count`` counts accepted frame starts and
 wraps at 65536.
 
 When requests meet
