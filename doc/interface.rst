@@ -86,7 +86,9 @@ a line with no frame open                   dropped                             
                                             while the engine is idle
 ``in_frame_start`` not on a line's first    ignored                                                          ``frame_error``
 pixel
-H not a multiple of 4, or under 8           the frame gives H output rows with their flags, and the values   ``height_error``
+``in_frame_end`` not on a line's last pixel the frame ends with that line                                    ``frame_error``
+a line during the flush                     dropped                                                          ``frame_error``
+H not a multiple of 4, under 8 or over 4092 the frame gives H output rows with their flags, and the values   ``height_error``
                                             of its pixels are not specified
 =========================================== ================================================================ ====================
 

@@ -280,8 +280,8 @@ The latency is therefore six line periods plus the pipeline, within the 64
 clocks of the latency limit (3328 clocks with lines of 544 clocks). Output row
 r needs the coarse band of its rows, and that is complete only once luma row
 r+4 exists. Luma row r+4 is produced in line r+6, the same line as the output
-row, so the reconstruction takes the newest quarter row and detail pair
-straight from the pyramid, behind them in the same line.
+row, so the reconstruction takes the newest detail pair straight from the
+pyramid, a fixed number of clocks behind it in the same line.
 
 For one group of four rows (p counts the groups, ``r = 4p + j``):
 
@@ -303,23 +303,22 @@ row of line 4p+9 itself, for half row 2p+2. The odd half rows, predicted from
 quarter rows p and p-1, need no quarter row beyond p.
 
 Horizontal look-ahead is the one constraint within a line. Quarter column n
-needs luma column 4n+3, and the coarse band at full column x needs quarter
-column ``(x >> 2) + 1``. The reconstruction therefore runs a fixed number of
-clocks behind the window. The budget of the 64 clocks is:
+needs luma column 4n+3, and the coarse band at full column x needs half
+column ``(x >> 1) + 1``. The reconstruction therefore runs a fixed number of
+clocks behind the window. Of the 64 clocks, the pipeline uses 47:
 
 ========================================================= ======
 stage                                                     clocks
 ========================================================= ======
-input register and line control                           2
-window look-ahead (two columns) and memory read           3
-demosaic, detector and conversion                         8
-REDUCE to half and quarter resolution and look-ahead      16
-coarse band, reconstruction and RGB conversion            12
+input register and line framing                           2
+memory read and window look-ahead (two columns)           5
+demosaic                                                  7
+color conversion                                          5
+pyramid look-ahead, delay registers and reconstruction    27
 output register                                           1
 ========================================================= ======
 
-The exact figure is a package constant of the RTL, and the testbench checks
-the bound on every output pixel.
+The testbench checks the bound on every output pixel.
 
 At a frame's end the engine produces its last six output rows from its own
 line timer, in lines H to H+5, at the input's cadence of 544 clocks a line.
@@ -333,25 +332,44 @@ Memories
 --------
 
 Every memory is a sky130 1RW+1R macro behind a wrapper, ``sram_512x32`` or
-``sram_256x32``. Port 0 writes, by byte mask, and port 1 reads. The read data,
-which the macro launches after the falling edge, is registered at once in the
-wrapper. Every memory is a circular store in which a word is read before it is
-overwritten, at least two clocks later, in the same line. The reconstruction
-takes the words it needs from the same reads, through registers that delay
-them to its own column, and takes a word written in the same line straight
-from the logic that wrote it.
+``sram_256x32``. Port 0 writes and port 1 reads. The read data, which the
+macro launches after the falling edge, is registered at once in the wrapper,
+two clocks after the address is presented. Every memory is a circular store
+in which a word is read before it is overwritten in the same line. The
+reconstruction takes the words it needs from the same reads, through
+registers that delay them to its own column, and takes a detail pair written
+in the same line straight from the register that writes it.
 
-======================= =================== ===================================================================== ======================
-memory                  word                contents                                                              read to write offset
-======================= =================== ===================================================================== ======================
-u_bayer_ram0            column c            [15:0] slot 0, [31:16] slot 1                                         window and detector
-u_bayer_ram1            column c            [15:0] slot 2, [31:16] slot 3                                         latency
-u_luma_ram              column c            [11:0] Y0 of the even row, [23:12] Y0 of the odd row                  REDUCE look-ahead
-u_pyramid_ram           0 to 255            [11:0] Y1 of the even half row, [23:12] of the odd half row           REDUCE look-ahead
-u_pyramid_ram           256 to 383          [11:0] Y2 of the even quarter row, [23:12] of the odd quarter row     REDUCE look-ahead
-u_detail_ram            half column m       [15:0] L1 of half row 2p, [31:16] of half row 2p+1                    coarse band look-ahead
-u_delay_ram0 to 3       column c            [11:0] Y, [21:12] Cb, [31:22] Cr of row r, in memory r mod 4          conversion latency
-======================= =================== ===================================================================== ======================
+The reconstruction needs no quarter row. Because ``C1 = 4*Y1 - L1``, it
+forms both the coarse band and ``C1 + L1 = 4*Y1`` from the half rows that
+the second REDUCE reads anyway and from the detail pair. The quarter rows are
+read only to form the detail pair.
+
+The table gives each memory's word, its slots and the clock, counted from the
+clock on which the front bus carries column c (half column m with bus column
+2m, quarter column n with bus column 4n), at which the read and the write
+address are presented.
+
+======================= ============== =================================================================== ========= =========
+memory                  word           contents                                                            read      write
+======================= ============== =================================================================== ========= =========
+u_bayer_ram0            column c       [15:0] slot 0, [31:16] slot 1                                       see below see below
+u_bayer_ram1            column c       [15:0] slot 2, [31:16] slot 3
+u_luma_ram              column c       [11:0] Y0 of the even row, [23:12] of the odd row                   c+1       c+4
+u_pyramid_ram           0 to 255       [11:0] Y1 of the even half row, [23:12] of the odd half row         2m+4      2m+7
+u_pyramid_ram           256 to 383     [11:0] Y2 of the even quarter row, [23:12] of the odd quarter row   4n+7      4n+12
+u_detail_ram            half column m  [15:0] L1 of half row 2p, [31:16] of half row 2p+1                  2m+13     2m+15
+u_delay_ram0 to 3       column c       [11:0] Y, [21:12] Cb, [31:22] Cr of row r, in memory r mod 4        c+1       c+3
+======================= ============== =================================================================== ========= =========
+
+The luma and pyramid words hold two 12-bit slots that share a byte, so each
+write is a whole word, with the other slot written back from the read. In line
+n, the luma memory takes Y0 of row n-2, and in odd lines the first REDUCE reads
+rows n-4 and n-3 from it. The second REDUCE and the detail pair are formed in
+line 4p+5, which reads Y1 of half rows 2p-1 and 2p and Y2 of quarter row p-1,
+writes Y1 of half row 2p+1, Y2 of quarter row p and detail pair p. Line 4p+7
+writes Y1 of half row 2p+2. The reconstruction reads the half rows and the
+detail pair of its output row in every line from 6 on.
 
 A Bayer slot holds one input row, row n in slot n mod 4, as 12 pixel bits and
 in bits 15 to 12 the moire mask of row n-2. The mask byte also holds pixel
@@ -361,8 +379,10 @@ comes back out when its slot is read as the oldest row, in line r+6, which is
 the line of output row r. In lines H and H+1 the window writes its mirrored
 incoming row with the mask, so that the last two masks also reach the output.
 
-Only one delay memory is active in each line, since row r is written in line
-r+2 and read in line r+6, both from memory r mod 4.
+The Bayer memories are read at the window's column and written 13 clocks
+later, when the mask of row n-2 is ready. Only one delay memory is active in
+each line, since row r is written in line r+2 and read in line r+6, both from
+memory r mod 4.
 
 Unused bits of a word are written as zero.
 
