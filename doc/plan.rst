@@ -63,7 +63,7 @@ with blue Gb.
 Gradients
 ~~~~~~~~~
 
-The sizing parameter ``EDGE_DIRECTIONS`` (D, from 2 to 8, set to 4) selects the
+The sizing parameter ``EDGE_DIRECTIONS`` (D, from 2 to 8, set to 8) selects the
 first D of the following directions. Each gradient is a sum of five absolute
 differences.
 
@@ -95,9 +95,8 @@ d   angle     pairs of quad sums
 7   153.4     (-2,-2)(-1,0); (-1,-2)(0,0); (0,-2)(1,0); (-2,-1)(-1,1); (-1,-1)(0,1)
 === ========= ==================================================================================
 
-Gradients are 15-bit unsigned values. ``gmin`` and ``gmax`` are the smallest
-and largest of the D gradients, and ``dmin`` is the direction of ``gmin``; on a
-tie the lower direction wins. The green estimator follows from ``dmin``:
+Gradients are 15-bit unsigned values. ``dmin`` is the direction of the
+smallest of the D gradients, and on a tie the lower direction wins. The green estimator follows from ``dmin``:
 horizontal for directions 0, 4 and 7, vertical for 1, 5 and 6, and the average
 of all four neighbours for 2 and 3.
 
@@ -161,10 +160,15 @@ quads that hold the center::
 E is a 16-bit value, and zero in a flat field of any color. Note that a
 one-pixel gray checkerboard is sampled exactly like a flat colored field, so
 no detector that works on the raw samples can tell the two apart. Gradient
-disagreement is high when no direction stands out: ``gmin`` is then large and
-close to ``gmax``. The score and the mask are::
+disagreement is high when no direction stands out: the smallest gradient is
+then large and close to the largest. The detector ranks only the same-color
+directions 0 to 3 (or the first D, where D is under 4), into ``smin`` and
+``smax``, because the quad sums of directions 4 to 7 cancel the very pattern
+near the sampling frequency that it looks for. With all eight directions the
+score of every textured area fell below that of a flat field. The score and
+the mask are::
 
-    score = (E >> 2) + gmin - (gmax - gmin)
+    score = (E >> 2) + smin - (smax - smin)
     mask  = clamp((score - moire_threshold) >> moire_shift, 0, 15)
 
 ``score`` is a signed 17-bit value. ``moire_threshold`` (12 bits, two's

@@ -1,8 +1,21 @@
 # Debayer engine reference model
 
+import re
 from dataclasses import dataclass
+from pathlib import Path
 
 import numpy as np
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "debayer_pkg.sv"
+
+
+def package_edge_directions():
+    # Take the sizing parameter from the RTL package, so the two never differ
+    found = re.search(r"EDGE_DIRECTIONS\s*=\s*(\d+)\s*;", PACKAGE.read_text())
+    if not found:
+        raise ValueError(f"no EDGE_DIRECTIONS in {PACKAGE}")
+    return int(found.group(1))
+
 
 STRIPE = 512
 FIRST_OUT = 16
@@ -242,9 +255,11 @@ class Frame:
     planes: dict
 
 
-def run_frame(bayer, registers=None, edge_directions=4, outside=0):
+def run_frame(bayer, registers=None, edge_directions=None, outside=0):
     registers = registers or Registers()
     registers.check()
+    if edge_directions is None:
+        edge_directions = package_edge_directions()
     bayer = np.asarray(bayer, dtype=np.int64)
     height = bayer.shape[0]
     if bayer.shape != (height, STRIPE) or height < 8 or height % 4:
@@ -257,9 +272,11 @@ def run_frame(bayer, registers=None, edge_directions=4, outside=0):
 
     # Pick the direction and demosaic
     gradient = gradients(window, edge_directions)
-    gmin = gradient.min(axis=0)
-    gmax = gradient.max(axis=0)
     direction = gradient.argmin(axis=0)
+
+    # The detector ranks the same-color directions alone
+    gmin = gradient[:4].min(axis=0)
+    gmax = gradient[:4].max(axis=0)
     red, green, blue = demosaic(window, direction, registers.bayer_order)
     y0, cb, cr = to_ycbcr(red, green, blue)
 
@@ -302,5 +319,5 @@ def run_frame(bayer, registers=None, edge_directions=4, outside=0):
     return Frame(out[:, columns], planes)
 
 
-def run(frames, registers=None, edge_directions=4):
+def run(frames, registers=None, edge_directions=None):
     return [run_frame(frame, registers, edge_directions) for frame in frames]

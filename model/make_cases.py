@@ -198,7 +198,7 @@ def main():
     parser = argparse.ArgumentParser()
     default = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
     parser.add_argument("--out", type=pathlib.Path, default=default)
-    parser.add_argument("--edge-directions", type=int, default=4)
+    parser.add_argument("--edge-directions", type=int, default=model.package_edge_directions())
     arguments = parser.parse_args()
     directory = arguments.out
     directory.mkdir(parents=True, exist_ok=True)

@@ -108,8 +108,8 @@ class PixelModel:
             else:
                 gradient.append(sum(abs(quad(*a) - quad(*b))
                                     for a, b in model.QUAD_PAIRS[d - 4]) >> 2)
-        gmin, gmax = min(gradient), max(gradient)
-        dmin = gradient.index(gmin)
+        dmin = gradient.index(min(gradient))
+        gmin, gmax = min(gradient[:4]), max(gradient[:4])
 
         # Interpolate green, then red and blue
         x = w(0, 0)

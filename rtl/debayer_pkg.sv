@@ -3,7 +3,7 @@
 package debayer_pkg;
 
   // Sizing parameter: edge directions of the demosaic and moire detector
-  localparam int EDGE_DIRECTIONS = 4;
+  localparam int EDGE_DIRECTIONS = 8;
 
   // Stripe geometry
   localparam int LINE_PIXELS = 512;

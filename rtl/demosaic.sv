@@ -150,6 +150,8 @@ module demosaic
   // Pick the lowest and highest, the lower direction on a tie
   logic [DIRECTIONS-1:0] lowest;
   logic [DIRECTIONS-1:0] highest;
+  logic [SAME_DIRECTIONS-1:0] same_lowest;
+  logic [SAME_DIRECTIONS-1:0] same_highest;
   logic [14:0] lowest_value;
   logic [14:0] highest_value;
   logic [2:0] estimator_hot;
@@ -169,13 +171,30 @@ module demosaic
       end
     end
 
+    // The detector ranks the same-color directions alone
+    same_lowest = '1;
+    same_highest = '1;
+    for (int high = 1; high < SAME_DIRECTIONS; high++) begin
+      for (int low = 0; low < high; low++) begin
+        if (not_above[high*(high-1)/2+low]) begin
+          same_lowest[high] = 1'b0;
+          same_highest[low] = 1'b0;
+        end else begin
+          same_lowest[low] = 1'b0;
+          same_highest[high] = 1'b0;
+        end
+      end
+    end
+
     lowest_value = '0;
     highest_value = '0;
     estimator_hot = '0;
     for (int direction = 0; direction < DIRECTIONS; direction++) begin
-      lowest_value = lowest_value | (lowest[direction] ? gradient_held[direction] : 15'd0);
-      highest_value = highest_value | (highest[direction] ? gradient_held[direction] : 15'd0);
       estimator_hot[ESTIMATOR[direction]] = estimator_hot[ESTIMATOR[direction]] | lowest[direction];
+    end
+    for (int direction = 0; direction < SAME_DIRECTIONS; direction++) begin
+      lowest_value = lowest_value | (same_lowest[direction] ? gradient_held[direction] : 15'd0);
+      highest_value = highest_value | (same_highest[direction] ? gradient_held[direction] : 15'd0);
     end
   end
 
