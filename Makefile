@@ -1,0 +1,130 @@
+# Debayer engine build
+
+ROOT := $(abspath .)
+NUM_CORES ?= 8
+BUILD = $(ROOT)/build/flow
+STAMPS = $(BUILD)/stamps
+DESIGN = debayer_engine
+SDC = constraints/debayer_engine.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+include tools/tools.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+RESULTS = $(BUILD)/results/sky130hd/$(DESIGN)/base
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL)
+PLACED_DEF = $(BUILD)/placed.def
+PLACED_NETLIST = $(BUILD)/placed.v
+
+.PHONY: all synth floorplan place cts ci ci-flow ci-eqcheck ci-early check-floorplan image congestion clean-flow FORCE
+
+all: cts
+
+# Stage hashes: a stage runs again only when the content of its inputs, or of an earlier stage's, changes
+# $(1) stage, $(2) earlier stage, $(3) input files
+define stage_hash
+$(STAMPS)/$(1).sha: FORCE $(if $(2),$(STAMPS)/$(2).sha)
+	@mkdir -p $(STAMPS)
+	@{ echo "$(sort $(3))"; cat $(if $(2),$(STAMPS)/$(2).sha) $(sort $(3)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+$(eval $(call stage_hash,synth,,$(RTL_FILES) $(SDC) tools/synth.tcl))
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha
+	@echo "synth: $(words $(RTL_FILES)) source files"
+	SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) SDC_FILE=$(SDC) \
+	  RTL_FILES="$(RTL_FILES)" TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
+	  $(SYNTH_CMD) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@cat $(BUILD)/synth/cell_count.txt
+	@touch $@
+
+synth: $(STAMPS)/synth.done
+
+# Netlist into the flow, with SRAM views whose address and mask pins take 0.5 ns in place of 0.04 ns
+$(eval $(call stage_hash,1_synth,synth,flow/config.mk))
+$(STAMPS)/1_synth.done: $(STAMPS)/1_synth.sha | $(STAMPS)/synth.done
+	@mkdir -p $(BUILD)/kit $(RESULTS)
+	for sram in $(SRAMS); do \
+	  sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(BUILD)/kit/$${sram}_TT_1p8V_25C.lib; \
+	done
+	cp $(BUILD)/synth/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth
+	@touch $@
+
+# Flow stages: $(1) stage, $(2) earlier stage, $(3) own inputs, $(4) further steps of the stock flow
+define flow_stage
+$(eval $(call stage_hash,$(1),$(2),$(3)))
+$(STAMPS)/$(1).done: $(STAMPS)/$(1).sha | $(STAMPS)/$(2).done
+	@echo "$(1): running"
+	@start=$$$$(date +%s); $(FLOW) do-$(1) $(4) > $(BUILD)/$(1).log 2>&1 || { tail -30 $(BUILD)/$(1).log; exit 1; }; \
+	  echo "$(1): done in $$$$(( $$$$(date +%s) - start )) s"
+	@touch $$@
+endef
+
+$(eval $(call flow_stage,2_1_floorplan,1_synth,flow/scan_swap.tcl))
+$(eval $(call flow_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/pins.tcl))
+$(eval $(call flow_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
+$(eval $(call flow_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call flow_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,))
+$(eval $(call flow_stage,3_2_place_iop,3_1_place_gp_skip_io,))
+$(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,flow/global_place_post.tcl flow/scan_stitch.tcl))
+$(eval $(call flow_stage,3_4_place_resized,3_3_place_gp,))
+$(eval $(call flow_stage,3_5_place_dp,3_4_place_resized,flow/post_place.tcl,do-3_place do-3_place.sdc))
+$(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/post_cts.tcl $(SDC) tools/tools.mk,do-4_cts))
+
+floorplan: $(STAMPS)/2_4_floorplan_pdn.done
+place: $(STAMPS)/3_5_place_dp.done
+cts: $(STAMPS)/4_1_cts.done
+
+# Placed layout as DEF and netlist, for the checks
+$(eval $(call stage_hash,export,3_5_place_dp,flow/export.tcl))
+$(STAMPS)/export.done: $(STAMPS)/export.sha | $(STAMPS)/3_5_place_dp.done
+	ODB=$(RESULTS)/3_5_place_dp.odb DEF=$(PLACED_DEF) NETLIST=$(PLACED_NETLIST) RESULTS_DIR=$(RESULTS) \
+	  $(PNR_CMD) flow/export.tcl > $(BUILD)/export.log 2>&1 || { tail -20 $(BUILD)/export.log; exit 1; }
+	@touch $@
+
+# Continuous integration
+ci-flow: $(STAMPS)/export.done
+	@for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode ODB=$(RESULTS)/3_5_place_dp.odb SDC_FILE=$(ROOT)/$(SDC) PROJECT_DIR=$(ROOT) \
+	    $(PNR_CMD) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1; \
+	  grep "^ci_checks:" $(BUILD)/ci_checks_$$mode.log; \
+	  grep -q "^ci_checks: pass ($$mode)" $(BUILD)/ci_checks_$$mode.log || exit 1; \
+	done
+
+ci-eqcheck: $(STAMPS)/export.done
+	DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(PLACED_NETLIST) STAGES=$(BUILD)/synth/stages \
+	  WORK=$(BUILD)/eqcheck NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
+
+ci-early: $(STAMPS)/export.done
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+check-floorplan: $(STAMPS)/export.done
+	DEF=$(PLACED_DEF) FINAL_DEF=$(ROOT)/build/flow/final/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
+	  $(PNR_CMD) scripts/check_floorplan.tcl
+
+ci: ci-flow ci-eqcheck ci-early check-floorplan
+
+# Layout picture of the placed design
+image: $(STAMPS)/export.done
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) PNG=$(BUILD)/placed.png \
+	  openroad -no_init -no_splash -exit flow/image.tcl
+
+# Global routes of the placed design, for its congestion
+congestion: $(STAMPS)/3_5_place_dp.done
+	ODB=$(RESULTS)/3_5_place_dp.odb REPORT=$(BUILD)/congestion.rpt \
+	  $(PNR_CMD) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1
+	@grep -i "overflow\|crowded\|congestion:" $(BUILD)/congestion.log | tail -4
+	python3 flow/congestion_map.py $(BUILD)/congestion.rpt $(BUILD)/congestion.png $(wordlist 3,4,$(shell grep "^export DIE_AREA" flow/config.mk | cut -d= -f2))
+
+clean-flow:
+	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
+
+FORCE:

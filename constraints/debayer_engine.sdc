@@ -1,0 +1,119 @@
+# Debayer engine constraints
+
+# Mode from sign-off: shift by name, any other functional
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode eq "shift"} {
+  set pix_period 40.0
+  set apb_period 40.0
+} else {
+  set mode func
+  set pix_period 12.121
+  set apb_period 20.0
+}
+
+source /opt/signoff/sdc.tcl
+
+# Pixel clock
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
+
+# APB clock
+create_clock -name apb_clk -period $apb_period [get_ports apb_pclk]
+
+# Propagate once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Uncertainty
+set_clock_uncertainty -setup 0.36 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# OCV derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAMs have only a typical view, so they get twice the derate
+foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Shift mode controls
+if {$mode eq "shift"} {
+  # Every flop shifts and every clock gate is open while scan_en is held high
+  set_case_analysis 1 [get_ports scan_en]
+  # Test mode bypasses both reset synchronizers, so the tester owns the resets
+  set_case_analysis 1 [get_ports test_mode]
+  # The tester holds the pixel reset inactive for the whole shift
+  set_case_analysis 1 [get_ports pix_rst_n]
+  # The tester holds the APB reset inactive for the whole shift
+  set_case_analysis 1 [get_ports apb_presetn]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# The SRAM Liberty limits its address and mask pins to 0.04 ns, which no cell meets at the slow
+# corner. Sign-off holds those pins to this limit instead, the cell library's own 1.5 ns, while the
+# flow reads a copy of the SRAM views that gives them the 0.5 ns of the macro's other inputs.
+set_max_transition 1.5 [current_design]
+
+# Port budgets from the mean clock arrival
+set pix_arrival [at_mean_arrival pix_clk]
+set apb_arrival [at_mean_arrival apb_clk]
+
+if {$mode eq "func"} {
+  set input_budget 5.5
+  set output_budget 6.1
+} else {
+  set input_budget 8.0
+  set output_budget 8.0
+}
+
+# Pixel input from the splitter
+set pixel_inputs [get_ports {in_valid in_pixel[*] in_frame_start in_line_end in_frame_end}]
+set_input_delay {*}$pix_arrival -max $input_budget $pixel_inputs
+set_input_delay {*}$pix_arrival -min 0.0 $pixel_inputs
+
+# Pixel output to the merger
+set pixel_outputs [get_ports {out_valid out_red[*] out_green[*] out_blue[*] out_frame_start out_line_end out_frame_end}]
+set_output_delay {*}$pix_arrival -max $output_budget $pixel_outputs
+set_output_delay {*}$pix_arrival -min 0.0 $pixel_outputs
+
+# APB
+set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_arrival -max 8.0 $apb_inputs
+set_input_delay {*}$apb_arrival -min 0.0 $apb_inputs
+set_output_delay {*}$apb_arrival -max 8.0 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0.0 $apb_outputs
+
+# Pixel reset, test and scan
+set test_inputs [get_ports {pix_rst_n scan_en test_mode scan_in[*]}]
+set_input_delay {*}$pix_arrival -max 8.0 $test_inputs
+set_input_delay {*}$pix_arrival -min 0.0 $test_inputs
+set_output_delay {*}$pix_arrival -max 8.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$pix_arrival -min 0.0 [get_ports {scan_out[*]}]
+
+# Crossings between the asynchronous clocks
+if {$mode eq "func"} {
+  # The hold bank and the status word change only while the handshake is idle, and are read two
+  # synchronizer stages after the request, so one period of the capturing clock bounds each crossing.
+  # Scan and test inputs, timed against the pixel clock, reach the APB registers under this bound too.
+  set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks apb_clk] $apb_period
+  # The request and the held registers read by the pixel domain get one pixel period
+  set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks pix_clk] $pix_period
+  # The two edges have no fixed relation, so hold between the clocks is meaningless
+  set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks apb_clk]
+  # Likewise from the APB clock to the pixel clock
+  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks pix_clk]
+}

@@ -1,0 +1,59 @@
+# Debayer engine flow settings
+
+export DESIGN_NAME = debayer_engine
+export DESIGN_NICKNAME = debayer_engine
+export PLATFORM = sky130hd
+
+# Inputs
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+KIT_COPY = $(PROJECT_DIR)/build/flow/kit
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/debayer_engine.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/debayer_engine.sdc
+export DEBAYER_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+
+# SRAM views are copies whose address and mask pins take 0.5 ns in place of an unmeetable 0.04 ns
+SRAM_LIBS = $(KIT_COPY)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+            $(KIT_COPY)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# Outline: 3:2 core sized for 45% on the final database, from the growth measured on the trial tree
+export DIE_AREA = 0 0 2190.52 1468.80
+export CORE_AREA = 10.12 10.88 2180.40 1457.92
+
+# Floorplan
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MACRO_PLACE_HALO = 5 5
+
+# Edge channels are narrow at the west and east, so that the inner column channels get the width.
+# Those hold cells to 40% during global placement, which leaves room for the routes between SRAM rows.
+export MACRO_EDGE_X = 5
+export MACRO_EDGE_Y = 20
+export CHANNEL_DENSITY = 40
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
+export SCAN_CHAINS = 4
+export LOCKUP_LATCH = sky130_fd_sc_hd__dlxtn_1
+
+# Trial clock tree, repaired only after the SDC is read again with the tree's latencies
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15

@@ -1,0 +1,24 @@
+# Power grid
+
+# Connect cells and SRAMs to the two supplies
+add_global_connection -net VDD -pin_pattern {^VPWR$} -power
+add_global_connection -net VDD -pin_pattern {^VPB$}
+add_global_connection -net VDD -pin_pattern {^vccd1$}
+add_global_connection -net VSS -pin_pattern {^VGND$} -ground
+add_global_connection -net VSS -pin_pattern {^VNB$}
+add_global_connection -net VSS -pin_pattern {^vssd1$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid: met1 rails, met4 vertical straps, met5 horizontal straps with pins at their west and east ends
+define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
+add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
+add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+add_pdn_stripe -grid core_grid -layer met5 -width 3.2 -pitch 27.2 -offset 13.6
+add_pdn_connect -grid core_grid -layers {met1 met4}
+add_pdn_connect -grid core_grid -layers {met4 met5}
+
+# SRAMs: the met5 straps cross them and drop onto their met4 rings
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} \
+  -orient {R0 MX} -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_connect -grid sram_grid -layers {met4 met5}

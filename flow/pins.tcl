@@ -1,0 +1,49 @@
+# Pin placement by edge
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the inner channels from the SRAMs' placed edges
+set tops {}
+set bottoms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend tops [expr {[$box yMax] / double($dbu)}]
+    lappend bottoms [expr {[$box yMin] / double($dbu)}]
+  }
+}
+set bottoms [lsort -real -unique $bottoms]
+set tops [lsort -real -unique $tops]
+
+# Southern inner channel, between the south row's top and the middle row's bottom
+set south_row_top [lindex $tops 0]
+set middle_row_bottom [lindex [lsort -real [lmap y $bottoms { expr {$y > $south_row_top ? $y : [continue]} }]] 0]
+
+# Northern inner channel, between the middle row's top and the north row's bottom
+set north_row_bottom [lindex $bottoms end]
+set middle_row_top [lindex [lsort -real [lmap y $tops { expr {$y < $north_row_bottom ? $y : [continue]} }]] end]
+puts [format "pins: south channel %.1f-%.1f um, north channel %.1f-%.1f um" \
+  $south_row_top $middle_row_bottom $middle_row_top $north_row_bottom]
+
+# Pixel input on the west edge, at the southern inner channel
+set pixel_inputs [get_ports {in_valid in_pixel[*] in_frame_start in_line_end in_frame_end}]
+set_io_pin_constraint -pin_names $pixel_inputs -region [format "left:%.2f-%.2f" $south_row_top $middle_row_bottom]
+
+# Pixel output on the east edge, at the northern inner channel
+set pixel_outputs [get_ports {out_valid out_red[*] out_green[*] out_blue[*] out_frame_start out_line_end out_frame_end}]
+set_io_pin_constraint -pin_names $pixel_outputs -region [format "right:%.2f-%.2f" $middle_row_top $north_row_bottom]
+
+# Clocks, resets, APB, scan and test near the middle of the south edge
+set die [$block getDieArea]
+set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set south_ports [get_ports {pix_clk pix_rst_n apb_* scan_en test_mode scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$middle - 250.0}] [expr {$middle + 250.0}]]
+
+# Place, then fix the pins so that later steps keep them
+place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    $bpin setPlacementStatus FIRM
+  }
+}

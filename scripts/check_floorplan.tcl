@@ -1,0 +1,344 @@
+# Floorplan and scan check
+
+set failures 0
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "check_floorplan: pass  $text"
+  } else {
+    puts "check_floorplan: FAIL  $text"
+    incr failures
+  }
+}
+
+# Read the flow's settings
+set settings [dict create]
+set config [open $::env(CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} { dict set settings $name $value }
+}
+close $config
+foreach name {CORE_AREA DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MACRO_PLACE_HALO SCAN_CHAINS} {
+  if {![dict exists $settings $name]} { error "check_floorplan: flow/config.mk sets no $name" }
+}
+
+# Read the layout
+read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+read_lef $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  read_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$sram.lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+puts "check_floorplan: [file tail $::env(DEF)], [llength [$block getInsts]] instances"
+
+# Outline from the settings, and the layout's own
+lassign [dict get $settings CORE_AREA] core_xl core_yl core_xh core_yh
+set core_width [expr {$core_xh - $core_xl}]
+set core_height [expr {$core_yh - $core_yl}]
+set ratio [expr {$core_width / $core_height}]
+check [expr {abs($ratio - 1.5) <= 0.015}] [format "core %.2f x %.2f um, aspect %.4f (3:2 within 1%%)" $core_width $core_height $ratio]
+set die [$block getDieArea]
+lassign [dict get $settings DIE_AREA] die_xl die_yl die_xh die_yh
+check [expr {abs([$die xMax] / $dbu - $die_xh) < 0.01 && abs([$die yMax] / $dbu - $die_yh) < 0.01}] \
+  [format "die %.2f x %.2f um as set" [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+
+# Macros in their planned places and orientations
+set plan {
+  u_luma_ram    {0 0 MX} u_pyramid_ram {0 1 MX} u_delay_ram3 {0 2 MX}
+  u_bayer_ram1  {1 0 R0} u_detail_ram  {1 1 R0} u_delay_ram2 {1 2 R0}
+  u_bayer_ram0  {2 0 R0} u_delay_ram0  {2 1 R0} u_delay_ram1 {2 2 R0}
+}
+set macros {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+  }
+}
+check [expr {[llength $macros] == 9}] "[llength $macros] SRAMs"
+set centre_x {}
+set centre_y {}
+foreach {wrapper place} $plan {
+  set found [lmap inst $macros { expr {[regexp "(^|\[./\])${wrapper}\[./\]u_macro\$" [$inst getName]] ? $inst : [continue]} }]
+  if {[llength $found] != 1} {
+    check 0 "$wrapper: [llength $found] SRAMs found"
+    continue
+  }
+  set inst [lindex $found 0]
+  lassign $place row column orientation
+  set box [$inst getBBox]
+  set top [expr {[$box yMax] / $dbu}]
+  set grid_offset [expr {fmod($top - 0.8 + 1e-6, 6.9)}]
+  check [expr {[$inst getOrient] eq $orientation}] "$wrapper orientation [$inst getOrient], planned $orientation"
+  check [expr {[$inst isFixed]}] "$wrapper fixed ([$inst getPlacementStatus])"
+  check [expr {$grid_offset < 0.01 || $grid_offset > 6.89}] [format "%s top edge %.2f um, 0.8 um above a multiple of 6.9 um" $wrapper $top]
+  check [expr {[$box xMin] / $dbu >= $core_xl && [$box yMin] / $dbu >= $core_yl && [$box xMax] / $dbu <= $core_xh && $top <= $core_yh}] "$wrapper inside the core"
+  dict set centre_x $column $wrapper [expr {[$box xCenter] / $dbu}]
+  dict set centre_y $row $wrapper [expr {[$box yCenter] / $dbu}]
+}
+
+# Rows run north to south and columns west to east
+foreach {a b} {0 1 1 2} {
+  if {[dict exists $centre_y $a] && [dict exists $centre_y $b]} {
+    check [expr {[tcl::mathfunc::min {*}[dict values [dict get $centre_y $a]]] > [tcl::mathfunc::max {*}[dict values [dict get $centre_y $b]]]}] "SRAM row $a lies north of row $b"
+  }
+  if {[dict exists $centre_x $a] && [dict exists $centre_x $b]} {
+    check [expr {[tcl::mathfunc::max {*}[dict values [dict get $centre_x $a]]] < [tcl::mathfunc::min {*}[dict values [dict get $centre_x $b]]]}] "SRAM column $a lies west of column $b"
+  }
+}
+
+# SRAMs apart by at least the routing channel
+set closest 1e9
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set a [[lindex $macros $i] getBBox]
+    set b [[lindex $macros $j] getBBox]
+    set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) / $dbu}]
+    set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) / $dbu}]
+    set closest [expr {min($closest, max($gap_x, $gap_y))}]
+  }
+}
+check [expr {$closest >= 60.0}] [format "SRAMs at least 60 um apart (closest %.1f um)" $closest]
+
+# Keep-outs: no cell within the halo of an SRAM
+lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
+set standard_area 0.0
+set intruders 0
+set flops {}
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set name [$master getName]
+  if {[regexp {__(fill|decap)_} $name]} continue
+  incr cells
+  set standard_area [expr {$standard_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[regexp {__s?df} $name]} { lappend flops $inst }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo_x * $dbu && [$box xMin] < [$keep xMax] + $halo_x * $dbu &&
+        [$box yMax] > [$keep yMin] - $halo_y * $dbu && [$box yMin] < [$keep yMax] + $halo_y * $dbu} {
+      incr intruders
+      if {$intruders <= 5} { puts "check_floorplan: [$inst getName] within the keep-out of [$macro getName]" }
+    }
+  }
+}
+check [expr {$intruders == 0}] "no cell within $halo_x x $halo_y um of an SRAM ($intruders found)"
+
+# Utilization: cells with taps, without fill and decap, over the core less the SRAMs
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set utilization [expr {100.0 * $standard_area / $free_area}]
+check [expr {$utilization >= 36.0 && $utilization <= 45.0}] [format "placed utilization %.1f%% (36 to 45%%, leaving room for the tree and repair)" $utilization]
+puts [format "check_floorplan: %d cells, %.0f um2 of cells, %.0f um2 free" $cells $standard_area $free_area]
+
+# Final utilization, from the final database's DEF where there is one
+if {[info exists ::env(FINAL_DEF)] && [file exists $::env(FINAL_DEF)]} {
+  set final_area 0.0
+  set final [open $::env(FINAL_DEF)]
+  set in_components 0
+  while {[gets $final line] >= 0} {
+    if {[regexp {^COMPONENTS} $line]} { set in_components 1; continue }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL" || [$master isBlock] || [regexp {__(fill|decap)_} $master_name]} continue
+      set final_area [expr {$final_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  close $final
+  set final_utilization [expr {100.0 * $final_area / $free_area}]
+  check [expr {$final_utilization >= 44.0 && $final_utilization <= 46.0}] [format "final utilization %.1f%% (45%% within 1)" $final_utilization]
+} else {
+  puts "check_floorplan: no final database yet, so the final utilization is not checked"
+}
+
+# Pin edges and heights
+proc pin_box {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} { return {} }
+  return [[lindex [$bterm getBPins] 0] getBBox]
+}
+set south_top [tcl::mathfunc::min {*}[lmap m $macros { expr {[[$m getBBox] yMax] / $dbu} }]]
+set middle_bottom [tcl::mathfunc::min {*}[lmap m $macros { expr {[[$m getBBox] yMin] / $dbu > $south_top ? [[$m getBBox] yMin] / $dbu : [continue]} }]]
+set north_bottom [tcl::mathfunc::max {*}[lmap m $macros { expr {[[$m getBBox] yMin] / $dbu} }]]
+set middle_top [tcl::mathfunc::max {*}[lmap m $macros { expr {[[$m getBBox] yMax] / $dbu < $north_bottom ? [[$m getBBox] yMax] / $dbu : [continue]} }]]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set wrong {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [pin_box $block $name]
+  if {$box eq ""} { lappend wrong "$name unplaced"; continue }
+  set x [expr {[$box xCenter] / $dbu}]
+  set y [expr {[$box yCenter] / $dbu}]
+  if {[string match in_* $name]} {
+    set ok [expr {[$box xMin] == [$die xMin] && $y >= $south_top && $y <= $middle_bottom}]
+  } elseif {[string match out_* $name]} {
+    set ok [expr {[$box xMax] == [$die xMax] && $y >= $middle_top && $y <= $north_bottom}]
+  } else {
+    set ok [expr {[$box yMin] == [$die yMin] && abs($x - $middle_x) <= 300.0}]
+  }
+  if {!$ok} { lappend wrong [format "%s at %.1f %.1f" $name $x $y] }
+}
+check [expr {![llength $wrong]}] "pins: input west in the south channel, output east in the north channel, the rest mid-south ([llength $wrong] misplaced)"
+foreach item [lrange $wrong 0 4] { puts "check_floorplan: pin $item" }
+
+# Routing layers
+set top_signal [dict get $settings MAX_ROUTING_LAYER]
+check [expr {[dict get $settings MIN_ROUTING_LAYER] eq "met1" && $top_signal eq "met4"}] "signal routing met1 to $top_signal in the settings"
+set high_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > 4} { incr high_pins }
+    }
+  }
+}
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} { incr high_wires; break }
+  }
+}
+check [expr {$high_pins == 0 && $high_wires == 0}] "no signal pin or wire above met4 ($high_pins pins, $high_wires nets)"
+
+# Clock port behind a clock pin, and the driver of a net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [list inst $iterm] } }
+  foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm] } }
+  return {}
+}
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind term
+    if {$kind eq "port"} { return [$term getName] }
+    if {$kind ne "inst"} break
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master] || [regexp {__(inv|clkinv|clkinvlp)_\d+$} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return {}
+}
+proc first_stage {inst} {
+  set domain [clock_port [[$inst findITerm CLK] getNet]]
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind term
+    if {$kind ne "inst"} { return [expr {$kind eq "port"}] }
+    set driver [$term getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match *__conb_* $master]} { return 1 }
+    if {[regexp {__s?df} $master]} { return [expr {[clock_port [[$driver findITerm CLK] getNet]] ne $domain}] }
+    if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Next element of a chain from a net, through buffers and pairs of inverters: a scan input, a lockup
+# latch or a scan output
+proc chain_next {net} {
+  set found {}
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    set nets [lassign $nets item]
+    lassign $item net inverted
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && !$inverted} { lappend found [list port $bterm] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD" && !$inverted} {
+        lappend found [list flop $inst]
+      } elseif {[string match *__dlxtn_* $master] && $pin eq "D" && !$inverted} {
+        lappend found [list latch $inst]
+      } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} { lappend nets [list $out $inverted] }
+      } elseif {[regexp {__(inv|clkinv|clkinvlp)_\d+$} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend nets [list $out [expr {!$inverted}]] }
+      }
+    }
+  }
+  return $found
+}
+
+# Scan: every flop a scan flop, on balanced chains that cross clocks once through a latch
+set plain [lmap inst $flops { expr {[regexp {__df} [[$inst getMaster] getName]] ? $inst : [continue]} }]
+check [expr {![llength $plain]}] "every flop is a scan flop ([llength $plain] plain)"
+set chain_count [dict get $settings SCAN_CHAINS]
+check [expr {$chain_count == 4}] "four scan chains in the settings"
+set lengths {}
+set on_chains 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    check 0 "scan_in\[$chain\] drives a chain"
+    lappend lengths 0
+    continue
+  }
+  set net [$port getNet]
+  set length 0
+  set crossings 0
+  set latches 0
+  set domain {}
+  set last {}
+  set end {}
+  set broken {}
+  while {1} {
+    set next [chain_next $net]
+    if {[llength $next] != 1} {
+      set broken "[llength $next] successors after [expr {$last eq {} ? {scan_in} : [$last getName]}]"
+      break
+    }
+    lassign [lindex $next 0] kind object
+    if {$kind eq "port"} { set end [$object getName]; break }
+    if {$kind eq "latch"} {
+      incr latches
+      set net [[$object findITerm Q] getNet]
+      continue
+    }
+    set clock [clock_port [[$object findITerm CLK] getNet]]
+    if {$domain ne "" && $clock ne $domain} { incr crossings }
+    set domain $clock
+    set last $object
+    incr length
+    set net [[$object findITerm Q] getNet]
+    if {$length > 1000000} { set broken "loop"; break }
+  }
+  lappend lengths $length
+  incr on_chains $length
+  check [expr {$broken eq "" && $end eq "scan_out\[$chain\]"}] "chain $chain from scan_in\[$chain\] to [expr {$end eq {} ? $broken : $end}], $length flops"
+  check [expr {$crossings <= 1 && $latches == $crossings}] "chain $chain crosses clocks $crossings times through $latches lockup latches"
+  if {$last ne ""} {
+    check [expr {![first_stage $last]}] "chain $chain ends on [$last getName], no synchronizer's first stage"
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
+set spread [expr {$mean > 0 ? 100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean : 100.0}]
+check [expr {$spread <= 2.0}] [format "chains balanced within 2%% (lengths %s, spread %.2f%%)" $lengths $spread]
+check [expr {$on_chains == [llength $flops]}] "all [llength $flops] flops on the chains ($on_chains)"
+
+if {$failures} {
+  puts "check_floorplan: $failures failed"
+  exit 1
+}
+puts "check_floorplan: all passed"
