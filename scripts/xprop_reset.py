@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# Reset X-propagation check
+
+import argparse
+import json
+import os
+import shlex
+import signal
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "scripts/xprop_reset_tb.sv"
+
+
+class CheckError(Exception):
+    pass
+
+
+def say(text):
+    print(f"xprop_reset: {text}", flush=True)
+
+
+def run(arguments, log, work, timeout):
+    """Exit code of a command, killed with its children at the time-out."""
+    process = subprocess.Popen(arguments, stdout=log, stderr=subprocess.STDOUT, cwd=work, start_new_session=True)
+    try:
+        return process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        raise CheckError(f"simulation timed out after {timeout} s")
+
+
+def rtl_sources(replacements):
+    design = json.loads((ROOT / "design.json").read_text())
+    sources = [ROOT / name for name in design["files"]] + sorted((ROOT / "tb/models").glob("*.v"))
+    for original, copy in replacements.items():
+        if original not in sources:
+            raise CheckError(f"{original} is not a source of the design")
+        sources[sources.index(original)] = copy
+        say(f"using {copy} in place of {original.relative_to(ROOT)}")
+    return sources, []
+
+
+def netlist_sources(netlist):
+    cells = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
+    # Take only the memories from tb/models, because its clock gate model would clash with the cell library's
+    sources = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v",
+               ROOT / "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+               ROOT / "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", netlist]
+    return sources, ["+define+FUNCTIONAL", "+define+UNIT_DELAY=#0"]
+
+
+def simulate(label, sources, defines, work, timeout):
+    command = os.environ.get("SIM_CMD", "").strip()
+    if not command:
+        raise CheckError("SIM_CMD is not set (the simulator command that compiles and runs, from tools/tools.mk)")
+    sources = sources + [BENCH]
+    for source in sources:
+        if not source.is_file():
+            raise CheckError(f"{label}: missing {source}")
+    work.mkdir(parents=True, exist_ok=True)
+    file_list = work / "files.f"
+    file_list.write_text("".join(f"{line}\n" for line in defines + [str(source) for source in sources]))
+    log_path = work / "sim.log"
+    say(f"{label}: simulating {len(sources)} files, log in {log_path}")
+    with open(log_path, "w") as log:
+        returncode = run(shlex.split(command) + ["-f", str(file_list), "--top", "xprop_reset_tb"], log, work, timeout)
+    lines = log_path.read_text(errors="replace").splitlines()
+    for line in lines:
+        if "xprop_reset_tb:" in line:
+            say(f"{label}: {line[line.index('xprop_reset_tb:') + len('xprop_reset_tb:'):].strip()}")
+    passed = any(line.startswith("xprop_reset_tb: PASS") for line in lines)
+    if returncode != 0 or not passed:
+        if not any("xprop_reset_tb: FAIL" in line for line in lines):
+            print("\n".join(lines[-20:]))
+        raise CheckError(f"{label}: {'unknown outputs' if returncode else 'no result line'}, "
+                         f"simulator exit {returncode}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Four-state run through both resets; no control output may be unknown.")
+    parser.add_argument("--netlist", type=Path, help="also run this netlist with the cell library's models")
+    parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
+                        help="simulate COPY in place of the design source SOURCE (a path from the project root)")
+    parser.add_argument("--work", type=Path, default=ROOT / "build/checks/xprop_reset")
+    parser.add_argument("--timeout", type=float, default=1800, help="seconds for each simulation")
+    arguments = parser.parse_args()
+
+    failures = []
+    runs = []
+    try:
+        replacements = {}
+        for item in arguments.replace:
+            original, _, copy = item.partition("=")
+            if not copy:
+                raise CheckError(f"--replace takes SOURCE=COPY, not {item}")
+            replacements[ROOT / original] = Path(copy).resolve()
+        runs.append(("rtl", *rtl_sources(replacements)))
+        if arguments.netlist:
+            if not arguments.netlist.is_file():
+                raise CheckError(f"no netlist {arguments.netlist}")
+            runs.append(("netlist", *netlist_sources(arguments.netlist.resolve())))
+    except (CheckError, OSError, KeyError, ValueError) as error:
+        say(f"FAIL: {error}")
+        return 1
+
+    # Run the RTL, then the netlist
+    for label, sources, defines in runs:
+        try:
+            simulate(label, sources, defines, arguments.work.resolve() / label, arguments.timeout)
+            say(f"{label}: pass")
+        except (CheckError, OSError) as error:
+            say(f"{label}: fail ({error})")
+            failures.append(label)
+
+    ran = ", ".join(label for label, _sources, _defines in runs)
+    if failures:
+        say(f"FAIL: unknown or unchecked outputs in {', '.join(failures)} (ran {ran})")
+        return 1
+    say(f"PASS: no control output unknown after reset (ran {ran})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

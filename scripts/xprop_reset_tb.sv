@@ -1,0 +1,148 @@
+// Reset X-propagation testbench
+
+`timescale 1ns / 1ps
+
+module xprop_reset_tb;
+
+  localparam real PIX_HALF_PERIOD_NS = 6.0605;
+  localparam real APB_HALF_PERIOD_NS = 10.0;
+  localparam real APB_FIRST_EDGE_NS = 7.3;
+  localparam int RESET_CLOCKS = 8;
+  localparam int SETTLE_CLOCKS = 8;
+  localparam int CHECK_CLOCKS = 64;
+
+  logic pix_clk = 1'b0;
+  logic apb_pclk = 1'b0;
+  logic pix_rst_n = 1'b1;
+  logic apb_presetn = 1'b1;
+  logic checking = 1'b0;
+  int unknown_samples = 0;
+  int samples = 0;
+
+  wire        out_valid;
+  wire [11:0] out_red;
+  wire [11:0] out_green;
+  wire [11:0] out_blue;
+  wire        out_frame_start;
+  wire        out_line_end;
+  wire        out_frame_end;
+  wire [31:0] apb_prdata;
+  wire        apb_pready;
+  wire        apb_pslverr;
+  wire [3:0]  scan_out;
+
+  // Functional mode with every input known and the bus idle
+  debayer_engine dut (
+    .pix_clk         (pix_clk),
+    .pix_rst_n       (pix_rst_n),
+    .in_valid        (1'b0),
+    .in_pixel        (12'd0),
+    .in_frame_start  (1'b0),
+    .in_line_end     (1'b0),
+    .in_frame_end    (1'b0),
+    .out_valid       (out_valid),
+    .out_red         (out_red),
+    .out_green       (out_green),
+    .out_blue        (out_blue),
+    .out_frame_start (out_frame_start),
+    .out_line_end    (out_line_end),
+    .out_frame_end   (out_frame_end),
+    .apb_pclk        (apb_pclk),
+    .apb_presetn     (apb_presetn),
+    .apb_psel        (1'b0),
+    .apb_penable     (1'b0),
+    .apb_pwrite      (1'b0),
+    .apb_paddr       (12'd0),
+    .apb_pwdata      (32'd0),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (4'd0),
+    .scan_out        (scan_out)
+  );
+
+  // Asynchronous clocks at their functional periods
+  always #(PIX_HALF_PERIOD_NS) pix_clk = ~pix_clk;
+
+  initial begin
+    #(APB_FIRST_EDGE_NS);
+    forever begin
+      apb_pclk = 1'b1;
+      #(APB_HALF_PERIOD_NS) apb_pclk = 1'b0;
+      #(APB_HALF_PERIOD_NS);
+    end
+  end
+
+  // Count unknown samples of each output
+  int unknown_count [string];
+  real first_unknown [string];
+
+  task automatic sample(string name, logic [31:0] value);
+    samples++;
+    if ($isunknown(value)) begin
+      unknown_samples++;
+      if (!unknown_count.exists(name)) begin
+        unknown_count[name] = 0;
+        first_unknown[name] = $realtime;
+        $display("xprop_reset_tb: %0.1f ns: %s is %0b", $realtime, name, value);
+      end
+      unknown_count[name]++;
+    end
+  endtask
+
+  always @(negedge pix_clk) begin
+    if (checking) begin
+      sample("out_valid", {31'd0, out_valid});
+      sample("out_frame_start", {31'd0, out_frame_start});
+      sample("out_line_end", {31'd0, out_line_end});
+      sample("out_frame_end", {31'd0, out_frame_end});
+      sample("scan_out", {28'd0, scan_out});
+    end
+  end
+
+  always @(negedge apb_pclk) begin
+    if (checking) begin
+      sample("apb_pready", {31'd0, apb_pready});
+      sample("apb_pslverr", {31'd0, apb_pslverr});
+      sample("apb_prdata", apb_prdata);
+    end
+  end
+
+  // Assert both resets, release them apart, wait, then watch the outputs
+  initial begin
+    repeat (3) @(posedge apb_pclk);
+    #3.1;
+    pix_rst_n = 1'b0;
+    apb_presetn = 1'b0;
+    $display("xprop_reset_tb: %0.1f ns: both resets asserted", $realtime);
+    repeat (RESET_CLOCKS) @(posedge apb_pclk);
+    #4.7 pix_rst_n = 1'b1;
+    $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
+    repeat (3) @(posedge apb_pclk);
+    #2.9 apb_presetn = 1'b1;
+    $display("xprop_reset_tb: %0.1f ns: apb_presetn released", $realtime);
+    repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
+    checking = 1'b1;
+    $display("xprop_reset_tb: %0.1f ns: checking %0d APB clocks", $realtime, CHECK_CLOCKS);
+    repeat (CHECK_CLOCKS) @(posedge apb_pclk);
+    checking = 1'b0;
+
+    $display("xprop_reset_tb: out_valid %b, out_frame_start %b, out_line_end %b, out_frame_end %b",
+             out_valid, out_frame_start, out_line_end, out_frame_end);
+    $display("xprop_reset_tb: apb_pready %b, apb_pslverr %b, apb_prdata %h, scan_out %b",
+             apb_pready, apb_pslverr, apb_prdata, scan_out);
+    $display("xprop_reset_tb: not checked: out_red %h, out_green %h, out_blue %h", out_red, out_green, out_blue);
+    foreach (unknown_count[name]) begin
+      $display("xprop_reset_tb: %s unknown in %0d samples from %0.1f ns", name, unknown_count[name], first_unknown[name]);
+    end
+    if (unknown_samples != 0) begin
+      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown", unknown_samples, samples);
+    end else begin
+      $display("xprop_reset_tb: PASS, %0d samples known", samples);
+    end
+    $finish;
+  end
+
+endmodule
