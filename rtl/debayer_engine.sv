@@ -41,6 +41,7 @@ module debayer_engine
   logic apb_rst_n_sync;
   logic pipe_clk;
   logic pipe_clock_enable;
+  logic pipe_reset_clock;
 
   // Stream from the frame control
   logic        stream_active;
@@ -115,9 +116,18 @@ module debayer_engine
     .rst_n_out (apb_rst_n_sync)
   );
 
-  // Stop the pipeline between frames. The clock also runs during reset, so
-  // that every stage sees a reset edge in simulation.
-  assign pipe_clock_enable = pipeline_busy | ~pix_rst_n_sync;
+  // Stop the pipeline between frames. The clock also runs for a cycle in
+  // reset, so that a two-state simulation that starts in reset still resets
+  // every stage; a flop keeps the reset off the gate's enable path.
+  always_ff @(posedge pix_clk or negedge pix_rst_n_sync) begin
+    if (!pix_rst_n_sync) begin
+      pipe_reset_clock <= 1'b1;
+    end else begin
+      pipe_reset_clock <= 1'b0;
+    end
+  end
+
+  assign pipe_clock_enable = pipeline_busy | pipe_reset_clock;
 
   clock_gate u_pipe_clock_gate (
     .clk         (pix_clk),

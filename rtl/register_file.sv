@@ -106,6 +106,7 @@ module register_file (
   logic [2:0]  hold_moire_shift;
 
   // Pixel domain state
+  logic        active_reset_clock;
   logic        commit_request_seen;
   logic        commit_ack;
   logic        take;
@@ -313,10 +314,19 @@ module register_file (
 
   assign take = frame_taken && commit_request_seen && !commit_ack;
 
-  // Clock the active bank during reset as well
+  // Clock the active bank once in reset as well
   // A two-state simulator that starts in reset sees no reset edge, and a
-  // stopped clock would then leave the bank at its initial value.
-  assign active_load = take || !pix_rst_n;
+  // stopped clock would then leave the bank at its initial value. The flop
+  // keeps the reset off the gate's enable path.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      active_reset_clock <= 1'b1;
+    end else begin
+      active_reset_clock <= 1'b0;
+    end
+  end
+
+  assign active_load = take || active_reset_clock;
 
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
@@ -349,7 +359,7 @@ module register_file (
       gain1 <= GAIN1_RESET;
       moire_threshold <= MOIRE_THRESHOLD_RESET;
       moire_shift <= MOIRE_SHIFT_RESET;
-    end else begin
+    end else if (take) begin
       bayer_order <= hold_bayer_order;
       mask_enable <= hold_mask_enable;
       core0 <= hold_core0;
