@@ -46,7 +46,10 @@
   "bench": {
     "top": "debayer_engine_tb",
     "files": [
+      "tb/debayer_tb_if.sv",
       "tb/debayer_tb_pkg.sv",
+      "tb/debayer_tb_bench.sv",
+      "tb/debayer_tb_runs.sv",
       "tb/debayer_engine_tb.sv"
     ],
     "inc": [],
@@ -55,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=frame_edges",
+      "+test=input_errors",
+      "+test=pixel_reset",
+      "+test=apb_reset",
+      "+test=reset_sweep",
+      "+test=bands",
+      "+test=mask",
+      "+test=random",
+      "+test=unity"
     ]
   },
   "spec": "doc/plan.rst",

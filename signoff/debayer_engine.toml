@@ -1,0 +1,67 @@
+include = "signoff/debayer_engine.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/debayer_engine.v"
+def = "build/flow/final/debayer_engine.def"
+gds = "build/flow/final/debayer_engine.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/debayer_engine.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/debayer_engine.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# Memories, simulated by the project's models of the kit macros
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# Crossings between the pixel and APB domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.commit_request", "u_register_file.commit_ack",
+        "u_register_file.status_request", "u_register_file.status_ack"]
+reason = "four-phase commit handshake and toggle status handshake, each bit through a two-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.hold_*", "u_register_file.status_hold"]
+reason = "held data: the hold bank changes only while the commit handshake is idle, the status word only while the status handshake waits, and each is sampled after its synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["pix_rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each asynchronous reset is released through its own two-stage reset_sync"
+
+# Scan is stitched in the layout; in functional use scan_en is 0 and scan_out is 0
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_out gates are added by the flow after synthesis"
+
+# The chain that crosses from the APB to the pixel domain passes one lockup latch
+[[allow]]
+what = "latch"
+names = ["scan_chain0_lockup"]
+reason = "lockup latch where scan chain 0 changes clock domain"
+
+# SRAM address and mask pins
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM Liberty sets 0.04 ns on these pins, which no cell meets at the slow corner; they are held to the SDC's limit"
+
+[power]
+workload = "test=workload"
