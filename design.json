@@ -68,7 +68,8 @@
       "+test=bands",
       "+test=mask",
       "+test=random",
-      "+test=unity"
+      "+test=unity",
+      "+test=tall"
     ]
   },
   "spec": "doc/plan.rst",

@@ -237,6 +237,11 @@ def main():
     (result,) = write_case(directory, "stripes", [stripes(12, 301)], model.Registers(), directions)
     require((result.planes["mask"][:, 16:496] == 15).mean() > 0.02, "stripes mask is not lit")
 
+    # A tall frame, whose height sets the upper bits of the row counts
+    registers = model.Registers(core0=3, gain0=28, core1=1, gain1=20)
+    write_case(directory, "tall", [natural(200, 501, 1, shift_rows=-90, shift_columns=24)],
+               registers, directions)
+
     # Random pixels and registers
     images, registers = random_case(8, 2, 401)
     print(f"  random registers: {registers}")

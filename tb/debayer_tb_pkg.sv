@@ -18,8 +18,8 @@ package debayer_tb_pkg;
 
   // Case files
   localparam int CONFIG_WORDS = 10;
-  localparam int MAX_CASE_PIXELS = 2 * 24 * LINE_PIXELS;
-  localparam int MAX_CASE_OUTPUTS = 2 * 24 * OUT_PIXELS;
+  localparam int MAX_CASE_PIXELS = 200 * LINE_PIXELS;
+  localparam int MAX_CASE_OUTPUTS = 200 * OUT_PIXELS;
 
   // Register map
   localparam logic [11:0] ADDR_CONTROL = 12'h000;

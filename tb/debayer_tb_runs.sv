@@ -39,6 +39,7 @@ package debayer_tb_runs_pkg;
         "mask": run_mask();
         "random": run_random();
         "unity": run_unity();
+        "tall": run_tall();
         default: fail($sformatf("no run is named %s", name));
       endcase
       wait_outputs();
@@ -769,6 +770,16 @@ package debayer_tb_runs_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // tall: a frame of 200 rows, whose height sets the upper bits of the row counts
+    task automatic run_tall();
+      bench_case tall;
+      load_case("tall");
+      tall = get_case("tall");
+      if (tall == null) return;
+      commit_set(tall.set, "tall");
+      stream_case(tall, 0);
+    endtask
+
     // unity: unity gains with the mask off
 
     task automatic run_unity();
