@@ -19,9 +19,9 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 PLACED_DEF = $(BUILD)/placed.def
 PLACED_NETLIST = $(BUILD)/placed.v
 
-.PHONY: all synth floorplan place cts ci ci-flow ci-eqcheck ci-early check-floorplan image congestion clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds clock-report layout-image ci ci-flow ci-eqcheck ci-early check-floorplan image congestion clean-flow FORCE
 
-all: cts
+all: gds
 
 # Stage hashes: a stage runs again only when the content of its inputs, or of an earlier stage's, changes
 # $(1) stage, $(2) earlier stage, $(3) input files
@@ -46,12 +46,15 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 
 synth: $(STAMPS)/synth.done
 
-# Netlist into the flow, with SRAM views whose address and mask pins take 0.5 ns in place of 0.04 ns
+# Netlist into the flow, with SRAM views whose address and mask pins take 0.5 ns in place of 0.04 ns,
+# and SRAM abstracts whose inputs carry a gate area, so that antenna repair protects them
 $(eval $(call stage_hash,1_synth,synth,flow/config.mk))
 $(STAMPS)/1_synth.done: $(STAMPS)/1_synth.sha | $(STAMPS)/synth.done
 	@mkdir -p $(BUILD)/kit $(RESULTS)
 	for sram in $(SRAMS); do \
 	  sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(BUILD)/kit/$${sram}_TT_1p8V_25C.lib; \
+	  sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$${sram}.lef > $(BUILD)/kit/$${sram}.lef; \
+	  grep -c ANTENNAGATEAREA $(BUILD)/kit/$${sram}.lef | grep -qv '^0$$' || exit 1; \
 	done
 	cp $(BUILD)/synth/$(DESIGN).v $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
@@ -77,11 +80,31 @@ $(eval $(call flow_stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,flow/global_place_post.tcl flow/scan_stitch.tcl))
 $(eval $(call flow_stage,3_4_place_resized,3_3_place_gp,))
 $(eval $(call flow_stage,3_5_place_dp,3_4_place_resized,flow/post_place.tcl,do-3_place do-3_place.sdc))
-$(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/post_cts.tcl $(SDC) tools/tools.mk,do-4_cts))
+$(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/pre_cts.tcl flow/post_cts.tcl $(SDC) tools/tools.mk,do-4_cts))
+
+$(eval $(call flow_stage,5_1_grt,4_1_cts,flow/pre_global_route.tcl flow/post_global_route.tcl tools/pre_global_route.tcl tools/tools.mk))
+$(eval $(call flow_stage,5_2_route,5_1_grt,tools/post_detail_route.tcl))
+$(eval $(call flow_stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
+$(eval $(call flow_stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call flow_stage,gds,6_1_fill,))
 
 floorplan: $(STAMPS)/2_4_floorplan_pdn.done
 place: $(STAMPS)/3_5_place_dp.done
 cts: $(STAMPS)/4_1_cts.done
+route: $(STAMPS)/5_3_fillcell.done
+gds: $(STAMPS)/final.done
+
+# Final layout where sign-off reads it: routed DEF, GDS, netlist and database
+FINAL = $(BUILD)/final
+$(eval $(call stage_hash,final,gds,))
+$(STAMPS)/final.done: $(STAMPS)/final.sha | $(STAMPS)/gds.done
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN).def
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN).v
+	cp $(RESULTS)/6_final.odb $(FINAL)/$(DESIGN).odb
+	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN).sdc
+	@touch $@
 
 # Placed layout as DEF and netlist, for the checks
 $(eval $(call stage_hash,export,3_5_place_dp,flow/export.tcl))
@@ -111,6 +134,18 @@ check-floorplan: $(STAMPS)/export.done
 	  $(PNR_CMD) scripts/check_floorplan.tcl
 
 ci: ci-flow ci-eqcheck ci-early check-floorplan
+
+# Pixel clock tree on the routed layout, at the slow and the typical corner
+clock-report: $(STAMPS)/final.done
+	@for corner in ss_100C_1v60 tt_025C_1v80; do \
+	  CORNER=$$corner PROJECT_DIR=$(ROOT) ODB=$(FINAL)/$(DESIGN).odb $(PNR_CMD) flow/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 || { tail -20 $(BUILD)/clock_report_$$corner.log; exit 1; }; \
+	  grep "^clock_report:" $(BUILD)/clock_report_$$corner.log; \
+	done
+
+# Picture of the routed layout
+layout-image: $(STAMPS)/final.done
+	QT_QPA_PLATFORM=offscreen DEF=$(FINAL)/$(DESIGN).def PNG=$(FINAL)/$(DESIGN).png \
+	  openroad -no_init -no_splash -exit flow/image.tcl
 
 # Layout picture of the placed design
 image: $(STAMPS)/export.done

@@ -1,12 +1,14 @@
 # Debayer engine constraints
 
-# Mode from sign-off: shift by name, any other functional
+# Mode from sign-off: shift by name, any other functional. The flow names no mode.
+set signoff_mode 1
 if {[info exists ::SIGNOFF_MODE]} {
   set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 } else {
   set mode func
+  set signoff_mode 0
 }
 if {$mode eq "shift"} {
   set pix_period 40.0
@@ -44,6 +46,15 @@ set_timing_derate -late 1.05 -net_delay
 foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Functional mode controls
+if {$mode eq "func" && $signoff_mode} {
+  # In functional use the chip holds scan_en low, so only the functional paths through the scan
+  # flops and clock gates are timed. The flow leaves scan_en free, so that shift paths get hold repair.
+  set_case_analysis 0 [get_ports scan_en]
+  # In functional use test_mode is low, so the reset synchronizers are not bypassed
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # Shift mode controls
@@ -103,6 +114,12 @@ set_input_delay {*}$pix_arrival -max 8.0 $test_inputs
 set_input_delay {*}$pix_arrival -min 0.0 $test_inputs
 set_output_delay {*}$pix_arrival -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$pix_arrival -min 0.0 [get_ports {scan_out[*]}]
+if {$mode eq "func" && !$signoff_mode} {
+  # Each scan_out is its chain's last flop gated by scan_en, so in functional use, where scan_en is
+  # low, the port only holds 0. The gate's scan_en input matters while shifting, which mode shift times.
+  # Sign-off holds scan_en low in this mode, so only the flow needs this.
+  set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
+}
 
 # Crossings between the asynchronous clocks
 if {$mode eq "func"} {

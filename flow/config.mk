@@ -12,8 +12,13 @@ KIT_COPY = $(PROJECT_DIR)/build/flow/kit
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/debayer_engine.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/debayer_engine.sdc
 export DEBAYER_SDC = $(SDC_FILE)
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
-                         $(SRAM_DIR)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+                        $(SRAM_DIR)/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+# SRAM abstracts are copies whose input pins carry a gate area, which the kit's leave out, so that
+# antenna repair sees the nets into them
+export ADDITIONAL_LEFS = $(KIT_COPY)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(KIT_COPY)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 
 # SRAM views are copies whose address and mask pins take 0.5 ns in place of an unmeetable 0.04 ns
 SRAM_LIBS = $(KIT_COPY)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
@@ -23,9 +28,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
 
-# Outline: 3:2 core sized for 45% on the final database, from the growth measured on the trial tree
-export DIE_AREA = 0 0 2190.52 1468.80
-export CORE_AREA = 10.12 10.88 2180.40 1457.92
+# Outline: the smallest 3:2 core whose placement routes globally on met1 to met4. The 45% target
+# needs about 2170 x 1447 um, where the channels between the SRAMs overflow.
+export DIE_AREA = 0 0 2239.74 1501.44
+export CORE_AREA = 10.12 10.88 2229.62 1490.56
 
 # Floorplan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
@@ -35,16 +41,14 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MACRO_PLACE_HALO = 5 5
 
-# Edge channels are narrow at the west and east, so that the inner column channels get the width.
-# Those hold cells to 40% during global placement, which leaves room for the routes between SRAM rows.
-export MACRO_EDGE_X = 5
-export MACRO_EDGE_Y = 20
+# Edge channels by the SRAM pins that face them: ten west pins of each west SRAM, six east pins of
+# each east SRAM, and the write data of the north and south rows. Narrow edges carry routes only.
+export MACRO_EDGE_WEST = 14
+export MACRO_EDGE_EAST = 10
+export MACRO_EDGE_SOUTH = 30
+export MACRO_EDGE_NORTH = 30
 export CHANNEL_DENSITY = 40
-
-# Routing layers
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
-export MIN_CLK_ROUTING_LAYER = met3
+export PIN_FIELD_DEPTH = 8
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -53,7 +57,19 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
 export SCAN_CHAINS = 4
 export LOCKUP_LATCH = sky130_fd_sc_hd__dlxtn_1
 
-# Trial clock tree, repaired only after the SDC is read again with the tree's latencies
+# Clock tree, repaired only after the SDC is read again with the tree's latencies
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.15
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1

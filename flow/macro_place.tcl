@@ -42,13 +42,17 @@ for {set row 0} {$row < 3} {incr row} {
   }
 }
 
-# Split the spare width and height between two inner channels each, after the edge channels
-set edge_x $::env(MACRO_EDGE_X)
-set edge_y $::env(MACRO_EDGE_Y)
-set channel_x [expr {($core_xh - $core_xl - [tcl::mathop::+ {*}$column_width] - 2.0 * $edge_x) / 2.0}]
-set channel_y [expr {($core_yh - $core_yl - [tcl::mathop::+ {*}$row_height] - 2.0 * $edge_y) / 2.0}]
-puts [format "macro_place: column channels %.1f um, row channels %.1f um, edges %.1f um and %.1f um" $channel_x $channel_y $edge_x $edge_y]
-if {$channel_x < 60.0 || $channel_y < 60.0} {
+# Give each edge channel its own width, and split the rest between the inner channels
+set edge_west $::env(MACRO_EDGE_WEST)
+set edge_east $::env(MACRO_EDGE_EAST)
+set edge_south $::env(MACRO_EDGE_SOUTH)
+set edge_north $::env(MACRO_EDGE_NORTH)
+set inner_x [expr {$core_xh - $core_xl - [tcl::mathop::+ {*}$column_width] - $edge_west - $edge_east}]
+set column_channels_x [list [expr {$inner_x / 2.0}] [expr {$inner_x / 2.0}]]
+set channel_y [expr {($core_yh - $core_yl - [tcl::mathop::+ {*}$row_height] - $edge_south - $edge_north) / 2.0}]
+puts [format "macro_place: column channels %.1f and %.1f um, row channels %.1f um, edges west %.1f east %.1f south %.1f north %.1f um" \
+  {*}$column_channels_x $channel_y $edge_west $edge_east $edge_south $edge_north]
+if {[tcl::mathfunc::min {*}$column_channels_x] < 60.0 || $channel_y < 60.0} {
   puts "macro_place: warning: channels under 60 um may not route between SRAMs"
 }
 
@@ -56,10 +60,11 @@ if {$channel_x < 60.0 || $channel_y < 60.0} {
 set site_width 0.46
 set top_pitch 6.9
 set top_offset 0.8
-set row_top [expr {$core_yh - $edge_y}]
+set row_top [expr {$core_yh - $edge_north}]
+set placed {}
 for {set row 0} {$row < 3} {incr row} {
   set orientation [lindex $grid $row 0]
-  set column_left [expr {$core_xl + $edge_x}]
+  set column_left [expr {$core_xl + $edge_west}]
   for {set column 0} {$column < 3} {incr column} {
     set inst [find_macro $block [lindex $grid $row [expr {$column + 1}]]]
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
@@ -68,25 +73,93 @@ for {set row 0} {$row < 3} {incr row} {
     # Centre a narrow macro in its column, leaving a pocket on either side
     set x [expr {$column_left + ([lindex $column_width $column] - $width) / 2.0}]
     set x [expr {round($x / $site_width) * $site_width}]
-    set top [expr {round(($row_top - $top_offset) / $top_pitch) * $top_pitch + $top_offset}]
+    set top [expr {floor(($row_top - $top_offset) / $top_pitch) * $top_pitch + $top_offset}]
     set y [expr {$top - $height}]
 
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
+    lappend placed $inst
     puts [format "macro_place: %-40s %s at %.2f %.2f" [$inst getName] $orientation $x $y]
-    set column_left [expr {$column_left + [lindex $column_width $column] + $channel_x}]
+    if {$column < 2} {
+      set column_left [expr {$column_left + [lindex $column_width $column] + [lindex $column_channels_x $column]}]
+    }
   }
   set row_top [expr {$row_top - [lindex $row_height $row] - $channel_y}]
 }
 
+set halo_x [lindex $::env(MACRO_PLACE_HALO) 0]
+set halo_y [lindex $::env(MACRO_PLACE_HALO) 1]
+
 # Leave room for routes in the inner column channels, which carry every net between the SRAM rows
-set row_bottom [expr {$core_yl + $edge_y}]
-set row_top [expr {$core_yh - $edge_y}]
-set column_left [expr {$core_xl + $edge_x}]
+set row_bottom [expr {$core_yl + $edge_south}]
+set row_top [expr {$core_yh - $edge_north}]
+set column_left [expr {$core_xl + $edge_west}]
+set column_channels {}
 for {set column 0} {$column < 2} {incr column} {
   set column_left [expr {$column_left + [lindex $column_width $column]}]
-  set region [list $column_left $row_bottom [expr {$column_left + $channel_x}] $row_top]
+  set region [list $column_left $row_bottom [expr {$column_left + [lindex $column_channels_x $column]}] $row_top]
+  lappend column_channels $region
   create_blockage -region $region -max_density $::env(CHANNEL_DENSITY)
   puts [format "macro_place: column channel %d at %.1f-%.1f um holds cells to %s%%" $column [lindex $region 0] [lindex $region 2] $::env(CHANNEL_DENSITY)]
-  set column_left [expr {$column_left + $channel_x}]
+  set column_left [expr {$column_left + [lindex $column_channels_x $column]}]
 }
+
+# Keep global placement off the pin fields and the channel mouths, so that the pins and the crossing
+# routes find free tracks. The blockages are soft, so legalization and repair may still use them.
+set depth $::env(PIN_FIELD_DEPTH)
+set soft 0
+foreach inst $placed {
+  set box [$inst getBBox]
+  set xl [expr {[$box xMin] / double($dbu)}]
+  set yl [expr {[$box yMin] / double($dbu)}]
+  set xh [expr {[$box xMax] / double($dbu)}]
+  set yh [expr {[$box yMax] / double($dbu)}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[regexp {^dout0} [$mterm getName]]} continue
+    set iterm [$inst findITerm [$mterm getName]]
+    if {[$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} continue
+    set px [expr {$px / double($dbu)}]
+    set py [expr {$py / double($dbu)}]
+    set distances [list [expr {$px - $xl}] west [expr {$xh - $px}] east [expr {$py - $yl}] south [expr {$yh - $py}] north]
+    set side [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+    dict lappend pin_fields [list $inst $side] [expr {$side in {west east} ? $py : $px}]
+  }
+}
+dict for {key positions} $pin_fields {
+  lassign $key inst side
+  set box [$inst getBBox]
+  set xl [expr {[$box xMin] / double($dbu)}]
+  set yl [expr {[$box yMin] / double($dbu)}]
+  set xh [expr {[$box xMax] / double($dbu)}]
+  set yh [expr {[$box yMax] / double($dbu)}]
+  set low [expr {[tcl::mathfunc::min {*}$positions] - 2.0}]
+  set high [expr {[tcl::mathfunc::max {*}$positions] + 2.0}]
+  switch $side {
+    west  { set region [list [expr {$xl - $halo_x - $depth}] $low [expr {$xl - $halo_x}] $high] }
+    east  { set region [list [expr {$xh + $halo_x}] $low [expr {$xh + $halo_x + $depth}] $high] }
+    south { set region [list $low [expr {$yl - $halo_y - $depth}] $high [expr {$yl - $halo_y}]] }
+    north { set region [list $low [expr {$yh + $halo_y}] $high [expr {$yh + $halo_y + $depth}]] }
+  }
+  lassign $region rxl ryl rxh ryh
+  set region [list [expr {max($rxl, $core_xl)}] [expr {max($ryl, $core_yl)}] [expr {min($rxh, $core_xh)}] [expr {min($ryh, $core_yh)}]]
+  if {[lindex $region 2] > [lindex $region 0] && [lindex $region 3] > [lindex $region 1]} {
+    create_blockage -region $region -soft
+    incr soft
+  }
+}
+
+# Channel mouths: where a column channel meets a row channel
+set row_top [expr {$core_yh - $edge_north}]
+for {set row 0} {$row < 2} {incr row} {
+  set row_top [expr {$row_top - [lindex $row_height $row]}]
+  foreach channel $column_channels {
+    lassign $channel cxl - cxh -
+    create_blockage -region [list $cxl [expr {$row_top - $channel_y}] $cxh $row_top] -soft
+    incr soft
+  }
+  set row_top [expr {$row_top - $channel_y}]
+}
+puts "macro_place: $soft soft blockages over pin fields and channel mouths"

@@ -26,13 +26,33 @@ set middle_row_top [lindex [lsort -real [lmap y $tops { expr {$y < $north_row_bo
 puts [format "pins: south channel %.1f-%.1f um, north channel %.1f-%.1f um" \
   $south_row_top $middle_row_bottom $middle_row_top $north_row_bottom]
 
-# Pixel input on the west edge, at the southern inner channel
-set pixel_inputs [get_ports {in_valid in_pixel[*] in_frame_start in_line_end in_frame_end}]
-set_io_pin_constraint -pin_names $pixel_inputs -region [format "left:%.2f-%.2f" $south_row_top $middle_row_bottom]
+# Spread a group of ports evenly over a stretch of one edge, in port order
+proc spread_pins {block ports edge low high} {
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set count [llength $ports]
+  set step [expr {($high - $low) / double($count)}]
+  set index 0
+  foreach port $ports {
+    set along [expr {$low + ($index + 0.5) * $step}]
+    switch $edge {
+      left  { set location [list [expr {[$die xMin] / double($dbu)}] $along] }
+      right { set location [list [expr {[$die xMax] / double($dbu)}] $along] }
+    }
+    place_pin -pin_name [get_full_name $port] -layer met3 -location $location -force_to_die_boundary
+    incr index
+  }
+  puts [format "pins: %d ports on the %s edge from %.1f to %.1f um, %.2f um apart" $count $edge $low $high $step]
+}
 
-# Pixel output on the east edge, at the northern inner channel
-set pixel_outputs [get_ports {out_valid out_red[*] out_green[*] out_blue[*] out_frame_start out_line_end out_frame_end}]
-set_io_pin_constraint -pin_names $pixel_outputs -region [format "right:%.2f-%.2f" $middle_row_top $north_row_bottom]
+# Pixel input on the west edge, spread over the southern inner channel
+set margin 4.0
+set pixel_inputs [get_ports {in_valid in_frame_start in_line_end in_frame_end in_pixel[*]}]
+spread_pins $block $pixel_inputs left [expr {$south_row_top + $margin}] [expr {$middle_row_bottom - $margin}]
+
+# Pixel output on the east edge, spread over the northern inner channel
+set pixel_outputs [get_ports {out_valid out_frame_start out_line_end out_frame_end out_red[*] out_green[*] out_blue[*]}]
+spread_pins $block $pixel_outputs right [expr {$middle_row_top + $margin}] [expr {$north_row_bottom - $margin}]
 
 # Clocks, resets, APB, scan and test near the middle of the south edge
 set die [$block getDieArea]

@@ -1,14 +1,41 @@
-# Timing with the trial tree
+# Timing with the clock tree
+
+# Give the pixel clock's trunk and branches, the nets that reach no register or SRAM, double width and
+# spacing on met3 and met4, for less resistance and less coupling over their length
+set block [ord::get_db_block]
+create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
+set trunk 0
+set nets [list [[$block findBTerm pix_clk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv|bufinv|sdlclkp)_\d+$} [[$inst getMaster] getName]]} {
+      set leaf 1
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { lappend nets [$term getNet] }
+    }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
+  }
+}
+puts "post_cts: $trunk pixel clock nets without registers take the trunk rule"
 
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 source $::env(DEBAYER_SDC)
 estimate_parasitics -placement
 
-# Late arrival of the pixel clock at one pin, at the slow corner
-proc clock_arrival {pin} {
+# Late arrival of a clock at one pin, at the slow corner
+proc clock_arrival {pin {clock pix_clk}} {
   with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_full_name $pin]]
-  if {[regexp {\(pix_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { return $late }
+  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} { return $late }
   return {}
 }
 
@@ -25,7 +52,10 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
 set report [open $::env(REPORTS_DIR)/clock_tree.rpt w]
 set latencies {}
 set missing 0
+set seen {}
 foreach pin [concat $sinks $macro_pins] {
+  if {[dict exists $seen [get_full_name $pin]]} continue
+  dict set seen [get_full_name $pin] 1
   set late [clock_arrival $pin]
   if {$late eq ""} { incr missing; continue }
   lappend latencies $late
@@ -51,6 +81,33 @@ puts [read $report]
 close $report
 
 report_clock_skew -clock pix_clk -corner slow
+
+# Delay the APB clock's root until its registers are clocked with the pixel clock's. Mode shift times
+# both clocks in phase, so the crossings between them would otherwise miss hold by the difference.
+proc mean_arrival {pins clock} {
+  set arrivals [lmap pin $pins { clock_arrival $pin $clock }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set apb_sinks [all_registers -clock apb_clk -clock_pins]
+set apb_mean [mean_arrival $apb_sinks apb_clk]
+set apb_port [get_ports apb_pclk]
+set apb_box [[lindex [[[ord::get_db_block] findBTerm apb_pclk] getBPins] 0] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set apb_location [list [expr {[$apb_box xMin] / double($dbu)}] [expr {[$apb_box yMax] / double($dbu)}]]
+set delays 0
+while {$apb_mean < $mean - 0.1 && $delays < 24} {
+  set root_net [get_nets -of_objects $apb_port]
+  set cell [expr {$mean - $apb_mean > 1.2 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+  insert_buffer -net $root_net -buffer_cell $cell \
+    -buffer_name apb_clock_delay -net_name apb_clock_delay -location [list [lindex $apb_location 0] [expr {[lindex $apb_location 1] + 10.0}]]
+  incr delays
+  estimate_parasitics -placement
+  set apb_mean [mean_arrival $apb_sinks apb_clk]
+}
+detailed_placement
+estimate_parasitics -placement
+set apb_mean [mean_arrival $apb_sinks apb_clk]
+puts [format "post_cts: %d delay cells at the APB clock root, mean arrival %.3f ns against %.3f ns of the pixel clock" $delays $apb_mean $mean]
 
 # Repair setup and hold against the tree, then legalize
 puts "post_cts: before repair"

@@ -1,5 +1,47 @@
 # Setup repair on the legal placement
 
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Feed the clock gates' test enables from their own buffer at the scan_en port. The gates sit near the
+# clock root, so their enable check leaves the least time, and the leaves of the scan_en tree come too late.
+set port [$block findBTerm scan_en]
+set port_net [$port getNet]
+set gate_net [odb::dbNet_create $block scan_en_clock_gates]
+set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_4] scan_en_clock_gate_buffer]
+[$buffer findITerm A] connect $port_net
+[$buffer findITerm X] connect $gate_net
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+$buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 4 * $dbu}]
+$buffer setPlacementStatus PLACED
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SCE]
+  $enable disconnect
+  $enable connect $gate_net
+  incr gates
+}
+
+# Remove scan_en tree cells left without loads
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__(buf|inv|clkbuf|clkinv)_\d+$} [[$inst getMaster] getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    set net [$output getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+}
+global_connect
+puts "post_place: $gates clock gate test enables on their own scan_en buffer"
+
 # Repair setup under ideal clocks, so that the high-fanout scan enable and resets get real trees
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -136,6 +136,8 @@ puts "scan_stitch: $total scan flops, [dict size $groups] clock groups"
 # Cut into equal chains and stitch each
 set latch_master [$db findMaster $::env(LOCKUP_LATCH)]
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set gate_master [$db findMaster sky130_fd_sc_hd__and2_1]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set start 0
 set latches 0
 set open_outputs 0
@@ -164,9 +166,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $port connect $port_net
   }
+  # Keep the port buffers, which repair would otherwise take out
   set previous_net [odb::dbNet_create $block "scan_chain${chain}_in"]
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  add_buffer $block $buffer_master "scan_chain${chain}_in_buffer" $port_net $previous_net [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
+  set buffer [add_buffer $block $buffer_master "scan_chain${chain}_in_buffer" $port_net $previous_net [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]]
+  $buffer setDoNotTouch 1
   set previous {}
 
   foreach flop $flops {
@@ -209,10 +213,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       }
     }
   }
+  # Gate the scan output with scan_en, so that it stays low in functional use as the RTL has it
   set out_net [odb::dbNet_create $block "scan_chain${chain}_out"]
   $port connect $out_net
   set pin_box [[lindex [$port getBPins] 0] getBBox]
-  add_buffer $block $buffer_master "scan_chain${chain}_out_buffer" $previous_net $out_net [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
+  set gated_net [odb::dbNet_create $block "scan_chain${chain}_gated"]
+  set gate [odb::dbInst_create $block $gate_master "scan_chain${chain}_out_gate"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm X] connect $gated_net
+  $gate setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 4 * $dbu}]
+  $gate setPlacementStatus PLACED
+  set buffer [add_buffer $block $buffer_master "scan_chain${chain}_out_buffer" $gated_net $out_net [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]]
+  $buffer setDoNotTouch 1
   puts "scan_stitch: chain $chain, $length flops, from [[lindex $flops 0] getName] to [$last getName]"
 }
 
@@ -230,4 +243,4 @@ foreach inst [$block getInsts] {
 
 # Supply the new buffers and latches
 global_connect
-puts "scan_stitch: $chain_count chains, $latches lockup latches"
+puts "scan_stitch: $chain_count chains, $latches lockup latches, scan outputs gated by scan_en"

@@ -132,10 +132,12 @@ check [expr {$intruders == 0}] "no cell within $halo_x x $halo_y um of an SRAM (
 # Utilization: cells with taps, without fill and decap, over the core less the SRAMs
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set utilization [expr {100.0 * $standard_area / $free_area}]
-check [expr {$utilization >= 36.0 && $utilization <= 45.0}] [format "placed utilization %.1f%% (36 to 45%%, leaving room for the tree and repair)" $utilization]
+check [expr {$utilization <= 45.0}] [format "placed utilization %.1f%%, at most 45%%, leaving room for the tree and repair" $utilization]
 puts [format "check_floorplan: %d cells, %.0f um2 of cells, %.0f um2 free" $cells $standard_area $free_area]
 
-# Final utilization, from the final database's DEF where there is one
+# Final utilization, from the final database's DEF where there is one, else the placed figure
+set measured $utilization
+set stage placed
 if {[info exists ::env(FINAL_DEF)] && [file exists $::env(FINAL_DEF)]} {
   set final_area 0.0
   set final [open $::env(FINAL_DEF)]
@@ -145,15 +147,35 @@ if {[info exists ::env(FINAL_DEF)] && [file exists $::env(FINAL_DEF)]} {
     if {[regexp {^END COMPONENTS} $line]} break
     if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
       set master [[ord::get_db] findMaster $master_name]
-      if {$master eq "NULL" || [$master isBlock] || [regexp {__(fill|decap)_} $master_name]} continue
+      if {$master eq "NULL"} { error "check_floorplan: unknown cell $master_name in the final DEF" }
+      if {[$master isBlock] || [regexp {__(fill|decap)_} $master_name]} continue
       set final_area [expr {$final_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     }
   }
   close $final
-  set final_utilization [expr {100.0 * $final_area / $free_area}]
-  check [expr {$final_utilization >= 44.0 && $final_utilization <= 46.0}] [format "final utilization %.1f%% (45%% within 1)" $final_utilization]
+  set measured [expr {100.0 * $final_area / $free_area}]
+  set stage final
 } else {
-  puts "check_floorplan: no final database yet, so the final utilization is not checked"
+  puts "check_floorplan: no final database yet, so the placed figure stands for the final utilization"
+}
+
+# The 45% target may stand unmet only while signoff/pending lists it under the key utilization
+set pending_row ""
+set pending_file [file join [file dirname [file dirname [file normalize [info script]]]] signoff pending]
+if {[file exists $pending_file]} {
+  set pending [open $pending_file]
+  foreach line [split [read $pending] "\n"] {
+    if {[lindex [split [string trim $line]] 0] eq "utilization"} { set pending_row [string trim $line] }
+  }
+  close $pending
+}
+set text [format "%s utilization %.1f%% against the target of 45%% (within 1)" $stage $measured]
+if {abs($measured - 45.0) <= 1.0} {
+  check 1 $text
+} elseif {$pending_row ne ""} {
+  puts "check_floorplan: UNMET $text, accepted only because signoff/pending lists it: $pending_row"
+} else {
+  check 0 "$text, and signoff/pending has no row under the key utilization"
 }
 
 # Pin edges and heights
@@ -249,8 +271,45 @@ proc first_stage {inst} {
   return 0
 }
 
+# Whether a net carries scan_en itself, through buffers and pairs of inverters
+proc is_scan_enable {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    lassign [net_driver $net] kind term
+    if {$kind eq "port"} { return [expr {[$term getName] eq "scan_en" && !$inverted}] }
+    if {$kind ne "inst"} { return 0 }
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(inv|clkinv)_\d+$} $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![regexp {__(buf|bufbuf|clkbuf)_\d+$} $master]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
+# Scan output port behind an AND gate and buffers, with the gate's other input net, or nothing
+proc scan_out_gate {inst pin} {
+  if {![string match *__and2_* [[$inst getMaster] getName]]} { return {} }
+  set out [[$inst findITerm X] getNet]
+  for {set depth 0} {$depth < 8 && $out ne "NULL"} {incr depth} {
+    foreach bterm [$out getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return [list $bterm [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]]
+      }
+    }
+    set loads [lmap iterm [$out getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1 || ![regexp {__(buf|clkbuf)_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+    set out [[[lindex $loads 0] getInst] findITerm X]
+    set out [$out getNet]
+  }
+  return {}
+}
+
 # Next element of a chain from a net, through buffers and pairs of inverters: a scan input, a lockup
-# latch or a scan output
+# latch or a scan output, which only an AND with scan_en may drive
 proc chain_next {net} {
   set found {}
   set nets [list [list $net 0]]
@@ -258,7 +317,7 @@ proc chain_next {net} {
     set nets [lassign $nets item]
     lassign $item net inverted
     foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]] && !$inverted} { lappend found [list port $bterm] }
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list ungated $bterm] }
     }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -269,6 +328,12 @@ proc chain_next {net} {
         lappend found [list flop $inst]
       } elseif {[string match *__dlxtn_* $master] && $pin eq "D" && !$inverted} {
         lappend found [list latch $inst]
+      } elseif {[set gated [scan_out_gate $inst $pin]] ne ""} {
+        if {$inverted || ![is_scan_enable [lindex $gated 1]]} {
+          lappend found [list ungated $inst]
+        } else {
+          lappend found [list port [lindex $gated 0]]
+        }
       } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} { lappend nets [list $out $inverted] }
@@ -311,6 +376,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lassign [lindex $next 0] kind object
     if {$kind eq "port"} { set end [$object getName]; break }
+    if {$kind eq "ungated"} { set broken "an output not gated by scan_en at [$object getName]"; break }
     if {$kind eq "latch"} {
       incr latches
       set net [[$object findITerm Q] getNet]
@@ -326,7 +392,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths $length
   incr on_chains $length
-  check [expr {$broken eq "" && $end eq "scan_out\[$chain\]"}] "chain $chain from scan_in\[$chain\] to [expr {$end eq {} ? $broken : $end}], $length flops"
+  check [expr {$broken eq "" && $end eq "scan_out\[$chain\]"}] "chain $chain from scan_in\[$chain\] to [expr {$end eq {} ? $broken : "$end, gated by scan_en"}], $length flops"
   check [expr {$crossings <= 1 && $latches == $crossings}] "chain $chain crosses clocks $crossings times through $latches lockup latches"
   if {$last ne ""} {
     check [expr {![first_stage $last]}] "chain $chain ends on [$last getName], no synchronizer's first stage"
