@@ -1,11 +1,15 @@
-include = "signoff/debayer_engine.limits.toml"
+include = ["signoff/debayer_engine.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
-[files]
+[vars]
+final = "build/flow/final"
 synth = "build/flow/synth/debayer_engine.v"
-def = "build/flow/final/debayer_engine.def"
-gds = "build/flow/final/debayer_engine.gds"
+
+[files]
+synth = "$synth"
+def = "$final/debayer_engine.def"
+gds = "$final/debayer_engine.gds"
 
 # Modes
 [[mode]]
@@ -18,13 +22,16 @@ name = "shift"
 sdc = ["constraints/debayer_engine.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
-# Memories, simulated by the project's models of the kit macros
+# Memories, simulated by the project's models of the kit macros, with the run-time copies of their
+# abstracts that give their inputs a gate area for the antenna rules
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # Crossings between the pixel and APB domains
@@ -65,3 +72,11 @@ reason = "the SRAM Liberty sets 0.04 ns on these pins, which no cell meets at th
 
 [power]
 workload = "test=workload"
+
+# Inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
+         "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]",
+         "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word accesses ignore address bits 1 and 0, and no register has a field above bit 15"
