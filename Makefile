@@ -163,3 +163,31 @@ clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
 
 FORCE:
+
+# Hand-off views of the routed layout, with each timing corner in a session of its own. They read
+# the final database as it stands, so that asking for views never starts the layout again.
+VIEWS = $(ROOT)/build/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_ENV = PROJECT_DIR=$(ROOT) VIEWS=$(VIEWS) ODB=$(FINAL)/$(DESIGN).odb
+
+.PHONY: views
+views: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/work
+	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(VIEWS)/
+	@for corner in $(VIEW_CORNERS); do \
+	  log=$(VIEWS)/work/timing_view_$$corner.log; \
+	  $(VIEW_ENV) CORNER=$$corner $(PNR_CMD) flow/timing_view.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^timing_view:" $$log; \
+	done
+	@for mode in func shift; do \
+	  log=$(VIEWS)/work/mode_sdc_$$mode.log; \
+	  $(VIEW_ENV) SIGNOFF_MODE=$$mode $(PNR_CMD) flow/mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep "^mode_sdc:" $$log; \
+	done
+	@$(VIEW_ENV) $(PNR_CMD) flow/abstract.tcl > $(VIEWS)/work/abstract.log 2>&1 || { tail -20 $(VIEWS)/work/abstract.log; exit 1; }
+	@grep "^abstract:\|^pin_order:" $(VIEWS)/work/abstract.log
+	@! grep "^\[ERROR" $(VIEWS)/work/*.log
+	@VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 1 -exit flow/check_views.tcl \
+	  > $(VIEWS)/work/check_views.log 2>&1 || { grep "check_views\|ERROR" $(VIEWS)/work/check_views.log; exit 1; }
+	@grep "^check_views:" $(VIEWS)/work/check_views.log

@@ -17,14 +17,24 @@ Views
 file                                     contents
 ======================================== ====================================================
 ``debayer_engine.gds``                   layout, with the SRAM macros' own cells merged
-``debayer_engine.lef``                   abstract: outline, pins on met2 to met4, obstructions
-``debayer_engine_CORNER.lib``            timing model for ss_100C_1v60, tt_025C_1v80 and
-                                         ff_n40C_1v95, each written in a session of its own
+``debayer_engine.lef``                   abstract: outline, signal pins on met2 (south) and
+                                         met3 (west, east), supply pins ``VDD`` and ``VSS``
+                                         on the met5 straps, obstructions that leave met5
+                                         open between the straps
+``debayer_engine_CORNER.lib``            timing model of the functional mode for
+                                         ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+                                         (library ``debayer_engine_CORNER``), each
+                                         written in a session of its own
 ``debayer_engine.v``                     routed netlist, with the scan chains
-``debayer_engine_CORNER.spef``           parasitics at each corner's RC
-``debayer_engine.sdc``                   the constraints, with ``SIGNOFF_MODE`` set to
-                                         ``func`` or ``shift``
-``pin_order.csv``                        every pin, its edge and its position along the edge
+``debayer_engine_CORNER.spef``           parasitics at each corner's RC: max, nominal and
+                                         min rules for ss, tt and ff
+``debayer_engine_func.sdc``              functional constraints as read on the routed
+                                         block at the typical corner, with the port delays
+                                         counted from a register's clock pin
+``debayer_engine_shift.sdc``             the same for scan shift
+``pin_order.csv``                        every signal pin with its direction, edge,
+                                         position along the edge in um from the die's
+                                         south-west corner, and layer
 ======================================== ====================================================
 
 The timing views are written from constraints without the driving cell of
@@ -62,7 +72,7 @@ of ``pix_clk`` after the release, so that every engine takes the frame.
 Power
 -----
 
-The block has one supply pair, ``VPWR`` and ``VGND``, fed through the ends of
+The block has one supply pair, ``VDD`` and ``VSS``, fed through the ends of
 its met5 straps at the west and east edges of the core. Connect both ends.
 The block's own static drop is counted against the 3% limit at the slow
 corner, with each 512x32 memory taken at 6 mW and the 256x32 at 4 mW. The

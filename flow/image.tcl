@@ -8,5 +8,9 @@ foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_
 read_def $::env(DEF)
 
 # Draw cells, SRAMs and pins without the grid
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} $::env(PNG)
