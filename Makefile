@@ -133,7 +133,6 @@ check-floorplan: $(STAMPS)/export.done
 	DEF=$(PLACED_DEF) FINAL_DEF=$(ROOT)/build/flow/final/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
 	  $(PNR_CMD) scripts/check_floorplan.tcl
 
-ci: ci-flow ci-eqcheck ci-early check-floorplan
 
 # Pixel clock tree on the routed layout, at the slow and the typical corner
 clock-report: $(STAMPS)/final.done
@@ -191,3 +190,61 @@ views: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
 	@VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 1 -exit flow/check_views.tcl \
 	  > $(VIEWS)/work/check_views.log 2>&1 || { grep "check_views\|ERROR" $(VIEWS)/work/check_views.log; exit 1; }
 	@grep "^check_views:" $(VIEWS)/work/check_views.log
+
+# Project checks
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+CI_STEPS = model-check bench-check ci-flow ci-eqcheck ci-early check-floorplan check-scan check-xprop
+SIGNOFF_STEPS = signoff-run check-floorplan clock-report check-scan-final check-xprop netlist-bench
+
+.PHONY: cases model-check bench-check check-scan check-scan-final check-xprop netlist-bench signoff-run signoff
+
+# Test cases from the reference model
+cases:
+	python3 model/make_cases.py
+	python3 model/make_bench_cases.py
+
+model-check:
+	python3 model/test_model.py
+
+# Sign-off's checks that need only the sources
+bench-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
+
+check-scan: $(STAMPS)/export.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py $(PLACED_NETLIST) --work build/checks/scan_shift
+
+check-scan-final: $(STAMPS)/final.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py $(FINAL)/$(DESIGN).v --work build/checks/scan_shift_final
+
+check-xprop:
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --work build/checks/xprop_reset
+
+netlist-bench: $(STAMPS)/final.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
+
+# The whole sign-off of the routed layout, with its supply feed points written from that layout
+signoff-run: $(STAMPS)/final.done
+	python3 scripts/power_sources.py $(FINAL)/$(DESIGN).def signoff/power_sources.toml
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# Each step runs even when an earlier one fails, and the summary counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
