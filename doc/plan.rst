@@ -411,3 +411,85 @@ Clock gates (``clock_gate``, an sdlclkp cell with its test enable on
 registers between commits, the half- and quarter-resolution stages of the
 pyramid on the clocks and lines in which they have no sample, and the whole
 pipeline while no frame is in progress or flushing.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the nine memories in a 3 by 3 grid and
+the logic in the channels between them. Data flows west to east: pixels enter
+on the west edge at the height of the southern row channel, beside the Bayer
+memories, and leave on the east edge at the height of the northern row
+channel, beside the delay memories. The APB, clock, reset and scan pins sit
+near the middle of the south edge.
+
+========= ================= ================= ================= ===========
+row       west column       middle column     east column       orientation
+========= ================= ================= ================= ===========
+north     ``u_luma_ram``    ``u_pyramid_ram`` ``u_delay_ram3``  MX
+middle    ``u_bayer_ram1``  ``u_detail_ram``  ``u_delay_ram2``  R0
+south     ``u_bayer_ram0``  ``u_delay_ram0``  ``u_delay_ram1``  R0
+========= ================= ================= ================= ===========
+
+The orientations turn every read data pin (``dout1``) towards a row channel.
+The channels are shared out by the pins that face them: the west edge takes
+the address, select and clock pins of port 0 of the west memories, the east
+edge the address and select pins of port 1 of the east memories, and the
+north and south edges the write data of the outer rows. The memories' tops
+lie 0.8 um above a multiple of 6.9 um, which keeps their pins on the routing
+grid.
+
+Outline
+~~~~~~~
+
+The memories cover 2,467,020 um2. Synthesis gives 224,564 um2 of cells, and
+scan flops, taps, the clock tree and repair bring the final cell area to about
+320,000 um2. At 45% utilization over the core less the memories, the core
+would be about 3.14 mm2, or 2170 by 1447 um. That outline does not route: the
+macros take 2049 um of its 2170 um width, which leaves 121 um for two column
+channels and two edge channels, and global routing overflowed in each of
+three arrangements (run records r02 to r04). The core is therefore the
+smallest 3:2 outline that routes, 2219.50 by 1479.68 um (3.284 mm2), in a die
+of 2239.74 by 1501.44 um. It gives 36.0% utilization placed and 39.1% on the
+routed database, against the 45% that the specification asks for, which
+stays open.
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails, met4 vertical straps, and met5 horizontal straps of
+3.2 um every 27.2 um for each supply, which use less than a quarter of met5
+and leave the rest for the chip's routes over the block. The met5 straps
+cross the memories to their met4 rings. The supplies, ``VDD`` and ``VSS``,
+enter through both ends of every met5 strap at the west and east edges of
+the core, and the IR analysis takes those ends as its sources, with each
+512x32 memory at 6 mW and the 256x32 at 4 mW.
+
+Clock tree
+~~~~~~~~~~
+
+The pixel clock enters at the middle of the south edge. A trunk of large
+buffers, routed on met3 and met4 with double width and spacing, climbs the
+two column channels, and branches run along the row channels to the logic,
+the capture flops and the 18 clock pins of the memories. The targets are
+3.5 ns of insertion delay and 0.6 ns of skew at the slow corner, over every
+sink. Each clock gate behind the pipeline gate gets its own copy of that
+gate, so that no branch passes two gates in a row. The APB clock has its own
+tree near the south edge, whose root is delayed to the pixel clock's mean
+arrival, because mode ``shift`` times the two clocks together.
+
+Margins
+~~~~~~~
+
+========================================= =========================================================
+budget                                    derivation at the slow corner
+========================================= =========================================================
+input to first register                   12.121 - 5.5 - 0.36 ns, less setup
+last register to output                   12.121 - 6.1 - 0.36 ns, less clock to output
+APB in and out                            20 - 8 - 0.36 ns
+SRAM read to the capture flop             half a period, less the macro's derated clock to output
+register to register                      12.121 - 0.36 ns, less clock to output, setup, derates
+                                          and up to 0.5 ns of skew: about 9.7 ns, or eight cells
+========================================= =========================================================
+
+Figures that rest on the memories' timing are estimates, because the kit
+gives them a typical view only.
