@@ -89,6 +89,7 @@ def read_netlist(path, outputs):
     ports = {}
     instances = {}
     drivers = {}
+    aliases = {}
     for statement in statements(path.read_text(errors="replace")):
         head = statement[0]
         if head == "module":
@@ -108,7 +109,15 @@ def read_netlist(path, outputs):
         elif head in ("wire", "supply0", "supply1"):
             continue
         elif head == "assign":
-            raise CheckError(f"assign statements are not handled: {' '.join(statement)}")
+            # Take a plain connection of one net to another as an alias
+            if "=" not in statement:
+                raise CheckError(f"unparsed assign: {' '.join(statement)}")
+            split = statement.index("=")
+            target, source = net_name(statement[1:split]), net_name(statement[split + 1:])
+            if target is None or source is None:
+                raise CheckError(f"assign statements other than one net to another are not handled: "
+                                 f"{' '.join(statement)}")
+            aliases[target] = source
         elif len(statement) >= 4 and statement[2] == "(" and statement[-1] == ")":
             cell, name = statement[0], statement[1]
             if cell not in outputs:
@@ -138,6 +147,19 @@ def read_netlist(path, outputs):
             raise CheckError(f"unparsed statement: {' '.join(statement[:12])}")
     if module is None:
         raise CheckError("no module")
+
+    # Give each aliased net the driver of its source
+    for target, source in aliases.items():
+        for _ in range(len(aliases) + 1):
+            if source not in aliases:
+                break
+            source = aliases[source]
+        if source in drivers:
+            drivers[target] = drivers[source]
+        elif ports.get(source) == "input":
+            aliases[target] = source
+        else:
+            raise CheckError(f"assign of {target} from {source}, which has no driver")
     return module, ports, instances, drivers
 
 
@@ -180,6 +202,22 @@ def clock_port(net, ports, instances, drivers):
     return None, inverted
 
 
+def buffered_port(net, ports, instances, drivers):
+    """Input port behind a net, through buffers and pairs of inverters, or None."""
+    inverted = 0
+    for _ in range(64):
+        if ports.get(net) == "input":
+            return net if not inverted else None
+        if net not in drivers:
+            return None
+        cell, pins = instances[drivers[net][0]]
+        if kind_of(cell) not in ("buffer", "inverter"):
+            return None
+        inverted ^= int(kind_of(cell) == "inverter")
+        net = pins.get("A")
+    return None
+
+
 def trace_chain(chain, ports, instances, drivers):
     """Elements from scan_in to scan_out, found by walking back from scan_out."""
     net = f"scan_out[{chain}]"
@@ -217,6 +255,12 @@ def trace_chain(chain, ports, instances, drivers):
         elif kind in ("buffer", "inverter"):
             inverted ^= int(kind == "inverter")
             net, reached = pins.get("A"), f"{name}.A"
+        elif re.fullmatch(CELL_PREFIX + r"and2_\d+", cell) and "scan_en" in (
+                buffered_port(pins.get("A"), ports, instances, drivers),
+                buffered_port(pins.get("B"), ports, instances, drivers)):
+            # The gate that holds scan_out low in functional use
+            other = "B" if buffered_port(pins.get("A"), ports, instances, drivers) == "scan_en" else "A"
+            net, reached = pins.get(other), f"{name}.{other}"
         else:
             raise CheckError(f"chain {chain} is cut at {reached}: net {net} is driven by {cell} {name}.{pin}")
     elements.reverse()

@@ -14,14 +14,48 @@ module debayer_engine_tb;
 
   logic [3:0] scan_out;
 
+  // Inputs as the design sees them
+  logic        in_valid = 1'b0;
+  logic [11:0] in_pixel = '0;
+  logic        in_frame_start = 1'b0;
+  logic        in_line_end = 1'b0;
+  logic        in_frame_end = 1'b0;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+
+  // Pass the bench's inputs on half a nanosecond after each falling edge, from this module. A
+  // two-state simulator of a gate netlist may evaluate the logic behind the ports only at clock
+  // edges and on changes that it schedules itself, so the inputs never change on an edge and
+  // always change from a process of the top module.
+  always @(negedge bus.pix_clk) begin
+    #0.5;
+    in_valid <= bus.in_valid;
+    in_pixel <= bus.in_pixel;
+    in_frame_start <= bus.in_frame_start;
+    in_line_end <= bus.in_line_end;
+    in_frame_end <= bus.in_frame_end;
+  end
+
+  always @(negedge bus.apb_pclk) begin
+    #0.5;
+    apb_psel <= bus.apb_psel;
+    apb_penable <= bus.apb_penable;
+    apb_pwrite <= bus.apb_pwrite;
+    apb_paddr <= bus.apb_paddr;
+    apb_pwdata <= bus.apb_pwdata;
+  end
+
   debayer_engine dut (
     .pix_clk         (bus.pix_clk),
     .pix_rst_n       (bus.pix_rst_n),
-    .in_valid        (bus.in_valid),
-    .in_pixel        (bus.in_pixel),
-    .in_frame_start  (bus.in_frame_start),
-    .in_line_end     (bus.in_line_end),
-    .in_frame_end    (bus.in_frame_end),
+    .in_valid        (in_valid),
+    .in_pixel        (in_pixel),
+    .in_frame_start  (in_frame_start),
+    .in_line_end     (in_line_end),
+    .in_frame_end    (in_frame_end),
     .out_valid       (bus.out_valid),
     .out_red         (bus.out_red),
     .out_green       (bus.out_green),
@@ -31,11 +65,11 @@ module debayer_engine_tb;
     .out_frame_end   (bus.out_frame_end),
     .apb_pclk        (bus.apb_pclk),
     .apb_presetn     (bus.apb_presetn),
-    .apb_psel        (bus.apb_psel),
-    .apb_penable     (bus.apb_penable),
-    .apb_pwrite      (bus.apb_pwrite),
-    .apb_paddr       (bus.apb_paddr),
-    .apb_pwdata      (bus.apb_pwdata),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
     .apb_prdata      (bus.apb_prdata),
     .apb_pready      (bus.apb_pready),
     .apb_pslverr     (bus.apb_pslverr),
