@@ -60,21 +60,24 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The outline is sized for the final cell area, with the growth
        measured on a trial placement with scan and taps.
-     - floorplan check (placed and final utilization)
+     - floorplan check (placed and final utilization); the outline attempts
+       of run records r02 to r05. The 45% target stays open at 39.1%,
+       because with half the planned cells a 45% outline does not route.
    * - R6
      - The locked cell ceiling is twice the plan.
      - disputed
      - Not changed: the ceiling allows for synthesis settings, and the count
        is reported against the planned 37,000 cells.
-     - cell count in the README
+     - cell count in the README; sizing run r01 (18,764 cells at eight
+       directions, so the planned size is corrected)
    * - R7
      - The macros' pin edges were misstated, so read address bits and, in the
        outer columns, macro clock pins face the edge channels.
      - minor
      - Macros are placed by the real pin map, with edge channels and clock
        branches to every macro clock pin.
-     - floorplan check (orientations); trial clock tree report of every
-       macro clock pin
+     - floorplan check (orientations); ``make clock-report``, which gives
+       every macro clock pin's latency (run record r06)
    * - R8
      - The mask byte cannot be written on its own, because the byte also holds
        pixel bits 11 to 8.
@@ -99,12 +102,13 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The kit-update ECO names the two-cell replacements and lists the
        replaced instances in its frozen table.
-     - kit-update ECO run (not yet run)
+     - kit-update ECO run (not yet written)
    * - R12
      - The register-to-register budget left out skew.
      - minor
      - The budget is about 9.7 ns, or about eight cells at the slow corner.
-     - trial placement's worst paths
+     - trial placement's worst paths (run record r02: 17 and 19 cells,
+       +0.23 and +0.37 ns)
    * - S1
      - A frame start on the first clock after ``pix_rst_n`` rises is lost
        while the synchronizer still holds the reset, and with a start two or

@@ -493,3 +493,13 @@ register to register                      12.121 - 0.36 ns, less clock to output
 
 Figures that rest on the memories' timing are estimates, because the kit
 gives them a typical view only.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``f935be0``. Synthesis gives 18,764 cells with
+eight edge directions, against the 37,000 that were first planned, so the
+planned size is corrected to about 18,800 cells. The outline is frozen at a
+die of 2239.74 by 1501.44 um and a core of 2219.50 by 1479.68 um
+(3.284 mm2), which gives 39.1% utilization on the routed database. A later
+change to the RTL needs a reason from a report, a review or a failing test.
