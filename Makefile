@@ -19,7 +19,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 PLACED_DEF = $(BUILD)/placed.def
 PLACED_NETLIST = $(BUILD)/placed.v
 
-.PHONY: all synth floorplan place cts route gds clock-report layout-image ci ci-flow ci-eqcheck ci-early check-floorplan image congestion clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds clock-report layout-image ci ci-flow ci-equivalence ci-early check-floorplan image congestion clean-flow FORCE
 
 all: gds
 
@@ -122,9 +122,9 @@ ci-flow: $(STAMPS)/export.done
 	  grep -q "^ci_checks: pass ($$mode)" $(BUILD)/ci_checks_$$mode.log || exit 1; \
 	done
 
-ci-eqcheck: $(STAMPS)/export.done
+ci-equivalence: $(STAMPS)/export.done
 	DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(PLACED_NETLIST) STAGES=$(BUILD)/synth/stages \
-	  WORK=$(BUILD)/eqcheck NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
+	  WORK=$(BUILD)/equivalence NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
 
 ci-early: $(STAMPS)/export.done
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
@@ -194,7 +194,7 @@ views: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check ci-flow ci-eqcheck ci-early check-floorplan check-scan check-xprop
+CI_STEPS = model-check bench-check ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run check-floorplan clock-report check-scan-final check-xprop netlist-bench
 
 .PHONY: cases model-check bench-check check-scan check-scan-final check-xprop netlist-bench signoff-run signoff
