@@ -45,3 +45,29 @@ foreach pin $macro_pins {
   puts [format "clock_report: %-50s arrival %.3f ns, slew %.1f ps" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] [expr {1000.0 * [get_property $pin slew_max_rise]}]]
 }
+
+# Judge the targets at the slow corner: 3.5 ns of insertion delay and 0.6 ns of skew
+if {$corner eq "ss_100C_1v60"} {
+  set skew [expr {$latest - $earliest}]
+  set pending_row ""
+  set pending_file [file join $::env(PROJECT_DIR) signoff pending]
+  if {[file exists $pending_file]} {
+    set pending [open $pending_file]
+    foreach line [split [read $pending] "\n"] {
+      if {[lindex [split [string trim $line]] 0] eq "insertion_delay"} { set pending_row [string trim $line] }
+    }
+    close $pending
+  }
+  if {$skew > 0.6} {
+    puts [format "clock_report: FAIL skew %.3f ns over 0.6 ns" $skew]
+    exit 1
+  }
+  if {$latest <= 3.5} {
+    puts [format "clock_report: pass insertion %.3f ns, skew %.3f ns" $latest $skew]
+  } elseif {$pending_row ne ""} {
+    puts [format "clock_report: UNMET insertion %.3f ns over 3.5 ns, accepted only because signoff/pending lists it: %s" $latest $pending_row]
+  } else {
+    puts [format "clock_report: FAIL insertion %.3f ns over 3.5 ns" $latest]
+    exit 1
+  }
+}
