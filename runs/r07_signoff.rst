@@ -43,6 +43,52 @@ Diagnosis and fixes
   module, half a nanosecond after each falling edge, and every gate run
   passes.
 
+Final run
+---------
+
+With those fixes, the whole run on the routed database gave SIGNOFF PASS
+(``signoff run signoff/debayer_engine.toml -j 8 --record``, 27 minutes on
+eight threads, beside other runs). The verdict lines, in the order the checks
+finished:
+
+::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  PASS  design       14 of 14 items passed, 4 s
+  PASS  size         2 of 2 items passed, 12 s
+  PASS  structure    7 of 7 items passed, 33 s
+  PASS  bench        16 of 16 items passed, 93 s
+  PASS  grid         7 of 7 items passed, 133 s
+  PASS  crossings    5 of 5 items passed, 133 s
+  PASS  coverage     3 of 3 items passed, 144 s
+  PASS  antenna      1 of 1 items passed, 204 s
+  PASS  placement    4 of 4 items passed, 230 s
+  PASS  parasitics   3 of 3 items passed, 341 s
+  PASS  electrical   19 of 19 items passed, 342 s
+  PASS  slack        42 of 42 items passed, 345 s
+  PASS  corners      12 of 12 items passed, 348 s
+  PASS  macros       11 of 11 items passed, 396 s
+  PASS  routing      6 of 6 items passed, 507 s
+  PASS  exceptions   3 of 3 items passed, 550 s
+  PASS  constrained  19 of 19 items passed, 552 s
+  PASS  clocks       16 of 16 items passed, 554 s
+  PASS  sdc          21 of 21 items passed, 558 s
+  PASS  gatesim      24 of 24 items passed, 567 s
+  PASS  equiv        6 of 6 items passed, 590 s
+  PASS  power        4 of 4 items passed, 614 s
+  PASS  rtl          6 of 6 items passed, 695 s
+  PASS  ir           2 of 2 items passed, 730 s
+  PASS  mutants      2 of 2 items passed, 738 s
+  PASS  lvs          11 of 11 items passed, 1166 s
+  PASS  drc          3 of 3 items passed, 1584 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS debayer_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Figures
 -------
 
