@@ -17,12 +17,14 @@ r03         global route             2170 x 1447   -0.48    n/a      n/a      9,
 r04         global route             2170 x 1447   0.00     n/a      n/a      42,231 / 28,789  n/a   not read       not read
 r05         global route, 5 outlines 2170 x 1447   n/a      n/a      n/a      none at 544 rows n/a   n/a            36.1% placed at 544
                                      to 2268 x 1512                                                                rows
-r06         routed, GDS              2220 x 1480   -0.21    -0.36    +0.026   none             0     304,200        36.0% placed, 39.1%
+r06         routed, GDS              2220 x 1480   -0.21    -0.36    +0.026   none             0     307,539        36.0% placed, 39.1%
                                                                      (ff, shift)                                   final
-r07         whole sign-off           2220 x 1480   see r07  see r07  see r07  none             see   304,200        39.1%
-                                                                                               r07
+r07         whole sign-off, PASS     2220 x 1480   +0.100   0        +0.026   none             0     307,539        39.1%
+                                                                     (ff, shift)
 =========== ======================== ============= ======== ======== ======== ================ ===== ============== ======================
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
-``scripts/check_floorplan.tcl``, with taps in.
+``scripts/check_floorplan.tcl``, with taps in. The WNS of r06 is the slack-only
+run before sign-off's ``func`` mode held ``scan_en`` low; r07 is the same
+layout.
