@@ -136,10 +136,12 @@ check-floorplan: $(STAMPS)/export.done
 
 # Pixel clock tree on the routed layout, at the slow and the typical corner
 clock-report: $(STAMPS)/final.done
-	@for corner in ss_100C_1v60 tt_025C_1v80; do \
-	  CORNER=$$corner PROJECT_DIR=$(ROOT) ODB=$(FINAL)/$(DESIGN).odb $(PNR_CMD) flow/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 || { tail -20 $(BUILD)/clock_report_$$corner.log; exit 1; }; \
-	  grep "^clock_report:" $(BUILD)/clock_report_$$corner.log; \
-	done
+	@status=0; \
+	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	  CORNER=$$corner PROJECT_DIR=$(ROOT) ODB=$(FINAL)/$(DESIGN).odb $(PNR_CMD) flow/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_report:" $(BUILD)/clock_report_$$corner.log || tail -20 $(BUILD)/clock_report_$$corner.log; \
+	done; \
+	exit $$status
 
 # Picture of the routed layout
 layout-image: $(STAMPS)/final.done

@@ -21,6 +21,7 @@ r06         routed, GDS              2220 x 1480   -0.21    -0.36    +0.026   no
                                                                      (ff, shift)                                   final
 r07         whole sign-off, PASS     2220 x 1480   +0.100   0        +0.026   none             0     307,539        39.1%
                                                                      (ff, shift)
+r08         routed, trial copy       2220 x 1480   +0.212   0        +0.101   none             0     not read       not read
 =========== ======================== ============= ======== ======== ======== ================ ===== ============== ======================
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
