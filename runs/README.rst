@@ -6,23 +6,99 @@ slow corner (ss_100C_1v60) in mode ``func``; overflow is global routing of
 the placed design (tracks over 115% and gcell edges short of free tracks).
 Area is the standard-cell area, taps included, fill and decap left out.
 
-=========== ======================== ============= ======== ======== ======== ================ ===== ============== ======================
-record      stage reached            outline (um)  WNS (ns) TNS (ns) hold (ns) overflow         DRC   area (um2)     utilization
-=========== ======================== ============= ======== ======== ======== ================ ===== ============== ======================
-r01         synthesis, 2 to 8 dirs   none          n/a      n/a      n/a      n/a              n/a   162,144 to     n/a
-                                                                                                     222,473
-r02         trial tree               2170 x 1447   -1.30    -3.45    +0.15    10,074 / 4,596   n/a   224,564        43.1% placed, 44.6%
-                                                                                                     (synthesis)    after the tree
-r03         global route             2170 x 1447   -0.48    n/a      n/a      9,678 / 4,552    n/a   not read       not read
-r04         global route             2170 x 1447   0.00     n/a      n/a      42,231 / 28,789  n/a   not read       not read
-r05         global route, 5 outlines 2170 x 1447   n/a      n/a      n/a      none at 544 rows n/a   n/a            36.1% placed at 544
-                                     to 2268 x 1512                                                                rows
-r06         routed, GDS              2220 x 1480   -0.21    -0.36    +0.026   none             0     307,539        36.0% placed, 39.1%
-                                                                     (ff, shift)                                   final
-r07         whole sign-off, PASS     2220 x 1480   +0.100   0        +0.026   none             0     307,539        39.1%
-                                                                     (ff, shift)
-r08         routed, trial copy       2220 x 1480   +0.212   0        +0.101   none             0     not read       not read
-=========== ======================== ============= ======== ======== ======== ================ ===== ============== ======================
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - stage reached
+     - outline (um)
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - utilization
+   * - r01
+     - synthesis, 2 to 8 directions
+     - none
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 162,144 to 222,473
+     - n/a
+   * - r02
+     - trial tree
+     - 2170 x 1447
+     - -1.30
+     - -3.45
+     - +0.15
+     - 10,074 / 4,596
+     - n/a
+     - 224,564 (synthesis)
+     - 43.1% placed, 44.6% after the tree
+   * - r03
+     - global route
+     - 2170 x 1447
+     - -0.48
+     - n/a
+     - n/a
+     - 9,678 / 4,552
+     - n/a
+     - not read
+     - not read
+   * - r04
+     - global route
+     - 2170 x 1447
+     - 0.00
+     - n/a
+     - n/a
+     - 42,231 / 28,789
+     - n/a
+     - not read
+     - not read
+   * - r05
+     - global route, five outlines
+     - 2170 x 1447 to 2268 x 1512
+     - n/a
+     - n/a
+     - n/a
+     - none at 544 rows
+     - n/a
+     - n/a
+     - 36.1% placed at 544 rows
+   * - r06
+     - routed, GDS
+     - 2220 x 1480
+     - -0.21
+     - -0.36
+     - +0.026 (ff, shift)
+     - none
+     - 0
+     - 307,539
+     - 36.0% placed, 39.1% final
+   * - r07
+     - whole sign-off, PASS
+     - 2220 x 1480
+     - +0.100
+     - 0
+     - +0.026 (ff, shift)
+     - none
+     - 0
+     - 307,539
+     - 39.1%
+   * - r08
+     - routed, trial copy
+     - 2220 x 1480
+     - +0.212
+     - 0
+     - +0.101
+     - none
+     - 0
+     - not read
+     - not read
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of

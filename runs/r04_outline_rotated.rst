@@ -10,15 +10,15 @@ from west to east.
 Arrangement
 -----------
 
-====================== ================================= =============
-Column, west to east   SRAMs, south to north             Orientation
-====================== ================================= =============
-1                      ``u_bayer_ram0``, ``u_bayer_ram1`` R270
+====================== ==================================== ==============
+Column, west to east   SRAMs, south to north                Orientation
+====================== ==================================== ==============
+1                      ``u_bayer_ram0``, ``u_bayer_ram1``   R270
 2                      ``u_pyramid_ram``, ``u_detail_ram``, R0, R0, MX
                        ``u_luma_ram``
-3                      ``u_delay_ram0``, ``u_delay_ram1`` R270
-4                      ``u_delay_ram2``, ``u_delay_ram3`` R90
-====================== ================================= =============
+3                      ``u_delay_ram0``, ``u_delay_ram1``   R270
+4                      ``u_delay_ram2``, ``u_delay_ram3``   R90
+====================== ==================================== ==============
 
 The turns put each memory's read data (``dout1``) towards the logic that
 reads it, and the few address pins on the short faces. The five vertical
