@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had only the
+Before design work, the plan was read by reviewers who had only the
 requirements, the plan and the locked limits, and who worked concrete cases
 through it. A second review of the plan added case S1. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or

@@ -106,3 +106,10 @@ max = 544
 [[goal]]
 figure = "bench_latency_clocks"
 max = 3328
+
+# Outline at 45% utilization, from the frozen RTL: about 319,500 um2 of final cells and taps over 45%,
+# plus 2,467,020 um2 of SRAMs, gives a 3:2 core of about 2183 x 1455 um, and with 10 um core margins
+# a die of at most 3.254 mm2
+[[goal]]
+figure = "die_area_um2"
+max = 3254000
