@@ -255,6 +255,8 @@ module debayer_engine
   // Back
   luma_pyramid u_luma_pyramid (
     .clk              (pipe_clk),
+    .free_clk         (pix_clk),
+    .pipe_enable      (pipe_clock_enable),
     .rst_n            (pix_rst_n_sync),
     .scan_en          (scan_en),
     .front_active     (front_active),
@@ -288,6 +290,8 @@ module debayer_engine
 
   reconstruction u_reconstruction (
     .clk              (pipe_clk),
+    .free_clk         (pix_clk),
+    .pipe_enable      (pipe_clock_enable),
     .rst_n            (pix_rst_n_sync),
     .scan_en          (scan_en),
     .front_active     (front_active),

@@ -4,6 +4,8 @@ module luma_pyramid
   import debayer_pkg::*;
 (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               pipe_enable,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               front_active,
@@ -198,9 +200,11 @@ module luma_pyramid
   // Reduce luma to half resolution
   assign reduce_enable = reduce_line && in_span(line_clock, 10'd3, 10'd515);
 
+  // The band gates take the free-running clock with the pipeline enable folded in. Behind the
+  // pipeline gate their registers would sit a whole clock tree deeper than the rest.
   clock_gate u_reduce_gate (
-    .clk         (clk),
-    .enable      (reduce_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && reduce_enable),
     .test_enable (scan_en),
     .gated_clk   (reduce_clock)
   );
@@ -282,8 +286,8 @@ module luma_pyramid
   assign half_enable = quarter_line && !line_clock[0] && in_span(line_clock, 10'd6, 10'd524);
 
   clock_gate u_half_gate (
-    .clk         (clk),
-    .enable      (half_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && half_enable),
     .test_enable (scan_en),
     .gated_clk   (half_clock)
   );
@@ -315,8 +319,8 @@ module luma_pyramid
   assign previous_enable = quarter_line && (line_clock[1:0] == 2'b01) && in_span(line_clock, 10'd9, 10'd517);
 
   clock_gate u_previous_gate (
-    .clk         (clk),
-    .enable      (previous_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && previous_enable),
     .test_enable (scan_en),
     .gated_clk   (previous_clock)
   );
@@ -329,8 +333,8 @@ module luma_pyramid
   assign quarter_enable = quarter_line && (line_clock[1:0] == 2'b10) && in_span(line_clock, 10'd10, 10'd518);
 
   clock_gate u_quarter_gate (
-    .clk         (clk),
-    .enable      (quarter_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && quarter_enable),
     .test_enable (scan_en),
     .gated_clk   (quarter_clock)
   );
@@ -344,8 +348,8 @@ module luma_pyramid
   assign quarter_predecessor = first_quarter ? quarter_luma : quarter_previous;
 
   clock_gate u_coarse_gate (
-    .clk         (clk),
-    .enable      (coarse_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && coarse_enable),
     .test_enable (scan_en),
     .gated_clk   (coarse_clock)
   );
@@ -393,8 +397,8 @@ module luma_pyramid
   assign row_second = (output_phase == 2'd0) ? stored_even : stored_odd;
 
   clock_gate u_row_sum_gate (
-    .clk         (clk),
-    .enable      (row_sum_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && row_sum_enable),
     .test_enable (scan_en),
     .gated_clk   (row_sum_clock)
   );
@@ -407,8 +411,8 @@ module luma_pyramid
   assign output_enable = output_line && line_clock[0] && in_span(line_clock, 10'd7, 10'd525);
 
   clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (output_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && output_enable),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );

@@ -4,6 +4,8 @@ module reconstruction
   import debayer_pkg::*;
 (
   input  logic               clk,
+  input  logic               free_clk,
+  input  logic               pipe_enable,
   input  logic               rst_n,
   input  logic               scan_en,
   input  logic               front_active,
@@ -196,16 +198,17 @@ module reconstruction
   assign even_enable = output_line && !line_clock[0] && in_span(line_clock, 10'd16, 10'd530);
   assign odd_enable = output_line && line_clock[0] && in_span(line_clock, 10'd17, 10'd531);
 
+  // Gate the free-running clock with the pipeline enable folded in, as in the pyramid
   clock_gate u_even_gate (
-    .clk         (clk),
-    .enable      (even_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && even_enable),
     .test_enable (scan_en),
     .gated_clk   (even_clock)
   );
 
   clock_gate u_odd_gate (
-    .clk         (clk),
-    .enable      (odd_enable),
+    .clk         (free_clk),
+    .enable      (pipe_enable && odd_enable),
     .test_enable (scan_en),
     .gated_clk   (odd_clock)
   );
