@@ -3,59 +3,85 @@
 set corner $::env(CORNER)
 set views $::env(VIEWS)
 set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-puts "timing_view: $corner with $rules RC"
+set cell_library $::env(LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+set rules_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rules.calibre
+puts "timing_view: $corner cells from $cell_library"
+puts "timing_view: $corner $rules RC from $rules_file"
 
 # Read this corner's cells and the SRAMs' typical views
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+read_liberty $cell_library
 foreach sram {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
-  read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+  read_liberty $::env(SRAM_VIEWS)/${sram}_TT_1p8V_25C.lib
 }
 read_db $::env(ODB)
 
-# Extract with the kit's rules for the corner
+# Extract with the database's rules for the corner
 set spef $views/debayer_engine_$corner.spef
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+extract_parasitics -ext_model_file $rules_file
 write_spef $spef
 read_spef $spef
-report_parasitic_annotation
 
-# Drive only the data inputs. write_timing_model counts a driving cell on a clock port into every
-# arc of the model, and the top adds its own clock driver.
-rename set_driving_cell constraint_set_driving_cell
-proc set_driving_cell {args} {
-  set data_inputs [lmap port [all_inputs -no_clocks] { get_full_name $port }]
-  set ports [lmap port [lindex $args end] {
-    if {[get_full_name $port] ni $data_inputs} continue
-    set port
-  }]
-  constraint_set_driving_cell {*}[lrange $args 0 end-1] $ports
+# Stop on a driver that has loads but no parasitics. Unconnected outputs (unused SRAM data bits,
+# carry outputs, spare tie cells) are listed too, and are no fault.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unloaded 0
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)} $line -> name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "timing_view: cannot find unannotated driver $name"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    error "timing_view: $name drives loads with no parasitics in $spef"
+  }
+  incr unloaded
 }
+puts "timing_view: every loaded net annotated, $unloaded unloaded drivers without parasitics"
+
+# Drop the driving cells from the constraints. write_timing_model counts a driving cell into every
+# arc of the model, the clock port's too, and the top puts its own drivers in front of the ports.
+set file [open $::env(PROJECT_DIR)/constraints/debayer_engine.sdc]
+set lines [split [read $file] \n]
+close $file
+set kept {}
+set dropped 0
+foreach line $lines {
+  if {[regexp {^\s*set_driving_cell\y} $line]} {
+    if {[string index [string trimright $line] end] eq "\\"} {
+      error "timing_view: set_driving_cell continues over several lines, which this filter cannot drop"
+    }
+    incr dropped
+    continue
+  }
+  lappend kept $line
+}
+file mkdir $views/work
+set model_source $views/work/constraints_$corner.sdc
+set file [open $model_source w]
+puts $file [join $kept \n]
+close $file
+puts "timing_view: dropped $dropped set_driving_cell lines"
 
 # Read the functional constraints with the tree built
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/constraints/debayer_engine.sdc
+source $model_source
 
-# Keep the constraints as the model saw them, and stop if a clock port still has a driver
+# Keep the constraints as the model saw them, and stop if a driving cell is left
 set model_sdc $views/work/model_$corner.sdc
 write_sdc $model_sdc
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
 set file [open $model_sdc]
-set driven 0
-foreach line [split [read $file] \n] {
-  if {![string match set_driving_cell* $line]} continue
-  incr driven
-  foreach port $clock_ports {
-    if {[string first "\[get_ports {$port}\]" $line] >= 0} {
-      error "timing_view: clock port $port has a driving cell in $model_sdc"
-    }
-  }
-}
+set driven [regexp -all -line {^\s*set_driving_cell\y} [read $file]]
 close $file
-puts "timing_view: $driven inputs driven, clock ports $clock_ports left free"
+if {$driven} {
+  error "timing_view: $model_sdc still sets $driven driving cells"
+}
+puts "timing_view: constraints without driving cells in [file tail $model_sdc]"
 
 # Write the model
 write_timing_model -library_name debayer_engine_$corner $views/debayer_engine_$corner.lib
