@@ -35,3 +35,11 @@ foreach inst [$block getInsts] {
 set fast_nets [lsort -unique $fast_nets]
 set_net_routing -layers met3-met4 [get_nets $fast_nets]
 puts "pre_global_route: [llength $fast_nets] reset and test enable nets on met3 and met4"
+
+# Keep the pixel clock's trunk on met3 and met4 as well. Left to the router, the root nets ran
+# 490 um on met1 along the south edge, which read 0.23 ns later than estimated.
+set trunk_nets [get_nets pix_clk_spine_*]
+if {![llength $trunk_nets]} { error "pre_global_route: no pixel clock trunk nets" }
+set_net_routing -layers met3-met4 $trunk_nets
+puts "pre_global_route: [llength $trunk_nets] pixel clock trunk nets on met3 and met4"
+

@@ -7,8 +7,11 @@ set srams {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
 file mkdir $out
 set_thread_count $::env(NUM_CORES)
 
-# Read the slow corner, cells first so that they set the units
-read_liberty $cells_lib/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+# Read the slow corner, cells first so that they set the units. CELL_LIB can name another copy of
+# the cells' Liberty, such as the updated kit's for the kit-update ECO.
+set cells_liberty $cells_lib/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+if {[info exists ::env(CELL_LIB)]} { set cells_liberty $::env(CELL_LIB) }
+read_liberty $cells_liberty
 foreach sram $srams {
   read_liberty $sram_lib/lib/${sram}_TT_1p8V_25C.lib
 }
