@@ -227,6 +227,7 @@ def trace_chain(chain, ports, instances, drivers):
     inverted = 0
     seen = set()
     reached = net
+    gate = None
     while True:
         if ports.get(net) == "input":
             if net != f"scan_in[{chain}]":
@@ -261,10 +262,12 @@ def trace_chain(chain, ports, instances, drivers):
             # The gate that holds scan_out low in functional use
             other = "B" if buffered_port(pins.get("A"), ports, instances, drivers) == "scan_en" else "A"
             net, reached = pins.get(other), f"{name}.{other}"
+            if gate is None:
+                gate = (name, net)
         else:
             raise CheckError(f"chain {chain} is cut at {reached}: net {net} is driven by {cell} {name}.{pin}")
     elements.reverse()
-    return elements, inverted
+    return elements, inverted, gate
 
 
 def check_crossings(chain, elements, ports, instances, drivers):
@@ -292,7 +295,15 @@ def check_crossings(chain, elements, ports, instances, drivers):
     return crossings
 
 
-def run_simulation(work, netlist, cycles, seed, timeout):
+def verilog_name(net):
+    """Net as a hierarchical reference below the design instance."""
+    match = re.fullmatch(r"([A-Za-z_][\w$]*)(\[\d+\])?", net)
+    if match:
+        return f"dut.{net}"
+    return f"dut.\\{net} "
+
+
+def run_simulation(work, netlist, cycles, functional, chain_ends, seed, timeout):
     command = os.environ.get("SIM_CMD", "").strip()
     if not command:
         raise CheckError("SIM_CMD is not set (the simulator command that compiles and runs, from tools/tools.mk)")
@@ -301,12 +312,18 @@ def run_simulation(work, netlist, cycles, seed, timeout):
     for source in sources:
         if not source.is_file():
             raise CheckError(f"missing {source}")
+    (work / "chain_ends.svh").write_text("".join(f"assign chain_end[{chain}] = {verilog_name(net)};\n"
+                                                 for chain, net in enumerate(chain_ends)))
     file_list = work / "files.f"
-    file_list.write_text("+define+FUNCTIONAL\n+define+UNIT_DELAY=#0\n" + "".join(f"{source}\n" for source in sources))
+    file_list.write_text(f"+define+FUNCTIONAL\n+define+UNIT_DELAY=#0\n+incdir+{work}\n" +
+                         "".join(f"{source}\n" for source in sources))
     trace = work / "trace.txt"
+    functional_trace = work / "functional.txt"
     trace.unlink(missing_ok=True)
+    functional_trace.unlink(missing_ok=True)
     arguments = shlex.split(command) + ["-f", str(file_list), "--top", "scan_shift_tb",
-                                        f"+cycles={cycles}", f"+seed={seed}", f"+trace={trace}"]
+                                        f"+cycles={cycles}", f"+seed={seed}", f"+trace={trace}",
+                                        f"+functional={functional}", f"+functional_trace={functional_trace}"]
     say(f"simulating {cycles} clocks, log in {work / 'sim.log'}")
     with open(work / "sim.log", "w") as log:
         returncode = run(arguments, log, work, timeout)
@@ -319,6 +336,9 @@ def run_simulation(work, netlist, cycles, seed, timeout):
         raise CheckError(f"simulator exited with {returncode}")
     if "scan_shift_tb: done" not in log_text or not trace.is_file():
         raise CheckError("simulation ended without finishing the shift")
+    raised = re.search(r"^scan_shift_tb: functional done, scan_out rose (\d+) times$", log_text, re.M)
+    if not raised or not functional_trace.is_file():
+        raise CheckError("simulation ended without finishing the functional phase")
     rows = []
     for number, line in enumerate(trace.read_text().splitlines()):
         match = re.fullmatch(r"(\d+) ([01]{4}) ([01xzXZ]{4})", line.strip())
@@ -327,7 +347,15 @@ def run_simulation(work, netlist, cycles, seed, timeout):
         rows.append((match.group(2)[::-1], match.group(3)[::-1].lower()))
     if len(rows) != cycles:
         raise CheckError(f"trace has {len(rows)} of {cycles} clocks")
-    return rows
+    functional_rows = []
+    for number, line in enumerate(functional_trace.read_text().splitlines()):
+        match = re.fullmatch(r"(\d+) ([01xzXZ]{4}) ([01xzXZ]{4}) ([01xzXZ]{4})", line.strip())
+        if not match or int(match.group(1)) != number:
+            raise CheckError(f"unparsed functional trace line {number + 1}: {line!r}")
+        functional_rows.append(tuple(match.group(index)[::-1].lower() for index in (2, 3, 4)))
+    if len(functional_rows) != functional:
+        raise CheckError(f"functional trace has {len(functional_rows)} of {functional} clocks")
+    return rows, functional_rows, int(raised.group(1))
 
 
 def delay_of(driven, seen, inverted, margin):
@@ -340,10 +368,13 @@ def delay_of(driven, seen, inverted, margin):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the netlist.")
+    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of the netlist, then check "
+                                                 "that scan_out stays low in functional use.")
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/scan_shift")
     parser.add_argument("--margin", type=int, default=128, help="bits compared beyond each chain's length")
+    parser.add_argument("--functional", type=int, default=8000,
+                        help="clocks of functional use with scan_en low, after the shift")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=3600, help="seconds for the simulation")
     parser.add_argument("--trace-only", action="store_true", help="trace the chains and stop (never a pass)")
@@ -366,9 +397,21 @@ def main():
         # Trace each chain back from its output
         lengths = []
         inversions = []
+        chain_ends = []
         on_chain = {}
+        failures = 0
         for chain in range(CHAINS):
-            elements, inverted = trace_chain(chain, ports, instances, drivers)
+            elements, inverted, gate = trace_chain(chain, ports, instances, drivers)
+
+            # Watch the gate's input, or the last flop where the gate is missing
+            if gate is None:
+                failures += 1
+                say(f"chain {chain}: MISMATCH, scan_out[{chain}] is reached through no gate with scan_en")
+                last = next((pins for kind, _name, pins in reversed(elements) if kind == "flop"), {})
+                if last.get("Q") is None:
+                    raise CheckError(f"chain {chain} has no gate with scan_en and no flop output to watch")
+                gate = ("no gate", last["Q"])
+            chain_ends.append(gate[1])
             chain_flops = [name for kind, name, _pins in elements if kind == "flop"]
             latches = [name for kind, name, _pins in elements if kind == "latch"]
             for name in chain_flops:
@@ -380,7 +423,7 @@ def main():
             inversions.append(inverted)
             say(f"chain {chain}: {len(chain_flops)} flops, {len(latches)} latches, "
                 f"{'inverting' if inverted else 'non-inverting'}, first {chain_flops[0] if chain_flops else '-'}, "
-                f"last {chain_flops[-1] if chain_flops else '-'}")
+                f"last {chain_flops[-1] if chain_flops else '-'}, gated by {gate[0]}")
             for crossing in crossings:
                 say(f"chain {chain}: clock changes from {crossing}")
             if not chain_flops:
@@ -401,10 +444,12 @@ def main():
         work = arguments.work.resolve()
         work.mkdir(parents=True, exist_ok=True)
         cycles = max(lengths) + arguments.margin
-        rows = run_simulation(work, arguments.netlist.resolve(), cycles, arguments.seed, arguments.timeout)
+        if arguments.functional < 1:
+            raise CheckError("--functional must be at least 1 clock")
+        rows, functional_rows, raised = run_simulation(work, arguments.netlist.resolve(), cycles, arguments.functional,
+                                                       chain_ends, arguments.seed, arguments.timeout)
 
         # Compare each output with its input, delayed by the traced length
-        failures = 0
         for chain in range(CHAINS):
             driven = [row[0][chain] for row in rows]
             seen = [row[1][chain] for row in rows]
@@ -418,13 +463,36 @@ def main():
                 found = f"after {delay} clocks" if delay is not None else "at no delay"
                 say(f"chain {chain}: MISMATCH, expected the pattern after {lengths[chain]} clocks, found it {found} "
                     f"({unknown} unknown bits in the compared window)")
+        # Hold every scan_out at 0 in functional use, while the chain ends toggle behind their gates.
+        # The SDC's false path from scan_en to scan_out in mode func rests on this.
+        for chain in range(CHAINS):
+            samples = [bit for row in functional_rows for bit in (row[0][chain], row[1][chain])]
+            high = sum(bit != "0" for bit in samples)
+            ends = [row[2][chain] for row in functional_rows]
+            toggles = sum(1 for before, after in zip(ends, ends[1:]) if {before, after} == {"0", "1"})
+            if high:
+                failures += 1
+                first = next(index for index, bit in enumerate(samples) if bit != "0") // 2
+                say(f"chain {chain}: MISMATCH, scan_out[{chain}] is not 0 in {high} of {len(samples)} samples "
+                    f"with scan_en low, first in clock {first}")
+            elif toggles == 0:
+                failures += 1
+                say(f"chain {chain}: the chain end {chain_ends[chain]} never toggled in {len(ends)} functional "
+                    f"clocks, so its gate was not exercised")
+            else:
+                say(f"chain {chain}: scan_out[{chain}] held 0 over {len(samples)} samples in {len(ends)} functional "
+                    f"clocks, while its chain end toggled {toggles} times")
+        if raised:
+            failures += 1
+            say(f"scan_out rose {raised} times between samples in functional use")
         if failures:
-            raise CheckError(f"{failures} of {CHAINS} chains do not shift")
+            raise CheckError(f"{failures} failures of the shift or of scan_out in functional use")
     except (CheckError, OSError) as error:
         say(f"FAIL: {error}")
         return 1
 
-    say(f"PASS: {CHAINS} chains of {', '.join(map(str, lengths))} flops shift")
+    say(f"PASS: {CHAINS} chains of {', '.join(map(str, lengths))} flops shift, and every scan_out held 0 "
+        f"for {arguments.functional} functional clocks")
     return 0
 
 

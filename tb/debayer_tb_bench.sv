@@ -42,6 +42,8 @@ package debayer_tb_bench_pkg;
     int run_latency = -1;
     int row_offset = 0;
     bit row_offset_known = 1'b0;
+    int idle_stretches = 0;
+    int idle_clocks_held = 0;
 
     // APB
     bit apb_busy = 1'b0;
@@ -497,6 +499,62 @@ package debayer_tb_bench_pkg;
       end
     endtask
 
+    // The pipeline clock is stopped while the engine is idle, so every pixel output must hold. The engine
+    // is idle from RESET_SETTLE_CLOCKS after a pixel reset, and from one line and the minimum frame gap
+    // after a pixel with in_frame_end, until the next pixel with in_frame_start. Lines without a frame
+    // start are dropped while idle and must leave the outputs alone.
+    task automatic idle_monitor();
+      int settle = -1;
+      int held_clocks = 0;
+      bit in_reset = 1'b0;
+      bit holding = 1'b0;
+      logic [41:0] held;
+      logic [41:0] seen;
+      forever begin
+        // Follow the inputs, which change only at the falling edge
+        @(posedge vif.pix_clk);
+        if (vif.pix_rst_n !== 1'b1) begin
+          in_reset = 1'b1;
+          holding = 1'b0;
+          settle = -1;
+          continue;
+        end
+        if (in_reset) begin
+          in_reset = 1'b0;
+          settle = RESET_SETTLE_CLOCKS;
+        end
+        if (vif.in_valid === 1'b1 && vif.in_frame_start === 1'b1) begin
+          holding = 1'b0;
+          settle = -1;
+        end else if (vif.in_valid === 1'b1 && vif.in_frame_end === 1'b1 && !holding) begin
+          if (settle < LINE_PIXELS + MIN_FRAME_GAP) settle = LINE_PIXELS + MIN_FRAME_GAP;
+        end
+        if (settle > 0) settle--;
+
+        // Compare the outputs with those of the first idle clock
+        @(negedge vif.pix_clk);
+        seen = {vif.out_valid, vif.out_frame_start, vif.out_line_end, vif.out_frame_end, vif.out_red, vif.out_green,
+                vif.out_blue};
+        if (!monitor_on) continue;
+        if (settle == 0) begin
+          settle = -1;
+          holding = 1'b1;
+          held = seen;
+          held_clocks = 0;
+          idle_stretches++;
+        end else if (holding) begin
+          held_clocks++;
+          idle_clocks_held++;
+          if (seen !== held) begin
+            fail($sformatf("outputs changed after %0d idle clocks: valid %b flags %b%b%b %s, held valid %b flags %b%b%b %s",
+                           held_clocks, seen[41], seen[40], seen[39], seen[38], rgb_text(seen[35:0]), held[41], held[40],
+                           held[39], held[38], rgb_text(held[35:0])));
+            holding = 1'b0;
+          end
+        end
+      end
+    endtask
+
     // No port accepts a transfer while its domain is in reset
     task automatic apb_reset_monitor();
       forever begin
@@ -680,6 +738,7 @@ package debayer_tb_bench_pkg;
       fork
         monitor();
         apb_reset_monitor();
+        idle_monitor();
       join_none
       #1.0;
       vif.pix_rst_n = 1'b0;

@@ -15,6 +15,7 @@ package debayer_tb_pkg;
   localparam int MIN_FRAME_GAP = 7 * MIN_LINE_PERIOD;
   localparam int LATENCY_LINES = 6;
   localparam int LATENCY_EXTRA_CLOCKS = 64;
+  localparam int RESET_SETTLE_CLOCKS = 8;
 
   // Case files
   localparam int CONFIG_WORDS = 10;

@@ -45,6 +45,9 @@ package debayer_tb_runs_pkg;
       wait_outputs();
       idle_clocks(MIN_FRAME_GAP);
       if (unexpected_pixels != 0) fail($sformatf("%0d output pixels came with no frame expected", unexpected_pixels));
+      if (idle_stretches == 0) fail("no idle stretch was checked");
+      note($sformatf("run %s: outputs held over %0d idle stretches, %0d clocks in all", name, idle_stretches,
+                     idle_clocks_held));
       note($sformatf("run %s: %0d frames and %0d pixels checked, longest latency %0d, longest line interval %0d",
                      name, frames_checked, pixels_checked, run_latency, run_line_clocks));
       run_complete = 1'b1;
