@@ -80,7 +80,7 @@ $(eval $(call flow_stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,flow/global_place_post.tcl flow/scan_stitch.tcl))
 $(eval $(call flow_stage,3_4_place_resized,3_3_place_gp,))
 $(eval $(call flow_stage,3_5_place_dp,3_4_place_resized,flow/post_place.tcl,do-3_place do-3_place.sdc))
-$(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/pre_cts.tcl flow/post_cts.tcl $(SDC) tools/tools.mk,do-4_cts))
+$(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl tools/pre_cts.tcl $(SDC) tools/tools.mk,do-4_cts))
 
 $(eval $(call flow_stage,5_1_grt,4_1_cts,flow/pre_global_route.tcl flow/post_global_route.tcl tools/pre_global_route.tcl tools/tools.mk))
 $(eval $(call flow_stage,5_2_route,5_1_grt,tools/post_detail_route.tcl))
@@ -165,41 +165,13 @@ clean-flow:
 
 FORCE:
 
-# Hand-off views of the routed layout, with each timing corner in a session of its own. They read
-# the final database as it stands, so that asking for views never starts the layout again.
-VIEWS = $(ROOT)/build/views
-VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEW_ENV = PROJECT_DIR=$(ROOT) VIEWS=$(VIEWS) ODB=$(FINAL)/$(DESIGN).odb
-
-.PHONY: views
-views: $(FINAL)/$(DESIGN).odb $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v
-	@rm -rf $(VIEWS)
-	@mkdir -p $(VIEWS)/work
-	cp $(FINAL)/$(DESIGN).gds $(FINAL)/$(DESIGN).v $(VIEWS)/
-	@for corner in $(VIEW_CORNERS); do \
-	  log=$(VIEWS)/work/timing_view_$$corner.log; \
-	  $(VIEW_ENV) CORNER=$$corner $(PNR_CMD) flow/timing_view.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  grep "^timing_view:" $$log; \
-	done
-	@for mode in func shift; do \
-	  log=$(VIEWS)/work/mode_sdc_$$mode.log; \
-	  $(VIEW_ENV) SIGNOFF_MODE=$$mode $(PNR_CMD) flow/mode_sdc.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
-	  grep "^mode_sdc:" $$log; \
-	done
-	@$(VIEW_ENV) $(PNR_CMD) flow/abstract.tcl > $(VIEWS)/work/abstract.log 2>&1 || { tail -20 $(VIEWS)/work/abstract.log; exit 1; }
-	@grep "^abstract:\|^pin_order:" $(VIEWS)/work/abstract.log
-	@! grep "^\[ERROR" $(VIEWS)/work/*.log
-	@VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -threads 1 -exit flow/check_views.tcl \
-	  > $(VIEWS)/work/check_views.log 2>&1 || { grep "check_views\|ERROR" $(VIEWS)/work/check_views.log; exit 1; }
-	@grep "^check_views:" $(VIEWS)/work/check_views.log
-
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
-SIGNOFF_STEPS = signoff-run check-floorplan clock-report check-scan-final check-xprop netlist-bench
+SIGNOFF_STEPS = signoff-run check-floorplan clock-report check-scan-final check-xprop netlist-bench mutant-proofs
 
-.PHONY: cases model-check bench-check check-scan check-scan-final check-xprop netlist-bench signoff-run signoff
+.PHONY: cases model-check bench-check check-scan check-scan-final check-xprop netlist-bench mutant-proofs signoff-run signoff
 
 # Test cases from the reference model
 cases:
@@ -224,6 +196,10 @@ check-xprop:
 
 netlist-bench: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
+
+# Proofs that three surviving mutants change nothing at the ports, with their bad inputs
+mutant-proofs:
+	python3 formal/mutant_proofs.py --work build/checks/mutant_proofs
 
 # The whole sign-off of the routed layout, with its supply feed points written from that layout
 signoff-run: $(STAMPS)/final.done
@@ -250,3 +226,9 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Kit update, kit-update ECO, hand-off views and placement pictures
+include kit/kit.mk
+include eco/eco.mk
+include flow/views.mk
+include flow/unit_image.mk

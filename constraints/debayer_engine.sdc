@@ -109,15 +109,21 @@ set_output_delay {*}$apb_arrival -max 8.0 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0.0 $apb_outputs
 
 # Pixel reset, test and scan
-set test_inputs [get_ports {pix_rst_n scan_en test_mode scan_in[*]}]
+set test_inputs [get_ports {pix_rst_n scan_en test_mode scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$pix_arrival -max 8.0 $test_inputs
 set_input_delay {*}$pix_arrival -min 0.0 $test_inputs
+
+# Chain 0 starts in the APB domain, so its scan input is timed against the APB clock, which the flow
+# then repairs for hold as well. Both clocks are in phase while shifting.
+set_input_delay {*}$apb_arrival -max 8.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_arrival -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$pix_arrival -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$pix_arrival -min 0.0 [get_ports {scan_out[*]}]
 if {$mode eq "func" && !$signoff_mode} {
   # Each scan_out is its chain's last flop gated by scan_en, so in functional use, where scan_en is
   # low, the port only holds 0. The gate's scan_en input matters while shifting, which mode shift times.
-  # Sign-off holds scan_en low in this mode, so only the flow needs this.
+  # Sign-off holds scan_en low in this mode, so only the flow needs this. The scan shift check
+  # (scripts/scan_shift.py) shows on the routed netlist that every scan_out holds 0 while scan_en is 0.
   set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
@@ -129,8 +135,15 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks apb_clk] $apb_period
   # The request and the held registers read by the pixel domain get one pixel period
   set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks pix_clk] $pix_period
-  # The two edges have no fixed relation, so hold between the clocks is meaningless
-  set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks apb_clk]
-  # Likewise from the APB clock to the pixel clock
-  set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks pix_clk]
+  if {$signoff_mode} {
+    # The two edges have no fixed relation, so hold between the clocks is meaningless
+    set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks apb_clk]
+    # Likewise from the APB clock to the pixel clock
+    set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks pix_clk]
+  } else {
+    # The flow checks hold across the crossings as mode shift does, with both clocks in phase, so
+    # that hold repair also covers the crossings and the scan paths between the domains
+    set_min_delay 0.0 -from [get_clocks pix_clk] -to [get_clocks apb_clk]
+    set_min_delay 0.0 -from [get_clocks apb_clk] -to [get_clocks pix_clk]
+  }
 }

@@ -3,7 +3,10 @@ Design review
 
 Before design work, the plan was read by reviewers who had only the
 requirements, the plan and the locked limits, and who worked concrete cases
-through it. A second review of the plan added case S1. Each row gives the
+through it. A second review of the plan added case S1. The change to the
+clock architecture after the first layout (band gates on the free-running
+clock, a trunk built by script) was read the same way against the
+requirements and the plan, which added cases K1 to K7. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -119,3 +122,65 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        edges is always ignored with its whole frame.
      - bench ``pixel_reset`` (a start on the first edge dropped, one on the
        fourth edge taken)
+   * - K1
+     - Each spine's root net runs from the port along the south edge and up
+       the spine to the upper segment driver, 1311 um when the centre-row tap
+       falls in the lower segment, against the plan's rule of about 1000 um
+       for one clkbuf_16. Which segment takes that tap was decided by the
+       6.9 um snap of the SRAMs.
+     - minor
+     - The lower segment takes the south edge and the southern row channel
+       by index, and the upper driver stands at the centre-row tap. The plan
+       states the net lengths from the run.
+     - run record r09 (trunk net lengths and stage delays)
+   * - K2
+     - The nearest tap was measured straight through the SRAMs. A register
+       in the west edge channel at (20, 700) um went to the centre-row tap,
+       about 1160 um round the SRAM, ahead of the row-channel tap.
+     - minor
+     - The distance to a tap goes along the sink's own row only where no
+       SRAM stands between it and the spine, and through a channel
+       otherwise.
+     - run record r09
+   * - K3
+     - The balancing did not guarantee the window that the plan stated: a
+       branch with little room is left early, and the last round was not
+       measured again.
+     - minor
+     - The loop measures after its last round, and the plan states the
+       window with the branch's own skew. The routed tree is judged by the
+       clock report.
+     - ``make clock-report`` (3.5 ns and 0.6 ns at ss)
+   * - K4
+     - The constraints were read again before the delay cells were added, so
+       the port budgets counted from the mean arrival before balancing.
+     - minor
+     - The constraints are read once more after balancing.
+     - sign-off ``clocks`` (port registers against the mean)
+   * - K5
+     - The half-period SRAM read path was budgeted without uncertainty,
+       setup or skew, and the trunk put the read clock (clk1) of the middle
+       column's SRAMs on one spine while part of their capture registers hung
+       on the other, so the path saw the skew between spines.
+     - serious
+     - The registers that capture an SRAM's read data take the tap of its
+       read clock, and the plan's budget subtracts the uncertainty, setup and
+       the skew between two branches of one segment.
+     - sign-off ``slack`` (setup at ss), run record r09
+   * - K6
+     - One clock wire figure for every net understates the crowded
+       single-width branches by 16 to 27% in capacitance and about seven
+       times in resistance, so the tree step's estimate cannot be compared
+       with the routed tree as the plan claimed.
+     - minor
+     - The tree step takes the least-spacing, least-width figure, and the
+       run record states the remaining difference from the routed tree and
+       its cause.
+     - run record r09 (tree step against routed insertion delay)
+   * - K7
+     - The plan's list of clock gates left out the reconstruction's band
+       gates, and said a large branch is split between two copies where the
+       script makes one copy for every 300 sinks.
+     - minor
+     - The plan is corrected.
+     - none needed

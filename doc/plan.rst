@@ -409,8 +409,9 @@ the whole pipeline are in the pixel domain.
 Clock gates (``clock_gate``, an sdlclkp cell with its test enable on
 ``scan_en``) stop the staged registers between APB writes, the active
 registers between commits, the half- and quarter-resolution stages of the
-pyramid on the clocks and lines in which they have no sample, and the whole
-pipeline while no frame is in progress or flushing.
+pyramid and the reconstruction's even and odd half-resolution sums on the
+clocks and lines in which they have no sample, and the whole pipeline while
+no frame is in progress or flushing.
 
 Floorplan
 ---------
@@ -467,15 +468,48 @@ the core, and the IR analysis takes those ends as its sources, with each
 Clock tree
 ~~~~~~~~~~
 
-The pixel clock enters at the middle of the south edge. A trunk of large
-buffers, routed on met3 and met4 with double width and spacing, climbs the
-two column channels, and branches run along the row channels to the logic,
-the capture flops and the 18 clock pins of the memories. The targets are
-3.5 ns of insertion delay and 0.6 ns of skew at the slow corner, over every
-sink. Each clock gate behind the pipeline gate gets its own copy of that
-gate, so that no branch passes two gates in a row. The APB clock has its own
-tree near the south edge, whose root is delayed to the pixel clock's mean
-arrival, because mode ``shift`` times the two clocks together.
+The pixel clock enters at the middle of the south edge. Its trunk is built by
+script from the floorplan before the tree builder runs. Two spines climb the
+inner column channels, one in each, and each spine has taps where it crosses
+the south and north edge channels, the two row channels and the middle of the
+centre row. Every register and memory clock pin hangs on its nearest tap.
+
+The trunk has two levels of clkbuf_16. A root for each spine stands beside the
+port and drives two segment drivers on its spine, one for the taps up to the
+middle of the die and one for those above. At each tap stands a copy of every
+clock gate whose registers lie near it, at the strongest size, and a clkbuf_8
+for the ungated registers. A branch gets one copy for every 300 sinks, split
+by position. The registers that capture an SRAM's read data hang on the tap of
+its read clock, so that the half-period read path runs between two branches of
+one segment. The tree builder builds only the branches below these drivers,
+with its skew held to 0.15 ns in each. Delay cells ahead of the early branches
+then bring each branch's earliest sink to within 0.3 ns of the latest sink,
+where that branch's own skew leaves room.
+
+No register sits behind two clock gates in a row. The pyramid's and the
+reconstruction's band gates take the free-running clock and fold the
+pipeline's enable into their own, so that the pipeline gate and a band gate
+are never in series. A gate behind another stops the trunk script.
+
+The buffer spacing and size follow from the clock wire per unit length. The
+kit's slow-corner extraction rules give met3 and met4 at twice the least
+spacing 0.198 fF/um, and 0.232 ohm/um at the least width. Over the longest
+trunk net, about 1350 um from the port to the upper segment driver, the wire
+alone delays the far end by 0.4 x r x c x L^2, about 0.03 ns, against about
+0.3 ns for a buffer stage at the slow corner. A repeater would only add a
+stage, so each trunk net runs unbuffered, and the number of stages is set by
+the load. The root nets (1100 and 1350 um, 0.27 to 0.33 pF with the next
+inputs) are the heaviest a clkbuf_16 drives here, with about 0.4 ns of slew at
+the slow corner. A whole spine of 1450 um on one driver, with the gates of its
+five taps, gave 0.5 ns of slew at the taps, which is why each spine has two
+segments, of 500 and 840 um. The tree step estimates wires from the same
+extraction rules.
+
+The targets are 3.5 ns of insertion delay and 0.6 ns of skew at the slow
+corner, over every sink. The APB clock has its own tree near the south edge,
+whose root is delayed until its registers are clocked with the register
+file's pixel-domain registers, because mode ``shift`` times the two clocks
+together.
 
 Margins
 ~~~~~~~
@@ -486,7 +520,8 @@ budget                                    derivation at the slow corner
 input to first register                   12.121 - 5.5 - 0.36 ns, less setup
 last register to output                   12.121 - 6.1 - 0.36 ns, less clock to output
 APB in and out                            20 - 8 - 0.36 ns
-SRAM read to the capture flop             half a period, less the macro's derated clock to output
+SRAM read to the capture flop             6.06 - 0.36 ns, less the macro's derated clock to output,
+                                          setup and the skew between two branches of one segment
 register to register                      12.121 - 0.36 ns, less clock to output, setup, derates
                                           and up to 0.5 ns of skew: about 9.7 ns, or eight cells
 ========================================= =========================================================

@@ -32,6 +32,12 @@ set ::clock_tree_built 1
 source $::env(DEBAYER_SDC)
 estimate_parasitics -placement
 
+# Bring the early branches of the pixel clock to the latest, then read the constraints once more,
+# since the delay cells move the mean arrival that the port budgets count from
+source [file join [file dirname [info script]] clock_balance.tcl]
+source $::env(DEBAYER_SDC)
+estimate_parasitics -placement
+
 # Late arrival of a clock at one pin, at the slow corner
 proc clock_arrival {pin {clock pix_clk}} {
   with_output_to_variable text [list report_arrival -scene slow -digits 4 [get_full_name $pin]]
@@ -82,22 +88,25 @@ close $report
 
 report_clock_skew -clock pix_clk -corner slow
 
-# Delay the APB clock's root until its registers are clocked with the pixel clock's. Mode shift times
-# both clocks in phase, so the crossings between them would otherwise miss hold by the difference.
+# Delay the APB clock's root until its registers are clocked with the register file's pixel-domain
+# registers. Mode shift times both clocks in phase, so the crossings between them would otherwise
+# miss hold by the difference.
 proc mean_arrival {pins clock} {
   set arrivals [lmap pin $pins { clock_arrival $pin $clock }]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 set apb_sinks [all_registers -clock apb_clk -clock_pins]
 set apb_mean [mean_arrival $apb_sinks apb_clk]
+set exchange_sinks [lmap pin $sinks { expr {[string match u_register_file.* [get_full_name $pin]] ? $pin : [continue]} }]
+set target [mean_arrival $exchange_sinks pix_clk]
 set apb_port [get_ports apb_pclk]
 set apb_box [[lindex [[[ord::get_db_block] findBTerm apb_pclk] getBPins] 0] getBBox]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set apb_location [list [expr {[$apb_box xMin] / double($dbu)}] [expr {[$apb_box yMax] / double($dbu)}]]
 set delays 0
-while {$apb_mean < $mean - 0.1 && $delays < 24} {
+while {$apb_mean < $target - 0.1 && $delays < 24} {
   set root_net [get_nets -of_objects $apb_port]
-  set cell [expr {$mean - $apb_mean > 1.2 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
+  set cell [expr {$target - $apb_mean > 1.2 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
   insert_buffer -net $root_net -buffer_cell $cell \
     -buffer_name apb_clock_delay -net_name apb_clock_delay -location [list [lindex $apb_location 0] [expr {[lindex $apb_location 1] + 10.0}]]
   incr delays
@@ -107,7 +116,7 @@ while {$apb_mean < $mean - 0.1 && $delays < 24} {
 detailed_placement
 estimate_parasitics -placement
 set apb_mean [mean_arrival $apb_sinks apb_clk]
-puts [format "post_cts: %d delay cells at the APB clock root, mean arrival %.3f ns against %.3f ns of the pixel clock" $delays $apb_mean $mean]
+puts [format "post_cts: %d delay cells at the APB clock root, mean arrival %.3f ns against %.3f ns of the register file's pixel-domain registers" $delays $apb_mean $target]
 
 # Repair setup and hold against the tree, then legalize
 puts "post_cts: before repair"
