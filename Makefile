@@ -169,7 +169,9 @@ FORCE:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
-SIGNOFF_STEPS = signoff-run check-floorplan clock-report check-scan-final check-xprop netlist-bench mutant-proofs
+SIGNOFF_STEPS = signoff-run check-floorplan clock-report check-scan-final check-xprop netlist-bench mutant-proofs \
+                eco-signoff-run check-eco eco-clock-report eco-check-floorplan eco-check-scan eco-check-xprop \
+                eco-equivalence views
 
 .PHONY: cases model-check bench-check check-scan check-scan-final check-xprop netlist-bench mutant-proofs signoff-run signoff
 

@@ -529,6 +529,38 @@ register to register                      12.121 - 0.36 ns, less clock to output
 Figures that rest on the memories' timing are estimates, because the kit
 gives them a typical view only.
 
+The kit update raises routing-layer capacitance by 8%, and its ECO may change
+at most 4% of the placed instances beyond the swaps of banned cells, so the
+frozen layout keeps setup slack in hand for it. The margin was chosen by
+timing the routed layout twice, once with the kit's extraction rules and once
+with every wire capacitance 1.08 times larger (``make kit-whatif``). On the
+first routed layout the larger rules took 0.132 ns from the setup slack at
+the slow corner, and on the frozen layout 0.231 ns. The frozen layout closes
+with setup slack at ss of at least that loss, so that the ECO starts from a
+layout that meets timing on the new wires before any repair. Hold, slew and
+load kept their margins in the what-if, and the insertion delay grew by
+0.11 ns.
+
+Kit-update ECO
+~~~~~~~~~~~~~~
+
+The ECO starts from the frozen routed database, which make rebuilds from the
+frozen RTL and scripts, and changes it in stages: the banned cells are swapped
+for allowed cells of the same function placed beside them, timing is repaired
+at every corner on wires extracted with the updated rules, with every
+unchanged cell locked in place, and the changed nets are routed again. A
+2111 cell becomes a 211 cell and a two-input gate. A dlygate4sd cell becomes
+an allowed delay cell of at least its delay at the fast corner.
+
+The change count compares the ECO's DEF with the frozen DEF. Added, removed,
+resized and moved instances count, except the banned cells and the cells that
+replace them. Fill and decap cells count neither in the changes nor in the
+base, because every filler is taken out before the edits and laid again after
+routing, so that each would count as changed though none holds logic. Tap
+cells are left out of the count too, and are checked to stand unchanged.
+Macros stay in the base and must keep their place and orientation. The limit
+is 4% of the frozen database's placed instances.
+
 RTL freeze
 ----------
 

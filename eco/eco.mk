@@ -182,3 +182,34 @@ check-eco: $(ECO_STAMPS)/7_gds.done
 # The check above, on its layout and on copies with a planted fault each
 check-eco-faults: $(ECO_STAMPS)/7_gds.done
 	tclsh eco/check_eco_faults.tcl $(ECO)/0_start.def $(ECO_FINAL)/$(DESIGN).def $(ECO)/faults
+
+# The ECO layout's own checks, as the frozen layout's: the pixel clock tree with the updated rules,
+# the floorplan, the scan chains, the four-state reset and equivalence with the RTL
+.PHONY: eco-signoff-run eco-clock-report eco-check-floorplan eco-check-scan eco-check-xprop eco-equivalence
+
+eco-signoff-run: $(ECO_STAMPS)/8_check.done $(ECO_STAMPS)/synth.done
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS)
+
+eco-clock-report: $(ECO_STAMPS)/8_check.done
+	@status=0; \
+	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	  log=$(ECO_LOGS)/clock_report_$$corner.log; \
+	  CORNER=$$corner PROJECT_DIR=$(ROOT) ODB=$(ECO_FINAL)/$(DESIGN).odb CELL_LIB_DIR=$(ECO_KIT)/lib RULES_DIR=$(ECO_KIT)/rcx \
+	    $(PNR_CMD) flow/clock_report.tcl > $$log 2>&1 || status=1; \
+	  grep "^clock_report:" $$log | grep -v "u_macro/clk" || tail -20 $$log; \
+	done; \
+	exit $$status
+
+eco-check-floorplan: $(ECO_STAMPS)/8_check.done
+	DEF=$(ECO_FINAL)/$(DESIGN).def FINAL_DEF=$(ECO_FINAL)/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
+	  $(PNR_CMD) scripts/check_floorplan.tcl
+
+eco-check-scan: $(ECO_STAMPS)/8_check.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py $(ECO_FINAL)/$(DESIGN).v --work build/checks/scan_shift_eco
+
+eco-check-xprop: $(ECO_STAMPS)/8_check.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(ECO_FINAL)/$(DESIGN).v --work build/checks/xprop_reset_eco
+
+eco-equivalence: $(ECO_STAMPS)/8_check.done
+	DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(ECO_FINAL)/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
+	  WORK=$(ECO)/equivalence NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)

@@ -93,7 +93,7 @@ proc balance_clock {clock trunk window} {
       lassign [$driver getLocation] x y
       incr added
       insert_buffer -net [[$input getNet] getName] -load_pins [list [get_pins $name/[[$input getMTerm] getName]]] \
-        -buffer_cell $cell -buffer_name ${clock}_balance_$added -net_name ${clock}_balance_$added \
+        -buffer_cell $cell -buffer_name ${clock}_balance_delay_$added -net_name ${clock}_balance_$added \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
     estimate_parasitics -placement

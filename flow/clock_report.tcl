@@ -2,7 +2,12 @@
 
 set corner $::env(CORNER)
 set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+# The kit's Liberty and extraction rules, or those of another kit copy (CELL_LIB_DIR, RULES_DIR)
+set lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+if {[info exists ::env(CELL_LIB_DIR)]} { set lib_dir $::env(CELL_LIB_DIR) }
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+if {[info exists ::env(RULES_DIR)]} { set rules_dir $::env(RULES_DIR) }
+read_liberty $lib_dir/sky130_fd_sc_hd__$corner.lib
 foreach lib [glob $::env(PROJECT_DIR)/build/flow/kit/*.lib] {
   read_liberty $lib
 }
@@ -11,11 +16,11 @@ set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/debayer_engine.sdc
 
 # Extract with the kit's rules for the corner
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
 set spef [file join [file dirname [file dirname $::env(ODB)]] clock_report_$corner.spef]
 write_spef $spef
 read_spef $spef
-puts "clock_report: pixel clock at $corner, $rules RC, late arrivals with derates"
+puts "clock_report: pixel clock at $corner, $rules RC from [file tail $rules_dir], late arrivals with derates"
 
 # Arrival and slew at every sink: registers, latches and SRAM clock pins
 set sinks [all_registers -clock pix_clk -clock_pins]

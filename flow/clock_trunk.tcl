@@ -52,10 +52,11 @@ set tap_y [lsort -real $tap_y]
 set south_y [lindex $tap_y 0]
 puts "clock_trunk: spines at x [join [lmap x $spine_x {format %.1f $x}] {, }] um, taps at y [join [lmap y $tap_y {format %.1f $y}] {, }] um"
 
-# Place a new cell at a point and keep it there
+# Place a new cell at a point and keep it there. The cell takes the name of the net that it drives
+# with _driver added, since a netlist may not give a cell and a net one name.
 proc place_cell {master name x y} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_driver]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   return $inst

@@ -108,7 +108,7 @@ while {$apb_mean < $target - 0.1 && $delays < 24} {
   set root_net [get_nets -of_objects $apb_port]
   set cell [expr {$target - $apb_mean > 1.2 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_2"}]
   insert_buffer -net $root_net -buffer_cell $cell \
-    -buffer_name apb_clock_delay -net_name apb_clock_delay -location [list [lindex $apb_location 0] [expr {[lindex $apb_location 1] + 10.0}]]
+    -buffer_name apb_clock_delay_cell -net_name apb_clock_delay -location [list [lindex $apb_location 0] [expr {[lindex $apb_location 1] + 10.0}]]
   incr delays
   estimate_parasitics -placement
   set apb_mean [mean_arrival $apb_sinks apb_clk]

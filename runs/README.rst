@@ -99,9 +99,20 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 0
      - not read
      - not read
+   * - r09
+     - routed, twelve clock trials
+     - 2220 x 1480
+     - +0.257
+     - 0
+     - +0.056
+     - none
+     - 0
+     - not read
+     - not read
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
 ``scripts/check_floorplan.tcl``, with taps in. The WNS of r06 is the slack-only
 run before sign-off's ``func`` mode held ``scan_en`` low; r07 is the same
-layout.
+layout. The figures of r09 are those of its trial 12, from sign-off's slack
+group.
