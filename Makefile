@@ -134,10 +134,10 @@ check-floorplan: $(STAMPS)/export.done
 	  $(PNR_CMD) scripts/check_floorplan.tcl
 
 
-# Pixel clock tree on the routed layout, at the slow and the typical corner
+# Pixel clock tree on the routed layout, at each corner
 clock-report: $(STAMPS)/final.done
 	@status=0; \
-	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  CORNER=$$corner PROJECT_DIR=$(ROOT) ODB=$(FINAL)/$(DESIGN).odb $(PNR_CMD) flow/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep "^clock_report:" $(BUILD)/clock_report_$$corner.log || tail -20 $(BUILD)/clock_report_$$corner.log; \
 	done; \

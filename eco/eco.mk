@@ -32,8 +32,10 @@ ECO_ROUTING = MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *
 ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.05
 ECO_SHIFT_HOLD_MARGIN ?= 0.1
-ECO_SLEW_MARGIN ?= 5
-ECO_CAP_MARGIN ?= 5
+# Slew and load take 15% in hand, since sign-off read one buffer input at 1.502 ns against 1.5 ns
+# where the router's extraction gave it under 95% of the limit.
+ECO_SLEW_MARGIN ?= 15
+ECO_CAP_MARGIN ?= 15
 
 ECO_ENV = PROJECT_DIR=$(ROOT) DESIGN=$(DESIGN) SDC_FILE=$(ROOT)/$(SDC) SRAM_LIBS="$(ECO_SRAM_LIBS)" \
           CELL_LIB_DIR=$(ECO_KIT)/lib PLATFORM_DIR=$(ECO_KIT)/platform $(ROUTE_TOOL_HOOKS)
@@ -76,8 +78,11 @@ define eco_timing
 	done
 endef
 
-# Copy the frozen layout, and write it without its banned cells for sign-off's comparison
+# Copy the frozen layout, and write it without its banned cells for sign-off's comparison. The
+# hashes of built inputs are taken only once those are built.
 $(eval $(call eco_hash,0_start,,$(ECO_START)/$(DESIGN).odb $(ECO_START)/$(DESIGN).def eco/eco.mk eco/start.tcl))
+$(ECO_STAMPS)/0_start.sha: $(ECO_START_DONE)
+$(ECO_STAMPS)/1_swap.sha $(ECO_STAMPS)/synth.sha: $(if $(ECO_KIT_TARGET),$(KIT_STAMPS)/kit_update.done)
 $(ECO_STAMPS)/0_start.done: $(ECO_STAMPS)/0_start.sha | $(ECO_START_DONE)
 	@mkdir -p $(ECO)
 	cp $(ECO_START)/$(DESIGN).odb $(ECO)/0_start.odb
@@ -192,7 +197,7 @@ eco-signoff-run: $(ECO_STAMPS)/8_check.done $(ECO_STAMPS)/synth.done
 
 eco-clock-report: $(ECO_STAMPS)/8_check.done
 	@status=0; \
-	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  log=$(ECO_LOGS)/clock_report_$$corner.log; \
 	  CORNER=$$corner PROJECT_DIR=$(ROOT) ODB=$(ECO_FINAL)/$(DESIGN).odb CELL_LIB_DIR=$(ECO_KIT)/lib RULES_DIR=$(ECO_KIT)/rcx \
 	    $(PNR_CMD) flow/clock_report.tcl > $$log 2>&1 || status=1; \
