@@ -11,6 +11,8 @@ module scan_shift_tb;
   localparam int FIRST_PIXEL = 12;
   localparam int LINE_PIXELS = 512;
   localparam int LINE_CLOCKS = 544;
+  localparam int FRAME_LINES = 8;
+  localparam int FRAME_END = FIRST_PIXEL + (FRAME_LINES - 1) * LINE_CLOCKS + LINE_PIXELS - 1;
 
   logic clock = 1'b0;
   logic [3:0] scan_in = '0;
@@ -137,8 +139,9 @@ module scan_shift_tb;
     $fclose(trace);
     $display("scan_shift_tb: done");
 
-    // Leave shift mode with the shifted state, pulse both resets, then send one open frame and APB
-    // traffic with scan_in still random. The frame starts well after the reset synchronizers release. scan_out is sampled just after each rising edge and just before
+    // Leave shift mode with the shifted state, pulse both resets, then send one frame of eight lines
+    // and APB traffic with scan_in still random. The frame's end toggles the chain end that sits in
+    // the frame control. The frame starts well after the reset synchronizers release. scan_out is sampled just after each rising edge and just before
     // the next one.
     if (functional_cycles > 0) begin
       trace = $fopen(functional_name, "w");
@@ -158,11 +161,11 @@ module scan_shift_tb;
         stimulus = next_state(stimulus);
         pix_rst_n = cycle >= RESET_CLOCKS;
         apb_presetn = cycle >= RESET_CLOCKS;
-        in_valid = cycle >= FIRST_PIXEL && position < LINE_PIXELS;
+        in_valid = cycle >= FIRST_PIXEL && cycle <= FRAME_END && position < LINE_PIXELS;
         in_pixel = stimulus[11:0];
         in_frame_start = cycle == FIRST_PIXEL;
-        in_line_end = cycle >= FIRST_PIXEL && position == LINE_PIXELS - 1;
-        in_frame_end = 1'b0;
+        in_line_end = cycle >= FIRST_PIXEL && cycle <= FRAME_END && position == LINE_PIXELS - 1;
+        in_frame_end = cycle == FRAME_END;
         case (cycle % 4)
           0: begin
             apb_psel = 1'b1;
