@@ -1,16 +1,31 @@
 name,figure,value
 debayer_engine,bench_latency_clocks,3311
 debayer_engine,bench_line_clocks,544
-debayer_engine,cell_area_um2,307539
+debayer_engine,cell_area_um2,311372
 debayer_engine,core_area_um2,3.28415e+06
 debayer_engine,die_area_um2,3.36284e+06
-debayer_engine,excepted_endpoints,152
+debayer_engine,excepted_endpoints,150
 debayer_engine,exceptions,10
-debayer_engine,hold_slack_ns,0.025664
+debayer_engine,hold_slack_ns,0.144339
 debayer_engine,max_delays_ns,32.121
 debayer_engine,period_ns,12.121
-debayer_engine,power_mw,126.693
-debayer_engine,setup_slack_ns,0.100321
-debayer_engine,synth_cells,18764
-debayer_engine,timed_endpoints,25161
-debayer_engine,wire_length_um,2.26231e+06
+debayer_engine,power_mw,127.915
+debayer_engine,setup_slack_ns,0.353106
+debayer_engine,synth_cells,18645
+debayer_engine,timed_endpoints,25159
+debayer_engine,wire_length_um,2.33774e+06
+debayer_engine_eco,bench_latency_clocks,3311
+debayer_engine_eco,bench_line_clocks,544
+debayer_engine_eco,cell_area_um2,311709
+debayer_engine_eco,core_area_um2,3.28415e+06
+debayer_engine_eco,die_area_um2,3.36284e+06
+debayer_engine_eco,excepted_endpoints,150
+debayer_engine_eco,exceptions,10
+debayer_engine_eco,hold_slack_ns,0.145766
+debayer_engine_eco,max_delays_ns,32.121
+debayer_engine_eco,period_ns,12.121
+debayer_engine_eco,power_mw,129.018
+debayer_engine_eco,setup_slack_ns,0.120231
+debayer_engine_eco,synth_cells,18723
+debayer_engine_eco,timed_endpoints,25159
+debayer_engine_eco,wire_length_um,2.33417e+06
