@@ -105,7 +105,8 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The kit-update ECO names the two-cell replacements and lists the
        replaced instances in its frozen table.
-     - kit-update ECO run (not yet written)
+     - ``scripts/check_eco.tcl`` and run record r11 (59 banned instances
+       swapped for 87 cells)
    * - R12
      - The register-to-register budget left out skew.
      - minor
