@@ -36,7 +36,7 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 cp -r "$STAGES" "$work/in/stages"
 
-# Job: both clocks, scan enable off
+# Job: both clocks, scan enable off, and the copies that the clock trunk makes of each clock gate
 lib_list=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -51,6 +51,10 @@ coarse_cells: true
 clock: ['pix_clk', 'apb_pclk']
 control_rule: off
 constants: {scan_en: 0}
+cloned_gates: allow
+${EQCHECK_RESET:+reset: {pix_rst_n: 0, apb_presetn: 0}}
+${EQCHECK_RESET:+reset_cycles: $EQCHECK_RESET}
+${EQCHECK_RESET:+settle_on: each_clock}
 hints: ['in/stages']
 threads: $NUM_CORES
 budget_wall_s: 1200
