@@ -215,6 +215,8 @@ eco-check-scan: $(ECO_STAMPS)/8_check.done
 eco-check-xprop: $(ECO_STAMPS)/8_check.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(ECO_FINAL)/$(DESIGN).v --work build/checks/xprop_reset_eco
 
+# The routed netlist holds copies of each clock gate, whose latches can power up apart from the
+# original's, so the proof starts from both resets held for four clocks
 eco-equivalence: $(ECO_STAMPS)/8_check.done
-	DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(ECO_FINAL)/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
+	EQCHECK_RESET=4 DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(ECO_FINAL)/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
 	  WORK=$(ECO)/equivalence NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)

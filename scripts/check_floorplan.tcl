@@ -221,15 +221,20 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Read the signal wires from the DEF's text, which every odb build can do: a net is counted once
+# if any of its routes lies on met5
 set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} { incr high_wires; break }
-  }
+set def_file [open $::env(DEF)]
+set in_nets 0
+set counted 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+  if {[regexp {^END NETS} $line]} break
+  if {!$in_nets} continue
+  if {[regexp {^\s*- } $line]} { set counted 0 }
+  if {!$counted && [regexp {\mmet5\M} $line]} { incr high_wires; set counted 1 }
 }
+close $def_file
 check [expr {$high_pins == 0 && $high_wires == 0}] "no signal pin or wire above met4 ($high_pins pins, $high_wires nets)"
 
 # Clock port behind a clock pin, and the driver of a net
