@@ -64,7 +64,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The outline is sized for the final cell area, with the growth
        measured on a trial placement with scan and taps.
      - floorplan check (placed and final utilization); the outline attempts
-       of run records r02 to r05. The 45% target stays open at 39.1%,
+       of run records r02 to r05. The 45% target stays open at 39.5%,
        because with half the planned cells a 45% outline does not route.
    * - R6
      - The locked cell ceiling is twice the plan.

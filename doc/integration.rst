@@ -5,61 +5,107 @@ These notes are for you if you place ``debayer_engine`` in the debayer
 processor. The processor holds eight engines side by side, each fed one
 512-pixel stripe by the splitter and read by the merger. The ports and
 registers are described in the interface description, and the function in
-the specification.
+the specification. Figures name the run record that measured them.
+
+Which database
+--------------
+
+Two routed databases of the same RTL are handed off. Both have the same
+outline, macros and pins.
+
+=========== ===================================== ======================================
+database    kit                                   use it
+=========== ===================================== ======================================
+frozen      the kit as installed                  with a top built on the installed kit
+ECO         the updated kit: the a2111o, a2111oi, with a top built on the updated kit,
+            o2111a, o2111ai and dlygate4sd1 to 3  which is the foundry's current one
+            cells banned, routing capacitance
+            8% higher
+=========== ===================================== ======================================
+
+The ECO database is the frozen one with each banned cell swapped for allowed
+cells of the same function beside it, and timing repaired on the raised
+capacitance. It differs from the frozen database in 59 swapped instances,
+replaced by 87 cells, and in 19 more instances, ten buffers added and nine
+cells resized (0.08% of the placed instances; record r13). Never mix a database with the other kit: the frozen netlist
+holds cells that the updated kit removes, and the ECO parasitics assume its
+higher capacitance.
 
 Views
 -----
 
-``make views`` builds every hand-off view from the routed database into
-``build/views/``:
+``make views`` writes the hand-off views of the frozen database into
+``build/views/frozen/`` and those of the ECO database into
+``build/views/eco/`` (``make views-frozen`` and ``make views-eco`` write one
+each). Every folder is checked as it is written: its LEF, Liberty, netlist and
+pin order must agree on every port.
 
-======================================== ====================================================
-file                                     contents
-======================================== ====================================================
-``debayer_engine.gds``                   layout, with the SRAM macros' own cells merged
-``debayer_engine.lef``                   abstract: outline, signal pins on met2 (south) and
-                                         met3 (west, east), supply pins ``VDD`` and ``VSS``
-                                         on the met5 straps, obstructions that leave met5
-                                         open between the straps
-``debayer_engine_CORNER.lib``            timing model of the functional mode for
-                                         ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-                                         (library ``debayer_engine_CORNER``), each
-                                         written in a session of its own
-``debayer_engine.v``                     routed netlist, with the scan chains
-``debayer_engine_CORNER.spef``           parasitics at each corner's RC: max, nominal and
-                                         min rules for ss, tt and ff
-``debayer_engine_func.sdc``              functional constraints as read on the routed
-                                         block at the typical corner, with the port delays
-                                         counted from a register's clock pin
-``debayer_engine_shift.sdc``             the same for scan shift
-``pin_order.csv``                        every signal pin with its direction, edge,
-                                         position along the edge in um from the die's
-                                         south-west corner, and layer
-======================================== ====================================================
+==================================== ====================================================
+file                                 contents
+==================================== ====================================================
+``debayer_engine.gds``               layout, with the top cell's pin shapes copied onto
+                                     the drawing layers
+``debayer_engine.lef``               abstract: signal pins on met2 (south) and met3 (west,
+                                     east), supplies ``VDD`` and ``VSS`` on the met5 straps
+``debayer_engine_CORNER.lib``        timing model of mode ``func`` at ss_100C_1v60,
+                                     tt_025C_1v80 and ff_n40C_1v95
+``debayer_engine_CORNER.spef``       parasitics at that corner's RC (max, nominal, min)
+``debayer_engine.v``                 routed netlist without fill, tap, decap and diodes
+``debayer_engine_physical.v``        routed netlist with every cell and the supplies
+``debayer_engine_func.sdc``,         constraints of each mode, resolved on the layout;
+``debayer_engine_shift.sdc``         they read without the sign-off command
+``pin_order.csv``                    edge, order along the edge, position and layer of
+                                     every signal pin
+``update_kit.tcl``                   ECO folder only: the script that writes the
+                                     updated kit copy
+==================================== ====================================================
 
-The timing views are written from constraints without the driving cell of
-the clock port, so that the top adds its own. Routed netlists and views are
-never committed; rebuild them from the tagged commit.
+Each corner's model and parasitics were written in a session of their own,
+with only that corner's cell library loaded, so the fast model never takes
+the slow corner's clock-to-output. The models were written from the block's
+constraints without ``set_driving_cell``, so the only driver in front of a
+port is the one that your top places. The models hold ``scan_en`` and
+``test_mode`` low: ``scan_out`` has no arcs, and scan shift is timed from the
+netlist, the SPEF and ``debayer_engine_shift.sdc``. Arcs through the SRAMs
+rest on their typical-only model and are estimates at ss and ff.
 
-Floorplan and pins
-------------------
+Pins and metal
+--------------
 
-The block is a 3:2 rectangle. Pixel inputs sit on the west edge, pixel
-outputs on the east edge, and the APB, clocks, resets and scan pins near the
-middle of the south edge, so that neighbouring engines abut west to east.
-The exact pin positions are in ``pin_order.csv``. Signal pins use met2 to
-met4. Nothing of the block uses met5 but its power straps, so the top may
-route over the block on met5 between the straps.
+Pixel inputs sit on the west edge, pixel outputs on the east edge, and the
+APB, clocks, resets, test and scan pins near the middle of the south edge, so
+that neighbouring engines abut west to east. ``pin_order.csv`` gives each
+pin's edge and its order along the edge, counted from the south or west end.
+Signal pins and routes use met1 to met4. Met5 holds only the block's power
+straps, 3.2 um wide every 27.2 um for each supply, which leave about three
+quarters of met5 over the block free for your routes between the straps.
 
 Clocks
 ------
 
-``pix_clk`` has an insertion delay of at most 3.5 ns and a skew of at most
-0.6 ns at the slow corner, so that the top can balance it with the splitter,
-the merger and the other engines. ``apb_pclk`` is asynchronous to it. The
-input budget is 5.5 ns from the splitter and the output budget 6.1 ns to the
-merger, both counted from the mean arrival of ``pix_clk`` at the block's
-registers. The APB budget is 8 ns each way.
+``pix_clk`` runs at 82.5 MHz and ``apb_pclk`` at 50 MHz, asynchronous to it.
+The pixel clock's insertion delay, mean arrival and skew over every register
+and SRAM clock pin, with late derates, as ``make clock-report`` and
+``make eco-clock-report`` measure them:
+
+=========== ============= ========= ========= =========
+database    corner        insertion mean      skew
+=========== ============= ========= ========= =========
+frozen      ss_100C_1v60  2.961 ns  2.722 ns  0.418 ns
+frozen      tt_025C_1v80  1.609 ns  1.481 ns  0.226 ns
+frozen      ff_n40C_1v95  1.052 ns  0.973 ns  0.142 ns
+ECO         ss_100C_1v60  3.067 ns  2.805 ns  0.455 ns
+ECO         tt_025C_1v80  1.663 ns  1.524 ns  0.245 ns
+ECO         ff_n40C_1v95  1.087 ns  0.999 ns  0.154 ns
+=========== ============= ========= ========= =========
+
+The ECO figures use the updated kit's Liberty and extraction rules (record
+r13). The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss.
+Balance the splitter, the merger and the other engines to the mean arrival.
+The port budgets, 5.5 ns from the splitter, 6.1 ns to the merger and 8 ns
+each way on APB, count from the mean arrival of the port's clock at the
+block's registers. In the delivered SDC each budget counts from the clock pin
+of one register whose arrival is nearest that mean at every corner.
 
 Resets
 ------
@@ -74,14 +120,53 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, fed through the ends of
 its met5 straps at the west and east edges of the core. Connect both ends.
-The block's own static drop is counted against the 3% limit at the slow
-corner, with each 512x32 memory taken at 6 mW and the 256x32 at 4 mW. The
-top's grid drop adds to it, so share the limit out between the levels.
+At the workload (the bench's sustained run) the block takes 127.9 mW
+(frozen) or 129.0 mW (ECO) at the typical corner, of which 87.4 mW is the
+memories'. Its own static drop is 3.2 mV, 0.20% of the supply, at the slow
+corner, with each 512x32 memory taken at 6 mW and the 256x32 at 4 mW (record
+r13). These are estimates, since the SRAMs have a typical-only model. The
+top's grid drop adds to the block's, so share the 3% limit out between the
+levels: the block leaves you 2.8%.
 
 Test
 ----
 
 Full scan has four chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at
-25 MHz with ``scan_en`` and ``test_mode`` high and both resets inactive. In
-functional use hold ``scan_en`` and ``test_mode`` low; ``scan_out`` is then
-low.
+25 MHz with ``scan_en`` and ``test_mode`` high and both resets inactive.
+
+===== ======= ================================================
+chain flops   from, to
+===== ======= ================================================
+0     1481    the APB register file, through one lockup latch,
+              into the demosaic
+1     1482    demosaic to reconstruction
+2     1482    reconstruction to frame control
+3     1482    frame control to the channel delay
+===== ======= ================================================
+
+Each ``scan_out`` is its chain's last flop gated by ``scan_en``, so it is low
+while ``scan_en`` is low. In functional use hold ``scan_en`` and
+``test_mode`` low.
+
+Kit update
+----------
+
+The kit update changes the block as follows (record r13, the ECO layout
+measured with the updated kit's Liberty and extraction rules):
+
+==================================== ============== ==============
+figure                               frozen         ECO
+==================================== ============== ==============
+banned cells                         59             0
+instances changed beyond the swaps   n/a            19 (0.08%)
+setup slack at ss                    +0.353 ns      +0.120 ns
+hold slack, worst (ff, shift)        +0.144 ns      +0.146 ns
+pixel-clock insertion delay at ss    2.961 ns       3.067 ns
+pixel-clock skew at ss               0.418 ns       0.455 ns
+power at the workload, tt            127.9 mW       129.0 mW
+static IR drop                       0.20%          0.20%
+wire length                          2.338 m        2.334 m
+==================================== ============== ==============
+
+Outline, macros, pins and pin order are unchanged, which sign-off's
+``frozen`` check confirms for the ECO configuration.

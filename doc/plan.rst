@@ -450,9 +450,10 @@ macros take 2049 um of its 2170 um width, which leaves 121 um for two column
 channels and two edge channels, and global routing overflowed in each of
 three arrangements (run records r02 to r04). The core is therefore the
 smallest 3:2 outline that routes, 2219.50 by 1479.68 um (3.284 mm2), in a die
-of 2239.74 by 1501.44 um. It gives 36.0% utilization placed and 39.1% on the
-routed database, against the 45% that the specification asks for, which
-stays open.
+of 2239.74 by 1501.44 um (3.363 mm2, against the 3.254 mm2 that a 45% outline
+would take). It gives 36.5% utilization placed and 39.5% on the routed
+database (run record r13), against the 45% that the specification asks for,
+which stays open.
 
 Power grid
 ~~~~~~~~~~
@@ -564,9 +565,12 @@ is 4% of the frozen database's placed instances.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``f935be0``. Synthesis gives 18,764 cells with
-eight edge directions, against the 37,000 that were first planned, so the
-planned size is corrected to about 18,800 cells. The outline is frozen at a
-die of 2239.74 by 1501.44 um and a core of 2219.50 by 1479.68 um
-(3.284 mm2), which gives 39.1% utilization on the routed database. A later
-change to the RTL needs a reason from a report, a review or a failing test.
+The RTL was first frozen at commit ``f935be0``, with 18,764 cells at eight
+edge directions against the 37,000 that were first planned, so the planned
+size is corrected to about 18,800 cells. The clock report gave the reason for
+one later change: the band clock gates hung behind the pipeline gate and set
+the insertion delay (run records r06 and r08). The RTL is now frozen at
+commit ``c257d68``, where those gates take the free-running clock, and
+synthesis gives 18,645 cells. The outline is frozen at a die of 2239.74 by
+1501.44 um and a core of 2219.50 by 1479.68 um (3.284 mm2). A later change to
+the RTL needs a reason from a report, a review or a failing test.

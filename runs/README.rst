@@ -109,10 +109,52 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 0
      - not read
      - not read
+   * - r10
+     - whole sign-off, frozen layout
+     - 2220 x 1480
+     - +0.353
+     - 0
+     - +0.144 (ff)
+     - none
+     - 0
+     - 311,372
+     - 39.5%
+   * - r11
+     - kit-update ECO
+     - 2220 x 1480
+     - +0.120
+     - 0
+     - +0.146 (ff)
+     - none
+     - 0
+     - 311,710
+     - 39.6%
+   * - r12
+     - release sign-off, two own checks failed
+     - 2220 x 1480
+     - +0.353, +0.120
+     - 0, 0
+     - +0.144, +0.146 (ff)
+     - none
+     - 0, 0
+     - 311,372, 311,710
+     - 39.5%, 39.6%
+   * - r13
+     - release sign-off, both layouts
+     - 2220 x 1480
+     - +0.353, +0.120
+     - 0, 0
+     - +0.144, +0.146 (ff)
+     - none
+     - 0, 0
+     - 311,372, 311,710
+     - 39.5%, 39.6%
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
 ``scripts/check_floorplan.tcl``, with taps in. The WNS of r06 is the slack-only
 run before sign-off's ``func`` mode held ``scan_en`` low; r07 is the same
 layout. The figures of r09 are those of its trial 12, from sign-off's slack
-group.
+group. Records r10 and r11 read the layouts that r12 and r13 rebuilt from a
+clean checkout, byte for byte; r12 and r13 give the frozen and the ECO
+layout's figures in that order.
