@@ -36,6 +36,14 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 cp -r "$STAGES" "$work/in/stages"
 
+# A routed netlist starts from both resets held for EQCHECK_RESET clocks of each clock
+reset_lines=""
+if [ -n "${EQCHECK_RESET:-}" ]; then
+  reset_lines="reset: {pix_rst_n: 0, apb_presetn: 0}
+reset_cycles: $EQCHECK_RESET
+settle_on: each_clock"
+fi
+
 # Job: both clocks, scan enable off, and the copies that the clock trunk makes of each clock gate
 lib_list=$(printf "'%s', " $libs)
 cat > "$work/job.yaml" <<JOB
@@ -52,15 +60,15 @@ clock: ['pix_clk', 'apb_pclk']
 control_rule: off
 constants: {scan_en: 0}
 cloned_gates: allow
-${EQCHECK_RESET:+reset: {pix_rst_n: 0, apb_presetn: 0}}
-${EQCHECK_RESET:+reset_cycles: $EQCHECK_RESET}
-${EQCHECK_RESET:+settle_on: each_clock}
 hints: ['in/stages']
 threads: $NUM_CORES
 budget_wall_s: 1200
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 JOB
+if [ -n "$reset_lines" ]; then
+  echo "$reset_lines" >> "$work/job.yaml"
+fi
 
 echo "eqcheck: proving"
 cd "$work"
