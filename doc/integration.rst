@@ -38,7 +38,8 @@ Views
 ``build/views/frozen/`` and those of the ECO database into
 ``build/views/eco/`` (``make views-frozen`` and ``make views-eco`` write one
 each). Every folder is checked as it is written: its LEF, Liberty, netlist and
-pin order must agree on every port.
+pin order must agree on every port, and every clock-to-output delay of the
+three timing models must fall from ss through tt to ff (record r14).
 
 ==================================== ====================================================
 file                                 contents

@@ -406,6 +406,72 @@ if {!($slow > $typical && $typical > $fast)} {
   fail "pix_clk insertion delays $insertion do not fall from ss to ff"
 }
 
+# Clock-to-output of every output arc: the first cell_rise and cell_fall figure of each rising_edge arc,
+# by pin, related clock and the arc's place among the pin's arcs (the model writes two arcs for each
+# output, one with an sdf_cond). A view written with another corner's delays loaded does not fall from ss to ff.
+proc output_delays {path} {
+  set delays {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{} $line -> pin]} {
+      set arc 0
+    } elseif {[regexp {^\s*timing\s*\(\s*\)\s*\{} $line]} {
+      incr arc
+      set related ""
+      set type ""
+      set table ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)\s*;} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\s*\(} $line -> table]} {
+    } elseif {$table ne "" && [regexp {^\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
+      if {$type eq "rising_edge"} {
+        set key [list $pin $related $arc $table]
+        if {[dict exists $delays $key]} {
+          fail "[file tail $path] has two $table tables in arc $arc from $related to $pin"
+        }
+        dict set delays $key $value
+      }
+      set table ""
+    }
+  }
+  return $delays
+}
+set arcs {}
+foreach corner $corners {
+  dict set arcs $corner [output_delays $views/debayer_engine_$corner.lib]
+}
+set keys [lsort [dict keys [dict get $arcs ss_100C_1v60]]]
+if {![llength $keys]} {
+  fail "debayer_engine_ss_100C_1v60.lib has no clock-to-output arcs"
+}
+set unordered {}
+foreach corner $corners {
+  if {[lsort [dict keys [dict get $arcs $corner]]] ne $keys} {
+    fail "debayer_engine_$corner.lib has other clock-to-output arcs than debayer_engine_ss_100C_1v60.lib"
+  }
+}
+foreach key $keys {
+  set values [lmap corner $corners { expr {[dict exists $arcs $corner $key] ? [dict get $arcs $corner $key] : "none"} }]
+  lassign $values slow typical fast
+  if {"none" in $values || !($slow > $typical && $typical > $fast)} {
+    lappend unordered "[join $key /] $values"
+  }
+}
+if {[llength $unordered]} {
+  fail "[llength $unordered] of [llength $keys] clock-to-output delays do not fall from ss to ff, first [lindex $unordered 0]"
+}
+set example [list out_valid pix_clk 1 cell_rise]
+if {[dict exists $arcs ss_100C_1v60 $example]} {
+  set example_values [lmap corner $corners { dict get $arcs $corner $example }]
+} else {
+  fail "the timing views have no clock-to-output arc of out_valid"
+  set example_values {}
+}
+puts "check_views: [expr {[llength $keys] - [llength $unordered]}] of [llength $keys] clock-to-output delays (rise and fall of each arc) fall from ss to ff; out_valid rise [join $example_values { / }] ns"
+
 # Compare the parasitics of the three corners
 set totals {}
 set counts {}

@@ -149,6 +149,16 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 0, 0
      - 311,372, 311,710
      - 39.5%, 39.6%
+   * - r14
+     - view check on the views of r13
+     - 2220 x 1480
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
