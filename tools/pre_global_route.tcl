@@ -43,3 +43,28 @@ if {![llength $trunk_nets]} { error "pre_global_route: no pixel clock trunk nets
 set_net_routing -layers met3-met4 $trunk_nets
 puts "pre_global_route: [llength $trunk_nets] pixel clock trunk nets on met3 and met4"
 
+# Keep long nets on met3 and met4 where LONG_NET_UM asks for it. Nets of 300 um or more in
+# half-perimeter are a tenth of the nets and carry half the wire; at the 45% outline they crowded
+# met1 and met2 in the channels, which also serve every pin, while met4 stayed under half full.
+if {[info exists ::env(LONG_NET_UM)] && $::env(LONG_NET_UM) > 0} {
+  set long_nets {}
+  set long_limit [expr {round($::env(LONG_NET_UM) * [$block getDbUnitsPerMicron])}]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= $long_limit && [$net getName] ni $fast_nets} { lappend long_nets [$net getName] }
+  }
+  if {[llength $long_nets]} { set_net_routing -layers met3-met4 [get_nets $long_nets] }
+  puts "pre_global_route: [llength $long_nets] nets of $::env(LONG_NET_UM) um or more on met3 and met4"
+}

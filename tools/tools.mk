@@ -27,3 +27,6 @@ EQCHECK_CMD = tools/eqcheck.sh
 
 # Simulator for the project's own checks (scan shift and four-state reset runs)
 SIM_CMD = poppy sim --threads 2 --build-threads 2
+
+# Global routes outside the flow take the router's hook for that step
+CONGESTION_ENV = PRE_GLOBAL_ROUTE_TCL=$(ROOT)/tools/pre_global_route.tcl
