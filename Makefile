@@ -14,29 +14,31 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 RESULTS = $(BUILD)/results/sky130hd/$(DESIGN)/base
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) $(FLOW_TOOL)
+FLOW_CONFIG ?= flow/config.mk
+TEST_INPUT_CYCLES ?= 1
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) \
+       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES) $(FLOW_TOOL)
 PLACED_DEF = $(BUILD)/placed.def
 PLACED_NETLIST = $(BUILD)/placed.v
 
-.PHONY: all synth floorplan place cts route gds clock-report layout-image ci ci-flow ci-equivalence ci-early check-floorplan image congestion clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds clock-report layout-image ci ci-flow ci-equivalence ci-early check-floorplan image congestion study study-units clean-flow FORCE
 
 all: gds
 
 # Stage hashes: a stage runs again only when the content of its inputs, or of an earlier stage's, changes
-# $(1) stage, $(2) earlier stage, $(3) input files
+# $(1) stage, $(2) earlier stage, $(3) input files, $(4) settings that are no file
 define stage_hash
 $(STAMPS)/$(1).sha: FORCE $(if $(2),$(STAMPS)/$(2).sha)
 	@mkdir -p $(STAMPS)
-	@{ echo "$(sort $(3))"; cat $(if $(2),$(STAMPS)/$(2).sha) $(sort $(3)); } | sha256sum > $$@.new
+	@{ echo "$(sort $(3))$(if $(4), $(4))"; cat $(if $(2),$(STAMPS)/$(2).sha) $(sort $(3)); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Synthesis
-$(eval $(call stage_hash,synth,,$(RTL_FILES) $(SDC) tools/synth.tcl))
+$(eval $(call stage_hash,synth,,$(RTL_FILES) $(SDC) tools/synth.tcl,$(if $(filter-out 1,$(TEST_INPUT_CYCLES)),TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES))))
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	@echo "synth: $(words $(RTL_FILES)) source files"
-	SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) SDC_FILE=$(SDC) \
+	SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) SDC_FILE=$(SDC) TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES) \
 	  RTL_FILES="$(RTL_FILES)" TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	  DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
@@ -48,7 +50,7 @@ synth: $(STAMPS)/synth.done
 
 # Netlist into the flow, with SRAM views whose address and mask pins take 0.5 ns in place of 0.04 ns,
 # and SRAM abstracts whose inputs carry a gate area, so that antenna repair protects them
-$(eval $(call stage_hash,1_synth,synth,flow/config.mk))
+$(eval $(call stage_hash,1_synth,synth,$(sort flow/config.mk $(FLOW_CONFIG) $(if $(filter flow/study/%,$(FLOW_CONFIG)),$(wildcard flow/study/*.mk)))))
 $(STAMPS)/1_synth.done: $(STAMPS)/1_synth.sha | $(STAMPS)/synth.done
 	@mkdir -p $(BUILD)/kit $(RESULTS)
 	for sram in $(SRAMS); do \
@@ -72,7 +74,7 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1).sha | $(STAMPS)/$(2).done
 endef
 
 $(eval $(call flow_stage,2_1_floorplan,1_synth,flow/scan_swap.tcl))
-$(eval $(call flow_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/pins.tcl))
+$(eval $(call flow_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/unit_regions.tcl flow/unit_assign.tcl flow/pins.tcl))
 $(eval $(call flow_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
 $(eval $(call flow_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call flow_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,))
@@ -155,10 +157,41 @@ image: $(STAMPS)/export.done
 
 # Global routes of the placed design, for its congestion
 congestion: $(STAMPS)/3_5_place_dp.done
-	ODB=$(RESULTS)/3_5_place_dp.odb REPORT=$(BUILD)/congestion.rpt \
-	  $(PNR_CMD) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1
+	ODB=$(RESULTS)/3_5_place_dp.odb REPORT=$(BUILD)/congestion.rpt OUTLINE=$(BUILD)/congestion.outline \
+	  $(CONGESTION_ENV) $(PNR_CMD) flow/congestion.tcl > $(BUILD)/congestion.log 2>&1
 	@grep -i "overflow\|crowded\|congestion:" $(BUILD)/congestion.log | tail -4
-	python3 flow/congestion_map.py $(BUILD)/congestion.rpt $(BUILD)/congestion.png $(wordlist 3,4,$(shell grep "^export DIE_AREA" flow/config.mk | cut -d= -f2))
+	python3 flow/congestion_map.py $(BUILD)/congestion.rpt $(BUILD)/congestion.png \
+	  $(wordlist 3,4,$(shell grep "^export DIE_AREA" flow/config.mk | cut -d= -f2)) $(BUILD)/congestion.outline
+	python3 flow/congestion_study.py $(BUILD)/congestion.rpt $(BUILD)/congestion.outline
+
+# Outline study: the arrangement that flow/study/$(STUDY).mk sets, and with SEED another placement
+# draw, through the clock tree, then a global route of the tree's database and its congestion by
+# channel
+study_setting = $(or $(shell printf 'setting:\n\t@echo $$(%s)\n' $(1) | MAKEFLAGS= $(MAKE) --no-print-directory -s -f $(STUDY_CONFIG) -f - setting),$(2))
+STUDY_WORK = build/study/$(STUDY)$(if $(SEED),_seed$(SEED))
+STUDY_BUILD = $(ROOT)/$(STUDY_WORK)
+STUDY_CONFIG = flow/study/$(STUDY).mk
+study:
+	@test -n "$(STUDY)" -a -f "$(STUDY_CONFIG)" || { echo "study: STUDY names no file in flow/study"; exit 1; }
+	@$(MAKE) --no-print-directory cts BUILD=$(STUDY_BUILD) FLOW_CONFIG=$(STUDY_CONFIG) \
+	  TEST_INPUT_CYCLES=$(call study_setting,TEST_INPUT_CYCLES,1) \
+	  $(if $(SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(SEED)")
+	ODB=$(STUDY_BUILD)/results/sky130hd/$(DESIGN)/base/4_1_cts.odb REPORT=$(STUDY_BUILD)/congestion.rpt \
+	  OUTLINE=$(STUDY_BUILD)/congestion.outline LONG_NET_UM=$(call study_setting,LONG_NET_UM,0) \
+	  $(CONGESTION_ENV) $(PNR_CMD) flow/congestion.tcl > $(STUDY_BUILD)/congestion.log 2>&1
+	@grep -A9 "Final congestion report" $(STUDY_BUILD)/congestion.log
+	@grep "GRT-9012\|GRT-0018\|pre_global_route:" $(STUDY_BUILD)/congestion.log
+	python3 flow/congestion_map.py $(STUDY_BUILD)/congestion.rpt $(STUDY_BUILD)/congestion.png \
+	  $(wordlist 3,4,$(call study_setting,DIE_AREA)) $(STUDY_BUILD)/congestion.outline
+	python3 flow/congestion_study.py $(STUDY_BUILD)/congestion.rpt $(STUDY_BUILD)/congestion.outline
+
+# Placement of a study by unit
+study-units:
+	ODB=$(STUDY_WORK)/results/sky130hd/$(DESIGN)/base/3_5_place_dp.odb CELLS=$(STUDY_BUILD)/unit_cells.tsv \
+	  NETS=$(STUDY_BUILD)/unit_nets.tsv $(PNR_CMD) flow/unit_map.tcl > $(STUDY_BUILD)/unit_map.log 2>&1 \
+	  || { tail -20 $(STUDY_BUILD)/unit_map.log; exit 1; }
+	$(UNIT_PYTHON) flow/unit_image.py $(STUDY_BUILD)/unit_cells.tsv $(STUDY_BUILD)/placement_units.png \
+	  "debayer_engine placement by unit, make study STUDY=$(STUDY), drawn by flow/unit_image.py"
 
 clean-flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -113,6 +113,19 @@ set test_inputs [get_ports {pix_rst_n scan_en test_mode scan_in[1] scan_in[2] sc
 set_input_delay {*}$pix_arrival -max 8.0 $test_inputs
 set_input_delay {*}$pix_arrival -min 0.0 $test_inputs
 
+# In the flow's view scan_en and test_mode are free, so scan_en reaches every scan flop's enable and
+# test_mode every reset pin, through the synchronizers' bypass, 8 ns after the clock. Sign-off never
+# times a path from either in one pixel period: mode func holds both at 0, and mode shift holds
+# test_mode at 1 and times scan_en against the 40 ns shift period, without this exception. Where
+# TEST_INPUT_CYCLES asks for it (at most 3, or 36.4 ns, less than one shift period), the flow gives
+# these paths that many pixel periods, so that repair builds the scan enable's tree for load and
+# slew rather than for speed.
+if {$mode eq "func" && !$signoff_mode && [info exists ::env(TEST_INPUT_CYCLES)] && $::env(TEST_INPUT_CYCLES) > 1} {
+  if {$::env(TEST_INPUT_CYCLES) * $pix_period >= 40.0} { error "TEST_INPUT_CYCLES reaches the shift period" }
+  set_multicycle_path -setup $::env(TEST_INPUT_CYCLES) -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -hold [expr {$::env(TEST_INPUT_CYCLES) - 1}] -from [get_ports {scan_en test_mode}]
+}
+
 # Chain 0 starts in the APB domain, so its scan input is timed against the APB clock, which the flow
 # then repairs for hold as well. Both clocks are in phase while shifting.
 set_input_delay {*}$apb_arrival -max 8.0 [get_ports {scan_in[0]}]

@@ -8,8 +8,8 @@ export PLATFORM = sky130hd
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-KIT_COPY = $(PROJECT_DIR)/build/flow/kit
-export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/flow/synth/debayer_engine.v
+KIT_COPY = $(WORK_HOME)/kit
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/debayer_engine.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/debayer_engine.sdc
 export DEBAYER_SDC = $(SDC_FILE)
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
@@ -41,14 +41,26 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export MACRO_PLACE_HALO = 5 5
 
+# SRAM grid, north row first, each memory with its orientation: every read data pin faces a row
+# channel
+export MACRO_GRID = u_luma_ram:MX u_pyramid_ram:MX u_delay_ram3:MX ; \
+                    u_bayer_ram1:R0 u_detail_ram:R0 u_delay_ram2:R0 ; \
+                    u_bayer_ram0:R0 u_delay_ram0:R0 u_delay_ram1:R0
+
 # Edge channels by the SRAM pins that face them: ten west pins of each west SRAM, six east pins of
 # each east SRAM, and the write data of the north and south rows. Narrow edges carry routes only.
 export MACRO_EDGE_WEST = 14
 export MACRO_EDGE_EAST = 10
 export MACRO_EDGE_SOUTH = 30
 export MACRO_EDGE_NORTH = 30
+export MACRO_COLUMN_SHARE = 0.5
+export MACRO_ROW_SHARE = 0.5
 export CHANNEL_DENSITY = 40
 export PIN_FIELD_DEPTH = 8
+export UNIT_REGIONS = 0
+
+# Grid: the platform's straps, or straps only in the column channels (outline study)
+export PDN_STRAPS = stock
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -68,6 +80,7 @@ export HOLD_SLACK_MARGIN = 0.15
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+export LONG_NET_UM = 0
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pre_global_route.tcl

@@ -8,15 +8,16 @@ import zlib
 import numpy
 
 report, png, width, height = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
+outline = sys.argv[5] if len(sys.argv) > 5 else None
 scale = 2.0
 grid = numpy.zeros((int(height / scale) + 1, int(width / scale) + 1))
 
 # Sum the overflow of every congested gcell edge onto a grid of 2 um
 overflow = None
 for line in open(report):
-    match = re.search(r"capacity:(\d+) usage:(\d+)", line)
+    match = re.search(r"capacity:(\d+) usage:(\d+) congestion:(\d+)", line)
     if match:
-        overflow = (int(match.group(2)) - int(match.group(1))) / max(int(match.group(1)), 1)
+        overflow = int(match.group(3)) / max(int(match.group(1)), 1)
         continue
     match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
     if match and overflow is not None:
@@ -30,6 +31,19 @@ red = numpy.where(grid[::-1] > 0, 255, 40).astype(numpy.uint8)
 green = numpy.where(grid[::-1] > 0, (220 * (1.0 - level)).astype(numpy.uint8), 40).astype(numpy.uint8)
 blue = numpy.full(level.shape, 40, numpy.uint8)
 pixels = numpy.dstack([red, green, blue])
+
+# SRAM outlines in grey, from the outline file of flow/congestion.tcl
+if outline:
+    for line in open(outline):
+        fields = line.split()
+        if fields[0] != "macro":
+            continue
+        x1, y1, x2, y2 = (int(float(value) / scale) for value in fields[2:6])
+        rows_up = grid.shape[0] - 1
+        for x in range(x1, x2 + 1):
+            pixels[rows_up - y1, x] = pixels[rows_up - y2, x] = 160
+        for y in range(y1, y2 + 1):
+            pixels[rows_up - y, x1] = pixels[rows_up - y, x2] = 160
 rows = b"".join(b"\x00" + row.tobytes() for row in pixels)
 
 

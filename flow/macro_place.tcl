@@ -8,11 +8,22 @@ set core_yl [expr {[$core yMin] / double($dbu)}]
 set core_xh [expr {[$core xMax] / double($dbu)}]
 set core_yh [expr {[$core yMax] / double($dbu)}]
 
-# Grid of wrapper instances, north row first, with each row's orientation
-set grid {
-  {MX u_luma_ram    u_pyramid_ram u_delay_ram3}
-  {R0 u_bayer_ram1  u_detail_ram  u_delay_ram2}
-  {R0 u_bayer_ram0  u_delay_ram0  u_delay_ram1}
+# Grid of wrapper instances, north row first, each row with three wrappers, each wrapper with its
+# orientation as NAME:ORIENT (MACRO_GRID)
+set grid {}
+set orientations [dict create]
+foreach row [split $::env(MACRO_GRID) ";"] {
+  set names {}
+  foreach entry $row {
+    lassign [split $entry :] name orientation
+    if {$orientation ni {R0 MX MY R180}} { error "macro_place: $entry needs an orientation R0, MX, MY or R180" }
+    lappend names $name
+    dict set orientations $name $orientation
+  }
+  lappend grid $names
+}
+if {[llength $grid] != 3 || [lsort -unique [lmap row $grid { llength $row }]] ne "3" || [dict size $orientations] != 9} {
+  error "macro_place: MACRO_GRID needs three rows of three wrappers, nine in all"
 }
 
 # Find a macro by the wrapper instance above it
@@ -34,7 +45,7 @@ set column_width {0 0 0}
 set row_height {0 0 0}
 for {set row 0} {$row < 3} {incr row} {
   for {set column 0} {$column < 3} {incr column} {
-    set master [[find_macro $block [lindex $grid $row [expr {$column + 1}]]] getMaster]
+    set master [[find_macro $block [lindex $grid $row $column]] getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     lset column_width $column [expr {max([lindex $column_width $column], $width)}]
@@ -42,18 +53,24 @@ for {set row 0} {$row < 3} {incr row} {
   }
 }
 
-# Give each edge channel its own width, and split the rest between the inner channels
+# Give each edge channel its own width, and share the rest between the inner channels by their
+# demand: MACRO_COLUMN_SHARE is the western column channel's share, MACRO_ROW_SHARE the southern row
+# channel's
 set edge_west $::env(MACRO_EDGE_WEST)
 set edge_east $::env(MACRO_EDGE_EAST)
 set edge_south $::env(MACRO_EDGE_SOUTH)
 set edge_north $::env(MACRO_EDGE_NORTH)
+set column_share $::env(MACRO_COLUMN_SHARE)
+set row_share $::env(MACRO_ROW_SHARE)
 set inner_x [expr {$core_xh - $core_xl - [tcl::mathop::+ {*}$column_width] - $edge_west - $edge_east}]
-set column_channels_x [list [expr {$inner_x / 2.0}] [expr {$inner_x / 2.0}]]
-set channel_y [expr {($core_yh - $core_yl - [tcl::mathop::+ {*}$row_height] - $edge_south - $edge_north) / 2.0}]
-puts [format "macro_place: column channels %.1f and %.1f um, row channels %.1f um, edges west %.1f east %.1f south %.1f north %.1f um" \
-  {*}$column_channels_x $channel_y $edge_west $edge_east $edge_south $edge_north]
-if {[tcl::mathfunc::min {*}$column_channels_x] < 60.0 || $channel_y < 60.0} {
-  puts "macro_place: warning: channels under 60 um may not route between SRAMs"
+set inner_y [expr {$core_yh - $core_yl - [tcl::mathop::+ {*}$row_height] - $edge_south - $edge_north}]
+set column_channels_x [list [expr {$inner_x * $column_share}] [expr {$inner_x * (1.0 - $column_share)}]]
+# Row channels, north first as the grid lists its rows
+set row_channels_y [list [expr {$inner_y * (1.0 - $row_share)}] [expr {$inner_y * $row_share}]]
+puts [format "macro_place: column channels %.1f and %.1f um, row channels %.1f (north) and %.1f (south) um, edges west %.1f east %.1f south %.1f north %.1f um" \
+  {*}$column_channels_x {*}$row_channels_y $edge_west $edge_east $edge_south $edge_north]
+if {[tcl::mathfunc::min {*}$column_channels_x {*}$row_channels_y] < 40.0} {
+  error "macro_place: an inner channel under 40 um leaves no room for the logic"
 }
 
 # Place each macro, left edge on the site grid and top edge 0.8 um above a multiple of 6.9 um
@@ -63,10 +80,11 @@ set top_offset 0.8
 set row_top [expr {$core_yh - $edge_north}]
 set placed {}
 for {set row 0} {$row < 3} {incr row} {
-  set orientation [lindex $grid $row 0]
   set column_left [expr {$core_xl + $edge_west}]
   for {set column 0} {$column < 3} {incr column} {
-    set inst [find_macro $block [lindex $grid $row [expr {$column + 1}]]]
+    set wrapper [lindex $grid $row $column]
+    set orientation [dict get $orientations $wrapper]
+    set inst [find_macro $block $wrapper]
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
 
@@ -84,7 +102,9 @@ for {set row 0} {$row < 3} {incr row} {
       set column_left [expr {$column_left + [lindex $column_width $column] + [lindex $column_channels_x $column]}]
     }
   }
-  set row_top [expr {$row_top - [lindex $row_height $row] - $channel_y}]
+  if {$row < 2} {
+    set row_top [expr {$row_top - [lindex $row_height $row] - [lindex $row_channels_y $row]}]
+  }
 }
 
 set halo_x [lindex $::env(MACRO_PLACE_HALO) 0]
@@ -155,6 +175,7 @@ dict for {key positions} $pin_fields {
 set row_top [expr {$core_yh - $edge_north}]
 for {set row 0} {$row < 2} {incr row} {
   set row_top [expr {$row_top - [lindex $row_height $row]}]
+  set channel_y [lindex $row_channels_y $row]
   foreach channel $column_channels {
     lassign $channel cxl - cxh -
     create_blockage -region [list $cxl [expr {$row_top - $channel_y}] $cxh $row_top] -soft
@@ -163,3 +184,8 @@ for {set row 0} {$row < 2} {incr row} {
   set row_top [expr {$row_top - $channel_y}]
 }
 puts "macro_place: $soft soft blockages over pin fields and channel mouths"
+
+# Planned places of the units, where UNIT_REGIONS asks for them
+if {$::env(UNIT_REGIONS)} {
+  source [file join [file dirname [info script]] unit_regions.tcl]
+}

@@ -13,7 +13,47 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid: met1 rails, met4 vertical straps, met5 horizontal straps with pins at their west and east ends
 define_pdn_grid -name core_grid -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core_grid -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+if {$::env(PDN_STRAPS) eq "stock"} {
+  add_pdn_stripe -grid core_grid -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+} elseif {$::env(PDN_STRAPS) in {channels edges}} {
+  # One met4 strap of each supply in each inner column channel, and with "edges" in the west and east
+  # edge channels too, but none across the row channels, whose met2, met3 and met4 tracks the straps'
+  # via stacks would take. Each rail is then fed where it crosses a column channel.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_xl [expr {[$core xMin] / double($dbu)}]
+  set core_xh [expr {[$core xMax] / double($dbu)}]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+  set channels {}
+  set edge $core_xl
+  foreach span [lsort -real -index 0 $spans] {
+    lassign $span start end
+    if {$start > $edge + 1.0} { lappend channels [list $edge $start] }
+    set edge [expr {max($edge, $end)}]
+  }
+  if {$core_xh > $edge + 1.0} { lappend channels [list $edge $core_xh] }
+  if {[llength $channels] != 4} { error "pdn: [llength $channels] column and edge channels found, four expected" }
+  if {$::env(PDN_STRAPS) eq "channels"} { set channels [lrange $channels 1 end-1] }
+
+  set strap_width $::env(PDN_STRAP_WIDTH)
+  set strap_gap $::env(PDN_STRAP_GAP)
+  foreach channel $channels {
+    lassign $channel low high
+    set middle [expr {($low + $high) / 2.0}]
+    set offset [expr {$middle - $strap_width - $strap_gap / 2.0 - $core_xl}]
+    add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -spacing $strap_gap \
+      -pitch [expr {$core_xh - $core_xl}] -offset $offset -number_of_straps 1 -snap_to_grid
+    puts [format "pdn: met4 straps at %.2f um, in the channel from %.1f to %.1f um" $middle $low $high]
+  }
+} else {
+  error "pdn: PDN_STRAPS is stock, channels or edges, not $::env(PDN_STRAPS)"
+}
 add_pdn_stripe -grid core_grid -layer met5 -width 3.2 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}

@@ -1,0 +1,5 @@
+# Outline study: the new arrangement without the demosaic's region
+
+include $(dir $(lastword $(MAKEFILE_LIST)))arrangement.mk
+
+export UNIT_REGIONS = 0

@@ -1,0 +1,7 @@
+# Outline study: the 45% outline
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
+
+# A 3:2 core of 535 rows, 2182.70 x 1455.20 um, in a die of 2202.94 x 1476.96 um (3.254 mm2)
+export DIE_AREA = 0 0 2202.94 1476.96
+export CORE_AREA = 10.12 10.88 2192.82 1466.08

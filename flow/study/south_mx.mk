@@ -1,0 +1,7 @@
+# Outline study: the south row turned to MX
+
+include $(dir $(lastword $(MAKEFILE_LIST)))long_nets.mk
+
+export MACRO_GRID = u_luma_ram:MX u_pyramid_ram:MX u_delay_ram3:MX ; \
+                    u_bayer_ram1:R0 u_detail_ram:R0 u_delay_ram2:R0 ; \
+                    u_bayer_ram0:MX u_delay_ram0:MX u_delay_ram1:MX
