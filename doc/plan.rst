@@ -453,7 +453,8 @@ smallest 3:2 outline that routes, 2219.50 by 1479.68 um (3.284 mm2), in a die
 of 2239.74 by 1501.44 um (3.363 mm2, against the 3.254 mm2 that a 45% outline
 would take). It gives 36.5% utilization placed and 39.5% on the routed
 database (run record r13), against the 45% that the specification asks for,
-which stays open.
+which stays open. A fourth attempt, after the clock trunk and the band gates
+were in place, is described under Routing at the 45% outline below.
 
 Power grid
 ~~~~~~~~~~
@@ -465,6 +466,119 @@ cross the memories to their met4 rings. The supplies, ``VDD`` and ``VSS``,
 enter through both ends of every met5 strap at the west and east edges of
 the core, and the IR analysis takes those ends as its sources, with each
 512x32 memory at 6 mW and the 256x32 at 4 mW.
+
+Routing at the 45% outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 45% outline with the released netlist is a core of 535 rows, 2182.70 by
+1455.20 um, in a die of 2202.94 by 1476.96 um (3.254 mm2). It leaves 133 um
+of the width and 206 um of the height for the channels. You can rebuild each
+arrangement that was tried there with ``make study STUDY=NAME``, which takes
+the settings in ``flow/study/NAME.mk`` through the clock tree, routes the
+tree's database globally, and prints the congestion by channel. A run counts
+as routable when no gcell edge is short of free tracks.
+
+None of the arrangements routed. The platform's grid and the released
+floorplan left 847 gcell edges short of free tracks (record r15). The grid
+below cut that to 5, and the flow's own global-route step then stopped with 6
+(r16). Every further change traded overflow between the row and the column
+channels without removing it (r17 to r22), and other placement draws of the
+two best arrangements left 343 to 3,233 edges short (r23). The outline of
+release 1.0 therefore stands.
+
+.. figure:: images/congestion_outline.png
+   :alt: congestion map with the row channels and the column channels of the outer rows in red
+
+   Global-route congestion at the 45% outline with the platform's grid
+   (record r15), drawn by ``make study``. A gcell edge turns from yellow to
+   red as its overflow reaches half its capacity. The memories are outlined
+   in grey.
+
+.. figure:: images/congestion_grid.png
+   :alt: congestion map with less red in the row channels
+
+   The same with straps only in the column and edge channels (record r16).
+
+The grid for this outline is derived from the IR budget of 3% per rail, or
+48 mV at 1.6 V. The logic takes about 76 mW (r13), or 47 mA, over 211,000 um
+of rows, which is 0.23 uA for each micrometre of row. A met1 rail of 0.48 um
+has 0.26 ohm/um. Fed at both ends of a stretch of length L, a rail drops
+i r L^2 / 8, and fed at one end, i r L^2 / 2. The platform's met4 straps,
+every 13.6 um for one or the other supply, feed the rails far more often than
+this needs. With one strap of each supply in each column and edge channel, no
+stretch of rail is longer than 740 um between two feeds.
+
+====================================== ============== =================== ==============
+met4 straps                            longest rail   rail drop, mean     planned drop
+                                       stretch        and twice mean      per rail
+====================================== ============== =================== ==============
+platform: 1.6 um every 27.14 um        27 um, both    under 0.01 mV       0.20% (r13)
+column and edge channels (``edges``)   740 um, both   4.0 and 8.0 mV      0.7%
+column channels only (``channels``)    725 um, one    15 and 31 mV        2.1%
+====================================== ============== =================== ==============
+
+The planned drop adds the 0.20% that the met4 and met5 grid and the memories'
+rings gave in r13 to the rail drop at twice the mean current, so the first
+new grid keeps a margin of 2.3% to the 3% limit, and the second 0.9%. Neither
+was measured, because neither outline routed. The straps of 1.6 um stand 3.2
+um apart in the middle of each channel. Each row channel so loses none of its
+tracks to the grid, where the platform's grid crossed it with 160 straps and
+a via stack from met1 to met4 on every second rail under each of them, and
+each column channel keeps one pair of straps where it had two. The router's
+capacity over the die rose by 11% on met2, 8% on met3 and 13% on met4, and the
+VDD grid's vias fell from 12,880 to 2,276 (r16).
+
+The memories are not opaque to every layer, which bears on their orientation.
+A 512x32 memory blocks met1 and met2 over its whole area, but leaves met3
+free over the 94 um along its south edge, and met4 free over the 116 um along
+its west edge and the 84 um along its east edge. Turned to MX, the met3 band
+lies along its north edge instead. The pins face the channels as follows:
+the write data, mask and four address bits on the south edge, the read data,
+the read clock and two address bits on the north edge, the write port's
+control on the west edge and the read port's address on the east edge. A
+memory in an outer row therefore always faces an edge channel with 32 data
+pins, whichever way it is turned.
+
+What the runs showed:
+
+- Nets that join the units across a row of memories cost most. A unit that
+  spills into an edge channel sends its internal nets over the memories (133
+  of the demosaic's nets crossed the north row in r21).
+- A guide region for the demosaic in the middle of the grid, sized from its
+  97,800 um2 of cells at the placement density, drew the other units out of
+  the middle and lengthened the global routes from 2.76 to 3.74 m (r17, r18,
+  and the picture below).
+- Turning the outer rows so that every memory's met3 band lies along a row
+  channel rather than an edge channel lowered the overflow a little (r20),
+  and so did a keep-out of 2 um round the memories in place of 5 um, because
+  the placer had raised its own density to 0.66 for want of room (r21).
+- Narrow edge channels, or every memory turned so that its read data face
+  the logic that reads them, moved the overflow from the column channels into
+  the row channels (r22).
+- Routing the nets of 300 um or more on met3 and met4 lowered the congestion
+  by 3% on the same placement (r19). Giving the scan enable's paths three
+  pixel periods in the flow's view, as mode ``shift`` allows, did not shrink
+  its tree: repair builds it for load and slew, with 416 buffers on the
+  platform's settings and 496 with the longer paths (r16, r18).
+
+.. figure:: images/placement_units_region.png
+   :alt: placement by unit with the demosaic filling the middle of the grid
+
+   Placement by unit with the demosaic's region (record r17), drawn by
+   ``make study-units STUDY=arrangement``.
+
+Two changes were not tried. Exchanging the 256x32 with ``u_delay_ram3``,
+which would put the four delay memories round one crossing, moves the pockets
+beside the narrow memory, the only wide room in the grid, out of the middle.
+Memories turned by 90 degrees do not fit three rows in the height.
+
+On the released layout, most cells that the flow adds come from timing
+repair: 4,434 rebuffering cells (27,700 um2), against 279 hold buffers, 343
+slew buffers, 675 clock cells and 219 antenna cells and diodes. At placement,
+687 buffers stood in the scan enable's tree.
+
+The limit at the 45% outline is the room between the memories against their
+pins and the wire of the units that must cross them, not any one setting.
 
 Clock tree
 ~~~~~~~~~~

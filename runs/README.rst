@@ -159,6 +159,96 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - n/a
      - n/a
      - n/a
+   * - r15
+     - global route after the tree, 45% outline
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 7,811 / 847
+     - n/a
+     - not read
+     - not read
+   * - r16
+     - global route, grid from the IR budget
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 5,342 / 5; flow 5,127 / 6
+     - n/a
+     - not read
+     - not read
+   * - r17
+     - global route, new arrangement
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 53,286 / 30,350
+     - n/a
+     - not read
+     - not read
+   * - r18
+     - global route, without the region
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 9,276 / 2,181
+     - n/a
+     - not read
+     - not read
+   * - r19
+     - global route, long nets on met3 and met4
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 8,470 / 1,490
+     - n/a
+     - not read
+     - not read
+   * - r20
+     - global route, memories turned
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 6,414 / 596
+     - n/a
+     - not read
+     - not read
+   * - r21
+     - global route, 2 um keep-out
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 6,578 / 336
+     - n/a
+     - not read
+     - not read
+   * - r22
+     - global route, edge channels and read faces
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 7,246 / 417; 9,756 / 3,771
+     - n/a
+     - not read
+     - not read
+   * - r23
+     - global route, other placement draws
+     - 2183 x 1455
+     - not read
+     - not read
+     - not read
+     - 4,836 to 11,604 / 343 to 3,233
+     - n/a
+     - not read
+     - not read
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -168,3 +258,9 @@ layout. The figures of r09 are those of its trial 12, from sign-off's slack
 group. Records r10 and r11 read the layouts that r12 and r13 rebuilt from a
 clean checkout, byte for byte; r12 and r13 give the frozen and the ECO
 layout's figures in that order.
+
+Runs r15 to r23 are the fourth attempt at the 45% outline, each built by
+``make study`` from its settings in ``flow/study/`` and judged at global
+routing of the tree's database; no detailed route was started. Their
+overflow counts tracks over 115% and gcell edges short of free tracks of that
+global route, and for r16 also of the flow's own global-route step.
