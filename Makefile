@@ -265,5 +265,6 @@ signoff:
 # Kit update, kit-update ECO, hand-off views and placement pictures
 include kit/kit.mk
 include eco/eco.mk
+include eco/clip/clip.mk
 include flow/views.mk
 include flow/unit_image.mk

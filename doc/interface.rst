@@ -121,11 +121,12 @@ address   name          access reset   fields
 0x010     COMMIT        rw             write: [0] 1 requests a commit. read: [0] ``pending``
 0x014     STATUS        ro             [15:0] ``frame_count``, [16] ``line_error``,
                                        [17] ``frame_error``, [18] ``height_error``
+0x018     CLIP_COUNT    ro             [19:0] ``clip_count``, [27:24] ``clip_frame``
 ========= ============= ====== ======= =========================================================
 
 Unused bits read as zero and ignore writes. A read or write of any other
-address, and a write to STATUS, completes with ``apb_pslverr`` high and has no
-effect.
+address, and a write to STATUS or CLIP_COUNT, completes with ``apb_pslverr``
+high and has no effect.
 
 Parameter sets
 ~~~~~~~~~~~~~~
@@ -158,6 +159,44 @@ STATUS reads zero until the first copy arrives, at most about three APB
 clocks plus four pixel clocks after ``apb_pready`` rises. ``frame_count`` counts accepted frame starts and
 wraps at 65536.
 
+Clipped pixels
+~~~~~~~~~~~~~~
+
+The engine counts, in each frame, the output pixels with ``out_red``,
+``out_green`` or ``out_blue`` at 4095, so that exposure control can read how
+much of the last frame clipped. A pixel counts once however many of its
+colours are at 4095. The count has 20 bits and stops at 0xFFFFF (a frame of
+480 by 2160 has 1,036,800 pixels; one of 2185 rows or more can exceed it).
+
+When the last pixel of a frame leaves, the one with ``out_frame_end``, the
+frame's count, that pixel included, is captured into ``clip_count`` with the
+low four bits of ``frame_count`` into ``clip_frame``, and the count of the
+next frame starts at zero. Since a frame's last pixel leaves before the next
+frame start is accepted, ``clip_frame`` is the value of
+``STATUS.frame_count[3:0]`` while that frame ran. Both fields hold until the
+next frame's last pixel.
+
+=============================================================== ===================================================================
+event                                                           CLIP_COUNT
+=============================================================== ===================================================================
+frame with no clipped pixel                                     ``clip_count`` 0, ``clip_frame`` the frame's number
+frame cut short by an early ``in_frame_end`` or a height error  the frame gives its output rows and its ``out_frame_end``, and its
+                                                                count is captured as for any other frame
+frame start dropped (it falls in the flush, or during a frame)  no output and no capture: the fields keep the last frame's values
+``clear_status``                                                both fields read zero right after the frame start that takes the
+                                                                committed set, as ``frame_count`` does; that frame is counted whole
+                                                                and captured at its end
+pixel reset                                                     the running count and both fields return to zero; a frame cut off
+                                                                by the reset is never captured
+APB reset                                                       CLIP_COUNT reads zero until the first copy arrives, as STATUS does
+=============================================================== ===================================================================
+
+CLIP_COUNT is copied with STATUS, in the same toggle handshake and in the
+same copy: a read of either returns one whole snapshot of the pixel domain,
+never more than nine APB clocks plus four pixel clocks old, and never a count
+of one frame with the number of another. The capture is seen at the APB side
+at most nine APB clocks plus four pixel clocks after the last pixel leaves.
+
 When requests meet
 ~~~~~~~~~~~~~~~~~~
 
@@ -173,6 +212,8 @@ write to a staged register while a commit is pending            accepted; the pe
                                                                 commit
 commit with no frames flowing                                   stays pending; the set takes effect at the next frame start
 STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
+CLIP_COUNT read while a frame's count is captured               returns either the last frame's or the new frame's count, each with
+                                                                its own ``clip_frame``
 two APB accesses                                                APB serializes them
 =============================================================== ===================================================================
 
@@ -190,8 +231,8 @@ Pixel reset alone
   ``pix_rst_n`` rises, or later. The release passes a two-stage synchronizer,
   so a frame start on the first two edges is always ignored with its whole
   frame, and one on the third edge may be. Eight engines whose resets are
-  released together therefore all take a frame that keeps this gap. The active bank, the frame count and the sticky flags
-  return to their reset values. APB accesses go on. A pending commit stays
+  released together therefore all take a frame that keeps this gap. The active bank, the frame count, the sticky flags
+  and the clipped-pixel count return to their reset values. APB accesses go on. A pending commit stays
   pending, and takes effect at the first frame start after the reset.
 
 APB reset alone
