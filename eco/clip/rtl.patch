@@ -1,7 +1,5 @@
-diff --git a/rtl/clip_counter.sv b/rtl/clip_counter.sv
-new file mode 100644
-index 0000000..90f1e86
---- /dev/null
+diff -ruN a/rtl/clip_counter.sv b/rtl/clip_counter.sv
+--- a/rtl/clip_counter.sv
 +++ b/rtl/clip_counter.sv
 @@ -0,0 +1,58 @@
 +// Clipped-pixel count of each frame
@@ -62,11 +60,10 @@ index 0000000..90f1e86
 +  end
 +
 +endmodule
-diff --git a/rtl/debayer_engine.sv b/rtl/debayer_engine.sv
-index 4dea965..b7b8c0e 100644
+diff -ruN a/rtl/debayer_engine.sv b/rtl/debayer_engine.sv
 --- a/rtl/debayer_engine.sv
 +++ b/rtl/debayer_engine.sv
-@@ -57,6 +57,8 @@ module debayer_engine
+@@ -57,6 +57,8 @@
    // Status and parameters
    logic        clear_status;
    logic [15:0] frame_count;
@@ -75,7 +72,7 @@ index 4dea965..b7b8c0e 100644
    logic        line_error;
    logic        frame_error;
    logic        height_error;
-@@ -164,9 +166,26 @@ module debayer_engine
+@@ -164,9 +166,28 @@
      .line_error      (line_error),
      .frame_error     (frame_error),
      .height_error    (height_error),
@@ -85,8 +82,10 @@ index 4dea965..b7b8c0e 100644
    );
  
 +  // Clipped pixels of the output, for exposure control
++  // The count takes the pipeline's clock, which runs whenever a pixel can
++  // leave, so that its registers hang on the output registers' own leaves.
 +  clip_counter u_clip_counter (
-+    .clk          (pix_clk),
++    .clk          (pipe_clk),
 +    .rst_n        (pix_rst_n_sync),
 +    .pixel_valid  (out_valid),
 +    .red          (out_red),
@@ -102,11 +101,10 @@ index 4dea965..b7b8c0e 100644
    // Input framing
    frame_control u_frame_control (
      .clk              (pix_clk),
-diff --git a/rtl/register_file.sv b/rtl/register_file.sv
-index b1a854c..0d3630c 100644
+diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
-@@ -30,6 +30,8 @@ module register_file (
+@@ -30,6 +30,8 @@
    input  logic        line_error,
    input  logic        frame_error,
    input  logic        height_error,
@@ -115,7 +113,7 @@ index b1a854c..0d3630c 100644
  
    // Test
    input  logic        scan_en
-@@ -42,6 +44,7 @@ module register_file (
+@@ -42,6 +44,7 @@
    localparam logic [9:0] MOIRE_WORD = 10'd3;
    localparam logic [9:0] COMMIT_WORD = 10'd4;
    localparam logic [9:0] STATUS_WORD = 10'd5;
@@ -123,7 +121,7 @@ index b1a854c..0d3630c 100644
  
    // Reset values
    localparam logic [1:0]  BAYER_ORDER_RESET = 2'd0;
-@@ -73,7 +76,7 @@ module register_file (
+@@ -73,7 +76,7 @@
    logic        status_request;
    logic        status_primed;
    logic        status_ack_seen;
@@ -132,7 +130,7 @@ index b1a854c..0d3630c 100644
  
    // Staged bank
    logic        control_load;
-@@ -114,7 +117,7 @@ module register_file (
+@@ -114,7 +117,7 @@
    logic        active_clk;
    logic        status_request_seen;
    logic        status_ack;
@@ -141,7 +139,7 @@ index b1a854c..0d3630c 100644
  
    // Decode the access
    assign word = apb_paddr[11:2];
-@@ -129,7 +132,8 @@ module register_file (
+@@ -129,7 +132,8 @@
        COARSE_BAND_WORD,
        MOIRE_WORD: access_error = 1'b0;
        COMMIT_WORD: access_error = apb_pwrite && apb_pwdata[0] && pending;
@@ -151,7 +149,7 @@ index b1a854c..0d3630c 100644
        default: access_error = 1'b1;
      endcase
    end
-@@ -142,7 +146,11 @@ module register_file (
+@@ -142,7 +146,11 @@
        COARSE_BAND_WORD: read_word[15:0] = {staged_gain1, staged_core1};
        MOIRE_WORD: read_word[14:0] = {staged_moire_shift, staged_moire_threshold};
        COMMIT_WORD: read_word[0] = pending;
@@ -164,7 +162,7 @@ index b1a854c..0d3630c 100644
        default: read_word = '0;
      endcase
    end
-@@ -372,6 +380,8 @@ module register_file (
+@@ -372,6 +380,8 @@
    end
  
    // Request a status copy whenever the last one has been answered
@@ -173,7 +171,7 @@ index b1a854c..0d3630c 100644
    // The request toggles, and every edge is answered. The first answer after
    // a reset is not copied, because the holding register may never have been
    // loaded since power-up.
-@@ -416,7 +426,7 @@ module register_file (
+@@ -416,7 +426,7 @@
    always_ff @(posedge pix_clk) begin
      status_ack <= status_request_seen;
      if (status_request_seen != status_ack) begin
