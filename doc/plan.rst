@@ -676,6 +676,67 @@ cells are left out of the count too, and are checked to stand unchanged.
 Macros stay in the base and must keep their place and orientation. The limit
 is 4% of the frozen database's placed instances.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 adds spare cells to the kit-update database, so that a later
+fix can be made in metal alone. The spares stand in groups, each with the
+gates that a fix usually needs and one tie cell:
+
+=================== ============== ===========================================
+cell                drives         inputs
+=================== ============== ===========================================
+``nand2``           1 and 2        A, B
+``nor2``            1 and 2        A, B
+``xor2``            1              A, B
+``inv``             1 and 2        A
+``mux2``            1              A0, A1, S
+``sdfxtp``          1              D, SCD, SCE, CLK
+``sdlclkp``         1              GATE, SCE, CLK
+``conb``            1              none, LO drives the group's tie net
+=================== ============== ===========================================
+
+Every input of a group is tied to its ``conb_1`` LO output, so the flop's
+and the clock gate's clocks rest low and the clock gate's output stays low.
+Outputs are left open. Instances are named ``spare_gNN_CELL`` and the tie
+nets ``spare_gNN_lo``, and all of them are marked dont_touch, so repair
+neither uses nor removes them. To use a spare, you cut the inputs that the
+fix needs from the tie net and route them, with the spare's output, to the
+logic. No cell of the kit update's banned list is among them.
+
+The spares add up to about 1% of the placed instances, fill, tap and decap
+cells aside. The channels are found from the SRAMs' and the core's boxes:
+four column channels and four row channels, the outer ones along the core's
+edges, and the logic beside the smaller detail memory. Each channel gets
+one group, and the rest are shared out by the channel's number of cells. A
+channel's groups are spaced evenly along it, each at the logic cell nearest
+its point. The spares are legalized with every existing instance locked,
+the SRAMs' keep-outs blocked and a site of padding beside each ``conb_1``.
+The stage stops if an existing instance moved, a spare lies in a keep-out or
+the placement check fails. It leaves the tie nets unrouted, and the ECO's
+routing and fill stages follow it.
+
+================================================ =============================
+figure                                           kit-update database of r13
+================================================ =============================
+placed instances, fill, tap and decap aside      25,223
+groups, cells                                    23, 253
+area of the spares                               2,216 um2
+utilization without and with the spares          39.59% and 39.86%
+farthest spare from its group's point            48.6 um
+existing instances moved                         0
+================================================ =============================
+
+.. image:: images/spares.png
+   :alt: the nine SRAMs with the 23 spare groups framed in the channels
+
+The picture shows the stage's result on the kit-update database of run
+record r13 with its fillers removed. The west and east edge channels have
+their groups where they meet a row channel, because they hold logic only
+there. Note that the floorplan check counts every flop on the scan chains,
+so it fails on a database with spares (23 flops off the chains) until it
+leaves the spare flops aside.
+
 RTL freeze
 ----------
 
