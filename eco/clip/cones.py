@@ -7,7 +7,8 @@ import sys
 
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 SEQUENTIAL = re.compile(r"__(s?e?df|dl)")
-CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
+CELL = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
+INPUT = re.compile(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()]*?)\s*\)")
 
 # Registers that the change adds, by name in the synthesized netlist
@@ -43,7 +44,13 @@ def read_netlist(path):
         for pin, net in pins.items():
             if pin in OUTPUT_PINS and net:
                 drivers[net] = (name, pin)
-    return cells, drivers
+    inputs = set()
+    for high, low, name in INPUT.findall(text):
+        if high:
+            inputs.update(f"{name}[{bit}]" for bit in range(int(low), int(high) + 1))
+        else:
+            inputs.add(name)
+    return cells, drivers, inputs
 
 
 def main():
@@ -54,9 +61,9 @@ def main():
     args = parser.parse_args()
 
     print(f"cones: reading {args.synth}")
-    cells, drivers = read_netlist(args.synth)
+    cells, drivers, inputs = read_netlist(args.synth)
     print(f"cones: reading {args.start}")
-    start_cells, _ = read_netlist(args.start)
+    start_cells, _, _ = read_netlist(args.start)
     start_by_base = {base(name): name for name, (master, _) in start_cells.items() if SEQUENTIAL.search(master)}
     start_registers = set(start_by_base.values())
 
@@ -84,6 +91,8 @@ def main():
         if net in ("1'b1", "1'h1"):
             return "const:1"
         if net not in drivers:
+            if net not in inputs:
+                sys.exit(f"cones: net {net} has neither a driver nor a port")
             return f"port:{net}"
         name, pin = drivers[net]
         master, _ = cells[name]

@@ -10,6 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 set snapshot [eco_snapshot]
 global_route -start_incremental
 
+# List the start's cells, which later stages hold
+set file [open $::env(START_LIST) w]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} { puts $file [$inst getName] }
+}
+close $file
+
 # Take the filler and decap cells out, and keep a list of them so that those clear of the new cells
 # stand again after routing under their own names
 set spacers [open $::env(SPACER_LIST) w]
@@ -141,55 +148,67 @@ proc centre {inst} {
   return [list [$box xCenter] [$box yCenter]]
 }
 
-# Place each new cell at the mean of the start's pins that it reaches, then relax the cells that reach
-# only new cells towards their neighbours
-set anchors {}
-set neighbours {}
-dict for {name inst} $added {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      set other_inst [$other getInst]
-      if {[dict exists $added [$other_inst getName]]} {
-        if {$other_inst ne $inst} { dict lappend neighbours $name [$other_inst getName] }
-      } else {
-        lappend points [centre $other_inst]
-      }
-    }
-    foreach port [$net getBTerms] {
-      set box [[lindex [$port getBPins] 0] getBBox]
-      lappend points [list [$box xCenter] [$box yCenter]]
-    }
-  }
-  if {[llength $points]} {
-    set x 0
-    set y 0
-    foreach point $points {
-      set x [expr {$x + [lindex $point 0]}]
-      set y [expr {$y + [lindex $point 1]}]
-    }
-    dict set anchors $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] [llength $points]]
-  }
-}
-# A new bit of a start register stands with the rest of its word
-set words {}
-foreach inst [$block getInsts] {
-  if {[dict exists $added [$inst getName]]} continue
-  set name [string map {\\ {}} [$inst getName]]
-  if {[regexp {^([^\[]+)\[\d+\]\$} $name -> word]} { dict lappend words $word [centre $inst] }
-}
-dict for {name inst} $registers {
-  if {![regexp {^([^\[]+)\[\d+\]\$} $name -> word] || ![dict exists $words $word]} continue
-  set points [dict get $words $word]
+# Mean of a list of points
+proc mean {points} {
   set x 0
   set y 0
   foreach point $points {
     set x [expr {$x + [lindex $point 0]}]
     set y [expr {$y + [lindex $point 1]}]
   }
-  dict set anchors $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}] [llength $points]]
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Place each new register with the rest of its word, and the counter's with the output registers
+# that it counts
+set words {}
+foreach inst [$block getInsts] {
+  if {[dict exists $added [$inst getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^([^\[]+)\[\d+\]\$} $name -> word]} { dict lappend words $word [centre $inst] }
+  if {[string match {u_reconstruction.out_*} $name]} { dict lappend words u_clip_counter [centre $inst] }
+}
+set places {}
+dict for {name inst} $registers {
+  if {[regexp {^([^\[]+)\[\d+\]\$} $name -> word] && [dict exists $words $word]} {
+    dict set places $name [mean [dict get $words $word]]
+  } elseif {[string match u_clip_counter.* $name]} {
+    dict set places $name [mean [dict get $words u_clip_counter]]
+  } else {
+    error "eco_clip_insert: no place for $name"
+  }
+}
+
+# Place each gate with what it feeds: the new registers and start pins after it, through new gates
+dict for {name inst} $added {
+  if {[dict exists $registers $name]} continue
+  set points {}
+  set queue {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+  }
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal]} continue
+      set other_inst [$other getInst]
+      set other_name [$other_inst getName]
+      if {[dict exists $registers $other_name]} {
+        lappend points [dict get $places $other_name]
+      } elseif {[dict exists $added $other_name]} {
+        foreach output [$other_inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+      } else {
+        lappend points [centre $other_inst]
+      }
+    }
+  }
+  if {![llength $points]} { error "eco_clip_insert: $name feeds nothing" }
+  dict set places $name [mean $points]
 }
 
 # Keep first places off the macros, which the legalizer would otherwise leave by hundreds of um
@@ -213,29 +232,6 @@ proc off_macros {x y} {
   return [list $x $y]
 }
 
-set places {}
-dict for {name inst} $added {
-  if {[dict exists $anchors $name]} {
-    dict set places $name [lrange [dict get $anchors $name] 0 1]
-  } else {
-    dict set places $name [lrange [lindex [dict values $anchors] 0] 0 1]
-  }
-}
-for {set round 0} {$round < 20} {incr round} {
-  dict for {name inst} $added {
-    if {[dict exists $anchors $name] || ![dict exists $neighbours $name]} continue
-    set x 0
-    set y 0
-    set count 0
-    foreach other [dict get $neighbours $name] {
-      lassign [dict get $places $other] other_x other_y
-      set x [expr {$x + $other_x}]
-      set y [expr {$y + $other_y}]
-      incr count
-    }
-    dict set places $name [list [expr {$x / $count}] [expr {$y / $count}]]
-  }
-}
 dict for {name inst} $added {
   lassign [off_macros {*}[dict get $places $name]] x y
   dict set places $name [list $x $y]
@@ -448,6 +444,23 @@ foreach item [lsort -real -index 0 $spans] {
 }
 if {[dict size $placed] != [llength $pixel_flops]} { error "eco_clip_insert: [dict size $placed] of [llength $pixel_flops] pixel-clock flops dealt" }
 
+# Keep a long scan hop off the functional net that it starts from, behind a buffer beside its driver
+set scan_reach 100
+set scan_buffers {}
+proc scan_buffer {input point} {
+  global block db added scan_buffers
+  set name "eco_clip_scan_buffer[expr {[dict size $scan_buffers] + 1}]"
+  set buffer [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__buf_2] $name]
+  set output [odb::dbNet_create $block "${name}_out"]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  $buffer setLocation {*}[lmap value $point {expr {int($value)}}]
+  $buffer setPlacementStatus PLACED
+  dict set scan_buffers $name $buffer
+  dict set added $name $buffer
+  return $output
+}
+
 # Splice each chain's share in as runs of neighbours, each after the nearest start flop of its clock
 # that is not the chain's last, and hand that flop's successor to the run's last flop
 set spliced 0
@@ -476,14 +489,20 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set successor [scan_next [[$after findITerm Q] getNet]]
     if {$successor eq ""} { error "eco_clip_insert: no scan successor after [$after getName]" }
     set net [$successor getNet]
+    if {$span > $scan_reach} {
+      set net [scan_buffer $net [centre $after]]
+    }
     foreach name $run {
       set inst [dict get $registers $name]
       [$inst findITerm SCD] connect $net
       set net [[$inst findITerm Q] getNet]
     }
+    set last_span [distance [centre [dict get $registers [lindex $run end]]] [centre [$successor getInst]]]
+    if {$last_span > $scan_reach} {
+      set net [scan_buffer $net [centre [dict get $registers [lindex $run end]]]]
+    }
     $successor disconnect
     $successor connect $net
-    set last_span [distance [centre [dict get $registers [lindex $run end]]] [centre [$successor getInst]]]
     puts "eco_clip_insert: chain $chain, [llength $run] $domain flops after [$after getName],\
       [format %.0f $span] um to the first and [format %.0f $last_span] um from the last"
     incr spliced [llength $run]
@@ -491,7 +510,14 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   }
 }
 if {$spliced != [dict size $registers]} { error "eco_clip_insert: $spliced of [dict size $registers] registers spliced" }
-puts "eco_clip_insert: chains end at [join $lengths {, }] flops"
+puts "eco_clip_insert: chains end at [join $lengths {, }] flops, [dict size $scan_buffers] scan buffers"
+if {[dict size $scan_buffers]} {
+  eco_legalize $scan_buffers
+}
+
+# Add the spare groups in the channels, in this session so that their ties get global routes
+set ::eco_clip_session 1
+source [file join $::env(PROJECT_DIR) eco clip spares.tcl]
 
 # Join the supplies, and reroute the nets whose pins changed
 global_connect
@@ -499,6 +525,15 @@ set touched [eco_touched_nets $snapshot]
 set destroyed [eco_destroy_wires [dict values $touched]]
 global_route -end_incremental
 puts "eco_clip_insert: [dict size $touched] nets touched, $destroyed wires destroyed"
+
+# Check that no start cell moved, spares and splices included
+set moved 0
+dict for {name before} [lindex $snapshot 0] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $before} { incr moved }
+}
+if {$moved} { error "eco_clip_insert: $moved start cells moved" }
 
 # List the added cells
 set file [open $::env(CELL_LIST) w]

@@ -1,7 +1,10 @@
 # Spare cells for metal-only fixes
 
+# Run alone on ODB_IN, or inside the insertion's session on its database
 source [file join [file dirname [file dirname [info script]]] common.tcl]
-read_db $::env(ODB_IN)
+if {![info exists ::eco_clip_session]} {
+  read_db $::env(ODB_IN)
+}
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -322,5 +325,7 @@ puts [format "eco_spares: utilization %.2f%% without the spares, %.2f%% with the
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 set_placement_padding -instances [get_cells spare_*_conb_1] -left 1 -right 1
 check_placement -verbose
-write_db $::env(ODB_OUT)
-puts "eco_spares: wrote [file tail $::env(ODB_OUT)]"
+if {![info exists ::eco_clip_session]} {
+  write_db $::env(ODB_OUT)
+  puts "eco_spares: wrote [file tail $::env(ODB_OUT)]"
+}
