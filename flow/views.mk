@@ -90,3 +90,13 @@ endef
 
 $(eval $(call views_of,frozen,FROZEN))
 $(eval $(call views_of,eco,ECO))
+
+# Clipped-pixel ECO database, on the updated kit as the kit-update ECO
+CLIP_DB ?= $(ROOT)/build/eco_clip/final
+CLIP_LIB_DIR ?= $(ECO_LIB_DIR)
+CLIP_RCX_DIR ?= $(ECO_RCX_DIR)
+CLIP_PLATFORM ?= $(ECO_PLATFORM)
+CLIP_SRAM_VIEWS ?= $(ECO_SRAM_VIEWS)
+CLIP_EXTRA ?= $(ECO_EXTRA)
+CLIP_VIEWS ?= $(ROOT)/build/views/clip
+$(eval $(call views_of,clip,CLIP))

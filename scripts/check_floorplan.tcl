@@ -109,11 +109,20 @@ set standard_area 0.0
 set intruders 0
 set flops {}
 set cells 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set name [$master getName]
   if {[regexp {__(fill|decap)_} $name]} continue
+
+  # Count spare cells apart: they hold no logic, and their flops stand off the chains
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    continue
+  }
   incr cells
   set standard_area [expr {$standard_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   if {[regexp {__s?df} $name]} { lappend flops $inst }
@@ -134,26 +143,40 @@ set free_area [expr {$core_width * $core_height - $macro_area}]
 set utilization [expr {100.0 * $standard_area / $free_area}]
 check [expr {$utilization <= 45.0}] [format "placed utilization %.1f%%, at most 45%%, leaving room for the tree and repair" $utilization]
 puts [format "check_floorplan: %d cells, %.0f um2 of cells, %.0f um2 free" $cells $standard_area $free_area]
+if {$spares} {
+  puts [format "check_floorplan: %d spare cells of %.0f um2 left out, %.1f%% with them" $spares $spare_area \
+    [expr {100.0 * ($standard_area + $spare_area) / $free_area}]]
+}
 
 # Final utilization, from the final database's DEF where there is one, else the placed figure
 set measured $utilization
 set stage placed
 if {[info exists ::env(FINAL_DEF)] && [file exists $::env(FINAL_DEF)]} {
   set final_area 0.0
+  set final_spare_area 0.0
   set final [open $::env(FINAL_DEF)]
   set in_components 0
   while {[gets $final line] >= 0} {
     if {[regexp {^COMPONENTS} $line]} { set in_components 1; continue }
     if {[regexp {^END COMPONENTS} $line]} break
-    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    if {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst_name master_name]} {
       set master [[ord::get_db] findMaster $master_name]
       if {$master eq "NULL"} { error "check_floorplan: unknown cell $master_name in the final DEF" }
       if {[$master isBlock] || [regexp {__(fill|decap)_} $master_name]} continue
-      set final_area [expr {$final_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+      set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+      if {[string match spare_* $inst_name]} {
+        set final_spare_area [expr {$final_spare_area + $area}]
+      } else {
+        set final_area [expr {$final_area + $area}]
+      }
     }
   }
   close $final
   set measured [expr {100.0 * $final_area / $free_area}]
+  if {$final_spare_area > 0} {
+    puts [format "check_floorplan: final utilization %.1f%% without the spare cells, %.1f%% with them" \
+      $measured [expr {100.0 * ($final_area + $final_spare_area) / $free_area}]]
+  }
   set stage final
 } else {
   puts "check_floorplan: no final database yet, so the placed figure stands for the final utilization"

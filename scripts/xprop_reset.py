@@ -33,8 +33,8 @@ def run(arguments, log, work, timeout):
         raise CheckError(f"simulation timed out after {timeout} s")
 
 
-def rtl_sources(replacements):
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_sources(replacements, design_file):
+    design = json.loads((ROOT / design_file).read_text())
     sources = [ROOT / name for name in design["files"]] + sorted((ROOT / "tb/models").glob("*.v"))
     for original, copy in replacements.items():
         if original not in sources:
@@ -85,6 +85,7 @@ def main():
     parser.add_argument("--netlist", type=Path, help="also run this netlist with the cell library's models")
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design source SOURCE (a path from the project root)")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL runs, from the project root")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/xprop_reset")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for each simulation")
     arguments = parser.parse_args()
@@ -98,7 +99,7 @@ def main():
             if not copy:
                 raise CheckError(f"--replace takes SOURCE=COPY, not {item}")
             replacements[ROOT / original] = Path(copy).resolve()
-        runs.append(("rtl", *rtl_sources(replacements)))
+        runs.append(("rtl", *rtl_sources(replacements, arguments.design)))
         if arguments.netlist:
             if not arguments.netlist.is_file():
                 raise CheckError(f"no netlist {arguments.netlist}")
