@@ -22,6 +22,10 @@ FIRST_OUT = 16
 LAST_OUT = 495
 MAX_CODE = 4095
 
+# CLIP_COUNT fields
+CLIP_LIMIT = 0xFFFFF
+CLIP_FRAME_MASK = 0xF
+
 # Columns computed on each side of the stripe. A multiple of 4 keeps the
 # half and quarter columns aligned with the stripe's own.
 MARGIN = 16
@@ -253,6 +257,24 @@ def attenuate(band, mask):
 class Frame:
     rgb: np.ndarray
     planes: dict
+
+    @property
+    def clipped(self):
+        return clip_count(self.rgb)
+
+
+def clip_count(rgb):
+    # A pixel counts once, however many of its colours are at full scale
+    clipped = int((np.asarray(rgb) == MAX_CODE).any(axis=-1).sum())
+    return min(clipped, CLIP_LIMIT)
+
+
+def clip_frame(frame_count):
+    return frame_count & CLIP_FRAME_MASK
+
+
+def clip_word(rgb, frame_count):
+    return clip_count(rgb) | clip_frame(frame_count) << 24
 
 
 def run_frame(bayer, registers=None, edge_directions=None, outside=0):

@@ -17,6 +17,12 @@ FORCED_MASK = dict(mask_enable=1, moire_threshold=-2048, moire_shift=0,
                    core0=0, gain0=8, core1=0, gain1=32)
 FLAT = {"R": 3000, "G": 1000, "B": 500}
 FLAT_OUT = (3004, 993, 502)
+
+# Flat fields that clip one colour, and the output colour at full scale
+CLIP_FLATS = {"clip_red": {"R": 4095, "G": 1000, "B": 500},
+              "clip_green": {"R": 600, "G": 4095, "B": 700},
+              "clip_blue": {"R": 200, "G": 1000, "B": 4095}}
+CLIP_COLOUR = {"clip_red": 0, "clip_green": 1, "clip_blue": 2}
 STEP_ROW = 10
 STEP_LOW, STEP_HIGH = 1000, 1480
 RAMP_BASE, RAMP_SLOPE = 1000, 8
@@ -137,9 +143,9 @@ def stripes(height, seed):
     return np.clip(bayer + noise(height, seed, 2), 0, model.MAX_CODE)
 
 
-def flat(height, bayer_order):
+def flat(height, bayer_order, colours=FLAT):
     planes = {color: np.full((height, model.STRIPE), value, dtype=np.int64)
-              for color, value in FLAT.items()}
+              for color, value in colours.items()}
     return mosaic(planes, bayer_order)
 
 

@@ -398,6 +398,69 @@ def mask_patterns():
            f"stripes case: mask 15 on {(mask == 15).mean():.0%}, 0 on {(mask == 0).mean():.0%}")
 
 
+@check("clipped-pixel count takes each pixel once and stops at 0xFFFFF")
+def clip_count():
+    rgb = np.zeros((8, 480, 3), dtype=np.int64)
+    expect(model.clip_count(rgb) == 0, "a dark frame clips")
+    rgb[:] = model.MAX_CODE - 1
+    expect(model.clip_count(rgb) == 0, "4094 counts as clipped")
+    for colour in range(3):
+        rgb[3, 7, colour] = model.MAX_CODE
+        expect(model.clip_count(rgb) == 1, f"colours 0 to {colour} at full scale in one pixel do not count once")
+    rgb[7, 479, 1] = model.MAX_CODE
+    expect(model.clip_count(rgb) == 2, "the last pixel is not counted")
+    rgb[:] = model.MAX_CODE
+    expect(model.clip_count(rgb) == 8 * 480, "a white frame does not count every pixel")
+
+    # Saturation, around the limit and for a frame of 2185 rows
+    for clipped in (model.CLIP_LIMIT - 1, model.CLIP_LIMIT, model.CLIP_LIMIT + 1):
+        pixels = np.zeros((model.CLIP_LIMIT + 2, 3), dtype=np.int64)
+        pixels[:clipped, 2] = model.MAX_CODE
+        expected = min(clipped, model.CLIP_LIMIT)
+        expect(model.clip_count(pixels) == expected,
+               f"{clipped} clipped pixels give {model.clip_count(pixels)}, not {expected}")
+    rgb = np.full((2185, 480, 3), model.MAX_CODE, dtype=np.int64)
+    expect(model.clip_count(rgb) == 0xFFFFF, "a white frame of 2185 rows does not saturate")
+
+
+@check("clipped-pixel count of model frames equals a count pixel by pixel")
+def clip_count_frames():
+    generator = random.Random(11)
+    counts = set()
+    for seed in range(6):
+        registers = random_registers(generator)
+        image = uniform(8, seed) if seed % 2 else np.clip(
+            cases.natural(8, seed, registers.bayer_order) * 2, 0, model.MAX_CODE)
+        result = model.run_frame(image, registers)
+        expected = 0
+        for row in range(8):
+            for column in range(480):
+                if model.MAX_CODE in result.rgb[row, column].tolist():
+                    expected += 1
+        expect(result.clipped == expected, f"seed {seed}: count {result.clipped}, pixel by pixel {expected}")
+        counts.add(expected)
+    expect(len(counts) > 3, f"the frames give too few distinct counts: {sorted(counts)}")
+
+
+@check("flat field with one colour at full scale clips that colour on every pixel")
+def clip_flats():
+    for name, colours in cases.CLIP_FLATS.items():
+        for order in range(4):
+            result = model.run_frame(cases.flat(8, order, colours), model.Registers(bayer_order=order))
+            full = result.rgb == model.MAX_CODE
+            expect(full[..., cases.CLIP_COLOUR[name]].all() and full.sum(axis=-1).max() == 1,
+                   f"{name}, order {order}: {np.unique(result.rgb.reshape(-1, 3), axis=0).tolist()}")
+            expect(result.clipped == 8 * 480, f"{name}, order {order}: count {result.clipped}")
+
+
+@check("clip_frame is the low four bits of the frame count")
+def clip_frame():
+    for count, expected in ((0, 0), (1, 1), (15, 15), (16, 0), (17, 1), (0x7FFE, 14), (0xFFFF, 15)):
+        expect(model.clip_frame(count) == expected, f"frame count {count} gives {model.clip_frame(count)}")
+    rgb = np.full((8, 480, 3), model.MAX_CODE, dtype=np.int64)
+    expect(model.clip_word(rgb, 0x123) == 0x03000F00, f"CLIP_COUNT word 0x{model.clip_word(rgb, 0x123):08x}")
+
+
 def figures():
     print("figures")
     for order in range(4):
