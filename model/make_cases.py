@@ -171,6 +171,16 @@ def random_case(height, frames, seed):
     return images, registers
 
 
+def highlights(height, seed, bayer_order, boxes):
+    # Natural content with rectangles at a fixed sample value
+    image = natural(height, seed, bayer_order)
+    rows, columns = grid(height)
+    for top, bottom, left, right, value in boxes:
+        inside = (rows >= top) & (rows < bottom) & (columns >= left) & (columns < right)
+        image = np.where(inside, value, image)
+    return image
+
+
 def write_case(directory, name, images, registers, edge_directions):
     height = images[0].shape[0]
     results = model.run(images, registers, edge_directions)
@@ -189,6 +199,10 @@ def write_case(directory, name, images, registers, edge_directions):
         for result in results:
             packed = (result.rgb[..., 0] << 24) | (result.rgb[..., 1] << 12) | result.rgb[..., 2]
             handle.writelines(f"{value:09x}\n" for value in packed.ravel())
+    if name.startswith("clip_"):
+        with open(directory / f"{name}.clip.hex", "w") as handle:
+            handle.write(HEADER + "\n")
+            handle.writelines(f"{result.clipped:05x}\n" for result in results)
     print(f"  {name}: H {height}, {len(images)} frame(s), "
           f"{len(images) * height * model.STRIPE} pixels in, "
           f"{len(images) * height * 480} pixels out")
@@ -252,6 +266,33 @@ def main():
     images, registers = random_case(8, 2, 401)
     print(f"  random registers: {registers}")
     write_case(directory, "random", images, registers, directions)
+
+    # Clipped pixels: none, every pixel, one colour, and partial frames
+    full_pixels = 8 * 480
+    (result,) = write_case(directory, "clip_none", [natural(8, 701, 0)], model.Registers(), directions)
+    require(result.clipped == 0, f"clip_none has {result.clipped} clipped pixels")
+    white = np.full((8, model.STRIPE), model.MAX_CODE, dtype=np.int64)
+    (result,) = write_case(directory, "clip_all", [white], model.Registers(), directions)
+    require(result.clipped == full_pixels, f"clip_all has {result.clipped} clipped pixels")
+    for name, colours in CLIP_FLATS.items():
+        (result,) = write_case(directory, name, [flat(8, 0, colours)], model.Registers(), directions)
+        full = result.rgb == model.MAX_CODE
+        require(full[..., CLIP_COLOUR[name]].all() and full.sum(axis=-1).max() == 1,
+                f"{name} does not clip its colour alone on every pixel")
+    boxes = ([(0, 8, 100, 160, 4095), (4, 8, 480, 512, 4095)],
+             [(2, 6, 200, 230, 4095), (0, 8, 300, 340, 3900)],
+             [(0, 3, 0, 40, 4095)])
+    images = [highlights(8, 601, 0, frame_boxes) for frame_boxes in boxes]
+    results = write_case(directory, "clip_mixed", images, model.Registers(), directions)
+    counts = [result.clipped for result in results]
+    colours = np.concatenate([(r.rgb == model.MAX_CODE).sum(axis=-1).ravel() for r in results])
+    require(len(set(counts)) == 3 and 0 < min(counts) and max(counts) < full_pixels,
+            f"clip_mixed counts {counts} are not three partial counts")
+    require((results[0].rgb[-1, -1] == model.MAX_CODE).any(), "clip_mixed/0 does not clip its last pixel")
+    require(not (results[1].rgb[-1, -1] == model.MAX_CODE).any(), "clip_mixed/1 clips its last pixel")
+    require((results[2].rgb[0, 0] == model.MAX_CODE).any(), "clip_mixed/2 does not clip its first pixel")
+    require(all((colours == k).any() for k in (1, 2, 3)), "clip_mixed lacks pixels with one, two or three colours clipped")
+    print(f"  clip_mixed counts: {counts}")
 
 
 if __name__ == "__main__":
