@@ -32,3 +32,8 @@ $(CLIP_STAMPS)/src.done: $(CLIP_STAMPS)/src.sha
 	@touch $@
 
 clip-src: $(CLIP_STAMPS)/src.done
+
+# Saturation proof of the patched counter, and its failure on a counter that wraps
+.PHONY: clip-proofs
+clip-proofs: $(CLIP_STAMPS)/src.done
+	python3 formal/clip_proofs.py --rtl $(CLIP_SRC)/rtl --work $(CLIP)/formal

@@ -1,0 +1,99 @@
+// Clipped-pixel count saturation proof
+
+// The checker counts the clipped pixels of the frame in progress on its own, in a wider register that
+// holds at 2^21 - 1, and proves that the counter equals that count held at 0xFFFFF. It also proves the
+// capture at the frame's last pixel, and that the fields hold between captures. A frame of more than
+// 2^20 pixels is too long for any run of the bench, so the proof starts from any count with the
+// checker's own count equal to it.
+module clip_counter_check (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        pixel_valid,
+  input logic [11:0] red,
+  input logic [11:0] green,
+  input logic [11:0] blue,
+  input logic        frame_end,
+  input logic        clear_status,
+  input logic [3:0]  frame_number,
+  input logic [19:0] count,
+  input logic [19:0] clip_count,
+  input logic [3:0]  clip_frame
+);
+
+  localparam logic [19:0] LIMIT = 20'hFFFFF;
+
+  logic        clipped;
+  logic        last_pixel;
+  logic [20:0] total;
+  logic [20:0] total_with_pixel;
+  logic        started = 1'b0;
+  logic        checked = 1'b0;
+  logic        was_last;
+  logic        was_clear;
+  logic [19:0] expected_count;
+  logic [3:0]  expected_frame;
+
+  assign clipped = pixel_valid && (red == 12'hfff || green == 12'hfff || blue == 12'hfff);
+  assign last_pixel = pixel_valid && frame_end;
+  assign total_with_pixel = (clipped && total != '1) ? total + 21'd1 : total;
+
+  // Count the frame's clipped pixels, up to 2^21 - 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total <= '0;
+    end else if (last_pixel) begin
+      total <= '0;
+    end else begin
+      total <= total_with_pixel;
+    end
+  end
+
+  // Note what the next clock must show
+  always_ff @(posedge clk) begin
+    started <= 1'b1;
+    checked <= rst_n;
+    was_last <= last_pixel;
+    was_clear <= clear_status;
+    if (last_pixel) begin
+      expected_count <= total_with_pixel > {1'b0, LIMIT} ? LIMIT : total_with_pixel[19:0];
+      expected_frame <= frame_number;
+    end else begin
+      expected_count <= clip_count;
+      expected_frame <= clip_frame;
+    end
+  end
+
+  always_comb begin
+    // Start from any count
+    if (!started) assume (total == {1'b0, count});
+
+    if (started) assert (count == (total > {1'b0, LIMIT} ? LIMIT : total[19:0]));
+
+    // Capture at the last pixel, a clear between frames, and otherwise hold
+    if (checked && rst_n) begin
+      if (was_last) begin
+        assert (clip_count == expected_count && clip_frame == expected_frame);
+      end else if (was_clear) begin
+        assert (clip_count == 20'd0 && clip_frame == 4'd0);
+      end else begin
+        assert (clip_count == expected_count && clip_frame == expected_frame);
+      end
+    end
+  end
+
+endmodule
+
+bind clip_counter clip_counter_check u_check (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .pixel_valid  (pixel_valid),
+  .red          (red),
+  .green        (green),
+  .blue         (blue),
+  .frame_end    (frame_end),
+  .clear_status (clear_status),
+  .frame_number (frame_number),
+  .count        (count),
+  .clip_count   (clip_count),
+  .clip_frame   (clip_frame)
+);
