@@ -37,3 +37,8 @@ clip-src: $(CLIP_STAMPS)/src.done
 .PHONY: clip-proofs
 clip-proofs: $(CLIP_STAMPS)/src.done
 	python3 formal/clip_proofs.py --rtl $(CLIP_SRC)/rtl --work $(CLIP)/formal
+
+# Hand mutants of the clipped-pixel count, each run through every run of the patched bench
+.PHONY: clip-hand-mutants
+clip-hand-mutants: $(CLIP_STAMPS)/src.done
+	python3 eco/clip/hand_mutants.py --work $(CLIP)/hand_mutants --jobs 4
