@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 7455f1b..b33e407 100644
+index 7455f1b..81e494e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -21,6 +21,8 @@ file                     contents
@@ -96,7 +96,7 @@ index 7455f1b..b33e407 100644
  
  Named events are not used, because a wait on an event that was triggered
  earlier can return at once in Verilator. Class methods are declared
-@@ -225,3 +273,47 @@ demosaic as Yosys reads it, and stops if either place is no longer there. Its
+@@ -225,3 +273,54 @@ demosaic as Yosys reads it, and stops if either place is no longer there. Its
  last line is ``N passed, N failed``. It passes only when both proofs and the
  cover pass, the pyramid alone and the every-clock comparison fail, and the
  bench passes on the mapped design and fails on the mapped mutant.
@@ -120,6 +120,7 @@ index 7455f1b..b33e407 100644
 +``count_not_captured``       ``clip_count`` follows the running count   frame-end check (reads 0); 10 of 13 runs
 +``running_count_not_reset``  the pixel reset leaves the running count   first frame after the pixel reset; also
 +                                                                        ``pixel_reset``
++``fields_not_reset``         the pixel reset leaves both fields         read after the pixel reset
 +``clear_not_clearing``       ``clear_status`` leaves both fields        read after the frame start that takes the
 +                                                                        clear
 +``clear_count_only``         ``clear_status`` leaves ``clip_frame``     read after the frame start that takes the
@@ -137,6 +138,12 @@ index 7455f1b..b33e407 100644
 +``copy_not_reset``           the APB reset leaves the status copy       access stretched to ``pready`` reads the
 +                                                                        old pair
 +============================ ========================================== ===========================================
++
++Two checks of ``clip`` were not seen to fail on a mutant of the new logic. A
++dropped frame leaves no trace at the counter, so the check that the fields
++hold across it tests the frame control. The check that the model's counts in
++``clip_*.clip.hex`` agree with the expected output failed, as it must, with
++one count of ``clip_mixed.clip.hex`` raised by one.
 +
 +Sign-off's draw on the patched copy caught 28 of 30 mutants over all modules
 +(bar 26) and 19 of 20 in control logic (bar 14). It placed one mutant in

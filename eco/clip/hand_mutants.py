@@ -29,6 +29,8 @@ MUTANTS = [
      "      count <= frame_total;\n", "      count <= frame_total;\n      clip_count <= frame_total;\n"),
     ("running_count_not_reset", "clip_counter.sv",
      "    if (!rst_n) begin\n      count <= '0;\n", "    if (!rst_n) begin\n"),
+    ("fields_not_reset", "clip_counter.sv",
+     "      count <= '0;\n      clip_count <= '0;\n      clip_frame <= '0;\n", "      count <= '0;\n"),
     ("clear_not_clearing", "clip_counter.sv",
      "      if (clear_status) begin", "      if (1'b0) begin"),
     ("clear_count_only", "clip_counter.sv",
