@@ -231,3 +231,13 @@ clip-equivalence: $(CLIP_STAMPS)/9_check.done
 clip-bench-check: $(CLIP_STAMPS)/src.done
 	signoff run signoff/$(DESIGN)_clip.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff_ci_clip
+
+# Saturation proof of the patched counter, and its failure on a counter that wraps
+.PHONY: clip-proofs
+clip-proofs: $(CLIP_STAMPS)/src.done
+	python3 formal/clip_proofs.py --rtl $(CLIP_SRC)/rtl --work $(CLIP)/formal
+
+# Hand mutants of the clipped-pixel count, each run through every run of the patched bench
+.PHONY: clip-hand-mutants
+clip-hand-mutants: $(CLIP_STAMPS)/src.done
+	python3 eco/clip/hand_mutants.py --work $(CLIP)/hand_mutants --jobs 4
