@@ -66,10 +66,9 @@
       "+test=pixel_reset",
       "+test=apb_reset",
       "+test=reset_sweep",
-      "+test=bands",
+      "+test=bands_unity",
       "+test=mask",
       "+test=random",
-      "+test=unity",
       "+test=tall",
       "+test=clip"
     ]

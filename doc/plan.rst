@@ -413,6 +413,31 @@ pyramid and the reconstruction's even and odd half-resolution sums on the
 clocks and lines in which they have no sample, and the whole pipeline while
 no frame is in progress or flushing.
 
+Clipped-pixel count
+-------------------
+
+Release 1.1 counts, for exposure control, the output pixels of each frame
+that have a colour at 4095, and gives the count of the last frame in
+CLIP_COUNT (the interface description, section Registers). The count is
+made by ``u_clip_counter`` from the output registers, so it sees exactly
+what leaves the ports. It has 20 bits and holds at 0xFFFFF. When the pixel
+with ``out_frame_end`` leaves, the total, that pixel included, and
+``frame_count[3:0]`` are captured, and the running count restarts at zero on
+the same clock. A status clear empties the captured fields and leaves the
+running count alone. A frame's last output pixel leaves six line periods after its last
+input line, and the next frame start is taken no earlier than 3808 clocks
+(seven line periods) after that line (the interface description, section
+Pixel input), so the captured ``frame_count`` is the frame's own number.
+
+The counter takes the pipeline's gated clock. The gate is open from the
+clock after a frame start is accepted until 128 clocks after the last flush
+column, which covers every output pixel and every ``clear_status`` pulse,
+and the counter's registers then hang on the output registers' own leaves of
+the tree. The captured fields reach the APB domain in the STATUS copy, whose
+holding register and copy grow from 19 to 43 bits. The copy is one
+register loaded on one clock from one holding register, so a read never
+mixes the fields of two frames.
+
 Floorplan
 ---------
 
@@ -675,6 +700,42 @@ routing, so that each would count as changed though none holds logic. Tap
 cells are left out of the count too, and are checked to stand unchanged.
 Macros stay in the base and must keep their place and orientation. The limit
 is 4% of the frozen database's placed instances.
+
+Clipped-pixel ECO
+~~~~~~~~~~~~~~~~~
+
+The clipped-pixel count goes into the kit-update database by ECO, so that
+every cell of release 1.0 keeps its place. The frozen RTL and bench stay as
+they are. The change is a patch to the RTL and one to the bench, which make
+applies to a copy, and the copy's synthesis with the updated kit is both the
+equivalence reference and the source of the new logic. The stages are:
+
+#. Start: the kit-update database of release 1.0, as make rebuilds it. The
+   stage stops unless its DEF has the SHA-256 of release 1.0's.
+#. Insertion: the fan-in cones of the new registers are copied from the
+   synthesis, down to registers and ports of the start, with their own cell
+   and net names. Each read data bit of CLIP_COUNT takes an AND-OR in front of
+   its register, because the start's read data is zero at 0x018, and the
+   error flag an AND that clears it for a read of 0x018. A new register of a
+   word that the start holds stands with that word, and the counter's with
+   the output registers. Each gate stands with what it feeds. The new cells
+   are legalized with every start cell locked. Each new register's clock,
+   reset and scan enable come from the net of its nearest start register with
+   the same clock or reset in the synthesis, so it joins an existing leaf of
+   the tree. The registers are spliced into the four chains, which end level,
+   each in runs beside a start flop of its own clock, with a buffer on any hop
+   longer than 100 um. The spare groups go in during the same session.
+#. Routing of the new nets, repair on their extraction with every start cell
+   and every net that joins start cells alone held, routing, a second repair
+   on the extraction of the routed repairs, and routing again. A repaired wire
+   runs at most 250 um, because the nets from the output registers to the
+   register file run about 1 mm.
+#. Fill: each filler and decap cell of the start stands again under its own
+   name where no new cell took its sites, and the gaps left are filled.
+
+Sign-off's frozen check compares the result with the start and holds ports,
+pins, pin order, outline and placement. The change count of the kit-update
+ECO is taken against the start as well, with the same 4% limit.
 
 Spare cells
 ~~~~~~~~~~~

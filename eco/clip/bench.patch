@@ -1,8 +1,6 @@
-diff --git a/tb/README.rst b/tb/README.rst
-index 7455f1b..81e494e 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -21,6 +21,8 @@ file                     contents
+@@ -21,6 +21,8 @@
  ``bench.f``              file list for a simulation of the RTL with the memory models
  ``make_bench_cases.py``  writes ``cases/stripes_alternate.*`` with the reference model
  ``cases/``               generated case: the stripes input under a second parameter set
@@ -11,7 +9,7 @@ index 7455f1b..81e494e 100644
  ``models/``              simulation models of the memory macros and the clock gate cell
  ======================== ==============================================================
  
-@@ -35,7 +37,20 @@ Run every command from the project root, because the cases are read from
+@@ -35,7 +37,20 @@
  
  ``+test=NAME`` selects the run, and ``+period_ns`` sets the pixel clock period
  (12.121 ns if it is left out). The APB clock runs at 20 ns. A run of the RTL
@@ -33,7 +31,7 @@ index 7455f1b..81e494e 100644
  
  After a change to the reference model or to ``EDGE_DIRECTIONS``, write the
  alternate case again with ``python3 model/make_bench_cases.py``. The script also
-@@ -53,7 +68,8 @@ workload      two frames of H 24 at the reset values, lines back to back and the
+@@ -53,7 +68,8 @@
                at exactly the minimum gap; prints ``FIGURE line_clocks`` and ``FIGURE
                latency_clocks``
  registers     reset values, read back of every field, unused bits, address bits 1 and 0,
@@ -43,8 +41,18 @@ index 7455f1b..81e494e 100644
                a commit with no frames flowing, later writes, and the held set at the next frame
                (R9); the time ``pending`` takes to clear; frame count, sticky flags and their age;
                ``clear_status``
-@@ -78,6 +94,14 @@ random        the ``random`` case, the second frame with blanking from 32 to 81
- unity         the ``unity`` case at two blanking lengths
+@@ -72,12 +88,22 @@
+ reset_sweep   each reset from two pixel clocks before to three after a frame start with a commit
+               pending: the frame takes one whole set, old or new (R3); pixel resets across status
+               captures: every STATUS read is the old copy or zero
+-bands         the ``step`` and ``ramp`` cases under a forced mask (R1)
++bands_unity   the ``step`` and ``ramp`` cases under a forced mask (R1), then a reset of both
++              domains and the ``unity`` case at two blanking lengths. Sign-off allows twelve
++              runs, so the two share one; ``+test=bands`` and ``+test=unity`` still run each
++              alone
+ mask          the ``stripes`` case with the mask lit, at two blanking lengths (R8)
+ random        the ``random`` case, the second frame with blanking from 32 to 81 clocks
+-unity         the ``unity`` case at two blanking lengths
  tall          the ``tall`` case, a frame of 200 rows, whose height sets the upper bits of the
                row counts
 +clip          the ``clip_*`` cases against the model's counts and known frame numbers, and a read
@@ -58,7 +66,7 @@ index 7455f1b..81e494e 100644
  ============= ==================================================================================
  
  Every run checks each output pixel against its reference, the output flags,
-@@ -89,6 +113,25 @@ own input lines. It also checks that output row r leaves a fixed number of
+@@ -89,6 +115,25 @@
  clocks behind input row r+6, and that the six flush rows follow at 544 clocks a
  line.
  
@@ -84,7 +92,7 @@ index 7455f1b..81e494e 100644
  Every run also checks that the pixel outputs hold while the engine is idle,
  because the pipeline clock gate stops the whole pipeline between frames
  (specification, section Clocks and resets). The engine counts as idle from
-@@ -132,6 +175,11 @@ The following are not checked:
+@@ -132,6 +177,11 @@
  - ``scan_out``, which the scan shift check simulates on the netlist instead.
  - The order of a commit and a frame start that fall less than 3 APB clocks
    and 4 pixel clocks apart, except through the reset sweep.
@@ -96,7 +104,7 @@ index 7455f1b..81e494e 100644
  
  Named events are not used, because a wait on an event that was triggered
  earlier can return at once in Verilator. Class methods are declared
-@@ -225,3 +273,54 @@ demosaic as Yosys reads it, and stops if either place is no longer there. Its
+@@ -225,3 +275,54 @@
  last line is ``N passed, N failed``. It passes only when both proofs and the
  cover pass, the pyramid alone and the every-clock comparison fail, and the
  bench passes on the mapped design and fails on the mapped mutant.
@@ -151,11 +159,9 @@ index 7455f1b..81e494e 100644
 +``random`` caught. Its three survivors are the quad-sum address, the APB
 +response sampling and the pyramid row count above, none of them in the new
 +logic.
-diff --git a/tb/debayer_tb_bench.sv b/tb/debayer_tb_bench.sv
-index a8a7e7a..b63df3e 100644
 --- a/tb/debayer_tb_bench.sv
 +++ b/tb/debayer_tb_bench.sv
-@@ -21,6 +21,7 @@ package debayer_tb_bench_pkg;
+@@ -21,6 +21,7 @@
      logic [15:0] load_config [CONFIG_WORDS + 1];
      logic [15:0] load_pixels [MAX_CASE_PIXELS + 1];
      logic [39:0] load_outputs [MAX_CASE_OUTPUTS + 1];
@@ -163,7 +169,7 @@ index a8a7e7a..b63df3e 100644
  
      // Pixel input
      int unsigned last_pixel_cycle = 0;
-@@ -47,6 +48,19 @@ package debayer_tb_bench_pkg;
+@@ -47,6 +48,19 @@
  
      // APB
      bit apb_busy = 1'b0;
@@ -183,7 +189,7 @@ index a8a7e7a..b63df3e 100644
  
      function new(virtual debayer_tb_if vif, real pix_period_ns);
        this.vif = vif;
-@@ -118,6 +132,21 @@ package debayer_tb_bench_pkg;
+@@ -118,6 +132,21 @@
          item.expected[i] = load_outputs[i][35:0];
        end
  
@@ -205,7 +211,7 @@ index a8a7e7a..b63df3e 100644
        cases[name] = item;
        note($sformatf("loaded %s: %0d frame(s) of H %0d, %s", name, item.frames, item.height, set_text(item.set)));
      endfunction
-@@ -335,6 +364,11 @@ package debayer_tb_bench_pkg;
+@@ -335,6 +364,11 @@
        expected_queue.delete();
      endtask
  
@@ -217,7 +223,7 @@ index a8a7e7a..b63df3e 100644
      // -------------------------------------------------------------------------
      // Pixel output, sampled at the falling edge of pix_clk
  
-@@ -451,6 +485,7 @@ package debayer_tb_bench_pkg;
+@@ -451,6 +485,7 @@
      function automatic void monitor_step();
        if (vif.pix_rst_n !== 1'b1) begin
          if (vif.out_valid !== 1'b0) fail("out_valid is not low during the pixel reset");
@@ -225,7 +231,7 @@ index a8a7e7a..b63df3e 100644
        end else if (vif.out_valid !== 1'b1) begin
          if (vif.out_valid !== 1'b0) fail($sformatf("out_valid is %b", vif.out_valid));
          if (vif.out_frame_start !== 1'b0 || vif.out_line_end !== 1'b0 || vif.out_frame_end !== 1'b0)
-@@ -475,6 +510,7 @@ package debayer_tb_bench_pkg;
+@@ -475,6 +510,7 @@
              out_column = OUT_FIRST_COLUMN;
            end
          end
@@ -233,7 +239,7 @@ index a8a7e7a..b63df3e 100644
          if (current_frame != null) begin
            check_pixel({vif.out_red, vif.out_green, vif.out_blue});
            out_column++;
-@@ -491,6 +527,64 @@ package debayer_tb_bench_pkg;
+@@ -491,6 +527,64 @@
        end
      endfunction
  
@@ -298,7 +304,7 @@ index a8a7e7a..b63df3e 100644
      // Outputs are launched by the rising edge, so they are judged at the falling edge
      task automatic monitor();
        forever begin
-@@ -580,9 +674,15 @@ package debayer_tb_bench_pkg;
+@@ -580,9 +674,15 @@
      endtask
  
      task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -316,7 +322,7 @@ index a8a7e7a..b63df3e 100644
        @(negedge vif.apb_pclk);
        vif.apb_psel = 1'b1;
        vif.apb_penable = 1'b0;
-@@ -608,6 +708,14 @@ package debayer_tb_bench_pkg;
+@@ -608,6 +708,14 @@
        @(negedge vif.apb_pclk);
        apb_idle();
        apb_busy = 1'b0;
@@ -331,7 +337,7 @@ index a8a7e7a..b63df3e 100644
      endtask
  
      function automatic string register_name(logic [11:0] address);
-@@ -618,6 +726,7 @@ package debayer_tb_bench_pkg;
+@@ -618,6 +726,7 @@
          ADDR_MOIRE: return "MOIRE";
          ADDR_COMMIT: return "COMMIT";
          ADDR_STATUS: return "STATUS";
@@ -339,7 +345,7 @@ index a8a7e7a..b63df3e 100644
          default: return $sformatf("0x%03h", address);
        endcase
      endfunction
-@@ -710,6 +819,14 @@ package debayer_tb_bench_pkg;
+@@ -710,6 +819,14 @@
          fail($sformatf("STATUS reads %s, expected frame count %0d (%s)", status_text(data), count, what));
      endtask
  
@@ -354,21 +360,24 @@ index a8a7e7a..b63df3e 100644
      task automatic wait_pready(int clocks);
        for (int i = 0; i < clocks; i++) begin
          @(negedge vif.apb_pclk);
-@@ -739,7 +856,9 @@ package debayer_tb_bench_pkg;
+@@ -739,7 +856,14 @@
          monitor();
          apb_reset_monitor();
          idle_monitor();
 +        clip_monitor();
        join_none
 +      reset_counter();
++      reset_both();
++    endtask
++
++    // Reset both domains together, at the start of a run and between the parts of a run
++    task automatic reset_both();
        #1.0;
        vif.pix_rst_n = 1'b0;
        vif.apb_presetn = 1'b0;
-diff --git a/tb/debayer_tb_pkg.sv b/tb/debayer_tb_pkg.sv
-index a84ee30..34e43af 100644
 --- a/tb/debayer_tb_pkg.sv
 +++ b/tb/debayer_tb_pkg.sv
-@@ -21,6 +21,7 @@ package debayer_tb_pkg;
+@@ -21,6 +21,7 @@
    localparam int CONFIG_WORDS = 10;
    localparam int MAX_CASE_PIXELS = 200 * LINE_PIXELS;
    localparam int MAX_CASE_OUTPUTS = 200 * OUT_PIXELS;
@@ -376,7 +385,7 @@ index a84ee30..34e43af 100644
  
    // Register map
    localparam logic [11:0] ADDR_CONTROL = 12'h000;
-@@ -29,6 +30,7 @@ package debayer_tb_pkg;
+@@ -29,6 +30,7 @@
    localparam logic [11:0] ADDR_MOIRE = 12'h00C;
    localparam logic [11:0] ADDR_COMMIT = 12'h010;
    localparam logic [11:0] ADDR_STATUS = 12'h014;
@@ -384,7 +393,7 @@ index a84ee30..34e43af 100644
  
    localparam logic [31:0] MASK_CONTROL = 32'h0000_000F;
    localparam logic [31:0] MASK_BAND = 32'h0000_FFFF;
-@@ -47,6 +49,9 @@ package debayer_tb_pkg;
+@@ -47,6 +49,9 @@
    localparam logic [2:0] FLAGS_FRAME = 3'b010;
    localparam logic [2:0] FLAGS_HEIGHT = 3'b100;
  
@@ -394,7 +403,7 @@ index a84ee30..34e43af 100644
    // One parameter set as the registers hold it
    typedef struct packed {
      logic [1:0]  bayer_order;
-@@ -111,6 +116,21 @@ package debayer_tb_pkg;
+@@ -111,6 +116,21 @@
                       pick(word[31:19] != 0, $sformatf(" upper 0x%0h", word[31:19]), ""));
    endfunction
  
@@ -416,7 +425,7 @@ index a84ee30..34e43af 100644
    // Bayer layout: 0 red, 1 green, 2 blue
    function automatic int site_colour(int order, int row, int column);
      int site = (row % 2) * 2 + (column % 2);
-@@ -155,6 +175,7 @@ package debayer_tb_pkg;
+@@ -155,6 +175,7 @@
      param_set_t set;
      logic [11:0] pixels[];
      logic [35:0] expected[];
@@ -424,7 +433,7 @@ index a84ee30..34e43af 100644
  
      function automatic logic [11:0] pixel(int frame, int row, int column);
        return pixels[(frame * height + row) * LINE_PIXELS + column];
-@@ -163,6 +184,14 @@ package debayer_tb_pkg;
+@@ -163,6 +184,14 @@
      function automatic logic [35:0] output_pixel(int frame, int row, int column);
        return expected[(frame * height + row) * OUT_PIXELS + column - OUT_FIRST_COLUMN];
      endfunction
@@ -439,7 +448,7 @@ index a84ee30..34e43af 100644
    endclass
  
    // Input content of a frame
-@@ -252,6 +281,16 @@ package debayer_tb_pkg;
+@@ -252,6 +281,16 @@
      return entry;
    endfunction
  
@@ -456,19 +465,29 @@ index a84ee30..34e43af 100644
    // One input line, as the bench drives it
    typedef struct {
      int length;
-diff --git a/tb/debayer_tb_runs.sv b/tb/debayer_tb_runs.sv
-index 3a95c27..0915e6b 100644
 --- a/tb/debayer_tb_runs.sv
 +++ b/tb/debayer_tb_runs.sv
-@@ -19,6 +19,7 @@ package debayer_tb_runs_pkg;
+@@ -19,6 +19,8 @@
        case (name)
          "workload", "bands", "mask", "random", "unity": return 2.0;
          "registers", "frame_edges", "pixel_reset", "apb_reset": return 3.0;
++        "bands_unity": return 4.0;
 +        "clip": return 6.0;
          default: return 5.0;
        endcase
      endfunction
-@@ -40,12 +41,18 @@ package debayer_tb_runs_pkg;
+@@ -36,16 +38,29 @@
+         "apb_reset": run_apb_reset();
+         "reset_sweep": run_reset_sweep();
+         "bands": run_bands();
++        "bands_unity": begin
++          run_bands();
++          wait_outputs();
++          idle_clocks(MIN_FRAME_GAP);
++          reset_both();
++          run_unity();
++        end
+         "mask": run_mask();
          "random": run_random();
          "unity": run_unity();
          "tall": run_tall();
@@ -487,7 +506,7 @@ index 3a95c27..0915e6b 100644
        note($sformatf("run %s: outputs held over %0d idle stretches, %0d clocks in all", name, idle_stretches,
                       idle_clocks_held));
        note($sformatf("run %s: %0d frames and %0d pixels checked, longest latency %0d, longest line interval %0d",
-@@ -84,7 +91,7 @@ package debayer_tb_runs_pkg;
+@@ -84,7 +99,7 @@
  
      task automatic run_registers();
        bench_case stripes, alternate;
@@ -496,7 +515,7 @@ index 3a95c27..0915e6b 100644
                                     12'h800, 12'h814, 12'hFFC};
        logic [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
        logic [11:0] staged[4] = '{ADDR_CONTROL, ADDR_FINE_BAND, ADDR_COARSE_BAND, ADDR_MOIRE};
-@@ -107,6 +114,7 @@ package debayer_tb_runs_pkg;
+@@ -107,6 +122,7 @@
        reg_expect(ADDR_MOIRE, RESET_MOIRE, "reset value");
        reg_expect(ADDR_COMMIT, 32'd0, "reset value");
        reg_expect(ADDR_STATUS, 32'd0, "reset value");
@@ -504,7 +523,7 @@ index 3a95c27..0915e6b 100644
  
        note("registers: write and read back, unused bits read zero");
        foreach (patterns[p])
-@@ -129,6 +137,7 @@ package debayer_tb_runs_pkg;
+@@ -129,6 +145,7 @@
        reg_expect(12'h00B, 32'h0000_1357, "read at 0x00B");
        reg_expect(12'h013, 32'd0, "COMMIT read at 0x013");
        reg_expect(12'h015, 32'd0, "STATUS read at 0x015");
@@ -512,7 +531,7 @@ index 3a95c27..0915e6b 100644
  
        note("registers: unmapped addresses and STATUS writes complete with pslverr and have no effect");
        foreach (unmapped[i]) begin
-@@ -137,11 +146,14 @@ package debayer_tb_runs_pkg;
+@@ -137,11 +154,14 @@
        end
        reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
        reg_write(ADDR_STATUS, 32'h0000_0000, 1'b1);
@@ -527,7 +546,7 @@ index 3a95c27..0915e6b 100644
        reg_expect(ADDR_COMMIT, 32'd0, "after unmapped writes");
        reg_write(ADDR_COMMIT, 32'hFFFF_FFFE);
        reg_expect(ADDR_COMMIT, 32'd0, "a write with bit 0 clear is no commit");
-@@ -797,6 +809,233 @@ package debayer_tb_runs_pkg;
+@@ -797,6 +817,233 @@
        status_expect(2, FLAGS_NONE, "two frames");
      endtask
  

@@ -1,4 +1,3 @@
-diff -ruN a/rtl/clip_counter.sv b/rtl/clip_counter.sv
 --- a/rtl/clip_counter.sv
 +++ b/rtl/clip_counter.sv
 @@ -0,0 +1,58 @@
@@ -60,7 +59,6 @@ diff -ruN a/rtl/clip_counter.sv b/rtl/clip_counter.sv
 +  end
 +
 +endmodule
-diff -ruN a/rtl/debayer_engine.sv b/rtl/debayer_engine.sv
 --- a/rtl/debayer_engine.sv
 +++ b/rtl/debayer_engine.sv
 @@ -57,6 +57,8 @@
@@ -101,7 +99,6 @@ diff -ruN a/rtl/debayer_engine.sv b/rtl/debayer_engine.sv
    // Input framing
    frame_control u_frame_control (
      .clk              (pix_clk),
-diff -ruN a/rtl/register_file.sv b/rtl/register_file.sv
 --- a/rtl/register_file.sv
 +++ b/rtl/register_file.sv
 @@ -30,6 +30,8 @@
