@@ -13,6 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FORMAL = ROOT / "formal"
 CELL_MODEL = ROOT / "tb/models/sky130_fd_sc_hd__sdlclkp_2.v"
+DESIGN = "design.json"
 SAMPLE_LINE = "assign sample_access = apb_psel && !(apb_penable && apb_pready);"
 SAMPLE_MUTANT = "assign sample_access = apb_psel && !(apb_penable && 1'b0);"
 QUAD_ADDRESS_BIT = 21
@@ -39,7 +40,7 @@ def run(arguments, log, cwd, timeout):
 
 
 def design_files(rtl):
-    files = json.loads((ROOT / "design.json").read_text())["files"]
+    files = json.loads((ROOT / DESIGN).read_text())["files"]
     paths = [rtl / Path(name).name for name in files]
     for path in paths:
         if not path.is_file():
@@ -205,7 +206,7 @@ def quad_runs(work, rtl, results, timeout, jobs):
         raise ProofError(f"quad: reading the demosaic failed, see {work / 'quad_read.log'}")
     text = (work / "quad_design.il").read_text()
     (work / "quad_mutant.il").write_text(flip_quad_address(text))
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads((ROOT / DESIGN).read_text())
     models = [line.strip() for line in (ROOT / "tb/bench.f").read_text().splitlines() if line.startswith("tb/models/")]
     for name, wanted in (("design", "PASS"), ("mutant", "FAIL")):
         mapped = work / f"quad_{name}.v"
@@ -238,10 +239,15 @@ def main():
     parser = argparse.ArgumentParser(description="Prove or refute the surviving mutants of the sign-off draw.")
     parser.add_argument("--work", type=Path, default=ROOT / "build/formal")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl")
+    parser.add_argument("--design", default="design.json", help="design description, from the project root")
+    parser.add_argument("--formal", type=Path, default=ROOT / "formal", help="folder of the proof harnesses")
     parser.add_argument("--only", choices=["pyramid", "sampling", "quad"], help="run one group")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for each tool run")
     parser.add_argument("--jobs", type=int, default=3, help="threads for the bench build")
     arguments = parser.parse_args()
+    global DESIGN, FORMAL
+    DESIGN = arguments.design
+    FORMAL = arguments.formal.resolve()
 
     results = []
     try:

@@ -18,12 +18,12 @@ $(CLIP_STAMPS)/$(1).sha: FORCE $(foreach stage,$(2),$(CLIP_STAMPS)/$(stage).sha)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco-clip $(1): inputs changed"; fi
 endef
 
-# Copy the frozen RTL and bench and apply the change to the copy
-$(eval $(call clip_hash,src,,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(CLIP_PATCHES)))
+# Copy the frozen RTL, bench and proof harnesses, and apply the change to the copy
+$(eval $(call clip_hash,src,,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard formal/*.sv) $(CLIP_PATCHES)))
 $(CLIP_STAMPS)/src.done: $(CLIP_STAMPS)/src.sha
 	rm -rf $(CLIP_SRC)
 	mkdir -p $(CLIP_SRC)
-	cp -r rtl tb $(CLIP_SRC)/
+	cp -r rtl tb formal $(CLIP_SRC)/
 	for patch in $(CLIP_PATCHES); do \
 	  echo "eco-clip: applying $$patch"; \
 	  patch -p1 -s --no-backup-if-mismatch -d $(CLIP_SRC) < $$patch || exit 1; \
@@ -241,3 +241,9 @@ clip-proofs: $(CLIP_STAMPS)/src.done
 .PHONY: clip-hand-mutants
 clip-hand-mutants: $(CLIP_STAMPS)/src.done
 	python3 eco/clip/hand_mutants.py --work $(CLIP)/hand_mutants --jobs 4
+
+# Proofs that the surviving mutants of sign-off's draw change nothing at the ports, on the changed RTL
+.PHONY: clip-mutant-proofs
+clip-mutant-proofs: $(CLIP_STAMPS)/src.done
+	python3 formal/mutant_proofs.py --design $(CLIP_DESIGN) --rtl $(CLIP_SRC)/rtl --formal $(CLIP_SRC)/formal \
+	  --work build/checks/mutant_proofs_clip
