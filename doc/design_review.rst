@@ -6,7 +6,10 @@ requirements, the plan and the locked limits, and who worked concrete cases
 through it. A second review of the plan added case S1. The change to the
 clock architecture after the first layout (band gates on the free-running
 clock, a trunk built by script) was read the same way against the
-requirements and the plan, which added cases K1 to K7. Each row gives the
+requirements and the plan, which added cases K1 to K7. Before the release
+build of the clipped-pixel ECO, its specification, RTL patch, crossing and
+ECO stages were read the same way against the specification, which added
+cases C1 and C2. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -185,3 +188,32 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The plan is corrected.
      - none needed
+   * - C1
+     - The ECO's insertion dealt the new pixel-clock flops to the chains with
+       exact levels. The status word's 24 new bits lie near chain 3 alone,
+       which had room for 22, so two went to chain 1, whose nearest
+       pixel-clock flop stands 1.2 mm away near the output registers. That
+       cost 2 scan buffers, 18 repair buffers and about 2.3 mm of wire in the
+       crowded south edge.
+     - minor
+     - Each chain may end two flops past its level, the chains are levelled
+       again by moving the flop with the cheapest second choice, and the
+       insertion stops on a scan hop longer than 400 um. The chains end at
+       1505, 1504, 1504 and 1506 flops, and the longest hop is 184 um.
+     - the insertion stage (it stopped on the 1.2 mm hop before the fix);
+       the project's floorplan and scan shift checks
+   * - C2
+     - A pixel reset asserted just before the clock on which the STATUS
+       holding register loads reaches the count's registers at different
+       times, because they sit on several reset nets, and the holding
+       register has no reset. The copy can then mix cleared and old bits,
+       for example 0x00123 of frame 5 read as 0x00120 of frame 4. STATUS has
+       had the same window since release 1.0.
+     - minor
+     - The interface description states that a copy taken on the clock at
+       which a pixel reset is asserted may mix old and zero values of STATUS
+       and CLIP_COUNT, and that the next copy is whole. A synchronous clear
+       would close the window at the cost of the pipeline clock gate's
+       enable.
+     - not covered: RTL simulation cannot show the skew between reset nets,
+       and no timed gate-level run was made

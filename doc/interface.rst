@@ -246,4 +246,7 @@ APB reset alone
   stretched until ``apb_pready`` rises and then completes normally.
 
 The hold bank and the STATUS holding register have no reset, so that a reset
-never changes data that the other domain may be sampling.
+never changes data that the other domain may be sampling. A copy that the
+holding register takes on the clock at which a pixel reset is asserted can
+therefore mix old and zero values of STATUS and CLIP_COUNT. The next copy is
+whole.

@@ -429,8 +429,20 @@ def main():
             if not chain_flops:
                 raise CheckError(f"chain {chain} holds no flop")
 
+        # Set the spare flops apart: each must have its clock tied, and no spare may sit on a chain
+        spares = sorted(name for name in flops if name.startswith("spare_"))
+        for name in spares:
+            if name in on_chain:
+                raise CheckError(f"spare flop {name} is on chain {on_chain[name]}")
+            clock = instances[name][1].get("CLK")
+            driver = drivers.get(clock)
+            if driver is None or "__conb_" not in instances[driver[0]][0]:
+                raise CheckError(f"spare flop {name} has a clock that is not tied")
+        if spares:
+            say(f"{len(spares)} spare flops off the chains, each with its clock tied")
+
         # Check full scan and balance
-        missing = sorted(flops - set(on_chain))
+        missing = sorted(flops - set(on_chain) - set(spares))
         if missing:
             raise CheckError(f"{len(missing)} flops on no chain, such as {', '.join(missing[:5])}")
         spread = (max(lengths) - min(lengths)) / max(lengths)

@@ -24,8 +24,13 @@ def clean(net):
     return net[1:].strip() if net.startswith("\\") else net
 
 
+def escaped(name):
+    """Name as the database holds a hierarchical name, with its brackets escaped"""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def new_net(net):
-    return f"net:eco_clip{net}" if re.match(r"^_\d+_$", net) else f"net:{net}"
+    return f"net:eco_clip{net}" if re.match(r"^_\d+_$", net) else f"net:{escaped(net)}"
 
 
 def base(name):
@@ -129,20 +134,21 @@ def main():
         kind, drive = re.match(r"sky130_fd_sc_hd__(\w+?)_(\d+)$", master).groups()
         if kind not in scan_masters:
             sys.exit(f"cones: no scan twin for {master} ({name})")
-        lines.append(f"register\t{name}\tsky130_fd_sc_hd__{scan_masters[kind]}_{drive}")
+        cell = escaped(name)
+        lines.append(f"register\t{cell}\tsky130_fd_sc_hd__{scan_masters[kind]}_{drive}")
         for pin, net in sorted(pins.items()):
             if pin == "Q":
                 nets.add(net)
-                lines.append(f"connect\t{name}\tQ\t{new_net(net)}")
+                lines.append(f"connect\t{cell}\tQ\t{new_net(net)}")
             elif pin in ("CLK", "RESET_B"):
                 peers = sorted(start_by_base[base(other)] for other, (other_master, other_pins) in cells.items()
                                if SEQUENTIAL.search(other_master) and base(other) in start_by_base
                                and other_pins.get(pin) == net)
                 if not peers:
                     sys.exit(f"cones: no register of the start shares {pin} of {name}")
-                lines.append(f"like\t{name}\t{pin}\t" + " ".join(peers))
+                lines.append(f"like\t{cell}\t{pin}\t" + " ".join(peers))
             elif pin == "D":
-                lines.append(f"connect\t{name}\tD\t{reference(net)}")
+                lines.append(f"connect\t{cell}\tD\t{reference(net)}")
             else:
                 sys.exit(f"cones: unexpected pin {pin} on {name}")
 
@@ -177,7 +183,7 @@ def main():
         if source not in nets:
             sys.exit(f"cones: {source} is not a new register's output")
         patch.append((f"read{bit}", "sky130_fd_sc_hd__a21o_1",
-                      {"A1": "net:eco_clip_select", "A2": f"net:{source}", "B1": f"pin:{prdata[bit]}:D",
+                      {"A1": "net:eco_clip_select", "A2": new_net(source), "B1": f"pin:{prdata[bit]}:D",
                        "X": f"net:eco_clip_read_data{bit}"}))
     patch.append(("error", "sky130_fd_sc_hd__and2b_1",
                   {"A_N": "net:eco_clip_select", "B": f"pin:{pslverr}:D", "X": "net:eco_clip_error"}))

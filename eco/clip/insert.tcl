@@ -80,7 +80,7 @@ proc port_net {port} {
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
-    if {[regexp {__buf_\d+$} [[$inst getMaster] getName]]} {
+    if {[regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]]} {
       return [[$inst findITerm X] getNet]
     }
   }
@@ -170,7 +170,8 @@ foreach inst [$block getInsts] {
 }
 set places {}
 dict for {name inst} $registers {
-  if {[regexp {^([^\[]+)\[\d+\]\$} $name -> word] && [dict exists $words $word]} {
+  set plain [string map {\\ {}} $name]
+  if {[regexp {^([^\[]+)\[\d+\]\$} $plain -> word] && [dict exists $words $word]} {
     dict set places $name [mean [dict get $words $word]]
   } elseif {[string match u_clip_counter.* $name]} {
     dict set places $name [mean [dict get $words u_clip_counter]]
@@ -433,19 +434,51 @@ foreach name $pixel_flops {
     if {$best ne ""} { lappend spans [list [lindex $best 0] $name $chain] }
   }
 }
+# Each chain may end two flops past its level, so that a cluster need not spill into a distant chain,
+# and chains more than two flops apart are levelled by moving the flop with the cheapest second
+# choice. Two apart is allowed because the status word's new bits lie near one pixel-clock chain only.
 set placed {}
 foreach item [lsort -real -index 0 $spans] {
   lassign $item span name chain
   if {[dict exists $placed $name]} continue
   set length [expr {[lindex $lengths $chain] + [llength [lindex $assigned $chain]]}]
-  if {$length >= [lindex $targets $chain]} continue
+  if {$length > [lindex $targets $chain] + 1} continue
   lset assigned $chain end+1 $name
   dict set placed $name $chain
 }
 if {[dict size $placed] != [llength $pixel_flops]} { error "eco_clip_insert: [dict size $placed] of [llength $pixel_flops] pixel-clock flops dealt" }
+proc chain_length {chain} {
+  global lengths assigned
+  return [expr {[lindex $lengths $chain] + [llength [lindex $assigned $chain]]}]
+}
+while {1} {
+  set ends [lsort -integer -index 1 [lmap chain [lsearch -all $lengths *] { list $chain [chain_length $chain] }]]
+  lassign [lindex $ends 0] shortest low
+  lassign [lindex $ends end] longest high
+  if {$high - $low <= 2} break
+  set best {}
+  foreach item $ends {
+    lassign $item chain length
+    if {$length <= $low + 1} continue
+    foreach name [lindex $assigned $chain] {
+      if {[dict get $domain_of $name] ne "pix_clk"} continue
+      set option [nearest_flop $shortest pix_clk [centre [dict get $registers $name]]]
+      if {$option eq ""} continue
+      if {$best eq "" || [lindex $option 0] < [lindex $best 0]} { set best [list [lindex $option 0] $name $chain] }
+    }
+  }
+  if {$best eq ""} { error "eco_clip_insert: no flop can move to chain $shortest" }
+  lassign $best span name longest
+  set index [lsearch -exact [lindex $assigned $longest] $name]
+  lset assigned $longest [lreplace [lindex $assigned $longest] $index $index]
+  lset assigned $shortest end+1 $name
+  dict set placed $name $shortest
+  puts "eco_clip_insert: $name moves from chain $longest to chain $shortest, [format %.0f [lindex $best 0]] um from it"
+}
 
 # Keep a long scan hop off the functional net that it starts from, behind a buffer beside its driver
 set scan_reach 100
+set scan_limit 400
 set scan_buffers {}
 proc scan_buffer {input point} {
   global block db added scan_buffers
@@ -505,6 +538,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     $successor connect $net
     puts "eco_clip_insert: chain $chain, [llength $run] $domain flops after [$after getName],\
       [format %.0f $span] um to the first and [format %.0f $last_span] um from the last"
+    if {max($span, $last_span) > $scan_limit} {
+      error "eco_clip_insert: a scan hop of chain $chain runs [format %.0f [expr {max($span, $last_span)}]] um, over $scan_limit um"
+    }
     incr spliced [llength $run]
     lset lengths $chain [expr {[lindex $lengths $chain] + [llength $run]}]
   }
