@@ -247,3 +247,13 @@ clip-hand-mutants: $(CLIP_STAMPS)/src.done
 clip-mutant-proofs: $(CLIP_STAMPS)/src.done
 	python3 formal/mutant_proofs.py --design $(CLIP_DESIGN) --rtl $(CLIP_SRC)/rtl --formal $(CLIP_SRC)/formal \
 	  --work build/checks/mutant_proofs_clip
+
+# Pictures of the ECO layout: the routed layout, and the spare groups in the channels
+.PHONY: clip-layout-image clip-spares-image
+clip-layout-image: $(CLIP_STAMPS)/9_check.done
+	QT_QPA_PLATFORM=offscreen DEF=$(CLIP_FINAL)/$(DESIGN).def PNG=$(CLIP_FINAL)/$(DESIGN).png \
+	  openroad -no_init -no_splash -exit flow/image.tcl
+
+clip-spares-image: $(CLIP_STAMPS)/9_check.done
+	$(PYTHON_EXE) eco/clip/spares_image.py $(CLIP_FINAL)/$(DESIGN).def $(CLIP_FINAL)/spares.png \
+	  "$(SPARES_CAPTION)" $(foreach lef,$(ECO_KIT)/lef/sky130_fd_sc_hd.tlef $(ECO_KIT)/lef/sky130_fd_sc_hd_merged.lef $(ECO_SRAM_LEFS),--lef $(lef))

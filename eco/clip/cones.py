@@ -188,9 +188,9 @@ def main():
     patch.append(("error", "sky130_fd_sc_hd__and2b_1",
                   {"A_N": "net:eco_clip_select", "B": f"pin:{pslverr}:D", "X": "net:eco_clip_error"}))
     for name, master, pins in patch:
-        lines.append(f"cell\teco_clip_{name}\t{master}")
+        lines.append(f"cell\teco_clip_gate_{name}\t{master}")
         for pin, ref in sorted(pins.items()):
-            lines.append(f"connect\teco_clip_{name}\t{pin}\t{ref}")
+            lines.append(f"connect\teco_clip_gate_{name}\t{pin}\t{ref}")
     for bit in sorted(READ_BITS):
         lines.append(f"repin\t{prdata[bit]}\tD\tnet:eco_clip_read_data{bit}")
     lines.append(f"repin\t{pslverr}\tD\tnet:eco_clip_error")

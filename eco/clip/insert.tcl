@@ -47,6 +47,7 @@ proc patch_net {ref} {
     net {
       set net [$block findNet $name]
       if {$net eq "NULL"} {
+        if {[$block findInst $name] ne "NULL"} { error "eco_clip_insert: net $name would share a cell's name" }
         set net [odb::dbNet_create $block $name]
         dict set created_nets $name $net
       } elseif {![dict exists $created_nets $name]} {
@@ -102,6 +103,7 @@ foreach line [split [read $file] \n] {
       set master [$db findMaster $master_name]
       if {$master eq "NULL"} { error "eco_clip_insert: no cell $master_name" }
       if {[find_inst $name] ne "NULL"} { error "eco_clip_insert: $name is already in the start" }
+      if {[$block findNet $name] ne "NULL"} { error "eco_clip_insert: cell $name would share a net's name" }
       set inst [odb::dbInst_create $block $master $name]
       dict set added $name $inst
       if {$kind eq "register"} { dict set registers $name $inst }
