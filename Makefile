@@ -201,10 +201,10 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check clip-bench-check ci-flow ci-equivalence ci-early check-floorplan check-scan \
-           check-xprop
+CI_STEPS = model-check bench-check clip-bench-check clip-proofs ci-flow ci-equivalence ci-early check-floorplan \
+           check-scan check-xprop
 SIGNOFF_STEPS = eco-clip clip-signoff-run clip-clock-report clip-check-floorplan clip-check-scan clip-check-xprop \
-                clip-equivalence views-clip
+                clip-equivalence clip-proofs clip-mutant-proofs views-clip
 
 .PHONY: cases model-check bench-check check-scan check-scan-final check-xprop netlist-bench mutant-proofs signoff-run signoff
 

@@ -137,19 +137,31 @@ $(CLIP_STAMPS)/5_route.done: $(CLIP_STAMPS)/5_route.sha | $(CLIP_STAMPS)/4_shift
 	$(call clip_session,5_route,eco/route.tcl,ODB_IN=$(CLIP)/4_shift.odb ODB_OUT=$(CLIP)/5_route.odb $(CLIP_ROUTE_ENV))
 	@touch $@
 
-# Repair once more on the extraction of the routed repairs, whose buffers' wires the first round only
-# estimated, and route the nets that change. Slew and load take 30% in hand here, because the first
-# round's buffers at 15% still came out of routing over the slew limit.
+# Repair twice more, each time on the extraction of the routed layout, whose repaired wires the round
+# before only estimated, and route the nets that change. Slew and load take 30% in hand here, because
+# the first round's buffers at 15% still came out of routing over the slew limit, and sign-off's
+# extraction read a rerouted net 10% over the limit where the router's read it under.
 CLIP_FIX_MARGIN ?= 30
 $(eval $(call clip_hash,6_fix,5_route,,$(CLIP_FIX_MARGIN)))
 $(CLIP_STAMPS)/6_fix.done: $(CLIP_STAMPS)/6_fix.sha | $(CLIP_STAMPS)/5_route.done
-	$(call clip_timing,5_route,$(CLIP)/5_route.odb,0)
-	@echo "eco-clip: repairing the routed layout"
-	$(call clip_session,6_fix,eco/clip/repair.tcl,STAGE=eco_clip_fix MODE=func REPAIRS="setup hold" \
-	  ODB_IN=$(CLIP)/5_route.odb ODB_OUT=$(CLIP)/6_fix.odb SPEF_DIR=$(CLIP)/timing/5_route $(CLIP_REPAIR_ENV) \
-	  SLEW_MARGIN=$(CLIP_FIX_MARGIN) CAP_MARGIN=$(CLIP_FIX_MARGIN))
-	$(call clip_session,6_fix_route,eco/route.tcl,ODB_IN=$(CLIP)/6_fix.odb ODB_OUT=$(CLIP)/6_fix_route.odb $(CLIP_ROUTE_ENV))
+	cp $(CLIP)/5_route.odb $(CLIP)/6_fix_round0.odb
+	@for round in 1 2; do \
+	  $(MAKE) --no-print-directory clip-fix-round CLIP_ROUND=$$round CLIP_ROUND_FROM=$$((round - 1)) || exit 1; \
+	done
+	cp $(CLIP)/6_fix_round2.odb $(CLIP)/6_fix_route.odb
 	@touch $@
+
+# One round of the repair above
+CLIP_ROUND_IN = $(CLIP)/6_fix_round$(CLIP_ROUND_FROM).odb
+.PHONY: clip-fix-round
+clip-fix-round:
+	$(call clip_timing,6_fix_round$(CLIP_ROUND),$(CLIP_ROUND_IN),0)
+	@echo "eco-clip: repairing the routed layout, round $(CLIP_ROUND)"
+	$(call clip_session,6_fix$(CLIP_ROUND),eco/clip/repair.tcl,STAGE=eco_clip_fix$(CLIP_ROUND) MODE=func REPAIRS="setup hold" \
+	  ODB_IN=$(CLIP_ROUND_IN) ODB_OUT=$(CLIP)/6_fix$(CLIP_ROUND).odb SPEF_DIR=$(CLIP)/timing/6_fix_round$(CLIP_ROUND) \
+	  $(CLIP_REPAIR_ENV) SLEW_MARGIN=$(CLIP_FIX_MARGIN) CAP_MARGIN=$(CLIP_FIX_MARGIN))
+	$(call clip_session,6_fix$(CLIP_ROUND)_route,eco/route.tcl,ODB_IN=$(CLIP)/6_fix$(CLIP_ROUND).odb \
+	  ODB_OUT=$(CLIP)/6_fix_round$(CLIP_ROUND).odb $(CLIP_ROUTE_ENV))
 
 # Stand the start's fillers again where they still fit, and fill the rest
 $(eval $(call clip_hash,6_fill,6_fix,eco/clip/fill.tcl))

@@ -260,12 +260,11 @@ dict for {name before} [lindex $snapshot 0] {
 if {$moved} { error "eco_clip_insert: $moved start cells moved in legalization" }
 puts "eco_clip_insert: new cells legalized, $held start cells held in place"
 
-# Hang each new register's clock and reset on the net of its nearest peer in the synthesis, that is,
-# a start register with the same clock or reset, so that it joins the tree's nearest leaf. A clock
-# leaf takes new sinks up to 28 in all, under the tree's clusters of 40, to keep its slew and skew,
-# and a reset or scan enable net at most 16 new loads.
+# Find each new register's nearest peer in the synthesis, that is, a start register with the same
+# clock or reset. The register takes its reset from the peer's net, at most 16 new loads to a net, and
+# its clock from a new leaf beside the peer's (below).
 set added_loads {}
-set limits [dict create CLK 28 RESET_B 16 SCE 16]
+set limits [dict create RESET_B 16 SCE 16]
 proc nearest_net {inst pin peers} {
   global block added_loads limits
   set best {}
@@ -275,8 +274,7 @@ proc nearest_net {inst pin peers} {
     set net [[$peer_inst findITerm $pin] getNet]
     if {$net eq "NULL"} continue
     set count [expr {[dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0}]
-    if {$pin eq "CLK"} { set count [llength [$net getITerms]] }
-    if {$count >= [dict get $limits $pin]} continue
+    if {$pin ne "CLK" && $count >= [dict get $limits $pin]} continue
     set span [distance [centre $inst] [centre $peer_inst]]
     if {$best eq "" || $span < [lindex $best 0]} { set best [list $span $net $peer] }
   }
@@ -286,14 +284,59 @@ proc nearest_net {inst pin peers} {
   return $best
 }
 set longest [dict create CLK 0 RESET_B 0 SCE 0]
+set clock_groups {}
 dict for {name pins} $likes {
   set inst [dict get $registers $name]
   dict for {pin peers} $pins {
     lassign [nearest_net $inst $pin $peers] span net peer
-    [$inst findITerm $pin] connect $net
+    if {$pin eq "CLK"} {
+      dict lappend clock_groups [$net getName] $inst
+    } else {
+      [$inst findITerm $pin] connect $net
+    }
     if {$span > [dict get $longest $pin]} { dict set longest $pin $span }
   }
 }
+
+# Give the new registers leaves of their own, each a copy of the nearest peer's leaf driver on the same
+# branch, so that the start's leaves keep their loads and the new ones their level in the tree. The
+# start's leaves took up to 28 sinks with the new registers and then broke the clock-pin slew limit.
+set leaf_limit 16
+set leaves {}
+dict for {net_name group} $clock_groups {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} { error "eco_clip_insert: leaf $net_name has no buffer to copy" }
+  set branch [[$driver findITerm A] getNet]
+  set group [lsort -real -index 0 [lmap inst $group { list [lindex [centre $inst] 0] $inst }]]
+  set count [expr {int(ceil([llength $group] / double($leaf_limit)))}]
+  for {set part 0} {$part < $count} {incr part} {
+    set from [expr {($part * [llength $group]) / $count}]
+    set to [expr {(($part + 1) * [llength $group]) / $count - 1}]
+    set members [lmap item [lrange $group $from $to] { lindex $item 1 }]
+    set name "eco_clip_clock_leaf[expr {[dict size $leaves] + 1}]"
+    set leaf [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$leaf findITerm A] connect $branch
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { $iterm connect $output }
+    }
+    foreach inst $members {
+      [$inst findITerm CLK] connect $output
+    }
+    lassign [mean [lmap inst $members { centre $inst }]] x y
+    $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+    $leaf setPlacementStatus PLACED
+    dict set leaves $name $leaf
+    dict set added $name $leaf
+  }
+}
+eco_legalize $leaves
+puts "eco_clip_insert: [dict size $leaves] new clock leaves on the branches of [dict size $clock_groups] start leaves"
 
 # Scan flops of the start, for the scan enable
 set scan_flops {}

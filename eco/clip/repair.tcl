@@ -11,6 +11,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 eco_read_constraints $::env(MODE)
 eco_route_settings
 eco_dont_use
+
+# Keep the weakest buffers out: the patch's long nets then take fewer, faster stages
+set_dont_use {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__clkbuf_1}
 eco_read_parasitics $corners $::env(SPEF_DIR)
 eco_report "$stage before"
 
