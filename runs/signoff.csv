@@ -14,6 +14,21 @@ debayer_engine,setup_slack_ns,0.353106
 debayer_engine,synth_cells,18645
 debayer_engine,timed_endpoints,25159
 debayer_engine,wire_length_um,2.33774e+06
+debayer_engine_clip,bench_latency_clocks,3311
+debayer_engine_clip,bench_line_clocks,544
+debayer_engine_clip,cell_area_um2,320437
+debayer_engine_clip,core_area_um2,3.28415e+06
+debayer_engine_clip,die_area_um2,3.36284e+06
+debayer_engine_clip,excepted_endpoints,198
+debayer_engine_clip,exceptions,10
+debayer_engine_clip,hold_slack_ns,0.10084
+debayer_engine_clip,max_delays_ns,32.121
+debayer_engine_clip,period_ns,12.121
+debayer_engine_clip,power_mw,129.619
+debayer_engine_clip,setup_slack_ns,0.119249
+debayer_engine_clip,synth_cells,18958
+debayer_engine_clip,timed_endpoints,25605
+debayer_engine_clip,wire_length_um,2.44105e+06
 debayer_engine_eco,bench_latency_clocks,3311
 debayer_engine_eco,bench_line_clocks,544
 debayer_engine_eco,cell_area_um2,311709
