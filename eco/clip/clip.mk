@@ -240,7 +240,7 @@ clip-equivalence: $(CLIP_STAMPS)/9_check.done
 	  STAGES=$(CLIP)/synth/stages WORK=$(CLIP)/equivalence NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
 
 # Sign-off's checks of the changed RTL that need only the sources
-clip-bench-check: $(CLIP_STAMPS)/src.done
+clip-bench-check: $(CLIP_STAMPS)/src.done $(KIT_STAMPS)/kit_update.done
 	signoff run signoff/$(DESIGN)_clip.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	  --out build/signoff_ci_clip
 
