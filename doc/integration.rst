@@ -10,18 +10,23 @@ the specification. Figures name the run record that measured them.
 Which database
 --------------
 
-Two routed databases of the same RTL are handed off. Both have the same
-outline, macros and pins.
+Release 1.1 hands off the clipped-pixel database, which adds CLIP_COUNT (at
+0x018) to the kit-update database of release 1.0 by ECO, with spare cells for
+later metal-only fixes. Release 1.0 handed off two routed databases of the
+same RTL, which tag ``v1.0`` still builds. All three have the same outline,
+macros and pins.
 
-=========== ===================================== ======================================
-database    kit                                   use it
-=========== ===================================== ======================================
-frozen      the kit as installed                  with a top built on the installed kit
-ECO         the updated kit: the a2111o, a2111oi, with a top built on the updated kit,
-            o2111a, o2111ai and dlygate4sd1 to 3  which is the foundry's current one
-            cells banned, routing capacitance
-            8% higher
-=========== ===================================== ======================================
+=============== ===================================== ======================================
+database        kit                                   use it
+=============== ===================================== ======================================
+frozen (1.0)    the kit as installed                  with a top built on the installed kit
+ECO (1.0)       the updated kit: the a2111o, a2111oi, with a top built on the updated kit,
+                o2111a, o2111ai and dlygate4sd1 to 3  which is the foundry's current one
+                cells banned, routing capacitance
+                8% higher
+clip (1.1)      the updated kit                       with a top built on the updated kit that
+                                                      reads CLIP_COUNT
+=============== ===================================== ======================================
 
 The ECO database is the frozen one with each banned cell swapped for allowed
 cells of the same function beside it, and timing repaired on the raised
@@ -34,10 +39,10 @@ higher capacitance.
 Views
 -----
 
-``make views`` writes the hand-off views of the frozen database into
-``build/views/frozen/`` and those of the ECO database into
-``build/views/eco/`` (``make views-frozen`` and ``make views-eco`` write one
-each). Every folder is checked as it is written: its LEF, Liberty, netlist and
+``make views-clip`` writes the hand-off views of the clipped-pixel database
+into ``build/views/clip/``, and ``make views`` those of the frozen and ECO
+databases of release 1.0 into ``build/views/frozen/`` and
+``build/views/eco/``. Every folder is checked as it is written: its LEF, Liberty, netlist and
 pin order must agree on every port, and every clock-to-output delay of the
 three timing models must fall from ss through tt to ff (record r14).
 
@@ -57,8 +62,8 @@ file                                 contents
 ``debayer_engine_shift.sdc``         they read without the sign-off command
 ``pin_order.csv``                    edge, order along the edge, position and layer of
                                      every signal pin
-``update_kit.tcl``                   ECO folder only: the script that writes the
-                                     updated kit copy
+``update_kit.tcl``                   ECO and clip folders only: the script that writes
+                                     the updated kit copy
 ==================================== ====================================================
 
 Each corner's model and parasitics were written in a session of their own,
@@ -135,15 +140,20 @@ Test
 Full scan has four chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at
 25 MHz with ``scan_en`` and ``test_mode`` high and both resets inactive.
 
-===== ======= ================================================
-chain flops   from, to
-===== ======= ================================================
-0     1481    the APB register file, through one lockup latch,
-              into the demosaic
-1     1482    demosaic to reconstruction
-2     1482    reconstruction to frame control
-3     1482    frame control to the channel delay
-===== ======= ================================================
+===== ============ ============ ================================================
+chain flops (1.0)  flops (1.1)  from, to
+===== ============ ============ ================================================
+0     1481         1505         the APB register file, through one lockup latch,
+                                into the demosaic
+1     1482         1504         demosaic to reconstruction
+2     1482         1504         reconstruction to frame control
+3     1482         1506         frame control to the channel delay
+===== ============ ============ ================================================
+
+Release 1.1 splices its 92 new flops into the chains: the 24 of the APB
+domain into chain 0 ahead of its lockup latch, and those of the pixel clock
+beside the start flops of the chains that pass nearest. The 23 spare flops
+stand off the chains with their clocks tied low.
 
 Each ``scan_out`` is its chain's last flop gated by ``scan_en``, so it is low
 while ``scan_en`` is low. In functional use hold ``scan_en`` and
@@ -171,3 +181,38 @@ wire length                          2.338 m        2.334 m
 
 Outline, macros, pins and pin order are unchanged, which sign-off's
 ``frozen`` check confirms for the ECO configuration.
+
+Clipped-pixel ECO
+-----------------
+
+Release 1.1 changes the kit-update database as follows (record r25, on the
+updated kit):
+
+==================================== ====================== ======================
+figure                               kit-update (1.0, r13)  clipped-pixel (1.1)
+==================================== ====================== ======================
+setup slack at ss                    +0.120 ns              +0.119 ns
+hold slack, worst                    +0.146 ns              +0.101 ns
+pixel-clock insertion delay at ss    3.067 ns               3.069 ns
+pixel-clock skew at ss               0.455 ns               0.435 ns
+clock-pin slew at tt                 109 ps                 123 ps
+power at the workload, tt            129.0 mW               129.6 mW
+static IR drop                       0.20%                  0.20%
+cells added, of them spares          n/a                    933, 253
+cells removed, resized, moved        n/a                    0, 0, 0
+nets rerouted                        n/a                    2,394
+==================================== ====================== ======================
+
+The count reads the output registers, so their outputs carry more load.
+``out_valid`` leaves 5.488 ns after the clock at ss in the 1.1 views, against
+4.908 ns in release 1.0's kit-update views (2.882 and 1.817 ns at tt and ff,
+against 2.585 and 1.644 ns), inside the output budget of 6.1 ns, which
+sign-off's port checks hold. Take the 1.1 timing models for a top that
+times ``out_valid`` closely.
+
+Cells and nets are sign-off's ``frozen`` figures against the 1.0 database,
+which hold ports, pins, pin order, outline and placement. The 253 spare cells
+(23 groups) are described in the specification, section Spare cells. Of the
+rerouted nets, 702 are new and 112 are start nets whose pins changed; the
+router ripped up and rerouted 1,589 more start nets beside the new
+wires, although their pins did not change.

@@ -774,29 +774,27 @@ channel's groups are spaced evenly along it, each at the logic cell nearest
 its point. The spares are legalized with every existing instance locked,
 the SRAMs' keep-outs blocked and a site of padding beside each ``conb_1``.
 The stage stops if an existing instance moved, a spare lies in a keep-out or
-the placement check fails. It leaves the tie nets unrouted, and the ECO's
-routing and fill stages follow it.
+the placement check fails. It runs inside the insertion's session, after the
+new logic is placed, so that its tie nets are routed with the new nets.
 
 ================================================ =============================
-figure                                           kit-update database of r13
+figure                                           release 1.1 (record r25)
 ================================================ =============================
-placed instances, fill, tap and decap aside      25,223
+placed instances, fill, tap and decap aside      25,536 with the new logic
 groups, cells                                    23, 253
 area of the spares                               2,216 um2
-utilization without and with the spares          39.59% and 39.86%
-farthest spare from its group's point            48.6 um
+final utilization without and with the spares    40.4% and 40.7%
+farthest spare from its group's point            54.7 um
 existing instances moved                         0
 ================================================ =============================
 
 .. image:: images/spares.png
    :alt: the nine SRAMs with the 23 spare groups framed in the channels
 
-The picture shows the stage's result on the kit-update database of run
-record r13 with its fillers removed. The west and east edge channels have
-their groups where they meet a row channel, because they hold logic only
-there. Note that the floorplan check counts every flop on the scan chains,
-so it fails on a database with spares (23 flops off the chains) until it
-leaves the spare flops aside.
+The west and east edge channels have their groups where they meet a row
+channel, because they hold logic only there. The floorplan and scan shift
+checks set the spare flops apart: they stand off the chains, and the scan
+shift check requires each one's clock to be tied.
 
 RTL freeze
 ----------

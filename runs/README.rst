@@ -249,6 +249,26 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - n/a
      - not read
      - not read
+   * - r24
+     - clipped-pixel ECO, development layouts
+     - 2220 x 1480
+     - -27.6 to +0.155
+     - n/a
+     - +0.101 (ff, sign-off)
+     - none
+     - 0
+     - 320,437 (last layout)
+     - 40.3% to 40.4%, spares aside
+   * - r25
+     - release sign-off 1.1, clipped-pixel layout
+     - 2220 x 1480
+     - +0.119
+     - 0
+     - +0.101 (ff)
+     - none
+     - 0, 0
+     - 320,437
+     - 40.4%, 40.7% with spares
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -258,6 +278,10 @@ layout. The figures of r09 are those of its trial 12, from sign-off's slack
 group. Records r10 and r11 read the layouts that r12 and r13 rebuilt from a
 clean checkout, byte for byte; r12 and r13 give the frozen and the ECO
 layout's figures in that order.
+
+Runs r24 and r25 are the clipped-pixel ECO on the kit-update layout of r13,
+measured with the updated kit. The WNS range of r24 runs from its first route
+to its last layout, whose sign-off r25 repeats from a clean checkout.
 
 Runs r15 to r23 are the fourth attempt at the 45% outline, each built by
 ``make study`` from its settings in ``flow/study/`` and judged at global
