@@ -87,7 +87,9 @@ views-clip               built and checked; every clock-to-output delay falls fr
                          registers
 ======================== ========================================================
 
-Not run in this record: the hand mutants of the clipped-pixel count (``make
-clip-hand-mutants``; 16 of 17 caught in the bench's development, the 17th by
-the saturation proof), and the sign-off of the two databases of release 1.0,
-which record r13 covers and which this run rebuilt byte for byte.
+After the run, ``make clip-hand-mutants`` on the same patches caught 16 of
+its 17 hand mutants of the count with the bench; the 17th, a counter that
+wraps at 2^20, passes every bench run, because no run is long enough, and the
+saturation proof fails it. Not run in this record: the sign-off of the two
+databases of release 1.0, which record r13 covers and which this run rebuilt
+byte for byte.
