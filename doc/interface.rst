@@ -121,7 +121,8 @@ address   name          access reset   fields
 0x010     COMMIT        rw             write: [0] 1 requests a commit. read: [0] ``pending``
 0x014     STATUS        ro             [15:0] ``frame_count``, [16] ``line_error``,
                                        [17] ``frame_error``, [18] ``height_error``
-0x018     CLIP_COUNT    ro             [19:0] ``clip_count``, [27:24] ``clip_frame``
+0x018     CLIP_COUNT    ro             [19:0] ``clip_count``, [27:24] ``clip_frame``,
+                                       [28] ``clip_partial``
 ========= ============= ====== ======= =========================================================
 
 Unused bits read as zero and ignore writes. A read or write of any other
@@ -176,17 +177,29 @@ frame start is accepted, ``clip_frame`` is the value of
 ``STATUS.frame_count[3:0]`` while that frame ran. Both fields hold until the
 next frame's last pixel.
 
+``clip_partial`` tells exposure control that the captured frame was cut
+short, so that its count covers fewer pixels than a whole frame. A frame is
+cut short when, from its accepted frame start to the start of its flush,
+``in_frame_end`` arrives on a pixel other than the last of a line, or its
+height is in error (H not a multiple of 4, under 8 or over 4092). These are
+the frames that also set ``frame_error`` or ``height_error`` for those
+reasons. The flag is captured with ``clip_count`` and ``clip_frame`` as the
+frame's last pixel leaves, so 1 means that the frame counted in
+``clip_count`` was cut short, and 0 that it was whole. It holds until the
+next frame's last pixel.
+
 =============================================================== ===================================================================
 event                                                           CLIP_COUNT
 =============================================================== ===================================================================
 frame with no clipped pixel                                     ``clip_count`` 0, ``clip_frame`` the frame's number
 frame cut short by an early ``in_frame_end`` or a height error  the frame gives its output rows and its ``out_frame_end``, and its
-                                                                count is captured as for any other frame
+                                                                count is captured as for any other frame, with ``clip_partial`` 1
+whole frame after a frame cut short                             captured with ``clip_partial`` 0
 frame start dropped (it falls in the flush, or during a frame)  no output and no capture: the fields keep the last frame's values
-``clear_status``                                                both fields read zero right after the frame start that takes the
+``clear_status``                                                the three fields read zero right after the frame start that takes the
                                                                 committed set, as ``frame_count`` does; that frame is counted whole
                                                                 and captured at its end
-pixel reset                                                     the running count and both fields return to zero; a frame cut off
+pixel reset                                                     the running count and the three fields return to zero; a frame cut off
                                                                 by the reset is never captured
 APB reset                                                       CLIP_COUNT reads zero until the first copy arrives, as STATUS does
 =============================================================== ===================================================================
@@ -213,7 +226,7 @@ write to a staged register while a commit is pending            accepted; the pe
 commit with no frames flowing                                   stays pending; the set takes effect at the next frame start
 STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
 CLIP_COUNT read while a frame's count is captured               returns either the last frame's or the new frame's count, each with
-                                                                its own ``clip_frame``
+                                                                its own ``clip_frame`` and ``clip_partial``
 two APB accesses                                                APB serializes them
 =============================================================== ===================================================================
 

@@ -438,6 +438,39 @@ holding register and copy grow from 19 to 43 bits. The copy is one
 register loaded on one clock from one holding register, so a read never
 mixes the fields of two frames.
 
+Cut-short flag
+--------------
+
+Release 1.2 adds ``clip_partial`` at bit 28 of CLIP_COUNT (the interface
+description, section Clipped pixels), so that exposure control can tell a
+count of a frame that was cut short from one of a whole frame. The flag
+travels in three registers, none of which has a reset pin, because the change
+is made from spare flops:
+
+========================= ========= ==================================================== =====================================================
+register                  clock     loaded with                                          reaches zero
+========================= ========= ==================================================== =====================================================
+``frame_cut_short``       pix_clk   at an accepted frame start, the cut-short events of  not needed: it is loaded at every accepted frame
+(frame control)                     that clock; then set by each later event              start, and read only by that frame's last pixel
+``clip_partial``          pipe_clk  ``frame_cut_short`` as the last pixel leaves;        on every clock while the synchronized pixel reset is
+(clip counter)                      zero on ``clear_status`` at any other clock          asserted, since the pipeline gate is open in reset
+``clip_partial_copy``     apb_clk   bit 43 of the STATUS holding register, on each       on every clock until the status handshake is primed
+(register file)                     primed status turn                                   after an APB reset, which is before any access ends
+========================= ========= ==================================================== =====================================================
+
+A cut-short event is an ``in_frame_end`` on a pixel other than the last of a
+line while a frame is open or being accepted, or a height error: a row count
+at the flush start that is not a multiple of 4 or is under 8, or a line
+start in a frame at row 4092. The flag of the frame in progress is set on
+the event's clock and cannot be cleared before the frame's flush ends,
+because the next frame start is accepted only after it. The holding register
+grows to 44 bits and takes ``clip_partial`` with the other fields, so the
+flag, the count and the frame number of one copy always belong to one frame.
+
+The four-state check starts the design with every register unknown, applies
+each reset with the clocks running and reads CLIP_COUNT, in the RTL and in the
+netlist. No bit of it may be unknown.
+
 Floorplan
 ---------
 
