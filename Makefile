@@ -266,5 +266,6 @@ signoff:
 include kit/kit.mk
 include eco/eco.mk
 include eco/clip/clip.mk
+include eco/metal/metal.mk
 include flow/views.mk
 include flow/unit_image.mk
