@@ -100,3 +100,13 @@ CLIP_SRAM_VIEWS ?= $(ECO_SRAM_VIEWS)
 CLIP_EXTRA ?= $(ECO_EXTRA)
 CLIP_VIEWS ?= $(ROOT)/build/views/clip
 $(eval $(call views_of,clip,CLIP))
+
+# Metal-only ECO database, on the updated kit
+METAL_DB ?= $(ROOT)/build/eco_metal/final
+METAL_LIB_DIR ?= $(ECO_LIB_DIR)
+METAL_RCX_DIR ?= $(ECO_RCX_DIR)
+METAL_PLATFORM ?= $(ECO_PLATFORM)
+METAL_SRAM_VIEWS ?= $(ECO_SRAM_VIEWS)
+METAL_EXTRA ?= $(ECO_EXTRA)
+METAL_VIEWS ?= $(ROOT)/build/views/metal
+$(eval $(call views_of,metal,METAL))

@@ -157,14 +157,18 @@ foreach row $rows {
 }
 puts "eco_metal_rewire: [dict size $used] spares used, [dict size $created] nets created, [dict size $cut] nets cut"
 
-# Every input of a used spare must have left the tie net
+# Every input of a used spare is in the map, since an input left on the tie net by mistake would
+# hold the gate at one value
+set mapped {}
+foreach row $rows {
+  dict set mapped "[lindex $row 0]/[lindex $row 1]" 1
+}
 foreach name [dict keys $used] {
   set inst [find_inst $name]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    if {[string match spare_g*_lo [[$iterm getNet] getName]] && [[$iterm getMTerm] getName] ni {SCD SCE}} {
-      error "eco_metal_rewire: $name/[[$iterm getMTerm] getName] is still tied"
-    }
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin in {SCD SCE}} continue
+    if {![dict exists $mapped $name/$pin]} { error "eco_metal_rewire: $name/$pin is not in the map" }
   }
 }
 
