@@ -180,10 +180,10 @@ next frame's last pixel.
 ``clip_partial`` tells exposure control that the captured frame was cut
 short, so that its count covers fewer pixels than a whole frame. A frame is
 cut short when, from its accepted frame start to the start of its flush,
-``in_frame_end`` arrives on a pixel other than the last of a line, or its
-height is in error (H not a multiple of 4, under 8 or over 4092). These are
-the frames that also set ``frame_error`` or ``height_error`` for those
-reasons. The flag is captured with ``clip_count`` and ``clip_frame`` as the
+``in_frame_end`` arrives with a pixel of a line other than its last, or its
+height is in error (H not a multiple of 4, under 8 or over 4092). An
+``in_frame_end`` in the 32 clocks after a line is dropped with its pixel and
+does not count. The flag is captured with ``clip_count`` and ``clip_frame`` as the
 frame's last pixel leaves, so 1 means that the frame counted in
 ``clip_count`` was cut short, and 0 that it was whole. It holds until the
 next frame's last pixel.

@@ -105,7 +105,7 @@
 +  // Mark the open frame as cut short
 +  // The flag has no reset. Each accepted frame start loads it, and it is read
 +  // only as that frame's last pixel leaves.
-+  assign early_end_event = (accept || mode == MODE_FRAME)
++  assign early_end_event = (accept || mode == MODE_FRAME) && in_columns
 +                           && port_valid && port_frame_end && !last_column;
 +
 +  always_ff @(posedge clk) begin
@@ -175,12 +175,17 @@
      end
    end
  
-@@ -426,7 +441,7 @@
+@@ -423,10 +438,12 @@
+     .data_out (status_request_seen)
+   );
+ 
++  // The captured cut-short flag clears a clock after a pixel reset asserts,
++  // while the count clears at once, so the flag is copied as zero in reset.
    always_ff @(posedge pix_clk) begin
      status_ack <= status_request_seen;
      if (status_request_seen != status_ack) begin
 -      status_hold <= {clip_frame, clip_count, height_error, frame_error, line_error, frame_count};
-+      status_hold <= {clip_partial, clip_frame, clip_count, height_error, frame_error, line_error, frame_count};
++      status_hold <= {clip_partial && pix_rst_n, clip_frame, clip_count, height_error, frame_error, line_error, frame_count};
      end
    end
  
