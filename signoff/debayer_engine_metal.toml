@@ -39,7 +39,7 @@ rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["li1", "met5", "via4"]
+layers = ["via4", "met5"]
 reason = "metal-only ECO on the released clipped-pixel layout: the spare cells are rewired on the routing layers that the change needs, and every base layer, pin and port is held"
 
 # Modes
@@ -74,8 +74,8 @@ reason = "four-phase commit handshake and toggle status handshake, each bit thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.hold_*", "u_register_file.status_hold", "spare_g03_sdfxtp_1"]
-reason = "held data: the hold bank changes only while the commit handshake is idle, the status word only while the status handshake waits, and each is sampled after its synchronized request or acknowledge; spare_g03_sdfxtp_1 is bit 43 of the status holding register"
+from = ["u_register_file.hold_*", "u_register_file.status_hold", "spare_g10_sdfxtp_1"]
+reason = "held data: the hold bank changes only while the commit handshake is idle, the status word only while the status handshake waits, and each is sampled after its synchronized request or acknowledge; spare_g10_sdfxtp_1 is bit 43 of the status holding register"
 
 [[crossing]]
 scheme = "reset"

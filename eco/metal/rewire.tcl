@@ -1,7 +1,14 @@
 # Cut-short flag and output loads from the spare cells
 
 source [file join $::env(PROJECT_DIR) eco common.tcl]
-read_db $::env(ODB_IN)
+
+# Read the start from its DEF, which the start stage checked
+read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+read_lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF_IN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set snapshot [eco_snapshot]
@@ -72,7 +79,19 @@ foreach inst [$block getInsts] {
   dict set leaves $root [$net getName] 1
 }
 
-# Leaf of a register's tree with a register nearest a point
+# Leaf of a register's tree with a register nearest a point. Leaves driven by a cell of drive 6
+# or more are taken, since a spare flop's clock wire can run a few hundred um and one weak leaf
+# of the pixel clock drives a single register.
+proc leaf_drive {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      regexp {_(\d+)$} [[[$iterm getInst] getMaster] getName] -> drive
+      return $drive
+    }
+  }
+  return 0
+}
+
 proc nearest_leaf {reference point} {
   global block leaves
   set net [[[find_inst $reference] findITerm CLK] getNet]
@@ -81,6 +100,7 @@ proc nearest_leaf {reference point} {
   set best ""
   foreach name [dict keys [dict get $leaves $root]] {
     set leaf [$block findNet $name]
+    if {[leaf_drive $leaf] < 6} continue
     foreach iterm [$leaf getITerms] {
       if {[[$iterm getMTerm] getName] ne "CLK" || [is_spare [$iterm getInst]]} continue
       set span [distance [centre [$iterm getInst]] $point]
@@ -122,17 +142,23 @@ foreach row $rows {
       error "eco_metal_rewire: $name/$pin already drives [$current getName]"
     }
   }
-  if {[string match clock_of:* $net_name] || [string match metal_* $net_name]} continue
+  if {[regexp {^(clock_of|scan_enable_of):} $net_name] || [string match metal_* $net_name]} continue
   if {[$block findNet $net_name] eq "NULL"} { error "eco_metal_rewire: no net $net_name in the start" }
 }
 
 # Cut each pin from its tie or old net and join it to its new one
 set used {}
 set flops {}
+set scan_enables {}
 foreach row $rows {
   lassign $row name pin net_name
   set inst [find_inst $name]
   set iterm [$inst findITerm $pin]
+  if {[string match scan_enable_of:* $net_name]} {
+    lappend scan_enables $row
+    dict set used $name 1
+    continue
+  }
   if {[string match clock_of:* $net_name]} {
     lassign [nearest_leaf [string range $net_name 9 end] [centre $inst]] span net
     puts "eco_metal_rewire: $name/$pin on [$net getName], a register [format %.0f $span] um away"
@@ -312,6 +338,18 @@ foreach name $names chain [lindex $best 2] option $options {
   $scan_in connect [[$spare findITerm Q] getNet]
   puts "eco_metal_rewire: $name into chain $chain ahead of [$successor getName], [format %.0f $span] um away"
 }
+# Give each clock gate that the map names the scan enable of its spare flop
+foreach row $scan_enables {
+  lassign $row name pin net_name
+  set iterm [[find_inst $name] findITerm $pin]
+  set net [[[find_inst [string range $net_name 15 end]] findITerm SCE] getNet]
+  if {[[$iterm getNet] isDoNotTouch]} { [$iterm getNet] setDoNotTouch 0 }
+  dict set cut [[$iterm getNet] getName] 1
+  $iterm disconnect
+  $iterm connect $net
+  puts "eco_metal_rewire: $name/$pin on [$net getName]"
+}
+
 set chains [walk_chains]
 set lengths [lmap members $chains {llength $members}]
 puts "eco_metal_rewire: chains end at [join $lengths {, }] flops"
@@ -332,7 +370,16 @@ if {[llength [$block getInsts]] != [dict size $start_insts]} { error "eco_metal_
 set changed [eco_changed_insts $snapshot]
 if {[dict size $changed]} { error "eco_metal_rewire: [dict size $changed] cells changed" }
 
-# List the touched nets, and take their wires off for the router
+# Mark the spares and the tie nets dont_touch again, so that repair neither uses nor removes them
+foreach inst [$block getInsts] {
+  if {[is_spare $inst]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {[string match spare_g*_lo [$net getName]]} { $net setDoNotTouch 1 }
+}
+
+# List the touched nets. They keep their start wires, which the router mends, since a start net routed
+# again from nothing can find an old pin shut in by the held neighbours.
 set touched [eco_touched_nets $snapshot]
 set file [open $::env(TOUCHED_LIST) w]
 foreach name [lsort [dict keys $touched]] {
@@ -346,8 +393,7 @@ foreach name [lsort [dict keys $touched]] {
   puts $file [join [list $name $kind] \t]
 }
 close $file
-set destroyed [eco_destroy_wires [dict values $touched]]
-puts "eco_metal_rewire: [dict size $touched] nets touched, $destroyed wires taken off"
+puts "eco_metal_rewire: [dict size $touched] nets touched"
 
 # List the spares used, and those left in each group
 set file [open $::env(SPARE_REPORT) w]

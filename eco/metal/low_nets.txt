@@ -1,0 +1,2 @@
+metal_read_data_28
+net32
