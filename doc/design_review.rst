@@ -9,7 +9,10 @@ clock, a trunk built by script) was read the same way against the
 requirements and the plan, which added cases K1 to K7. Before the release
 build of the clipped-pixel ECO, its specification, RTL patch, crossing and
 ECO stages were read the same way against the specification, which added
-cases C1 and C2. Each row gives the
+cases C1 and C2. Before the first route of the metal-only ECO for the
+cut-short flag, its specification change, RTL patch, spare map, the flag's
+resets and crossing, and the ECO stages were read the same way, which added
+cases M1 to M9. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -217,3 +220,83 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        enable.
      - not covered: RTL simulation cannot show the skew between reset nets,
        and no timed gate-level run was made
+   * - M1
+     - Two hops between spare groups load their drivers past the limit at
+       ss: read data bit 28 from a ``nor2_2`` (0.096 pF against 0.086 pF,
+       1.67 ns) and the captured flag towards ``spare_g11`` from a
+       ``nand2_2`` (0.186 pF against 0.184 pF), both on estimated wires.
+     - serious
+     - Each hop is driven by an ``inv_2`` or ``nand2_2``, the copy's kept
+       term moved to a local gate, and the group choice was revised. On the
+       routed trial the hops run 1.6 to 2.1 mm around the held wiring, and
+       seven spare outputs still miss the load limit (up to 0.51 pF on a
+       ``nand2_2``) with slew up to 4.2 ns.
+     - the ECO's final timing stage (record r26: fails); not fixed, see the
+       specification, section Spare cells
+   * - M2
+     - Holding register bit 43 takes a leaf of the pixel clock driven by a
+       ``clkbuf_4`` with one register, through a 226 um stub; its clock pin
+       slew estimates 153 ps at tt against 150 ps.
+     - serious
+     - Leaves are taken only from drivers of drive 6 or more, and the bit is
+       clocked through ``spare_g10``'s clock gate from a ``clkinv_8`` leaf
+       177 um away.
+     - the rewiring stage's log (record r26); sign-off's clock check was not
+       run
+   * - M3
+     - The rewiring stage took the wires off all 108 touched nets, so the
+       router rebuilt clock and reset nets from nothing, which the routing
+       stage was written to avoid.
+     - serious
+     - The rewiring stage keeps the start's wires, and the router mends them.
+     - record r26 (the route of 81 nets ends with no router, antenna or
+       wiring fault)
+   * - M4
+     - An ``in_frame_end`` with an ``in_valid`` in the 32 clocks after a line
+       is dropped, yet the first RTL patch set the flag, so a whole frame
+       read as cut short.
+     - minor
+     - The event requires the pixel to be in the line's columns, and the
+       interface states that such an end does not count.
+     - sign-off's equivalence check of the trial netlist against the changed
+       RTL (record r26); no bench case drives an end in the blanking
+   * - M5
+     - ``clip_partial`` clears on the clock after a pixel reset asserts,
+       while the count clears at once, so a holding register load on that
+       clock paired a zero count with an old flag (read 0x10000000 in a
+       directed RTL simulation).
+     - minor
+     - The holding register takes the flag ANDed with the synchronized pixel
+       reset.
+     - the directed simulation of the review only; equivalence of the trial
+       netlist (record r26)
+   * - M6
+     - The first spare map took the first delay stage out of 27 port paths,
+       so the ports' earliest clock-to-output fell by up to 0.49 ns at ff,
+       which the merger's hold sees.
+     - minor
+     - That part of the map did not route (48 to 63 router violations among
+       the counter's gates, record r26) and was dropped.
+     - none needed
+   * - M7
+     - A new branch on the ``nor4_1`` that drives ``_14521_`` raises its slew
+       at ss from 0.62 to 1.38 ns.
+     - minor
+     - The branch takes a ``nor2_1`` input. The routed trial reads 1.84 ns,
+       over the limit.
+     - the ECO's final timing stage (record r26: fails); not fixed
+   * - M8
+     - The project's scan shift check stops on a spare flop that is on a
+       chain, and the metal stages run neither it nor the four-state check.
+     - minor
+     - Not done, because the ECO stopped before hand-off.
+     - not covered
+   * - M9
+     - The rewiring cleared ``dont_touch`` on tie nets that still tie unused
+       spares, read the start's database while the start check covered its
+       DEF, and the specification claimed that no spare flop drives more
+       than its own group.
+     - minor
+     - ``dont_touch`` is set again on every spare and tie net, the rewiring
+       reads the checked DEF, and the specification was corrected.
+     - the rewiring stage (record r26)

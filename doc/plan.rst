@@ -458,14 +458,17 @@ register                  clock     loaded with                                 
 (register file)                     primed status turn                                   after an APB reset, which is before any access ends
 ========================= ========= ==================================================== =====================================================
 
-A cut-short event is an ``in_frame_end`` on a pixel other than the last of a
-line while a frame is open or being accepted, or a height error: a row count
-at the flush start that is not a multiple of 4 or is under 8, or a line
-start in a frame at row 4092. The flag of the frame in progress is set on
-the event's clock and cannot be cleared before the frame's flush ends,
+A cut-short event is an ``in_frame_end`` taken with a pixel of a line other
+than its last while a frame is open or being accepted, or a height error: a
+row count at the flush start that is not a multiple of 4 or is under 8, or a
+line start in a frame at row 4092. The flag of the frame in progress is set
+on the event's clock and cannot be cleared before the frame's flush ends,
 because the next frame start is accepted only after it. The holding register
 grows to 44 bits and takes ``clip_partial`` with the other fields, so the
 flag, the count and the frame number of one copy always belong to one frame.
+Because ``clip_partial`` clears on the clock after a pixel reset asserts,
+while the count's registers clear at once, the holding register takes the
+flag as zero while the synchronized pixel reset is asserted.
 
 The four-state check starts the design with every register unknown, applies
 each reset with the clocks running and reads CLIP_COUNT, in the RTL and in the
@@ -828,6 +831,107 @@ The west and east edge channels have their groups where they meet a row
 channel, because they hold logic only there. The floorplan and scan shift
 checks set the spare flops apart: they stand off the chains, and the scan
 shift check requires each one's clock to be tied.
+
+The metal-only ECO of record r26 found two limits of this plan. First, an
+idle spare's output is open, so the router of release 1.1 ran wires over the
+output pins of many spares. With every other net held, 24 outputs in 11 of
+the 23 groups have no access point, among them the flop output and six gate
+outputs of ``spare_g07``, the only group beside the APB registers:
+
+============ ===========================================================
+group        outputs without access
+============ ===========================================================
+spare_g00    ``inv_1``, ``nand2_2``
+spare_g05    ``nand2_1``, ``nor2_2``, ``sdfxtp_1``
+spare_g07    ``inv_1``, ``inv_2``, ``mux2_1``, ``nand2_1``, ``nor2_1``,
+             ``nor2_2``, ``sdfxtp_1``
+spare_g08    ``nand2_1``, ``xor2_1``
+spare_g09    ``nor2_1``
+spare_g10    ``inv_1``, ``nand2_1``
+spare_g12    ``conb_1`` HI
+spare_g13    ``inv_1``, ``nor2_1``
+spare_g15    ``conb_1`` HI
+spare_g19    ``nand2_1``
+spare_g21    ``inv_1``, ``sdlclkp_1``
+============ ===========================================================
+
+Second, the groups are spread by channel, not by clock domain, so only
+``spare_g07`` and ``spare_g03`` are within 450 um of an APB clock leaf, and
+no group is within 500 um of the read data registers. The flag of release 1.2
+needs a flop on the APB clock and a gate of drive 2 beside
+``u_register_file.apb_prdata[28]`` at (1173, 16) um, and neither is within
+reach. A later spare plan needs a group beside the register file's read data
+and status copy, and each spare output must keep an access point, for example
+with a short stub of wire or a routing blockage over it during routing.
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 is to take the base layers of the clipped-pixel database as
+made, so its changes go in on metal and via layers alone. Logic comes from
+the spare cells: no cell is added, removed, moved, resized or swapped, and
+fill, taps and decaps stay. ``eco/metal/spare_map.tsv`` says which spare
+takes which function, pin by pin, and ``make eco-metal`` reads it:
+
+#. Start: the clipped-pixel database as ``make eco-clip`` rebuilds it. The
+   stage stops unless its DEF has the SHA-256 of release 1.1's (record r25).
+#. Rewiring, from the checked DEF: each pin in the map leaves its group's
+   tie net, or its old net, for the named one. Each used spare flop takes
+   the leaf of its register's clock tree, among leaves driven by a cell of
+   drive 6 or more, that has a register nearest to it, and goes into a scan
+   chain ahead of the nearest chain flop of its clock port, with that flop's
+   scan enable. The chains are chosen so that they end within two flops of
+   each other. Every start net keeps its wires. The stage lists every net
+   that it cut, joined or created, and the spares used and left in each
+   group.
+#. Routing of the listed nets alone, in a session in which every other net
+   is a special net whose wires the router cannot move. The nets in
+   ``eco/metal/low_nets.txt`` are routed first on met1 and met2, because
+   read data bit 28 runs about 530 um to one flop input and its side area
+   on met4 is twice what the antenna rule allows. An antenna is mended by
+   a jump to another layer, never by a diode. Only the listed nets are
+   written back, and the stage stops if any other net differs, then checks
+   the whole layout for router, antenna and wiring faults.
+#. Final database, GDS, and the checks: timing at each corner, which stops
+   on a negative slack or a missed limit, the change count against the
+   start, and a comparison of the start's and the final DEF that fails on
+   any rerouted net outside the list and names each layer that changed.
+
+The flag needs four flops, one a group, and each flop goes to the group
+nearest both its logic and a leaf of its clock: the frame's mark to
+``spare_g22`` beside the frame control, the captured flag to ``spare_g16``
+beside the clip counter, holding register bit 43 to ``spare_g10`` behind that
+group's clock gate, and the APB copy to ``spare_g03``, 342 um from the
+nearest APB leaf. ``spare_g11``, ``spare_g15``, ``spare_g07`` and ``spare_g21``
+give repeaters and the read gate's last stage.
+
+Outcome
+^^^^^^^
+
+The trial of record r26 does not close, so release 1.2 is not made. The
+routing method works: the 83 listed nets are the only ones that differ from
+the start, sign-off's frozen check holds ports, pins, pin order, outline,
+base layers, via4 and met5, and equivalence with the changed RTL passes. But
+the spare cells cannot carry the flag to the APB read data. The APB
+registers lie in the channel between the SRAMs' south row and the die's
+edge, and the one spare group there, ``spare_g07``, has its flop's output
+and six of its nine gate outputs shut in by the wiring above them. The
+copy therefore sits in ``spare_g03`` north of the SRAMs, and its inputs,
+with every other net held, route 1.6 to 2.1 mm around the held wires: seven
+spare outputs miss their load limit (up to 0.51 pF on a ``nand2_2``, slew up
+to 4.2 ns at ss), the status copy's load enable misses its slew limit on its
+24 start registers, and one path of the flag misses setup by 0.142 ns. This
+is a finding for the spare plan, section Spare cells.
+
+The output loads were tried in three ways. Taking the first delay stage of
+27 port paths as the counter's tap, with ``spare_g05`` for the bits that have
+none, did not route (48 to 63 router violations among the counter's gates).
+Moving only the counter's two clock leaves to a branch without output
+registers and the taps of ``out_valid``, ``out_frame_end``, ``out_red[2]``
+and ``out_red[5]`` to stronger nets of the same value routed clean and takes
+``out_valid`` from 5.496 to 5.091 ns at ss (4.911 ns in release 1.0), but
+every pixel bit still reads its register's Q through a wire of 100 um or
+more, and 39 ports stay over the bound (record r26).
 
 RTL freeze
 ----------
