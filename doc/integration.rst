@@ -206,9 +206,14 @@ nets rerouted                        n/a                    2,394
 The count reads the output registers, so their outputs carry more load.
 ``out_valid`` leaves 5.488 ns after the clock at ss in the 1.1 views, against
 4.908 ns in release 1.0's kit-update views (2.882 and 1.817 ns at tt and ff,
-against 2.585 and 1.644 ns), inside the output budget of 6.1 ns, which
-sign-off's port checks hold. Take the 1.1 timing models for a top that
-times ``out_valid`` closely.
+against 2.585 and 1.644 ns), and the pixel bits up to 0.84 ns later than in
+release 1.0 (run record r26 tables every ``out_*`` port). The 6.1 ns of the
+output budget is the merger's external delay, not a bound on this figure:
+sign-off's port check holds the path from the clock to each port within what
+the 12.121 ns period leaves after that delay and the 0.36 ns setup
+uncertainty, counted from the mean clock arrival at the port registers, as
+the delivered SDC does, and release 1.1 meets it. Take the 1.1 timing models
+for a top that times the outputs closely.
 
 Cells and nets are sign-off's ``frozen`` figures against the 1.0 database,
 which hold ports, pins, pin order, outline and placement. The 253 spare cells

@@ -270,6 +270,17 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 320,437
      - 40.4%, 40.7% with spares
 
+   * - r26
+     - metal-only ECO trial, routed, final timing fails
+     - 2220 x 1480
+     - -0.142
+     - -0.142
+     - +0.047 (ff)
+     - none
+     - 0 (router)
+     - 320,437
+     - 40.7% with spares
+
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
 ``scripts/check_floorplan.tcl``, with taps in. The WNS of r06 is the slack-only
@@ -281,7 +292,9 @@ layout's figures in that order.
 
 Runs r24 and r25 are the clipped-pixel ECO on the kit-update layout of r13,
 measured with the updated kit. The WNS range of r24 runs from its first route
-to its last layout, whose sign-off r25 repeats from a clean checkout.
+to its last layout, whose sign-off r25 repeats from a clean checkout. Run r26
+is the metal-only ECO of the cut-short flag on the layout of r25; its slack
+and hold are the final timing stage's, and no sign-off of it was run.
 
 Runs r15 to r23 are the fourth attempt at the 45% outline, each built by
 ``make study`` from its settings in ``flow/study/`` and judged at global
