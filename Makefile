@@ -201,7 +201,7 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check clip-bench-check clip-proofs ci-flow ci-equivalence ci-early check-floorplan \
+CI_STEPS = model-check bench-check clip-bench-check metal-bench-check clip-proofs ci-flow ci-equivalence ci-early check-floorplan \
            check-scan check-xprop
 SIGNOFF_STEPS = eco-clip clip-signoff-run clip-clock-report clip-check-floorplan clip-check-scan clip-check-xprop \
                 clip-equivalence clip-proofs clip-mutant-proofs views-clip

@@ -258,8 +258,11 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - The event requires the pixel to be in the line's columns, and the
        interface states that such an end does not count.
-     - sign-off's equivalence check of the trial netlist against the changed
-       RTL (record r26); no bench case drives an end in the blanking
+     - bench ``clip`` of the changed bench (a whole frame of 12 rows with an
+       ``in_frame_end`` in an ``in_valid`` gap and one in the clocks after a
+       line; the hand mutant that sets the flag there is caught); sign-off's
+       equivalence check of the trial netlist against the changed RTL
+       (record r26)
    * - M5
      - ``clip_partial`` clears on the clock after a pixel reset asserts,
        while the count clears at once, so a holding register load on that

@@ -25,6 +25,11 @@ MAX_CODE = 4095
 # CLIP_COUNT fields
 CLIP_LIMIT = 0xFFFFF
 CLIP_FRAME_MASK = 0xF
+CLIP_PARTIAL_BIT = 28
+
+# Frame heights that the interface accepts
+MIN_ROWS = 8
+MAX_ROWS = 4092
 
 # Columns computed on each side of the stripe. A multiple of 4 keeps the
 # half and quarter columns aligned with the stripe's own.
@@ -273,8 +278,25 @@ def clip_frame(frame_count):
     return frame_count & CLIP_FRAME_MASK
 
 
-def clip_word(rgb, frame_count):
-    return clip_count(rgb) | clip_frame(frame_count) << 24
+def frame_framing(ends):
+    # The first pixel with in_frame_end ends the frame with its line, and the
+    # frame is cut short unless that is the line's last pixel and the height
+    # is valid. Later ends fall in the flush. Columns from STRIPE on are the
+    # clocks after a line, whose pixels are dropped with their flags.
+    row, column = min((row, column) for row, column in ends if column < STRIPE)
+    height = row + 1
+    partial = (column != STRIPE - 1 or height % 4 != 0
+               or height < MIN_ROWS or height > MAX_ROWS)
+    return height, int(partial)
+
+
+def clip_partial(ends):
+    return frame_framing(ends)[1]
+
+
+def clip_word(rgb, frame_count, partial=0):
+    return (clip_count(rgb) | clip_frame(frame_count) << 24
+            | int(bool(partial)) << CLIP_PARTIAL_BIT)
 
 
 def run_frame(bayer, registers=None, edge_directions=None, outside=0):

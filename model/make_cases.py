@@ -209,6 +209,19 @@ def write_case(directory, name, images, registers, edge_directions):
     return results
 
 
+def write_framings(directory, name, framings):
+    # One frame a line: lines sent, row and column of its in_frame_end, and the model's height and clip_partial
+    flags = []
+    with open(directory / f"{name}.cut.hex", "w") as handle:
+        handle.write(HEADER + "\n")
+        for rows, row, column in framings:
+            height, partial = model.frame_framing([(row, column)])
+            flags.append(partial)
+            handle.write(f"{rows:04x} {row:04x} {column:03x} {height:04x} {partial:x}\n")
+    print(f"  {name}: {len(framings)} framing(s), clip_partial {flags}")
+    return flags
+
+
 def require(condition, message):
     if not condition:
         raise SystemExit(f"make_cases: {message}")
@@ -293,6 +306,30 @@ def main():
     require((results[2].rgb[0, 0] == model.MAX_CODE).any(), "clip_mixed/2 does not clip its first pixel")
     require(all((colours == k).any() for k in (1, 2, 3)), "clip_mixed lacks pixels with one, two or three colours clipped")
     print(f"  clip_mixed counts: {counts}")
+
+    # Frames cut short by an early in_frame_end, and a whole one between them
+    boxes = ([(0, 8, 20, 60, 4095), (6, 8, 400, 420, 4095)],
+             [(1, 5, 100, 180, 4095)],
+             [],
+             [(0, 8, 470, 512, 4095)])
+    ends = [(7, 300), (7, model.STRIPE - 1), (7, 0), (7, model.STRIPE - 2)]
+    images = [highlights(8, 801, 0, frame_boxes) for frame_boxes in boxes]
+    results = write_case(directory, "clip_cut", images, model.Registers(), directions)
+    framings = [(8, row, column) for row, column in ends]
+    flags = write_framings(directory, "clip_cut", framings)
+    cut_counts = [result.clipped for result in results]
+    require(flags == [1, 0, 1, 1], f"clip_cut flags {flags}")
+    require(len(set(cut_counts + counts)) == len(cut_counts + counts),
+            f"clip_cut counts {cut_counts} repeat each other or clip_mixed's")
+    require(cut_counts[2] == 0 and (results[3].rgb[-1, -1] == model.MAX_CODE).any(),
+            "clip_cut/2 clips or clip_cut/3 does not clip its last pixel")
+    print(f"  clip_cut counts: {cut_counts}, flags {flags}")
+
+    # Framings of uniform frames, mostly of heights that the model's frames cannot take
+    framings = [(10, 9, 511), (4, 3, 511), (12, 11, 511), (12, 7, 40), (6, 5, 200), (1, 0, 5),
+                (4092, 4091, 511), (4096, 4095, 511)]
+    flags = write_framings(directory, "clip_framing", framings)
+    require(flags == [1, 1, 0, 1, 1, 1, 0, 1], f"clip_framing flags {flags}")
 
 
 if __name__ == "__main__":

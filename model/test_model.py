@@ -461,6 +461,25 @@ def clip_frame():
     expect(model.clip_word(rgb, 0x123) == 0x03000F00, f"CLIP_COUNT word 0x{model.clip_word(rgb, 0x123):08x}")
 
 
+@check("clip_partial marks frames cut short by an early in_frame_end or a height error")
+def clip_partial():
+    last = model.STRIPE - 1
+    cases_ = [([(7, last)], 8, 0), ([(7, 300)], 8, 1), ([(7, 0)], 8, 1), ([(7, last - 1)], 8, 1),
+              ([(11, last)], 12, 0), ([(9, last)], 10, 1), ([(3, last)], 4, 1), ([(5, last)], 6, 1),
+              ([(0, 5)], 1, 1), ([(4091, last)], 4092, 0), ([(4095, last)], 4096, 1),
+              ([(7, 40), (11, last)], 8, 1), ([(7, last), (7, 40)], 8, 1), ([(11, last), (3, last)], 4, 1),
+              ([(9, last + 2), (11, last)], 12, 0), ([(5, last + 32), (7, last)], 8, 0)]
+    for ends, height, partial in cases_:
+        result = model.frame_framing(ends)
+        expect(result == (height, partial), f"ends {ends} give {result}, not {(height, partial)}")
+        expect(model.clip_partial(ends) == partial, f"ends {ends}: clip_partial {model.clip_partial(ends)}")
+    rgb = np.full((8, 480, 3), model.MAX_CODE, dtype=np.int64)
+    expect(model.clip_word(rgb, 0x123, 1) == 0x13000F00, f"CLIP_COUNT word 0x{model.clip_word(rgb, 0x123, 1):08x}")
+    expect(model.clip_word(rgb, 0x123, 0) == model.clip_word(rgb, 0x123), "clip_partial 0 changes the word")
+    rgb[:] = 0
+    expect(model.clip_word(rgb, 31, 1) == 0x1F000000, f"CLIP_COUNT word 0x{model.clip_word(rgb, 31, 1):08x}")
+
+
 def figures():
     print("figures")
     for order in range(4):

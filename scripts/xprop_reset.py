@@ -81,7 +81,8 @@ def simulate(label, sources, defines, work, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state run through both resets; no control output may be unknown.")
+    parser = argparse.ArgumentParser(description="Four-state run through both resets and each alone; no control output "
+                                                 "and no bit of a STATUS or CLIP_COUNT read may be unknown.")
     parser.add_argument("--netlist", type=Path, help="also run this netlist with the cell library's models")
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design source SOURCE (a path from the project root)")
@@ -119,9 +120,9 @@ def main():
 
     ran = ", ".join(label for label, _sources, _defines in runs)
     if failures:
-        say(f"FAIL: unknown or unchecked outputs in {', '.join(failures)} (ran {ran})")
+        say(f"FAIL: unknown or unchecked outputs or reads in {', '.join(failures)} (ran {ran})")
         return 1
-    say(f"PASS: no control output unknown after reset (ran {ran})")
+    say(f"PASS: no control output or read data unknown after the resets (ran {ran})")
     return 0
 
 

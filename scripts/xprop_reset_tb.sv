@@ -10,6 +10,10 @@ module xprop_reset_tb;
   localparam int RESET_CLOCKS = 8;
   localparam int SETTLE_CLOCKS = 8;
   localparam int CHECK_CLOCKS = 64;
+  localparam int ALONE_RESET_CLOCKS = 6;
+  localparam int READY_TIMEOUT_CLOCKS = 64;
+  localparam logic [11:0] ADDR_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
 
   logic pix_clk = 1'b0;
   logic apb_pclk = 1'b0;
@@ -18,6 +22,13 @@ module xprop_reset_tb;
   logic checking = 1'b0;
   int unknown_samples = 0;
   int samples = 0;
+  int reads = 0;
+  int unknown_reads = 0;
+
+  // APB master, driven at the falling edge
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic [11:0] apb_paddr = 12'd0;
 
   wire        out_valid;
   wire [11:0] out_red;
@@ -31,7 +42,7 @@ module xprop_reset_tb;
   wire        apb_pslverr;
   wire [3:0]  scan_out;
 
-  // Functional mode with every input known and the bus idle
+  // Functional mode with every input known, the pixel input idle
   debayer_engine dut (
     .pix_clk         (pix_clk),
     .pix_rst_n       (pix_rst_n),
@@ -49,10 +60,10 @@ module xprop_reset_tb;
     .out_frame_end   (out_frame_end),
     .apb_pclk        (apb_pclk),
     .apb_presetn     (apb_presetn),
-    .apb_psel        (1'b0),
-    .apb_penable     (1'b0),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
     .apb_pwrite      (1'b0),
-    .apb_paddr       (12'd0),
+    .apb_paddr       (apb_paddr),
     .apb_pwdata      (32'd0),
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
@@ -110,7 +121,46 @@ module xprop_reset_tb;
     end
   end
 
-  // Assert both resets, release them apart, wait, then watch the outputs
+  // Read a register and require every bit of the response known. The access starts at the next falling
+  // edge, so one called as a reset ends has its setup phase in the first clock after it.
+  task automatic apb_read(logic [11:0] address, string when);
+    int waits = 0;
+    logic [31:0] data;
+    logic error;
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_paddr = address;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (apb_pready !== 1'b0 || waits > READY_TIMEOUT_CLOCKS) break;
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    reads++;
+    if (apb_pready !== 1'b1 || $isunknown(data) || $isunknown(error)) begin
+      unknown_reads++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL read of 0x%03h %s: pready %b after %0d waits, prdata %b, pslverr %b",
+               $realtime, address, when, apb_pready, waits, data, error);
+    end else begin
+      $display("xprop_reset_tb: %0.1f ns: read of 0x%03h %s: prdata %h, pslverr %b, %0d waits", $realtime, address,
+               when, data, error, waits);
+    end
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_paddr = 12'd0;
+  endtask
+
+  task automatic read_both(string when);
+    apb_read(ADDR_CLIP_COUNT, when);
+    apb_read(ADDR_STATUS, when);
+  endtask
+
+  // Assert both resets, release them apart, read at once, wait, then watch the outputs
   initial begin
     repeat (3) @(posedge apb_pclk);
     #3.1;
@@ -123,10 +173,34 @@ module xprop_reset_tb;
     repeat (3) @(posedge apb_pclk);
     #2.9 apb_presetn = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn released", $realtime);
+    read_both("in the first clock after both resets");
     repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
     checking = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: checking %0d APB clocks", $realtime, CHECK_CLOCKS);
     repeat (CHECK_CLOCKS) @(posedge apb_pclk);
+    read_both("after both resets");
+
+    // Pixel reset alone, with both clocks running
+    @(posedge pix_clk);
+    #2.3 pix_rst_n = 1'b0;
+    $display("xprop_reset_tb: %0.1f ns: pix_rst_n asserted alone", $realtime);
+    repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
+    #4.7 pix_rst_n = 1'b1;
+    $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
+    read_both("in the first clock after the pixel reset");
+    repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
+    read_both("after the pixel reset");
+
+    // APB reset alone
+    @(posedge apb_pclk);
+    #3.0 apb_presetn = 1'b0;
+    $display("xprop_reset_tb: %0.1f ns: apb_presetn asserted alone", $realtime);
+    repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
+    #2.9 apb_presetn = 1'b1;
+    $display("xprop_reset_tb: %0.1f ns: apb_presetn released", $realtime);
+    read_both("in the first clock after the APB reset");
+    repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
+    read_both("after the APB reset");
     checking = 1'b0;
 
     $display("xprop_reset_tb: out_valid %b, out_frame_start %b, out_line_end %b, out_frame_end %b",
@@ -137,10 +211,11 @@ module xprop_reset_tb;
     foreach (unknown_count[name]) begin
       $display("xprop_reset_tb: %s unknown in %0d samples from %0.1f ns", name, unknown_count[name], first_unknown[name]);
     end
-    if (unknown_samples != 0) begin
-      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown", unknown_samples, samples);
+    if (unknown_samples != 0 || unknown_reads != 0) begin
+      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits", unknown_samples,
+             samples, unknown_reads, reads);
     end else begin
-      $display("xprop_reset_tb: PASS, %0d samples known", samples);
+      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known", samples, reads);
     end
     $finish;
   end

@@ -177,3 +177,14 @@ metal-access-probe: $(foreach group,$(METAL_GROUPS),$(METAL)/probe/$(group).done
 	  line=$$(grep -h "ERROR DRT-0073" $(METAL)/probe/$$group.route.log | sed 's/.*pins have none (\(.*\))\..*/\1/'); \
 	  echo "$$group: $${line:-every output reached}"; \
 	done
+
+# Sign-off's checks of the changed RTL that need only the sources
+.PHONY: metal-bench-check
+metal-bench-check: $(METAL_STAMPS)/src.done $(KIT_STAMPS)/kit_update.done
+	signoff run signoff/$(DESIGN)_metal.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff_ci_metal
+
+# Hand mutants of the cut-short flag, each run through every run of the patched bench
+.PHONY: metal-hand-mutants
+metal-hand-mutants: $(METAL_STAMPS)/src.done
+	python3 eco/metal/hand_mutants.py --source $(METAL_SRC) --work $(METAL)/hand_mutants --jobs 4 --design-first
