@@ -125,7 +125,9 @@ address   name          access reset   fields
                                        [28] ``clip_partial``
 ========= ============= ====== ======= =========================================================
 
-Unused bits read as zero and ignore writes. A read or write of any other
+Unused bits read as zero and ignore writes. ``clip_partial`` belongs to
+release 1.2, which is not made, so the handed-off database of release 1.1
+reads CLIP_COUNT[28] as zero. A read or write of any other
 address, and a write to STATUS or CLIP_COUNT, completes with ``apb_pslverr``
 high and has no effect.
 

@@ -441,8 +441,9 @@ mixes the fields of two frames.
 Cut-short flag
 --------------
 
-Release 1.2 adds ``clip_partial`` at bit 28 of CLIP_COUNT (the interface
-description, section Clipped pixels), so that exposure control can tell a
+Release 1.2 is to add ``clip_partial`` at bit 28 of CLIP_COUNT (the
+interface description, section Clipped pixels; the release is not made, see
+section Metal-only ECO), so that exposure control can tell a
 count of a frame that was cut short from one of a whole frame. The flag
 travels in three registers, none of which has a reset pin, because the change
 is made from spare flops:
