@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
+    "rtl/clip_counter.sv",
     "rtl/register_file.sv",
     "rtl/frame_control.sv",
     "rtl/line_window.sv",
@@ -65,11 +66,11 @@
       "+test=pixel_reset",
       "+test=apb_reset",
       "+test=reset_sweep",
-      "+test=bands",
+      "+test=bands_unity",
       "+test=mask",
       "+test=random",
-      "+test=unity",
-      "+test=tall"
+      "+test=tall",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

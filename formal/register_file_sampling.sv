@@ -19,7 +19,10 @@ module register_file_sampling_top (
   input  logic [15:0] frame_count,
   input  logic        line_error,
   input  logic        frame_error,
-  input  logic        height_error
+  input  logic        height_error,
+  input  logic [19:0] clip_count,
+  input  logic [3:0]  clip_frame,
+  input  logic        clip_partial
 );
 
   logic        apb_psel = 1'b0;
@@ -86,6 +89,9 @@ module register_file_sampling_top (
     .line_error      (line_error),
     .frame_error     (frame_error),
     .height_error    (height_error),
+    .clip_count      (clip_count),
+    .clip_frame      (clip_frame),
+    .clip_partial    (clip_partial),
     .scan_en         (1'b0)
   );
 
@@ -116,6 +122,9 @@ module register_file_sampling_top (
     .line_error      (line_error),
     .frame_error     (frame_error),
     .height_error    (height_error),
+    .clip_count      (clip_count),
+    .clip_frame      (clip_frame),
+    .clip_partial    (clip_partial),
     .scan_en         (1'b0)
   );
 

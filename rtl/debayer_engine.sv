@@ -57,6 +57,10 @@ module debayer_engine
   // Status and parameters
   logic        clear_status;
   logic [15:0] frame_count;
+  logic [19:0] clip_count;
+  logic [3:0]  clip_frame;
+  logic        clip_partial;
+  logic        frame_cut_short;
   logic        line_error;
   logic        frame_error;
   logic        height_error;
@@ -164,7 +168,29 @@ module debayer_engine
     .line_error      (line_error),
     .frame_error     (frame_error),
     .height_error    (height_error),
+    .clip_count      (clip_count),
+    .clip_frame      (clip_frame),
+    .clip_partial    (clip_partial),
     .scan_en         (scan_en)
+  );
+
+  // Clipped pixels of the output, for exposure control
+  // The count takes the pipeline's clock, which runs whenever a pixel can
+  // leave, so that its registers hang on the output registers' own leaves.
+  clip_counter u_clip_counter (
+    .clk          (pipe_clk),
+    .rst_n        (pix_rst_n_sync),
+    .pixel_valid  (out_valid),
+    .red          (out_red),
+    .green        (out_green),
+    .blue         (out_blue),
+    .frame_end    (out_frame_end),
+    .frame_cut_short (frame_cut_short),
+    .clear_status (clear_status),
+    .frame_number (frame_count[3:0]),
+    .clip_count   (clip_count),
+    .clip_frame   (clip_frame),
+    .clip_partial (clip_partial)
   );
 
   // Input framing
@@ -189,7 +215,8 @@ module debayer_engine
     .frame_count      (frame_count),
     .line_error       (line_error),
     .frame_error      (frame_error),
-    .height_error     (height_error)
+    .height_error     (height_error),
+    .frame_cut_short  (frame_cut_short)
   );
 
   // Front

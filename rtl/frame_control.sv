@@ -27,7 +27,8 @@ module frame_control
   output logic [15:0] frame_count,
   output logic        line_error,
   output logic        frame_error,
-  output logic        height_error
+  output logic        height_error,
+  output logic        frame_cut_short
 );
 
   localparam int MIN_ROWS = 8;
@@ -78,6 +79,7 @@ module frame_control
   logic        line_event;
   logic        frame_event;
   logic        height_event;
+  logic        early_end_event;
 
   // Register the input port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -224,6 +226,20 @@ module frame_control
   assign height_event = (flush_start
                          && (next_line[1:0] != 2'd0 || next_line < 13'(MIN_ROWS)))
                         || (line_start && mode == MODE_FRAME && next_line == 13'(MAX_ROWS));
+
+  // Mark the open frame as cut short
+  // The flag has no reset. Each accepted frame start loads it, and it is read
+  // only as that frame's last pixel leaves.
+  assign early_end_event = (accept || mode == MODE_FRAME) && in_columns
+                           && port_valid && port_frame_end && !last_column;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      frame_cut_short <= early_end_event || height_event;
+    end else if (early_end_event || height_event) begin
+      frame_cut_short <= 1'b1;
+    end
+  end
 
   // Count frames and keep the sticky flags
   always_ff @(posedge clk or negedge rst_n) begin

@@ -30,6 +30,9 @@ module register_file (
   input  logic        line_error,
   input  logic        frame_error,
   input  logic        height_error,
+  input  logic [19:0] clip_count,
+  input  logic [3:0]  clip_frame,
+  input  logic        clip_partial,
 
   // Test
   input  logic        scan_en
@@ -42,6 +45,7 @@ module register_file (
   localparam logic [9:0] MOIRE_WORD = 10'd3;
   localparam logic [9:0] COMMIT_WORD = 10'd4;
   localparam logic [9:0] STATUS_WORD = 10'd5;
+  localparam logic [9:0] CLIP_WORD = 10'd6;
 
   // Reset values
   localparam logic [1:0]  BAYER_ORDER_RESET = 2'd0;
@@ -73,7 +77,8 @@ module register_file (
   logic        status_request;
   logic        status_primed;
   logic        status_ack_seen;
-  logic [18:0] status_copy;
+  logic [42:0] status_copy;
+  logic        clip_partial_copy;
 
   // Staged bank
   logic        control_load;
@@ -114,7 +119,7 @@ module register_file (
   logic        active_clk;
   logic        status_request_seen;
   logic        status_ack;
-  logic [18:0] status_hold;
+  logic [43:0] status_hold;
 
   // Decode the access
   assign word = apb_paddr[11:2];
@@ -129,7 +134,8 @@ module register_file (
       COARSE_BAND_WORD,
       MOIRE_WORD: access_error = 1'b0;
       COMMIT_WORD: access_error = apb_pwrite && apb_pwdata[0] && pending;
-      STATUS_WORD: access_error = apb_pwrite;
+      STATUS_WORD,
+      CLIP_WORD: access_error = apb_pwrite;
       default: access_error = 1'b1;
     endcase
   end
@@ -142,7 +148,12 @@ module register_file (
       COARSE_BAND_WORD: read_word[15:0] = {staged_gain1, staged_core1};
       MOIRE_WORD: read_word[14:0] = {staged_moire_shift, staged_moire_threshold};
       COMMIT_WORD: read_word[0] = pending;
-      STATUS_WORD: read_word[18:0] = status_copy;
+      STATUS_WORD: read_word[18:0] = status_copy[18:0];
+      CLIP_WORD: begin
+        read_word[19:0] = status_copy[38:19];
+        read_word[27:24] = status_copy[42:39];
+        read_word[28] = clip_partial_copy;
+      end
       default: read_word = '0;
     endcase
   end
@@ -372,6 +383,8 @@ module register_file (
   end
 
   // Request a status copy whenever the last one has been answered
+  // The copy holds STATUS and CLIP_COUNT, so a read of either is one whole
+  // snapshot of the pixel domain.
   // The request toggles, and every edge is answered. The first answer after
   // a reset is not copied, because the holding register may never have been
   // loaded since power-up.
@@ -391,7 +404,19 @@ module register_file (
     if (!apb_rst_n) begin
       status_copy <= '0;
     end else if (status_turn && status_primed) begin
-      status_copy <= status_hold;
+      status_copy <= status_hold[42:0];
+    end
+  end
+
+  // Copy the cut-short flag
+  // The flag has no reset pin. It reads zero until the first copy after an
+  // APB reset, because it is cleared on every clock until the handshake is
+  // primed, and no access completes before that.
+  always_ff @(posedge apb_clk) begin
+    if (!status_primed) begin
+      clip_partial_copy <= 1'b0;
+    end else if (status_turn) begin
+      clip_partial_copy <= status_hold[43];
     end
   end
 
@@ -413,10 +438,12 @@ module register_file (
     .data_out (status_request_seen)
   );
 
+  // The captured cut-short flag clears a clock after a pixel reset asserts,
+  // while the count clears at once, so the flag is copied as zero in reset.
   always_ff @(posedge pix_clk) begin
     status_ack <= status_request_seen;
     if (status_request_seen != status_ack) begin
-      status_hold <= {height_error, frame_error, line_error, frame_count};
+      status_hold <= {clip_partial && pix_rst_n, clip_frame, clip_count, height_error, frame_error, line_error, frame_count};
     end
   end
 

@@ -21,6 +21,8 @@ package debayer_tb_bench_pkg;
     logic [15:0] load_config [CONFIG_WORDS + 1];
     logic [15:0] load_pixels [MAX_CASE_PIXELS + 1];
     logic [39:0] load_outputs [MAX_CASE_OUTPUTS + 1];
+    logic [23:0] load_clip [MAX_CASE_FRAMES + 1];
+    logic [15:0] load_framing [MAX_FRAMINGS * FRAMING_WORDS + 1];
 
     // Pixel input
     int unsigned last_pixel_cycle = 0;
@@ -47,6 +49,21 @@ package debayer_tb_bench_pkg;
 
     // APB
     bit apb_busy = 1'b0;
+    bit apb_background = 1'b0;
+    bit apb_background_waiting = 1'b0;
+
+    // Clipped pixels
+    clip_capture_t clip_captures[$];
+    int clip_running = 0;
+    int clip_last_count = 0;
+    int clip_captured = 0;
+    int clip_checked = 0;
+    int clip_partials = 0;
+    int clip_skipped = 0;
+    int clip_left = 0;
+    bit clip_watch = 1'b1;
+    int pixel_resets = 0;
+    int apb_resets = 0;
 
     function new(virtual debayer_tb_if vif, real pix_period_ns);
       this.vif = vif;
@@ -118,8 +135,68 @@ package debayer_tb_bench_pkg;
         item.expected[i] = load_outputs[i][35:0];
       end
 
+      // The model's clipped-pixel counts must agree with the bench's count of the expected output
+      if (name.substr(0, 4) == "clip_") begin
+        foreach (load_clip[i]) load_clip[i] = '1;
+        $readmemh({folder, "/", name, ".clip.hex"}, load_clip);
+        if (load_clip[item.frames - 1] === '1 || load_clip[item.frames] !== '1)
+          fail($sformatf("%s.clip.hex: expected %0d counts", name, item.frames));
+        item.clip_counts = new[item.frames];
+        foreach (item.clip_counts[frame]) begin
+          item.clip_counts[frame] = int'(load_clip[frame]);
+          if (item.clip_counts[frame] != item.clip_count(frame))
+            fail($sformatf("%s frame %0d: the model counts %0d clipped pixels, the expected output holds %0d", name,
+                           frame, item.clip_counts[frame], item.clip_count(frame)));
+        end
+      end
+
+      // Cases cut short come with each frame's framing and the model's clip_partial
+      if (name.substr(0, 7) == "clip_cut") begin
+        framing_t framings[$];
+        load_framings(name, framings, folder);
+        if (framings.size() != item.frames)
+          fail($sformatf("%s.cut.hex: %0d framings for %0d frames", name, framings.size(), item.frames));
+        item.framings = new[framings.size()];
+        foreach (framings[frame]) begin
+          item.framings[frame] = framings[frame];
+          if (framings[frame].height != item.height)
+            fail($sformatf("%s frame %0d: the framing gives H %0d, the case H %0d", name, frame, framings[frame].height,
+                           item.height));
+        end
+      end
+
       cases[name] = item;
       note($sformatf("loaded %s: %0d frame(s) of H %0d, %s", name, item.frames, item.height, set_text(item.set)));
+    endfunction
+
+    // Load framings, each checked against the bench's own rule for the height and clip_partial
+    function automatic void load_framings(string name, ref framing_t framings[$], input string folder = "tests/cases");
+      int entries;
+      foreach (load_framing[i]) load_framing[i] = '1;
+      $readmemh({folder, "/", name, ".cut.hex"}, load_framing);
+      for (entries = 0; entries < MAX_FRAMINGS; entries++)
+        if (load_framing[entries * FRAMING_WORDS] === '1) break;
+      if (entries == 0 || load_framing[MAX_FRAMINGS * FRAMING_WORDS] !== '1)
+        fail($sformatf("%s.cut.hex: no framings, or more than %0d", name, MAX_FRAMINGS));
+      framings.delete();
+      for (int i = 0; i < entries; i++) begin
+        framing_t framing;
+        bit partial;
+        framing.rows = int'(load_framing[i * FRAMING_WORDS]);
+        framing.end_row = int'(load_framing[i * FRAMING_WORDS + 1]);
+        framing.end_column = int'(load_framing[i * FRAMING_WORDS + 2]);
+        framing.height = int'(load_framing[i * FRAMING_WORDS + 3]);
+        framing.partial = load_framing[i * FRAMING_WORDS + 4][0];
+        if (load_framing[i * FRAMING_WORDS + 4] > 1 || framing.end_row >= framing.rows ||
+            framing.end_column >= LINE_PIXELS || framing.rows == 0)
+          fail($sformatf("%s.cut.hex: framing %0d is malformed", name, i));
+        partial = cut_short(framing.end_row + 1, framing.end_column != LINE_PIXELS - 1);
+        if (framing.height != framing.end_row + 1 || framing.partial != partial)
+          fail($sformatf("%s framing %0d (%s): the model gives H %0d partial %0d, the bench H %0d partial %0d", name, i,
+                         framing_text(framing), framing.height, framing.partial, framing.end_row + 1, partial));
+        framings.push_back(framing);
+      end
+      note($sformatf("loaded %s.cut.hex: %0d framings", name, entries));
     endfunction
 
     function automatic bench_case get_case(string name);
@@ -209,7 +286,9 @@ package debayer_tb_bench_pkg;
     task automatic send_line(content_t content, int row, line_t line, expected_frame frame);
       for (int column = 0; column < line.length; column++) begin
         @(negedge vif.pix_clk);
-        if (column == 0 && frame != null) frame.row_start.push_back(vif.pix_cycle);
+        if (column == 0 && frame != null) begin
+          if (!frame.input_ended) frame.row_start.push_back(vif.pix_cycle);
+        end
         if (column == 0 && frame_start_due) begin
           frame_start_cycle = vif.pix_cycle;
           frame_start_due = 1'b0;
@@ -217,12 +296,17 @@ package debayer_tb_bench_pkg;
         end
         if (column >= line.hole_first && column <= line.hole_last) begin
           drive_idle();
+          if (line.hole_frame_end) vif.in_frame_end = 1'b1;
         end else begin
           vif.in_valid = 1'b1;
           vif.in_pixel = column < LINE_PIXELS ? content_pixel(content, row, column) : 12'($urandom);
           vif.in_frame_start = column == line.start_column;
           vif.in_line_end = column == line.end_column || column == line.extra_end_column;
-          vif.in_frame_end = line.frame_end && column == LINE_PIXELS - 1;
+          vif.in_frame_end = (line.frame_end && column == LINE_PIXELS - 1) || column == line.frame_end_column;
+          if (frame != null && vif.in_frame_end && column < LINE_PIXELS) begin
+            if (!frame.input_ended) frame.early_end = column != LINE_PIXELS - 1;
+            frame.input_ended = 1'b1;
+          end
         end
         if (column == LINE_PIXELS - 1) last_pixel_cycle = vif.pix_cycle;
       end
@@ -291,6 +375,16 @@ package debayer_tb_bench_pkg;
       send_frame(case_content(source, frame_index), standard_lines(source.height, blanking), frame, at_cycle);
     endtask
 
+    // Stream a frame of a case with the framing that comes with it
+    task automatic stream_framed(bench_case source, int frame_index, expected_frame frame,
+                                 int blanking = MIN_BLANKING, int unsigned at_cycle = 0);
+      framing_t framing = source.framings[frame_index];
+      expect_frame(frame);
+      note($sformatf("frame %s: input %s/%0d, %s, blanking %0d", frame.name, source.name, frame_index,
+                     framing_text(framing), blanking));
+      send_frame(case_content(source, frame_index), framing_lines(framing, blanking), frame, at_cycle);
+    endtask
+
     task automatic stream_case(bench_case source, int frame_index, int blanking = MIN_BLANKING);
       stream_frame(source, frame_index, case_frame(source, frame_index), blanking);
     endtask
@@ -333,6 +427,11 @@ package debayer_tb_bench_pkg;
       foreach (expected_queue[i]) fail($sformatf("frame %s gave no output", expected_queue[i].name));
       current_frame = null;
       expected_queue.delete();
+    endtask
+
+    // Wait, without driving, until every expected frame has left
+    task automatic wait_frames_out();
+      while (current_frame != null || expected_queue.size() > 0) @(negedge vif.pix_clk);
     endtask
 
     // -------------------------------------------------------------------------
@@ -451,6 +550,7 @@ package debayer_tb_bench_pkg;
     function automatic void monitor_step();
       if (vif.pix_rst_n !== 1'b1) begin
         if (vif.out_valid !== 1'b0) fail("out_valid is not low during the pixel reset");
+        clip_running = 0;
       end else if (vif.out_valid !== 1'b1) begin
         if (vif.out_valid !== 1'b0) fail($sformatf("out_valid is %b", vif.out_valid));
         if (vif.out_frame_start !== 1'b0 || vif.out_line_end !== 1'b0 || vif.out_frame_end !== 1'b0)
@@ -475,6 +575,7 @@ package debayer_tb_bench_pkg;
             out_column = OUT_FIRST_COLUMN;
           end
         end
+        clip_step({vif.out_red, vif.out_green, vif.out_blue}, vif.out_frame_end === 1'b1);
         if (current_frame != null) begin
           check_pixel({vif.out_red, vif.out_green, vif.out_blue});
           out_column++;
@@ -490,6 +591,70 @@ package debayer_tb_bench_pkg;
         end
       end
     endfunction
+
+    // Count the clipped pixels of each frame as they leave, and note the count at the frame's last pixel
+    function automatic void clip_step(logic [35:0] rgb, bit frame_end);
+      clip_capture_t capture;
+      if (clipped(rgb) && clip_running < CLIP_LIMIT) clip_running++;
+      if (!frame_end) return;
+      capture.count = clip_running;
+      capture.partial = 1'b0;
+      if (current_frame != null) capture.partial = current_frame.partial();
+      capture.cycle = vif.pix_cycle;
+      capture.time_ns = $realtime;
+      capture.pixel_resets = pixel_resets;
+      capture.apb_resets = apb_resets;
+      capture.frame_starts = frame_starts;
+      clip_captures.push_back(capture);
+      clip_captured++;
+      clip_last_count = clip_running;
+      clip_running = 0;
+    endfunction
+
+    // After every frame, CLIP_COUNT must hold the frame's count, the frame number that STATUS gives, and whether
+    // the frame was cut short as the bench sent it.
+    // The read waits for the bound of the interface, 9 APB clocks and 4 pixel clocks after the last pixel.
+    task automatic clip_monitor();
+      clip_capture_t capture;
+      logic [31:0] data, status;
+      forever begin
+        while (clip_captures.size() == 0) @(negedge vif.pix_clk);
+        capture = clip_captures.pop_front();
+        pixel_clocks(4);
+        apb_clocks(9);
+        if (!clip_watch) begin
+          clip_left++;
+          continue;
+        end
+        while (vif.apb_presetn !== 1'b1 || vif.apb_pready !== 1'b1) @(negedge vif.apb_pclk);
+        clip_background_read(ADDR_CLIP_COUNT, data);
+        clip_background_read(ADDR_STATUS, status);
+        if (frame_starts != capture.frame_starts) begin
+          fail($sformatf("bench: CLIP_COUNT after the frame ending at cycle %0d was read after the next frame start",
+                         capture.cycle));
+          continue;
+        end
+        if (pixel_resets != capture.pixel_resets || apb_resets != capture.apb_resets) begin
+          note($sformatf("CLIP_COUNT after the frame ending at cycle %0d not checked: a reset came before the read",
+                         capture.cycle));
+          clip_skipped++;
+          continue;
+        end
+        clip_checked++;
+        if (capture.partial) clip_partials++;
+        if (data !== clip_word(capture.count, int'(status[3:0]), capture.partial))
+          fail($sformatf("CLIP_COUNT reads %s after the frame ending at cycle %0d, expected count %0d, frame %0d and partial %0d (STATUS %s)",
+                         clip_text(data), capture.cycle, capture.count, status[3:0], capture.partial,
+                         status_text(status)));
+      end
+    endtask
+
+    task automatic reset_counter();
+      fork
+        forever @(negedge vif.pix_rst_n) pixel_resets++;
+        forever @(negedge vif.apb_presetn) apb_resets++;
+      join_none
+    endtask
 
     // Outputs are launched by the rising edge, so they are judged at the falling edge
     task automatic monitor();
@@ -580,9 +745,15 @@ package debayer_tb_bench_pkg;
     endtask
 
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                output logic [31:0] read_data, output logic error, output int waits);
-      if (apb_busy) fail("bench: two APB transfers at once");
+                                output logic [31:0] read_data, output logic error, output int waits,
+                                input bit background = 1'b0);
+      // The CLIP_COUNT monitor takes the bus between two of the run's transfers, and the run waits for it
+      if (!background && apb_busy && !apb_background) fail("bench: two APB transfers at once");
+      if (background) apb_background_waiting = 1'b1;
+      while (apb_busy || (!background && apb_background_waiting)) @(negedge vif.apb_pclk);
       apb_busy = 1'b1;
+      apb_background = background;
+      if (background) apb_background_waiting = 1'b0;
       @(negedge vif.apb_pclk);
       vif.apb_psel = 1'b1;
       vif.apb_penable = 1'b0;
@@ -608,6 +779,14 @@ package debayer_tb_bench_pkg;
       @(negedge vif.apb_pclk);
       apb_idle();
       apb_busy = 1'b0;
+      apb_background = 1'b0;
+    endtask
+
+    task automatic clip_background_read(input logic [11:0] address, output logic [31:0] data);
+      logic error;
+      int waits;
+      apb_transfer(1'b0, address, 32'd0, data, error, waits, 1'b1);
+      if (error !== 1'b0) fail($sformatf("read of 0x%03h by the CLIP_COUNT monitor: pslverr %b", address, error));
     endtask
 
     function automatic string register_name(logic [11:0] address);
@@ -618,6 +797,7 @@ package debayer_tb_bench_pkg;
         ADDR_MOIRE: return "MOIRE";
         ADDR_COMMIT: return "COMMIT";
         ADDR_STATUS: return "STATUS";
+        ADDR_CLIP_COUNT: return "CLIP_COUNT";
         default: return $sformatf("0x%03h", address);
       endcase
     endfunction
@@ -710,6 +890,14 @@ package debayer_tb_bench_pkg;
         fail($sformatf("STATUS reads %s, expected frame count %0d (%s)", status_text(data), count, what));
     endtask
 
+    // The capture is seen 9 APB clocks and 4 pixel clocks after the last pixel at most
+    task automatic clip_expect(int count, int frame, bit partial, string what);
+      pixel_clocks(4);
+      apb_clocks(9);
+      reg_expect(ADDR_CLIP_COUNT, clip_word(count, frame, partial),
+                 $sformatf("%s: expected %s", what, clip_text(clip_word(count, frame, partial))));
+    endtask
+
     task automatic wait_pready(int clocks);
       for (int i = 0; i < clocks; i++) begin
         @(negedge vif.apb_pclk);
@@ -739,7 +927,14 @@ package debayer_tb_bench_pkg;
         monitor();
         apb_reset_monitor();
         idle_monitor();
+        clip_monitor();
       join_none
+      reset_counter();
+      reset_both();
+    endtask
+
+    // Reset both domains together, at the start of a run and between the parts of a run
+    task automatic reset_both();
       #1.0;
       vif.pix_rst_n = 1'b0;
       vif.apb_presetn = 1'b0;

@@ -21,6 +21,9 @@ package debayer_tb_pkg;
   localparam int CONFIG_WORDS = 10;
   localparam int MAX_CASE_PIXELS = 200 * LINE_PIXELS;
   localparam int MAX_CASE_OUTPUTS = 200 * OUT_PIXELS;
+  localparam int MAX_CASE_FRAMES = 8;
+  localparam int MAX_FRAMINGS = 16;
+  localparam int FRAMING_WORDS = 5;
 
   // Register map
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
@@ -29,6 +32,7 @@ package debayer_tb_pkg;
   localparam logic [11:0] ADDR_MOIRE = 12'h00C;
   localparam logic [11:0] ADDR_COMMIT = 12'h010;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
+  localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
 
   localparam logic [31:0] MASK_CONTROL = 32'h0000_000F;
   localparam logic [31:0] MASK_BAND = 32'h0000_FFFF;
@@ -46,6 +50,13 @@ package debayer_tb_pkg;
   localparam logic [2:0] FLAGS_LINE = 3'b001;
   localparam logic [2:0] FLAGS_FRAME = 3'b010;
   localparam logic [2:0] FLAGS_HEIGHT = 3'b100;
+
+  localparam logic [11:0] FULL_SCALE = 12'hFFF;
+  localparam int CLIP_LIMIT = 20'hFFFFF;
+
+  // Frame heights that the interface accepts
+  localparam int MIN_ROWS = 8;
+  localparam int MAX_ROWS = 4092;
 
   // One parameter set as the registers hold it
   typedef struct packed {
@@ -111,6 +122,35 @@ package debayer_tb_pkg;
                      pick(word[31:19] != 0, $sformatf(" upper 0x%0h", word[31:19]), ""));
   endfunction
 
+  function automatic logic [31:0] clip_word(int count, int frame, bit partial = 1'b0);
+    return {3'd0, partial, 4'(frame), 4'd0, 20'(count)};
+  endfunction
+
+  function automatic string clip_text(logic [31:0] word);
+    return $sformatf("count %0d frame %0d partial %0d%s", word[19:0], word[27:24], word[28],
+                     pick(word[31:29] != 0 || word[23:20] != 0, $sformatf(" unused bits 0x%08h", word & 32'hE0F0_0000),
+                          ""));
+  endfunction
+
+  // A frame is cut short by an in_frame_end off a line's last pixel, or by a height outside the rule
+  function automatic bit cut_short(int height, bit early_end);
+    return early_end || height % 4 != 0 || height < MIN_ROWS || height > MAX_ROWS;
+  endfunction
+
+  // A pixel clips when any of its colours is at full scale
+  function automatic bit clipped(logic [35:0] rgb);
+    return rgb[35:24] === FULL_SCALE || rgb[23:12] === FULL_SCALE || rgb[11:0] === FULL_SCALE;
+  endfunction
+
+  // How a frame is sent: lines, and the row and column of its first in_frame_end, with the model's height and flag
+  typedef struct {
+    int rows;
+    int end_row;
+    int end_column;
+    int height;
+    bit partial;
+  } framing_t;
+
   // Bayer layout: 0 red, 1 green, 2 blue
   function automatic int site_colour(int order, int row, int column);
     int site = (row % 2) * 2 + (column % 2);
@@ -155,6 +195,8 @@ package debayer_tb_pkg;
     param_set_t set;
     logic [11:0] pixels[];
     logic [35:0] expected[];
+    int clip_counts[];
+    framing_t framings[];
 
     function automatic logic [11:0] pixel(int frame, int row, int column);
       return pixels[(frame * height + row) * LINE_PIXELS + column];
@@ -162,6 +204,14 @@ package debayer_tb_pkg;
 
     function automatic logic [35:0] output_pixel(int frame, int row, int column);
       return expected[(frame * height + row) * OUT_PIXELS + column - OUT_FIRST_COLUMN];
+    endfunction
+
+    // Clipped pixels of a frame's expected output
+    function automatic int clip_count(int frame);
+      int count = 0;
+      for (int i = frame * height * OUT_PIXELS; i < (frame + 1) * height * OUT_PIXELS; i++)
+        if (clipped(expected[i])) count++;
+      return count > CLIP_LIMIT ? CLIP_LIMIT : count;
     endfunction
   endclass
 
@@ -202,6 +252,8 @@ package debayer_tb_pkg;
     int matched;
     bit finished;
     bit aborted;
+    bit input_ended;
+    bit early_end;
 
     function new(string name, int height);
       this.name = name;
@@ -211,6 +263,12 @@ package debayer_tb_pkg;
       matched = -1;
       finished = 1'b0;
       aborted = 1'b0;
+      input_ended = 1'b0;
+      early_end = 1'b0;
+    endfunction
+
+    function automatic bit partial();
+      return cut_short(height, early_end);
     endfunction
 
     function automatic void add(reference_t entry);
@@ -252,6 +310,17 @@ package debayer_tb_pkg;
     return entry;
   endfunction
 
+  // A frame's clipped-pixel count as the monitor saw it leave
+  typedef struct {
+    int count;
+    bit partial;
+    int unsigned cycle;
+    realtime time_ns;
+    int pixel_resets;
+    int apb_resets;
+    int unsigned frame_starts;
+  } clip_capture_t;
+
   // One input line, as the bench drives it
   typedef struct {
     int length;
@@ -260,8 +329,10 @@ package debayer_tb_pkg;
     int end_column;
     int extra_end_column;
     bit frame_end;
+    int frame_end_column;
     int hole_first;
     int hole_last;
+    bit hole_frame_end;
   } line_t;
 
   typedef line_t line_queue_t[$];
@@ -274,8 +345,10 @@ package debayer_tb_pkg;
     line.end_column = LINE_PIXELS - 1;
     line.extra_end_column = -1;
     line.frame_end = 1'b0;
+    line.frame_end_column = -1;
     line.hole_first = -1;
     line.hole_last = -1;
+    line.hole_frame_end = 1'b0;
     return line;
   endfunction
 
@@ -286,6 +359,19 @@ package debayer_tb_pkg;
     lines[0].start_column = 0;
     lines[height - 1].frame_end = 1'b1;
     return lines;
+  endfunction
+
+  function automatic line_queue_t framing_lines(framing_t framing, int blanking);
+    line_queue_t lines = standard_lines(framing.rows, blanking);
+    lines[framing.rows - 1].frame_end = 1'b0;
+    if (framing.end_column == LINE_PIXELS - 1) lines[framing.end_row].frame_end = 1'b1;
+    else lines[framing.end_row].frame_end_column = framing.end_column;
+    return lines;
+  endfunction
+
+  function automatic string framing_text(framing_t framing);
+    return $sformatf("%0d lines, in_frame_end at row %0d column %0d", framing.rows, framing.end_row,
+                     framing.end_column);
   endfunction
 
   // Results of the run

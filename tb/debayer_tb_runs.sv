@@ -19,6 +19,9 @@ package debayer_tb_runs_pkg;
       case (name)
         "workload", "bands", "mask", "random", "unity": return 2.0;
         "registers", "frame_edges", "pixel_reset", "apb_reset": return 3.0;
+        "bands_unity": return 4.0;
+        "clip": return 9.0;
+        "clip_over_height": return 70.0;
         default: return 5.0;
       endcase
     endfunction
@@ -36,16 +39,30 @@ package debayer_tb_runs_pkg;
         "apb_reset": run_apb_reset();
         "reset_sweep": run_reset_sweep();
         "bands": run_bands();
+        "bands_unity": begin
+          run_bands();
+          wait_outputs();
+          idle_clocks(MIN_FRAME_GAP);
+          reset_both();
+          run_unity();
+        end
         "mask": run_mask();
         "random": run_random();
         "unity": run_unity();
         "tall": run_tall();
+        "clip": run_clip();
+        "clip_over_height": run_clip_over_height();
         default: fail($sformatf("no run is named %s", name));
       endcase
       wait_outputs();
       idle_clocks(MIN_FRAME_GAP);
       if (unexpected_pixels != 0) fail($sformatf("%0d output pixels came with no frame expected", unexpected_pixels));
       if (idle_stretches == 0) fail("no idle stretch was checked");
+      if (clip_checked + clip_skipped + clip_left != clip_captured || clip_captured != frames_checked)
+        fail($sformatf("%0d frames checked, %0d CLIP_COUNT captures seen, %0d checked, %0d skipped, %0d left to the run",
+                       frames_checked, clip_captured, clip_checked, clip_skipped, clip_left));
+      note($sformatf("run %s: CLIP_COUNT checked after %0d of %0d frames (%0d cut short), %0d skipped across a reset, %0d left to the run",
+                     name, clip_checked, clip_captured, clip_partials, clip_skipped, clip_left));
       note($sformatf("run %s: outputs held over %0d idle stretches, %0d clocks in all", name, idle_stretches,
                      idle_clocks_held));
       note($sformatf("run %s: %0d frames and %0d pixels checked, longest latency %0d, longest line interval %0d",
@@ -84,7 +101,7 @@ package debayer_tb_runs_pkg;
 
     task automatic run_registers();
       bench_case stripes, alternate;
-      logic [11:0] unmapped[$] = '{12'h018, 12'h01C, 12'h020, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h204, 12'h404,
+      logic [11:0] unmapped[$] = '{12'h01C, 12'h020, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h204, 12'h404,
                                    12'h800, 12'h814, 12'hFFC};
       logic [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
       logic [11:0] staged[4] = '{ADDR_CONTROL, ADDR_FINE_BAND, ADDR_COARSE_BAND, ADDR_MOIRE};
@@ -107,6 +124,7 @@ package debayer_tb_runs_pkg;
       reg_expect(ADDR_MOIRE, RESET_MOIRE, "reset value");
       reg_expect(ADDR_COMMIT, 32'd0, "reset value");
       reg_expect(ADDR_STATUS, 32'd0, "reset value");
+      reg_expect(ADDR_CLIP_COUNT, 32'd0, "reset value");
 
       note("registers: write and read back, unused bits read zero");
       foreach (patterns[p])
@@ -129,6 +147,7 @@ package debayer_tb_runs_pkg;
       reg_expect(12'h00B, 32'h0000_1357, "read at 0x00B");
       reg_expect(12'h013, 32'd0, "COMMIT read at 0x013");
       reg_expect(12'h015, 32'd0, "STATUS read at 0x015");
+      reg_expect(12'h01A, 32'd0, "CLIP_COUNT read at 0x01A");
 
       note("registers: unmapped addresses and STATUS writes complete with pslverr and have no effect");
       foreach (unmapped[i]) begin
@@ -137,11 +156,14 @@ package debayer_tb_runs_pkg;
       end
       reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
       reg_write(ADDR_STATUS, 32'h0000_0000, 1'b1);
+      reg_write(ADDR_CLIP_COUNT, 32'hFFFF_FFFF, 1'b1);
+      reg_write(12'h01B, 32'h0F0F_FFFF, 1'b1);
       reg_expect(ADDR_CONTROL, 32'h0000_0003, "after unmapped writes");
       reg_expect(ADDR_FINE_BAND, 32'h0000_2468, "after unmapped writes");
       reg_expect(ADDR_COARSE_BAND, 32'h0000_1357, "after unmapped writes");
       reg_expect(ADDR_MOIRE, 32'h0000_6ACE, "after unmapped writes");
       reg_expect(ADDR_STATUS, 32'd0, "after STATUS writes");
+      reg_expect(ADDR_CLIP_COUNT, 32'd0, "after CLIP_COUNT writes");
       reg_expect(ADDR_COMMIT, 32'd0, "after unmapped writes");
       reg_write(ADDR_COMMIT, 32'hFFFF_FFFE);
       reg_expect(ADDR_COMMIT, 32'd0, "a write with bit 0 clear is no commit");
@@ -795,6 +817,381 @@ package debayer_tb_runs_pkg;
       stream_case(unity, 0, 100);
       wait_outputs();
       status_expect(2, FLAGS_NONE, "two frames");
+    endtask
+
+    // -------------------------------------------------------------------------
+    // clip: CLIP_COUNT on the clip cases, frames cut short, dropped frames, clear_status, both resets, a write,
+    // and reads swept across the capture
+
+    task automatic run_clip();
+      string names[6] = '{"clip_none", "clip_all", "clip_red", "clip_green", "clip_blue", "clip_mixed"};
+      bench_case clips[string];
+      bench_case mixed, white, cut;
+      framing_t framings[$];
+      int frame_number = 0;
+      int count;
+      param_set_t set;
+      expected_frame frame;
+      line_queue_t lines;
+      logic [31:0] data;
+
+      foreach (names[i]) begin
+        load_case(names[i]);
+        clips[names[i]] = get_case(names[i]);
+        if (clips[names[i]] == null) return;
+        if (clips[names[i]].set != reset_set()) fail($sformatf("%s case is not at the reset values", names[i]));
+      end
+      load_case("clip_cut");
+      cut = get_case("clip_cut");
+      if (cut == null) return;
+      if (cut.set != reset_set()) fail("clip_cut case is not at the reset values");
+      load_framings("clip_framing", framings);
+      if (framings.size() < 6) return;
+      mixed = clips["clip_mixed"];
+      white = clips["clip_all"];
+
+      // Every case, its count from the model and its frame number
+      note("clip: the clip cases, each frame against the model's count");
+      foreach (names[i]) begin
+        bench_case source = clips[names[i]];
+        for (int f = 0; f < source.frames; f++) begin
+          frame_number++;
+          if (names[i] == "clip_mixed" && f == 1) begin
+            fork
+              stream_case(source, f);
+              begin
+                wait_frame_start(frame_starts);
+                wait_cycle(frame_start_cycle + 10 * MIN_LINE_PERIOD);
+                reg_expect(ADDR_CLIP_COUNT, clip_word(source.clip_counts[0], frame_number - 1),
+                           "mid-frame, the last frame's pair holds while the next frame's pixels leave");
+              end
+            join
+          end else begin
+            stream_case(source, f);
+          end
+          if (source == mixed && f == source.frames - 1) break;
+          wait_outputs();
+          clip_expect(source.clip_counts[f], frame_number, 1'b0, $sformatf("after %s frame %0d", source.name, f));
+        end
+      end
+
+      // A frame start in the flush is dropped with its frame, and the fields keep their values. Its lines
+      // carry early frame ends, in the flush and after it, which must not mark the frame that flushes.
+      note("clip: a white frame whose start falls in the flush of the last clip_mixed frame is dropped");
+      count = mixed.clip_counts[2];
+      lines = standard_lines(8, MIN_BLANKING);
+      lines[1].frame_end_column = 200;
+      lines[5].frame_end_column = 300;
+      fork
+        send_uniform("dropped", 4095, lines, 1'b0, last_pixel_cycle + 1500);
+        begin
+          wait_frames_out();
+          clip_expect(count, frame_number, 1'b0, "after clip_mixed frame 2");
+        end
+      join
+      idle_clocks(8 * MIN_LINE_PERIOD);
+      status_expect(frame_number, FLAGS_FRAME, "the dropped frame is not counted");
+      reg_expect(ADDR_CLIP_COUNT, clip_word(count, frame_number), "a dropped frame leaves the fields alone");
+      next_frame_cycle = vif.pix_cycle + 20;
+
+      // Frames cut short by an early in_frame_end, with a whole one between, and reads while the next frame
+      // leaves: the flag holds until the next frame's last pixel
+      note("clip: frames cut short by an early in_frame_end, each against the model's clip_partial");
+      for (int f = 0; f < cut.frames; f++) begin
+        frame_number++;
+        if (f == 1 || f == 2) begin
+          fork
+            stream_framed(cut, f, case_frame(cut, f));
+            begin
+              wait_frame_start(frame_starts);
+              wait_cycle(frame_start_cycle + 10 * MIN_LINE_PERIOD);
+              reg_expect(ADDR_CLIP_COUNT, clip_word(cut.clip_counts[f - 1], frame_number - 1, cut.framings[f - 1].partial),
+                         "mid-frame, the last frame's flag holds after the next frame's end has arrived");
+            end
+          join
+        end else begin
+          stream_framed(cut, f, case_frame(cut, f));
+        end
+        if (f == cut.frames - 1) break;
+        wait_outputs();
+        clip_expect(cut.clip_counts[f], frame_number, cut.framings[f].partial, $sformatf("after clip_cut frame %0d", f));
+      end
+
+      // A frame start in the flush of a cut-short frame: that frame keeps its flag, and the dropped frame leaves it
+      note("clip: a frame start in the flush of a cut-short frame is dropped");
+      count = cut.clip_counts[cut.frames - 1];
+      fork
+        send_uniform("dropped_after_cut", 4095, standard_lines(8, MIN_BLANKING), 1'b0, last_pixel_cycle + 600);
+        begin
+          wait_frames_out();
+          clip_expect(count, frame_number, 1'b1, "after clip_cut frame 3");
+        end
+      join
+      idle_clocks(8 * MIN_LINE_PERIOD);
+      status_expect(frame_number, FLAGS_FRAME, "the dropped frame is not counted");
+      reg_expect(ADDR_CLIP_COUNT, clip_word(count, frame_number, 1'b1), "a dropped frame leaves the flag set");
+      next_frame_cycle = vif.pix_cycle + 20;
+
+      // Height errors and early ends in frames of other heights, white and checked for framing only where the
+      // height is in error; the count is the monitor's. The whole frame of H 12 has in_frame_end high in a gap
+      // of in_valid, and with a pixel in the clocks after a line, neither of which counts.
+      note("clip: frames of other heights, each against the model's clip_partial");
+      for (int i = 0; i < 6; i++) begin
+        framing_t framing = framings[i];
+        string name = $sformatf("framing%0d", i);
+        bit gap = !framing.partial && framing.end_row > 9;
+        lines = framing_lines(framing, MIN_BLANKING);
+        if (gap) begin
+          lines[5].hole_first = 200;
+          lines[5].hole_last = 203;
+          lines[5].hole_frame_end = 1'b1;
+          lines[9].length = LINE_PIXELS + 3;
+          lines[9].frame_end_column = LINE_PIXELS + 1;
+        end
+        if (cut_short(framing.height, 1'b0)) frame = new_frame(name, framing.height);
+        else frame = uniform_frame(name, framing.height, 4095);
+        expect_frame(frame);
+        note($sformatf("frame %s: uniform 4095, %s, H %0d%s", name, framing_text(framing), framing.height,
+                       pick(gap, ", in_frame_end without in_valid at row 5 columns 200 to 203 and after the line at row 9",
+                            "")));
+        send_frame(uniform_content(4095), lines, frame);
+        wait_outputs();
+        frame_number++;
+        clip_expect(clip_last_count, frame_number, framing.partial, $sformatf("after %s", name));
+      end
+      status_expect(frame_number, FLAGS_LINE | FLAGS_FRAME | FLAGS_HEIGHT, "frames of other heights");
+
+      // clear_status: the three fields zero after the frame start that takes it, and that frame counted whole
+      note("clip: clear_status with the flag set");
+      set = reset_set();
+      set.clear_status = 1'b1;
+      commit_set(set, "with clear_status");
+      fork
+        stream_case(white, 0);
+        begin
+          wait_frame_start(frame_starts);
+          @(posedge vif.pix_clk);
+          status_expect(0, FLAGS_NONE, "the frame start that takes clear_status");
+          reg_expect(ADDR_CLIP_COUNT, 32'd0, "cleared at the frame start that takes clear_status");
+        end
+      join
+      wait_outputs();
+      frame_number = 0;
+      clip_expect(white.clip_counts[0], frame_number, 1'b0, "the frame that took clear_status is counted whole");
+      commit_set(reset_set(), "without clear_status");
+      stream_case(clips["clip_red"], 0);
+      wait_outputs();
+      frame_number++;
+      clip_expect(clips["clip_red"].clip_counts[0], frame_number, 1'b0, "a frame after the commit without clear_status");
+
+      // Pixel reset with the input idle and the flag set, longer than a copy's age, then a read whose access
+      // starts in the first APB clock after the release
+      note("clip: pixel reset alone with the flag set");
+      stream_framed(cut, 0, case_frame(cut, 0));
+      wait_outputs();
+      frame_number++;
+      clip_expect(cut.clip_counts[0], frame_number, 1'b1, "clip_cut frame 0 before the pixel reset");
+      idle_clocks(100);
+      clip_pixel_reset();
+      next_frame_cycle = vif.pix_cycle + 20;
+
+      // Pixel reset in mid-frame: fields to zero, the cut-off frame never captured, the next frame from zero.
+      // The frame cut off is itself cut short.
+      note("clip: pixel reset while a white frame cut short leaves");
+      frame = case_frame(white, 0);
+      lines = standard_lines(8, MIN_BLANKING);
+      lines[7].frame_end = 1'b0;
+      lines[7].frame_end_column = 256;
+      expect_frame(frame);
+      note($sformatf("frame %s: input clip_all/0, in_frame_end at row 7 column 256", frame.name));
+      fork
+        send_frame(case_content(white, 0), lines, frame);
+        begin
+          wait_frame_start(frame_starts);
+          wait_cycle(frame_start_cycle + 9 * MIN_LINE_PERIOD + 200);
+          @(posedge vif.pix_clk);
+          #2.3;
+          abort_expected("pixel reset");
+          pixel_reset_pulse(5.5 * pix_period_ns);
+        end
+      join
+      if (frame.rows_done == 0 || frame.rows_done >= frame.height)
+        fail($sformatf("%0d rows left before the pixel reset, so it did not fall in the output", frame.rows_done));
+      if (!frame.early_end) fail("bench: the frame cut off by the pixel reset was not cut short");
+      status_settle();
+      reg_expect(ADDR_CLIP_COUNT, 32'd0, "after the pixel reset");
+      idle_clocks(MIN_FRAME_GAP);
+      reg_expect(ADDR_CLIP_COUNT, 32'd0, "the frame cut off by the pixel reset is never captured");
+      next_frame_cycle = vif.pix_cycle + 20;
+      stream_framed(cut, 3, case_frame(cut, 3));
+      wait_outputs();
+      frame_number = 1;
+      clip_expect(cut.clip_counts[3], frame_number, 1'b1, "the first frame after the pixel reset counts from zero");
+
+      // A write completes with pslverr and changes nothing; address bits 1 and 0 are ignored
+      note("clip: writes to CLIP_COUNT");
+      data = clip_word(cut.clip_counts[3], frame_number, 1'b1);
+      reg_write(ADDR_CLIP_COUNT, 32'hFFFF_FFFF, 1'b1);
+      reg_write(12'h019, 32'h0000_0000, 1'b1);
+      reg_expect(ADDR_CLIP_COUNT, data, "after writes to CLIP_COUNT");
+      reg_expect(12'h01B, data, "read at 0x01B");
+      status_expect(1, FLAGS_FRAME, "after writes to CLIP_COUNT");
+
+      // APB reset: zero until the first copy, then the pair with its flag, and nothing else
+      note("clip: APB reset with the flag set");
+      clip_apb_reset(data);
+
+      // Reads swept across the capture, whole and cut-short frames in turn
+      clip_sweep(mixed, cut, frame_number, data);
+    endtask
+
+    // clip_over_height: frames of 4092 and 4096 rows, too long for the sign-off runs
+    task automatic run_clip_over_height();
+      framing_t framings[$];
+      int frame_number = 0;
+      load_framings("clip_framing", framings);
+      foreach (framings[i]) begin
+        framing_t framing = framings[i];
+        string name = $sformatf("framing%0d", i);
+        expected_frame frame;
+        if (framing.height <= MAX_ROWS - 4) continue;
+        if (cut_short(framing.height, 1'b0)) frame = new_frame(name, framing.height);
+        else frame = uniform_frame(name, framing.height, 4095);
+        expect_frame(frame);
+        note($sformatf("frame %s: uniform 4095, %s, H %0d", name, framing_text(framing), framing.height));
+        send_frame(uniform_content(4095), framing_lines(framing, MIN_BLANKING), frame);
+        wait_outputs();
+        frame_number++;
+        clip_expect(clip_last_count, frame_number, framing.partial, $sformatf("after %s", name));
+      end
+      if (frame_number != 2) fail($sformatf("clip_framing.cut.hex holds %0d frames over 4088 rows, not 2", frame_number));
+      status_expect(2, FLAGS_HEIGHT, "a frame of 4092 rows and one of 4096");
+    endtask
+
+    // Reset the pixel domain alone for longer than a copy's age. A read that starts in the first APB clock
+    // after the release completes at once and reads zero, as do later reads.
+    task automatic clip_pixel_reset();
+      localparam int RESET_CLOCKS = 24;
+      logic [31:0] data;
+      logic error;
+      int waits;
+      if (RESET_CLOCKS * pix_period_ns < 9 * APB_PERIOD_NS + 4 * pix_period_ns)
+        fail("bench: the pixel reset is shorter than the age of a copy");
+      @(posedge vif.pix_clk);
+      #2.0 vif.pix_rst_n = 1'b0;
+      pixel_clocks(RESET_CLOCKS);
+      #2.0 vif.pix_rst_n = 1'b1;
+      apb_transfer(1'b0, ADDR_CLIP_COUNT, 32'd0, data, error, waits);
+      if (error !== 1'b0 || waits != 0)
+        fail($sformatf("the read of CLIP_COUNT after the pixel reset: pslverr %b, %0d wait states", error, waits));
+      if (data !== 32'd0)
+        fail($sformatf("CLIP_COUNT reads %s in the first APB clock after a pixel reset, not zero", clip_text(data)));
+      reg_expect(ADDR_STATUS, 32'd0, "right after the pixel reset");
+      status_settle();
+      reg_expect(ADDR_CLIP_COUNT, 32'd0, "after the pixel reset");
+    endtask
+
+    // Reset the APB domain with a pair held, and read across the first copy
+    task automatic clip_apb_reset(logic [31:0] pair);
+      logic [31:0] data;
+      logic error;
+      int waits;
+      int zeros = 0;
+      int pairs = 0;
+      realtime ready_time;
+      @(posedge vif.apb_pclk);
+      #3.0 vif.apb_presetn = 1'b0;
+      apb_clocks(4);
+      #2.0 vif.apb_presetn = 1'b1;
+      apb_transfer(1'b0, ADDR_CLIP_COUNT, 32'd0, data, error, waits);
+      ready_time = $realtime;
+      if (error !== 1'b0) fail("the read of CLIP_COUNT across the APB reset completed with pslverr");
+      if (data !== 32'd0) fail($sformatf("CLIP_COUNT reads %s as pready rises after the APB reset, not zero",
+                                         clip_text(data)));
+      for (int i = 0; i < 12; i++) begin
+        reg_read(ADDR_CLIP_COUNT, data);
+        if (data === 32'd0) begin
+          zeros++;
+          if (pairs != 0) fail("CLIP_COUNT reads zero again after its first copy");
+        end else if (data === pair) begin
+          pairs++;
+        end else begin
+          fail($sformatf("CLIP_COUNT reads %s after the APB reset, neither zero nor %s", clip_text(data),
+                         clip_text(pair)));
+        end
+      end
+      note($sformatf("clip: after the APB reset, %0d reads of zero, then %0d of the pair", zeros + 1, pairs));
+      if (pairs == 0) fail("CLIP_COUNT never took its first copy after the APB reset");
+      reg_expect(ADDR_CLIP_COUNT, pair, "after the APB reset");
+    endtask
+
+    // Many reads around each frame end. Frame starts step by one pixel clock and the first read by one APB
+    // clock, so the capture meets every phase of the status copy and of the APB clock. Each read must be
+    // the last frame's word or the new one, in that order. Whole clip_mixed frames and cut-short clip_cut
+    // frames take turns, so that each capture changes the count, the frame number and the flag.
+    task automatic clip_sweep(bench_case mixed, bench_case cut, int frame_number, logic [31:0] old_pair);
+      int cut_frames[3] = '{0, 2, 3};
+      localparam int STEPS = 16;
+      localparam int READS = 16;
+      int straddled = 0;
+      int earliest_new = 1000000;
+      int latest_old = -1000000;
+      int late_bound = int'((9 * APB_PERIOD_NS + 4 * pix_period_ns) * 10.0);
+      clip_watch = 1'b0;
+      for (int step = 0; step < STEPS; step++) begin
+        bit whole = step % 2 == 0;
+        int index = whole ? (step / 2) % 3 : cut_frames[(step / 2) % 3];
+        bench_case source = whole ? mixed : cut;
+        logic [31:0] new_pair;
+        expected_frame frame = case_frame(source, index);
+        int olds = 0;
+        int news = 0;
+        frame_number++;
+        new_pair = clip_word(source.clip_counts[index], frame_number, whole ? 1'b0 : cut.framings[index].partial);
+        if (new_pair[28] == old_pair[28] || new_pair[19:0] == old_pair[19:0])
+          fail("bench: two sweep frames in a row give the same count or flag");
+        fork
+          if (whole) stream_frame(mixed, index, frame, MIN_BLANKING, next_frame_cycle + step);
+          else stream_framed(cut, index, frame, MIN_BLANKING, next_frame_cycle + step);
+          begin
+            realtime end_time;
+            while (!(current_frame == frame && out_row == frame.height - 1 && out_column > OUT_FIRST_COLUMN))
+              @(negedge vif.pix_clk);
+            end_time = $realtime + (OUT_PIXELS - 1) * pix_period_ns;
+            pixel_clocks(OUT_PIXELS - 1 - 24);
+            apb_clocks(step % 3);
+            for (int i = 0; i < READS; i++) begin
+              logic [31:0] data;
+              int after;
+              reg_read(ADDR_CLIP_COUNT, data);
+              after = int'(($realtime - APB_PERIOD_NS / 2.0 - end_time) * 10.0);
+              if (data === old_pair) begin
+                olds++;
+                if (news != 0) fail($sformatf("sweep step %0d: CLIP_COUNT went back to %s after %s", step,
+                                              clip_text(old_pair), clip_text(new_pair)));
+                if (after > latest_old) latest_old = after;
+                if (after > late_bound)
+                  fail($sformatf("sweep step %0d: CLIP_COUNT still reads %s %0.1f ns after the frame's last pixel",
+                                 step, clip_text(old_pair), after / 10.0));
+              end else if (data === new_pair) begin
+                news++;
+                if (after < earliest_new) earliest_new = after;
+              end else begin
+                fail($sformatf("sweep step %0d: CLIP_COUNT reads %s, neither the last frame's %s nor the new %s",
+                               step, clip_text(data), clip_text(old_pair), clip_text(new_pair)));
+              end
+            end
+          end
+        join
+        wait_outputs();
+        if (olds != 0 && news != 0) straddled++;
+        if (news == 0) fail($sformatf("sweep step %0d: the new pair %s was never read", step, clip_text(new_pair)));
+        old_pair = new_pair;
+      end
+      clip_watch = 1'b1;
+      note($sformatf("clip: sweep of %0d frames, %0d straddled by the reads; old pair read up to %0.1f ns after the last pixel, new pair from %0.1f ns",
+                     STEPS, straddled, latest_old / 10.0, earliest_new / 10.0));
+      if (straddled < STEPS / 2) fail($sformatf("only %0d of %0d sweep steps read both pairs", straddled, STEPS));
     endtask
 
   endclass

@@ -1,0 +1,73 @@
+// Clipped-pixel count of each frame
+
+module clip_counter (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Output pixels, as the ports carry them
+  input  logic        pixel_valid,
+  input  logic [11:0] red,
+  input  logic [11:0] green,
+  input  logic [11:0] blue,
+  input  logic        frame_end,
+  input  logic        frame_cut_short,
+
+  input  logic        clear_status,
+  input  logic [3:0]  frame_number,
+
+  // Count and frame number of the last frame that ended
+  output logic [19:0] clip_count,
+  output logic [3:0]  clip_frame,
+  output logic        clip_partial
+);
+
+  localparam logic [11:0] FULL_SCALE = 12'hfff;
+  localparam logic [19:0] COUNT_LIMIT = 20'hfffff;
+
+  logic        clipped;
+  logic        last_pixel;
+  logic [19:0] count;
+  logic [19:0] frame_total;
+
+  // A pixel clips when any of its colours is at full scale
+  assign clipped = pixel_valid
+                   && (red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE);
+  assign last_pixel = pixel_valid && frame_end;
+  assign frame_total = (clipped && count != COUNT_LIMIT) ? count + 20'd1 : count;
+
+  // Count through the frame, saturating, and capture the total with the
+  // frame's number as its last pixel leaves. A status clear empties the
+  // captured total; the running count is left alone, so that the frame in
+  // progress is counted whole.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      clip_count <= '0;
+      clip_frame <= '0;
+    end else if (last_pixel) begin
+      count <= '0;
+      clip_count <= frame_total;
+      clip_frame <= frame_number;
+    end else begin
+      count <= frame_total;
+      if (clear_status) begin
+        clip_count <= '0;
+        clip_frame <= '0;
+      end
+    end
+  end
+
+  // Capture the cut-short flag with the count
+  // The flag has no reset pin. The pipeline clock runs while the pixel reset
+  // is asserted, so the synchronized reset clears it as a data input.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clip_partial <= 1'b0;
+    end else if (last_pixel) begin
+      clip_partial <= frame_cut_short;
+    end else if (clear_status) begin
+      clip_partial <= 1'b0;
+    end
+  end
+
+endmodule
