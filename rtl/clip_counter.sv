@@ -4,7 +4,7 @@ module clip_counter (
   input  logic        clk,
   input  logic        rst_n,
 
-  // Output pixels, as the ports carry them
+  // Output pixels as they enter the output registers
   input  logic        pixel_valid,
   input  logic [11:0] red,
   input  logic [11:0] green,
@@ -29,10 +29,19 @@ module clip_counter (
   logic [19:0] count;
   logic [19:0] frame_total;
 
-  // A pixel clips when any of its colours is at full scale
-  assign clipped = pixel_valid
-                   && (red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE);
-  assign last_pixel = pixel_valid && frame_end;
+  // Register the pixel's class beside the output registers
+  // A pixel clips when any of its colours is at full scale. These registers
+  // reset with the output registers, so they hold exactly what the ports show.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clipped <= 1'b0;
+      last_pixel <= 1'b0;
+    end else begin
+      clipped <= pixel_valid && (red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE);
+      last_pixel <= pixel_valid && frame_end;
+    end
+  end
+
   assign frame_total = (clipped && count != COUNT_LIMIT) ? count + 20'd1 : count;
 
   // Count through the frame, saturating, and capture the total with the

@@ -104,6 +104,11 @@ module debayer_engine
   logic signed [9:0]  delayed_cb;
   logic signed [9:0]  delayed_cr;
   logic [3:0]         delayed_mask;
+  logic               next_valid;
+  logic [11:0]        next_red;
+  logic [11:0]        next_green;
+  logic [11:0]        next_blue;
+  logic               next_frame_end;
 
   // Resets
   reset_sync u_pix_reset_sync (
@@ -176,15 +181,16 @@ module debayer_engine
 
   // Clipped pixels of the output, for exposure control
   // The count takes the pipeline's clock, which runs whenever a pixel can
-  // leave, so that its registers hang on the output registers' own leaves.
+  // leave. It registers the output pixel on its own, so that the output
+  // registers drive only the ports.
   clip_counter u_clip_counter (
     .clk          (pipe_clk),
     .rst_n        (pix_rst_n_sync),
-    .pixel_valid  (out_valid),
-    .red          (out_red),
-    .green        (out_green),
-    .blue         (out_blue),
-    .frame_end    (out_frame_end),
+    .pixel_valid  (next_valid),
+    .red          (next_red),
+    .green        (next_green),
+    .blue         (next_blue),
+    .frame_end    (next_frame_end),
     .frame_cut_short (frame_cut_short),
     .clear_status (clear_status),
     .frame_number (frame_count[3:0]),
@@ -344,7 +350,12 @@ module debayer_engine
     .out_blue         (out_blue),
     .out_frame_start  (out_frame_start),
     .out_line_end     (out_line_end),
-    .out_frame_end    (out_frame_end)
+    .out_frame_end    (out_frame_end),
+    .next_valid       (next_valid),
+    .next_red         (next_red),
+    .next_green       (next_green),
+    .next_blue        (next_blue),
+    .next_frame_end   (next_frame_end)
   );
 
   // Scan chains are stitched in the layout

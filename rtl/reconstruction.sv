@@ -31,7 +31,12 @@ module reconstruction
   output logic [11:0]        out_blue,
   output logic               out_frame_start,
   output logic               out_line_end,
-  output logic               out_frame_end
+  output logic               out_frame_end,
+  output logic               next_valid,
+  output logic [11:0]        next_red,
+  output logic [11:0]        next_green,
+  output logic [11:0]        next_blue,
+  output logic               next_frame_end
 );
 
   localparam logic [9:0] IDLE_CLOCK = 10'h3FF;
@@ -325,10 +330,18 @@ module reconstruction
   assign green_value = $signed({2'b00, luma}) - 14'(green_term);
   assign blue_value = $signed({2'b00, luma}) + 14'(blue_term);
 
+  // The clip counter registers the next values on its own, so that each output register drives only
+  // its port
+  assign next_red = clamp_code(red_value);
+  assign next_green = clamp_code(green_value);
+  assign next_blue = clamp_code(blue_value);
+  assign next_valid = output_line && in_span(line_clock, 10'(FIRST_LOAD), 10'(LAST_LOAD));
+  assign next_frame_end = bottom_line && (line_clock == 10'(LAST_LOAD));
+
   always_ff @(posedge clk) begin
-    out_red <= clamp_code(red_value);
-    out_green <= clamp_code(green_value);
-    out_blue <= clamp_code(blue_value);
+    out_red <= next_red;
+    out_green <= next_green;
+    out_blue <= next_blue;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,10 +351,10 @@ module reconstruction
       out_line_end <= 1'b0;
       out_frame_end <= 1'b0;
     end else begin
-      out_valid <= output_line && in_span(line_clock, 10'(FIRST_LOAD), 10'(LAST_LOAD));
+      out_valid <= next_valid;
       out_frame_start <= first_row && (line_clock == 10'(FIRST_LOAD));
       out_line_end <= output_line && (line_clock == 10'(LAST_LOAD));
-      out_frame_end <= bottom_line && (line_clock == 10'(LAST_LOAD));
+      out_frame_end <= next_frame_end;
     end
   end
 
