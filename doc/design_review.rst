@@ -207,19 +207,27 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        the project's floorplan and scan shift checks
    * - C2
      - A pixel reset asserted just before the clock on which the STATUS
-       holding register loads reaches the count's registers at different
-       times, because they sit on several reset nets, and the holding
-       register has no reset. The copy can then mix cleared and old bits,
-       for example 0x00123 of frame 5 read as 0x00120 of frame 4. STATUS has
-       had the same window since release 1.0.
+       holding register loads reaches the counters at different times,
+       because they sit on several reset nets, and the holding register has
+       no reset. The copy can then mix cleared and old bits, for example
+       STATUS 0 with CLIP_COUNT 0x010012C0 of frame 1. STATUS had the same
+       window since release 1.0.
      - minor
-     - The interface description states that a copy taken on the clock at
-       which a pixel reset is asserted may mix old and zero values of STATUS
-       and CLIP_COUNT, and that the next copy is whole. A synchronous clear
-       would close the window at the cost of the pipeline clock gate's
-       enable.
-     - not covered: RTL simulation cannot show the skew between reset nets,
-       and no timed gate-level run was made
+     - Revision 2.0 clears the frame count, the sticky flags and the clip
+       counter's fields synchronously from ``pix_clear_n``, a registered copy
+       of the synchronized pixel reset, and the holding register copies zero
+       while it is low. Every field clears on one edge, and a copy is either
+       whole from before the reset or zero. The pipeline clock gate is open
+       in reset, so it needs no change. The interface description, section
+       Resets, states it.
+     - ``make status-reset-skew``: an RTL simulation that asserts the
+       pixel reset 1 ns before a holding register load and lets the reset
+       nets of the frame control, the clip counter and the register file
+       arrive 1 ns before or after that edge, in all eight combinations, and
+       checks every held and copied value. Release 1.1's RTL holds or copies
+       a mixed value in four combinations (43 samples, ``make
+       status-reset-skew-1.1``), revision 2.0's in none. Skew inside one module's reset net is not modelled, and no timed
+       gate-level run was made.
    * - M1
      - Two hops between spare groups load their drivers past the limit at
        ss: read data bit 28 from a ``nor2_2`` (0.096 pF against 0.086 pF,
@@ -270,9 +278,12 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        directed RTL simulation).
      - minor
      - The holding register takes the flag ANDed with the synchronized pixel
-       reset.
+       reset. In revision 2.0 the flag, the count and the other STATUS fields
+       clear together on one clock edge, and the holding register copies zero
+       while they do (case C2).
      - the directed simulation of the review only; equivalence of the trial
-       netlist (record r26)
+       netlist (record r26); in revision 2.0, ``make status-reset-skew`` and
+       the bench's ``+test=clip`` run
    * - M6
      - The first spare map took the first delay stage out of 27 port paths,
        so the ports' earliest clock-to-output fell by up to 0.49 ns at ff,

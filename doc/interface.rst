@@ -125,9 +125,9 @@ address   name          access reset   fields
                                        [28] ``clip_partial``
 ========= ============= ====== ======= =========================================================
 
-Unused bits read as zero and ignore writes. ``clip_partial`` belongs to
-release 1.2, which is not made, so the handed-off database of release 1.1
-reads CLIP_COUNT[28] as zero. A read or write of any other
+Unused bits read as zero and ignore writes. Revision 2.0 has the cut-short
+flag ``clip_partial`` at CLIP_COUNT[28]. Release 1.1 has no such flag and
+reads the bit as zero. A read or write of any other
 address, and a write to STATUS or CLIP_COUNT, completes with ``apb_pslverr``
 high and has no effect.
 
@@ -168,8 +168,11 @@ Clipped pixels
 The engine counts, in each frame, the output pixels with ``out_red``,
 ``out_green`` or ``out_blue`` at 4095, so that exposure control can read how
 much of the last frame clipped. A pixel counts once however many of its
-colours are at 4095. The count has 20 bits and stops at 0xFFFFF (a frame of
-480 by 2160 has 1,036,800 pixels; one of 2185 rows or more can exceed it).
+colours are at 4095. The count takes each pixel as it enters the output
+registers and registers it on its own, so it counts exactly the pixels that
+leave the ports, on the clock they leave, and adds no load to an output. The
+count has 20 bits and stops at 0xFFFFF (a frame of 480 by 2160 has 1,036,800
+pixels; one of 2185 rows or more can exceed it).
 
 When the last pixel of a frame leaves, the one with ``out_frame_end``, the
 frame's count, that pixel included, is captured into ``clip_count`` with the
@@ -261,7 +264,10 @@ APB reset alone
   stretched until ``apb_pready`` rises and then completes normally.
 
 The hold bank and the STATUS holding register have no reset, so that a reset
-never changes data that the other domain may be sampling. A copy that the
-holding register takes on the clock at which a pixel reset is asserted can
-therefore mix old and zero values of STATUS and CLIP_COUNT. The next copy is
-whole.
+never changes data that the other domain may be sampling. The fields of
+STATUS and CLIP_COUNT clear together on one rising edge of ``pix_clk``, the
+second after a pixel reset asserts, and the holding register copies zero from
+that edge until the reset ends. A copy taken as a pixel reset asserts is
+therefore either the whole copy from before the reset or zero, and reads
+after the reset return zero until the pixel domain counts a frame or flags an
+error.

@@ -2,17 +2,20 @@
 
 // The checker counts the clipped pixels of the frame in progress on its own, in a wider register that
 // holds at 2^21 - 1, and proves that the counter equals that count held at 0xFFFFF. It also proves the
-// capture at the frame's last pixel, and that the fields hold between captures. A frame of more than
-// 2^20 pixels is too long for any run of the bench, so the proof starts from any count with the
-// checker's own count equal to it.
+// pixel's class one clock after the inputs, the capture at the frame's last pixel, the clears, and that
+// the fields hold between captures. A frame of more than 2^20 pixels is too long for any run of the
+// bench, so the proof starts from any count with the checker's own count equal to it.
 module clip_counter_check (
   input logic        clk,
   input logic        rst_n,
+  input logic        clear_n,
   input logic        pixel_valid,
   input logic [11:0] red,
   input logic [11:0] green,
   input logic [11:0] blue,
   input logic        frame_end,
+  input logic        clipped,
+  input logic        last_pixel,
   input logic        clear_status,
   input logic [3:0]  frame_number,
   input logic [19:0] count,
@@ -22,26 +25,20 @@ module clip_counter_check (
 
   localparam logic [19:0] LIMIT = 20'hFFFFF;
 
-  logic        clipped;
-  logic        last_pixel;
   logic [20:0] total;
   logic [20:0] total_with_pixel;
   logic        started = 1'b0;
   logic        checked = 1'b0;
-  logic        was_last;
-  logic        was_clear;
+  logic        expected_clipped;
+  logic        expected_last;
   logic [19:0] expected_count;
   logic [3:0]  expected_frame;
 
-  assign clipped = pixel_valid && (red == 12'hfff || green == 12'hfff || blue == 12'hfff);
-  assign last_pixel = pixel_valid && frame_end;
   assign total_with_pixel = (clipped && total != '1) ? total + 21'd1 : total;
 
   // Count the frame's clipped pixels, up to 2^21 - 1
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total <= '0;
-    end else if (last_pixel) begin
+  always_ff @(posedge clk) begin
+    if (!clear_n || last_pixel) begin
       total <= '0;
     end else begin
       total <= total_with_pixel;
@@ -52,11 +49,17 @@ module clip_counter_check (
   always_ff @(posedge clk) begin
     started <= 1'b1;
     checked <= rst_n;
-    was_last <= last_pixel;
-    was_clear <= clear_status;
-    if (last_pixel) begin
+    expected_clipped <= pixel_valid && (red == 12'hfff || green == 12'hfff || blue == 12'hfff);
+    expected_last <= pixel_valid && frame_end;
+    if (!clear_n) begin
+      expected_count <= '0;
+      expected_frame <= '0;
+    end else if (last_pixel) begin
       expected_count <= total_with_pixel > {1'b0, LIMIT} ? LIMIT : total_with_pixel[19:0];
       expected_frame <= frame_number;
+    end else if (clear_status) begin
+      expected_count <= '0;
+      expected_frame <= '0;
     end else begin
       expected_count <= clip_count;
       expected_frame <= clip_frame;
@@ -67,18 +70,14 @@ module clip_counter_check (
     // Start from any count
     if (!started) assume (total == {1'b0, count});
 
-    if (started) assert (count == (total > {1'b0, LIMIT} ? LIMIT : total[19:0]));
-
-    // Capture at the last pixel, a clear between frames, and otherwise hold
-    if (checked && rst_n) begin
-      if (was_last) begin
-        assert (clip_count == expected_count && clip_frame == expected_frame);
-      end else if (was_clear) begin
-        assert (clip_count == 20'd0 && clip_frame == 4'd0);
-      end else begin
-        assert (clip_count == expected_count && clip_frame == expected_frame);
-      end
+    if (started) begin
+      assert (count == (total > {1'b0, LIMIT} ? LIMIT : total[19:0]));
+      assert (clip_count == expected_count && clip_frame == expected_frame);
     end
+
+    // Class of the pixel, while out of reset
+    if (checked && rst_n) assert (clipped == expected_clipped && last_pixel == expected_last);
+    if (!rst_n) assert (!clipped && !last_pixel);
   end
 
 endmodule
@@ -86,11 +85,14 @@ endmodule
 bind clip_counter clip_counter_check u_check (
   .clk          (clk),
   .rst_n        (rst_n),
+  .clear_n      (clear_n),
   .pixel_valid  (pixel_valid),
   .red          (red),
   .green        (green),
   .blue         (blue),
   .frame_end    (frame_end),
+  .clipped      (clipped),
+  .last_pixel   (last_pixel),
   .clear_status (clear_status),
   .frame_number (frame_number),
   .count        (count),

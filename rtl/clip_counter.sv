@@ -3,6 +3,7 @@
 module clip_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
 
   // Output pixels as they enter the output registers
   input  logic        pixel_valid,
@@ -46,36 +47,29 @@ module clip_counter (
 
   // Count through the frame, saturating, and capture the total with the
   // frame's number as its last pixel leaves. A status clear empties the
-  // captured total; the running count is left alone, so that the frame in
+  // captured fields; the running count is left alone, so that the frame in
   // progress is counted whole.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The fields clear on the clock edge of clear_n, not on the reset net, so
+  // that a STATUS copy never catches them half cleared. The pipeline clock
+  // runs while the pixel reset is asserted.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       count <= '0;
       clip_count <= '0;
       clip_frame <= '0;
+      clip_partial <= 1'b0;
     end else if (last_pixel) begin
       count <= '0;
       clip_count <= frame_total;
       clip_frame <= frame_number;
+      clip_partial <= frame_cut_short;
     end else begin
       count <= frame_total;
       if (clear_status) begin
         clip_count <= '0;
         clip_frame <= '0;
+        clip_partial <= 1'b0;
       end
-    end
-  end
-
-  // Capture the cut-short flag with the count
-  // The flag has no reset pin. The pipeline clock runs while the pixel reset
-  // is asserted, so the synchronized reset clears it as a data input.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clip_partial <= 1'b0;
-    end else if (last_pixel) begin
-      clip_partial <= frame_cut_short;
-    end else if (clear_status) begin
-      clip_partial <= 1'b0;
     end
   end
 

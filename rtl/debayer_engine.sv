@@ -38,6 +38,7 @@ module debayer_engine
 );
 
   logic pix_rst_n_sync;
+  logic pix_clear_n;
   logic apb_rst_n_sync;
   logic pipe_clk;
   logic pipe_clock_enable;
@@ -125,6 +126,17 @@ module debayer_engine
     .rst_n_out (apb_rst_n_sync)
   );
 
+  // Clear the status fields on one clock edge
+  // The frame count, the sticky flags and the clip count clear synchronously
+  // from this copy, and the STATUS holding register copies zero while it is
+  // low. Buffered reset nets reach them at different times, so a copy taken
+  // as an asynchronous reset asserts could mix old and cleared bits. The flop
+  // samples the reset's asynchronous assertion, and the rest of the clock
+  // period resolves a metastable sample before any register uses it.
+  always_ff @(posedge pix_clk) begin
+    pix_clear_n <= pix_rst_n_sync;
+  end
+
   // Stop the pipeline between frames. The clock also runs for a cycle in
   // reset, so that a two-state simulation that starts in reset still resets
   // every stage; a flop keeps the reset off the gate's enable path.
@@ -159,6 +171,7 @@ module debayer_engine
     .apb_pslverr     (apb_pslverr),
     .pix_clk         (pix_clk),
     .pix_rst_n       (pix_rst_n_sync),
+    .pix_clear_n     (pix_clear_n),
     .frame_taken     (frame_taken),
     .bayer_order     (bayer_order),
     .mask_enable     (mask_enable),
@@ -181,11 +194,12 @@ module debayer_engine
 
   // Clipped pixels of the output, for exposure control
   // The count takes the pipeline's clock, which runs whenever a pixel can
-  // leave. It registers the output pixel on its own, so that the output
-  // registers drive only the ports.
+  // leave and while the pixel reset is asserted. It registers the output
+  // pixel on its own, so that the output registers drive only the ports.
   clip_counter u_clip_counter (
     .clk          (pipe_clk),
     .rst_n        (pix_rst_n_sync),
+    .clear_n      (pix_clear_n),
     .pixel_valid  (next_valid),
     .red          (next_red),
     .green        (next_green),
@@ -203,6 +217,7 @@ module debayer_engine
   frame_control u_frame_control (
     .clk              (pix_clk),
     .rst_n            (pix_rst_n_sync),
+    .clear_n          (pix_clear_n),
     .in_valid         (in_valid),
     .in_pixel         (in_pixel),
     .in_frame_start   (in_frame_start),

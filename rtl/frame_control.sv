@@ -5,6 +5,7 @@ module frame_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,
 
   input  logic        in_valid,
   input  logic [11:0] in_pixel,
@@ -241,15 +242,11 @@ module frame_control
     end
   end
 
-  // Count frames and keep the sticky flags
+  // Mark taken frames and the busy pipeline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_taken <= 1'b0;
       pipeline_busy <= 1'b0;
-      frame_count <= '0;
-      line_error <= 1'b0;
-      frame_error <= 1'b0;
-      height_error <= 1'b0;
     end else begin
       frame_taken <= accept;
 
@@ -259,7 +256,20 @@ module frame_control
                    && flush_position == 10'(BUSY_END_POSITION)) begin
         pipeline_busy <= 1'b0;
       end
+    end
+  end
 
+  // Count frames and keep the sticky flags
+  // They clear on the clock edge of clear_n, not on the reset net, so that a
+  // STATUS copy never catches them half cleared. No event reaches them before
+  // clear_n rises, because the input port is registered behind the reset.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
+      frame_count <= '0;
+      line_error <= 1'b0;
+      frame_error <= 1'b0;
+      height_error <= 1'b0;
+    end else begin
       if (clear_status) begin
         frame_count <= '0;
       end else if (accept) begin

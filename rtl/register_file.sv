@@ -16,6 +16,7 @@ module register_file (
   // Pixel domain
   input  logic        pix_clk,
   input  logic        pix_rst_n,
+  input  logic        pix_clear_n,
   input  logic        frame_taken,
   output logic [1:0]  bayer_order,
   output logic        mask_enable,
@@ -438,12 +439,17 @@ module register_file (
     .data_out (status_request_seen)
   );
 
-  // The captured cut-short flag clears a clock after a pixel reset asserts,
-  // while the count clears at once, so the flag is copied as zero in reset.
+  // Copy zero while pix_clear_n is low. The status fields clear on the
+  // clock after it falls, and on the clock before that their inputs were
+  // already in reset, so they may hold a mixed value that must not be copied.
   always_ff @(posedge pix_clk) begin
     status_ack <= status_request_seen;
     if (status_request_seen != status_ack) begin
-      status_hold <= {clip_partial && pix_rst_n, clip_frame, clip_count, height_error, frame_error, line_error, frame_count};
+      if (pix_clear_n) begin
+        status_hold <= {clip_partial, clip_frame, clip_count, height_error, frame_error, line_error, frame_count};
+      end else begin
+        status_hold <= '0;
+      end
     end
   end
 
