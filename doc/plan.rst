@@ -413,14 +413,42 @@ pyramid and the reconstruction's even and odd half-resolution sums on the
 clocks and lines in which they have no sample, and the whole pipeline while
 no frame is in progress or flushing.
 
+The fields that STATUS and CLIP_COUNT report have no reset pin: the frame
+count, the three sticky flags, the running clip count, ``clip_count``,
+``clip_frame`` and ``clip_partial``. They clear synchronously while
+``pix_clear_n`` is low, a register that copies the synchronized pixel reset on
+every ``pix_clk`` edge, and the STATUS holding register copies zero while it
+is low. On asynchronous clears the fields would sit on several buffered
+reset nets, and a holding register load on the clock at which the reset
+asserts could catch some of them cleared and others not. With the copy, every
+field clears on the second edge after the reset asserts, and the copy on the
+first edge takes them all before any has moved. Their inputs are already in
+reset on that first edge, so they may take a mixed value there, which is
+never copied.
+
+``pix_clear_n`` rises one clock after the synchronized reset, before any
+field can change, because the input port is registered behind that reset and
+its first event reaches the counters a clock later. The pipeline clock gate
+is open for the whole reset, because its enable takes a flop that the reset
+sets, so the clip counter's clock runs while it clears. The ``pix_clear_n``
+flop samples the reset's asynchronous assertion. A metastable sample has the
+rest of the clock period, less the delay of its fan-out, to resolve before
+any register uses it.
+
 Clipped-pixel count
 -------------------
 
-Release 1.1 counts, for exposure control, the output pixels of each frame
-that have a colour at 4095, and gives the count of the last frame in
-CLIP_COUNT (the interface description, section Registers). The count is
-made by ``u_clip_counter`` from the output registers, so it sees exactly
-what leaves the ports. It has 20 bits and holds at 0xFFFFF. When the pixel
+Since release 1.1 the engine counts, for exposure control, the output pixels
+of each frame that have a colour at 4095, and gives the count of the last
+frame in CLIP_COUNT (the interface description, section Registers). Release
+1.1 took the pixels from the output registers, which loaded the ports' paths.
+In revision 2.0 ``u_clip_counter`` takes the values that enter the output
+registers, the reconstruction's clamp results and the next ``out_valid`` and
+``out_frame_end``, and registers a pixel's class (clipped, last pixel) on its
+own. The two registers take the pipeline clock and the reset of the output
+registers, so they hold exactly what the ports show, the count is captured
+on the same clock as before, and every output register drives its port
+alone. The count has 20 bits and holds at 0xFFFFF. When the pixel
 with ``out_frame_end`` leaves, the total, that pixel included, and
 ``frame_count[3:0]`` are captured, and the running count restarts at zero on
 the same clock. A status clear empties the captured fields and leaves the
@@ -434,27 +462,28 @@ clock after a frame start is accepted until 128 clocks after the last flush
 column, which covers every output pixel and every ``clear_status`` pulse,
 and the counter's registers then hang on the output registers' own leaves of
 the tree. The captured fields reach the APB domain in the STATUS copy, whose
-holding register and copy grow from 19 to 43 bits. The copy is one
-register loaded on one clock from one holding register, so a read never
-mixes the fields of two frames.
+holding register and copy grow from 19 to 44 bits with the cut-short flag.
+The copy is one register loaded on one clock from one holding register, so a
+read never mixes the fields of two frames, and a pixel reset clears them all
+on one edge (section Clocks and resets).
 
 Cut-short flag
 --------------
 
-Release 1.2 is to add ``clip_partial`` at bit 28 of CLIP_COUNT (the
-interface description, section Clipped pixels; the release is not made, see
-section Metal-only ECO), so that exposure control can tell a
-count of a frame that was cut short from one of a whole frame. The flag
-travels in three registers, none of which has a reset pin, because the change
-is made from spare flops:
+Revision 2.0 has ``clip_partial`` at bit 28 of CLIP_COUNT (the interface
+description, section Clipped pixels), so that exposure control can tell a
+count of a frame that was cut short from one of a whole frame. Release 1.1
+has no flag and reads the bit as zero. The metal-only ECO that was to add the
+flag to release 1.1's database did not close (section Metal-only ECO). The
+flag travels in three registers, none of which has a reset pin:
 
 ========================= ========= ==================================================== =====================================================
 register                  clock     loaded with                                          reaches zero
 ========================= ========= ==================================================== =====================================================
 ``frame_cut_short``       pix_clk   at an accepted frame start, the cut-short events of  not needed: it is loaded at every accepted frame
 (frame control)                     that clock; then set by each later event              start, and read only by that frame's last pixel
-``clip_partial``          pipe_clk  ``frame_cut_short`` as the last pixel leaves;        on every clock while the synchronized pixel reset is
-(clip counter)                      zero on ``clear_status`` at any other clock          asserted, since the pipeline gate is open in reset
+``clip_partial``          pipe_clk  ``frame_cut_short`` as the last pixel leaves;        on every clock while ``pix_clear_n`` is low, with the
+(clip counter)                      zero on ``clear_status`` at any other clock          count, since the pipeline gate is open in reset
 ``clip_partial_copy``     apb_clk   bit 43 of the STATUS holding register, on each       on every clock until the status handshake is primed
 (register file)                     primed status turn                                   after an APB reset, which is before any access ends
 ========================= ========= ==================================================== =====================================================
@@ -467,9 +496,7 @@ on the event's clock and cannot be cleared before the frame's flush ends,
 because the next frame start is accepted only after it. The holding register
 grows to 44 bits and takes ``clip_partial`` with the other fields, so the
 flag, the count and the frame number of one copy always belong to one frame.
-Because ``clip_partial`` clears on the clock after a pixel reset asserts,
-while the count's registers clear at once, the holding register takes the
-flag as zero while the synchronized pixel reset is asserted.
+The flag clears on the same edge as the count.
 
 The four-state check starts the design with every register unknown, applies
 each reset with the clocks running and reads CLIP_COUNT, in the RTL and in the
@@ -494,12 +521,116 @@ south     ``u_bayer_ram0``  ``u_delay_ram0``  ``u_delay_ram1``  R0
 ========= ================= ================= ================= ===========
 
 The orientations turn every read data pin (``dout1``) towards a row channel.
-The channels are shared out by the pins that face them: the west edge takes
+The edge channels are shared out by the pins that face them: the west edge takes
 the address, select and clock pins of port 0 of the west memories, the east
 edge the address and select pins of port 1 of the east memories, and the
 north and south edges the write data of the outer rows. The memories' tops
 lie 0.8 um above a multiple of 6.9 um, which keeps their pins on the routing
 grid.
+
+Revision 2.0 keeps release 1.0's outline, grid and orientations, and changes
+what the releases measured as weak: the channels' widths, the places of the
+port registers, the register file and the units, the power grid, the scan
+enable and reset trees, and the spare cells.
+
+Channels
+~~~~~~~~
+
+The edge channels keep their widths (west 14 um, east 10 um, south and north
+30 um). The rest of the height and width goes to the inner channels by their
+demand. At the 45% outline the southern row channel carried 7,844 tracks of
+congestion against 3,751 in the northern one, and the western column channel
+5,192 against 3,945 in the eastern one (record r15). Revision 2.0 gives the
+southern row channel and the western column channel 55% of their pair's
+room, half-way to those ratios, so that the narrower channel of each pair
+stays above 65 um:
+
+=================================== ============= ==============
+channel                             release 1.0   revision 2.0
+=================================== ============= ==============
+southern row channel                85.0 um       93.5 um
+northern row channel                85.0 um       76.5 um
+western column channel              73.1 um       80.4 um
+eastern column channel              73.1 um       65.8 um
+=================================== ============= ==============
+
+Pins and boundary registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pins stay on their edges and at the mouths of the row channels: the 16
+``in_*`` pins on the west edge over the southern row channel, the 40
+``out_*`` pins on the east edge over the northern row channel, each group
+spread evenly in port order, and the south group within 250 um of the middle
+of the south edge (the integration notes, section Pins). In release 1.0 the
+registers behind the ports stood where the placer left them, the
+``out_valid`` register at x = 1459 um, 0.77 mm from its pin, so that every
+output's clock-to-output rested on a long wire.
+
+Revision 2.0 places each ``in_*`` port's first register and each ``out_*``
+port's register in a region of its own beside its pins: a box 60 um deep
+from the core's edge, spanning the pins' stretch of the edge and 10 um
+beyond it, inside the row channel. The placer keeps the registers inside it,
+and other cells may stand there too. The registers are found by query, as
+the flops whose data input or output is the port's net. The project's
+floorplan check fails when any of them lies more than 150 um from its pin,
+and reports the farthest.
+
+The budget of 1.0 ns at the slow corner from an output register's clock pin
+to its port, or from an input port to its register, leaves room for a
+clock-to-output of about 0.5 ns, a drive to the 20 fF port load, and 150 um
+of wire at 0.2 fF/um. The inputs keep the port buffers that the flow inserts,
+and hold at the inputs is repaired as usual. Each output register drives its
+port and, in scan shift, the next flop of its chain; the clipped-pixel count
+takes its pixels from the values ahead of the output registers (section
+Clipped-pixel count).
+
+Register file
+~~~~~~~~~~~~~
+
+In release 1.1 the register file spread over 700 um of the south edge
+channel and up the eastern column channel, half of it under the east column
+of memories, away from its pins. Revision 2.0 gives it a region beside the
+APB pins: the south edge channel under the middle column of memories, the
+foot of the eastern column channel up to the southern row channel, and the
+crossing between them. The read data and the STATUS copy registers are in
+it, and so is a spare group (section Spare cells).
+
+Unit regions
+~~~~~~~~~~~~
+
+Each unit has a placement region, chosen by the data flow between the
+memories, which keeps the unit's cells in the channels beside the memories
+that it reads and writes and the units that it feeds. A region is a union of
+channel segments. The grid's column and row edges divide the core into 7 by
+7 segments, named by column (0 for the west edge channel to 6 for the east
+edge channel) and row (0 for the south edge channel to 6 for the north edge
+channel), so that, for example, segment 12 is the southern row channel under
+the west column of memories, and segment 33 holds the pockets beside the
+256x32 memory. Segments with odd column and row are memories.
+
+======================= =========================== =====================================================
+unit                    segments                    data flow
+======================= =========================== =====================================================
+``u_line_window``       12, 21, 23, 32, 33          pixels from the west pins into the Bayer memories,
+                                                    window to the demosaic
+``u_demosaic``          14, 23, 32, 33, 34, 43      window in, RGB to the colour conversion and moire
+                                                    detector round the centre
+``u_moire_detector``    10, 20, 21, 30, 33          window and gradients in, mask to the delay
+``u_color_convert``     32, 41, 43, 52              RGB in, YCbCr to the pyramid and delay memories
+``u_luma_pyramid``      14, 16, 33, 34, 36          luma, pyramid and detail memories
+``u_channel_delay``     41, 43, 45, 52, 54, 56      the four delay memories of the east column and the
+                                                    middle of the south row
+``u_reconstruction``    45, 54, 56                  delay and pyramid outputs in, pixels to the east pins
+``u_frame_control``     12, 32, 33                  input registers, line and frame counts
+``u_register_file``     30, 40, 41                  APB pins, configuration out, status in
+======================= =========================== =====================================================
+
+The segments of each unit are those that held at least 5% of its cell area
+in release 1.1's layout (the unit picture of record r25), joined along the
+data flow. The placer keeps a unit's cells inside its region, and other
+cells may stand there too, because a guide region that was sized to one
+unit and kept the others out lengthened the routes by a third (record r17).
+Clock, tree and repair buffers belong to no unit.
 
 Outline
 ~~~~~~~
@@ -528,6 +659,49 @@ cross the memories to their met4 rings. The supplies, ``VDD`` and ``VSS``,
 enter through both ends of every met5 strap at the west and east edges of
 the core, and the IR analysis takes those ends as its sources, with each
 512x32 memory at 6 mW and the 256x32 at 4 mW.
+
+Release 1.0 used the platform's met4 straps, 1.6 um every 27.14 um, which
+cross every row channel with a via stack on every second rail. Revision 2.0
+takes the grid that the outline study derived from the IR budget (section
+Routing at the 45% outline): one met4 strap of each supply, 1.6 um wide and
+3.2 um apart, in the middle of each column and edge channel, and none across
+the row channels. At this outline the longest stretch of rail between two
+feeds is about 760 um, fed at both ends, so the rail drops about 8 mV at
+twice the mean current, and with the 0.20% of the met4 and met5 grid and the
+memories' rings the planned drop is 0.7% per rail against the 3% limit.
+Sign-off's IR analysis measures it (record of the release run).
+
+Scan enable and resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the flow's load and slew repair built the trees of the scan
+enable and the two synchronized resets, and the routed layout held 1,823
+scan-enable and reset buffers (the unit picture of record r10). Revision 2.0
+builds each tree by plan after global placement, before that repair runs
+(``flow/signal_trees.tcl``):
+
+#. The sinks are found through any buffers that placement put in, which are
+   removed, and taken where legalization will put them.
+#. They are split in halves until each cluster spans at most 150 um and
+   loads at most 0.194 pF, with 3.7 fF a pin and 0.22 fF/um of wire, the
+   mean of met3 and met4 in the kit's slow-corner rules. A leaf buffer, the
+   smallest whose output slew stays under 0.6 ns at the slow corner, stands
+   at each cluster's centre.
+#. The leaf buffers are grouped by channel under trunk buffers of up to
+   0.35 pF, and further levels are added until the root at the driver can
+   drive the rest.
+#. The trees' nets and buffers are dont_touch, so later repair leaves them
+   alone, and the router keeps the reset trees on met3 and met4.
+
+``test_mode`` has two sinks and is left to the flow. The clock gates' test
+enables keep their own buffer at the ``scan_en`` pin, because the gates sit
+near the clock root and leave the least time. The planned scan enable tree
+reaches its farthest flop about 12.3 ns after the clock at the slow corner,
+one level deeper than the repaired tree. That is within the 40 ns of mode
+``shift``, and mode ``func`` holds ``scan_en`` at 0, so the flow gives the
+test inputs two pixel periods in its own view (the constraints give the
+reason) and sign-off times them in its modes as before. The release run's
+record gives each tree's buffers.
 
 Routing at the 45% outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,6 +824,12 @@ script from the floorplan before the tree builder runs. Two spines climb the
 inner column channels, one in each, and each spine has taps where it crosses
 the south and north edge channels, the two row channels and the middle of the
 centre row. Every register and memory clock pin hangs on its nearest tap.
+
+In revision 2.0 the port registers stand at the ends of the row channels,
+about 700 um from the nearest spine. They hang on the tap where the spine
+crosses their row channel, like the memories' clock pins at the west and
+east edges, and the tree builder's branch to them stays within the targets
+of 3.5 ns of insertion delay and 0.6 ns of skew at the slow corner.
 
 The trunk has two levels of clkbuf_16. A root for each spine stands beside the
 port and drives two segment drivers on its spine, one for the taps up to the
@@ -776,6 +956,76 @@ ECO is taken against the start as well, with the same 4% limit.
 
 Spare cells
 ~~~~~~~~~~~
+
+Revision 2.0 places spare cells with the logic, so that a later fix can be
+made in metal alone. Its plan answers the two findings of the metal-only ECO
+(record r26), which are described with release 1.1's plan below.
+
+The spares stand in groups of two kinds. Channel groups are spread over the
+channels by their cell count, as in release 1.1. Cluster groups stand beside
+the registers that a fix is most likely to touch, by clock domain:
+
+======================= ================================================== ==========
+cluster group           beside                                             domain
+======================= ================================================== ==========
+read data               the register file's read data registers and STATUS apb_pclk
+                        copy: as many groups as it takes to bring every
+                        one of them within 100 um of a spare flop and a
+                        gate of drive 2
+output registers        the ``out_*`` registers                            pix_clk
+input registers         the ``in_*`` registers                             pix_clk
+======================= ================================================== ==========
+
+========================== ============================================================
+group                      cells
+========================== ============================================================
+channel                    ``nand2_1``, ``nand2_2``, ``nor2_1``, ``nor2_2``, ``xor2_1``,
+                           ``inv_1``, ``inv_2``, ``inv_4``, ``buf_8``, ``mux2_1``,
+                           ``sdfxtp_1``, ``sdlclkp_1``, ``conb_1``
+cluster                    the same, and ``a21oi_2``, ``o21ai_2``, ``mux2_2`` and
+                           ``sdfxtp_2``
+========================== ============================================================
+
+The repeaters are sized for a hop of 0.5 mm. At the slow corner such a hop
+on met2 or met3 is about 0.1 pF of wire, against the 0.093 pF that a
+``nand2_1`` and the 0.115 pF that an ``inv_1`` may drive. An ``inv_4`` may
+drive 0.36 pF, and a ``buf_8`` is bound by the slew limit alone. In release
+1.1 the longest hop of the metal-only trial read 0.5 pF and 4 ns on a
+``nand2_2``.
+
+Every spare flop is placed 5 um beside the register of its group's clock
+domain that has the most registers of that domain within 50 um, so that the
+tree builder puts a leaf near it. After the clock tree, the flow stops if a
+spare flop lies more than 150 um from a leaf of its domain's tree, or if a
+read data or STATUS copy register has no spare flop and gate of drive 2
+within 100 um.
+
+Every input of a group is tied to its ``conb_1`` LO output, so the flops'
+and the clock gate's clocks rest low. Outputs are left open. Spares are
+added after the scan chains are stitched, so none is on a chain. Instances
+are named ``spare_gNN_CELL`` and the tie nets ``spare_gNN_lo``. Every spare
+but the flops is dont_touch, so repair neither uses nor removes them; the
+flops are left free because the tree builder stops on a dont_touch flop. The
+spares add up to 1% of the placed instances, fill, tap and decap cells
+aside.
+
+Before global routing, each open spare output gets routing blockages on met1
+and met2 over its pin shapes, inside the cell and clear of its rails, so that
+the router leaves every output an access point. They are removed after the
+last detailed route, because the GDS merge would write them as blockage
+shapes. A metal fix that routes again puts them back over the outputs that
+it leaves open, since its routing session reads the same global-route
+settings.
+
+``make access-probe`` checks the routed database as a fix would use it: for
+each group it joins the open outputs on one net, routes that net alone with
+every other net held, and fails on any output without an access point. On
+release 1.1's routed database it finds the 24 outputs of record r26. The
+release run's record gives its result on revision 2.0, the groups and their
+cells, and the spares picture shows each group, its kind and its clock.
+
+Release 1.1's spares
+^^^^^^^^^^^^^^^^^^^^
 
 Release 1.1 adds spare cells to the kit-update database, so that a later
 fix can be made in metal alone. The spares stand in groups, each with the
