@@ -9,19 +9,28 @@ SDC = constraints/debayer_engine.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
+include kit/kit.mk
 
-PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+# Updated kit: the platform, Liberty and extraction rules that kit/update_kit.tcl writes
+KIT = $(KIT_UPDATE)
+PLATFORM_DIR = $(KIT)/platform
+CELL_LIB_DIR = $(KIT)/lib
+RCX_DIR = $(KIT)/rcx
+BANNED_CELLS = $(shell grep -v '^\#' kit/banned_cells.txt)
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 RESULTS = $(BUILD)/results/sky130hd/$(DESIGN)/base
 FLOW_CONFIG ?= flow/config.mk
-TEST_INPUT_CYCLES ?= 1
+# The planned scan enable tree reaches its farthest flops about 12.3 ns after the clock at ss, so the
+# flow gives the test inputs two pixel periods (the constraints give the reason); sign-off never reads it
+TEST_INPUT_CYCLES ?= 2
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) \
-       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES) $(FLOW_TOOL)
+       WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES) \
+       PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIB_DIR=$(CELL_LIB_DIR) RCX_DIR=$(RCX_DIR) $(FLOW_TOOL)
 PLACED_DEF = $(BUILD)/placed.def
 PLACED_NETLIST = $(BUILD)/placed.v
 
-.PHONY: all synth floorplan place cts route gds clock-report layout-image ci ci-flow ci-equivalence ci-early check-floorplan image congestion study study-units clean-flow FORCE
+.PHONY: all synth floorplan place cts route gds clock-report port-paths access-probe spares-image layout-image ci ci-flow ci-equivalence ci-early check-floorplan image congestion study study-units clean-flow FORCE
 
 all: gds
 
@@ -35,14 +44,17 @@ $(STAMPS)/$(1).sha: FORCE $(if $(2),$(STAMPS)/$(2).sha)
 endef
 
 # Synthesis
-$(eval $(call stage_hash,synth,,$(RTL_FILES) $(SDC) tools/synth.tcl,$(if $(filter-out 1,$(TEST_INPUT_CYCLES)),TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES))))
+$(eval $(call stage_hash,synth,,$(RTL_FILES) $(SDC) tools/synth.tcl kit/banned_cells.txt $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,$(if $(filter-out 1,$(TEST_INPUT_CYCLES)),TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES))))
+$(STAMPS)/synth.sha: | $(KIT_STAMPS)/kit_update.done
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 	@echo "synth: $(words $(RTL_FILES)) source files"
 	SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) SDC_FILE=$(SDC) TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES) \
-	  RTL_FILES="$(RTL_FILES)" TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
-	  SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	  DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
+	  RTL_FILES="$(RTL_FILES)" CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* $(BANNED_CELLS)" \
 	  $(SYNTH_CMD) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
+	@! grep -q $(foreach cell,$(BANNED_CELLS),-e $(subst *,,$(cell))) $(BUILD)/synth/$(DESIGN).v || \
+	  { echo "synth: a banned cell is in the netlist"; exit 1; }
 	@cat $(BUILD)/synth/cell_count.txt
 	@touch $@
 
@@ -74,17 +86,19 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1).sha | $(STAMPS)/$(2).done
 endef
 
 $(eval $(call flow_stage,2_1_floorplan,1_synth,flow/scan_swap.tcl))
-$(eval $(call flow_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/unit_regions.tcl flow/unit_assign.tcl flow/pins.tcl))
+$(eval $(call flow_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/regions.tcl flow/unit_assign.tcl flow/pins.tcl))
 $(eval $(call flow_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
 $(eval $(call flow_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call flow_stage,3_1_place_gp_skip_io,2_4_floorplan_pdn,))
 $(eval $(call flow_stage,3_2_place_iop,3_1_place_gp_skip_io,))
-$(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,flow/global_place_post.tcl flow/scan_stitch.tcl))
+$(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_registers.tcl \
+  flow/signal_trees.tcl flow/spares.tcl kit/banned_cells.txt))
 $(eval $(call flow_stage,3_4_place_resized,3_3_place_gp,))
 $(eval $(call flow_stage,3_5_place_dp,3_4_place_resized,flow/post_place.tcl,do-3_place do-3_place.sdc))
-$(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl tools/pre_cts.tcl $(SDC) tools/tools.mk,do-4_cts))
+$(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/spare_access.tcl tools/pre_cts.tcl \
+  $(SDC) tools/tools.mk,do-4_cts))
 
-$(eval $(call flow_stage,5_1_grt,4_1_cts,flow/pre_global_route.tcl flow/post_global_route.tcl tools/pre_global_route.tcl tools/tools.mk))
+$(eval $(call flow_stage,5_1_grt,4_1_cts,flow/pre_global_route.tcl flow/post_global_route.tcl flow/spare_access.tcl tools/pre_global_route.tcl tools/tools.mk))
 $(eval $(call flow_stage,5_2_route,5_1_grt,tools/post_detail_route.tcl))
 $(eval $(call flow_stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call flow_stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc do-6_report))
@@ -118,7 +132,7 @@ $(STAMPS)/export.done: $(STAMPS)/export.sha | $(STAMPS)/3_5_place_dp.done
 # Continuous integration
 ci-flow: $(STAMPS)/export.done
 	@for mode in func shift; do \
-	  SIGNOFF_MODE=$$mode ODB=$(RESULTS)/3_5_place_dp.odb SDC_FILE=$(ROOT)/$(SDC) PROJECT_DIR=$(ROOT) \
+	  SIGNOFF_MODE=$$mode CELL_LIB_DIR=$(CELL_LIB_DIR) ODB=$(RESULTS)/3_5_place_dp.odb SDC_FILE=$(ROOT)/$(SDC) PROJECT_DIR=$(ROOT) \
 	    $(PNR_CMD) flow/ci_checks.tcl > $(BUILD)/ci_checks_$$mode.log 2>&1; \
 	  grep "^ci_checks:" $(BUILD)/ci_checks_$$mode.log; \
 	  grep -q "^ci_checks: pass ($$mode)" $(BUILD)/ci_checks_$$mode.log || exit 1; \
@@ -140,10 +154,31 @@ check-floorplan: $(STAMPS)/export.done
 clock-report: $(STAMPS)/final.done
 	@status=0; \
 	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	  CORNER=$$corner PROJECT_DIR=$(ROOT) ODB=$(FINAL)/$(DESIGN).odb $(PNR_CMD) flow/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
+	  CORNER=$$corner PROJECT_DIR=$(ROOT) CELL_LIB_DIR=$(CELL_LIB_DIR) RULES_DIR=$(RCX_DIR) ODB=$(FINAL)/$(DESIGN).odb $(PNR_CMD) flow/clock_report.tcl > $(BUILD)/clock_report_$$corner.log 2>&1 || status=1; \
 	  grep "^clock_report:" $(BUILD)/clock_report_$$corner.log || tail -20 $(BUILD)/clock_report_$$corner.log; \
 	done; \
 	exit $$status
+
+# Port paths on the routed layout at the slow corner: each output from its register's clock pin and
+# each input to its first register, against the specification's 1.0 ns
+port-paths: $(STAMPS)/final.done
+	CORNER=ss_100C_1v60 PORT_PATH_LIMIT=1.0 PROJECT_DIR=$(ROOT) CELL_LIB_DIR=$(CELL_LIB_DIR) RULES_DIR=$(RCX_DIR) \
+	  ODB=$(FINAL)/$(DESIGN).odb $(PNR_CMD) flow/port_paths.tcl > $(BUILD)/port_paths.log 2>&1; \
+	  status=$$?; grep "^port_paths:" $(BUILD)/port_paths.log || tail -20 $(BUILD)/port_paths.log; exit $$status
+
+# Access point of every open spare output on the routed layout, as a metal fix would route it
+SRAM_LEFS = $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram).lef)
+access-probe: $(STAMPS)/final.done
+	python3 scripts/spare_access_probe.py $(FINAL)/$(DESIGN).def --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--sram-lef $(lef)) \
+	  --router "$(PNR_EXE) -no_init -no_splash -threads 2 -exit" --work $(BUILD)/access_probe --jobs 4
+
+# Picture of the spare groups on the routed layout
+spares-image: $(STAMPS)/final.done
+	$(PYTHON_EXE) flow/spares_image.py $(FINAL)/$(DESIGN).def $(FINAL)/spares.png \
+	  "debayer_engine spare groups by kind and clock, drawn by flow/spares_image.py" \
+	  --groups $(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # Picture of the routed layout
 layout-image: $(STAMPS)/final.done
@@ -201,12 +236,12 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check clip-bench-check metal-bench-check clip-proofs ci-flow ci-equivalence ci-early check-floorplan \
-           check-scan check-xprop
-SIGNOFF_STEPS = eco-clip clip-signoff-run clip-clock-report clip-check-floorplan clip-check-scan clip-check-xprop \
-                clip-equivalence clip-proofs clip-mutant-proofs views-clip
+CI_STEPS = model-check bench-check clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
+SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
+                check-xprop-final equivalence-final clip-proofs mutant-proofs views
 
-.PHONY: cases model-check bench-check check-scan check-scan-final check-xprop netlist-bench mutant-proofs signoff-run signoff
+.PHONY: cases model-check bench-check check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
+        equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff
 
 # Test cases from the reference model
 cases:
@@ -229,12 +264,41 @@ check-scan-final: $(STAMPS)/final.done
 check-xprop:
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --work build/checks/xprop_reset
 
+check-xprop-final: $(STAMPS)/final.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(FINAL)/$(DESIGN).v --work build/checks/xprop_reset_final
+
+check-floorplan-final: $(STAMPS)/final.done
+	DEF=$(FINAL)/$(DESIGN).def FINAL_DEF=$(FINAL)/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
+	  $(PNR_CMD) scripts/check_floorplan.tcl
+
+# The routed netlist holds copies of each clock gate, whose latches can power up apart from the
+# original's, so the proof starts from both resets held for four clocks
+equivalence-final: $(STAMPS)/final.done
+	EQCHECK_RESET=4 DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(FINAL)/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
+	  WORK=$(BUILD)/equivalence_final NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
+
 netlist-bench: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
 
 # Proofs that three surviving mutants change nothing at the ports, with their bad inputs
 mutant-proofs:
 	python3 formal/mutant_proofs.py --work build/checks/mutant_proofs
+
+# STATUS and CLIP_COUNT copies at a pixel reset whose nets reach the units apart (review case C2), on
+# this RTL, and on release 1.1's, where the check must see mixed copies
+status-reset-skew:
+	SIM_CMD="$(SIM_CMD)" python3 formal/status_reset_skew.py --work build/checks/status_reset_skew
+
+status-reset-skew-1.1:
+	rm -rf build/checks/rtl_1.1 && mkdir -p build/checks/rtl_1.1/rtl
+	for file in $$(git ls-tree --name-only 3df9575 rtl/); do git show 3df9575:$$file > build/checks/rtl_1.1/$$file; done
+	git show 3df9575:eco/clip/rtl.patch | patch -p1 -s -d build/checks/rtl_1.1
+	SIM_CMD="$(SIM_CMD)" python3 formal/status_reset_skew.py --rtl build/checks/rtl_1.1/rtl --expect mixed \
+	  --work build/checks/status_reset_skew_1.1
+
+# Saturation proof of the clipped-pixel counter, and its failure on a counter that wraps
+clip-proofs:
+	python3 formal/clip_proofs.py --rtl rtl --work build/checks/clip_proofs
 
 # The whole sign-off of the routed layout, with its supply feed points written from that layout
 signoff-run: $(STAMPS)/final.done
@@ -262,10 +326,6 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Kit update, kit-update ECO, hand-off views and placement pictures
-include kit/kit.mk
-include eco/eco.mk
-include eco/clip/clip.mk
-include eco/metal/metal.mk
+# Hand-off views and placement pictures
 include flow/views.mk
 include flow/unit_image.mk

@@ -113,17 +113,28 @@ set test_inputs [get_ports {pix_rst_n scan_en test_mode scan_in[1] scan_in[2] sc
 set_input_delay {*}$pix_arrival -max 8.0 $test_inputs
 set_input_delay {*}$pix_arrival -min 0.0 $test_inputs
 
-# In the flow's view scan_en and test_mode are free, so scan_en reaches every scan flop's enable and
-# test_mode every reset pin, through the synchronizers' bypass, 8 ns after the clock. Sign-off never
-# times a path from either in one pixel period: mode func holds both at 0, and mode shift holds
-# test_mode at 1 and times scan_en against the 40 ns shift period, without this exception. Where
+# The specification allows 1.0 ns at the slow corner from each output register's clock pin to its
+# port, which the merger's 6.1 ns does not ask for. In the flow's view alone, where PORT_PATH_LIMIT
+# gives a limit at or under it, the outputs take that as a path delay from the register's clock pin,
+# so that repair sizes the registers and port buffers for it. It replaces the output budget only for a
+# tighter figure, because 1.0 ns after the tree's insertion ends well before 12.121 - 6.1 ns.
+# Sign-off times the outputs against the merger's budget as before.
+if {$mode eq "func" && !$signoff_mode && [info exists ::env(PORT_PATH_LIMIT)]} {
+  set_max_delay -ignore_clock_latency [expr {$::env(PORT_PATH_LIMIT) + $output_budget}] -to $pixel_outputs
+}
+
+# In the flow's view scan_en and test_mode are free, so scan_en reaches every scan flop's enable, and
+# test_mode and pix_rst_n every reset pin through the synchronizers' bypass, 8 ns after the clock.
+# Sign-off never times a path from them in one pixel period: mode func holds scan_en and test_mode at
+# 0, so the bypass is closed, and mode shift holds test_mode and pix_rst_n at 1 and times scan_en
+# against the 40 ns shift period, without this exception. Where
 # TEST_INPUT_CYCLES asks for it (at most 3, or 36.4 ns, less than one shift period), the flow gives
-# these paths that many pixel periods, so that repair builds the scan enable's tree for load and
-# slew rather than for speed.
+# these paths that many pixel periods, because the scan enable and reset trees are built by plan for
+# load and slew rather than for speed.
 if {$mode eq "func" && !$signoff_mode && [info exists ::env(TEST_INPUT_CYCLES)] && $::env(TEST_INPUT_CYCLES) > 1} {
   if {$::env(TEST_INPUT_CYCLES) * $pix_period >= 40.0} { error "TEST_INPUT_CYCLES reaches the shift period" }
-  set_multicycle_path -setup $::env(TEST_INPUT_CYCLES) -from [get_ports {scan_en test_mode}]
-  set_multicycle_path -hold [expr {$::env(TEST_INPUT_CYCLES) - 1}] -from [get_ports {scan_en test_mode}]
+  set_multicycle_path -setup $::env(TEST_INPUT_CYCLES) -from [get_ports {scan_en test_mode pix_rst_n}]
+  set_multicycle_path -hold [expr {$::env(TEST_INPUT_CYCLES) - 1}] -from [get_ports {scan_en test_mode pix_rst_n}]
 }
 
 # Chain 0 starts in the APB domain, so its scan input is timed against the APB clock, which the flow

@@ -13,7 +13,7 @@ proc check {ok text} {
 
 # Read the slow corner and the placed database
 set mode $::env(SIGNOFF_MODE)
-read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty $::env(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 foreach lib [glob $::env(PROJECT_DIR)/build/flow/kit/*.lib] {
   read_liberty $lib
 }

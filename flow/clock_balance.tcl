@@ -30,9 +30,36 @@ proc branch_driver {iterm trunk} {
   return $inst
 }
 
-proc balance_clock {clock trunk window} {
+# Registers behind the input ports, through the port buffers and any hold buffers
+proc input_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {![string match in_* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+          dict set found [$inst getName] 1
+        } elseif {[regexp {__(buf|clkbuf|clkdlybuf4s\d+|dlymetal6s\ds)_\d+$} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# A branch that clocks input registers keeps the window of port_window instead: the input port's
+# data arrives at the tree's mean arrival, so a late input register would need hold buffers on a
+# path that the specification limits to 1.0 ns
+proc balance_clock {clock trunk window {port_window 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set inputs [input_registers]
 
   # Sinks of each branch, SRAM clock pins included
   set macro_pins {}
@@ -42,14 +69,18 @@ proc balance_clock {clock trunk window} {
     }
   }
   set branches [dict create]
+  set port_branches [dict create]
   foreach pin [concat [all_registers -clock $clock -clock_pins] $macro_pins] {
     set iterm [$block findITerm [get_full_name $pin]]
     if {$iterm eq "NULL"} continue
     set driver [branch_driver $iterm $trunk]
     if {$driver eq ""} continue
     dict lappend branches [$driver getName] $pin
+    if {$port_window > 0 && [dict exists $inputs [[$iterm getInst] getName]]} {
+      dict set port_branches [$driver getName] 1
+    }
   }
-  puts "clock_balance: $clock, [dict size $branches] branches"
+  puts "clock_balance: $clock, [dict size $branches] branches, [dict size $port_branches] of them with input registers"
 
   # Add one delay cell ahead of each early branch, measure again, and repeat. The trunk nets are
   # opened for the new cells and held again afterwards.
@@ -75,7 +106,8 @@ proc balance_clock {clock trunk window} {
     dict for {name span} $spans {
       lassign $span first last
       set room [expr {$latest - $last}]
-      if {$latest - $first > $window && $room > 0.28} { lappend early [list $name $room] }
+      set allowed [expr {[dict exists $port_branches $name] ? $port_window : $window}]
+      if {$latest - $first > $allowed && $room > 0.28} { lappend early [list $name $room] }
     }
     set spread [expr {$latest - [tcl::mathfunc::min {*}[lmap span [dict values $spans] { lindex $span 0 }]]}]
     puts [format "clock_balance: %s round %d, latest sink %.3f ns, skew %.3f ns, %d branches to delay" \
@@ -130,7 +162,7 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
 puts "clock_balance: $resized SRAM clock drivers raised to 8x"
 estimate_parasitics -placement
 
-balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3
+balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3 0.55
 balance_clock apb_clk {^apb_clk_root$} 0.3
 detailed_placement
 estimate_parasitics -placement

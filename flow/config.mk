@@ -7,7 +7,9 @@ export PLATFORM = sky130hd
 # Inputs
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-CELL_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+# Updated kit, which the Makefile names on the flow's command line
+export CELL_LIB_DIR ?= $(PROJECT_DIR)/build/kit_update/lib
+export RCX_DIR ?= $(PROJECT_DIR)/build/kit_update/rcx
 KIT_COPY = $(WORK_HOME)/kit
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/debayer_engine.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/debayer_engine.sdc
@@ -53,14 +55,29 @@ export MACRO_EDGE_WEST = 14
 export MACRO_EDGE_EAST = 10
 export MACRO_EDGE_SOUTH = 30
 export MACRO_EDGE_NORTH = 30
+# Inner channels by their congestion per gcell at the 45% outline (record r15): the southern row
+# channel 55% of the pair's, the eastern column channel 56%. The northern row channel keeps room for
+# the reconstruction and the output registers, so the rows take 52%. The columns stay even: with
+# the eastern channel at 55%, the western channel was the most congested of the layout (record r27,
+# trial 1).
 export MACRO_COLUMN_SHARE = 0.5
-export MACRO_ROW_SHARE = 0.5
+export MACRO_ROW_SHARE = 0.52
 export CHANNEL_DENSITY = 40
 export PIN_FIELD_DEPTH = 8
-export UNIT_REGIONS = 0
 
-# Grid: the platform's straps, or straps only in the column channels (outline study)
-export PDN_STRAPS = stock
+# Port registers within this depth of the core's edge beside their pins, and each unit's region as
+# channel segments by column and row of the 7 by 7 grid of memories and channels: every segment that
+# held 5% of the unit's cells in release 1.1, but the register file's place under the east column
+export BOUNDARY_DEPTH = 40
+export UNIT_REGIONS = u_register_file:30,40,41
+
+# Spare cells: 1% of the final instances, which are about 1.33 times those at global placement
+export SPARE_GROWTH = 1.33
+
+# Grid from the IR budget: one met4 strap of each supply in each column and edge channel
+export PDN_STRAPS = edges
+export PDN_STRAP_WIDTH = 1.6
+export PDN_STRAP_GAP = 3.2
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -68,6 +85,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
 export SCAN_CHAINS = 4
 export LOCKUP_LATCH = sky130_fd_sc_hd__dlxtn_1
+
+# PORT_PATH_LIMIT, an output register to port limit at the slow corner in the flow's view (the
+# constraints give the reason), is not set: at 0.9 ns the flow's view missed it by 0.72 ns, and repair,
+# which goes by the worst end, left 16 internal paths 1.32 ns short (record r27, trial 5)
 
 # Clock tree, repaired only after the SDC is read again with the tree's latencies
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl

@@ -7,5 +7,28 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# Drop the regions, which have placed the units and the port registers. The legalizer keeps every
+# other cell out of a region, so the units, which share segments, could not be legalized, and a port
+# registers' box pushed the logic beside it into a crowd that the router could not clear.
+set dropped 0
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+  incr dropped
+}
+puts "global_place_post: $dropped regions dropped after global placement"
+
 # Stitch the scan chains by placement
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Output registers and port buffers on nets that repair leaves alone
+source [file join [file dirname [info script]] port_registers.tcl]
+
+# Build the scan enable and reset trees by plan, each script in a scope of its own
+apply {{script} { source $script }} [file join [file dirname [info script]] signal_trees.tcl]
+apply {{script} { source $script }} [file join [file dirname [info script]] spares.tcl]

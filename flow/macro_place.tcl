@@ -107,6 +107,13 @@ for {set row 0} {$row < 3} {incr row} {
   }
 }
 
+# Channels as placed, after the tops are put on the pin grid
+set placed_x [lsort -real -unique [concat {*}[lmap inst $placed { set box [$inst getBBox]; list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] }]]]
+set placed_y [lsort -real -unique [concat {*}[lmap inst $placed { set box [$inst getBBox]; list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] }]]]
+puts [format "macro_place: placed column channels %.2f and %.2f um, row channels %.2f (south) and %.2f (north) um" \
+  [expr {[lindex $placed_x 2] - [lindex $placed_x 1]}] [expr {[lindex $placed_x end-1] - [lindex $placed_x end-2]}] \
+  [expr {[lindex $placed_y 2] - [lindex $placed_y 1]}] [expr {[lindex $placed_y end-1] - [lindex $placed_y end-2]}]]
+
 set halo_x [lindex $::env(MACRO_PLACE_HALO) 0]
 set halo_y [lindex $::env(MACRO_PLACE_HALO) 1]
 
@@ -185,7 +192,3 @@ for {set row 0} {$row < 2} {incr row} {
 }
 puts "macro_place: $soft soft blockages over pin fields and channel mouths"
 
-# Planned places of the units, where UNIT_REGIONS asks for them
-if {$::env(UNIT_REGIONS)} {
-  source [file join [file dirname [info script]] unit_regions.tcl]
-}

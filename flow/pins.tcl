@@ -67,3 +67,6 @@ foreach bterm [$block getBTerms] {
     $bpin setPlacementStatus FIRM
   }
 }
+
+# Regions of the port registers and the units, which need the pins in place
+source [file join [file dirname [info script]] regions.tcl]

@@ -130,3 +130,7 @@ report_wns
 report_tns
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 3 -format end
+
+# Spare flops near a leaf of their domain's tree, and the register file's spares within reach
+source [file join [file dirname [file normalize [info script]]] spare_access.tcl]
+spare_check_places

@@ -17,7 +17,7 @@ $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 4 * $dbu}]
 $buffer setPlacementStatus PLACED
 set gates 0
 foreach inst [$block getInsts] {
-  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set enable [$inst findITerm SCE]
   $enable disconnect
   $enable connect $gate_net

@@ -10,3 +10,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# Keep every open spare output free of wires, so that a metal fix can reach it
+source [file join [file dirname [file normalize [info script]]] spare_access.tcl]
+spare_block_outputs

@@ -5,31 +5,19 @@ VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES = func shift
 PYTHON_EXE ?= python3
 
-# Frozen database, signed off with the kit as installed
-FROZEN_DB ?= $(ROOT)/build/flow/final
-FROZEN_LIB_DIR ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-FROZEN_RCX_DIR ?= $(PDK_ROOT)/sky130A/libs.tech/openlane
-FROZEN_PLATFORM ?= $(PLATFORM_DIR)
-FROZEN_SRAM_VIEWS ?= $(ROOT)/build/flow/kit
-FROZEN_EXTRA ?=
-FROZEN_VIEWS ?= $(ROOT)/build/views/frozen
-
-# ECO database, closed with the updated kit. Its views carry the kit's update script, so that the
+# Routed database, built with the updated kit. Its views carry the kit's update script, so that the
 # top can build the same kit copy.
-ECO_DB ?= $(ROOT)/build/eco/final
-ECO_LIB_DIR ?= $(ROOT)/build/kit_update/lib
-ECO_RCX_DIR ?= $(ROOT)/build/kit_update/rcx
-ECO_PLATFORM ?= $(ROOT)/build/kit_update/platform
-ECO_SRAM_VIEWS ?= $(ROOT)/build/flow/kit
-ECO_EXTRA ?= $(ROOT)/kit/update_kit.tcl
-ECO_VIEWS ?= $(ROOT)/build/views/eco
+RELEASE_DB ?= $(ROOT)/build/flow/final
+RELEASE_LIB_DIR ?= $(ROOT)/build/kit_update/lib
+RELEASE_RCX_DIR ?= $(ROOT)/build/kit_update/rcx
+RELEASE_PLATFORM ?= $(ROOT)/build/kit_update/platform
+RELEASE_SRAM_VIEWS ?= $(ROOT)/build/flow/kit
+RELEASE_EXTRA ?= $(ROOT)/kit/update_kit.tcl
+RELEASE_VIEWS ?= $(ROOT)/build/views/release
 
 .PHONY: views
 
-# Both folders, one after the other
-views:
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-frozen
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-eco
+views: views-release
 
 # Views of one database: $(1) target suffix, $(2) variable prefix
 define views_of
@@ -88,25 +76,4 @@ check-views-$(1):
 	exit $$$$status
 endef
 
-$(eval $(call views_of,frozen,FROZEN))
-$(eval $(call views_of,eco,ECO))
-
-# Clipped-pixel ECO database, on the updated kit as the kit-update ECO
-CLIP_DB ?= $(ROOT)/build/eco_clip/final
-CLIP_LIB_DIR ?= $(ECO_LIB_DIR)
-CLIP_RCX_DIR ?= $(ECO_RCX_DIR)
-CLIP_PLATFORM ?= $(ECO_PLATFORM)
-CLIP_SRAM_VIEWS ?= $(ECO_SRAM_VIEWS)
-CLIP_EXTRA ?= $(ECO_EXTRA)
-CLIP_VIEWS ?= $(ROOT)/build/views/clip
-$(eval $(call views_of,clip,CLIP))
-
-# Metal-only ECO database, on the updated kit
-METAL_DB ?= $(ROOT)/build/eco_metal/final
-METAL_LIB_DIR ?= $(ECO_LIB_DIR)
-METAL_RCX_DIR ?= $(ECO_RCX_DIR)
-METAL_PLATFORM ?= $(ECO_PLATFORM)
-METAL_SRAM_VIEWS ?= $(ECO_SRAM_VIEWS)
-METAL_EXTRA ?= $(ECO_EXTRA)
-METAL_VIEWS ?= $(ROOT)/build/views/metal
-$(eval $(call views_of,metal,METAL))
+$(eval $(call views_of,release,RELEASE))

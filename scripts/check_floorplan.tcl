@@ -232,6 +232,58 @@ foreach bterm [$block getBTerms] {
 check [expr {![llength $wrong]}] "pins: input west in the south channel, output east in the north channel, the rest mid-south ([llength $wrong] misplaced)"
 foreach item [lrange $wrong 0 4] { puts "check_floorplan: pin $item" }
 
+# Port registers beside their pins: each in_* port's first registers and each out_* port's register,
+# found through buffers and inverters, within BOUNDARY_LIMIT um of the pin (Manhattan, cell centre)
+proc registers_behind {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set found {}
+  set nets [list [$bterm getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+        continue
+      }
+      if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} [[$inst getMaster] getName]]} continue
+      foreach other [$inst getITerms] {
+        if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set boundary_limit [expr {[info exists ::env(BOUNDARY_LIMIT)] ? $::env(BOUNDARY_LIMIT) : 150.0}]
+set farthest 0.0
+set farthest_text "none"
+set far {}
+set missing {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match in_* $name] && ![string match out_* $name]} continue
+  set box [pin_box $block $name]
+  set registers [registers_behind $bterm]
+  if {$box eq "" || ![llength $registers]} { lappend missing $name; continue }
+  foreach inst $registers {
+    set cell [$inst getBBox]
+    set distance [expr {(abs([$cell xCenter] - [$box xCenter]) + abs([$cell yCenter] - [$box yCenter])) / $dbu}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_text [format "%s at %.1f um from %s" [$inst getName] $distance $name]
+    }
+    if {$distance > $boundary_limit} { lappend far [format "%s %.1f um from %s" [$inst getName] $distance $name] }
+  }
+}
+puts "check_floorplan: farthest port register $farthest_text"
+check [expr {![llength $missing]}] "every in_* and out_* port has a register behind it ([llength $missing] without: [lrange $missing 0 4])"
+check [expr {![llength $far]}] [format "port registers within %.0f um of their pins (%d farther)" $boundary_limit [llength $far]]
+foreach item [lrange $far 0 4] { puts "check_floorplan: port register $item" }
+
 # Routing layers
 set top_signal [dict get $settings MAX_ROUTING_LAYER]
 check [expr {[dict get $settings MIN_ROUTING_LAYER] eq "met1" && $top_signal eq "met4"}] "signal routing met1 to $top_signal in the settings"
@@ -275,7 +327,7 @@ proc clock_port {net} {
     set master [[$inst getMaster] getName]
     if {[string match *dlclkp* $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master] || [regexp {__(inv|clkinv|clkinvlp)_\d+$} $master]} {
+    } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master] || [regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       break
@@ -308,7 +360,7 @@ proc is_scan_enable {net} {
     if {$kind ne "inst"} { return 0 }
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(inv|clkinv)_\d+$} $master]} {
+    if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
       set inverted [expr {!$inverted}]
     } elseif {![regexp {__(buf|bufbuf|clkbuf)_\d+$} $master]} {
       return 0
@@ -365,7 +417,7 @@ proc chain_next {net} {
       } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
         set out [[$inst findITerm X] getNet]
         if {$out ne "NULL"} { lappend nets [list $out $inverted] }
-      } elseif {[regexp {__(inv|clkinv|clkinvlp)_\d+$} $master]} {
+      } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
         set out [[$inst findITerm Y] getNet]
         if {$out ne "NULL"} { lappend nets [list $out [expr {!$inverted}]] }
       }

@@ -5,11 +5,33 @@ patience = 3
 [vars]
 final = "build/flow/final"
 synth = "build/flow/synth/debayer_engine.v"
+kit = "build/kit_update"
 
 [files]
 synth = "$synth"
 def = "$final/debayer_engine.def"
 gds = "$final/debayer_engine.gds"
+
+# Updated kit: banned cells removed, routing capacitance 8% higher
+[platform]
+lef = ["$kit/lef/sky130_fd_sc_hd.tlef", "$kit/lef/sky130_fd_sc_hd_merged.lef"]
+gds = ["$kit/platform/gds/sky130_fd_sc_hd.gds"]
+netlist = ["$kit/platform/cdl/sky130hd.cdl"]
+
+[[corner]]
+name = "ss_100C_1v60"
+lib = "$kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "$kit/rcx/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = "$kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "$kit/rcx/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = "$kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "$kit/rcx/rules.openrcx.sky130A.min.calibre"
 
 # Modes
 [[mode]]

@@ -2,4 +2,4 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))arrangement.mk
 
-export UNIT_REGIONS = 0
+export UNIT_REGIONS = none

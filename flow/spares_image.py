@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell picture."""
+"""Spare groups by kind and clock domain."""
 import argparse
 import hashlib
 import re
@@ -7,10 +7,12 @@ import re
 import klayout.db as db
 import klayout.lay as lay
 
-parser = argparse.ArgumentParser(description="Draw the core, the SRAMs and the spare groups of a DEF.")
+parser = argparse.ArgumentParser(description="Draw the core, the SRAMs and the spare groups of a DEF, each group "
+                                             "framed in the colour of its kind and labelled with its clock domain.")
 parser.add_argument("def_file")
 parser.add_argument("png")
 parser.add_argument("caption")
+parser.add_argument("--groups", required=True, help="spare report of the placement stage, with each group's kind and domain")
 parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' sizes, repeated")
 parser.add_argument("--width", type=int, default=1600)
 arguments = parser.parse_args()
@@ -27,6 +29,16 @@ for path in arguments.lef:
             elif name and len(words) >= 4 and words[0] == "SIZE":
                 sizes[name] = (float(words[1]), float(words[3]))
                 name = None
+
+# Read each group's kind and domain
+kinds = {}
+with open(arguments.groups) as report:
+    header = report.readline().rstrip("\n").split("\t")
+    if header[:7] != ["instance", "master", "x", "y", "group", "kind", "domain"]:
+        raise SystemExit(f"spares_image: {arguments.groups} is not a spare report")
+    for line in report:
+        fields = line.rstrip("\n").split("\t")
+        kinds[fields[4].removeprefix("spare_")] = (fields[5], fields[6])
 
 # Read the outline, the rows and the placed components
 with open(arguments.def_file, "rb") as source:
@@ -88,6 +100,9 @@ for name, master, box in components:
         logic.append(box)
 if not groups:
     raise SystemExit(f"spares_image: no spare cells in {arguments.def_file}")
+unknown = sorted(set(groups) - set(kinds))
+if unknown:
+    raise SystemExit(f"spares_image: groups {' '.join(unknown)} are missing from {arguments.groups}")
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -95,7 +110,8 @@ top = layout.create_cell("spares")
 logic_layer = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
 spare_layer = layout.layer(3, 0)
-group_layer = layout.layer(4, 0)
+kind_layers = {"channel": layout.layer(4, 0), "read data": layout.layer(7, 0), "output": layout.layer(8, 0),
+               "input": layout.layer(9, 0)}
 outline_layer = layout.layer(5, 0)
 text_layer = layout.layer(6, 0)
 generator = db.TextGenerator.default_generator()
@@ -124,20 +140,34 @@ top.shapes(outline_layer).insert(frame(core, 2))
 
 # Draw each spare cell, and a frame round each group with its name
 margin = 12
+label_boxes = []
 for group, boxes in sorted(groups.items()):
     for box in boxes:
         top.shapes(spare_layer).insert(db.DBox(*box))
     extent = (min(b[0] for b in boxes) - margin, min(b[1] for b in boxes) - margin,
               max(b[2] for b in boxes) + margin, max(b[3] for b in boxes) + margin)
-    top.shapes(group_layer).insert(frame(extent, 4))
-    label(group, extent[0], extent[3] + 6, 26)
+    kind, domain = kinds[group]
+    if kind not in kind_layers:
+        raise SystemExit(f"spares_image: group {group} is of unknown kind {kind}")
+    top.shapes(kind_layers[kind]).insert(frame(extent, 4))
+    # Put a label below its frame where it would run into one already drawn above
+    text_box = (extent[0], extent[3] + 6, extent[0] + 13 * len(f"{group} {domain}"), extent[3] + 26)
+    if any(text_box[0] < other[2] and other[0] < text_box[2] and text_box[1] < other[3] and other[1] < text_box[3]
+           for other in label_boxes):
+        text_box = (text_box[0], extent[1] - 26, text_box[2], extent[1] - 6)
+    label_boxes.append(text_box)
+    label(f"{group} {domain}", text_box[0], text_box[1], 20)
 
 # Put the legend right of the die and the caption below it
-legend_x = die[2] + 60
+legend_x = die[2] + 160
 cells = sum(len(boxes) for boxes in groups.values())
-entries = [
-    (spare_layer, f"spare cells ({cells})"),
-    (group_layer, f"spare groups ({len(groups)}), framed"),
+def count(kind):
+    return sum(1 for group in groups if kinds[group][0] == kind)
+
+
+entries = [(spare_layer, f"spare cells ({cells})")]
+entries += [(layer, f"{kind} groups ({count(kind)})") for kind, layer in kind_layers.items()]
+entries += [
     (macro_layer, f"SRAMs ({len(macros)})"),
     (logic_layer, f"other cells ({len(logic)})"),
 ]
@@ -147,6 +177,7 @@ for layer, text in entries:
     label(text, legend_x + 64, y - 30, 34)
     y -= 70
 label("taps and fillers not drawn", legend_x, y - 30, 30)
+label("each group labelled with its clock port", legend_x, y - 80, 30)
 label(arguments.caption, die[0], die[1] - 70, 34)
 label(f"from {arguments.def_file.split('/')[-1]}, SHA-256 {digest[:16]}", die[0], die[1] - 120, 30)
 view_box = db.DBox(die[0] - 20, die[1] - 150, legend_x + 900, die[3] + 20)
@@ -158,8 +189,10 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
-for layer, colour in ((logic_layer, 0x3C4A5A), (macro_layer, 0x707070), (outline_layer, 0x909090),
-                      (group_layer, 0xFFD23F), (spare_layer, 0xFF3B30), (text_layer, 0xFFFFFF)):
+colours = [(logic_layer, 0x3C4A5A), (macro_layer, 0x707070), (outline_layer, 0x909090),
+           (kind_layers["channel"], 0xFFD23F), (kind_layers["read data"], 0x4CD964), (kind_layers["output"], 0x5AC8FA),
+           (kind_layers["input"], 0xFF9500), (spare_layer, 0xFF3B30), (text_layer, 0xFFFFFF)]
+for layer, colour in colours:
     properties = lay.LayerPropertiesNode()
     info = layout.get_info(layer)
     properties.source = f"{info.layer}/{info.datatype}@1"

@@ -1,2 +1,0 @@
-metal_read_data_28
-net32

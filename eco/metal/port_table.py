@@ -1,105 +1,0 @@
-#!/usr/bin/env python3
-# Clock-to-output of the output ports across releases
-
-import argparse
-import re
-import sys
-from pathlib import Path
-
-CORNERS = ["ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95"]
-
-
-class TableError(Exception):
-    pass
-
-
-def say(text):
-    print(f"port_table: {text}", flush=True)
-
-
-def clock_to_output(lib_path):
-    """Each out_* port's latest arc at the tables' first load and slew, in ns."""
-    if not lib_path.is_file():
-        raise TableError(f"no timing view {lib_path}")
-    text = lib_path.read_text()
-    ports = {}
-    for match in re.finditer(r'pin\("?(out_\w+(?:\[\d+\])?)"?\)\s*\{(.*?)\n    \}', text, re.S):
-        name, body = match.groups()
-        if "direction : output" not in body:
-            raise TableError(f"{lib_path.name}: {name} is not an output")
-        values = []
-        for table in re.finditer(r'cell_(?:rise|fall)\(\w+\)\s*\{\s*values\("([^"]*)"', body):
-            values.append(float(table.group(1).split(",")[0]))
-        if not values:
-            raise TableError(f"{lib_path.name}: {name} has no clock-to-output arc")
-        ports[name] = max(values)
-    if not ports:
-        raise TableError(f"{lib_path.name}: no out_* port found")
-    return ports
-
-
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", type=Path, required=True, help="views of release 1.0's kit-update database")
-    parser.add_argument("--previous", type=Path, required=True, help="views of release 1.1")
-    parser.add_argument("--new", type=Path, required=True, help="views of the new database")
-    parser.add_argument("--design", default="debayer_engine")
-    parser.add_argument("--ss-margin", type=float, default=0.100, help="allowed rise over the base at ss, ns")
-    parser.add_argument("--table", type=Path, help="write the table here as reStructuredText")
-    arguments = parser.parse_args()
-
-    # Read every corner of the three releases
-    figures = {}
-    for corner in CORNERS:
-        for label, folder in (("base", arguments.base), ("previous", arguments.previous), ("new", arguments.new)):
-            figures[(label, corner)] = clock_to_output(folder / f"{arguments.design}_{corner}.lib")
-    ports = sorted(figures[("new", CORNERS[0])], key=lambda name: (re.sub(r"\[\d+\]", "", name),
-                                                                   int(re.search(r"\d+", name + "0").group())))
-    for key, table in figures.items():
-        if sorted(table) != sorted(ports):
-            raise TableError(f"the {key[0]} views at {key[1]} have other out_* ports")
-
-    # Hold the new views to the base at ss and to the previous release at tt and ff
-    misses = []
-    rows = []
-    for port in ports:
-        row = [port]
-        for corner in CORNERS:
-            base = figures[("base", corner)][port]
-            previous = figures[("previous", corner)][port]
-            new = figures[("new", corner)][port]
-            row += [f"{base:.3f}", f"{previous:.3f}", f"{new:.3f}"]
-            if corner.startswith("ss") and new > base + arguments.ss_margin + 1e-9:
-                misses.append(f"{port} at {corner}: {new:.3f} ns, {1000 * (new - base):.0f} ps over the base")
-            if not corner.startswith("ss") and new > previous + 1e-9:
-                misses.append(f"{port} at {corner}: {new:.3f} ns, {1000 * (new - previous):.0f} ps over release 1.1")
-        rows.append(row)
-
-    # Write the table
-    header = ["port"] + [f"{corner.split('_')[0]} {label}" for corner in CORNERS for label in ("1.0", "1.1", "1.2")]
-    widths = [max(len(cell) for cell in column) for column in zip(header, *rows)]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)), rule]
-    lines += [" ".join(cell.ljust(width) for cell, width in zip(row, widths)) for row in rows]
-    lines.append(rule)
-    if arguments.table:
-        arguments.table.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
-
-    worst = max(figures[("new", CORNERS[0])][port] - figures[("base", CORNERS[0])][port] for port in ports)
-    say(f"{len(ports)} ports, largest rise over the base at ss {1000 * worst:.0f} ps")
-    for miss in misses:
-        say(f"MISS {miss}")
-    if misses:
-        say(f"FAIL: {len(misses)} port figures over their bound")
-        return 1
-    say("PASS: every out_* port within its bound")
-    return 0
-
-
-if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except TableError as error:
-        say(f"FAIL: {error}")
-        sys.exit(1)

@@ -1,0 +1,192 @@
+# Placement regions
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Columns and rows of memories, merged from their boxes
+proc merge_spans {spans} {
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  return $merged
+}
+set x_spans {}
+set y_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend x_spans [list [$box xMin] [$box xMax]]
+  lappend y_spans [list [$box yMin] [$box yMax]]
+}
+set columns [merge_spans $x_spans]
+set rows [merge_spans $y_spans]
+if {[llength $columns] != 3 || [llength $rows] != 3} {
+  error "regions: [llength $columns] columns and [llength $rows] rows of memories found, three of each expected"
+}
+
+# Segment edges: the core's edges and the memories' columns and rows, 7 by 7 segments
+# The flow sources hooks inside a procedure, so the edges that the procedures read are global
+set ::region_x_edges [list [$core xMin] {*}[concat {*}$columns] [$core xMax]]
+set ::region_y_edges [list [$core yMin] {*}[concat {*}$rows] [$core yMax]]
+proc segment_box {segment} {
+  set x_edges $::region_x_edges
+  set y_edges $::region_y_edges
+  lassign [split $segment ""] column row
+  if {![string is integer -strict $column] || ![string is integer -strict $row] || $column > 6 || $row > 6} {
+    error "regions: $segment names no segment"
+  }
+  return [list [lindex $x_edges $column] [lindex $y_edges $row] \
+    [lindex $x_edges [expr {$column + 1}]] [lindex $y_edges [expr {$row + 1}]]]
+}
+
+# Room for cells in a box: its area less the memories with their halos, and in the column channels
+# only the share that their density limit leaves to global placement
+set ::region_halos {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo_x [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+  set halo_y [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
+  lappend ::region_halos [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+    [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}
+set ::region_channels [list [list [lindex $columns 0 1] [lindex $columns 1 0]] [list [lindex $columns 1 1] [lindex $columns 2 0]]]
+proc box_room {box} {
+  lassign $box xl yl xh yh
+  set room [expr {double($xh - $xl) * ($yh - $yl)}]
+  foreach halo $::region_halos {
+    lassign $halo hxl hyl hxh hyh
+    set dx [expr {min($xh, $hxh) - max($xl, $hxl)}]
+    set dy [expr {min($yh, $hyh) - max($yl, $hyl)}]
+    if {$dx > 0 && $dy > 0} { set room [expr {$room - double($dx) * $dy}] }
+  }
+  foreach channel $::region_channels {
+    lassign $channel low high
+    if {$xl >= $low && $xh <= $high} { set room [expr {$room * $::env(CHANNEL_DENSITY) / 100.0}] }
+  }
+  return $room
+}
+
+# Create one region with its boxes and group, and stop if its own cells overfill it at the
+# placement density
+proc make_region {name boxes members} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set room 0.0
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+    set room [expr {$room + [box_room $box] / $dbu / $dbu}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  }
+  set density [expr {$area / $room}]
+  puts [format "regions: %-18s %5d cells, %8.0f um2 in %d boxes of %8.0f um2 free, %4.1f%%" $name [llength $members] \
+    $area [llength $boxes] $room [expr {100.0 * $density}]]
+  if {$density > $::env(PLACE_DENSITY)} {
+    error [format "regions: %s fills %.1f%% of its room, over the placement density of %s" $name [expr {100.0 * $density}] \
+      $::env(PLACE_DENSITY)]
+  }
+}
+
+# Registers behind a port, through buffers and inverters
+proc is_repeater {inst} {
+  return [regexp {__(buf|clkbuf|inv|clkinv)_\d+$} [[$inst getMaster] getName]]
+}
+proc port_registers {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$bterm getIoType] eq "INPUT" && ![$iterm isInputSignal]} continue
+      if {[$bterm getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+      if {[[$inst getMaster] isSequential]} {
+        lappend found $inst
+      } elseif {[is_repeater $inst]} {
+        foreach other [$inst getITerms] {
+          if {[$bterm getIoType] eq "INPUT" && [$other isOutputSignal]} { lappend nets [$other getNet] }
+          if {[$bterm getIoType] eq "OUTPUT" && [$other isInputSignal]} { lappend nets [$other getNet] }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Boundary registers, unless BOUNDARY_DEPTH is 0: a box BOUNDARY_DEPTH um deep from the core's edge,
+# over the stretch of the edge that holds the ports' pins and 10 um beyond it, inside the row channel
+set depth [expr {round($::env(BOUNDARY_DEPTH) * $dbu)}]
+set beyond [expr {round(10.0 * $dbu)}]
+set boundary {}
+set sides {in_registers in_* west out_registers out_* east}
+if {$depth == 0} { set sides {} }
+foreach {name pattern side} $sides {
+  set members {}
+  set low {}
+  set high {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    set registers [port_registers $bterm]
+    if {![llength $registers]} { error "regions: no register behind port [$bterm getName]" }
+    lappend members {*}$registers
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      lappend low [$box yMin]
+      lappend high [$box yMax]
+    }
+  }
+  set members [lsort -unique $members]
+  set yl [expr {[tcl::mathfunc::min {*}$low] - $beyond}]
+  set yh [expr {[tcl::mathfunc::max {*}$high] + $beyond}]
+  foreach row $rows {
+    lassign $row row_low row_high
+    if {$yl < $row_high && $yh > $row_low} {
+      if {($yl + $yh) / 2 > ($row_low + $row_high) / 2} { set yl $row_high } else { set yh $row_low }
+    }
+  }
+  if {$side eq "west"} {
+    set box [list [$core xMin] $yl [expr {[$core xMin] + $depth}] $yh]
+  } else {
+    set box [list [expr {[$core xMax] - $depth}] $yl [$core xMax] $yh]
+  }
+  make_region $name [list $box] $members
+  foreach inst $members { dict set boundary [$inst getName] 1 }
+}
+
+# Unit regions from UNIT_REGIONS: UNIT:SEGMENT,SEGMENT,... entries separated by semicolons, or none
+if {[string trim $::env(UNIT_REGIONS)] ne "none"} {
+  set units {u_line_window u_demosaic u_moire_detector u_color_convert u_luma_pyramid u_channel_delay
+             u_reconstruction u_register_file u_frame_control top}
+  source [file join [file dirname [info script]] unit_assign.tcl]
+  foreach entry [split $::env(UNIT_REGIONS) ";"] {
+    set entry [string trim $entry]
+    if {$entry eq ""} continue
+    lassign [split $entry :] name segments
+    if {$name ni $units} { error "regions: $name is no unit" }
+    set boxes [lmap segment [split $segments ,] { segment_box [string trim $segment] }]
+    set members {}
+    dict for {cell owner} $unit {
+      if {$owner ne $name || [dict exists $boundary $cell]} continue
+      if {[dict get $kind $cell] ni {logic register}} continue
+      lappend members [$block findInst $cell]
+    }
+    if {![llength $members]} { error "regions: no cells found for $name" }
+    make_region $name $boxes $members
+  }
+}
