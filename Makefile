@@ -252,7 +252,7 @@ model-check:
 	python3 model/test_model.py
 
 # Sign-off's checks that need only the sources
-bench-check:
+bench-check: $(KIT_STAMPS)/kit_update.done
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci
 
 check-scan: $(STAMPS)/export.done

@@ -46,9 +46,17 @@ puts $setup_report
 set unconstrained 0
 regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_report -> unconstrained
 check [expr {$unconstrained == 0}] "$mode: no unconstrained endpoint ($unconstrained)"
+# Spare flops and clock gates have their clock pins tied low and stand apart; every other unclocked
+# pin fails, and so does a listing whose length differs from the count
 set unclocked 0
-regexp {There (?:are|is) (\d+) unclocked register/latch pins?} $setup_report -> unclocked
-check [expr {$unclocked == 0}] "$mode: no unclocked register ($unclocked)"
+set listed {}
+if {[regexp {There (?:are|is) (\d+) unclocked register/latch pins?\.?\n((?:  \S+\n?)*)} $setup_report -> unclocked pins]} {
+  set listed [regexp -all -inline {\S+} $pins]
+}
+set spares [lsearch -all -inline -glob $listed spare_g*]
+set others [lsearch -all -inline -not -glob $listed spare_g*]
+check [expr {[llength $listed] == $unclocked && ![llength $others]}] \
+  "$mode: no unclocked register but the spares' ([llength $others] others, [llength $spares] spare pins of $unclocked)"
 foreach {pattern text} {
   {input port[s]? missing set_input_delay} "input without a delay"
   {output port[s]? missing set_output_delay} "output without a delay"
