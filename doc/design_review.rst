@@ -12,7 +12,10 @@ ECO stages were read the same way against the specification, which added
 cases C1 and C2. Before the first route of the metal-only ECO for the
 cut-short flag, its specification change, RTL patch, spare map, the flag's
 resets and crossing, and the ECO stages were read the same way, which added
-cases M1 to M9. Each row gives the
+cases M1 to M9. Before the first placement of revision 2.0, its
+specification changes, RTL diff, floorplan plan and spare plan 2 were read
+the same way against the specification, which added cases V1 to V5. Each
+row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -314,3 +317,65 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - ``dont_touch`` is set again on every spare and tie net, the rewiring
        reads the checked DEF, and the specification was corrected.
      - the rewiring stage (record r26)
+   * - V1
+     - The reconstruction's region (segments 45, 54 and 56) had 72,291 um2
+       of room for 45,202 um2 of cells, 62.5% against the placement density
+       of 0.60, before the output registers, spares or repair, because the
+       northern row channel came out at 73.36 um after the memories' tops
+       were put on the pin grid, and segment 33, which held 10% of the unit
+       in release 1.1, was left out.
+     - serious
+     - Segments 33 and 46 join the region, the rows take 52% for the south
+       (87.16 and 80.26 um as placed), and the region step stops when a
+       region's own cells fill more than the placement density of its room,
+       halos and the column channels' density limit counted. The largest is
+       now the register file's at 44%.
+     - the floorplan step's region report; global placement of revision 2.0
+   * - V2
+     - The channel split compared the total congestion of channels of
+       unequal size at the 45% outline, took release 1.0's row channels as
+       85 um each where they were 80.26 and 87.16 um, and narrowed the
+       eastern column channel, which had the most congestion per gcell
+       (5.47 tracks against 4.30).
+     - serious
+     - The split follows congestion per gcell: the rows 52% to the south.
+       The columns were first split 55% to the east (65.78 and 80.50 um as
+       placed); with every unit region that layout did not route and the
+       western column channel was the most congested, so the columns stay
+       even (73.14 um each). The specification quotes the widths as placed,
+       which the macro step prints.
+     - global route of revision 2.0's trials 1 and 5 (run record r27); the
+       even columns are not measured apart from the unit regions' removal
+   * - V3
+     - The 1.0 ns port paths cannot be met as planned. A ``sdfxtp_1`` takes
+       0.88 to 1.30 ns from clock to a 20 fF port at ss with 0 to 150 um of
+       wire. In release 1.0, hold repair put delay cells on 23 of the 40
+       output paths and resized 12 of the 16 input buffers into
+       ``clkdlybuf4s50_1``, which alone takes 0.87 to 1.09 ns, and nothing in
+       the flow asked for 1.0 ns.
+     - serious
+     - The flow's own view gives each output a path delay of 1.0 ns from its
+       register's clock pin (the constraints give the reason), so repair
+       sizes the registers. The port registers' regions are 40 um deep. The
+       routed layout's port paths are measured by ``make port-paths``, which
+       fails on any path over 1.0 ns.
+     - ``make port-paths`` on the routed database (it fails on release 1.1,
+       whose outputs take 1.28 to 2.26 ns); hold at ff by sign-off
+   * - V4
+     - The unit regions left out segments that held 5% or more of a unit in
+       release 1.1, against the specification's own rule: the
+       reconstruction's 33, the frame control's 02 and 50, the channel
+       delay's 36 and the demosaic's 12 and 16.
+     - minor
+     - Added, except the register file's place under the east column, which
+       its own region replaces.
+     - the floorplan step's region report
+   * - V5
+     - The spare budget was 1% of the instances at global placement, before
+       the clock tree and repair add about a third, which ends near 0.76%
+       of the final instances with about 11 channel groups.
+     - minor
+     - The budget is 1% of 1.33 times the instances at global placement, the
+       growth that releases 1.0 and 1.1 measured.
+     - the spare report of the release run, against the final instances
+

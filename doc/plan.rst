@@ -538,21 +538,27 @@ Channels
 
 The edge channels keep their widths (west 14 um, east 10 um, south and north
 30 um). The rest of the height and width goes to the inner channels by their
-demand. At the 45% outline the southern row channel carried 7,844 tracks of
-congestion against 3,751 in the northern one, and the western column channel
-5,192 against 3,945 in the eastern one (record r15). Revision 2.0 gives the
-southern row channel and the western column channel 55% of their pair's
-room, half-way to those ratios, so that the narrower channel of each pair
-stays above 65 um:
+congestion per gcell at the 45% outline (record r15): 3.64 tracks in the
+southern row channel against 2.92 in the northern one, and 5.47 in the
+eastern column channel against 4.30 in the western one. The memories' tops
+then move to the pin grid, so the channels as placed, which the macro step
+prints, differ from the shares:
 
-=================================== ============= ==============
-channel                             release 1.0   revision 2.0
-=================================== ============= ==============
-southern row channel                85.0 um       93.5 um
-northern row channel                85.0 um       76.5 um
-western column channel              73.1 um       80.4 um
-eastern column channel              73.1 um       65.8 um
-=================================== ============= ==============
+=================================== ============= ============= ==============
+channel                             share         release 1.0   revision 2.0
+=================================== ============= ============= ==============
+southern row channel                52%           80.26 um      87.16 um
+northern row channel                48%           87.16 um      80.26 um
+western column channel              50%           73.14 um      73.14 um
+eastern column channel              50%           73.14 um      73.14 um
+=================================== ============= ============= ==============
+
+The rows take 52% rather than the 55% of the congestion ratio, so that the
+northern row channel keeps room for the reconstruction and the output
+registers. The columns were first split 45% to 55%, by the same ratio; with
+the unit regions below, that layout did not route, and the western column
+channel was the most congested of it (run record r27, trial 1), so the
+columns stay even.
 
 Pins and boundary registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -567,22 +573,31 @@ registers behind the ports stood where the placer left them, the
 output's clock-to-output rested on a long wire.
 
 Revision 2.0 places each ``in_*`` port's first register and each ``out_*``
-port's register in a region of its own beside its pins: a box 60 um deep
+port's register in a region of its own beside its pins: a box 40 um deep
 from the core's edge, spanning the pins' stretch of the edge and 10 um
 beyond it, inside the row channel. The placer keeps the registers inside it,
-and other cells may stand there too. The registers are found by query, as
-the flops whose data input or output is the port's net. The project's
+and the legalizer keeps other cells out. The registers are found by query,
+as the flops whose data input or output is the port's net. The project's
 floorplan check fails when any of them lies more than 150 um from its pin,
 and reports the farthest.
 
-The budget of 1.0 ns at the slow corner from an output register's clock pin
-to its port, or from an input port to its register, leaves room for a
-clock-to-output of about 0.5 ns, a drive to the 20 fF port load, and 150 um
-of wire at 0.2 fF/um. The inputs keep the port buffers that the flow inserts,
-and hold at the inputs is repaired as usual. Each output register drives its
-port and, in scan shift, the next flop of its chain; the clipped-pixel count
+The specification allows 1.0 ns at the slow corner from an output
+register's clock pin to its port, and from an input port to its register.
+A ``sdfxtp_1`` alone takes 0.88 to 1.30 ns from its clock to a 20 fF port
+over 0 to 150 um of wire, and a ``sdfxtp_4`` 0.89 to 0.99 ns. Every port
+keeps the buffer that the flow puts beside it, which sign-off asks for, so
+an output register drives only its port's buffer and, in scan shift, the
+next flop of its chain. The two nets from each output register to its port
+are left alone by repair, which would otherwise buffer them away from the
+pin or pad them for hold, but repair may size the register and the buffer.
+In the flow's own view each output has a path delay of 1.0 ns from its
+register's clock pin, so that repair sizes them for it (the constraints give
+the reason; sign-off times the outputs against the merger's budget as
+before). Hold at the inputs is repaired as usual. The clipped-pixel count
 takes its pixels from the values ahead of the output registers (section
-Clipped-pixel count).
+Clipped-pixel count). ``make port-paths`` measures
+every port path on the routed layout and fails on any over 1.0 ns.
+
 
 Register file
 ~~~~~~~~~~~~~
@@ -598,6 +613,14 @@ it, and so is a spare group (section Spare cells).
 Unit regions
 ~~~~~~~~~~~~
 
+Revision 2.0's layouts keep only the register file's region (above). The
+regions of every unit that this section plans did not route: global routing
+left 11,073 gcell edges short of free tracks, with the pocket beside the
+detail memory and the western column channel hottest, and the detailed
+placer could not legalize the overlapping regions (run record r27, trial 1).
+The plan stays below as tried; a second attempt, without shared segments,
+is open.
+
 Each unit has a placement region, chosen by the data flow between the
 memories, which keeps the unit's cells in the channels beside the memories
 that it reads and writes and the units that it feeds. A region is a union of
@@ -608,29 +631,38 @@ channel), so that, for example, segment 12 is the southern row channel under
 the west column of memories, and segment 33 holds the pockets beside the
 256x32 memory. Segments with odd column and row are memories.
 
-======================= =========================== =====================================================
-unit                    segments                    data flow
-======================= =========================== =====================================================
-``u_line_window``       12, 21, 23, 32, 33          pixels from the west pins into the Bayer memories,
-                                                    window to the demosaic
-``u_demosaic``          14, 23, 32, 33, 34, 43      window in, RGB to the colour conversion and moire
-                                                    detector round the centre
-``u_moire_detector``    10, 20, 21, 30, 33          window and gradients in, mask to the delay
-``u_color_convert``     32, 41, 43, 52              RGB in, YCbCr to the pyramid and delay memories
-``u_luma_pyramid``      14, 16, 33, 34, 36          luma, pyramid and detail memories
-``u_channel_delay``     41, 43, 45, 52, 54, 56      the four delay memories of the east column and the
-                                                    middle of the south row
-``u_reconstruction``    45, 54, 56                  delay and pyramid outputs in, pixels to the east pins
-``u_frame_control``     12, 32, 33                  input registers, line and frame counts
-``u_register_file``     30, 40, 41                  APB pins, configuration out, status in
-======================= =========================== =====================================================
+======================= =============================== =================================================
+unit                    segments                        data flow
+======================= =============================== =================================================
+``u_line_window``       12, 21, 23, 32, 33              pixels from the west pins into the Bayer
+                                                        memories, window to the demosaic
+``u_demosaic``          12, 14, 16, 23, 32, 33, 34, 43  window in, RGB to the colour conversion and
+                                                        moire detector round the centre
+``u_moire_detector``    10, 20, 21, 30, 33              window and gradients in, mask to the delay
+``u_color_convert``     32, 41, 43, 52                  RGB in, YCbCr to the pyramid and delay memories
+``u_luma_pyramid``      14, 16, 33, 34, 36              luma, pyramid and detail memories
+``u_channel_delay``     36, 41, 43, 45, 52, 54, 56      the four delay memories of the east column and
+                                                        the middle of the south row
+``u_reconstruction``    33, 45, 46, 54, 56              delay and pyramid outputs in, pixels to the
+                                                        east pins
+``u_frame_control``     02, 12, 32, 33, 50              input registers, line and frame counts, status
+``u_register_file``     30, 40, 41                      APB pins, configuration out, status in
+======================= =============================== =================================================
 
 The segments of each unit are those that held at least 5% of its cell area
 in release 1.1's layout (the unit picture of record r25), joined along the
-data flow. The placer keeps a unit's cells inside its region, and other
-cells may stand there too, because a guide region that was sized to one
-unit and kept the others out lengthened the routes by a third (record r17).
-Clock, tree and repair buffers belong to no unit.
+data flow, except the register file's place under the east column, which
+its own region replaces. The floorplan step stops when a region's own cells
+would fill more than the placement density of its room, with the memories'
+halos and the column channels' density limit taken off. Global placement
+keeps a unit's cells inside its region, and other cells may stand there
+too, because a guide region that was sized to one unit and kept the others
+out lengthened the routes by a third (record r17). The unit regions are
+dropped after global placement, because the legalizer keeps every other cell
+out of a region and the units share segments, so legalization moves cells
+only a short way from where the regions put them. Clock, tree and repair
+buffers belong to no unit.
+
 
 Outline
 ~~~~~~~
@@ -693,14 +725,20 @@ builds each tree by plan after global placement, before that repair runs
 #. The trees' nets and buffers are dont_touch, so later repair leaves them
    alone, and the router keeps the reset trees on met3 and met4.
 
+Only enable and reset pins hang on a tree. A register that reads a reset as
+data, such as ``pix_clear_n``, stays on the root net, because its path runs
+from the reset port through the synchronizer's clear and is timed in mode
+``func``.
+
 ``test_mode`` has two sinks and is left to the flow. The clock gates' test
 enables keep their own buffer at the ``scan_en`` pin, because the gates sit
 near the clock root and leave the least time. The planned scan enable tree
 reaches its farthest flop about 12.3 ns after the clock at the slow corner,
 one level deeper than the repaired tree. That is within the 40 ns of mode
 ``shift``, and mode ``func`` holds ``scan_en`` at 0, so the flow gives the
-test inputs two pixel periods in its own view (the constraints give the
-reason) and sign-off times them in its modes as before. The release run's
+test inputs, and ``pix_rst_n`` through the synchronizers' test bypass, two
+pixel periods in its own view (the constraints give the reason), and
+sign-off times them in its modes as before. The release run's
 record gives each tree's buffers.
 
 Routing at the 45% outline
@@ -1006,8 +1044,10 @@ added after the scan chains are stitched, so none is on a chain. Instances
 are named ``spare_gNN_CELL`` and the tie nets ``spare_gNN_lo``. Every spare
 but the flops is dont_touch, so repair neither uses nor removes them; the
 flops are left free because the tree builder stops on a dont_touch flop. The
-spares add up to 1% of the placed instances, fill, tap and decap cells
-aside.
+spares add up to 1% of the final instances, fill, tap and decap cells aside.
+They are placed after global placement, when the clock tree, repair and
+antenna cells are still to come, which added about a third in releases 1.0
+and 1.1, so the budget is 1% of 1.33 times the instances then.
 
 Before global routing, each open spare output gets routing blockages on met1
 and met2 over its pin shapes, inside the cell and clear of its rails, so that
@@ -1196,3 +1236,11 @@ commit ``c257d68``, where those gates take the free-running clock, and
 synthesis gives 18,645 cells. The outline is frozen at a die of 2239.74 by
 1501.44 um and a core of 2219.50 by 1479.68 um (3.284 mm2). A later change to
 the RTL needs a reason from a report, a review or a failing test.
+
+Revision 2.0's RTL is frozen at commit ``366fced``. It holds the only
+changes that revision 2.0 makes to the RTL, each with its reason in its
+commit: release 1.1's clipped-pixel count and the cut-short flag folded in,
+the count taken from the values ahead of the output registers, and the
+STATUS fields cleared on one clock edge at a pixel reset (review case C2).
+Synthesis with the updated kit gives 19,221 cells, and the bench measures
+544 clocks a line and a latency of 3311 clocks.

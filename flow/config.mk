@@ -86,9 +86,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
 export SCAN_CHAINS = 4
 export LOCKUP_LATCH = sky130_fd_sc_hd__dlxtn_1
 
-# PORT_PATH_LIMIT, an output register to port limit at the slow corner in the flow's view (the
-# constraints give the reason), is not set: at 0.9 ns the flow's view missed it by 0.72 ns, and repair,
-# which goes by the worst end, left 16 internal paths 1.32 ns short (record r27, trial 5)
+# Output register to port at the slow corner, in the flow's view (the constraints give the reason):
+# 0.1 ns under the specification's 1.0 ns, which the routed paths came within 14 ps of (record r27,
+# trial 4). Without it the routed paths take 1.68 ns (trial 6). The flow's view at global route reads
+# the limit as missed by 0.72 ns, and repair, which goes by the worst end, then left 16 internal paths
+# 1.32 ns short (trial 5). Asking repair to close every end within its reach left the same layout
+# (trial 7), so the miss stays open
+export PORT_PATH_LIMIT = 0.9
 
 # Clock tree, repaired only after the SDC is read again with the tree's latencies
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl

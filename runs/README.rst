@@ -280,6 +280,16 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 0 (router)
      - 320,437
      - 40.7% with spares
+   * - r27
+     - revision 2.0 trial 5, routed, sign-off fails
+     - 2220 x 1480
+     - -1.32
+     - -14.33
+     - +0.129
+     - 3,408 / 331 (after repair)
+     - 16 (router, at spare blockages); sign-off DRC pass
+     - 324,030
+     - not measured
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -301,3 +311,7 @@ Runs r15 to r23 are the fourth attempt at the 45% outline, each built by
 routing of the tree's database; no detailed route was started. Their
 overflow counts tracks over 115% and gcell edges short of free tracks of that
 global route, and for r16 also of the flow's own global-route step.
+
+Run r27 is revision 2.0's first layouts from its RTL with the updated kit;
+its row gives trial 5, from sign-off's slack, DRC and area groups, in a run
+that was not a release run.

@@ -1,0 +1,89 @@
+Revision 2.0: first layouts, not closed
+=======================================
+
+Revision 2.0 is built from its RTL (the RTL freeze, commit ``366fced``) with
+the updated kit from synthesis on, by ``make gds NUM_CORES=8`` and the checks
+named below, on the trial settings of the commits that precede the one that
+adds this record. Trials 1 to 4 were made on an earlier build folder that is
+lost, and their figures come from that session's logs as noted then; trials
+5 to 7 were rebuilt from an empty ``build/`` on commit ``98629e6`` and its
+working tree. No release sign-off was run, and v2.0 is not tagged.
+
+Trials
+------
+
+=========== ================================================ =================================================
+trial       settings                                         result
+=========== ================================================ =================================================
+1           every unit in the region of the specification's  global route stops (GRT-0116): 11,073 gcell edges
+            table, western column channel 45%                short of free tracks, up to 390% near
+                                                             (883, 925) um; the pocket beside the detail memory
+                                                             and the western column channel hottest; the
+                                                             detailed placer also fails on overlapping
+                                                             regions (DPL-0036, 60,085 sites short)
+2           register file region only, boundary boxes kept   routes; 33 router violations beside the input
+            through detailed placement                       box and at (1246, 28) um
+3           all regions dropped after global placement,      router 0 violations; every port path at most
+            ports not buffered                               0.884 ns; sign-off fails: 84 ports without a
+                                                             buffer, 18 ``ct.1_b`` DRC errors (router mcons
+                                                             on ``sdfstp`` SET_B pins), 1 slew pin, a cell and
+                                                             net name collision in the trees
+4           ports buffered again, PORT_PATH_LIMIT 1.0         outputs 0.986 to 0.992 ns; inputs 1.05 to 1.21 ns
+                                                             (hold repair on the input buffers, and a 0.83 ns
+                                                             balance delay on the input registers' branch)
+5           input registers' branch with a port window of    below
+            0.55 ns, PORT_PATH_LIMIT 0.9
+6           as 5, PORT_PATH_LIMIT not set                    routed setup slack +0.61 ns (flow's view); every
+                                                             output port path 1.68 ns, over 1.0 ns; 8 router
+                                                             violations against spare blockages
+7           as 5, repair asked to close every end within     the same layout as trial 5
+            reach
+=========== ================================================ =================================================
+
+Trial 5
+-------
+
+- Port paths at ss (``make port-paths``): outputs 0.909 to 0.993 ns
+  (``out_valid`` the latest), inputs 0.703 to 0.704 ns, all within 1.0 ns.
+- Clock report: ss insertion 3.017 ns, skew 0.464 ns; tt 1.631 and 0.252 ns;
+  ff 1.075 and 0.172 ns. Within 3.5 and 0.6 ns.
+- Spare access probe (``make access-probe``): 0 outputs in 0 of 21 groups
+  without an access point.
+- Router: 16 violations left, all between wires and the blockages over spare
+  outputs (nets ``spare_g01_lo``, ``spare_g02_lo``, ``spare_g15_lo`` and one
+  demosaic net), which are taken off after the route.
+- Flow's own checks: ``make ci-flow`` passes once the spares' tied clock pins
+  are set apart (29 pins).
+- Sign-off (``signoff run signoff/debayer_engine.toml -j 8``, not a release
+  run): SIGNOFF FAIL, 25 groups passed, among them drc, lvs, routing, grid,
+  parasitics, corners, macros, placement and coverage; failed:
+
+.. code-block:: text
+
+   FAIL  antenna      net2169 on met3 at u_luma_pyramid.u_luma_ram.u_macro/addr0[2] (ratio 403.33, at most 400.00)
+   FAIL  electrical   slew/func/ss_100C_1v60: 111 pins over; worst u_channel_delay.u_delay_ram0.u_macro/din0[29] 4.802 ns
+                      capacitance/func/ss_100C_1v60: 29 pins over; worst input130/X 485.4 fF (at most 198.7)
+   FAIL  slack        setup/func/ss_100C_1v60: -1.32 ns, u_demosaic.g_quads.quad[1][m2][0] to
+                      u_demosaic.g_quads.g_direction[4].distance[31]; 16 of 12549 endpoints miss
+   OPEN  goals        die_area_um2: 3.3628e+06 (at most 3.254e+06)
+   FAIL  record       figures of release 1.0's record (cell area, slack, power, wire length) differ
+
+Cause, as read: the flow's view at global route times the outputs' 0.9 ns
+limit 0.72 ns late (``out_red[10]``, slack -0.717), while the routed
+measurement meets it. Repair works on the worst end, and with that end out of
+reach it stopped before the demosaic paths and the SRAM input nets. Without
+the limit (trial 6) the internal paths close and the port paths do not.
+Hold was +0.129 ns.
+
+Open
+----
+
+- Port paths and internal setup are not met together. The next step is to
+  find why the flow's view times the output limit 0.7 ns later than the
+  routed measurement, or to give the port nets their sizes before repair.
+- The slew and load misses at the SRAM inputs, the antenna ratio at
+  ``addr0[2]``, and the router violations against the spare blockages (a
+  smaller blockage over each output's access point).
+- Unit regions: only the register file keeps one; the data-flow regions of
+  the specification did not route (trial 1).
+- Release sign-off, views, the port table with 2.0 and the tag.
