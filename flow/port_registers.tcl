@@ -5,6 +5,9 @@
 # repair may still size the register and the buffer, which the flow's 1.0 ns path delay asks for.
 set block [ord::get_db_block]
 set paths 0
+set split_count 0
+set scan_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+if {$scan_buffer eq "NULL"} { error "port_registers: no sky130_fd_sc_hd__buf_2 in the kit" }
 foreach bterm [$block getBTerms] {
   if {![string match out_* [$bterm getName]]} continue
   set net [$bterm getNet]
@@ -23,8 +26,31 @@ foreach bterm [$block getBTerms] {
   if {$register eq "NULL" || ![[$register getMaster] isSequential]} {
     error "port_registers: the buffer of [$bterm getName] is not driven by a register"
   }
+  # The scan chain's next flop can stand far away (the stitch took u_reconstruction.luma[1], 440 um
+  # from out_red[10]'s register), and its wire loaded the port path with 0.09 pF. A buffer beside the
+  # register takes the other sinks, so that the register's net stays short; its own net is repaired.
+  set others {}
+  foreach iterm [$inner getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} continue
+    lappend others $iterm
+  }
+  if {[llength $others]} {
+    set name "port_scan_buf_$paths"
+    set split [odb::dbInst_create $block $scan_buffer $name]
+    set place [$register getLocation]
+    $split setLocation [lindex $place 0] [lindex $place 1]
+    $split setPlacementStatus PLACED
+    set far [odb::dbNet_create $block "${name}_out"]
+    [$split findITerm A] connect $inner
+    [$split findITerm X] connect $far
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $far
+    }
+    incr split_count
+  }
   $net setDoNotTouch 1
   $inner setDoNotTouch 1
   incr paths
 }
-puts "port_registers: $paths output registers drive their ports through a port buffer alone"
+puts "port_registers: $paths output registers drive their ports through a port buffer, $split_count with a scan buffer beside them"
