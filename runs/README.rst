@@ -290,6 +290,16 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 16 (router, at spare blockages); sign-off DRC pass
      - 324,030
      - not measured
+   * - r27
+     - revision 2.0 trial 8, routed, sign-off fails (antenna, slew)
+     - 2220 x 1480
+     - +0.510
+     - 0
+     - +0.137
+     - 11 edges (after repair)
+     - 6 (router, at spare blockages); sign-off DRC pass
+     - 325,570
+     - 40.9%, 41.3% with spares
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -313,5 +323,5 @@ overflow counts tracks over 115% and gcell edges short of free tracks of that
 global route, and for r16 also of the flow's own global-route step.
 
 Run r27 is revision 2.0's first layouts from its RTL with the updated kit;
-its row gives trial 5, from sign-off's slack, DRC and area groups, in a run
-that was not a release run.
+its rows give trials 5 and 8, from sign-off's slack, DRC and area groups, in
+runs that were not release runs.

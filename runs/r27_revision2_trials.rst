@@ -7,7 +7,7 @@ named below, on the trial settings of the commits that precede the one that
 adds this record. Trials 1 to 4 were made on an earlier build folder that is
 lost, and their figures come from that session's logs as noted then; trials
 5 to 7 were rebuilt from an empty ``build/`` on commit ``98629e6`` and its
-working tree. No release sign-off was run, and v2.0 is not tagged.
+working tree, and trial 8 is commit ``bbc41bd``. No release sign-off was run, and v2.0 is not tagged.
 
 Trials
 ------
@@ -38,6 +38,8 @@ trial       settings                                         result
                                                              violations against spare blockages
 7           as 5, repair asked to close every end within     the same layout as trial 5
             reach
+8           as 5, a buffer beside each output register       below: setup and DRC met; antenna, 4 slew pins
+            takes its scan branch                            and 1 load pin open
 =========== ================================================ =================================================
 
 Trial 5
@@ -75,15 +77,51 @@ reach it stopped before the demosaic paths and the SRAM input nets. Without
 the limit (trial 6) the internal paths close and the port paths do not.
 Hold was +0.129 ns.
 
+Trial 8
+-------
+
+Reading trial 5's flow view of ``out_red[10]`` showed the cause: the
+register's net carried 0.10 pF, because the scan stitch ran its Q 440 um to
+``u_reconstruction.luma[1]``'s scan input, and the port nets are left alone
+by repair. ``flow/port_registers.tcl`` now puts a ``buf_2`` beside each output
+register for its scan branch (40 buffers), whose far net repair may mend.
+
+- Flow: setup -0.14 ns in its own view (the 0.9 ns output limit) from -0.99;
+  11 gcell edges short after repair, from 331; router 6 violations, all of
+  ``spare_g06_lo`` against the blockages over spare outputs.
+- Port paths at ss: all within 1.0 ns; clock report at ss: insertion 3.274
+  ns, skew 0.521 ns; floorplan check: farthest port register 60.2 um
+  (``u_frame_control.port_valid`` from ``in_valid``), utilization 40.9%
+  without the 305 spare cells, 41.3% with them; access probe: 0 outputs in 0
+  of 21 groups without access.
+- Planned trees in the routed DEF: 409 scan-enable, 63 pixel-reset and 10
+  APB-reset buffers (482), against release 1.0's 1,823.
+- Sign-off (``signoff run signoff/debayer_engine.toml -j 8``, not a release
+  run): SIGNOFF FAIL, 26 groups passed, among them slack (setup +0.510 ns at
+  ss, hold +0.137 ns), drc, lvs, ir (0.66% on VDD, 0.63% on VSS, an
+  estimate), clocks, equiv, gatesim, power (130.98 mW, an estimate):
+
+.. code-block:: text
+
+   FAIL  antenna      net1949 on met3 at u_line_window.u_bayer_ram0.u_macro/addr0[8] (ratio 464.13, at most 400.00)
+   FAIL  electrical   slew/func/ss_100C_1v60: 4 pins over; worst scan_en_trunk1_6/A 1.729 ns (at most 1.5),
+                      scan_en_trunk1_3/A 1.65 ns; capacitance/func/ss_100C_1v60: load_slew15700/X 211.4 fF
+                      (at most 198.7); the same in mode shift
+   OPEN  goals        die_area_um2: 3.3628e+06 (at most 3.254e+06)
+   FAIL  record       cell area, excepted endpoints, power, wire length differ from release 1.0's record
+   SIGNOFF FAIL debayer_engine (not signed off): 26 passed; failed: antenna, electrical, record; open: goals
+
 Open
 ----
 
-- Port paths and internal setup are not met together. The next step is to
-  find why the flow's view times the output limit 0.7 ns later than the
-  routed measurement, or to give the port nets their sizes before repair.
-- The slew and load misses at the SRAM inputs, the antenna ratio at
-  ``addr0[2]``, and the router violations against the spare blockages (a
-  smaller blockage over each output's access point).
+- The two upper scan-enable trunk nets are slower than 1.5 ns at ss: the
+  trunk buffers take up to 0.35 pF over spans of up to 3 mm, and the wire's
+  resistance is left out of that figure.
+- One antenna ratio at an SRAM address pin, one load pin.
+- The sign-off configuration's record figures are release 1.0's; 2.0's come
+  from its release run.
+- The router violations against the spare blockages (a smaller blockage
+  over each output's access point).
 - Unit regions: only the register file keeps one; the data-flow regions of
   the specification did not route (trial 1).
 - Release sign-off, views, the port table with 2.0 and the tag.
