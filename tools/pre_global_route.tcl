@@ -32,6 +32,11 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} { lappend fast_nets {*}[fanin_nets $net] }
   }
 }
+# The planned trees' trunk nets too: the scan enable's upper trunk ran 2.6 mm on the lower layers from
+# one buf_16 and reached its four trunk buffers with a 1.73 ns slew at ss (record r27, trial 8)
+foreach net [$block getNets] {
+  if {[regexp {^(scan_en|pix_reset_sync|apb_reset_sync)_trunk\d+_\d+_out$} [$net getName]]} { lappend fast_nets [$net getName] }
+}
 set fast_nets [lsort -unique $fast_nets]
 set_net_routing -layers met3-met4 [get_nets $fast_nets]
 puts "pre_global_route: [llength $fast_nets] reset and test enable nets on met3 and met4"
