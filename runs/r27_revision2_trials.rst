@@ -7,7 +7,9 @@ named below, on the trial settings of the commits that precede the one that
 adds this record. Trials 1 to 4 were made on an earlier build folder that is
 lost, and their figures come from that session's logs as noted then; trials
 5 to 7 were rebuilt from an empty ``build/`` on commit ``98629e6`` and its
-working tree, and trial 8 is commit ``bbc41bd``. No release sign-off was run, and v2.0 is not tagged.
+working tree, trial 8 is commit ``bbc41bd``, and trial 9 the commit that
+adds its row, built at 7 threads from trial 8's database from global
+routing on. No release sign-off was run, and v2.0 is not tagged.
 
 Trials
 ------
@@ -40,6 +42,8 @@ trial       settings                                         result
             reach
 8           as 5, a buffer beside each output register       below: setup and DRC met; antenna, 4 slew pins
             takes its scan branch                            and 1 load pin open
+9           as 8, the planned trees' trunk nets on met3 and  sign-off slack, electrical and routing pass;
+            met4                                             antenna fails on one net (below)
 =========== ================================================ =================================================
 
 Trial 5
@@ -111,13 +115,34 @@ register for its scan branch (40 buffers), whose far net repair may mend.
    FAIL  record       cell area, excepted endpoints, power, wire length differ from release 1.0's record
    SIGNOFF FAIL debayer_engine (not signed off): 26 passed; failed: antenna, electrical, record; open: goals
 
+Trial 9
+-------
+
+Trial 8's slow pins sat on ``scan_en_trunk2_0_out``, one ``buf_16`` driving
+four trunk buffers over 2,591 um of routed wire. The trunk nets of the
+planned trees now take met3 and met4, as the reset trees did. A sign-off run
+of four groups (``signoff run signoff/debayer_engine.toml --only
+slack,electrical,antenna,routing -j 8``):
+
+.. code-block:: text
+
+   FAIL  antenna      net8358 on met3 at u_luma_pyramid.u_luma_ram.u_macro/addr0[6] (ratio 419.73, at most 400.00)
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      6 of 6 items passed
+
+The router's own check after its last pass counted one antenna net too; the
+repair after global routing keeps a 30% margin, and the post-route repair
+that follows the detailed route changes wires after that check. The other
+sign-off groups were not run on trial 9; the router left 8 violations, all
+against the blockages over spare outputs.
+
 Open
 ----
 
-- The two upper scan-enable trunk nets are slower than 1.5 ns at ss: the
-  trunk buffers take up to 0.35 pF over spans of up to 3 mm, and the wire's
-  resistance is left out of that figure.
-- One antenna ratio at an SRAM address pin, one load pin.
+- One antenna ratio at an SRAM address pin in each trial (464 in trial 8,
+  420 in trial 9, against 400): an antenna repair after the post-route
+  repair, with a detailed route of the changed nets.
 - The sign-off configuration's record figures are release 1.0's; 2.0's come
   from its release run.
 - The router violations against the spare blockages (a smaller blockage
