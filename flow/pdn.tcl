@@ -43,13 +43,24 @@ if {$::env(PDN_STRAPS) eq "stock"} {
 
   set strap_width $::env(PDN_STRAP_WIDTH)
   set strap_gap $::env(PDN_STRAP_GAP)
+  set pair [expr {2 * $strap_width + $strap_gap}]
   foreach channel $channels {
     lassign $channel low high
-    set middle [expr {($low + $high) / 2.0}]
-    set offset [expr {$middle - $strap_width - $strap_gap / 2.0 - $core_xl}]
+    # A pair stands in the middle of a column channel. In an edge channel it stands against the core's
+    # edge, so that the memories' side pins keep the channel's other tracks: a met3 stub from a met4
+    # track beyond a pair in the middle ran 15 um to an address pin, over the antenna side-area ratio.
+    if {$low <= $core_xl + 0.01} {
+      set start $low
+    } elseif {$high >= $core_xh - 0.01} {
+      set start [expr {$high - $pair}]
+    } else {
+      set start [expr {($low + $high - $pair) / 2.0}]
+    }
+    set offset [expr {$start - $core_xl}]
     add_pdn_stripe -grid core_grid -layer met4 -width $strap_width -spacing $strap_gap \
       -pitch [expr {$core_xh - $core_xl}] -offset $offset -number_of_straps 1 -snap_to_grid
-    puts [format "pdn: met4 straps at %.2f um, in the channel from %.1f to %.1f um" $middle $low $high]
+    puts [format "pdn: met4 straps from %.2f to %.2f um, in the channel from %.1f to %.1f um" \
+      $start [expr {$start + $pair}] $low $high]
   }
 } else {
   error "pdn: PDN_STRAPS is stock, channels or edges, not $::env(PDN_STRAPS)"
