@@ -169,6 +169,23 @@ foreach {name pattern side} $sides {
   foreach inst $members { dict set boundary [$inst getName] 1 }
 }
 
+# The reset synchronizers beside their pins on the south edge, unless BOUNDARY_DEPTH is 0. Left to the
+# placer, the pixel reset's synchronizer stood 550 um east of pix_rst_n, beyond the register file, and
+# its recovery check from the port missed by 0.52 ns through 17 buffers (record r27, trial 16).
+if {$depth > 0} {
+  foreach port {pix_rst_n apb_presetn} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} { error "regions: no port $port" }
+    set registers [port_registers $bterm]
+    if {[llength $registers] != 2} { error "regions: [llength $registers] registers behind $port, two expected" }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set reach [expr {round(30.0 * $dbu)}]
+    make_region [string map {_ {}} $port]_sync [list [list [expr {[$box xMin] - $reach}] [$core yMin] \
+      [expr {[$box xMax] + $reach}] [expr {[$core yMin] + $depth}]]] $registers
+    foreach inst $registers { dict set boundary [$inst getName] 1 }
+  }
+}
+
 # Unit regions from UNIT_REGIONS: UNIT:SEGMENT,SEGMENT,... entries separated by semicolons, or none
 if {[string trim $::env(UNIT_REGIONS)] ne "none"} {
   set units {u_line_window u_demosaic u_moire_detector u_color_convert u_luma_pyramid u_channel_delay
