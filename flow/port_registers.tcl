@@ -54,3 +54,25 @@ foreach bterm [$block getBTerms] {
   incr paths
 }
 puts "port_registers: $paths output registers drive their ports through a port buffer, $split_count with a scan buffer beside them"
+
+# Input ports: hold each in_* port's net, its port buffer and the buffer's net to the port register, so
+# that hold repair does not pad them. It turned the port buffers of 7 to 12 in_pixel bits into delay
+# cells and took their paths to 1.03 to 1.17 ns at the slow corner, over the 1.0 ns the specification
+# allows (record r27, trials 11 and 17); the clock balance gives the input registers' branch a window
+# for hold instead.
+set inputs 0
+foreach bterm [$block getBTerms] {
+  if {![string match in_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || ![regexp {__buf_\d+$} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    error "port_registers: [$bterm getName] does not drive one port buffer alone"
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  set inner [[$buffer findITerm X] getNet]
+  $net setDoNotTouch 1
+  $inner setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  incr inputs
+}
+puts "port_registers: $inputs input ports, their port buffers and their nets held from repair"
