@@ -14,3 +14,18 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # Keep every open spare output free of wires, so that a metal fix can reach it
 source [file join [file dirname [file normalize [info script]]] spare_access.tcl]
 spare_block_outputs
+spare_pad_cells
+
+# Free the planned trees' trunk and root nets for repair, which now times them on their global routes.
+# They keep to met3 and met4 and detour round the crowded south edge: the pixel reset's root net routed
+# 4.06 mm for a 1.23 mm span and left 1.58 to 1.94 ns of slew at a trunk buffer (record r27, trials 12
+# and 13). The leaves' nets stay held.
+set freed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^(scan_en|pix_reset_sync|apb_reset_sync)_(trunk\d+_\d+|root)_out$} [$net getName]]} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+if {!$freed} { error "pre_global_route: no planned tree trunk or root nets found" }
+puts "pre_global_route: $freed trunk and root nets of the planned trees freed for repair"
