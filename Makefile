@@ -94,7 +94,7 @@ $(eval $(call flow_stage,3_2_place_iop,3_1_place_gp_skip_io,))
 $(eval $(call flow_stage,3_3_place_gp,3_2_place_iop,flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_registers.tcl \
   flow/signal_trees.tcl flow/spares.tcl kit/banned_cells.txt))
 $(eval $(call flow_stage,3_4_place_resized,3_3_place_gp,))
-$(eval $(call flow_stage,3_5_place_dp,3_4_place_resized,flow/post_place.tcl,do-3_place do-3_place.sdc))
+$(eval $(call flow_stage,3_5_place_dp,3_4_place_resized,flow/pre_detail_place.tcl flow/post_place.tcl flow/spare_access.tcl,do-3_place do-3_place.sdc))
 $(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/pre_cts.tcl flow/clock_trunk.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/spare_access.tcl tools/pre_cts.tcl \
   $(SDC) tools/tools.mk,do-4_cts))
 

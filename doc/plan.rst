@@ -536,8 +536,15 @@ enable and reset trees, and the spare cells.
 Channels
 ~~~~~~~~
 
-The edge channels keep their widths (west 14 um, east 10 um, south and north
-30 um). The rest of the height and width goes to the inner channels by their
+The edge channels keep release 1.0's widths (east 10 um, south and north 30
+um), except the west one, which grows from 14 to 22 um. Each memory of the west
+column has ten address, select and clock pins on its west side. In 14 um the
+rows beside the memories were cut, so no diode or repeater could stand near
+those pins, and the met3 and met2 stubs that reached them broke the antenna
+rule in every trial (record r27, trials 8 to 14). At 22 um, rows 17 um wide
+remain beside the memories; soft placement blockages over them keep the
+placer's logic out, which otherwise filled them and overflowed global routing
+(trial 15), and let antenna repair put its diodes and repeaters there. The rest of the height and width goes to the inner channels by their
 congestion per gcell at the 45% outline (record r15): 3.64 tracks in the
 southern row channel against 2.92 in the northern one, and 5.47 in the
 eastern column channel against 4.30 in the western one. The memories' tops
@@ -549,8 +556,8 @@ channel                             share         release 1.0   revision 2.0
 =================================== ============= ============= ==============
 southern row channel                52%           80.26 um      87.16 um
 northern row channel                48%           87.16 um      80.26 um
-western column channel              50%           73.14 um      73.14 um
-eastern column channel              50%           73.14 um      73.14 um
+western column channel              50%           73.14 um      69.00 um
+eastern column channel              50%           73.14 um      69.00 um
 =================================== ============= ============= ==============
 
 The rows take 52% rather than the 55% of the congestion ratio, so that the
@@ -696,8 +703,13 @@ Release 1.0 used the platform's met4 straps, 1.6 um every 27.14 um, which
 cross every row channel with a via stack on every second rail. Revision 2.0
 takes the grid that the outline study derived from the IR budget (section
 Routing at the 45% outline): one met4 strap of each supply, 1.6 um wide and
-3.2 um apart, in the middle of each column and edge channel, and none across
-the row channels. At this outline the longest stretch of rail between two
+3.2 um apart, in the middle of each column channel and against the core's
+edge in each edge channel, and none across the row channels. The west column's
+memories have ten address, select and clock pins on their west sides, and the
+east column's six on their east sides, with no rows beside them for a diode: a
+pair in the middle of the 13.8 um west channel sent those pins' met3 stubs 15
+um to a met4 track beyond it, over the antenna rule (record r27, trials 8 to
+10), so the pairs leave the channels' memory side free. At this outline the longest stretch of rail between two
 feeds is about 760 um, fed at both ends, so the rail drops about 8 mV at
 twice the mean current, and with the 0.20% of the met4 and met5 grid and the
 memories' rings the planned drop is 0.7% per rail against the 3% limit.

@@ -51,7 +51,10 @@ export MACRO_GRID = u_luma_ram:MX u_pyramid_ram:MX u_delay_ram3:MX ; \
 
 # Edge channels by the SRAM pins that face them: ten west pins of each west SRAM, six east pins of
 # each east SRAM, and the write data of the north and south rows. Narrow edges carry routes only.
-export MACRO_EDGE_WEST = 14
+# The west channel keeps rows beside its memories (22 um less the 5 um halo), so that antenna repair
+# can put a diode or a repeater near their address pins: in 14 um the rows were cut, and met3 stubs
+# of 15 to 30 um to those pins broke the antenna rule (record r27, trials 8 to 14).
+export MACRO_EDGE_WEST = 22
 export MACRO_EDGE_EAST = 10
 export MACRO_EDGE_SOUTH = 30
 export MACRO_EDGE_NORTH = 30
@@ -82,6 +85,8 @@ export PDN_STRAP_GAP = 3.2
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
+export SPARE_PAD_SITES = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
 export SCAN_CHAINS = 4
 export LOCKUP_LATCH = sky130_fd_sc_hd__dlxtn_1
@@ -98,6 +103,10 @@ export PORT_PATH_LIMIT = 0.9
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# Slew and load margins of every repair before routing: the estimates read the long channel wires light,
+# and the routed repair then traded setup for the 57 to 78 pins it found over their limits (trial 11)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.15
 

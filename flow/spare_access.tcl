@@ -83,6 +83,20 @@ proc spare_block_outputs {} {
   return $pins
 }
 
+# Keep SPARE_PAD_SITES sites free on each side of every spare cell in each legalization, so that the
+# router has room round the blocked outputs: with the cells abutting their neighbours, wires that had to
+# pass a read data group's blocked outputs left a short between two register file nets (record r27,
+# trial 10). Zero pads nothing.
+proc spare_pad_cells {} {
+  set sites $::env(SPARE_PAD_SITES)
+  if {![string is integer -strict $sites] || $sites < 0} { error "spare_access: SPARE_PAD_SITES is $sites" }
+  if {$sites == 0} return
+  set cells [get_cells spare_g*]
+  if {![llength $cells]} { error "spare_access: no spare cells to pad" }
+  set_placement_padding -instances $cells -left $sites -right $sites
+  puts "spare_access: [llength $cells] spare cells padded by $sites sites on each side"
+}
+
 # Remove the blockages over spare outputs, after the last detailed route or before an ECO takes a spare
 proc spare_release_outputs {} {
   set block [ord::get_db_block]
