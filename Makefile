@@ -1,7 +1,9 @@
 # Debayer engine build
 
 ROOT := $(abspath .)
-NUM_CORES ?= 8
+# Thread count of the layout tools. The router and the repairs give the same layout at a fixed count, and
+# revision 2.0's release layout is made at 7 (record r28)
+NUM_CORES ?= 7
 BUILD = $(ROOT)/build/flow
 STAMPS = $(BUILD)/stamps
 DESIGN = debayer_engine

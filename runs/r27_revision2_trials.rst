@@ -44,6 +44,28 @@ trial       settings                                         result
             takes its scan branch                            and 1 load pin open
 9           as 8, the planned trees' trunk nets on met3 and  sign-off slack, electrical and routing pass;
             met4                                             antenna fails on one net (below)
+10          as 9, the edge channels' strap pairs against the  the antenna net is gone; the router leaves one
+            core's edge, away from the memories' side pins    real short in the register file; the final
+                                                             report stops on it (below)
+11          as 10, two free sites on each side of every       antenna, slack and routing pass; 55 slew pins,
+            spare cell                                        12 input port paths and the skew fail (below)
+12          as 10, slew and load margins of 20% in every      slack, ports and clock pass; one reset trunk
+            repair before routing                             slew pin and one clock net's antenna fail
+13          as 12 with one free site beside each spare cell   slack, antenna and ports pass; two reset trunk
+                                                             slew pins and the skew (0.642 ns) fail
+14          as 12, the trees' trunk and root nets freed for   slack, electrical, ports and clock pass; two
+            repair                                            antenna nets at west-column memory pins fail
+15          as 14, west edge channel 22 um with rows beside   global routing stops (GRT-0116)
+            the memories
+16          as 15, soft placement blockages over those rows   antenna, electrical, routing, ports and clock
+                                                             pass; one recovery path fails (below)
+17          as 16, the reset synchronizers boxed at their     slack, antenna, routing and clock pass; 14
+            pins                                              slew and 2 load pins, 7 input paths fail
+18          as 17, input port paths held from repair,         whole sign-off: SIGNOFF OPEN on the die area
+            routed repair's margins 20%                       alone (below)
+19          as 17, routed repair's margins 20%                the same layout as trial 17: the routed repair
+                                                             found no pin over a limit, so its margins did
+                                                             not act
 =========== ================================================ =================================================
 
 Trial 5
@@ -136,6 +158,158 @@ repair after global routing keeps a 30% margin, and the post-route repair
 that follows the detailed route changes wires after that check. The other
 sign-off groups were not run on trial 9; the router left 8 violations, all
 against the blockages over spare outputs.
+
+Trials 10 and 11
+----------------
+
+The antenna net of trials 8 and 9 reaches an address pin on the west side of
+a memory in the west column. The west edge channel is 13.8 um wide, and its
+strap pair stood in its middle (met4 at 14.26 and 19.78 um), so the router
+took a met4 track west of the pair and ran 15 um of met3 to the pin, whose
+side-area ratio is then about 420 against 400. The memory's side has no rows,
+so no diode can stand near the pin, and the router's repair reported the net
+as beyond its reach (GRT-0243). Ten address, select and clock pins of each
+west-column memory face that channel, and six pins of each east-column memory
+the east one. ``flow/pdn.tcl`` now puts each edge channel's pair against the
+core's edge (west from 10.12 to 16.52 um, east from 2223.22 to 2229.62 um),
+which leaves the side next to the memories free for their pin stubs. Both
+trials were built with ``make gds NUM_CORES=8``.
+
+- Trial 10: no antenna net was left unrepaired, but the router left 16
+  violations, 15 of them against the blockages over spare outputs and one a
+  real met1 short between ``u_register_file.status_copy[32]`` and ``net7740``
+  at (1488.7, 44.6) um, beside the read data spare group. The final report's
+  extraction stopped on it (RCX-0577), so nothing further was measured.
+- Trial 11 adds two free sites on each side of every spare cell in each
+  legalization (``SPARE_PAD_SITES``), to give the router room round the blocked
+  outputs. Global routing left 14 gcell edges short, up to 143% near (1435,
+  14) um in the register file's region; the router left 8 violations, all of
+  the spare groups' tie nets against their own blockages. Sign-off ``--only
+  slack,electrical,antenna,routing``: antenna, slack and routing pass;
+  electrical fails with 55 slew pins at ss (worst
+  ``u_channel_delay.u_delay_ram0.u_macro/din0[29]``, 4.695 ns against 1.5) and
+  13 load pins (worst 485.7 fF). The routed repair found 57 pins over their
+  limits and undid every round that mended them, because each cost 1.2 to 4.2
+  ns of setup. Port paths: the 12 ``in_pixel`` paths take 1.032 to 1.170 ns,
+  over 1.0; the outputs at most 0.988 ns. Clock at ss: insertion 3.210 ns,
+  skew 0.663 ns, over 0.6. Floorplan check: farthest port register 57.1 um,
+  utilization 40.6% (40.9% with the spares); access probe: none without
+  access.
+
+Trials 12 and 13
+----------------
+
+The routed repair of trial 11 traded setup for the limit pins, so every
+repair before routing now keeps 20% of slew and load in hand
+(``SLEW_MARGIN``, ``CAP_MARGIN``), and the routed repair starts near its
+limits. Both trials were built side by side with ``make gds NUM_CORES=7``,
+each in a copy of the working tree with a build folder of its own; trial 12
+without spare padding, trial 13 with one site.
+
+- Trial 12: the routed repair ended with no pin over a limit in its view;
+  the router left 8 violations, all against the blockages over spare
+  outputs. Sign-off ``--only slack,electrical,antenna,routing``: slack and
+  routing pass; electrical fails on one pin, ``pix_reset_sync_trunk4_0/A``
+  at 1.579 ns against 1.5 at ss; antenna fails on the clock net
+  ``clknet_leaf_2__00581__tap_15`` at the met4 pin ``clk1`` of
+  ``u_line_window.u_bayer_ram0`` (side-area ratio 691.6 against 400). The
+  router's own check passes that net, because it counts the driving
+  inverter's diffusion at met4; sign-off's check does not. Every port path
+  within 1.0 ns (``out_valid`` 0.993 ns, latest clock-to-output 2.587 ns);
+  clock at ss: insertion 3.014 ns, skew 0.421 ns; global routing left 15
+  gcell edges short, up to 142% near (1435, 14) um.
+- Trial 13: antenna, slack and routing pass, every port path within 1.0 ns;
+  electrical fails on two pins of the same reset trunk (1.943 and 1.62 ns);
+  the skew is 0.642 ns at ss, over 0.6; global routing was more crowded in
+  the register file's region (up to 192%). The padding is therefore left at
+  zero.
+
+The reset trunk's root net, which repair may not touch, routed 4.06 mm on
+met3 and met4 for a span of 1.23 mm, round the crowded south edge. From
+trial 14 on, the trunk and root nets of the planned trees are freed for the
+repair after global routing, which then sees their routes; the leaves stay
+held.
+
+Trials 14 to 16
+---------------
+
+- Trial 14 (``make gds NUM_CORES=7``, as every trial from here on): the
+  routed repair ended with no pin over a limit; the router left 7 violations,
+  all against the blockages over spare outputs. Sign-off ``--only
+  slack,electrical,antenna,routing``: slack, electrical and routing pass;
+  antenna fails on two nets at ``u_line_window.u_bayer_ram0``: the clock net
+  of trial 12 at ``clk1`` (691.6) and ``net1935`` at ``addr0[3]`` on met3
+  (857.6, against 400). ``net1935`` ran 30 um of met3 and 160 um of met2 in
+  the west edge channel, whose memory side the strap pairs now leave free,
+  before it rose to met4; with no rows there, the router's repair reported it
+  beyond its reach. Every port path within 1.0 ns; clock at ss: insertion
+  3.009 ns, skew 0.424 ns.
+- Trial 15 widens the west edge channel to 22 um, so that rows (17 um less
+  the halo) stand beside the west column's memories for antenna repair. The
+  placer filled them with logic, and global routing stopped: 765 nets had to
+  cross the west half of the middle row where it counted 563 tracks, and
+  1,125 gcell edges were short. The same with a 20 um east channel stopped
+  likewise.
+- Trial 16 adds soft placement blockages over those rows
+  (``flow/tapcell.tcl``), which keep the placer's logic out and let repair's
+  diodes and repeaters in. Global routing left 13 edges short; the router
+  left 18 violations, all against the blockages over spare outputs. Sign-off
+  ``--only slack,electrical,antenna,routing``: antenna, electrical and
+  routing pass; slack fails on one recovery check at ss, ``pix_rst_n`` to
+  ``u_pix_reset_sync.second_stage`` by 0.516 ns: the synchronizer stood 550 um
+  east of its pin, beyond the register file, and the path took 17 buffers
+  and 4.4 ns. Every port path within 1.0 ns (latest clock-to-output 2.515 ns
+  at ``out_frame_end``); clock at ss: insertion 2.889 ns, skew 0.517 ns.
+  ``flow/regions.tcl`` now puts both reset synchronizers in a box 60 um wide
+  and 40 um deep at their pins, as it does the boundary registers.
+
+Trial 17
+--------
+
+Sign-off ``--only slack,electrical,antenna,routing``: slack passes (setup
++0.314 ns at ss, hold +0.136 ns), antenna and routing pass; electrical fails
+with 14 slew pins at ss up to 1.573 ns (against 1.5) and 2 load pins up to
+348 fF (against 334.2), where the routed repair's own view had none left.
+Seven ``in_pixel`` paths take 1.032 ns at ss: hold repair had turned their
+port buffers into ``clkdlybuf4s50_2`` delay cells and added a hold buffer
+behind each (``in_pixel[3]``, with ``clkdlybuf4s50_1``, takes 0.870 ns).
+Clock at ss: insertion 3.069 ns, skew 0.411 ns; the router left 8
+violations, all against the blockages over spare outputs; utilization 40.8%.
+
+Trials 18 and 19 answer both: the routed repair keeps 20% of slew and load
+in hand as the earlier repairs do, and trial 18 also holds each input port's
+net, port buffer and buffer net from repair, as the output side already was.
+
+Trial 18
+--------
+
+The routed repair ended with no pin over a limit (setup -0.136 ns and hold
++0.041 ns in its own view, which keeps a 0.3 ns setup margin); the router
+left 17 violations, all against the blockages over spare outputs, and no
+antenna net. Sign-off ``--only slack,electrical,antenna,routing``: all four
+pass. Every port path within 1.0 ns at ss (latest clock-to-output 2.693 ns,
+``out_frame_end``); clock at ss: insertion 3.014 ns, skew 0.525 ns;
+floorplan check: farthest port register 59.4 um, utilization 40.5% (40.9%
+with the spares); access probe: 0 outputs in 0 of 21 groups without access.
+
+The whole sign-off on this layout (``signoff run signoff/debayer_engine.toml
+--record -j 10``, not a release run) wrote the configuration's record
+figures, which were release 1.0's, into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1237 s
+   OPEN  goals        2 of 3 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_line_clocks=544 bench_latency_clocks=3311 synth_cells=19221 die_area_um2=3.3628e+06
+            core_area_um2=3.2841e+06 cell_area_um2=3.2224e+05 wire_length_um=2.2172e+06 power_mw=129.23
+            period_ns=12.121 setup_slack_ns=0.5054 hold_slack_ns=0.025854 timed_endpoints=25573
+            exceptions=10 excepted_endpoints=200 max_delays_ns=32.121
+   SIGNOFF OPEN debayer_engine (not signed off): 28 passed; open: goals; not applicable: frozen,
+            rebuilt, levels, faults, record
+
+The release run (record r28) builds this commit's successor from a clean
+checkout at the same thread count.
 
 Open
 ----

@@ -1,19 +1,19 @@
 name,figure,value
 debayer_engine,bench_latency_clocks,3311
 debayer_engine,bench_line_clocks,544
-debayer_engine,cell_area_um2,311372
+debayer_engine,cell_area_um2,322235
 debayer_engine,core_area_um2,3.28415e+06
 debayer_engine,die_area_um2,3.36284e+06
-debayer_engine,excepted_endpoints,150
+debayer_engine,excepted_endpoints,200
 debayer_engine,exceptions,10
-debayer_engine,hold_slack_ns,0.144339
+debayer_engine,hold_slack_ns,0.025854
 debayer_engine,max_delays_ns,32.121
 debayer_engine,period_ns,12.121
-debayer_engine,power_mw,127.915
-debayer_engine,setup_slack_ns,0.353106
-debayer_engine,synth_cells,18645
-debayer_engine,timed_endpoints,25159
-debayer_engine,wire_length_um,2.33774e+06
+debayer_engine,power_mw,129.225
+debayer_engine,setup_slack_ns,0.505402
+debayer_engine,synth_cells,19221
+debayer_engine,timed_endpoints,25573
+debayer_engine,wire_length_um,2.21717e+06
 debayer_engine_clip,bench_latency_clocks,3311
 debayer_engine_clip,bench_line_clocks,544
 debayer_engine_clip,cell_area_um2,320437
