@@ -180,7 +180,7 @@ spares-image: $(STAMPS)/final.done
 	$(PYTHON_EXE) flow/spares_image.py $(FINAL)/$(DESIGN).def $(FINAL)/spares.png \
 	  "debayer_engine spare groups by kind and clock, drawn by flow/spares_image.py" \
 	  --groups $(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv \
-	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
 
 # Picture of the routed layout
 layout-image: $(STAMPS)/final.done
@@ -240,10 +240,10 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
-                check-xprop-final equivalence-final clip-proofs mutant-proofs views
+                check-xprop-final equivalence-final clip-proofs mutant-proofs views port-table
 
 .PHONY: cases model-check bench-check check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
-        equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff
+        equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
 
 # Test cases from the reference model
 cases:
@@ -327,6 +327,13 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Clock-to-output of every out_* port at three corners: release 1.0 and 1.1 from the table of record r26,
+# revision 2.0 from its views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
+# or unless the latest port at ss leaves before release 1.0's latest
+port-table:
+	python3 scripts/port_table.py --recorded runs/r26_metal_eco_trial.rst --new build/views/release --new-label 2.0 \
+	  --table build/views/port_table.rst
 
 # Hand-off views and placement pictures
 include flow/views.mk
