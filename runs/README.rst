@@ -300,6 +300,26 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 6 (router, at spare blockages); sign-off DRC pass
      - 325,570
      - 40.9%, 41.3% with spares
+   * - r27
+     - revision 2.0 trial 18, routed, whole sign-off OPEN (die area)
+     - 2220 x 1480
+     - +0.505
+     - 0
+     - +0.026
+     - 2,488 / 188 (after repair)
+     - 17 (router, at spare blockages); sign-off DRC pass
+     - 322,235 (sign-off)
+     - 40.5%, 40.9% with spares
+   * - r28
+     - release 2.0, clean checkout, SIGNOFF OPEN (die area)
+     - 2220 x 1480
+     - +0.505
+     - 0
+     - +0.026
+     - 2,488 / 188 (after repair)
+     - 17 (router, at spare blockages); sign-off DRC pass
+     - 322,235 (sign-off)
+     - 40.5%, 40.9% with spares
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -324,4 +344,6 @@ global route, and for r16 also of the flow's own global-route step.
 
 Run r27 is revision 2.0's first layouts from its RTL with the updated kit;
 its rows give trials 5 and 8, from sign-off's slack, DRC and area groups, in
-runs that were not release runs.
+runs that were not release runs. Its third row is trial 18, the layout that the
+release run r28 rebuilt from a clean checkout byte for byte (the same DEF
+SHA-256); its area is sign-off's ``cell_area_um2``, which leaves taps out.

@@ -1,5 +1,5 @@
-Revision 2.0: first layouts, not closed
-=======================================
+Revision 2.0: layouts up to the release settings
+================================================
 
 Revision 2.0 is built from its RTL (the RTL freeze, commit ``366fced``) with
 the updated kit from synthesis on, by ``make gds NUM_CORES=8`` and the checks
@@ -9,64 +9,62 @@ lost, and their figures come from that session's logs as noted then; trials
 5 to 7 were rebuilt from an empty ``build/`` on commit ``98629e6`` and its
 working tree, trial 8 is commit ``bbc41bd``, and trial 9 the commit that
 adds its row, built at 7 threads from trial 8's database from global
-routing on. No release sign-off was run, and v2.0 is not tagged.
+routing on. Trials 10 to 18 were built from an empty ``build/`` on the working
+trees of the commits after ``5ec02bc``, each named with its settings below;
+trial 18 is commit ``e1174cd``. The release run is record r28.
 
 Trials
 ------
 
-=========== ================================================ =================================================
-trial       settings                                         result
-=========== ================================================ =================================================
-1           every unit in the region of the specification's  global route stops (GRT-0116): 11,073 gcell edges
-            table, western column channel 45%                short of free tracks, up to 390% near
-                                                             (883, 925) um; the pocket beside the detail memory
-                                                             and the western column channel hottest; the
-                                                             detailed placer also fails on overlapping
-                                                             regions (DPL-0036, 60,085 sites short)
-2           register file region only, boundary boxes kept   routes; 33 router violations beside the input
-            through detailed placement                       box and at (1246, 28) um
-3           all regions dropped after global placement,      router 0 violations; every port path at most
-            ports not buffered                               0.884 ns; sign-off fails: 84 ports without a
-                                                             buffer, 18 ``ct.1_b`` DRC errors (router mcons
-                                                             on ``sdfstp`` SET_B pins), 1 slew pin, a cell and
-                                                             net name collision in the trees
-4           ports buffered again, PORT_PATH_LIMIT 1.0         outputs 0.986 to 0.992 ns; inputs 1.05 to 1.21 ns
-                                                             (hold repair on the input buffers, and a 0.83 ns
-                                                             balance delay on the input registers' branch)
-5           input registers' branch with a port window of    below
-            0.55 ns, PORT_PATH_LIMIT 0.9
-6           as 5, PORT_PATH_LIMIT not set                    routed setup slack +0.61 ns (flow's view); every
-                                                             output port path 1.68 ns, over 1.0 ns; 8 router
-                                                             violations against spare blockages
-7           as 5, repair asked to close every end within     the same layout as trial 5
-            reach
-8           as 5, a buffer beside each output register       below: setup and DRC met; antenna, 4 slew pins
-            takes its scan branch                            and 1 load pin open
-9           as 8, the planned trees' trunk nets on met3 and  sign-off slack, electrical and routing pass;
-            met4                                             antenna fails on one net (below)
-10          as 9, the edge channels' strap pairs against the  the antenna net is gone; the router leaves one
-            core's edge, away from the memories' side pins    real short in the register file; the final
-                                                             report stops on it (below)
-11          as 10, two free sites on each side of every       antenna, slack and routing pass; 55 slew pins,
-            spare cell                                        12 input port paths and the skew fail (below)
-12          as 10, slew and load margins of 20% in every      slack, ports and clock pass; one reset trunk
-            repair before routing                             slew pin and one clock net's antenna fail
-13          as 12 with one free site beside each spare cell   slack, antenna and ports pass; two reset trunk
-                                                             slew pins and the skew (0.642 ns) fail
-14          as 12, the trees' trunk and root nets freed for   slack, electrical, ports and clock pass; two
-            repair                                            antenna nets at west-column memory pins fail
-15          as 14, west edge channel 22 um with rows beside   global routing stops (GRT-0116)
-            the memories
-16          as 15, soft placement blockages over those rows   antenna, electrical, routing, ports and clock
-                                                             pass; one recovery path fails (below)
-17          as 16, the reset synchronizers boxed at their     slack, antenna, routing and clock pass; 14
-            pins                                              slew and 2 load pins, 7 input paths fail
-18          as 17, input port paths held from repair,         whole sign-off: SIGNOFF OPEN on the die area
-            routed repair's margins 20%                       alone (below)
-19          as 17, routed repair's margins 20%                the same layout as trial 17: the routed repair
-                                                             found no pin over a limit, so its margins did
-                                                             not act
-=========== ================================================ =================================================
+======= ==================================================== ========================================================
+trial   settings                                             result
+======= ==================================================== ========================================================
+1       every unit in the region of the specification's      global route stops (GRT-0116): 11,073 gcell edges short
+        table, western column channel 45%                    of free tracks, up to 390% near (883, 925) um; the
+                                                             pocket beside the detail memory and the western column
+                                                             channel hottest; the detailed placer also fails on
+                                                             overlapping regions (DPL-0036, 60,085 sites short)
+2       register file region only, boundary boxes kept       routes; 33 router violations beside the input box and at
+        through detailed placement                           (1246, 28) um
+3       all regions dropped after global placement, ports    router 0 violations; every port path at most 0.884 ns;
+        not buffered                                         sign-off fails: 84 ports without a buffer, 18 ``ct.1_b``
+                                                             DRC errors (router mcons on ``sdfstp`` SET_B pins), 1
+                                                             slew pin, a cell and net name collision in the trees
+4       ports buffered again, PORT_PATH_LIMIT 1.0            outputs 0.986 to 0.992 ns; inputs 1.05 to 1.21 ns (hold
+                                                             repair on the input buffers, and a 0.83 ns balance delay
+                                                             on the input registers' branch)
+5       input registers' branch with a port window of 0.55   below
+        ns, PORT_PATH_LIMIT 0.9
+6       as 5, PORT_PATH_LIMIT not set                        routed setup slack +0.61 ns (flow's view); every output
+                                                             port path 1.68 ns, over 1.0 ns; 8 router violations
+                                                             against spare blockages
+7       as 5, repair asked to close every end within reach   the same layout as trial 5
+8       as 5, a buffer beside each output register takes its below: setup and DRC met; antenna, 4 slew pins and 1
+        scan branch                                          load pin open
+9       as 8, the planned trees' trunk nets on met3 and met4 sign-off slack, electrical and routing pass; antenna
+                                                             fails on one net (below)
+10      as 9, the edge channels' strap pairs against the     the antenna net is gone; the router leaves one real
+        core's edge, away from the memories' side pins       short in the register file; the final report stops on it
+                                                             (below)
+11      as 10, two free sites on each side of every spare    antenna, slack and routing pass; 55 slew pins, 12 input
+        cell                                                 port paths and the skew fail (below)
+12      as 10, slew and load margins of 20% in every repair  slack, ports and clock pass; one reset trunk slew pin
+        before routing                                       and one clock net's antenna fail
+13      as 12 with one free site beside each spare cell      slack, antenna and ports pass; two reset trunk slew pins
+                                                             and the skew (0.642 ns) fail
+14      as 12, the trees' trunk and root nets freed for      slack, electrical, ports and clock pass; two antenna
+        repair                                               nets at west-column memory pins fail
+15      as 14, west edge channel 22 um with rows beside the  global routing stops (GRT-0116)
+        memories
+16      as 15, soft placement blockages over those rows      antenna, electrical, routing, ports and clock pass; one
+                                                             recovery path fails (below)
+17      as 16, the reset synchronizers boxed at their pins   slack, antenna, routing and clock pass; 14 slew and 2
+                                                             load pins, 7 input paths fail
+18      as 17, input port paths held from repair, routed     whole sign-off: SIGNOFF OPEN on the die area alone
+        repair's margins 20%                                 (below)
+19      as 17, routed repair's margins 20%                   the same layout as trial 17: the routed repair found no
+                                                             pin over a limit, so its margins did not act
+======= ==================================================== ========================================================
 
 Trial 5
 -------
@@ -311,16 +309,18 @@ figures, which were release 1.0's, into ``runs/signoff.csv``:
 The release run (record r28) builds this commit's successor from a clean
 checkout at the same thread count.
 
-Open
-----
+Outcome
+-------
 
-- One antenna ratio at an SRAM address pin in each trial (464 in trial 8,
-  420 in trial 9, against 400): an antenna repair after the post-route
-  repair, with a detailed route of the changed nets.
-- The sign-off configuration's record figures are release 1.0's; 2.0's come
-  from its release run.
-- The router violations against the spare blockages (a smaller blockage
-  over each output's access point).
-- Unit regions: only the register file keeps one; the data-flow regions of
-  the specification did not route (trial 1).
-- Release sign-off, views, the port table with 2.0 and the tag.
+Trial 18's settings are the commit that record r28 built as release 2.0,
+from a clean checkout, with the same routed DEF. Left open by these trials:
+
+- The unit regions of the specification: only the register file keeps one
+  (trial 1).
+- The router's violations against the blockages over spare outputs (7 to 18
+  in each trial), which are not in the GDS; sign-off's DRC passes.
+- The router's own antenna check passes a met4 hop into an SRAM clock pin
+  that sign-off's check fails (trials 12 and 14); the release layout has no
+  such net, but no flow step guards against it.
+- Each change of settings draws a new layout; trials 10 to 17 each left one
+  or two misses, named above with their causes.
