@@ -10,6 +10,14 @@ the specification. Figures name the run record that measured them.
 Which database
 --------------
 
+Release 2.0 hands off the revision 2.0 database: the block laid out anew
+from its RTL with the updated kit, with the clipped-pixel count and the
+cut-short flag (CLIP_COUNT[28]) in its RTL, registers beside the pixel ports,
+and spare cells that a metal-only fix can reach (record r28). Its outline,
+macro grid and pin edges are release 1.0's; its pins moved along their edges
+(section Revision 2.0 below). The rest of this section and the sections after
+it describe releases 1.0 and 1.1, which their tags still build.
+
 Release 1.1 hands off the clipped-pixel database, which adds CLIP_COUNT (at
 0x018) to the kit-update database of release 1.0 by ECO, with spare cells for
 later metal-only fixes. Release 1.0 handed off two routed databases of the
@@ -221,3 +229,76 @@ which hold ports, pins, pin order, outline and placement. The 253 spare cells
 rerouted nets, 702 are new and 112 are start nets whose pins changed; the
 router ripped up and rerouted 1,589 more start nets beside the new
 wires, although their pins did not change.
+
+Revision 2.0
+------------
+
+The figures below come from the release run of record r28 and the checks of
+``make signoff`` in it. Power, IR drop and the arcs through the SRAMs rest on
+their typical-only model and are estimates.
+
+Views. ``make views`` writes the hand-off views of the 2.0 database into
+``build/views/release/``, with the files of the table in section Views and the
+updated kit's ``update_kit.tcl``, each corner's model in a session of its own.
+Use them with a top built on the updated kit.
+
+Pins. The edges stay: pixel inputs west, pixel outputs east, APB, clocks,
+resets, test and scan south. The pixel pins now stand at the mouths of the
+row channels, beside their registers:
+
+============================ ====== ======================================
+pins                         edge   position along the edge (um)
+============================ ====== ======================================
+``in_valid``,                west   462.74 to 536.86, in port order from
+``in_frame_start``,                 the south: ``in_valid``, the three
+``in_line_end``,                    frame marks, then ``in_pixel[0]`` to
+``in_frame_end``,                   ``[11]``
+``in_pixel[11:0]``
+``out_valid``, the three     east   964.58 to 1035.30: ``out_valid``, the
+frame marks, ``out_red``,           marks, then red, green and blue, each
+``out_green``, ``out_blue``         from bit 0
+``scan_in[3:0]``             south  886.65 to 889.41
+``scan_en``                  south  1101.01
+``apb_*``                    south  870.09 to 1369.65
+``scan_out[3:0]``            south  1184.73 to 1193.01
+``test_mode``, ``pix_rst_n`` south  1204.97, 1211.41
+``pix_clk``                  south  1248.21
+``apb_pclk``                 south  1351.25
+============================ ====== ======================================
+
+``pin_order.csv`` in the views gives every pin. Each ``in_*`` port's first
+register and each ``out_*`` port's register stands within 60 um of its pin
+(59.4 um at most, the floorplan check), and at ss each such path takes at
+most 1.0 ns (``make port-paths``).
+
+Registers. The register map is that of the interface description: revision
+2.0 has the cut-short flag ``clip_partial`` at CLIP_COUNT[28], which release
+1.1 reads as zero.
+
+Clock-to-output. Each ``out_*`` port's latest arc at the first load and slew
+of its table, in ns, as ``make port-table`` writes it: releases 1.0 (the
+kit-update views) and 1.1 from the table of record r26, revision 2.0 from its
+views. The latest 2.0 port at ss leaves at 3.427 ns (``out_line_end``),
+before release 1.0's latest, 5.125 ns (``out_frame_start``).
+
+.. include:: ../runs/r28_port_table.txt
+   :literal:
+
+Clocks. ``make clock-report`` on the 2.0 database, with late derates:
+
+============= ========= ========= =========
+corner        insertion mean      skew
+============= ========= ========= =========
+ss_100C_1v60  3.014 ns  2.793 ns  0.525 ns
+tt_025C_1v80  1.634 ns  1.518 ns  0.265 ns
+ff_n40C_1v95  1.077 ns  0.994 ns  0.175 ns
+============= ========= ========= =========
+
+Power. At the workload the 2.0 block takes 129.2 mW by sign-off's power group
+(mode ``func``, ss_100C_1v60), of which 87.4 mW is the memories'; its static drop is 0.73% at
+most (11.7 mV on VSS), so the block leaves the top 2.27% of the 3% limit.
+
+Test. Four chains of 1506, 1507, 1506 and 1507 flops; chain 0 crosses from the
+APB clock to the pixel clock through one lockup latch. The 313 spare cells,
+31 scan flops among them, stand off the chains with their clocks tied.
+

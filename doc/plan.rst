@@ -600,7 +600,16 @@ pin or pad them for hold, but repair may size the register and the buffer.
 In the flow's own view each output has a path delay of 1.0 ns from its
 register's clock pin, so that repair sizes them for it (the constraints give
 the reason; sign-off times the outputs against the merger's budget as
-before). Hold at the inputs is repaired as usual. The clipped-pixel count
+before). Hold at the inputs was first left to repair, which turned the
+input port buffers of some ``in_pixel`` bits into delay cells and took their
+paths to 1.03 to 1.17 ns (record r27, trials 11 and 17); the input ports'
+nets, port buffers and buffer nets are therefore held from repair too, and
+the input registers' clock branch keeps a window for their hold (+0.026 ns
+at ff on the release layout, record r28). The two reset synchronizers stand
+in boxes of their own, 60 um wide and 40 um deep at their pins on the south
+edge: left to the placer, the pixel reset's synchronizer stood 550 um from
+``pix_rst_n`` and its recovery check from the port missed (trial 16). The
+clipped-pixel count
 takes its pixels from the values ahead of the output registers (section
 Clipped-pixel count). ``make port-paths`` measures
 every port path on the routed layout and fails on any over 1.0 ns.
@@ -1075,6 +1084,23 @@ every other net held, and fails on any output without an access point. On
 release 1.1's routed database it finds the 24 outputs of record r26. The
 release run's record gives its result on revision 2.0, the groups and their
 cells, and the spares picture shows each group, its kind and its clock.
+
+On revision 2.0's release database (record r28) the plan gave 21 groups: 11
+channel groups and 10 cluster groups, of which 8 stand beside the register
+file's read data and STATUS copy, one beside the output registers and one
+beside the input registers; 313 cells, 1.36% of the instances at placement
+and 1.2% of the 26,086 cells that sign-off's placement group counts. After
+the clock tree every spare flop stood within 150 um of a leaf of its domain
+and every read data and STATUS copy register within 100 um of a read data
+group's flop and gate of drive 2; legalization moved the farthest gate
+181.7 um from its group's point. ``make access-probe`` found 0 outputs
+without an access point in the 21 groups. Padding the spare cells by one or
+two free sites, to give the router more room round the blockages, crowded
+the register file's region and was left out (record r27, trials 11 and 13).
+
+.. image:: images/spares_2_0.png
+   :alt: the nine SRAMs with the 21 spare groups of revision 2.0 framed, the read data groups along the south edge
+
 
 Release 1.1's spares
 ^^^^^^^^^^^^^^^^^^^^
