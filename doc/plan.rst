@@ -722,7 +722,8 @@ um to a met4 track beyond it, over the antenna rule (record r27, trials 8 to
 feeds is about 760 um, fed at both ends, so the rail drops about 8 mV at
 twice the mean current, and with the 0.20% of the met4 and met5 grid and the
 memories' rings the planned drop is 0.7% per rail against the 3% limit.
-Sign-off's IR analysis measures it (record of the release run).
+Sign-off's IR analysis measured 0.73% on the release layout (record r28, an
+estimate, since the memories have a typical-only model).
 
 Scan enable and resets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -759,8 +760,14 @@ one level deeper than the repaired tree. That is within the 40 ns of mode
 ``shift``, and mode ``func`` holds ``scan_en`` at 0, so the flow gives the
 test inputs, and ``pix_rst_n`` through the synchronizers' test bypass, two
 pixel periods in its own view (the constraints give the reason), and
-sign-off times them in its modes as before. The release run's
-record gives each tree's buffers.
+sign-off times them in its modes as before. On the release layout (record
+r28) the plan built 391 scan-enable, 46 pixel-reset and 11 APB-reset buffers
+(448) after global placement. The trees' trunk and root nets are then freed
+for the repair after global routing, which sees their routes: the pixel
+reset's root net had run 4.06 mm round the crowded south edge for a span of
+1.23 mm and left a slew over the limit while it was held (record r27, trials
+12 and 13). The routed database holds 487 scan-enable and reset buffers,
+against release 1.0's 1,823.
 
 Routing at the 45% outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
