@@ -114,7 +114,7 @@ APB reset. Addresses are byte addresses of 32-bit words.
 address   name          access reset   fields
 ========= ============= ====== ======= =========================================================
 0x000     CONTROL       rw             [1:0] ``bayer_order`` (0), [2] ``mask_enable`` (1),
-                                       [3] ``clear_status`` (0)
+                                       [3] ``clear_status`` (0), [4] ``clip_all`` (0)
 0x004     FINE_BAND     rw             [7:0] ``core0`` (2), [15:8] ``gain0`` (24)
 0x008     COARSE_BAND   rw             [7:0] ``core1`` (2), [15:8] ``gain1`` (20)
 0x00C     MOIRE         rw             [11:0] ``moire_threshold`` (256, signed), [14:12] ``moire_shift`` (4)
@@ -127,7 +127,9 @@ address   name          access reset   fields
 
 Unused bits read as zero and ignore writes. Revision 2.0 has the cut-short
 flag ``clip_partial`` at CLIP_COUNT[28]. Release 1.1 has no such flag and
-reads the bit as zero. A read or write of any other
+reads the bit as zero. Release 2.1 adds the white-clip mode ``clip_all`` at
+CONTROL[4] (section Clipped pixels); releases 2.0 and earlier read the bit as
+zero and ignore writes to it. A read or write of any other
 address, and a write to STATUS or CLIP_COUNT, completes with ``apb_pslverr``
 high and has no effect.
 
@@ -168,7 +170,19 @@ Clipped pixels
 The engine counts, in each frame, the output pixels with ``out_red``,
 ``out_green`` or ``out_blue`` at 4095, so that exposure control can read how
 much of the last frame clipped. A pixel counts once however many of its
-colours are at 4095. The count takes each pixel as it enters the output
+colours are at 4095.
+
+Release 2.1 adds the white-clip mode, so that exposure control can tell
+highlights that clip in one colour from those blown out to white. With
+``clip_all`` (CONTROL[4]) at 0 the count is as above: a pixel counts when any
+of its colours is at 4095. With ``clip_all`` at 1 a pixel counts only when
+``out_red``, ``out_green`` and ``out_blue`` are all at 4095. ``clip_all`` is
+part of the parameter set like the other CONTROL fields: it is written to the
+staged bank and read back from it at CONTROL[4], taken into the hold bank by
+a commit and into the active bank at the first accepted frame start after
+the commit, so that every pixel of a frame is counted under one setting. The
+APB reset returns the staged bit to 0, and the pixel reset the active bit, as
+they do the other fields; the hold bit has no reset, as the other hold bits. The count takes each pixel as it enters the output
 registers and registers it on its own, so it counts exactly the pixels that
 leave the ports, on the clock they leave, and adds no load to an output. The
 count has 20 bits and stops at 0xFFFFF (a frame of 480 by 2160 has 1,036,800
@@ -205,7 +219,13 @@ frame start dropped (it falls in the flush, or during a frame)  no output and no
                                                                 committed set, as ``frame_count`` does; that frame is counted whole
                                                                 and captured at its end
 pixel reset                                                     the running count and the three fields return to zero; a frame cut off
-                                                                by the reset is never captured
+                                                                by the reset is never captured; the active ``clip_all`` returns to 0,
+                                                                so frames after the reset count any colour at 4095 until a commit
+                                                                carries ``clip_all`` 1 (release 2.1)
+``clip_all`` changed by a commit between two frames (2.1)       the frame that the commit's frame start takes is counted whole under
+                                                                the new setting, and the frame before it whole under the old one,
+                                                                since a frame's last pixel leaves before the next frame start is
+                                                                accepted
 APB reset                                                       CLIP_COUNT reads zero until the first copy arrives, as STATUS does
 =============================================================== ===================================================================
 
@@ -229,6 +249,13 @@ second commit while pending                                     refused with ``a
 write to a staged register while a commit is pending            accepted; the pending commit carries the values of its own
                                                                 commit
 commit with no frames flowing                                   stays pending; the set takes effect at the next frame start
+commit that changes ``clip_all`` close to a frame start (2.1)   as for any commit close to a frame start: the frame is counted whole
+                                                                under the old or the new setting, never partly under each
+``clip_all`` and ``clear_status`` in one commit (2.1)           the three CLIP_COUNT fields read zero right after the frame start
+                                                                that takes the set, and that frame is counted whole under the new
+                                                                ``clip_all`` and captured at its end
+CONTROL read after a write of ``clip_all`` (2.1)                returns the staged bit at once, whether or not it has been committed
+                                                                or taken
 STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
 CLIP_COUNT read while a frame's count is captured               returns either the last frame's or the new frame's count, each with
                                                                 its own ``clip_frame`` and ``clip_partial``

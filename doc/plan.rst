@@ -502,6 +502,47 @@ The four-state check starts the design with every register unknown, applies
 each reset with the clocks running and reads CLIP_COUNT, in the RTL and in the
 netlist. No bit of it may be unknown.
 
+White-clip mode (release 2.1)
+-----------------------------
+
+Release 2.1 adds ``clip_all`` at CONTROL[4] (the interface description,
+sections Registers and Clipped pixels). With it at 1 a pixel counts only when
+its three colours are all at 4095; at 0 the count is revision 2.0's. The
+change goes into revision 2.0's database on metal alone (section Metal-only
+ECO of release 2.1), so each new register is a spare flop, and a spare flop
+has no reset pin. The field takes three registers, one in each bank, and each
+reaches its reset value through its data input:
+
+============================ ============ =================================================== ====================================================
+register                     clock        loaded with                                         reaches its reset value
+============================ ============ =================================================== ====================================================
+``staged_clip_all``          control gate write data bit 4 at a CONTROL write, zero at the      0 at the restore after an APB reset, as the other
+(register file)              (apb_pclk)   restore after an APB reset: the same data net as    staged fields: the restore opens the CONTROL gate
+                                          the other staged bits 4                             with ``restored`` low, which selects the reset values
+``hold_clip_all``            apb_pclk     ``staged_clip_all`` at an accepted commit, itself   none, as every hold bit: no reset may change data
+(register file)                           at any other clock                                  that the pixel domain may be sampling
+``clip_all``                 active gate  ``take`` AND ``hold_clip_all``: the hold bit at a   0 on every pixel clock while the pixel reset is
+(register file, active bank) (pix_clk)    take, zero when the gate opens without a take       asserted and on the first clock after it, when the
+                                                                                              active bank's gate opens for its reset clock and
+                                                                                              ``take`` is low
+============================ ============ =================================================== ====================================================
+
+The active bank's gate opens only at a take and in reset, so ``clip_all``
+holds its value between takes. ``take`` is low through a pixel reset, since
+``commit_request_seen`` and ``frame_taken`` are reset there. The hold bit is a
+crossing like the other hold bits: it changes only while the commit
+handshake is idle, and the pixel domain samples it only at a take, after the
+synchronized request. The clip counter's class register takes
+``pixel_valid`` AND (any colour at 4095, or with ``clip_all`` all three), on
+the clock and reset of the output registers as before. Since a frame's last
+pixel leaves before the next frame start is accepted, the active bit never
+changes while a frame's pixels are leaving, and each frame is counted whole
+under one setting.
+
+The four-state check also reads CONTROL: after both resets and each alone no
+bit of CONTROL, STATUS or CLIP_COUNT may be unknown, on the RTL and on the
+release 2.1 netlist.
+
 Floorplan
 ---------
 
