@@ -82,7 +82,7 @@ def simulate(label, sources, defines, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description="Four-state run through both resets and each alone; no control output "
-                                                 "and no bit of a STATUS or CLIP_COUNT read may be unknown.")
+                                                 "and no bit of a CONTROL, STATUS or CLIP_COUNT read may be unknown.")
     parser.add_argument("--netlist", type=Path, help="also run this netlist with the cell library's models")
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design source SOURCE (a path from the project root)")

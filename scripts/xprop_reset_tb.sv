@@ -12,6 +12,7 @@ module xprop_reset_tb;
   localparam int CHECK_CLOCKS = 64;
   localparam int ALONE_RESET_CLOCKS = 6;
   localparam int READY_TIMEOUT_CLOCKS = 64;
+  localparam logic [11:0] ADDR_CONTROL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
 
@@ -158,6 +159,7 @@ module xprop_reset_tb;
   task automatic read_both(string when);
     apb_read(ADDR_CLIP_COUNT, when);
     apb_read(ADDR_STATUS, when);
+    apb_read(ADDR_CONTROL, when);
   endtask
 
   // Assert both resets, release them apart, read at once, wait, then watch the outputs
