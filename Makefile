@@ -338,3 +338,4 @@ port-table:
 # Hand-off views and placement pictures
 include flow/views.mk
 include flow/unit_image.mk
+include eco/metal/metal.mk

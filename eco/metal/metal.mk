@@ -1,0 +1,197 @@
+# Release 2.1: the white-clip mode by a metal-only ECO on revision 2.0's database
+
+METAL = $(ROOT)/build/eco_metal
+METAL_STAMPS = $(METAL)/stamps
+METAL_LOGS = $(METAL)/logs
+METAL_SRC = $(METAL)/src
+METAL_FINAL = $(METAL)/final
+METAL_PATCHES = $(sort $(wildcard eco/metal/*.patch))
+METAL_DESIGN = designs/$(DESIGN)_metal.json
+METAL_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
+METAL_CONFIG = signoff/$(DESIGN)_metal.toml
+
+# Stage hashes in the ECO's own stamps: $(1) stage, $(2) earlier stages, $(3) input files, $(4) settings
+define metal_hash
+$(METAL_STAMPS)/$(1).sha: FORCE $(foreach stage,$(2),$(METAL_STAMPS)/$(stage).sha)
+	@mkdir -p $(METAL_STAMPS)
+	@{ echo "$(sort $(3)) $(4)"; cat $(foreach stage,$(2),$(METAL_STAMPS)/$(stage).sha) $(sort $(3)); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco-metal $(1): inputs changed"; fi
+endef
+
+# Copy revision 2.0's RTL, bench, model, cases and proof harnesses, apply the patches of eco/metal in
+# name order, and write the new cases with the patched model
+.PHONY: metal-src
+$(eval $(call metal_hash,src,,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.v) $(wildcard formal/*) \
+  $(wildcard model/*.py) $(wildcard scripts/*) $(wildcard tests/cases/*) $(METAL_PATCHES)))
+$(METAL_STAMPS)/src.done: $(METAL_STAMPS)/src.sha
+	rm -rf $(METAL_SRC)
+	mkdir -p $(METAL_SRC)/tests
+	cp -r rtl tb formal model scripts $(METAL_SRC)/
+	cp -r tests/cases $(METAL_SRC)/tests/
+	for patch in $(METAL_PATCHES); do \
+	  echo "eco-metal: applying $$patch"; \
+	  patch -p1 -s --no-backup-if-mismatch -d $(METAL_SRC) < $$patch || exit 1; \
+	done
+	@! find $(METAL_SRC) -name '*.rej' -o -name '*.orig' | grep .
+	@if [ -f $(METAL_SRC)/model/make_metal_cases.py ]; then \
+	  cd $(METAL_SRC) && python3 model/make_metal_cases.py || exit 1; fi
+	@touch $@
+
+metal-src: $(METAL_STAMPS)/src.done
+
+# Synthesize the changed RTL with the updated kit, as sign-off's reference for the ECO database
+# The hash reads the patched RTL alone, so that a change to the bench leaves the synthesis standing
+$(eval $(call metal_hash,synth,,$(METAL_RTL_FILES) $(SDC) tools/synth.tcl kit/banned_cells.txt $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib,TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES)))
+$(METAL_STAMPS)/synth.sha: $(METAL_STAMPS)/src.done | $(KIT_STAMPS)/kit_update.done
+$(METAL_STAMPS)/synth.done: $(METAL_STAMPS)/synth.sha
+	@mkdir -p $(METAL_LOGS)
+	SYNTH_DIR=$(METAL)/synth NUM_CORES=$(NUM_CORES) DESIGN_NAME=$(DESIGN) SDC_FILE=$(SDC) TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES) \
+	  RTL_FILES="$(METAL_RTL_FILES)" CELL_LIB=$(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef SC_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  DONT_USE_CELLS="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* $(BANNED_CELLS)" \
+	  $(SYNTH_CMD) > $(METAL_LOGS)/synth.log 2>&1 || { tail -20 $(METAL_LOGS)/synth.log; exit 1; }
+	@! grep -q $(foreach cell,$(BANNED_CELLS),-e $(subst *,,$(cell))) $(METAL)/synth/$(DESIGN).v || \
+	  { echo "eco-metal synth: a banned cell is in the netlist"; exit 1; }
+	@cat $(METAL)/synth/cell_count.txt
+	@touch $@
+
+.PHONY: metal-synth
+metal-synth: $(METAL_STAMPS)/synth.done
+
+# Sign-off's checks of the changed RTL that need only the sources
+.PHONY: metal-bench-check
+metal-bench-check: $(METAL_STAMPS)/src.done $(KIT_STAMPS)/kit_update.done
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci_metal
+
+# Layout stages
+METAL_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+METAL_SRAM_LIBS = $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
+METAL_SRAM_GDS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+METAL_ROUTING = MIN_ROUTING_LAYER=$(shell sed -n 's/^export MIN_ROUTING_LAYER *= *//p' flow/config.mk) \
+                MAX_ROUTING_LAYER=$(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk) \
+                SPARE_PAD_SITES=$(shell sed -n 's/^export SPARE_PAD_SITES *?\?= *//p' flow/config.mk)
+METAL_ENV = PROJECT_DIR=$(ROOT) DESIGN=$(DESIGN) SDC_FILE=$(ROOT)/$(SDC) SRAM_LIBS="$(METAL_SRAM_LIBS)" \
+            SRAM_LEFS="$(SRAM_LEFS)" CELL_LIB_DIR=$(CELL_LIB_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(ROUTE_TOOL_HOOKS)
+
+# Run one session of a stage on the router: $(1) log name, $(2) script, $(3) environment
+define metal_session
+	@mkdir -p $(METAL_LOGS)
+	@$(METAL_ENV) $(3) $(PNR_CMD) $(2) > $(METAL_LOGS)/$(1).log 2>&1 || { tail -30 $(METAL_LOGS)/$(1).log; exit 1; }
+	@grep "^eco_metal\|^\[ERROR" $(METAL_LOGS)/$(1).log || true
+endef
+
+# Copy revision 2.0's routed database, and stop unless its DEF is the one that release 2.0 signed
+$(eval $(call metal_hash,0_start,,eco/metal/start.sha256 $(FINAL)/$(DESIGN).def))
+$(METAL_STAMPS)/0_start.sha: $(STAMPS)/final.done
+$(METAL_STAMPS)/0_start.done: $(METAL_STAMPS)/0_start.sha
+	@mkdir -p $(METAL)
+	cp $(FINAL)/$(DESIGN).def $(METAL)/0_start.def
+	cp $(FINAL)/$(DESIGN).v $(METAL)/0_start.v
+	cd $(METAL) && sed 's/$(DESIGN).def/0_start.def/' $(ROOT)/eco/metal/start.sha256 | sha256sum -c -
+	@touch $@
+
+# Rewire the spare cells by the spare map, join each used spare flop to a clock leaf and a chain, and
+# list the nets that the change cut, joined or created
+$(eval $(call metal_hash,1_rewire,0_start,eco/metal/rewire.tcl eco/metal/prune.py eco/metal/spare_map.tsv eco/metal/common.tcl))
+$(METAL_STAMPS)/1_rewire.done: $(METAL_STAMPS)/1_rewire.sha | $(METAL_STAMPS)/0_start.done
+	@mkdir -p $(METAL)/reports
+	$(call metal_session,1_rewire,eco/metal/rewire.tcl,DEF_IN=$(METAL)/0_start.def ODB_OUT=$(METAL)/1_rewire.odb \
+	  DEF_OUT=$(METAL)/1_rewire.def SPARE_MAP=$(ROOT)/eco/metal/spare_map.tsv TOUCHED_LIST=$(METAL)/reports/touched_nets.tsv \
+	  SPARE_REPORT=$(METAL)/reports/spares_used.tsv PIN_SHAPES=$(METAL)/reports/lost_pins.tsv NETLIST_OUT=$(METAL)/1_rewire.v)
+	python3 eco/metal/prune.py $(METAL)/1_rewire.def $(METAL)/1_trim.def --pins $(METAL)/reports/lost_pins.tsv \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --reroute $(METAL)/reports/cut_rerouted.txt > $(METAL_LOGS)/1_trim.log 2>&1; status=$$?; cat $(METAL_LOGS)/1_trim.log; exit $$status
+	@touch $@
+
+# Route the touched nets alone, with every other net held in place and the open spare outputs blocked,
+# and stop unless only they differ from the rewired DEF
+$(eval $(call metal_hash,2_route,1_rewire,eco/metal/route.tcl eco/metal/splice.py eco/metal/net_diff.py eco/metal/read_def.tcl \
+  eco/metal/common.tcl flow/config.mk flow/pre_global_route.tcl flow/spare_access.tcl tools/pre_global_route.tcl))
+$(METAL_STAMPS)/2_route.done: $(METAL_STAMPS)/2_route.sha | $(METAL_STAMPS)/1_rewire.done
+	@echo "eco-metal: routing the touched nets"
+	cut -f1 $(METAL)/reports/touched_nets.tsv > $(METAL)/reports/touched_names.txt
+	{ awk -F'\t' '$$2 != "cut" || $$1 ~ /^spare_g[0-9]+_lo$$/ {print $$1}' $(METAL)/reports/touched_nets.tsv; \
+	  cat $(METAL)/reports/cut_rerouted.txt; } | sort -u \
+	  > $(METAL)/reports/routed_names.txt
+	$(call metal_session,2_route,eco/metal/route.tcl,DEF_IN=$(METAL)/1_trim.def DEF_OUT=$(METAL)/2_route.def \
+	  TOUCHED=$(METAL)/reports/routed_names.txt $(METAL_ROUTING) ROUTE_TIME_LIMIT=900 \
+	  DRC_REPORT=$(METAL)/reports/route_drc.rpt ANTENNA_REPORT=$(METAL)/reports/antenna.rpt)
+	$(call metal_session,2_route_db,eco/metal/read_def.tcl,DEF_IN=$(METAL)/2_route.def ODB_OUT=$(METAL)/2_route.odb \
+	  DEF_START=$(METAL)/0_start.def)
+	@touch $@
+
+# Final database, DEF, netlist and constraints
+$(eval $(call metal_hash,3_final,2_route,eco/metal/final.tcl eco/metal/common.tcl $(SDC)))
+$(METAL_STAMPS)/3_final.done: $(METAL_STAMPS)/3_final.sha | $(METAL_STAMPS)/2_route.done
+	@mkdir -p $(METAL_FINAL)
+	$(call metal_session,3_final,eco/metal/final.tcl,ODB_IN=$(METAL)/2_route.odb FINAL_DIR=$(METAL_FINAL))
+	@touch $@
+
+# GDS by the platform's merge, with the layer file's LEF paths counted from the DEF's folder, since a
+# DEF streamed from another folder loses its signal vias with warnings only
+$(eval $(call metal_hash,4_gds,3_final,$(SRAM_LEFS)))
+$(METAL_STAMPS)/4_gds.done: $(METAL_STAMPS)/4_gds.sha | $(METAL_STAMPS)/3_final.done
+	@echo "eco-metal: merging the GDS"
+	@mkdir -p $(METAL)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+	  --output $(METAL)/objects/klayout.lyt --reference-dir $(METAL_FINAL) \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(METAL_FINAL)/$(DESIGN).def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(METAL_SRAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$(METAL_FINAL)/$(DESIGN).gds -rd tech_file=$(METAL)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(METAL_LOGS)/4_gds.log 2>&1 || { tail -20 $(METAL_LOGS)/4_gds.log; exit 1; }
+	@! grep -i "^\[ERROR\]\|warning.*via" $(METAL_LOGS)/4_gds.log
+	@touch $@
+
+# Extract at each corner and time both modes, one corner a session, the corners side by side
+define metal_timing
+	@mkdir -p $(METAL)/timing/$(1) $(METAL_LOGS)
+	@for corner in $(METAL_CORNERS); do \
+	  ( rules=$(RCX_DIR)/rules.openrcx.sky130A.$$(case $$corner in ss*) echo max;; tt*) echo nom;; *) echo min;; esac).calibre; \
+	    for mode in func shift; do \
+	      extract=$$(test $$mode = func && echo 1 || echo 0); \
+	      log=$(METAL_LOGS)/$(1)_timing_$${corner}_$$mode.log; \
+	      $(METAL_ENV) STAGE=$(1) CORNER=$$corner MODE=$$mode EXTRACT=$$extract UNROUTED=0 ODB_IN=$(2) \
+	        RCX_RULES=$$rules SPEF=$(METAL)/timing/$(1)/$$corner.spef REPORT=$(METAL)/timing/$(1)/$${corner}_$$mode.rpt \
+	        $(PNR_EXE) -no_init -no_splash -threads 2 -exit eco/metal/timing.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	    done ) & \
+	done; \
+	wait; \
+	status=0; for corner in $(METAL_CORNERS); do for mode in func shift; do \
+	  grep -h "^eco_timing: .* \(WNS\|missed\)" $(METAL_LOGS)/$(1)_timing_$${corner}_$$mode.log || status=1; \
+	done; done; exit $$status
+endef
+
+# Timing of the final layout at each corner, and the nets and layers that differ from the start
+$(eval $(call metal_hash,5_check,4_gds,eco/metal/timing.tcl eco/metal/net_diff.py))
+$(METAL_STAMPS)/5_check.done: $(METAL_STAMPS)/5_check.sha | $(METAL_STAMPS)/4_gds.done
+	$(call metal_timing,final,$(METAL_FINAL)/$(DESIGN).odb)
+	@! grep -h "^eco_timing: final .*\(WNS -\|slew [1-9]\|capacitance [1-9]\|fanout [1-9]\)" $(METAL_LOGS)/final_timing_*.log || \
+	  { echo "eco-metal: the final layout misses timing or an electrical limit"; exit 1; }
+	python3 eco/metal/net_diff.py $(METAL)/0_start.def $(METAL_FINAL)/$(DESIGN).def --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  --allowed $(METAL)/reports/touched_names.txt --report $(METAL)/reports/changes.tsv > $(METAL_LOGS)/net_diff.log 2>&1; \
+	  status=$$?; cat $(METAL_LOGS)/net_diff.log; exit $$status
+	@touch $@
+
+.PHONY: eco-metal
+eco-metal: $(METAL_STAMPS)/5_check.done $(METAL_STAMPS)/synth.done
+
+# Hand mutants of the white-clip mode, each run through every bench run of the copy
+METAL_HAND_WORK ?= $(METAL)/hand_mutants
+METAL_HAND_JOBS ?= 2
+
+.PHONY: metal-hand-mutants
+metal-hand-mutants: $(METAL_STAMPS)/src.done
+	SIM_CMD="$(SIM_CMD)" python3 eco/metal/hand_mutants.py --design-first --jobs $(METAL_HAND_JOBS) --work $(METAL_HAND_WORK)
+
+# Logic checks of the rewired netlist, which hold before routing: four-state resets, with CONTROL read,
+# on the patched RTL and the netlist, and equivalence of the netlist with the patched RTL
+METAL_NETLIST ?= $(METAL)/1_rewire.v
+
+.PHONY: metal-xprop metal-equivalence
+metal-xprop: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/1_rewire.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --design $(METAL_DESIGN) --netlist $(METAL_NETLIST) \
+	  --work build/checks/xprop_reset_metal
+
+metal-equivalence: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/1_rewire.done
+	EQCHECK_RESET=4 DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" NETLIST=$(METAL_NETLIST) STAGES=$(METAL)/synth/stages \
+	  WORK=$(ROOT)/build/checks/equivalence_metal NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
