@@ -152,12 +152,15 @@ define metal_timing
 	      log=$(METAL_LOGS)/$(1)_timing_$${corner}_$$mode.log; \
 	      $(METAL_ENV) STAGE=$(1) CORNER=$$corner MODE=$$mode EXTRACT=$$extract UNROUTED=0 ODB_IN=$(2) \
 	        RCX_RULES=$$rules SPEF=$(METAL)/timing/$(1)/$$corner.spef REPORT=$(METAL)/timing/$(1)/$${corner}_$$mode.rpt \
-	        $(PNR_EXE) -no_init -no_splash -threads 2 -exit eco/metal/timing.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+	        $(PNR_EXE) -no_init -no_splash -threads 2 -exit eco/metal/timing.tcl > $$log 2>&1; \
+	      echo $$? > $$log.status; \
 	    done ) & \
 	done; \
 	wait; \
 	status=0; for corner in $(METAL_CORNERS); do for mode in func shift; do \
-	  grep -h "^eco_timing: .* \(WNS\|missed\)" $(METAL_LOGS)/$(1)_timing_$${corner}_$$mode.log || status=1; \
+	  log=$(METAL_LOGS)/$(1)_timing_$${corner}_$$mode.log; \
+	  test "$$(cat $$log.status 2>/dev/null)" = 0 || { echo "eco-metal: $$log ended with an error"; tail -5 $$log; status=1; }; \
+	  grep -h "^eco_timing: .* WNS" $$log && grep -h "^eco_timing: .* missed" $$log || status=1; \
 	done; done; exit $$status
 endef
 
@@ -195,3 +198,10 @@ metal-xprop: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/1_rewire.done
 metal-equivalence: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/1_rewire.done
 	EQCHECK_RESET=4 DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" NETLIST=$(METAL_NETLIST) STAGES=$(METAL)/synth/stages \
 	  WORK=$(ROOT)/build/checks/equivalence_metal NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
+
+# Access point of every spare output left open on the ECO's routed layout
+.PHONY: metal-access-probe
+metal-access-probe: $(METAL_STAMPS)/3_final.done
+	python3 scripts/spare_access_probe.py $(METAL_FINAL)/$(DESIGN).def --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--sram-lef $(lef)) \
+	  --router "$(PNR_EXE) -no_init -no_splash -threads 2 -exit" --work $(METAL)/access_probe --jobs 4

@@ -150,7 +150,7 @@ def main():
     parser.add_argument("def_out")
     parser.add_argument("--pins", required=True, help="nets that lost pins, with the shapes of the pins that they keep")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--reroute", required=True, help="file for the nets whose kept wire still covers a lost pin")
+    parser.add_argument("--reroute", required=True, help="file for the nets whose kept pins no longer lie on one piece of wire")
     args = parser.parse_args()
 
     widths = {}
@@ -282,7 +282,7 @@ def main():
     with open(args.reroute, "w") as file:
         file.writelines(f"{name}\n" for name in rerouted)
     print(f"{STAGE}: {removed_total} wire elements taken off {len(replaced)} nets, written to {args.def_out}; "
-          f"{len(rerouted)} nets keep wire over a lost pin and are routed again")
+          f"{len(rerouted)} nets whose pins no longer lie on one piece of wire are routed again")
 
 
 if __name__ == "__main__":

@@ -117,6 +117,8 @@ while {[gets $file line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} continue
   set fields [split $line \t]
   if {[llength $fields] != 4} { error "eco_metal_rewire: spare map line not of four fields: $line" }
+  if {[info exists listed([lindex $fields 0]/[lindex $fields 1])]} { error "eco_metal_rewire: [lindex $fields 0]/[lindex $fields 1] is in the map twice" }
+  set listed([lindex $fields 0]/[lindex $fields 1]) 1
   lappend rows $fields
 }
 close $file
@@ -180,6 +182,16 @@ foreach row $rows {
   if {[regexp {__sdfxtp_\d+$} [[$inst getMaster] getName]] && [is_spare $inst]} { dict set flops $name 1 }
 }
 puts "eco_metal_rewire: [dict size $used] spares used, [dict size $created] nets created, [dict size $cut] nets cut"
+
+# Each created net has one driver and a load, since a misspelt name would leave an input floating
+foreach name [dict keys $created] {
+  set drivers 0
+  set loads 0
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
+  }
+  if {$drivers != 1 || $loads < 1} { error "eco_metal_rewire: created net $name has $drivers drivers and $loads loads" }
+}
 
 # Every input of a used spare is in the map, since an input left on the tie net by mistake would
 # hold the gate at one value
