@@ -14,7 +14,11 @@ cut-short flag, its specification change, RTL patch, spare map, the flag's
 resets and crossing, and the ECO stages were read the same way, which added
 cases M1 to M9. Before the first placement of revision 2.0, its
 specification changes, RTL diff, floorplan plan and spare plan 2 were read
-the same way against the specification, which added cases V1 to V5. Each
+the same way against the specification, which added cases V1 to V5. The
+white-clip mode of release 2.1 (its specification change, RTL patch, spare
+map, the new registers' resets and crossing, and the ECO stages) was read the
+same way after the ECO's first trial routes, not before them, which added
+cases W1 to W12. Each
 row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
@@ -378,4 +382,99 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The budget is 1% of 1.33 times the instances at global placement, the
        growth that releases 1.0 and 1.1 measured.
      - the spare report of the release run, against the final instances
-
+   * - W1
+     - The route of the spare map stops with 149 router violations and an
+       antenna violation on the touched nets; 76 are shorts between the two
+       new nets of the CONTROL read term, whose pins in ``spare_g13`` are
+       walled in. The access probe of revision 2.0 looks only at open
+       outputs, so no check had covered the spares' inputs.
+     - serious
+     - No fix closes the route: every placement of the CONTROL part tried,
+       in ``spare_g12``, ``spare_g13``, ``spare_g14`` or with no cell in the
+       register file's strip, left router violations on touched nets
+       (record r29). Release 2.1 is not made, and the finding stands against
+       spare plan 2 (the specification, section Metal-only ECO of release
+       2.1).
+     - ``make eco-metal`` (stops at 2_route); the trials of record r29
+   * - W2
+     - The active bit's new clock branch on ``clknet_leaf_2__00584_``, about
+       110 um, breaks the antenna rule at the spare flop's clock pin (met3
+       side area 421 against 400), and jumpers do not mend it in three
+       rounds. No leaf of the active bank's gate is nearer.
+     - serious
+     - None within the rules: the branch must not take a diode, and the
+       spare flop nearest the leaves is ``spare_g18``'s. When the east part
+       is routed on its own the branch passes (record r29).
+     - the antenna check of 2_route
+   * - W3
+     - In the failed routes three nets in the strip detour 2.3 to 2.6 mm
+       against spans of 240 to 470 um, on a ``mux2_1``, a spare flop's
+       output and an existing ``and2_1`` that also drives three staged
+       registers. A route that closed that way would break load and slew
+       limits.
+     - serious
+     - Drive a net that leaves its group from a ``buf_8`` of the group; not
+       made, since the route does not close.
+     - the ECO timing stage's limits, not reached
+   * - W4
+     - The ECO timing stage ran its corners in the background and did not
+       read their exit codes, so a session that failed after its slack line
+       passed without its limits.
+     - minor
+     - Each session's exit code is written and read, and both the slack and
+       the limits line must stand in every log.
+     - the timing stage of ``make eco-metal``, not reached (no routed 2.1)
+   * - W5
+     - The four-state check cannot see the active bit: with no pixel valid,
+       an unknown active bit reaches no output. Equivalence lets registers
+       power up freely after its reset rounds. That the netlist's active bit
+       reaches 0 after a reset rests on the RTL bench and on reasoning.
+     - minor
+     - A short frame with a clipped colour after each reset in the
+       four-state bench, on the netlist; not made.
+     - open
+   * - W6
+     - In mode ``shift`` both clocks are timed in phase, so the hold bit's
+       path to the active bit and the spliced scan hops are hold paths at
+       ff, and no delay cell may be added.
+     - minor
+     - Timing at ff in mode ``shift``; not reached.
+     - the ECO timing stage, not reached
+   * - W7
+     - The router warns of metal 0.02 um from the die's edge on a new net;
+       the route stage does not stop on it.
+     - minor
+     - None made; sign-off's DRC would judge a closed route.
+     - open
+   * - W8
+     - No stage probed the spare outputs left open after the ECO, though the
+       route drops blockages over 24 spare cells.
+     - minor
+     - ``make metal-access-probe`` probes the ECO's routed layout.
+     - ``make metal-access-probe``, not reached
+   * - W9
+     - The rewiring did not stop on a map row given twice, nor on a created
+       net left without a driver or a load by a misspelt name.
+     - minor
+     - It stops on both; seen failing on a map that repeats
+       ``rebuffer3727/A`` and on one that misspells a created net.
+     - ``make eco-metal`` (1_rewire)
+   * - W10
+     - The specification's text on the stages did not match them: trimming
+       lists split nets for routing rather than stopping, and the four-state
+       result was quoted without its limit.
+     - minor
+     - Corrected.
+     - read
+   * - W11
+     - The ``inv_2`` that drove the class wire's ``inv_8`` is left with its
+       input on the old class net and no load.
+     - minor
+     - None needed unless a check objects; sign-off was not reached.
+     - open
+   * - W12
+     - The active bank's gate has three copies from the clock trunk, and
+       the rewiring keys leaves by gate.
+     - none after check
+     - All three take one enable; the leaf chosen is the nearest.
+     - read

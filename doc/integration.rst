@@ -18,6 +18,11 @@ macro grid and pin edges are release 1.0's; its pins moved along their edges
 (section Revision 2.0 below). The rest of this section and the sections after
 it describe releases 1.0 and 1.1, which their tags still build.
 
+Release 2.1 was to add the white-clip mode ``clip_all`` at CONTROL[4] to the
+revision 2.0 database by a metal-only ECO. It is not made (record r29), so
+the revision 2.0 database stays the one to integrate, and its CONTROL[4]
+reads zero and ignores writes.
+
 Release 1.1 hands off the clipped-pixel database, which adds CLIP_COUNT (at
 0x018) to the kit-update database of release 1.0 by ECO, with spare cells for
 later metal-only fixes. Release 1.0 handed off two routed databases of the

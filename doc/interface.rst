@@ -127,9 +127,10 @@ address   name          access reset   fields
 
 Unused bits read as zero and ignore writes. Revision 2.0 has the cut-short
 flag ``clip_partial`` at CLIP_COUNT[28]. Release 1.1 has no such flag and
-reads the bit as zero. Release 2.1 adds the white-clip mode ``clip_all`` at
-CONTROL[4] (section Clipped pixels); releases 2.0 and earlier read the bit as
-zero and ignore writes to it. A read or write of any other
+reads the bit as zero. Release 2.1 is to add the white-clip mode ``clip_all``
+at CONTROL[4] (section Clipped pixels); it is specified here, but no released
+database holds it yet. Releases 2.0 and earlier read the bit as zero and
+ignore writes to it. A read or write of any other
 address, and a write to STATUS or CLIP_COUNT, completes with ``apb_pslverr``
 high and has no effect.
 
@@ -172,7 +173,7 @@ The engine counts, in each frame, the output pixels with ``out_red``,
 much of the last frame clipped. A pixel counts once however many of its
 colours are at 4095.
 
-Release 2.1 adds the white-clip mode, so that exposure control can tell
+Release 2.1 is to add the white-clip mode, so that exposure control can tell
 highlights that clip in one colour from those blown out to white. With
 ``clip_all`` (CONTROL[4]) at 0 the count is as above: a pixel counts when any
 of its colours is at 4095. With ``clip_all`` at 1 a pixel counts only when

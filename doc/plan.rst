@@ -1310,6 +1310,66 @@ and ``out_red[5]`` to stronger nets of the same value routed clean and takes
 every pixel bit still reads its register's Q through a wire of 100 um or
 more, and 39 ports stay over the bound (record r26).
 
+Metal-only ECO of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 is to put the white-clip mode into revision 2.0's database on
+metal and via layers alone, with spare plan 2's cells, under the rules of
+release 1.2's trial: no cell is added, removed, moved, resized or swapped,
+and only the nets that the change cuts, joins or creates are routed again.
+``make eco-metal`` runs the stages:
+
+#. Start: revision 2.0's routed DEF as ``make gds`` rebuilds it at the pinned
+   thread count, which must match the SHA-256 of record r28.
+#. Rewiring by ``eco/metal/spare_map.tsv``, as for release 1.2. Each spare
+   flop takes the nearest leaf of its register's clock tree and goes into
+   the chain whose scan input net, with the spare added, spans least. The
+   stage writes the rewired netlist for the logic checks, the touched nets,
+   the spares used and left, and the shapes of the pins that each net lost.
+#. Trimming: ``eco/metal/prune.py`` takes the wire elements over lost pins
+   off, and the stubs that then lead nowhere. A net that only lost pins keeps
+   its trimmed wires, unless its remaining pins no longer lie on one piece of
+   wire, in which case it is routed again. A spare group's tie net is routed
+   afresh, because what is left of it shuts in the inputs that it lost.
+#. Routing of the joined and created nets alone, every other net held, with
+   the blockages over the spare outputs that stay open. The stage stops on
+   any router or antenna violation that involves a touched net.
+#. Final database, GDS, timing at each corner and the net comparison, as for
+   release 1.2.
+
+The spare map places the active and hold bits in ``spare_g18`` in the
+register file's east column, with the hold bit on the commit copy and the
+active bit on the take copy that pass the group, the repeaters towards the
+output group in ``spare_g18`` and ``spare_g06``, and the pixel class in
+``spare_g19`` ahead of the ``inv_8`` that drives the wire into the class
+register. The staged bit must take the CONTROL gate's clock leaf, which
+serves the staged CONTROL registers along the die's south edge, so it sits
+in ``spare_g14``, and CONTROL[4]'s read term is joined to the other words'
+bit 4 ahead of the buffer that drives the read data register.
+
+Outcome
+^^^^^^^
+
+The ECO does not route, so release 2.1 is not made (record r29). The logic
+closes: the bench, coverage and mutants pass on the patched RTL, the
+four-state check passes on it and on the rewired netlist (which cannot show
+the active bit, design review case W5), and the rewired netlist is proven
+equal to the patched RTL. The part of the change in the east column and
+towards the output group routes clean when it is routed on its own. Every
+wire of the CONTROL part must run in the register file's strip between the
+die's south edge and the SRAMs' south row, 40 um high, where revision 2.0
+uses about 55% of the met1 and 77% of the met3 tracks. With every other net
+held, each placement of that part tried left router violations on the
+touched nets, and the spare flop of ``spare_g14`` has no access point for
+its D, CLK and SCE pins once its tie wires are cut.
+
+This is a finding for spare plan 2. Its blockages and its access probe keep
+the spare outputs reachable, but a spare's inputs are reached only through
+the tie net's own wires, and in the register file's strip nothing else can
+reach them. A plan that serves a metal fix there must keep tracks free over
+the read data groups' inputs as well as their outputs, probe both, and leave
+the strip's routing room for a few new nets.
+
 RTL freeze
 ----------
 

@@ -320,6 +320,16 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 17 (router, at spare blockages); sign-off DRC pass
      - 322,235 (sign-off)
      - 40.5%, 40.9% with spares
+   * - r29
+     - metal-only ECO of release 2.1 on r28's layout: routing of the touched nets stops
+     - 2220 x 1480
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 149 on touched nets (router, last map)
+     - n/a
+     - n/a
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -347,3 +357,7 @@ its rows give trials 5 and 8, from sign-off's slack, DRC and area groups, in
 runs that were not release runs. Its third row is trial 18, the layout that the
 release run r28 rebuilt from a clean checkout byte for byte (the same DEF
 SHA-256); its area is sign-off's ``cell_area_um2``, which leaves taps out.
+
+Run r29 is the metal-only ECO of release 2.1 on the layout that ``make gds``
+rebuilds from revision 2.0 (r28's DEF, by its SHA-256); no route of its
+touched nets closed, so it has no timing and no sign-off.

@@ -244,7 +244,7 @@ def main():
         if len(terminals) < 2:
             kept = set()
 
-        # Join the kept elements and the pins that they touch, and stop unless every pin is on one piece
+        # Join the kept elements and the pins that they touch; a net whose pins lie on more than one piece is routed again
         parent = {}
 
         def find(node):
