@@ -61,7 +61,21 @@ staged bit on the ungated APB clock in ``spare_g12``, its    26 or more, antenna
 load enable branched out of the strip (needs a new RTL)      load enable and on the read term
 no new cell in the strip: the word decode, read qualifier    about 20 among those branches near the
 and load enable branched to ``spare_g12`` and ``spare_g18``  die's edge, and the load enable's antenna
+the same with the staged bit behind ``spare_g12``'s clock     17 to 31, all among the three branches
+gate on the CONTROL gate's enable (no RTL change), each      or on their way along the strip, and an
+branch to a cell of its own                                  antenna violation on the load enable
+the same, routed one pass at a time                          the load enable's branch cannot reach the
+                                                             clock gate's GATE pin (an open) when it
+                                                             goes first, and leaves 49 violations
+                                                             along its 300 um way when it goes with
+                                                             the group's own nets
 ============================================================ ======================================
+
+In ``spare_g12`` the tie net, routed again once its used inputs are cut,
+keeps 3 violations against its held neighbours while the blockages over the
+group's open outputs stand, and routes clean without them. The stage keeps
+the blockages, as the specification asks, and drops only those that a wire
+of the start already lies against.
 
 In the whole map's routes the active bit's new clock branch, 110 um on
 ``clknet_leaf_2__00584_``, breaks the antenna rule at the spare flop's clock
@@ -94,12 +108,14 @@ Cause
 The staged bit must hang on the CONTROL gate's clock leaf, and the read
 term must meet the word decode and the read qualifier, all of which lie in
 the register file's strip between the die's south edge and the SRAMs' south
-row (y 0 to 39.66 um). Revision 2.0's DEF uses about 55% of the met1 and 77%
+row (y 0 to 39.66 um), whose east end is also the mouth of the pixel clock's
+spine. Revision 2.0's DEF uses about 55% of the met1 and 77%
 of the met3 track length there, in every 20 um bin from x 1040 to 1460 um,
-and the SRAM above blocks met1 to met3. With its neighbours held, no new
-net finds a clean way along the strip, and the inputs of the spares there
-are reached only through their tie wires. The same three attempts that
-move the logic out of the strip still need two or three branches along it.
+and the SRAM above blocks met1 to met3. Between x 1140 and 1300 um no met1 track below the SRAM is free of the start's
+wires for more than 58 um, and no met3 track for more than 122 um. With its neighbours held, no new net finds a clean way along
+the strip, and the inputs of the spares there are reached only through their
+tie wires. The attempts that move the logic out of the strip still need two
+or three branches along it, and one branch alone already fails.
 
 Finding for spare plan 2
 ------------------------

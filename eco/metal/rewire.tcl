@@ -144,7 +144,7 @@ foreach row $rows {
       error "eco_metal_rewire: $name/$pin already drives [$current getName]"
     }
   }
-  if {[string match clock_of:* $net_name] || [string match metal_* $net_name]} continue
+  if {[regexp {^(clock_of|scan_enable_of):} $net_name] || [string match metal_* $net_name]} continue
   if {[$block findNet $net_name] eq "NULL"} { error "eco_metal_rewire: no net $net_name in the start" }
 }
 
@@ -158,6 +158,9 @@ foreach row $rows {
   if {[string match clock_of:* $net_name]} {
     lassign [nearest_leaf [string range $net_name 9 end] [centre $inst]] span net
     puts "eco_metal_rewire: $name/$pin on [$net getName], a register [format %.0f $span] um away"
+  } elseif {[string match scan_enable_of:* $net_name]} {
+    set net [[[find_inst [string range $net_name 15 end]] findITerm SCE] getNet]
+    puts "eco_metal_rewire: $name/$pin on [$net getName], the scan enable of [string range $net_name 15 end]"
   } else {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {

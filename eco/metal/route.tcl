@@ -119,9 +119,10 @@ foreach net [$block getNets] {
 }
 progress "[llength $held] other nets held as special nets, $boxes shapes; [dict size $ruled] places under a wider spacing"
 
-# Drop the blockage over an open spare output where a held wire already lies within the layer's
-# spacing of it. The router would report each such pair as a violation that it can never mend, and
-# spend its iterations on it; the blockage is no layout shape, and the access probe checks those
+# Drop the blockage over an open spare output where a wire of the start already lies within the
+# layer's spacing of it. Against a held wire the router would report a violation that it can never
+# mend; against a touched net's wire, often the group's own tie net, it would push that net off the
+# way that reached its pins. The blockage is no layout shape, and the access probe checks those
 # outputs on the result.
 set near {}
 foreach net $held {
@@ -134,6 +135,21 @@ foreach net $held {
         for {set y [expr {[$box yMin] / $grid}]} {$y <= [$box yMax] / $grid} {incr y} {
           dict lappend near "$layer $x $y" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia] || [$shape getTechLayer] eq "NULL"} continue
+    set layer [[$shape getTechLayer] getName]
+    if {$layer ni {met1 met2}} continue
+    for {set x [expr {[$shape xMin] / $grid}]} {$x <= [$shape xMax] / $grid} {incr x} {
+      for {set y [expr {[$shape yMin] / $grid}]} {$y <= [$shape yMax] / $grid} {incr y} {
+        dict lappend near "$layer $x $y" [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
@@ -162,7 +178,7 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
   }
 }
-progress "blockages dropped where a held wire lies within spacing, over [dict size $dropped] spare cells"
+progress "blockages dropped where a wire of the start lies within spacing, over [dict size $dropped] spare cells"
 
 # A spare group's tie net is routed afresh: what is left of its old wires runs round the inputs that
 # it lost, and kept there it shuts those pins in for their new nets.
