@@ -123,16 +123,38 @@ address   name          access reset   fields
                                        [17] ``frame_error``, [18] ``height_error``
 0x018     CLIP_COUNT    ro             [19:0] ``clip_count``, [27:24] ``clip_frame``,
                                        [28] ``clip_partial``
+0x01C     REVISION      ro     0x0300  [7:0] ``minor`` (0), [15:8] ``major`` (3)
 ========= ============= ====== ======= =========================================================
 
-Unused bits read as zero and ignore writes. Revision 2.0 has the cut-short
-flag ``clip_partial`` at CLIP_COUNT[28]. Release 1.1 has no such flag and
-reads the bit as zero. Release 2.1 is to add the white-clip mode ``clip_all``
-at CONTROL[4] (section Clipped pixels); it is specified here, but no released
-database holds it yet. Releases 2.0 and earlier read the bit as zero and
-ignore writes to it. A read or write of any other
-address, and a write to STATUS or CLIP_COUNT, completes with ``apb_pslverr``
-high and has no effect.
+Unused bits read as zero and ignore writes. A read or write of any other
+address, and a write to STATUS, CLIP_COUNT or REVISION, completes with
+``apb_pslverr`` high and has no effect.
+
+The registers differ between releases as follows:
+
+======= ================================ ============================================
+release CONTROL[4] ``clip_all``          CLIP_COUNT[28] ``clip_partial``, REVISION
+======= ================================ ============================================
+1.0     reads 0, ignores writes          no CLIP_COUNT or REVISION (error response)
+1.1     reads 0, ignores writes          CLIP_COUNT[28] reads 0, no REVISION
+2.0     reads 0, ignores writes          ``clip_partial``, no REVISION
+3.0     white-clip mode                  ``clip_partial``, REVISION reads 0x0300
+======= ================================ ============================================
+
+Release 2.1, which was to add ``clip_all`` to revision 2.0 by a metal fix, was
+not made, and the mode ships in revision 3.0.
+
+Revision
+~~~~~~~~
+
+REVISION tells software which database it runs on. ``major`` is the revision
+of the base layers and changes only with a new base-layer revision. ``minor``
+starts at 0 on each base-layer revision, and a metal fix of that revision sets
+it to the fix's number, 1 for the first. Each bit of ``minor`` is driven by a
+tie cell of its own beside the read data logic, so the fix changes the bit in
+metal by taking the read data input from the cell's high output in place of
+its low one. A database with ``major`` 3 and ``minor`` 1 therefore holds
+revision 3.0's base layers and its first metal fix.
 
 Parameter sets
 ~~~~~~~~~~~~~~
@@ -173,8 +195,8 @@ The engine counts, in each frame, the output pixels with ``out_red``,
 much of the last frame clipped. A pixel counts once however many of its
 colours are at 4095.
 
-Release 2.1 is to add the white-clip mode, so that exposure control can tell
-highlights that clip in one colour from those blown out to white. With
+The white-clip mode lets exposure control tell highlights that clip in one
+colour from those blown out to white. With
 ``clip_all`` (CONTROL[4]) at 0 the count is as above: a pixel counts when any
 of its colours is at 4095. With ``clip_all`` at 1 a pixel counts only when
 ``out_red``, ``out_green`` and ``out_blue`` are all at 4095. ``clip_all`` is
@@ -222,8 +244,8 @@ frame start dropped (it falls in the flush, or during a frame)  no output and no
 pixel reset                                                     the running count and the three fields return to zero; a frame cut off
                                                                 by the reset is never captured; the active ``clip_all`` returns to 0,
                                                                 so frames after the reset count any colour at 4095 until a commit
-                                                                carries ``clip_all`` 1 (release 2.1)
-``clip_all`` changed by a commit between two frames (2.1)       the frame that the commit's frame start takes is counted whole under
+                                                                carries ``clip_all`` 1
+``clip_all`` changed by a commit between two frames             the frame that the commit's frame start takes is counted whole under
                                                                 the new setting, and the frame before it whole under the old one,
                                                                 since a frame's last pixel leaves before the next frame start is
                                                                 accepted
@@ -250,16 +272,18 @@ second commit while pending                                     refused with ``a
 write to a staged register while a commit is pending            accepted; the pending commit carries the values of its own
                                                                 commit
 commit with no frames flowing                                   stays pending; the set takes effect at the next frame start
-commit that changes ``clip_all`` close to a frame start (2.1)   as for any commit close to a frame start: the frame is counted whole
+commit that changes ``clip_all`` close to a frame start         as for any commit close to a frame start: the frame is counted whole
                                                                 under the old or the new setting, never partly under each
-``clip_all`` and ``clear_status`` in one commit (2.1)           the three CLIP_COUNT fields read zero right after the frame start
+``clip_all`` and ``clear_status`` in one commit                 the three CLIP_COUNT fields read zero right after the frame start
                                                                 that takes the set, and that frame is counted whole under the new
                                                                 ``clip_all`` and captured at its end
-CONTROL read after a write of ``clip_all`` (2.1)                returns the staged bit at once, whether or not it has been committed
+CONTROL read after a write of ``clip_all``                      returns the staged bit at once, whether or not it has been committed
                                                                 or taken
 STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
 CLIP_COUNT read while a frame's count is captured               returns either the last frame's or the new frame's count, each with
                                                                 its own ``clip_frame`` and ``clip_partial``
+REVISION read at any time                                       0x0300 on revision 3.0 as built, from the end of the APB reset on,
+                                                                whatever the pixel domain does
 two APB accesses                                                APB serializes them
 =============================================================== ===================================================================
 
