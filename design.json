@@ -8,6 +8,7 @@
     "rtl/sram_512x32.sv",
     "rtl/sram_256x32.sv",
     "rtl/clip_counter.sv",
+    "rtl/tie_cell.sv",
     "rtl/register_file.sv",
     "rtl/frame_control.sv",
     "rtl/line_window.sv",

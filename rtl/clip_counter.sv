@@ -12,6 +12,7 @@ module clip_counter (
   input  logic [11:0] blue,
   input  logic        frame_end,
   input  logic        frame_cut_short,
+  input  logic        clip_all,
 
   input  logic        clear_status,
   input  logic [3:0]  frame_number,
@@ -31,14 +32,16 @@ module clip_counter (
   logic [19:0] frame_total;
 
   // Register the pixel's class beside the output registers
-  // A pixel clips when any of its colours is at full scale. These registers
-  // reset with the output registers, so they hold exactly what the ports show.
+  // A pixel clips when any of its colours is at full scale, or with clip_all
+  // set, when all three are. These registers reset with the output registers,
+  // so they hold exactly what the ports show.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clipped <= 1'b0;
       last_pixel <= 1'b0;
     end else begin
-      clipped <= pixel_valid && (red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE);
+      clipped <= pixel_valid && (clip_all ? (red == FULL_SCALE && green == FULL_SCALE && blue == FULL_SCALE)
+                                          : (red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE));
       last_pixel <= pixel_valid && frame_end;
     end
   end

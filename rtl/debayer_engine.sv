@@ -57,6 +57,7 @@ module debayer_engine
 
   // Status and parameters
   logic        clear_status;
+  logic        clip_all;
   logic [15:0] frame_count;
   logic [19:0] clip_count;
   logic [3:0]  clip_frame;
@@ -182,6 +183,7 @@ module debayer_engine
     .moire_threshold (moire_threshold),
     .moire_shift     (moire_shift),
     .clear_status    (clear_status),
+    .clip_all        (clip_all),
     .frame_count     (frame_count),
     .line_error      (line_error),
     .frame_error     (frame_error),
@@ -206,6 +208,7 @@ module debayer_engine
     .blue         (next_blue),
     .frame_end    (next_frame_end),
     .frame_cut_short (frame_cut_short),
+    .clip_all     (clip_all),
     .clear_status (clear_status),
     .frame_number (frame_count[3:0]),
     .clip_count   (clip_count),

@@ -27,6 +27,7 @@ module register_file (
   output logic [11:0] moire_threshold,
   output logic [2:0]  moire_shift,
   output logic        clear_status,
+  output logic        clip_all,
   input  logic [15:0] frame_count,
   input  logic        line_error,
   input  logic        frame_error,
@@ -47,11 +48,17 @@ module register_file (
   localparam logic [9:0] COMMIT_WORD = 10'd4;
   localparam logic [9:0] STATUS_WORD = 10'd5;
   localparam logic [9:0] CLIP_WORD = 10'd6;
+  localparam logic [9:0] REVISION_WORD = 10'd7;
+
+  // Revision
+  localparam logic [7:0] REVISION_MAJOR = 8'd3;
+  localparam int         MINOR_BITS = 8;
 
   // Reset values
   localparam logic [1:0]  BAYER_ORDER_RESET = 2'd0;
   localparam logic        MASK_ENABLE_RESET = 1'b1;
   localparam logic        CLEAR_STATUS_RESET = 1'b0;
+  localparam logic        CLIP_ALL_RESET = 1'b0;
   localparam logic [7:0]  CORE0_RESET = 8'd2;
   localparam logic [7:0]  GAIN0_RESET = 8'd24;
   localparam logic [7:0]  CORE1_RESET = 8'd2;
@@ -80,6 +87,7 @@ module register_file (
   logic        status_ack_seen;
   logic [42:0] status_copy;
   logic        clip_partial_copy;
+  logic [MINOR_BITS-1:0] revision_minor;
 
   // Staged bank
   logic        control_load;
@@ -93,6 +101,7 @@ module register_file (
   logic [1:0]  staged_bayer_order;
   logic        staged_mask_enable;
   logic        staged_clear_status;
+  logic        staged_clip_all;
   logic [7:0]  staged_core0;
   logic [7:0]  staged_gain0;
   logic [7:0]  staged_core1;
@@ -104,6 +113,7 @@ module register_file (
   logic [1:0]  hold_bayer_order;
   logic        hold_mask_enable;
   logic        hold_clear_status;
+  logic        hold_clip_all;
   logic [7:0]  hold_core0;
   logic [7:0]  hold_gain0;
   logic [7:0]  hold_core1;
@@ -136,7 +146,8 @@ module register_file (
       MOIRE_WORD: access_error = 1'b0;
       COMMIT_WORD: access_error = apb_pwrite && apb_pwdata[0] && pending;
       STATUS_WORD,
-      CLIP_WORD: access_error = apb_pwrite;
+      CLIP_WORD,
+      REVISION_WORD: access_error = apb_pwrite;
       default: access_error = 1'b1;
     endcase
   end
@@ -144,7 +155,7 @@ module register_file (
   always_comb begin
     read_word = '0;
     case (word)
-      CONTROL_WORD: read_word[3:0] = {staged_clear_status, staged_mask_enable, staged_bayer_order};
+      CONTROL_WORD: read_word[4:0] = {staged_clip_all, staged_clear_status, staged_mask_enable, staged_bayer_order};
       FINE_BAND_WORD: read_word[15:0] = {staged_gain0, staged_core0};
       COARSE_BAND_WORD: read_word[15:0] = {staged_gain1, staged_core1};
       MOIRE_WORD: read_word[14:0] = {staged_moire_shift, staged_moire_threshold};
@@ -155,8 +166,19 @@ module register_file (
         read_word[27:24] = status_copy[42:39];
         read_word[28] = clip_partial_copy;
       end
+      REVISION_WORD: read_word[15:0] = {REVISION_MAJOR, revision_minor};
       default: read_word = '0;
     endcase
+  end
+
+  // Tie each minor revision bit to a cell of its own
+  // A metal fix moves a bit's read data input from the cell's LO output to its
+  // HI output, so the fix can be read back without a change of base layers.
+  for (genvar index = 0; index < MINOR_BITS; index++) begin : g_revision_minor
+    (* keep *) sky130_fd_sc_hd__conb_1 u_tie (
+      .HI (),
+      .LO (revision_minor[index])
+    );
   end
 
   // Capture the response in the setup phase and every wait state
@@ -234,10 +256,12 @@ module register_file (
       staged_bayer_order <= apb_pwdata[1:0];
       staged_mask_enable <= apb_pwdata[2];
       staged_clear_status <= apb_pwdata[3];
+      staged_clip_all <= apb_pwdata[4];
     end else begin
       staged_bayer_order <= BAYER_ORDER_RESET;
       staged_mask_enable <= MASK_ENABLE_RESET;
       staged_clear_status <= CLEAR_STATUS_RESET;
+      staged_clip_all <= CLIP_ALL_RESET;
     end
   end
 
@@ -282,6 +306,7 @@ module register_file (
       hold_bayer_order <= staged_bayer_order;
       hold_mask_enable <= staged_mask_enable;
       hold_clear_status <= staged_clear_status;
+      hold_clip_all <= staged_clip_all;
       hold_core0 <= staged_core0;
       hold_gain0 <= staged_gain0;
       hold_core1 <= staged_core1;
@@ -371,6 +396,7 @@ module register_file (
       gain1 <= GAIN1_RESET;
       moire_threshold <= MOIRE_THRESHOLD_RESET;
       moire_shift <= MOIRE_SHIFT_RESET;
+      clip_all <= CLIP_ALL_RESET;
     end else if (take) begin
       bayer_order <= hold_bayer_order;
       mask_enable <= hold_mask_enable;
@@ -380,6 +406,7 @@ module register_file (
       gain1 <= hold_gain1;
       moire_threshold <= hold_moire_threshold;
       moire_shift <= hold_moire_shift;
+      clip_all <= hold_clip_all;
     end
   end
 
