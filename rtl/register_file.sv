@@ -52,7 +52,7 @@ module register_file (
 
   // Revision
   localparam logic [7:0] REVISION_MAJOR = 8'd3;
-  localparam int         MINOR_BITS = 8;
+  localparam logic [7:0] REVISION_MINOR = 8'd0;
 
   // Reset values
   localparam logic [1:0]  BAYER_ORDER_RESET = 2'd0;
@@ -87,7 +87,9 @@ module register_file (
   logic        status_ack_seen;
   logic [42:0] status_copy;
   logic        clip_partial_copy;
-  logic [MINOR_BITS-1:0] revision_minor;
+  logic [7:0]  revision_minor;
+  logic [7:0]  minor_high;
+  logic [7:0]  minor_low;
 
   // Staged bank
   logic        control_load;
@@ -171,14 +173,16 @@ module register_file (
     endcase
   end
 
-  // Tie each minor revision bit to a cell of its own
-  // A metal fix moves a bit's read data input from the cell's LO output to its
-  // HI output, so the fix can be read back without a change of base layers.
-  for (genvar index = 0; index < MINOR_BITS; index++) begin : g_revision_minor
+  // Take each minor revision bit from a tie cell of its own
+  // A metal fix that sets a bit moves its read data input from the cell's LO
+  // output to its HI output, so the base layers keep both values at hand.
+  for (genvar index = 0; index < 8; index++) begin : g_revision_minor
     (* keep *) sky130_fd_sc_hd__conb_1 u_tie (
-      .HI (),
-      .LO (revision_minor[index])
+      .HI (minor_high[index]),
+      .LO (minor_low[index])
     );
+
+    assign revision_minor[index] = REVISION_MINOR[index] ? minor_high[index] : minor_low[index];
   end
 
   // Capture the response in the setup phase and every wait state
