@@ -26,9 +26,12 @@ FLOW_CONFIG ?= flow/config.mk
 # The planned scan enable tree reaches its farthest flops about 12.3 ns after the clock at ss, so the
 # flow gives the test inputs two pixel periods (the constraints give the reason); sign-off never reads it
 TEST_INPUT_CYCLES ?= 2
+# Another draw of the layout takes a global placement seed; the release leaves it empty
+PLACEMENT_SEED ?=
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/$(FLOW_CONFIG) \
        WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) TEST_INPUT_CYCLES=$(TEST_INPUT_CYCLES) \
-       PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIB_DIR=$(CELL_LIB_DIR) RCX_DIR=$(RCX_DIR) $(FLOW_TOOL)
+       PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIB_DIR=$(CELL_LIB_DIR) RCX_DIR=$(RCX_DIR) $(FLOW_TOOL) \
+       $(if $(PLACEMENT_SEED),GLOBAL_PLACEMENT_ARGS="-random_seed $(PLACEMENT_SEED)")
 PLACED_DEF = $(BUILD)/placed.def
 PLACED_NETLIST = $(BUILD)/placed.v
 
@@ -64,7 +67,7 @@ synth: $(STAMPS)/synth.done
 
 # Netlist into the flow, with SRAM views whose address and mask pins take 0.5 ns in place of 0.04 ns,
 # and SRAM abstracts whose inputs carry a gate area, so that antenna repair protects them
-$(eval $(call stage_hash,1_synth,synth,$(sort flow/config.mk $(FLOW_CONFIG) $(if $(filter flow/study/%,$(FLOW_CONFIG)),$(wildcard flow/study/*.mk)))))
+$(eval $(call stage_hash,1_synth,synth,$(sort flow/config.mk $(FLOW_CONFIG) $(if $(filter flow/study/%,$(FLOW_CONFIG)),$(wildcard flow/study/*.mk))),$(if $(PLACEMENT_SEED),PLACEMENT_SEED=$(PLACEMENT_SEED))))
 $(STAMPS)/1_synth.done: $(STAMPS)/1_synth.sha | $(STAMPS)/synth.done
 	@mkdir -p $(BUILD)/kit $(RESULTS)
 	for sram in $(SRAMS); do \
@@ -87,7 +90,7 @@ $(STAMPS)/$(1).done: $(STAMPS)/$(1).sha | $(STAMPS)/$(2).done
 	@touch $$@
 endef
 
-$(eval $(call flow_stage,2_1_floorplan,1_synth,flow/scan_swap.tcl))
+$(eval $(call flow_stage,2_1_floorplan,1_synth,flow/post_floorplan.tcl flow/scan_swap.tcl))
 $(eval $(call flow_stage,2_2_floorplan_macro,2_1_floorplan,flow/macro_place.tcl flow/regions.tcl flow/unit_assign.tcl flow/pins.tcl))
 $(eval $(call flow_stage,2_3_floorplan_tapcell,2_2_floorplan_macro,flow/tapcell.tcl))
 $(eval $(call flow_stage,2_4_floorplan_pdn,2_3_floorplan_tapcell,flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))

@@ -36,7 +36,7 @@ export DIE_AREA = 0 0 2239.74 1501.44
 export CORE_AREA = 10.12 10.88 2229.62 1490.56
 
 # Floorplan
-export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
@@ -69,13 +69,20 @@ export CHANNEL_DENSITY = 40
 export PIN_FIELD_DEPTH = 8
 
 # Port registers within this depth of the core's edge beside their pins, and each unit's region as
-# channel segments by column and row of the 7 by 7 grid of memories and channels: every segment that
-# held 5% of the unit's cells in release 1.1, but the register file's place under the east column
+# channel segments by column and row of the 7 by 7 grid of memories and channels. The register file
+# stands in the eastern column channel beside the south and middle rows, where its long nets run on
+# met2 and met4 and leave met1 and met3 free for a metal fix; in the strip along the south edge they
+# took over half of them (record r29). The channel holds cells to 50% inside its region, which leaves
+# the register file about twice its area.
 export BOUNDARY_DEPTH = 40
-export UNIT_REGIONS = u_register_file:30,40,41
+export UNIT_REGIONS = u_register_file:41,43
+export REGION_CHANNEL_DENSITY = 50
 
 # Spare cells: 1% of the final instances, which are about 1.33 times those at global placement
 export SPARE_GROWTH = 1.33
+
+# Tie cells are shared out after the floorplan step has kept the revision register's own
+export SKIP_REPAIR_TIE_FANOUT = 1
 
 # Grid from the IR budget: one met4 strap of each supply in each column and edge channel
 export PDN_STRAPS = edges
@@ -86,7 +93,7 @@ export PDN_STRAP_GAP = 3.2
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
-export SPARE_PAD_SITES = 0
+export SPARE_PAD_SITES = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_place.tcl
 export SCAN_CHAINS = 4
 export LOCKUP_LATCH = sky130_fd_sc_hd__dlxtn_1

@@ -23,6 +23,21 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 puts "global_place_post: $dropped regions dropped after global placement"
 
+# Put each revision tie cell on the gate that it drives, for the legalizer to set beside it
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_register_file.g_revision_minor*.u_tie} [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm LO] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} { error "global_place_post: [$inst getName] drives [llength $loads] pins, one expected" }
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  $inst setLocation $x $y
+  incr moved
+}
+puts "global_place_post: $moved revision tie cells moved to their loads"
+
 # Stitch the scan chains by placement
 source [file join [file dirname [info script]] scan_stitch.tcl]
 

@@ -54,11 +54,15 @@ spread_pins $block $pixel_inputs left [expr {$south_row_top + $margin}] [expr {$
 set pixel_outputs [get_ports {out_valid out_frame_start out_line_end out_frame_end out_red[*] out_green[*] out_blue[*]}]
 spread_pins $block $pixel_outputs right [expr {$middle_row_top + $margin}] [expr {$north_row_bottom - $margin}]
 
-# Clocks, resets, APB, scan and test near the middle of the south edge
+# Clocks, resets, APB, scan and test within 250 um of the middle of the south edge. The APB pins take
+# the eastern 200 um, nearest the register file's channel, and the others the western 300 um, so that
+# the pixel clock's root reaches the eastern spine without passing the APB pins.
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set south_ports [get_ports {pix_clk pix_rst_n apb_* scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$middle - 250.0}] [expr {$middle + 250.0}]]
+set apb_ports [get_ports {apb_*}]
+set_io_pin_constraint -pin_names $apb_ports -region [format "bottom:%.2f-%.2f" [expr {$middle + 50.0}] [expr {$middle + 250.0}]]
+set south_ports [get_ports {pix_clk pix_rst_n scan_en test_mode scan_in[*] scan_out[*]}]
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$middle - 250.0}] [expr {$middle + 50.0}]]
 
 # Place, then fix the pins so that later steps keep them
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks

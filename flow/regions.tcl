@@ -58,7 +58,8 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
 }
 set ::region_channels [list [list [lindex $columns 0 1] [lindex $columns 1 0]] [list [lindex $columns 1 1] [lindex $columns 2 0]]]
-proc box_room {box} {
+proc box_room {box {density ""}} {
+  if {$density eq ""} { set density $::env(CHANNEL_DENSITY) }
   lassign $box xl yl xh yh
   set room [expr {double($xh - $xl) * ($yh - $yl)}]
   foreach halo $::region_halos {
@@ -69,14 +70,48 @@ proc box_room {box} {
   }
   foreach channel $::region_channels {
     lassign $channel low high
-    if {$xl >= $low && $xh <= $high} { set room [expr {$room * $::env(CHANNEL_DENSITY) / 100.0}] }
+    if {$xl >= $low && $xh <= $high} { set room [expr {$room * $density / 100.0}] }
   }
   return $room
 }
 
+# Give the boxes inside a column channel their own density limit: the channel's limit is split at
+# their edges, and the boxes take the new limit
+proc split_channel_limit {boxes density} {
+  set block [ord::get_db_block]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] <= 0} continue
+    set area [$blockage getBBox]
+    set limit [$blockage getMaxDensity]
+    set cuts {}
+    foreach box $boxes {
+      lassign $box xl yl xh yh
+      set centre [expr {($xl + $xh) / 2}]
+      if {$centre < [$area xMin] || $centre > [$area xMax] || $yh <= [$area yMin] || $yl >= [$area yMax]} continue
+      lappend cuts [list [expr {max($yl, [$area yMin])}] [expr {min($yh, [$area yMax])}]]
+    }
+    if {![llength $cuts]} continue
+    set xl [$area xMin]
+    set xh [$area xMax]
+    set bottom [$area yMin]
+    set top [$area yMax]
+    odb::dbBlockage_destroy $blockage
+    set edge $bottom
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut low high
+      if {$low > $edge} { [odb::dbBlockage_create $block $xl $edge $xh $low] setMaxDensity $limit }
+      [odb::dbBlockage_create $block $xl $low $xh $high] setMaxDensity $density
+      set edge $high
+    }
+    if {$top > $edge} { [odb::dbBlockage_create $block $xl $edge $xh $top] setMaxDensity $limit }
+    puts [format "regions: column channel at %.1f-%.1f um holds cells to %s%% in %d register file boxes" \
+      [expr {$xl / double([$block getDbUnitsPerMicron])}] [expr {$xh / double([$block getDbUnitsPerMicron])}] $density [llength $cuts]]
+  }
+}
+
 # Create one region with its boxes and group, and stop if its own cells overfill it at the
 # placement density
-proc make_region {name boxes members} {
+proc make_region {name boxes members {density ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -84,7 +119,7 @@ proc make_region {name boxes members} {
   set room 0.0
   foreach box $boxes {
     odb::dbBox_create $region {*}$box
-    set room [expr {$room + [box_room $box] / $dbu / $dbu}]
+    set room [expr {$room + [box_room $box $density] / $dbu / $dbu}]
   }
   set group [odb::dbGroup_create $region $name]
   set area 0.0
@@ -204,6 +239,13 @@ if {[string trim $::env(UNIT_REGIONS)] ne "none"} {
       lappend members [$block findInst $cell]
     }
     if {![llength $members]} { error "regions: no cells found for $name" }
-    make_region $name $boxes $members
+
+    # The register file's segments of a column channel take its own density limit
+    set density $::env(CHANNEL_DENSITY)
+    if {$name eq "u_register_file"} {
+      set density $::env(REGION_CHANNEL_DENSITY)
+      split_channel_limit $boxes $density
+    }
+    make_region $name $boxes $members $density
   }
 }

@@ -1,10 +1,17 @@
-# Spare output access
+# Spare pin access
 
-# Open outputs of the spare cells: conb_1 HI and every gate, flop and clock gate output
+# Cells whose pins a metal fix may take: the spare groups and the revision register's tie cells
+proc spare_fix_cell {inst} {
+  set name [$inst getName]
+  return [expr {[string match spare_g* $name] || [string match {u_register_file.g_revision_minor*.u_tie} $name]}]
+}
+
+# Open outputs of the spare cells: conb_1 HI and every gate, flop and clock gate output, and the HI
+# output of each revision tie cell
 proc spare_open_outputs {block} {
   set outputs {}
   foreach inst [$block getInsts] {
-    if {![string match spare_g* [$inst getName]]} continue
+    if {![spare_fix_cell $inst]} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} { lappend outputs $iterm }
     }
@@ -12,14 +19,131 @@ proc spare_open_outputs {block} {
   return $outputs
 }
 
-# Block met1 and met2 over each open spare output, so that the router leaves the pin's access free.
-# The blockage covers the pin's shapes inside the cell, kept a spacing clear of the rails so that it
-# never touches a rail. Outputs already blocked are left alone, so the proc can run in every routing
-# session, an ECO's included, and outputs in use carry a net and are never blocked.
+# Inputs of the spare cells that still hang on their group's tie net
+proc spare_tied_inputs {block} {
+  set inputs {}
+  foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[regexp {^spare_g\d+_lo$} [[$iterm getNet] getName]]} { lappend inputs $iterm }
+    }
+  }
+  return $inputs
+}
+
+# Shapes of a pin, or of every other signal pin of its cell, placed
+proc spare_pin_rects {iterm others} {
+  set inst [$iterm getInst]
+  set transform [$inst getTransform]
+  set rects {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {($mterm eq [$iterm getMTerm]) == $others} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL"} continue
+        set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $rect
+        lappend rects [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  return $rects
+}
+
+# Band between a cell's rails on met1
+proc spare_rail_band {inst} {
+  set cell [$inst getBBox]
+  set transform [$inst getTransform]
+  set bottom [$cell yMin]
+  set top [$cell yMax]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met1"} continue
+        set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        $transform apply $rect
+        if {[$rect yCenter] < [$cell yCenter]} {
+          set bottom [expr {max($bottom, [$rect yMax])}]
+        } else {
+          set top [expr {min($top, [$rect yMin])}]
+        }
+      }
+    }
+  }
+  return [list [$cell xMin] $bottom [$cell xMax] $top]
+}
+
+# Distance from a point to a rectangle
+proc spare_distance_to {x y rect} {
+  lassign $rect xl yl xh yh
+  set dx [expr {max($xl - $x, 0, $x - $xh)}]
+  set dy [expr {max($yl - $y, 0, $y - $yh)}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# Via landing on a pin: a box of 0.56 by 0.40 um round the point of the pin farthest from the cell's
+# other pins, cut back to keep a spacing from them and from the rails. The landing holds one met1 and
+# one met2 track, and the rest of the pin stays free for the tie net or a neighbour's wire.
+proc spare_landing {iterm gap} {
+  set inst [$iterm getInst]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [spare_rail_band $inst] band_xl band_yl band_xh band_yh
+  set band_yl [expr {$band_yl + $gap}]
+  set band_yh [expr {$band_yh - $gap}]
+  set others [spare_pin_rects $iterm 1]
+  set step [expr {round(0.05 * $dbu)}]
+  set best {}
+  set best_score -1
+  foreach rect [spare_pin_rects $iterm 0] {
+    lassign $rect xl yl xh yh
+    set yl [expr {max($yl, $band_yl)}]
+    set yh [expr {min($yh, $band_yh)}]
+    for {set x $xl} {$x <= $xh} {incr x $step} {
+      for {set y $yl} {$y <= $yh} {incr y $step} {
+        set score 1e9
+        foreach other $others { set score [expr {min($score, [spare_distance_to $x $y $other])}] }
+        if {$score > $best_score} {
+          set best_score $score
+          set best [list $x $y]
+        }
+      }
+    }
+  }
+  if {![llength $best]} { return {} }
+  lassign $best x y
+  set xl [expr {max($x - round(0.28 * $dbu), $band_xl)}]
+  set xh [expr {min($x + round(0.28 * $dbu), $band_xh)}]
+  set yl [expr {max($y - round(0.20 * $dbu), $band_yl)}]
+  set yh [expr {min($y + round(0.20 * $dbu), $band_yh)}]
+  foreach other $others {
+    lassign $other oxl oyl oxh oyh
+    set oxl [expr {$oxl - $gap}]
+    set oyl [expr {$oyl - $gap}]
+    set oxh [expr {$oxh + $gap}]
+    set oyh [expr {$oyh + $gap}]
+    if {$oxl >= $xh || $oxh <= $xl || $oyl >= $yh || $oyh <= $yl} continue
+    set room_x [expr {$x < $oxl ? $oxl - $x : ($x > $oxh ? $x - $oxh : 0)}]
+    set room_y [expr {$y < $oyl ? $oyl - $y : ($y > $oyh ? $y - $oyh : 0)}]
+    if {$room_x >= $room_y} {
+      if {$x < $oxl} { set xh [expr {min($xh, $oxl)}] } else { set xl [expr {max($xl, $oxh)}] }
+    } else {
+      if {$y < $oyl} { set yh [expr {min($yh, $oyl)}] } else { set yl [expr {max($yl, $oyh)}] }
+    }
+  }
+  if {$xh - $xl < round(0.17 * $dbu) || $yh - $yl < round(0.17 * $dbu)} { return {} }
+  return [list $xl $yl $xh $yh]
+}
+
+# Block a via landing over each open spare output on met1 and met2, and over each tied spare input on
+# met2, so that the router leaves every spare pin an access point: the tie net reaches an input on
+# met1, and a fix that cuts it rises to met2 at the landing. Pins already blocked are left alone, so
+# the proc can run in every routing session, an ECO's included, and pins in use are never blocked.
 proc spare_block_outputs {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  set layers [lmap name {met1 met2} { $tech findLayer $name }]
   set existing {}
   foreach obstruction [$block getObstructions] {
     set inst [$obstruction getInstance]
@@ -28,59 +152,28 @@ proc spare_block_outputs {} {
     dict set existing [list [$inst getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
   }
   set added 0
-  set pins 0
-  foreach iterm [spare_open_outputs $block] {
-    set inst [$iterm getInst]
-    set cell [$inst getBBox]
-    set transform [$inst getTransform]
-
-    # Find the rails' reach into the cell from the supply pins on met1
-    set bottom [$cell yMin]
-    set top [$cell yMax]
-    foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getSigType] ni {POWER GROUND}} continue
-      foreach mpin [$mterm getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "met1"} continue
-          set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-          $transform apply $rect
-          if {[$rect yCenter] < [$cell yCenter]} {
-            set bottom [expr {max($bottom, [$rect yMax])}]
-          } else {
-            set top [expr {min($top, [$rect yMin])}]
-          }
+  set counts [dict create output 0 input 0]
+  foreach {kind pins layers} [list output [spare_open_outputs $block] {met1 met2} input [spare_tied_inputs $block] {met2}] {
+    foreach iterm $pins {
+      set inst [$iterm getInst]
+      foreach name $layers {
+        set layer [$tech findLayer $name]
+        set landing [spare_landing $iterm [$layer getSpacing]]
+        if {![llength $landing]} {
+          error "spare_access: [$inst getName]/[[$iterm getMTerm] getName] has no room for a via landing"
         }
+        set key [list [$inst getName] $name {*}$landing]
+        if {[dict exists $existing $key]} continue
+        odb::dbObstruction_create $block $layer {*}$landing $inst
+        dict set existing $key 1
+        incr added
       }
+      dict incr counts $kind
     }
-
-    # Project the pin's shapes onto met1 and met2, clipped to the cell between the rails
-    set found 0
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[$shape getTechLayer] eq "NULL"} continue
-        set rect [odb::Rect [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        $transform apply $rect
-        foreach layer $layers {
-          set gap [$layer getSpacing]
-          set x1 [expr {max([$rect xMin], [$cell xMin])}]
-          set x2 [expr {min([$rect xMax], [$cell xMax])}]
-          set y1 [expr {max([$rect yMin], $bottom + $gap)}]
-          set y2 [expr {min([$rect yMax], $top - $gap)}]
-          if {$x2 <= $x1 || $y2 <= $y1} continue
-          set found 1
-          set key [list [$inst getName] [$layer getName] $x1 $y1 $x2 $y2]
-          if {[dict exists $existing $key]} continue
-          odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2 $inst
-          dict set existing $key 1
-          incr added
-        }
-      }
-    }
-    if {!$found} { error "spare_access: [$inst getName]/[[$iterm getMTerm] getName] has no shape between the rails" }
-    incr pins
   }
-  puts "spare_access: $added blockages on met1 and met2 over $pins open spare outputs"
-  return $pins
+  puts "spare_access: $added blockages over [dict get $counts output] open outputs (met1, met2) and\
+    [dict get $counts input] tied inputs (met2) of spare and revision tie cells"
+  return [expr {[dict get $counts output] + [dict get $counts input]}]
 }
 
 # Keep SPARE_PAD_SITES sites free on each side of every spare cell in each legalization, so that the
@@ -97,17 +190,17 @@ proc spare_pad_cells {} {
   puts "spare_access: [llength $cells] spare cells padded by $sites sites on each side"
 }
 
-# Remove the blockages over spare outputs, after the last detailed route or before an ECO takes a spare
+# Remove the blockages over spare pins, after the last detailed route or before an ECO takes a spare
 proc spare_release_outputs {} {
   set block [ord::get_db_block]
   set removed 0
   foreach obstruction [$block getObstructions] {
     set inst [$obstruction getInstance]
-    if {$inst eq "NULL" || ![string match spare_g* [$inst getName]]} continue
+    if {$inst eq "NULL" || ![spare_fix_cell $inst]} continue
     odb::dbObstruction_destroy $obstruction
     incr removed
   }
-  puts "spare_access: $removed blockages over spare outputs removed"
+  puts "spare_access: $removed blockages over spare pins removed"
   return $removed
 }
 
