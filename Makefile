@@ -269,9 +269,11 @@ check-xprop:
 check-xprop-final: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(FINAL)/$(DESIGN).v --work build/checks/xprop_reset_final
 
+# The routed layout's floorplan check also measures the routing room over the register file and its read
+# data spare groups
 check-floorplan-final: $(STAMPS)/final.done
 	DEF=$(FINAL)/$(DESIGN).def FINAL_DEF=$(FINAL)/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
-	  $(PNR_CMD) scripts/check_floorplan.tcl
+	  SPARE_REPORT=$(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv $(PNR_CMD) scripts/check_floorplan.tcl
 
 # The routed netlist holds copies of each clock gate, whose latches can power up apart from the
 # original's, so the proof starts from both resets held for four clocks

@@ -483,6 +483,97 @@ set spread [expr {$mean > 0 ? 100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::
 check [expr {$spread <= 2.0}] [format "chains balanced within 2%% (lengths %s, spread %.2f%%)" $lengths $spread]
 check [expr {$on_chains == [llength $flops]}] "all [llength $flops] flops on the chains ($on_chains)"
 
+# Routed layout only: the final target names the flow's spare report
+if {[info exists ::env(SPARE_REPORT)]} {
+
+  # Cut the core into 7 by 7 segments at the memories' columns and rows, as the flow's regions are
+  proc merge_spans {spans} {
+    set merged {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {[llength $merged] && $low <= [lindex $merged end 1]} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+      } else {
+        lappend merged [list $low $high]
+      }
+    }
+    return $merged
+  }
+  set columns [merge_spans [lmap m $macros { list [[$m getBBox] xMin] [[$m getBBox] xMax] }]]
+  set rows [merge_spans [lmap m $macros { list [[$m getBBox] yMin] [[$m getBBox] yMax] }]]
+  set core [$block getCoreArea]
+  set x_edges [list [$core xMin] {*}[concat {*}$columns] [$core xMax]]
+  set y_edges [list [$core yMin] {*}[concat {*}$rows] [$core yMax]]
+  set boxes {}
+
+  # Find the register file's segments in UNIT_REGIONS
+  set segments {}
+  if {[dict exists $settings UNIT_REGIONS]} {
+    foreach entry [split [dict get $settings UNIT_REGIONS] ";"] {
+      lassign [split [string trim $entry] :] name list
+      if {$name eq "u_register_file"} { set segments [lmap segment [split $list ,] { string trim $segment }] }
+    }
+  }
+  if {[llength $columns] != 3 || [llength $rows] != 3} {
+    check 0 "routing room: [llength $columns] columns and [llength $rows] rows of memories, three of each expected"
+  } elseif {![llength $segments]} {
+    check 0 "routing room: flow/config.mk's UNIT_REGIONS gives u_register_file no region"
+  } else {
+    foreach segment $segments {
+      lassign [split $segment ""] column row
+      if {![regexp {^[0-6][0-6]$} $segment]} {
+        check 0 "routing room: u_register_file segment $segment names no segment"
+        continue
+      }
+      lappend boxes [list u_register_file:$segment \
+        [expr {[lindex $x_edges $column] / $dbu}] [expr {[lindex $y_edges $row] / $dbu}] \
+        [expr {[lindex $x_edges [expr {$column + 1}]] / $dbu}] [expr {[lindex $y_edges [expr {$row + 1}]] / $dbu}]]
+    }
+  }
+
+  # Add the box of each read data spare group, from its cells in this layout
+  set group_boxes {}
+  if {![file exists $::env(SPARE_REPORT)]} {
+    check 0 "routing room: no spare report $::env(SPARE_REPORT)"
+  } else {
+    set report [open $::env(SPARE_REPORT)]
+    set header [split [gets $report] "\t"]
+    set fields [lmap name {instance group kind} { lsearch -exact $header $name }]
+    if {-1 in $fields} { error "check_floorplan: $::env(SPARE_REPORT) has no instance, group and kind columns" }
+    while {[gets $report line] >= 0} {
+      if {[string trim $line] eq ""} continue
+      lassign [lmap field $fields { lindex [split $line "\t"] $field }] name group kind
+      if {$kind ne "read data"} continue
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "check_floorplan: spare $name of the report is not in the layout" }
+      set box [$inst getBBox]
+      if {[dict exists $group_boxes $group]} {
+        lassign [dict get $group_boxes $group] xl yl xh yh
+        dict set group_boxes $group [list [expr {min($xl, [$box xMin])}] [expr {min($yl, [$box yMin])}] \
+          [expr {max($xh, [$box xMax])}] [expr {max($yh, [$box yMax])}]]
+      } else {
+        dict set group_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    close $report
+    check [expr {[dict size $group_boxes] > 0}] "routing room: [dict size $group_boxes] read data spare groups in [file tail $::env(SPARE_REPORT)]"
+    dict for {group box} $group_boxes {
+      lappend boxes [list $group {*}[lmap value $box { expr {$value / $dbu} }]]
+    }
+  }
+
+  # Measure met1 and met3 in every 20 um bin over those boxes, from the DEF's wires
+  if {[llength $boxes]} {
+    set command [list python3 [file join [file dirname [file normalize [info script]]] check_routing_room.py] $::env(DEF) \
+      --limit met1=40 --limit met3=50 --bin 20]
+    foreach box $boxes { lappend command --box {*}$box }
+    set status [catch {exec {*}$command 2>@1} output]
+    puts [regsub {\n?child process exited abnormally$} $output ""]
+    check [expr {$status == 0}] "routing room: at most 40% of met1 and 50% of met3 track length in use in every bin over the register file"
+  }
+
+}
+
 if {$failures} {
   puts "check_floorplan: $failures failed"
   exit 1
