@@ -270,7 +270,7 @@ check-xprop-final: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(FINAL)/$(DESIGN).v --work build/checks/xprop_reset_final
 
 # The routed layout's floorplan check also measures the routing room over the register file and its read
-# data spare groups
+# data spare groups, and checks the revision tie cells
 check-floorplan-final: $(STAMPS)/final.done
 	DEF=$(FINAL)/$(DESIGN).def FINAL_DEF=$(FINAL)/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
 	  SPARE_REPORT=$(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv $(PNR_CMD) scripts/check_floorplan.tcl

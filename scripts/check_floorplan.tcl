@@ -572,6 +572,51 @@ if {[info exists ::env(SPARE_REPORT)]} {
     check [expr {$status == 0}] "routing room: at most 40% of met1 and 50% of met3 track length in use in every bin over the register file"
   }
 
+  # Revision tie cells: LO drives one input pin within 20 um, HI stays open
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_register_file\.g_revision_minor\\?\[(\d+)\\?\]\.u_tie$} [$inst getName] -> index]} {
+      dict set ties $index $inst
+    }
+  }
+  if {![dict size $ties]} {
+    puts "check_floorplan: skipped  revision tie cells, none in this layout"
+  } else {
+    foreach index [dict keys $ties] {
+      if {$index > 7} { check 0 "revision tie cell [[dict get $ties $index] getName] beyond the eight minor bits" }
+    }
+    for {set index 0} {$index < 8} {incr index} {
+      set text "revision tie cell u_register_file.g_revision_minor\[$index\].u_tie"
+      if {![dict exists $ties $index]} {
+        check 0 "$text is missing"
+        continue
+      }
+      set inst [dict get $ties $index]
+      set lo [$inst findITerm LO]
+      set hi [$inst findITerm HI]
+      if {![string match *__conb_1 [[$inst getMaster] getName]] || $lo eq "NULL" || $hi eq "NULL"} {
+        check 0 "$text is a [[$inst getMaster] getName], no conb_1"
+        continue
+      }
+      check [expr {[$hi getNet] eq "NULL"}] "$text HI unconnected"
+      set loads {}
+      set ports 0
+      if {[$lo getNet] ne "NULL"} {
+        set loads [lmap iterm [[$lo getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set ports [llength [[$lo getNet] getBTerms]]
+      }
+      if {[llength $loads] != 1 || $ports} {
+        check 0 "$text LO drives exactly one input pin ([llength $loads] pins, $ports ports)"
+        continue
+      }
+      set load [lindex $loads 0]
+      set cell [$inst getBBox]
+      set pin [$load getBBox]
+      set distance [expr {(abs([$cell xCenter] - [$pin xCenter]) + abs([$cell yCenter] - [$pin yCenter])) / $dbu}]
+      check [expr {$distance <= 20.0}] [format "%s LO drives %s/%s alone, %.1f um away (Manhattan, at most 20 um)" \
+        $text [[$load getInst] getName] [[$load getMTerm] getName] $distance]
+    }
+  }
 }
 
 if {$failures} {
