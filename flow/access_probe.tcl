@@ -1,4 +1,4 @@
-# Spare output access probe
+# Spare access probe
 
 source [file join [file dirname [file normalize [info script]]] spare_access.tcl]
 read_lef $::env(TECH_LEF)
@@ -8,22 +8,88 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_def $::env(DEF_IN)
 set block [ord::get_db_block]
-set group $::env(GROUP)
+set session $::env(SESSION)
 
 # Take the blockages off the spare outputs, as an ECO that uses a spare does
 spare_release_outputs
 
-# Join the group's open outputs on one net, so that the router must reach each of them
-set probe [odb::dbNet_create $block probe_$group]
+# Probe net of the session, and a net's wires taken off
+set probe [odb::dbNet_create $block probe_$session]
 set pins {}
-foreach iterm [spare_open_outputs $block] {
-  set inst [$iterm getInst]
-  if {![string match ${group}_* [$inst getName]]} continue
-  $iterm connect $probe
-  lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+proc cut_wires {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-if {[llength $pins] < 2} { error "spare_access_probe: $group has [llength $pins] open outputs, too few to route" }
-puts "spare_access_probe: [llength $pins] outputs of $group on probe_$group: [join $pins { }]"
+
+if {[regexp {^spare_g\d+$} $session]} {
+
+  # Join the group's open outputs on the probe net, so that the router must reach each of them
+  foreach iterm [spare_open_outputs $block] {
+    set inst [$iterm getInst]
+    if {![string match ${session}_* [$inst getName]]} continue
+    $iterm connect $probe
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+  }
+  if {[llength $pins] < 2} { error "spare_access_probe: $session has [llength $pins] open outputs, too few to route" }
+
+} elseif {[regexp {^(spare_g\d+)_inputs$} $session -> group]} {
+
+  # Move the group's inputs from the tie net to the probe net and take the tie net's wires off, so
+  # that each input must be reached from a free track. The outputs have a session of their own, in
+  # which the tie wires stay held as a fix that keeps the other inputs tied finds them.
+  set tie [$block findNet ${group}_lo]
+  if {$tie eq "NULL"} { error "spare_access_probe: no tie net ${group}_lo" }
+  foreach iterm [$tie getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ${group}_* [$inst getName]]} { error "spare_access_probe: ${group}_lo drives [$inst getName]" }
+    $iterm disconnect
+    $iterm connect $probe
+    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+  }
+  cut_wires $tie
+
+  # Count the group's inputs on other nets, which a fix already uses
+  set used 0
+  foreach inst [$block getInsts] {
+    if {![string match ${group}_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $probe} { incr used }
+    }
+  }
+  puts "spare_access_probe: $session [llength $pins] tied inputs on probe_$session, $used inputs in use left alone"
+  if {[llength $pins] < 2} { error "spare_access_probe: $group has [llength $pins] tied inputs, too few to route" }
+
+} elseif {[regexp {^revision_minor_(\d+)$} $session -> index]} {
+
+  # Move the revision tie cell's load from LO to HI, as the metal fix of that bit does, with LO's wires off
+  set pattern [format {^u_register_file\.g_revision_minor\\?\[%d\\?\]\.u_tie$} $index]
+  set tie {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} { set tie $inst }
+  }
+  if {$tie eq ""} { error "spare_access_probe: no revision tie cell $index" }
+  set hi [$tie findITerm HI]
+  set lo [$tie findITerm LO]
+  if {[$hi getNet] ne "NULL"} { error "spare_access_probe: [$tie getName]/HI is in use on [[$hi getNet] getName]" }
+  if {[$lo getNet] eq "NULL"} { error "spare_access_probe: [$tie getName]/LO drives nothing" }
+  set tied [$lo getNet]
+  $hi connect $probe
+  lappend pins [$tie getName]/HI
+  foreach iterm [$tied getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $probe
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  cut_wires $tied
+  if {[llength $pins] < 2} { error "spare_access_probe: [$tie getName]/LO has no load" }
+  puts "spare_access_probe: $session HI and the LO loads on probe_$session"
+
+} else {
+  error "spare_access_probe: $session is no spare group and no revision tie cell"
+}
+puts "spare_access_probe: $session probes [join $pins { }]"
 
 # Hold every other net as a special net, whose wires the router routes around and never moves
 set shapes [odb::dbWireShapeItr]
@@ -53,18 +119,18 @@ foreach net [$block getNets] {
 puts "spare_access_probe: $held other nets held"
 
 # Route the probe net alone. Global routing may end over capacity, since every held net counts
-# against it, and the detailed router stops on the first pin that it can't reach.
+# against it, and the detailed router stops after its pin access step when a pin has no access point.
 set bottom [expr {[info exists ::env(MIN_ROUTING_LAYER)] ? $::env(MIN_ROUTING_LAYER) : "met1"}]
 set top [expr {[info exists ::env(MAX_ROUTING_LAYER)] ? $::env(MAX_ROUTING_LAYER) : "met4"}]
 set_routing_layers -signal $bottom-$top
 global_route -allow_congestion
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -no_timing -output_drc $::env(DRC_REPORT) -verbose 1
 
-# Check the route. Past the pin access step every output has an access point; a violation left on the
+# Check the route. Past the pin access step every pin has an access point; a violation left on the
 # probe net is noted apart, since it concerns the probe's wire and not the pins.
-puts "spare_access_probe: $group every output has an access point"
+puts "spare_access_probe: $session every pin has an access point"
 set file [open $::env(DRC_REPORT)]
 set markers [regexp -all -line {^\s*violation type} [read $file]]
 close $file
-if {[$probe getWire] eq "NULL"} { error "spare_access_probe: probe_$group has no wire" }
-puts "spare_access_probe: $group probe net routed with $markers router violations"
+if {[$probe getWire] eq "NULL"} { error "spare_access_probe: probe_$session has no wire" }
+puts "spare_access_probe: $session probe net routed with $markers router violations"
