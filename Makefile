@@ -249,6 +249,7 @@ SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan
 cases:
 	python3 model/make_cases.py
 	python3 model/make_bench_cases.py
+	python3 model/make_white_cases.py
 
 model-check:
 	python3 model/test_model.py

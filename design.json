@@ -68,10 +68,10 @@
       "+test=apb_reset",
       "+test=reset_sweep",
       "+test=bands_unity",
-      "+test=mask",
-      "+test=random",
+      "+test=mask_random",
       "+test=tall",
-      "+test=clip"
+      "+test=clip",
+      "+test=clip_all_mode"
     ]
   },
   "spec": "doc/plan.rst",

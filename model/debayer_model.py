@@ -27,6 +27,15 @@ CLIP_LIMIT = 0xFFFFF
 CLIP_FRAME_MASK = 0xF
 CLIP_PARTIAL_BIT = 28
 
+# Register map, byte addresses
+ADDRESSES = {"CONTROL": 0x000, "FINE_BAND": 0x004, "COARSE_BAND": 0x008, "MOIRE": 0x00C, "COMMIT": 0x010,
+             "STATUS": 0x014, "CLIP_COUNT": 0x018, "REVISION": 0x01C}
+READ_ONLY = ("STATUS", "CLIP_COUNT", "REVISION")
+
+# Revision 3.0 as built; a metal fix sets the minor number
+REVISION_MAJOR = 3
+REVISION_MINOR = 0
+
 # Frame heights that the interface accepts
 MIN_ROWS = 8
 MAX_ROWS = 4092
@@ -48,12 +57,14 @@ class Registers:
     gain1: int = 20
     moire_threshold: int = 256
     moire_shift: int = 4
+    clip_all: int = 0
 
     def check(self):
         limits = {"bayer_order": (0, 3), "mask_enable": (0, 1),
                   "core0": (0, 255), "gain0": (0, 255),
                   "core1": (0, 255), "gain1": (0, 255),
-                  "moire_threshold": (-2048, 2047), "moire_shift": (0, 7)}
+                  "moire_threshold": (-2048, 2047), "moire_shift": (0, 7),
+                  "clip_all": (0, 1)}
         for name, (low, high) in limits.items():
             value = getattr(self, name)
             if not low <= value <= high:
@@ -262,15 +273,18 @@ def attenuate(band, mask):
 class Frame:
     rgb: np.ndarray
     planes: dict
+    clip_all: int = 0
 
     @property
     def clipped(self):
-        return clip_count(self.rgb)
+        return clip_count(self.rgb, self.clip_all)
 
 
-def clip_count(rgb):
-    # A pixel counts once, however many of its colours are at full scale
-    clipped = int((np.asarray(rgb) == MAX_CODE).any(axis=-1).sum())
+def clip_count(rgb, clip_all=0):
+    # A pixel counts once, however many of its colours are at full scale.
+    # In the white-clip mode all three must be.
+    full = np.asarray(rgb) == MAX_CODE
+    clipped = int((full.all(axis=-1) if clip_all else full.any(axis=-1)).sum())
     return min(clipped, CLIP_LIMIT)
 
 
@@ -294,8 +308,24 @@ def clip_partial(ends):
     return frame_framing(ends)[1]
 
 
-def clip_word(rgb, frame_count, partial=0):
-    return (clip_count(rgb) | clip_frame(frame_count) << 24
+def revision_word(major=REVISION_MAJOR, minor=REVISION_MINOR):
+    return (major & 0xFF) << 8 | (minor & 0xFF)
+
+
+def control_word(registers, clear_status=0):
+    return (registers.bayer_order | registers.mask_enable << 2 | int(bool(clear_status)) << 3
+            | registers.clip_all << 4)
+
+
+def write_error(name, pending=False, data=0):
+    # A write to an unmapped or read-only address, or a second commit, answers with pslverr
+    if name not in ADDRESSES or name in READ_ONLY:
+        return True
+    return name == "COMMIT" and bool(data & 1) and pending
+
+
+def clip_word(rgb, frame_count, partial=0, clip_all=0):
+    return (clip_count(rgb, clip_all) | clip_frame(frame_count) << 24
             | int(bool(partial)) << CLIP_PARTIAL_BIT)
 
 
@@ -360,7 +390,7 @@ def run_frame(bayer, registers=None, edge_directions=None, outside=0):
         "Yr": yr[:, full],
     }
     columns = slice(MARGIN + FIRST_OUT, MARGIN + LAST_OUT + 1)
-    return Frame(out[:, columns], planes)
+    return Frame(out[:, columns], planes, registers.clip_all)
 
 
 def run(frames, registers=None, edge_directions=None):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Debayer model self-check
 
+import dataclasses
 import pathlib
 import random
 import sys
@@ -478,6 +479,61 @@ def clip_partial():
     expect(model.clip_word(rgb, 0x123, 0) == model.clip_word(rgb, 0x123), "clip_partial 0 changes the word")
     rgb[:] = 0
     expect(model.clip_word(rgb, 31, 1) == 0x1F000000, f"CLIP_COUNT word 0x{model.clip_word(rgb, 31, 1):08x}")
+
+
+
+@check("white-clip mode counts a pixel only with all three colours at full scale")
+def clip_all_mode():
+    rgb = np.zeros((8, 480, 3), dtype=np.int64)
+    for clip_all in (0, 1):
+        expect(model.clip_count(rgb, clip_all) == 0, f"clip_all {clip_all}: a dark frame clips")
+    for colours in ((0,), (1,), (2,), (0, 1), (0, 2), (1, 2), (0, 1, 2)):
+        rgb[:] = model.MAX_CODE - 1
+        rgb[5, 100, list(colours)] = model.MAX_CODE
+        whole = int(len(colours) == 3)
+        expect(model.clip_count(rgb) == 1 and model.clip_count(rgb, 0) == 1,
+               f"colours {colours} at full scale do not count once with clip_all 0")
+        expect(model.clip_count(rgb, 1) == whole, f"colours {colours} at full scale give "
+               f"{model.clip_count(rgb, 1)} with clip_all 1, not {whole}")
+        expect(model.clip_word(rgb, 3, 0, 1) == whole | 3 << 24, f"colours {colours}: CLIP_COUNT word "
+               f"0x{model.clip_word(rgb, 3, 0, 1):08x} with clip_all 1")
+    pixels = np.full((model.CLIP_LIMIT + 2, 3), model.MAX_CODE, dtype=np.int64)
+    expect(model.clip_count(pixels, 1) == model.CLIP_LIMIT, "clip_all 1 does not stop at 0xFFFFF")
+
+    # Output pixels do not depend on the mode, and the default is revision 2.0's count
+    generator = random.Random(23)
+    for seed in range(4):
+        registers = random_registers(generator)
+        image = np.clip(cases.natural(8, seed, registers.bayer_order) * 3 - 2000, 0, model.MAX_CODE)
+        result = model.run_frame(image, registers)
+        white = model.run_frame(image, dataclasses.replace(registers, clip_all=1))
+        expect((result.rgb == white.rgb).all(), f"seed {seed}: clip_all changes the output")
+        full = result.rgb == model.MAX_CODE
+        expect(result.clipped == model.clip_count(result.rgb) == int(full.any(axis=-1).sum()),
+               f"seed {seed}: clip_all 0 count {result.clipped}")
+        expect(white.clipped == int(full.all(axis=-1).sum()), f"seed {seed}: clip_all 1 count {white.clipped}")
+    expect(model.Registers().clip_all == 0, "clip_all does not reset to 0")
+    try:
+        model.Registers(clip_all=2).check()
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("clip_all 2 is accepted")
+
+
+@check("REVISION reads 0x0300, and only the staged registers and COMMIT take writes")
+def registers_map():
+    expect(model.revision_word() == 0x0300, f"REVISION word 0x{model.revision_word():08x}")
+    expect(model.revision_word(3, 1) == 0x0301, f"revision 3.1 word 0x{model.revision_word(3, 1):08x}")
+    expect(model.ADDRESSES["REVISION"] == 0x01C, "REVISION is not at 0x01C")
+    expect(len(set(model.ADDRESSES.values())) == len(model.ADDRESSES), "two registers share an address")
+    expect(model.control_word(model.Registers()) == 0x04, "CONTROL does not reset to 0x04")
+    expect(model.control_word(model.Registers(clip_all=1), 1) == 0x1C, "clip_all does not read at CONTROL[4]")
+    for name in model.ADDRESSES:
+        expect(model.write_error(name) == (name in model.READ_ONLY), f"a write to {name} answers wrongly")
+    expect(model.write_error("COMMIT", pending=True, data=1), "a second commit is accepted")
+    expect(not model.write_error("COMMIT", pending=True, data=0), "a COMMIT write of 0 is refused")
+    expect(model.write_error("UNMAPPED"), "an unmapped write is accepted")
 
 
 def figures():

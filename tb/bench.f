@@ -4,6 +4,8 @@ rtl/reset_sync.sv
 rtl/clock_gate.sv
 rtl/sram_512x32.sv
 rtl/sram_256x32.sv
+rtl/clip_counter.sv
+rtl/tie_cell.sv
 rtl/register_file.sv
 rtl/frame_control.sv
 rtl/line_window.sv

@@ -22,6 +22,7 @@ package debayer_tb_bench_pkg;
     logic [15:0] load_pixels [MAX_CASE_PIXELS + 1];
     logic [39:0] load_outputs [MAX_CASE_OUTPUTS + 1];
     logic [23:0] load_clip [MAX_CASE_FRAMES + 1];
+    logic [23:0] load_white [MAX_CASE_FRAMES + 1];
     logic [15:0] load_framing [MAX_FRAMINGS * FRAMING_WORDS + 1];
 
     // Pixel input
@@ -52,9 +53,12 @@ package debayer_tb_bench_pkg;
     bit apb_background = 1'b0;
     bit apb_background_waiting = 1'b0;
 
-    // Clipped pixels
+    // Clipped pixels, counted under both settings of clip_all
     clip_capture_t clip_captures[$];
+    expected_frame clip_frames[$];
+    int clip_setting = 0;
     int clip_running = 0;
+    int clip_running_all = 0;
     int clip_last_count = 0;
     int clip_captured = 0;
     int clip_checked = 0;
@@ -64,6 +68,7 @@ package debayer_tb_bench_pkg;
     bit clip_watch = 1'b1;
     int pixel_resets = 0;
     int apb_resets = 0;
+    realtime access_end = 0.0;
 
     function new(virtual debayer_tb_if vif, real pix_period_ns);
       this.vif = vif;
@@ -74,7 +79,7 @@ package debayer_tb_bench_pkg;
     // Test cases
 
     // Load a case, with a sentinel after the expected end of each file to catch a short or long file
-    function automatic void load_case(string name, string folder = "tests/cases", string input_folder = "",
+    function automatic void load_case(string name, string folder = CASE_FOLDER, string input_folder = "",
                                       string input_name = "");
       bench_case item = new();
       int pixels, outputs;
@@ -92,6 +97,7 @@ package debayer_tb_bench_pkg;
       item.set.bayer_order = load_config[2][1:0];
       item.set.mask_enable = load_config[3][0];
       item.set.clear_status = 1'b0;
+      item.set.clip_all = 1'b0;
       item.set.core0 = load_config[4][7:0];
       item.set.gain0 = load_config[5][7:0];
       item.set.core1 = load_config[6][7:0];
@@ -136,7 +142,7 @@ package debayer_tb_bench_pkg;
       end
 
       // The model's clipped-pixel counts must agree with the bench's count of the expected output
-      if (name.substr(0, 4) == "clip_") begin
+      if (name.substr(0, 4) == "clip_" || name.substr(0, 5) == "white_") begin
         foreach (load_clip[i]) load_clip[i] = '1;
         $readmemh({folder, "/", name, ".clip.hex"}, load_clip);
         if (load_clip[item.frames - 1] === '1 || load_clip[item.frames] !== '1)
@@ -147,6 +153,21 @@ package debayer_tb_bench_pkg;
           if (item.clip_counts[frame] != item.clip_count(frame))
             fail($sformatf("%s frame %0d: the model counts %0d clipped pixels, the expected output holds %0d", name,
                            frame, item.clip_counts[frame], item.clip_count(frame)));
+        end
+      end
+
+      // White-clip cases also give the model's count with clip_all at 1
+      if (name.substr(0, 5) == "white_") begin
+        foreach (load_white[i]) load_white[i] = '1;
+        $readmemh({folder, "/", name, ".white.hex"}, load_white);
+        if (load_white[item.frames - 1] === '1 || load_white[item.frames] !== '1)
+          fail($sformatf("%s.white.hex: expected %0d counts", name, item.frames));
+        item.white_counts = new[item.frames];
+        foreach (item.white_counts[frame]) begin
+          item.white_counts[frame] = int'(load_white[frame]);
+          if (item.white_counts[frame] != item.clip_count(frame, 1'b1))
+            fail($sformatf("%s frame %0d: the model counts %0d white pixels, the expected output holds %0d", name,
+                           frame, item.white_counts[frame], item.clip_count(frame, 1'b1)));
         end
       end
 
@@ -170,7 +191,7 @@ package debayer_tb_bench_pkg;
     endfunction
 
     // Load framings, each checked against the bench's own rule for the height and clip_partial
-    function automatic void load_framings(string name, ref framing_t framings[$], input string folder = "tests/cases");
+    function automatic void load_framings(string name, ref framing_t framings[$], input string folder = CASE_FOLDER);
       int entries;
       foreach (load_framing[i]) load_framing[i] = '1;
       $readmemh({folder, "/", name, ".cut.hex"}, load_framing);
@@ -355,6 +376,7 @@ package debayer_tb_bench_pkg;
     endfunction
 
     function automatic void expect_frame(expected_frame frame);
+      if (frame.clip_all == CLIP_AS_FRAME) frame.clip_all = clip_setting;
       frame.mismatches = new[frame.references.size()];
       frame.first_mismatch = new[frame.references.size()];
       frame.latency_max = new[frame.height];
@@ -551,6 +573,7 @@ package debayer_tb_bench_pkg;
       if (vif.pix_rst_n !== 1'b1) begin
         if (vif.out_valid !== 1'b0) fail("out_valid is not low during the pixel reset");
         clip_running = 0;
+        clip_running_all = 0;
       end else if (vif.out_valid !== 1'b1) begin
         if (vif.out_valid !== 1'b0) fail($sformatf("out_valid is %b", vif.out_valid));
         if (vif.out_frame_start !== 1'b0 || vif.out_line_end !== 1'b0 || vif.out_frame_end !== 1'b0)
@@ -596,8 +619,10 @@ package debayer_tb_bench_pkg;
     function automatic void clip_step(logic [35:0] rgb, bit frame_end);
       clip_capture_t capture;
       if (clipped(rgb) && clip_running < CLIP_LIMIT) clip_running++;
+      if (clipped_all(rgb) && clip_running_all < CLIP_LIMIT) clip_running_all++;
       if (!frame_end) return;
       capture.count = clip_running;
+      capture.count_all = clip_running_all;
       capture.partial = 1'b0;
       if (current_frame != null) capture.partial = current_frame.partial();
       capture.cycle = vif.pix_cycle;
@@ -606,9 +631,12 @@ package debayer_tb_bench_pkg;
       capture.apb_resets = apb_resets;
       capture.frame_starts = frame_starts;
       clip_captures.push_back(capture);
+      clip_frames.push_back(current_frame);
       clip_captured++;
       clip_last_count = clip_running;
+      if (current_frame != null && current_frame.clip_all == 1) clip_last_count = clip_running_all;
       clip_running = 0;
+      clip_running_all = 0;
     endfunction
 
     // After every frame, CLIP_COUNT must hold the frame's count, the frame number that STATUS gives, and whether
@@ -616,14 +644,17 @@ package debayer_tb_bench_pkg;
     // The read waits for the bound of the interface, 9 APB clocks and 4 pixel clocks after the last pixel.
     task automatic clip_monitor();
       clip_capture_t capture;
+      expected_frame frame;
       logic [31:0] data, status;
       forever begin
         while (clip_captures.size() == 0) @(negedge vif.pix_clk);
         capture = clip_captures.pop_front();
+        frame = clip_frames.pop_front();
         pixel_clocks(4);
         apb_clocks(9);
         if (!clip_watch) begin
           clip_left++;
+          if (frame != null) frame.clip_done = 1'b1;
           continue;
         end
         while (vif.apb_presetn !== 1'b1 || vif.apb_pready !== 1'b1) @(negedge vif.apb_pclk);
@@ -638,16 +669,41 @@ package debayer_tb_bench_pkg;
           note($sformatf("CLIP_COUNT after the frame ending at cycle %0d not checked: a reset came before the read",
                          capture.cycle));
           clip_skipped++;
+          if (frame != null) frame.clip_done = 1'b1;
           continue;
         end
         clip_checked++;
         if (capture.partial) clip_partials++;
-        if (data !== clip_word(capture.count, int'(status[3:0]), capture.partial))
-          fail($sformatf("CLIP_COUNT reads %s after the frame ending at cycle %0d, expected count %0d, frame %0d and partial %0d (STATUS %s)",
-                         clip_text(data), capture.cycle, capture.count, status[3:0], capture.partial,
-                         status_text(status)));
+        clip_check(frame, capture, data, status);
       end
     endtask
+
+    // The count must be the one under the frame's setting of clip_all. Where either setting is allowed, it must be
+    // one of the two whole counts, so a frame counted partly under each is caught.
+    function automatic void clip_check(expected_frame frame, clip_capture_t capture, logic [31:0] data,
+                                       logic [31:0] status);
+      int setting = frame != null ? frame.clip_setting() : clip_setting;
+      logic [31:0] any_word = clip_word(capture.count, int'(status[3:0]), capture.partial);
+      logic [31:0] all_word = clip_word(capture.count_all, int'(status[3:0]), capture.partial);
+      string name = frame != null ? frame.name : "with no frame expected";
+      int seen = CLIP_EITHER;
+      if (data === any_word && data !== all_word) seen = 0;
+      if (data === all_word && data !== any_word) seen = 1;
+      if (setting == CLIP_EITHER) begin
+        if (data !== any_word && data !== all_word)
+          fail($sformatf("CLIP_COUNT reads %s after frame %s ending at cycle %0d, neither %s with clip_all 0 nor %s with clip_all 1, so the frame is not counted whole under one setting (STATUS %s)",
+                         clip_text(data), name, capture.cycle, clip_text(any_word), clip_text(all_word),
+                         status_text(status)));
+      end else if (data !== (setting == 1 ? all_word : any_word)) begin
+        fail($sformatf("CLIP_COUNT reads %s after frame %s ending at cycle %0d, expected count %0d (clip_all %0d), frame %0d and partial %0d (STATUS %s)",
+                       clip_text(data), name, capture.cycle, setting == 1 ? capture.count_all : capture.count, setting,
+                       status[3:0], capture.partial, status_text(status)));
+      end
+      if (frame != null) begin
+        frame.clip_seen = seen;
+        frame.clip_done = 1'b1;
+      end
+    endfunction
 
     task automatic reset_counter();
       fork
@@ -776,6 +832,7 @@ package debayer_tb_bench_pkg;
       end
       read_data = vif.apb_prdata;
       error = vif.apb_pslverr;
+      access_end = $realtime + SAMPLE_LEAD_NS;
       @(negedge vif.apb_pclk);
       apb_idle();
       apb_busy = 1'b0;

@@ -17,7 +17,8 @@ package debayer_tb_pkg;
   localparam int LATENCY_EXTRA_CLOCKS = 64;
   localparam int RESET_SETTLE_CLOCKS = 8;
 
-  // Case files
+  // Case files, read from the project root
+  localparam string CASE_FOLDER = "tests/cases";
   localparam int CONFIG_WORDS = 10;
   localparam int MAX_CASE_PIXELS = 200 * LINE_PIXELS;
   localparam int MAX_CASE_OUTPUTS = 200 * OUT_PIXELS;
@@ -34,7 +35,7 @@ package debayer_tb_pkg;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
 
-  localparam logic [31:0] MASK_CONTROL = 32'h0000_000F;
+  localparam logic [31:0] MASK_CONTROL = 32'h0000_001F;
   localparam logic [31:0] MASK_BAND = 32'h0000_FFFF;
   localparam logic [31:0] MASK_MOIRE = 32'h0000_7FFF;
 
@@ -63,6 +64,7 @@ package debayer_tb_pkg;
     logic [1:0]  bayer_order;
     logic        mask_enable;
     logic        clear_status;
+    logic        clip_all;
     logic [7:0]  core0;
     logic [7:0]  gain0;
     logic [7:0]  core1;
@@ -76,6 +78,7 @@ package debayer_tb_pkg;
     set.bayer_order = 2'd0;
     set.mask_enable = 1'b1;
     set.clear_status = 1'b0;
+    set.clip_all = 1'b0;
     set.core0 = 8'd2;
     set.gain0 = 8'd24;
     set.core1 = 8'd2;
@@ -86,7 +89,7 @@ package debayer_tb_pkg;
   endfunction
 
   function automatic logic [31:0] control_word(param_set_t set);
-    return {28'd0, set.clear_status, set.mask_enable, set.bayer_order};
+    return {27'd0, set.clip_all, set.clear_status, set.mask_enable, set.bayer_order};
   endfunction
 
   function automatic logic [31:0] fine_word(param_set_t set);
@@ -106,8 +109,8 @@ package debayer_tb_pkg;
   endfunction
 
   function automatic string set_text(param_set_t set);
-    return $sformatf("order %0d mask %0d clear %0d core0 %0d gain0 %0d core1 %0d gain1 %0d threshold %0d shift %0d",
-                     set.bayer_order, set.mask_enable, set.clear_status, set.core0, set.gain0, set.core1,
+    return $sformatf("order %0d mask %0d clear %0d clip_all %0d core0 %0d gain0 %0d core1 %0d gain1 %0d threshold %0d shift %0d",
+                     set.bayer_order, set.mask_enable, set.clear_status, set.clip_all, set.core0, set.gain0, set.core1,
                      set.gain1, $signed(set.moire_threshold), set.moire_shift);
   endfunction
 
@@ -140,6 +143,15 @@ package debayer_tb_pkg;
   // A pixel clips when any of its colours is at full scale
   function automatic bit clipped(logic [35:0] rgb);
     return rgb[35:24] === FULL_SCALE || rgb[23:12] === FULL_SCALE || rgb[11:0] === FULL_SCALE;
+  endfunction
+
+  // In the white-clip mode only a pixel with all three colours at full scale counts
+  function automatic bit clipped_all(logic [35:0] rgb);
+    return rgb[35:24] === FULL_SCALE && rgb[23:12] === FULL_SCALE && rgb[11:0] === FULL_SCALE;
+  endfunction
+
+  function automatic bit clipped_as(logic [35:0] rgb, bit clip_all);
+    return clip_all ? clipped_all(rgb) : clipped(rgb);
   endfunction
 
   // How a frame is sent: lines, and the row and column of its first in_frame_end, with the model's height and flag
@@ -196,6 +208,7 @@ package debayer_tb_pkg;
     logic [11:0] pixels[];
     logic [35:0] expected[];
     int clip_counts[];
+    int white_counts[];
     framing_t framings[];
 
     function automatic logic [11:0] pixel(int frame, int row, int column);
@@ -207,10 +220,10 @@ package debayer_tb_pkg;
     endfunction
 
     // Clipped pixels of a frame's expected output
-    function automatic int clip_count(int frame);
+    function automatic int clip_count(int frame, bit clip_all = 1'b0);
       int count = 0;
       for (int i = frame * height * OUT_PIXELS; i < (frame + 1) * height * OUT_PIXELS; i++)
-        if (clipped(expected[i])) count++;
+        if (clipped_as(expected[i], clip_all)) count++;
       return count > CLIP_LIMIT ? CLIP_LIMIT : count;
     endfunction
   endclass
@@ -229,12 +242,17 @@ package debayer_tb_pkg;
   // One reference for the output of a frame
   typedef enum {REFERENCE_CASE, REFERENCE_CONSTANT} reference_kind_t;
 
+  // A reference's clip_all is CLIP_AS_FRAME unless the reference stands for a set of its own
+  localparam int CLIP_EITHER = -1;
+  localparam int CLIP_AS_FRAME = -2;
+
   typedef struct {
     reference_kind_t kind;
     string label;
     bench_case source;
     int frame;
     logic [35:0] constant;
+    int clip_all;
   } reference_t;
 
   // What a frame must give at the output, and what it gave
@@ -254,6 +272,9 @@ package debayer_tb_pkg;
     bit aborted;
     bit input_ended;
     bit early_end;
+    int clip_all;
+    int clip_seen;
+    bit clip_done;
 
     function new(string name, int height);
       this.name = name;
@@ -265,6 +286,15 @@ package debayer_tb_pkg;
       aborted = 1'b0;
       input_ended = 1'b0;
       early_end = 1'b0;
+      clip_all = CLIP_AS_FRAME;
+      clip_seen = CLIP_EITHER;
+      clip_done = 1'b0;
+    endfunction
+
+    // The setting that the frame must be counted under: that of the reference it matched, else its own
+    function automatic int clip_setting();
+      if (matched >= 0 && references[matched].clip_all != CLIP_AS_FRAME) return references[matched].clip_all;
+      return clip_all;
     endfunction
 
     function automatic bit partial();
@@ -297,6 +327,7 @@ package debayer_tb_pkg;
     entry.source = source;
     entry.frame = frame;
     entry.constant = '0;
+    entry.clip_all = CLIP_AS_FRAME;
     return entry;
   endfunction
 
@@ -307,12 +338,14 @@ package debayer_tb_pkg;
     entry.source = null;
     entry.frame = 0;
     entry.constant = value;
+    entry.clip_all = CLIP_AS_FRAME;
     return entry;
   endfunction
 
   // A frame's clipped-pixel count as the monitor saw it leave
   typedef struct {
     int count;
+    int count_all;
     bit partial;
     int unsigned cycle;
     realtime time_ns;

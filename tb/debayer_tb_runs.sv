@@ -19,8 +19,9 @@ package debayer_tb_runs_pkg;
       case (name)
         "workload", "bands", "mask", "random", "unity": return 2.0;
         "registers", "frame_edges", "pixel_reset", "apb_reset": return 3.0;
-        "bands_unity": return 4.0;
+        "bands_unity", "mask_random": return 4.0;
         "clip": return 9.0;
+        "clip_all_mode": return 5.0;
         "clip_over_height": return 70.0;
         default: return 5.0;
       endcase
@@ -48,6 +49,14 @@ package debayer_tb_runs_pkg;
         end
         "mask": run_mask();
         "random": run_random();
+        "mask_random": begin
+          run_mask();
+          wait_outputs();
+          idle_clocks(MIN_FRAME_GAP);
+          reset_both();
+          run_random();
+        end
+        "clip_all_mode": run_clip_all_mode();
         "unity": run_unity();
         "tall": run_tall();
         "clip": run_clip();
@@ -101,7 +110,7 @@ package debayer_tb_runs_pkg;
 
     task automatic run_registers();
       bench_case stripes, alternate;
-      logic [11:0] unmapped[$] = '{12'h01C, 12'h020, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h204, 12'h404,
+      logic [11:0] unmapped[$] = '{12'h020, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h204, 12'h404,
                                    12'h800, 12'h814, 12'hFFC};
       logic [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
       logic [11:0] staged[4] = '{ADDR_CONTROL, ADDR_FINE_BAND, ADDR_COARSE_BAND, ADDR_MOIRE};
@@ -112,7 +121,7 @@ package debayer_tb_runs_pkg;
       expected_frame frame;
 
       load_case("stripes");
-      load_case("stripes_alternate", "tests/cases", "tests/cases", "stripes");
+      load_case("stripes_alternate", CASE_FOLDER, CASE_FOLDER, "stripes");
       stripes = get_case("stripes");
       alternate = get_case("stripes_alternate");
       if (stripes == null || alternate == null) return;
@@ -460,7 +469,7 @@ package debayer_tb_runs_pkg;
       logic [31:0] data;
 
       load_case("stripes");
-      load_case("stripes_alternate", "tests/cases", "tests/cases", "stripes");
+      load_case("stripes_alternate", CASE_FOLDER, CASE_FOLDER, "stripes");
       stripes = get_case("stripes");
       alternate = get_case("stripes_alternate");
       if (stripes == null || alternate == null) return;
@@ -552,7 +561,7 @@ package debayer_tb_runs_pkg;
       realtime release_time, ready_time;
 
       load_case("stripes");
-      load_case("stripes_alternate", "tests/cases", "tests/cases", "stripes");
+      load_case("stripes_alternate", CASE_FOLDER, CASE_FOLDER, "stripes");
       stripes = get_case("stripes");
       alternate = get_case("stripes_alternate");
       if (stripes == null || alternate == null) return;
@@ -638,7 +647,7 @@ package debayer_tb_runs_pkg;
       int unsigned start;
 
       load_case("stripes");
-      load_case("stripes_alternate", "tests/cases", "tests/cases", "stripes");
+      load_case("stripes_alternate", CASE_FOLDER, CASE_FOLDER, "stripes");
       stripes = get_case("stripes");
       alternate = get_case("stripes_alternate");
       if (stripes == null || alternate == null) return;
@@ -1192,6 +1201,379 @@ package debayer_tb_runs_pkg;
       note($sformatf("clip: sweep of %0d frames, %0d straddled by the reads; old pair read up to %0.1f ns after the last pixel, new pair from %0.1f ns",
                      STEPS, straddled, latest_old / 10.0, earliest_new / 10.0));
       if (straddled < STEPS / 2) fail($sformatf("only %0d of %0d sweep steps read both pairs", straddled, STEPS));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // clip_all_mode: the white-clip mode, CONTROL[4], through its three banks and both resets
+
+    bench_case white_mix, white_sets, white_alt;
+
+    // Name each check of this run as part/check, so that a log can be sorted by check
+    function automatic void white_fail(string check, string text);
+      fail($sformatf("clip_all %s: %s", check, text));
+    endfunction
+
+    task automatic control_expect(logic [31:0] expected, string check, string what);
+      logic [31:0] data;
+      reg_read(ADDR_CONTROL, data);
+      if (data !== expected)
+        white_fail(check, $sformatf("CONTROL reads 0x%08h, expected 0x%08h (%s)", data, expected, what));
+    endtask
+
+    task automatic white_reg_expect(logic [11:0] address, logic [31:0] expected, string check, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected)
+        white_fail(check, $sformatf("%s reads 0x%08h, expected 0x%08h (%s)", register_name(address), data, expected,
+                                    what));
+    endtask
+
+    // A white-clip frame to be counted under one setting
+    function automatic expected_frame white_frame(string part, bench_case source, int index, int clip_all);
+      expected_frame frame = case_frame(source, index);
+      frame.name = $sformatf("clip_all %s/count %s/%0d", part, source.name, index);
+      frame.clip_all = clip_all;
+      return frame;
+    endfunction
+
+    task automatic white_stream(string part, bench_case source, int index, int clip_all);
+      stream_frame(source, index, white_frame(part, source, index, clip_all));
+    endtask
+
+    // A frame that may take either of two whole sets, each with its own clip_all
+    function automatic expected_frame either_frame(string name, bench_case sets[2], int clips[2], int active,
+                                                   int fresh);
+      expected_frame frame = case_frame(sets[active], 0, sets[fresh],
+                                        $sformatf("old set (%s, clip_all %0d)", sets[active].name, clips[active]),
+                                        $sformatf("new set (%s, clip_all %0d)", sets[fresh].name, clips[fresh]));
+      frame.name = name;
+      frame.references[0].clip_all = clips[active];
+      frame.references[1].clip_all = clips[fresh];
+      frame.clip_all = CLIP_EITHER;
+      return frame;
+    endfunction
+
+    function automatic string taken_text(expected_frame frame);
+      return $sformatf("the frame took the %s, CLIP_COUNT with clip_all %0d",
+                       frame.matched >= 0 ? frame.references[frame.matched].label : "neither set", frame.clip_seen);
+    endfunction
+
+    // Wait until the CLIP_COUNT monitor has judged a frame
+    task automatic wait_clip(expected_frame frame);
+      int waited = 0;
+      while (!frame.clip_done && waited < 2 * MIN_FRAME_GAP) begin
+        @(negedge vif.pix_clk);
+        waited++;
+      end
+      if (!frame.clip_done) fail($sformatf("bench: CLIP_COUNT of frame %s was never read", frame.name));
+    endtask
+
+    // Commit a CONTROL word between frames
+    task automatic commit_between(logic [31:0] control);
+      reg_write(ADDR_CONTROL, control);
+      commit();
+      apb_clocks(4);
+      pixel_clocks(8);
+    endtask
+
+    // Stream a frame, and write CONTROL and commit nine lines after its start, while its rows leave
+    task automatic white_commit_mid_frame(string part, bench_case source, int index, int clip_all,
+                                          logic [31:0] control);
+      expected_frame frame = white_frame(part, source, index, clip_all);
+      fork
+        stream_frame(source, index, frame);
+        begin
+          wait_frame_start(frame_starts);
+          wait_cycle(frame_start_cycle + 9 * MIN_LINE_PERIOD);
+          if (frame.rows_done == 0 || frame.rows_done >= frame.height)
+            fail($sformatf("bench: %0d rows of %s left before the commit in mid-frame", frame.rows_done, frame.name));
+          note($sformatf("clip_all_mode: CONTROL 0x%08h and a commit while row %0d of %s leaves", control,
+                         frame.rows_done, frame.name));
+          reg_write(ADDR_CONTROL, control);
+          commit();
+        end
+      join
+    endtask
+
+    task automatic run_clip_all_mode();
+      logic [31:0] words[$] = '{32'h0000_0010, 32'h0000_001F, 32'hFFFF_FFEF, 32'hFFFF_FFF0, 32'h0000_0000,
+                                32'h0000_0014, 32'h0000_000B, 32'h0000_001B, 32'hFFFF_FF3F, 32'h0000_0020};
+      param_set_t set;
+      expected_frame frame;
+
+      load_case("white_mix");
+      load_case("white_sets");
+      load_case("white_sets_alt", CASE_FOLDER, CASE_FOLDER, "white_sets");
+      white_mix = get_case("white_mix");
+      white_sets = get_case("white_sets");
+      white_alt = get_case("white_sets_alt");
+      if (white_mix == null || white_sets == null || white_alt == null) return;
+      if (white_mix.set != reset_set() || white_sets.set != reset_set() || white_alt.set == reset_set())
+        fail("bench: white_mix and white_sets are not at the reset values, or white_sets_alt is");
+      for (int f = 0; f < white_mix.frames; f++)
+        if (white_mix.clip_counts[f] == white_mix.white_counts[f])
+          fail($sformatf("bench: white_mix frame %0d counts the same under both settings", f));
+
+      // Staged bit at once after every write, with bits 3 to 0 as written and the unused bits zero
+      note("clip_all_mode: CONTROL read back right after each write");
+      control_expect(RESET_CONTROL, "readback/reset_value", "after both resets");
+      foreach (words[i]) begin
+        reg_write(ADDR_CONTROL, words[i]);
+        control_expect(words[i] & MASK_CONTROL, "readback/after_write", $sformatf("right after writing 0x%08h", words[i]));
+      end
+      reg_write(12'h002, 32'h0000_0010);
+      control_expect(32'h0000_0010, "readback/address_bits", "written at 0x002");
+
+      note("clip_all_mode: writes elsewhere leave CONTROL[4], and CONTROL writes leave the other registers");
+      reg_write(ADDR_FINE_BAND, 32'hFFFF_FFEF);
+      reg_write(ADDR_COARSE_BAND, 32'hFFFF_FFEF);
+      reg_write(ADDR_MOIRE, 32'hFFFF_FFEF);
+      reg_write(ADDR_COMMIT, 32'hFFFF_FFEE);
+      reg_write(ADDR_STATUS, 32'hFFFF_FFEF, 1'b1);
+      reg_write(ADDR_CLIP_COUNT, 32'hFFFF_FFEF, 1'b1);
+      reg_write(12'h01C, 32'hFFFF_FFEF, 1'b1);
+      control_expect(32'h0000_0010, "other_registers/control_kept", "after writes with bit 4 clear elsewhere");
+      reg_write(ADDR_CONTROL, 32'h0000_001F);
+      white_reg_expect(ADDR_FINE_BAND, 32'h0000_FFEF, "other_registers/others_kept", "after a CONTROL write of 0x1F");
+      white_reg_expect(ADDR_COARSE_BAND, 32'h0000_FFEF, "other_registers/others_kept", "after a CONTROL write of 0x1F");
+      white_reg_expect(ADDR_MOIRE, 32'h0000_7FEF, "other_registers/others_kept", "after a CONTROL write of 0x1F");
+      reg_write(ADDR_CONTROL, 32'h0000_0007);
+      reg_write(ADDR_FINE_BAND, 32'h0000_0010);
+      reg_write(ADDR_COARSE_BAND, 32'h0000_0010);
+      reg_write(ADDR_MOIRE, 32'h0000_0010);
+      reg_write(ADDR_COMMIT, 32'h0000_0010);
+      reg_write(ADDR_STATUS, 32'h0000_0010, 1'b1);
+      reg_write(12'h020, 32'h0000_0010, 1'b1);
+      control_expect(32'h0000_0007, "other_registers/control_kept", "after writes with bit 4 set elsewhere");
+      reg_write(ADDR_CONTROL, 32'h0000_0000);
+      white_reg_expect(ADDR_FINE_BAND, 32'h0000_0010, "other_registers/others_kept", "after a CONTROL write of 0");
+      white_reg_expect(ADDR_COARSE_BAND, 32'h0000_0010, "other_registers/others_kept", "after a CONTROL write of 0");
+      white_reg_expect(ADDR_MOIRE, 32'h0000_0010, "other_registers/others_kept", "after a CONTROL write of 0");
+      white_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/no_commit", "writes with bit 0 clear");
+
+      // A commit carries the staged bit of its own time, and later writes read back at once
+      note("clip_all_mode: commit of clip_all 1 with no frames flowing, then CONTROL writes while it is pending");
+      set = reset_set();
+      set.clip_all = 1'b1;
+      program_set(set);
+      commit();
+      reg_write(ADDR_CONTROL, RESET_CONTROL);
+      control_expect(RESET_CONTROL, "readback_pending/at_once", "right after a write while a commit is pending");
+      commit(1'b1);
+      control_expect(RESET_CONTROL, "readback_pending/at_once", "after a refused commit");
+      reg_write(ADDR_CONTROL, 32'h0000_0014);
+      control_expect(32'h0000_0014, "readback_pending/at_once", "right after a write while a commit is pending");
+      reg_write(ADDR_CONTROL, RESET_CONTROL);
+      control_expect(RESET_CONTROL, "readback_pending/at_once", "right after a write while a commit is pending");
+      idle_clocks(2000);
+      white_reg_expect(ADDR_COMMIT, 32'd1, "commit_state/waits", "the commit waits for a frame");
+      control_expect(RESET_CONTROL, "readback_pending/at_once", "with the commit still pending");
+
+      // Each frame of white_mix under each setting, with commits in mid-frame
+      note("clip_all_mode: white_mix frames under each setting, commits in mid-frame");
+      fork
+        white_commit_mid_frame("pending_commit", white_mix, 0, 1, RESET_CONTROL);
+        begin
+          wait_frame_start(frame_starts);
+          @(posedge vif.pix_clk);
+          control_expect(RESET_CONTROL, "readback_pending/after_take", "after the frame start that takes the commit");
+        end
+      join
+      white_commit_mid_frame("commit_mid_frame", white_mix, 0, 0, 32'h0000_0014);
+      white_commit_mid_frame("commit_mid_frame", white_mix, 1, 1, RESET_CONTROL);
+      white_stream("commit_mid_frame", white_mix, 1, 0);
+      wait_outputs();
+
+      // clip_all and clear_status in one commit, between frames
+      note("clip_all_mode: clip_all and clear_status in one commit, between frames");
+      commit_between(32'h0000_001C);
+      frame = white_frame("clear_status", white_mix, 2, 1);
+      fork
+        stream_frame(white_mix, 2, frame);
+        begin
+          wait_frame_start(frame_starts);
+          @(posedge vif.pix_clk);
+          status_settle();
+          white_reg_expect(ADDR_STATUS, 32'd0, "clear_status/start_status", "after the frame start that takes the clear");
+          white_reg_expect(ADDR_CLIP_COUNT, 32'd0, "clear_status/start_clip", "after the frame start that takes the clear");
+        end
+      join
+      wait_outputs();
+      wait_clip(frame);
+      white_reg_expect(ADDR_CLIP_COUNT, clip_word(white_mix.white_counts[2], 0), "clear_status/capture",
+                       "the frame that took the clear, counted with clip_all 1");
+
+      clip_reset_parts();
+      clip_commit_sweep();
+      clip_apb_reset_sweep();
+    endtask
+
+    // Each reset alone and both together, starting with clip_all 1 active
+    task automatic clip_reset_parts();
+      logic [31:0] data;
+      logic error;
+      int waits;
+      expected_frame frame;
+
+      // APB reset in mid-frame: the staged bit returns to 0, and the frame keeps the active bit
+      note("clip_all_mode: APB reset in mid-frame with clip_all 1 active and staged");
+      control_expect(32'h0000_001C, "apb_reset/staged_before", "before the APB reset");
+      frame = white_frame("apb_reset", white_mix, 0, 1);
+      fork
+        stream_frame(white_mix, 0, frame);
+        begin
+          wait_frame_start(frame_starts);
+          wait_cycle(frame_start_cycle + 9 * MIN_LINE_PERIOD);
+          @(posedge vif.apb_pclk);
+          #3.0 vif.apb_presetn = 1'b0;
+          apb_clocks(4);
+          #2.0 vif.apb_presetn = 1'b1;
+          apb_transfer(1'b0, ADDR_CONTROL, 32'd0, data, error, waits);
+          if (error !== 1'b0 || data !== RESET_CONTROL)
+            white_fail("apb_reset/staged", $sformatf("the access stretched to pready reads CONTROL 0x%08h, pslverr %b",
+                                                     data, error));
+          control_expect(RESET_CONTROL, "apb_reset/staged", "after the APB reset");
+        end
+      join
+      wait_outputs();
+
+      // Pixel reset with the input idle: the active bit returns to 0 and the staged bit stays
+      note("clip_all_mode: pixel reset with clip_all 1 active and staged");
+      reg_write(ADDR_CONTROL, 32'h0000_0014);
+      idle_clocks(100);
+      pixel_reset_pulse(6.5 * pix_period_ns);
+      control_expect(32'h0000_0014, "pixel_reset/staged", "after the pixel reset");
+      white_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/after_pixel_reset", "no commit pending");
+      next_frame_cycle = vif.pix_cycle + 20;
+      white_stream("pixel_reset", white_mix, 2, 0);
+      wait_outputs();
+
+      // Pixel reset with a commit of clip_all 1 pending: the hold bit stays and is taken at the next frame
+      note("clip_all_mode: pixel reset with a commit of clip_all 1 pending");
+      commit();
+      idle_clocks(100);
+      pixel_reset_pulse(6.5 * pix_period_ns);
+      white_reg_expect(ADDR_COMMIT, 32'd1, "commit_state/pending_across_reset", "the commit stays pending");
+      control_expect(32'h0000_0014, "pixel_reset_pending/staged", "after the pixel reset");
+      next_frame_cycle = vif.pix_cycle + 20;
+      white_stream("pixel_reset_pending", white_mix, 1, 1);
+      wait_outputs();
+
+      // Both resets: the staged and the active bit return to 0
+      note("clip_all_mode: both resets with clip_all 1 active and staged");
+      idle_clocks(MIN_FRAME_GAP);
+      reset_both();
+      control_expect(RESET_CONTROL, "both_resets/staged", "after both resets");
+      white_stream("both_resets", white_mix, 0, 0);
+      wait_outputs();
+    endtask
+
+    // Commits that change clip_all and the rest of the set, ending from 150 ns before to 20 ns after a frame start
+    task automatic clip_commit_sweep();
+      real targets[5] = '{150.0, 60.0, 20.0, 5.0, -20.0};
+      real bound = 3 * APB_PERIOD_NS + 4 * pix_period_ns;
+      bench_case sets[2];
+      int clips[2] = '{0, 1};
+      int active = 0;
+      int taken = 0;
+      sets[0] = white_sets;
+      sets[1] = white_alt;
+      note("clip_all_mode: commits of the other set and clip_all close to a frame start");
+      foreach (targets[step]) begin
+        int fresh = 1 - active;
+        param_set_t set = sets[fresh].set;
+        expected_frame frame;
+        realtime edge_time, commit_end, lead;
+        int unsigned start;
+        logic [31:0] data;
+        set.clip_all = 1'(clips[fresh]);
+        program_set(set);
+        white_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/before_step", "no commit pending before the step");
+        start = vif.pix_cycle + 400 > next_frame_cycle ? vif.pix_cycle + 400 : next_frame_cycle;
+        frame = either_frame($sformatf("clip_all commit_sweep/whole step %0d", step), sets, clips, active, fresh);
+
+        // Start the access so that it ends about targets[step] before the frame start's edge
+        fork
+          stream_frame(white_sets, 0, frame, MIN_BLANKING, start);
+          begin
+            at_pixel_edge(start + 1, 0.0);
+            edge_time = $realtime;
+          end
+          begin
+            at_pixel_edge(start + 1 - 40, 0.0);
+            #(40 * pix_period_ns - targets[step] - 2.0 * APB_PERIOD_NS);
+            commit();
+            commit_end = access_end;
+          end
+        join
+        lead = edge_time - commit_end;
+        wait_outputs();
+        wait_clip(frame);
+        note($sformatf("clip_all_mode: sweep step %0d, the commit ended %0.1f ns %s the frame start's edge, %s", step,
+                       lead < 0.0 ? -lead : lead, pick(lead < 0.0, "after", "before"), taken_text(frame)));
+        if (lead >= bound && frame.matched != 1)
+          white_fail("commit_timing/must_take",
+                     $sformatf("a commit that ended %0.1f ns before the frame start did not take effect at that frame", lead));
+        if (lead < 0.0 && frame.matched != 0)
+          white_fail("commit_timing/must_wait",
+                     $sformatf("a commit that ended %0.1f ns after the frame start took effect at that frame", -lead));
+
+        // A commit that its frame did not take stays pending for the next frame
+        reg_read(ADDR_COMMIT, data);
+        if (frame.matched == 1) begin
+          taken++;
+          if (data !== 32'd0) white_fail("commit_state/after_step", "COMMIT still pending after the frame that took it");
+        end else begin
+          if (data !== 32'd1) white_fail("commit_state/after_step", "a commit that its frame did not take is not pending");
+          white_stream("commit_sweep", sets[fresh], 0, clips[fresh]);
+          wait_outputs();
+        end
+        active = fresh;
+      end
+      note($sformatf("clip_all_mode: %0d of %0d commits took effect at the frame start they were close to", taken,
+                     $size(targets)));
+    endtask
+
+    // APB reset across a frame start with a commit pending: the frame takes one whole set, clip_all included.
+    // Every commit carries clip_all 1, so that a take of the hold bank after the reset has asserted shows it.
+    task automatic clip_apb_reset_sweep();
+      bench_case sets[2];
+      int clips[2] = '{0, 1};
+      int active = 1;
+      sets[0] = white_sets;
+      sets[1] = white_alt;
+      for (int offset = -1; offset <= 1; offset++) begin
+        int fresh = 1 - active;
+        param_set_t set = sets[fresh].set;
+        expected_frame frame;
+        int unsigned start;
+        clips[fresh] = 1;
+        note($sformatf("clip_all_mode: APB reset %0d pixel clocks from a frame start, %s with clip_all %0d pending",
+                       offset, sets[fresh].name, clips[fresh]));
+        set.clip_all = 1'(clips[fresh]);
+        program_set(set);
+        commit();
+        apb_clocks(20);
+        start = vif.pix_cycle + 200 > next_frame_cycle ? vif.pix_cycle + 200 : next_frame_cycle;
+        frame = either_frame($sformatf("clip_all apb_reset_sweep/whole offset %0d", offset), sets, clips, active, fresh);
+        fork
+          stream_frame(white_sets, 0, frame, MIN_BLANKING, start);
+          begin
+            at_pixel_edge(start + 1 + offset, 3.0);
+            apb_reset_pulse(57.0);
+            wait_pready(40);
+            white_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/after_apb_reset", "the APB reset leaves no commit pending");
+            control_expect(RESET_CONTROL, "apb_reset_sweep/staged", "after the APB reset");
+          end
+        join
+        wait_outputs();
+        wait_clip(frame);
+        note($sformatf("clip_all_mode: APB reset at %0d, %s", offset, taken_text(frame)));
+        if (frame.matched == 1) active = fresh;
+        if (offset >= 0 && frame.matched != 1)
+          white_fail("commit_timing/kept_at_apb_reset",
+                     $sformatf("an APB reset %0d clocks after the frame start's edge undid the commit it took", offset));
+      end
     endtask
 
   endclass
