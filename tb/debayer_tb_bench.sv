@@ -855,6 +855,7 @@ package debayer_tb_bench_pkg;
         ADDR_COMMIT: return "COMMIT";
         ADDR_STATUS: return "STATUS";
         ADDR_CLIP_COUNT: return "CLIP_COUNT";
+        ADDR_REVISION: return "REVISION";
         default: return $sformatf("0x%03h", address);
       endcase
     endfunction
@@ -888,6 +889,28 @@ package debayer_tb_bench_pkg;
       if (data !== expected)
         fail($sformatf("%s reads 0x%08h, expected 0x%08h%s", register_name(address), data, expected,
                        pick(what != "", {" (", what, ")"}, "")));
+    endtask
+
+    // REVISION checks are named part/check, as those of clip_all_mode
+    task automatic revision_expect(string check, string what, logic [11:0] address = ADDR_REVISION,
+                                   bit allow_wait = 1'b0);
+      logic [31:0] data;
+      logic error;
+      int waits;
+      apb_transfer(1'b0, address, 32'd0, data, error, waits);
+      if (data !== RESET_REVISION || error !== 1'b0 || (waits != 0 && !allow_wait))
+        fail($sformatf("revision %s: REVISION read at 0x%03h gives 0x%08h, pslverr %b after %0d wait states, expected 0x%08h (%s)",
+                       check, address, data, error, waits, RESET_REVISION, what));
+    endtask
+
+    task automatic revision_write(logic [11:0] address, logic [31:0] data);
+      logic [31:0] read_data;
+      logic error;
+      int waits;
+      apb_transfer(1'b1, address, data, read_data, error, waits);
+      if (error !== 1'b1 || waits != 0)
+        fail($sformatf("revision write/pslverr: write 0x%08h to REVISION at 0x%03h gives pslverr %b after %0d wait states",
+                       data, address, error, waits));
     endtask
 
     task automatic program_set(param_set_t set);

@@ -34,6 +34,7 @@ package debayer_tb_pkg;
   localparam logic [11:0] ADDR_COMMIT = 12'h010;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
+  localparam logic [11:0] ADDR_REVISION = 12'h01C;
 
   localparam logic [31:0] MASK_CONTROL = 32'h0000_001F;
   localparam logic [31:0] MASK_BAND = 32'h0000_FFFF;
@@ -43,6 +44,7 @@ package debayer_tb_pkg;
   localparam logic [31:0] RESET_FINE_BAND = 32'h0000_1802;
   localparam logic [31:0] RESET_COARSE_BAND = 32'h0000_1402;
   localparam logic [31:0] RESET_MOIRE = 32'h0000_4100;
+  localparam logic [31:0] RESET_REVISION = 32'h0000_0300;
 
   localparam int FLAG_LINE = 0;
   localparam int FLAG_FRAME = 1;

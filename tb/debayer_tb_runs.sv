@@ -115,6 +115,8 @@ package debayer_tb_runs_pkg;
       logic [31:0] patterns[$] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
       logic [11:0] staged[4] = '{ADDR_CONTROL, ADDR_FINE_BAND, ADDR_COARSE_BAND, ADDR_MOIRE};
       logic [31:0] masks[4] = '{MASK_CONTROL, MASK_BAND, MASK_BAND, MASK_MOIRE};
+      logic [11:0] others[6] = '{ADDR_CONTROL, ADDR_FINE_BAND, ADDR_COARSE_BAND, ADDR_MOIRE, ADDR_COMMIT, ADDR_STATUS};
+      logic [31:0] earlier[6];
       logic [31:0] data;
       param_set_t set;
       line_queue_t lines;
@@ -134,6 +136,7 @@ package debayer_tb_runs_pkg;
       reg_expect(ADDR_COMMIT, 32'd0, "reset value");
       reg_expect(ADDR_STATUS, 32'd0, "reset value");
       reg_expect(ADDR_CLIP_COUNT, 32'd0, "reset value");
+      revision_expect("reset/value", "after both resets");
 
       note("registers: write and read back, unused bits read zero");
       foreach (patterns[p])
@@ -157,6 +160,8 @@ package debayer_tb_runs_pkg;
       reg_expect(12'h013, 32'd0, "COMMIT read at 0x013");
       reg_expect(12'h015, 32'd0, "STATUS read at 0x015");
       reg_expect(12'h01A, 32'd0, "CLIP_COUNT read at 0x01A");
+      revision_expect("address/bits", "read at 0x01D", 12'h01D);
+      revision_expect("address/bits", "read at 0x01F", 12'h01F);
 
       note("registers: unmapped addresses and STATUS writes complete with pslverr and have no effect");
       foreach (unmapped[i]) begin
@@ -167,6 +172,21 @@ package debayer_tb_runs_pkg;
       reg_write(ADDR_STATUS, 32'h0000_0000, 1'b1);
       reg_write(ADDR_CLIP_COUNT, 32'hFFFF_FFFF, 1'b1);
       reg_write(12'h01B, 32'h0F0F_FFFF, 1'b1);
+
+      // Writes to REVISION, with data that would commit or load a staged register if the decode slipped
+      note("registers: writes to REVISION complete with pslverr and have no effect");
+      foreach (others[i]) reg_read(others[i], earlier[i]);
+      revision_write(ADDR_REVISION, 32'hFFFF_FFFF);
+      revision_write(ADDR_REVISION, 32'h0000_0000);
+      revision_write(12'h01E, 32'h0000_0301);
+      revision_write(12'h01F, 32'h0000_FFFF);
+      revision_expect("write/no_effect", "after writes to REVISION");
+      foreach (others[i]) begin
+        reg_read(others[i], data);
+        if (data !== earlier[i])
+          fail($sformatf("revision write/no_effect: %s reads 0x%08h after writes to REVISION, 0x%08h before",
+                         register_name(others[i]), data, earlier[i]));
+      end
       reg_expect(ADDR_CONTROL, 32'h0000_0003, "after unmapped writes");
       reg_expect(ADDR_FINE_BAND, 32'h0000_2468, "after unmapped writes");
       reg_expect(ADDR_COARSE_BAND, 32'h0000_1357, "after unmapped writes");
@@ -1367,6 +1387,7 @@ package debayer_tb_runs_pkg;
       control_expect(RESET_CONTROL, "readback_pending/at_once", "right after a write while a commit is pending");
       idle_clocks(2000);
       white_reg_expect(ADDR_COMMIT, 32'd1, "commit_state/waits", "the commit waits for a frame");
+      revision_expect("pending/read", "with a commit pending");
       control_expect(RESET_CONTROL, "readback_pending/at_once", "with the commit still pending");
 
       // Each frame of white_mix under each setting, with commits in mid-frame
@@ -1423,6 +1444,12 @@ package debayer_tb_runs_pkg;
         stream_frame(white_mix, 0, frame);
         begin
           wait_frame_start(frame_starts);
+          wait_cycle(frame_start_cycle + 3 * MIN_LINE_PERIOD);
+          reg_write(ADDR_CONTROL, RESET_CONTROL);
+          control_expect(RESET_CONTROL, "readback_taken/at_once", "right after a write of 0 with 1 active");
+          revision_expect("mid_frame/read", "while a frame runs");
+          reg_write(ADDR_CONTROL, 32'h0000_001C);
+          control_expect(32'h0000_001C, "readback_taken/at_once", "right after a write of 1 back");
           wait_cycle(frame_start_cycle + 9 * MIN_LINE_PERIOD);
           @(posedge vif.apb_pclk);
           #3.0 vif.apb_presetn = 1'b0;
@@ -1433,6 +1460,7 @@ package debayer_tb_runs_pkg;
             white_fail("apb_reset/staged", $sformatf("the access stretched to pready reads CONTROL 0x%08h, pslverr %b",
                                                      data, error));
           control_expect(RESET_CONTROL, "apb_reset/staged", "after the APB reset");
+          revision_expect("apb_reset/after", "after an APB reset in mid-frame");
         end
       join
       wait_outputs();
@@ -1441,8 +1469,16 @@ package debayer_tb_runs_pkg;
       note("clip_all_mode: pixel reset with clip_all 1 active and staged");
       reg_write(ADDR_CONTROL, 32'h0000_0014);
       idle_clocks(100);
-      pixel_reset_pulse(6.5 * pix_period_ns);
+      fork
+        pixel_reset_pulse(16 * pix_period_ns);
+        begin
+          #1.0;
+          revision_expect("pixel_reset/during", "while the pixel reset is asserted");
+          if (vif.pix_rst_n !== 1'b0) fail("bench: the REVISION read outlasted the pixel reset");
+        end
+      join
       control_expect(32'h0000_0014, "pixel_reset/staged", "after the pixel reset");
+      revision_expect("pixel_reset/after", "after the pixel reset");
       white_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/after_pixel_reset", "no commit pending");
       next_frame_cycle = vif.pix_cycle + 20;
       white_stream("pixel_reset", white_mix, 2, 0);
@@ -1561,6 +1597,7 @@ package debayer_tb_runs_pkg;
           begin
             at_pixel_edge(start + 1 + offset, 3.0);
             apb_reset_pulse(57.0);
+            revision_expect("apb_reset/first_access", "in the access stretched to pready", ADDR_REVISION, 1'b1);
             wait_pready(40);
             white_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/after_apb_reset", "the APB reset leaves no commit pending");
             control_expect(RESET_CONTROL, "apb_reset_sweep/staged", "after the APB reset");
