@@ -242,7 +242,7 @@ CI_STEPS = model-check bench-check clip-proofs status-reset-skew ci-flow ci-equi
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final clip-proofs mutant-proofs views port-table
 
-.PHONY: cases model-check bench-check check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
+.PHONY: cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
         equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
 
 # Test cases from the reference model
@@ -282,6 +282,11 @@ equivalence-final: $(STAMPS)/final.done
 
 netlist-bench: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
+
+# Hand mutants of the white-clip mode and REVISION, each through every bench run; fails on a survivor
+HAND_MUTANT_JOBS ?= 12
+hand-mutants:
+	SIM_CMD="$(SIM_CMD)" python3 tb/hand_mutants.py --design-first --jobs $(HAND_MUTANT_JOBS) --work build/checks/hand_mutants
 
 # Proofs that three surviving mutants change nothing at the ports, with their bad inputs
 mutant-proofs:
