@@ -264,8 +264,9 @@ check-scan: $(STAMPS)/export.done
 check-scan-final: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py $(FINAL)/$(DESIGN).v --work build/checks/scan_shift_final
 
+# XPROP_NETLIST adds a netlist run, such as the synthesized netlist before a routed one exists
 check-xprop:
-	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --work build/checks/xprop_reset
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) --work build/checks/xprop_reset
 
 check-xprop-final: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(FINAL)/$(DESIGN).v --work build/checks/xprop_reset_final

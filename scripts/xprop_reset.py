@@ -50,7 +50,7 @@ def netlist_sources(netlist):
     sources = [cells / "primitives.v", cells / "sky130_fd_sc_hd.v",
                ROOT / "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
                ROOT / "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v", netlist]
-    return sources, ["+define+FUNCTIONAL", "+define+UNIT_DELAY=#0"]
+    return sources, ["+define+FUNCTIONAL", "+define+UNIT_DELAY=#0", "+define+XPROP_NETLIST"]
 
 
 def simulate(label, sources, defines, work, timeout):
@@ -81,8 +81,9 @@ def simulate(label, sources, defines, work, timeout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Four-state run through both resets and each alone; no control output "
-                                                 "and no bit of a CONTROL, STATUS or CLIP_COUNT read may be unknown.")
+    parser = argparse.ArgumentParser(description="Four-state run through both resets and each alone; no control output, "
+                                                 "no bit of a CONTROL, STATUS, CLIP_COUNT or REVISION read, and not the "
+                                                 "active clip_all bit, may be unknown.")
     parser.add_argument("--netlist", type=Path, help="also run this netlist with the cell library's models")
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design source SOURCE (a path from the project root)")
@@ -122,7 +123,7 @@ def main():
     if failures:
         say(f"FAIL: unknown or unchecked outputs or reads in {', '.join(failures)} (ran {ran})")
         return 1
-    say(f"PASS: no control output or read data unknown after the resets (ran {ran})")
+    say(f"PASS: no control output, read data or active clip_all bit unknown after the resets (ran {ran})")
     return 0
 
 

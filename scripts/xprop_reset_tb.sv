@@ -2,6 +2,13 @@
 
 `timescale 1ns / 1ps
 
+// Synthesis flattens the register file, keeping its flop names as escaped names
+`ifdef XPROP_NETLIST
+`define ACTIVE_CLIP_ALL dut.\u_register_file.clip_all
+`else
+`define ACTIVE_CLIP_ALL dut.u_register_file.clip_all
+`endif
+
 module xprop_reset_tb;
 
   localparam real PIX_HALF_PERIOD_NS = 6.0605;
@@ -15,6 +22,7 @@ module xprop_reset_tb;
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
+  localparam logic [11:0] ADDR_REVISION = 12'h01C;
 
   logic pix_clk = 1'b0;
   logic apb_pclk = 1'b0;
@@ -25,6 +33,8 @@ module xprop_reset_tb;
   int samples = 0;
   int reads = 0;
   int unknown_reads = 0;
+  int active_looks = 0;
+  int unknown_active = 0;
 
   // APB master, driven at the falling edge
   logic        apb_psel = 1'b0;
@@ -156,10 +166,24 @@ module xprop_reset_tb;
     apb_paddr = 12'd0;
   endtask
 
-  task automatic read_both(string when);
+  task automatic read_registers(string when);
     apb_read(ADDR_CLIP_COUNT, when);
     apb_read(ADDR_STATUS, when);
     apb_read(ADDR_CONTROL, when);
+    apb_read(ADDR_REVISION, when);
+  endtask
+
+  // Look at the active clip_all bit, which reaches no port while no frame flows
+  task automatic look_active(string when);
+    logic value;
+    value = `ACTIVE_CLIP_ALL;
+    active_looks++;
+    if ($isunknown(value)) begin
+      unknown_active++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL active clip_all %s is %b", $realtime, when, value);
+    end else begin
+      $display("xprop_reset_tb: %0.1f ns: active clip_all %s is %b", $realtime, when, value);
+    end
   endtask
 
   // Assert both resets, release them apart, read at once, wait, then watch the outputs
@@ -169,40 +193,50 @@ module xprop_reset_tb;
     pix_rst_n = 1'b0;
     apb_presetn = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: both resets asserted", $realtime);
+    #1.0 look_active("in both resets");
     repeat (RESET_CLOCKS) @(posedge apb_pclk);
     #4.7 pix_rst_n = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
+    @(posedge pix_clk) #1.0 look_active("at the first pixel clock after the pixel reset");
     repeat (3) @(posedge apb_pclk);
     #2.9 apb_presetn = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn released", $realtime);
-    read_both("in the first clock after both resets");
+    look_active("right after both resets");
+    read_registers("in the first clock after both resets");
     repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
     checking = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: checking %0d APB clocks", $realtime, CHECK_CLOCKS);
     repeat (CHECK_CLOCKS) @(posedge apb_pclk);
-    read_both("after both resets");
+    read_registers("after both resets");
+    look_active("after both resets");
 
     // Pixel reset alone, with both clocks running
     @(posedge pix_clk);
     #2.3 pix_rst_n = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n asserted alone", $realtime);
+    #1.0 look_active("in the pixel reset alone");
     repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
     #4.7 pix_rst_n = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
-    read_both("in the first clock after the pixel reset");
+    @(posedge pix_clk) #1.0 look_active("at the first pixel clock after the pixel reset alone");
+    read_registers("in the first clock after the pixel reset");
     repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
-    read_both("after the pixel reset");
+    read_registers("after the pixel reset");
+    look_active("after the pixel reset alone");
 
     // APB reset alone
     @(posedge apb_pclk);
     #3.0 apb_presetn = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn asserted alone", $realtime);
+    #1.0 look_active("in the APB reset alone");
     repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
     #2.9 apb_presetn = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn released", $realtime);
-    read_both("in the first clock after the APB reset");
+    look_active("right after the APB reset alone");
+    read_registers("in the first clock after the APB reset");
     repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
-    read_both("after the APB reset");
+    read_registers("after the APB reset");
+    look_active("after the APB reset alone");
     checking = 1'b0;
 
     $display("xprop_reset_tb: out_valid %b, out_frame_start %b, out_line_end %b, out_frame_end %b",
@@ -213,11 +247,12 @@ module xprop_reset_tb;
     foreach (unknown_count[name]) begin
       $display("xprop_reset_tb: %s unknown in %0d samples from %0.1f ns", name, unknown_count[name], first_unknown[name]);
     end
-    if (unknown_samples != 0 || unknown_reads != 0) begin
-      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits", unknown_samples,
-             samples, unknown_reads, reads);
+    if (unknown_samples != 0 || unknown_reads != 0 || unknown_active != 0) begin
+      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits, active clip_all unknown in %0d of %0d looks",
+             unknown_samples, samples, unknown_reads, reads, unknown_active, active_looks);
     end else begin
-      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known", samples, reads);
+      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, active clip_all known in %0d looks", samples,
+               reads, active_looks);
     end
     $finish;
   end
