@@ -241,17 +241,18 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
+CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final clip-proofs mutant-proofs views port-table
 
-.PHONY: cases model-check bench-check check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
+.PHONY: cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
         equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
 
 # Test cases from the reference model
 cases:
 	python3 model/make_cases.py
 	python3 model/make_bench_cases.py
+	python3 model/make_white_cases.py
 
 model-check:
 	python3 model/test_model.py
@@ -266,8 +267,9 @@ check-scan: $(STAMPS)/export.done
 check-scan-final: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py $(FINAL)/$(DESIGN).v --work build/checks/scan_shift_final
 
+# XPROP_NETLIST adds a netlist run, such as the synthesized netlist before a routed one exists
 check-xprop:
-	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --work build/checks/xprop_reset
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py $(if $(XPROP_NETLIST),--netlist $(XPROP_NETLIST)) --work build/checks/xprop_reset
 
 check-xprop-final: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(FINAL)/$(DESIGN).v --work build/checks/xprop_reset_final
@@ -286,6 +288,11 @@ equivalence-final: $(STAMPS)/final.done
 
 netlist-bench: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
+
+# Hand mutants of the white-clip mode and REVISION, each through every bench run; fails on a survivor
+HAND_MUTANT_JOBS ?= 12
+hand-mutants:
+	SIM_CMD="$(SIM_CMD)" python3 tb/hand_mutants.py --design-first --jobs $(HAND_MUTANT_JOBS) --work build/checks/hand_mutants
 
 # Proofs that three surviving mutants change nothing at the ports, with their bad inputs
 mutant-proofs:
