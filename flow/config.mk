@@ -77,6 +77,7 @@ export PIN_FIELD_DEPTH = 8
 export BOUNDARY_DEPTH = 40
 export UNIT_REGIONS = u_register_file:41,43
 export REGION_CHANNEL_DENSITY = 50
+export REGISTER_FILE_REGION_TYPE = INCLUSIVE
 
 # Spare cells: 1% of the final instances, which are about 1.33 times those at global placement
 export SPARE_GROWTH = 1.33

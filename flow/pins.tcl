@@ -54,15 +54,33 @@ spread_pins $block $pixel_inputs left [expr {$south_row_top + $margin}] [expr {$
 set pixel_outputs [get_ports {out_valid out_frame_start out_line_end out_frame_end out_red[*] out_green[*] out_blue[*]}]
 spread_pins $block $pixel_outputs right [expr {$middle_row_top + $margin}] [expr {$north_row_bottom - $margin}]
 
-# Clocks, resets, APB, scan and test within 250 um of the middle of the south edge. The APB pins take
-# the eastern 200 um, nearest the register file's channel, and the others the western 300 um, so that
-# the pixel clock's root reaches the eastern spine without passing the APB pins.
+# APB pins under the mouth of the eastern column channel, where the register file stands, so that its
+# nets climb the channel and stay off the strip along the south edge
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+}
+set columns {}
+foreach span [lsort -real -index 0 $spans] {
+  if {[llength $columns] && [lindex $span 0] <= [lindex $columns end 1]} {
+    lset columns end 1 [expr {max([lindex $columns end 1], [lindex $span 1])}]
+  } else {
+    lappend columns $span
+  }
+}
+set channel_middle [expr {([lindex $columns 1 1] + [lindex $columns 2 0]) / 2.0}]
+set apb_ports [get_ports {apb_*}]
+set_io_pin_constraint -pin_names $apb_ports -region [format "bottom:%.2f-%.2f" [expr {$channel_middle - 100.0}] [expr {$channel_middle + 100.0}]]
+puts [format "pins: APB group under the eastern column channel, %.1f-%.1f um" [expr {$channel_middle - 100.0}] [expr {$channel_middle + 100.0}]]
+
+# Clocks, resets, scan and test within 250 um of the middle of the south edge
 set die [$block getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set apb_ports [get_ports {apb_*}]
-set_io_pin_constraint -pin_names $apb_ports -region [format "bottom:%.2f-%.2f" [expr {$middle + 50.0}] [expr {$middle + 250.0}]]
 set south_ports [get_ports {pix_clk pix_rst_n scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$middle - 250.0}] [expr {$middle + 50.0}]]
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" [expr {$middle - 250.0}] [expr {$middle + 250.0}]]
 
 # Place, then fix the pins so that later steps keep them
 place_pins -hor_layers met3 -ver_layers met2 -min_distance 2 -min_distance_in_tracks

@@ -111,11 +111,11 @@ proc split_channel_limit {boxes density} {
 
 # Create one region with its boxes and group, and stop if its own cells overfill it at the
 # placement density
-proc make_region {name boxes members {density ""}} {
+proc make_region {name boxes members {density ""} {type INCLUSIVE}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
+  $region setRegionType $type
   set room 0.0
   foreach box $boxes {
     odb::dbBox_create $region {*}$box
@@ -242,10 +242,12 @@ if {[string trim $::env(UNIT_REGIONS)] ne "none"} {
 
     # The register file's segments of a column channel take its own density limit
     set density $::env(CHANNEL_DENSITY)
+    set type INCLUSIVE
     if {$name eq "u_register_file"} {
       set density $::env(REGION_CHANNEL_DENSITY)
+      set type $::env(REGISTER_FILE_REGION_TYPE)
       split_channel_limit $boxes $density
     }
-    make_region $name $boxes $members $density
+    make_region $name $boxes $members $density $type
   }
 }

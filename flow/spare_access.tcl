@@ -84,62 +84,65 @@ proc spare_distance_to {x y rect} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# Via landing on a pin: a box of 0.56 by 0.40 um round the point of the pin farthest from the cell's
-# other pins, cut back to keep a spacing from them and from the rails. The landing holds one met1 and
-# one met2 track, and the rest of the pin stays free for the tie net or a neighbour's wire.
-proc spare_landing {iterm gap} {
+# Via landing on a pin: a box of 0.56 by 0.40 um, which holds a via pad on met1 or met2 with room
+# round it, at the point of the pin farthest from the cell's other pins. The box is shifted to lie
+# between the rails and, where the layer's shapes must keep off the other pins, cut back to keep a
+# spacing from them; the next point is taken when less than 0.36 by 0.34 um is left. The rest of the
+# pin stays free for the tie net.
+proc spare_landing {iterm gap keep_off} {
   set inst [$iterm getInst]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [spare_rail_band $inst] band_xl band_yl band_xh band_yh
   set band_yl [expr {$band_yl + $gap}]
   set band_yh [expr {$band_yh - $gap}]
+  set half_x [expr {round(0.28 * $dbu)}]
+  set half_y [expr {round(0.20 * $dbu)}]
   set others [spare_pin_rects $iterm 1]
+  set clip_others [expr {$keep_off ? $others : {}}]
   set step [expr {round(0.05 * $dbu)}]
-  set best {}
-  set best_score -1
+  set points {}
   foreach rect [spare_pin_rects $iterm 0] {
     lassign $rect xl yl xh yh
-    set yl [expr {max($yl, $band_yl)}]
-    set yh [expr {min($yh, $band_yh)}]
     for {set x $xl} {$x <= $xh} {incr x $step} {
-      for {set y $yl} {$y <= $yh} {incr y $step} {
+      for {set y [expr {max($yl, $band_yl)}]} {$y <= min($yh, $band_yh)} {incr y $step} {
         set score 1e9
         foreach other $others { set score [expr {min($score, [spare_distance_to $x $y $other])}] }
-        if {$score > $best_score} {
-          set best_score $score
-          set best [list $x $y]
-        }
+        lappend points [list $score $x $y]
       }
     }
   }
-  if {![llength $best]} { return {} }
-  lassign $best x y
-  set xl [expr {max($x - round(0.28 * $dbu), $band_xl)}]
-  set xh [expr {min($x + round(0.28 * $dbu), $band_xh)}]
-  set yl [expr {max($y - round(0.20 * $dbu), $band_yl)}]
-  set yh [expr {min($y + round(0.20 * $dbu), $band_yh)}]
-  foreach other $others {
-    lassign $other oxl oyl oxh oyh
-    set oxl [expr {$oxl - $gap}]
-    set oyl [expr {$oyl - $gap}]
-    set oxh [expr {$oxh + $gap}]
-    set oyh [expr {$oyh + $gap}]
-    if {$oxl >= $xh || $oxh <= $xl || $oyl >= $yh || $oyh <= $yl} continue
-    set room_x [expr {$x < $oxl ? $oxl - $x : ($x > $oxh ? $x - $oxh : 0)}]
-    set room_y [expr {$y < $oyl ? $oyl - $y : ($y > $oyh ? $y - $oyh : 0)}]
-    if {$room_x >= $room_y} {
-      if {$x < $oxl} { set xh [expr {min($xh, $oxl)}] } else { set xl [expr {max($xl, $oxh)}] }
-    } else {
-      if {$y < $oyl} { set yh [expr {min($yh, $oyl)}] } else { set yl [expr {max($yl, $oyh)}] }
+  foreach point [lsort -real -decreasing -index 0 $points] {
+    lassign $point score x y
+    set xl [expr {max($band_xl, min($x - $half_x, $band_xh - 2 * $half_x))}]
+    set yl [expr {max($band_yl, min($y - $half_y, $band_yh - 2 * $half_y))}]
+    set xh [expr {min($band_xh, $xl + 2 * $half_x)}]
+    set yh [expr {min($band_yh, $yl + 2 * $half_y)}]
+    foreach other $clip_others {
+      lassign $other oxl oyl oxh oyh
+      set oxl [expr {$oxl - $gap}]
+      set oyl [expr {$oyl - $gap}]
+      set oxh [expr {$oxh + $gap}]
+      set oyh [expr {$oyh + $gap}]
+      if {$oxl >= $xh || $oxh <= $xl || $oyl >= $yh || $oyh <= $yl} continue
+      set room_x [expr {$x < $oxl ? $oxl - $x : ($x > $oxh ? $x - $oxh : 0)}]
+      set room_y [expr {$y < $oyl ? $oyl - $y : ($y > $oyh ? $y - $oyh : 0)}]
+      if {$room_x >= $room_y} {
+        if {$x < $oxl} { set xh [expr {min($xh, $oxl)}] } else { set xl [expr {max($xl, $oxh)}] }
+      } else {
+        if {$y < $oyl} { set yh [expr {min($yh, $oyl)}] } else { set yl [expr {max($yl, $oyh)}] }
+      }
+    }
+    if {$xh - $xl >= round(0.36 * $dbu) && $yh - $yl >= round(0.34 * $dbu)} {
+      return [list $xl $yl $xh $yh]
     }
   }
-  if {$xh - $xl < round(0.17 * $dbu) || $yh - $yl < round(0.17 * $dbu)} { return {} }
-  return [list $xl $yl $xh $yh]
+  return {}
 }
 
 # Block a via landing over each open spare output on met1 and met2, and over each tied spare input on
 # met2, so that the router leaves every spare pin an access point: the tie net reaches an input on
-# met1, and a fix that cuts it rises to met2 at the landing. Pins already blocked are left alone, so
+# met1, and a fix that cuts it rises to met2 at the landing. An output's landing keeps off the cell's
+# other pins, which the tie net reaches on met1; an input's met2 landing may lie over them. Pins already blocked are left alone, so
 # the proc can run in every routing session, an ECO's included, and pins in use are never blocked.
 proc spare_block_outputs {} {
   set block [ord::get_db_block]
@@ -158,7 +161,7 @@ proc spare_block_outputs {} {
       set inst [$iterm getInst]
       foreach name $layers {
         set layer [$tech findLayer $name]
-        set landing [spare_landing $iterm [$layer getSpacing]]
+        set landing [spare_landing $iterm [$layer getSpacing] [expr {$kind eq "output"}]]
         if {![llength $landing]} {
           error "spare_access: [$inst getName]/[[$iterm getMTerm] getName] has no room for a via landing"
         }
