@@ -45,7 +45,29 @@ puts "post_place: $gates clock gate test enables on their own scan_en buffer"
 # Repair setup under ideal clocks, so that the high-fanout scan enable and resets get real trees
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Put each revision tie cell back on the gate that it drives, which legalization may have moved, and
+# lock it there once legal, so that later legalizations leave it beside its load
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match {u_register_file.g_revision_minor*.u_tie} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  lappend ties $inst
+}
 detailed_placement
+foreach inst $ties {
+  $inst setPlacementStatus LOCKED
+}
+puts "post_place: [llength $ties] revision tie cells beside their loads and locked"
 estimate_parasitics -placement
 report_wns
 report_tns

@@ -212,6 +212,18 @@ set middle_bottom [tcl::mathfunc::min {*}[lmap m $macros { expr {[[$m getBBox] y
 set north_bottom [tcl::mathfunc::max {*}[lmap m $macros { expr {[[$m getBBox] yMin] / $dbu} }]]
 set middle_top [tcl::mathfunc::max {*}[lmap m $macros { expr {[[$m getBBox] yMax] / $dbu < $north_bottom ? [[$m getBBox] yMax] / $dbu : [continue]} }]]
 set middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+
+# Eastern column channel's middle, between the middle and east columns of memories
+set spans [lsort -real -index 0 [lmap m $macros { list [expr {[[$m getBBox] xMin] / $dbu}] [expr {[[$m getBBox] xMax] / $dbu}] }]]
+set columns {}
+foreach span $spans {
+  if {[llength $columns] && [lindex $span 0] <= [lindex $columns end 1]} {
+    lset columns end 1 [expr {max([lindex $columns end 1], [lindex $span 1])}]
+  } else {
+    lappend columns $span
+  }
+}
+set channel_x [expr {([lindex $columns 1 1] + [lindex $columns 2 0]) / 2.0}]
 set wrong {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -224,12 +236,14 @@ foreach bterm [$block getBTerms] {
     set ok [expr {[$box xMin] == [$die xMin] && $y >= $south_top && $y <= $middle_bottom}]
   } elseif {[string match out_* $name]} {
     set ok [expr {[$box xMax] == [$die xMax] && $y >= $middle_top && $y <= $north_bottom}]
+  } elseif {[string match apb_* $name]} {
+    set ok [expr {[$box yMin] == [$die yMin] && abs($x - $channel_x) <= 100.0}]
   } else {
-    set ok [expr {[$box yMin] == [$die yMin] && abs($x - $middle_x) <= 300.0}]
+    set ok [expr {[$box yMin] == [$die yMin] && abs($x - $middle_x) <= 250.0}]
   }
   if {!$ok} { lappend wrong [format "%s at %.1f %.1f" $name $x $y] }
 }
-check [expr {![llength $wrong]}] "pins: input west in the south channel, output east in the north channel, the rest mid-south ([llength $wrong] misplaced)"
+check [expr {![llength $wrong]}] "pins: input west in the south channel, output east in the north channel, APB under the eastern column channel, the rest mid-south ([llength $wrong] misplaced)"
 foreach item [lrange $wrong 0 4] { puts "check_floorplan: pin $item" }
 
 # Port registers beside their pins: each in_* port's first registers and each out_* port's register,
@@ -572,7 +586,14 @@ if {[info exists ::env(SPARE_REPORT)]} {
     check [expr {$status == 0}] "routing room: at most 40% of met1 and 50% of met3 track length in use in every bin over the register file"
   }
 
-  # Revision tie cells: LO drives one input pin within 20 um, HI stays open
+  # Revision tie cells: the output that REVISION_MINOR selects drives one input pin within 20 um, and
+  # the other stays open
+  set revision_rtl [expr {[info exists ::env(REVISION_RTL)] ? $::env(REVISION_RTL) : "rtl/register_file.sv"}]
+  set file [open $revision_rtl]
+  set text [read $file]
+  close $file
+  if {![regexp {REVISION_MINOR\s*=\s*8'd(\d+)} $text -> minor]} { error "check_floorplan: no REVISION_MINOR in $revision_rtl" }
+  puts "check_floorplan: REVISION_MINOR is $minor in $revision_rtl"
   set ties {}
   foreach inst [$block getInsts] {
     if {[regexp {^u_register_file\.g_revision_minor\\?\[(\d+)\\?\]\.u_tie$} [$inst getName] -> index]} {
@@ -598,7 +619,17 @@ if {[info exists ::env(SPARE_REPORT)]} {
         check 0 "$text is a [[$inst getMaster] getName], no conb_1"
         continue
       }
-      check [expr {[$hi getNet] eq "NULL"}] "$text HI unconnected"
+      if {($minor >> $index) & 1} {
+        set used_name HI
+        set used $hi
+        set open $lo
+      } else {
+        set used_name LO
+        set used $lo
+        set open $hi
+      }
+      check [expr {[$open getNet] eq "NULL"}] "$text [[$open getMTerm] getName] unconnected"
+      set lo $used
       set loads {}
       set ports 0
       if {[$lo getNet] ne "NULL"} {
@@ -606,15 +637,15 @@ if {[info exists ::env(SPARE_REPORT)]} {
         set ports [llength [[$lo getNet] getBTerms]]
       }
       if {[llength $loads] != 1 || $ports} {
-        check 0 "$text LO drives exactly one input pin ([llength $loads] pins, $ports ports)"
+        check 0 "$text $used_name drives exactly one input pin ([llength $loads] pins, $ports ports)"
         continue
       }
       set load [lindex $loads 0]
       set cell [$inst getBBox]
       set pin [$load getBBox]
       set distance [expr {(abs([$cell xCenter] - [$pin xCenter]) + abs([$cell yCenter] - [$pin yCenter])) / $dbu}]
-      check [expr {$distance <= 20.0}] [format "%s LO drives %s/%s alone, %.1f um away (Manhattan, at most 20 um)" \
-        $text [[$load getInst] getName] [[$load getMTerm] getName] $distance]
+      check [expr {$distance <= 20.0}] [format "%s %s drives %s/%s alone, %.1f um away (Manhattan, at most 20 um)" \
+        $text $used_name [[$load getInst] getName] [[$load getMTerm] getName] $distance]
     }
   }
 }

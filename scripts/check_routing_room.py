@@ -9,7 +9,7 @@ from collections import defaultdict
 STAGE = "routing_room"
 
 parser = argparse.ArgumentParser(description="Used track length of met1 and met3 in the bins of a grid anchored "
-                                             "at the die's origin that overlap the given boxes.")
+                                             "at the die's origin that the given boxes cover by half or hold the centre of.")
 parser.add_argument("def_file")
 parser.add_argument("--box", nargs=5, action="append", default=[], metavar=("NAME", "XL", "YL", "XH", "YH"),
                     help="box in um, repeated")
@@ -118,7 +118,8 @@ with open(arguments.def_file) as source:
 print(f"{STAGE}: {nets} nets read, {left_out} power or ground nets left out; special nets (the power rails) "
       f"are not counted, clock nets are", flush=True)
 
-# Bins that overlap a box
+# Bins of each box: those that it covers by half or more, and the one that holds its centre. A bin
+# that the box only grazes belongs to its neighbour, such as the strip below the register file.
 bins = set()
 for name, *corners in arguments.box:
     xl, yl, xh, yh = (round(float(value) * dbu) for value in corners)
@@ -126,9 +127,18 @@ for name, *corners in arguments.box:
         fail(f"box {name} is empty")
     columns = range((xl - origin_x) // bin_size, -(-(xh - origin_x) // bin_size))
     rows = range((yl - origin_y) // bin_size, -(-(yh - origin_y) // bin_size))
-    bins.update((column, row) for column in columns for row in rows)
+    taken = {(((xl + xh) // 2 - origin_x) // bin_size, ((yl + yh) // 2 - origin_y) // bin_size)}
+    for column in columns:
+        for row in rows:
+            left = origin_x + column * bin_size
+            bottom = origin_y + row * bin_size
+            covered = (max(0, min(xh, left + bin_size) - max(xl, left))
+                       * max(0, min(yh, bottom + bin_size) - max(yl, bottom)))
+            if 2 * covered >= bin_size * bin_size:
+                taken.add((column, row))
+    bins.update(taken)
     print(f"{STAGE}: box {name} {xl / dbu:.2f} {yl / dbu:.2f} {xh / dbu:.2f} {yh / dbu:.2f} um, "
-          f"{len(columns) * len(rows)} bins", flush=True)
+          f"{len(taken)} bins", flush=True)
 print(f"{STAGE}: {len(bins)} bins of {arguments.bin:g} x {arguments.bin:g} um from the die's origin", flush=True)
 wanted_rows = {row for column, row in bins}
 
