@@ -502,46 +502,68 @@ The four-state check starts the design with every register unknown, applies
 each reset with the clocks running and reads CLIP_COUNT, in the RTL and in the
 netlist. No bit of it may be unknown.
 
-White-clip mode (release 2.1)
------------------------------
+White-clip mode
+---------------
 
-Release 2.1 adds ``clip_all`` at CONTROL[4] (the interface description,
+Revision 3.0 has ``clip_all`` at CONTROL[4] (the interface description,
 sections Registers and Clipped pixels). With it at 1 a pixel counts only when
-its three colours are all at 4095; at 0 the count is revision 2.0's. The
-change goes into revision 2.0's database on metal alone (section Metal-only
-ECO of release 2.1), so each new register is a spare flop, and a spare flop
-has no reset pin. The field takes three registers, one in each bank, and each
-reaches its reset value through its data input:
+its three colours are all at 4095; at 0 the count is revision 2.0's. Release
+2.1 was to put the mode into revision 2.0's database on metal alone and did
+not close (section Metal-only ECO of release 2.1), so revision 3.0 carries it
+in its base layers. The field takes three registers, one in each bank, each
+with the reset of its bank:
 
 ============================ ============ =================================================== ====================================================
-register                     clock        loaded with                                         reaches its reset value
+register                     clock        loaded with                                         reset
 ============================ ============ =================================================== ====================================================
 ``staged_clip_all``          control gate write data bit 4 at a CONTROL write, zero at the      0 at the restore after an APB reset, as the other
-(register file)              (apb_pclk)   restore after an APB reset: the same data net as    staged fields: the restore opens the CONTROL gate
-                                          the other staged bits 4                             with ``restored`` low, which selects the reset values
-``hold_clip_all``            apb_pclk     ``staged_clip_all`` at an accepted commit, itself   none, as every hold bit: no reset may change data
-(register file)                           at any other clock                                  that the pixel domain may be sampling
-``clip_all``                 active gate  ``take`` AND ``hold_clip_all``: the hold bit at a   0 on every pixel clock while the pixel reset is
-(register file, active bank) (pix_clk)    take, zero when the gate opens without a take       asserted and on the first clock after it, when the
-                                                                                              active bank's gate opens for its reset clock and
-                                                                                              ``take`` is low
+(register file)              (apb_pclk)   restore after an APB reset                          staged fields
+``hold_clip_all``            apb_pclk     ``staged_clip_all`` at an accepted commit           none, as every hold bit: no reset may change data
+(register file)                                                                               that the pixel domain may be sampling
+``clip_all``                 active gate  ``hold_clip_all`` at a take                         0 while ``pix_rst_n`` is low, as the other active
+(register file, active bank) (pix_clk)                                                        fields
 ============================ ============ =================================================== ====================================================
 
-The active bank's gate opens only at a take and in reset, so ``clip_all``
-holds its value between takes. ``take`` is low through a pixel reset, since
-``commit_request_seen`` and ``frame_taken`` are reset there. The hold bit is a
-crossing like the other hold bits: it changes only while the commit
-handshake is idle, and the pixel domain samples it only at a take, after the
-synchronized request. The clip counter's class register takes
+The hold bit is a crossing like the other hold bits: it changes only while
+the commit handshake is idle, and the pixel domain samples it only at a take,
+after the synchronized request. The clip counter's class register takes
 ``pixel_valid`` AND (any colour at 4095, or with ``clip_all`` all three), on
 the clock and reset of the output registers as before. Since a frame's last
 pixel leaves before the next frame start is accepted, the active bit never
 changes while a frame's pixels are leaving, and each frame is counted whole
 under one setting.
 
-The four-state check also reads CONTROL: after both resets and each alone no
-bit of CONTROL, STATUS or CLIP_COUNT may be unknown, on the RTL and on the
-release 2.1 netlist.
+The four-state check reads CONTROL, STATUS, CLIP_COUNT and REVISION after
+both resets and after each alone, on the RTL and on the revision 3.0 netlist,
+and no bit may be unknown. It also reads the active ``clip_all`` register
+after each reset, which no register read shows.
+
+Revision register
+-----------------
+
+REVISION reads a major field of 3 and a minor field of 0 (the interface
+description, section Revision). The major field is a constant of the read
+logic. Each of the eight minor bits comes from a tie cell of its own, the
+``sky130_fd_sc_hd__conb_1`` instance ``u_register_file.g_revision_minor[N].u_tie``,
+whose LO output drives the bit's read data input and whose HI output is
+left open:
+
+#. Synthesis keeps the cells as the RTL instantiates them, with the logic that
+   reads them. ``rtl/tie_cell.sv`` gives the simulators the cell's outputs.
+#. The floorplan step marks them dont_touch before the flow gives each tie
+   load a tie cell of its own, so they keep their names and single loads.
+#. After global placement each is moved to the gate that it drives, and the
+   detailed placer puts it in the nearest free sites.
+#. The HI output is blocked during routing like an open spare output, so it
+   keeps an access point.
+
+A metal fix marks itself by moving the read data input of each minor bit
+that must read 1 from the LO output of its cell to the HI output, and its RTL
+patch sets ``REVISION_MINOR`` to match. After the detailed placement each cell
+is put back on its load, legalized and locked. The floorplan check of the
+routed layout reads ``REVISION_MINOR`` and fails unless each of the eight
+cells stands within 20 um of its load, drives exactly one pin from the output
+that the parameter selects, and leaves the other open.
 
 Floorplan
 ---------
@@ -1369,6 +1391,142 @@ the tie net's own wires, and in the register file's strip nothing else can
 reach them. A plan that serves a metal fix there must keep tracks free over
 the read data groups' inputs as well as their outputs, probe both, and leave
 the strip's routing room for a few new nets.
+
+Revision 3.0
+------------
+
+Revision 3.0 makes the block again from its RTL with the updated kit, with
+the white-clip mode and the revision register in its base layers. It keeps
+revision 2.0's outline, memory grid, orientations and pin edges, and changes
+the places that two metal-only ECOs (records r26 and r29) and the trials of
+record r27 found too tight for a later fix.
+
+Register file
+~~~~~~~~~~~~~
+
+Revision 2.0's register file stood in the strip between the die's south edge
+and the south row of memories, 28.8 um high, and in the foot of the eastern
+column channel. In the strip its nets became long horizontal wires on met1
+and met3, and about half of the strip's area held cells: every 20 um bin
+between x 1040 and 1460 um used over 50% of its met1 and over 70% of its met3
+track length, and a metal fix found no room there (section Metal-only ECO of
+release 2.1). The strip also carries the pixel clock's root from its pin to
+the eastern spine, the south row's write data and the nets that pass along
+the south edge.
+
+Revision 3.0 moves the register file out of the strip into the eastern
+column channel, beside the south and the middle row of memories (segments 41
+and 43), and leaves the strip to the nets that pass through it:
+
+- In a column channel the register file's long nets run vertically, on met2
+  and met4. In revision 2.0 that channel held cells at 27% of its area and
+  used at most 13% of its met1 and 20% of its met3 track length.
+- The crossing with the southern row channel (segment 42) stays out of the
+  region, because the row channel's traffic runs on met1 and met3.
+- The register file has 863 cells of 13,020 um2 at the floorplan. The column
+  channels hold cells to 40% of their area, which would leave the two
+  segments 19,600 um2 of room, so inside the register file's region the limit
+  is 50% (``REGION_CHANNEL_DENSITY``), and the register file fills about half
+  of its 25,600 um2 of room. Other units' cells stood in the same segments in
+  revision 2.0 (about 7,500 um2 in segment 43), and the region lets them stay
+  (``REGISTER_FILE_REGION_TYPE`` INCLUSIVE). A region that kept them out
+  during global placement gave the same routing room (record r30).
+- The APB pins stand under the channel's mouth, 200 um wide and centred on
+  the channel, so that the register file's nets climb the channel and stay
+  off the strip. The clock, reset, scan and test pins stay within 250 um of
+  the middle of the south edge. The integration notes give the new pin
+  order.
+- The eastern spine still climbs the channel, on met4, which carries no
+  register file net across it. The pixel clock's root runs along the strip
+  from its pin to the spine's foot, below the region.
+
+Routing room is measured on the routed DEF, over the 20 by 20 um bins of a
+grid from the die's origin that the register file's region or a read data
+spare group's box covers by half or more, or whose bin holds the box's
+centre. A bin that the region only grazes, such as the strip's row below
+segment 41, belongs to its neighbour. In each such bin the signal wires may
+use at most 40% of the met1 and 50% of the met3 track length, power rails
+left out. The floorplan check of the routed layout fails over either limit.
+On revision 2.0's release layout it fails, on its own region (met1 73.7% and
+met3 96.0% in the strip, 57 and 72 of 160 bins over) and on 3.0's (met1
+62.7% and met3 85.1% at 2.0's read data groups in the strip).
+
+Spare plan 3
+~~~~~~~~~~~~
+
+Spare plan 3 keeps plan 2's groups, cells and places (section Spare cells),
+and keeps every spare pin reachable, inputs as well as outputs, so that no
+tie wire is the only way into a spare:
+
+- Each open output, and the HI output of each revision tie cell, gets a met1
+  and a met2 blockage over a via landing on the pin during every detailed
+  route. A landing is a box of 0.56 by 0.40 um, which holds a via pad with
+  room round it, placed at the point of the pin farthest from the cell's
+  other pins, shifted to lie between the rails and cut back to keep a spacing
+  from the other pins. A point that leaves less than 0.36 by 0.34 um gives
+  way to the next.
+- Each input gets a met2 landing of the same size. The tie net reaches the
+  input on met1, and a fix that cuts the tie wire rises to met2 at that
+  landing.
+- Each spare cell keeps one free site on each side (``SPARE_PAD_SITES``), so
+  that no neighbour's pin lies against a blockage. In revision 2.0 the
+  blockages covered whole output pins between the rails, and the router
+  ended with 7 to 18 violations where a neighbour's pin or the group's own
+  tie net met them (record r27).
+- The router must end its detailed route with no violation, the blockages in.
+  They are removed afterwards, because the GDS merge would write them.
+
+``make access-probe`` checks the routed layout as a fix would use it: for each
+group it takes the inputs off the tie net, removes the tie net's wires, and
+routes the inputs and open outputs with every other net held, and it probes
+the revision tie cells' HI outputs. It fails on any pin without an access
+point. On revision 2.0's release layout it fails on the inputs of the
+``sdfxtp_1`` of ``spare_g14``, as the ECO of record r29 found.
+
+Hold and port paths
+~~~~~~~~~~~~~~~~~~~
+
+Revision 3.0 keeps at least 0.05 ns of hold slack in every mode and corner.
+Revision 2.0 reached +0.026 ns at ff on the ``in_pixel`` paths, whose port
+nets and buffers are held from repair. Its input port paths took 0.140 ns at
+ss and its output paths up to 0.992 ns (``make port-paths``, record r28), so
+the input side has room for padding. Any padding stands on the register side
+of the port path, beside the register, and the path with its padding must
+still be within 1.0 ns at ss and its register within 150 um of its pin.
+
+SRAM clock pins
+~~~~~~~~~~~~~~~
+
+The memories' pins are on met4. In record r27 (trials 12 and 14) the router's
+own antenna check passed a met4 hop into a memory's ``clk1``, because it
+counts the driving inverter's diffusion at met4, and sign-off's check, which
+does not, failed it at a side-area ratio of 691.6 against 400. Each of the 18
+memory clock pins therefore gets an antenna diode on its net, placed in the
+free site nearest the pin before global routing and kept from repair, so that
+sign-off's check counts a diffusion at every layer of that net.
+
+Draws
+~~~~~
+
+The release layout is one draw of the flow. Two other draws, each a different
+global placement seed at the release's settings, run through the same stages,
+the closing stage on the routed database included, and through the whole
+sign-off. Each must reach SIGNOFF OPEN on the die area alone with every own
+check passing. A draw that misses is a fault of the flow: its cause is fixed
+and all three are run again.
+
+Rehearsal of a metal fix
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a copy of the routed revision 3.0 database, ``make eco-metal`` runs a fix
+of the kind that stopped release 2.1, which is never released: CONTROL[5], a
+read-write bit with its staged, hold and active registers and its read-back,
+built from the read data groups' spares, and REVISION's minor field set to 1
+through its tie cells. Its start is checked against the release DEF's
+SHA-256, every other net is held, and it must end with no router or antenna
+violation on the touched nets, a clean whole-layout check, the rewired
+netlist equivalent to the rehearsal's RTL patch, and only the touched nets
+rerouted.
 
 RTL freeze
 ----------
