@@ -60,6 +60,14 @@ puts "port_registers: $paths output registers drive their ports through a port b
 # cells and took their paths to 1.03 to 1.17 ns at the slow corner, over the 1.0 ns the specification
 # allows (record r27, trials 11 and 17); the clock balance gives the input registers' branch a window
 # for hold instead.
+#
+# Each input also gets a dlymetal6s4s_1 between its port buffer and its register, placed beside the
+# register, because the held path had only +0.026 ns of hold at ff on release 2.0. The cell adds about
+# 0.11 ns at ff and 0.55 ns at ss, enough for a register clocked at the tree's latest sink at ff while
+# the path stays near 0.75 ns at ss. Keep to buf, clkbuf or dlymetal cells here: the spare and clock
+# balance scripts find the input registers through those alone.
+set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlymetal6s4s_1]
+if {$pad_master eq "NULL"} { error "port_registers: no sky130_fd_sc_hd__dlymetal6s4s_1 in the kit" }
 set inputs 0
 foreach bterm [$block getBTerms] {
   if {![string match in_* [$bterm getName]]} continue
@@ -70,9 +78,29 @@ foreach bterm [$block getBTerms] {
   }
   set buffer [[lindex $iterms 0] getInst]
   set inner [[$buffer findITerm X] getNet]
+  set register NULL
+  foreach iterm [$inner getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set register [$iterm getInst] }
+  }
+  if {$register eq "NULL"} { error "port_registers: the buffer of [$bterm getName] drives no register" }
+
+  # Put the pad on the register's side of the buffer's net
+  set name "port_hold_pad_$inputs"
+  set pad [odb::dbInst_create $block $pad_master $name]
+  set place [$register getLocation]
+  $pad setLocation [lindex $place 0] [lindex $place 1]
+  $pad setPlacementStatus PLACED
+  set near [odb::dbNet_create $block "${name}_in"]
+  [$buffer findITerm X] disconnect
+  [$buffer findITerm X] connect $near
+  [$pad findITerm A] connect $near
+  [$pad findITerm X] connect $inner
+
   $net setDoNotTouch 1
+  $near setDoNotTouch 1
   $inner setDoNotTouch 1
   $buffer setDoNotTouch 1
+  $pad setDoNotTouch 1
   incr inputs
 }
-puts "port_registers: $inputs input ports, their port buffers and their nets held from repair"
+puts "port_registers: $inputs input ports, their port buffers, hold pads and nets held from repair"
