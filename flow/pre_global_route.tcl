@@ -16,6 +16,9 @@ source [file join [file dirname [file normalize [info script]]] spare_access.tcl
 spare_block_outputs
 spare_pad_cells
 
+# Put a diode beside every SRAM clock pin, in a scope of its own
+apply {{script} { source $script }} [file join [file dirname [file normalize [info script]]] sram_clock_pins.tcl]
+
 # Free the planned trees' trunk and root nets for repair, which now times them on their global routes.
 # They keep to met3 and met4 and detour round the crowded south edge: the pixel reset's root net routed
 # 4.06 mm for a 1.23 mm span and left 1.58 to 1.94 ns of slew at a trunk buffer (record r27, trials 12
