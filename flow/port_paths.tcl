@@ -14,6 +14,12 @@ source $::env(PROJECT_DIR)/constraints/debayer_engine.sdc
 
 # Extract with the kit's rules for the corner
 extract_parasitics -ext_model_file $::env(RULES_DIR)/rules.openrcx.sky130A.$rules.calibre
+
+# Read the extracted wires back as SPEF, as the clock report does, because the timer does not see them
+# otherwise: release 2.0's in_* paths read 0.140 ns without them and 0.157 to 0.213 ns with them
+set spef [file join [file dirname [file dirname $::env(ODB)]] port_paths_$corner.spef]
+write_spef $spef
+read_spef $spef
 puts "port_paths: $corner, $rules RC, limit $limit ns"
 
 # Each output from its register's clock pin, each input to its first register, and the latest
