@@ -18,7 +18,10 @@ the same way against the specification, which added cases V1 to V5. The
 white-clip mode of release 2.1 (its specification change, RTL patch, spare
 map, the new registers' resets and crossing, and the ECO stages) was read the
 same way after the ECO's first trial routes, not before them, which added
-cases W1 to W12. Each
+cases W1 to W12. Before the first placement of revision 3.0, its
+specification changes, RTL diff, the register file's floorplan, spare plan 3,
+and the antenna and hold plans were read the same way against the
+specification, which added cases R3-1 to R3-6. Each
 row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
@@ -478,3 +481,54 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - none after check
      - All three take one enable; the leaf chosen is the nearest.
      - read
+   * - R3-1
+     - The routing-room bins overlapped the strip: segment 41 starts at
+       y 39.66 um, so the bin row from 20 to 40 um touched the region by
+       0.34 um. On revision 2.0 those bins read 31 to 51% of met1 and 48 to
+       77% of met3, strip traffic that no register file change can clear.
+     - serious
+     - A bin counts when a box covers half of it or holds the box's centre.
+     - ``make check-floorplan-final`` (routing room), trials A and B of
+       record r30
+   * - R3-2
+     - The APB pins stood in the eastern 200 um of the south window, 97 to
+       297 um west of the channel, so the register file's 65 APB nets ran
+       along the strip, as did the pixel clock's root.
+     - serious
+     - The APB group stands under the eastern column channel's mouth,
+       200 um wide; the pin check follows it.
+     - the floorplan check's pin line, trials of record r30
+   * - R3-3
+     - The room budget counted the register file alone, but segment 43 held
+       about 7,500 um2 of other units' cells in revision 2.0, so the
+       channel could reach about 45% cell density, where the strip had used
+       over 57% of its met1.
+     - serious
+     - Measured: with the region inclusive (trial A) the worst bins use
+       23.9% of met1 and 42.9% of met3, with other cells kept out during
+       global placement (trial B) 23.6% and 43.9%. The inclusive region
+       stays.
+     - trials A and B of record r30, and the release run
+   * - R3-4
+     - A landing clipped to the rail band could be 0.20 um high, smaller
+       than a via pad (met2 0.26 by 0.32 um), on the conb_1 HI output and
+       on several gate outputs.
+     - serious
+     - The landing keeps its 0.56 by 0.40 um and is shifted between the
+       rails; an output's landing that keeps off the other pins by less than
+       0.36 by 0.34 um gives way to the next point.
+     - ``make access-probe``; the router's violation count with the
+       blockages in
+   * - R3-5
+     - The tie check required LO to drive and HI to stay open, which fails
+       on every metal fix that sets a minor bit, the rehearsal's included.
+     - minor
+     - The check reads ``REVISION_MINOR`` and requires the selected output
+       to drive its load and the other to stay open.
+     - ``make check-floorplan-final``, and the rehearsal's check
+   * - R3-6
+     - The hold plan took 0.992 ns as the ``in_pixel`` port path; that is
+       the outputs' figure, and the inputs took 0.140 ns in record r28.
+     - minor
+     - Corrected in the specification.
+     - ``make port-paths``

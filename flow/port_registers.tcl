@@ -61,13 +61,14 @@ puts "port_registers: $paths output registers drive their ports through a port b
 # allows (record r27, trials 11 and 17); the clock balance gives the input registers' branch a window
 # for hold instead.
 #
-# Each input also gets a dlymetal6s4s_1 between its port buffer and its register, placed beside the
-# register, because the held path had only +0.026 ns of hold at ff on release 2.0. The cell adds about
-# 0.11 ns at ff and 0.55 ns at ss, enough for a register clocked at the tree's latest sink at ff while
-# the path stays near 0.75 ns at ss. Keep to buf, clkbuf or dlymetal cells here: the spare and clock
-# balance scripts find the input registers through those alone.
-set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlymetal6s4s_1]
-if {$pad_master eq "NULL"} { error "port_registers: no sky130_fd_sc_hd__dlymetal6s4s_1 in the kit" }
+# Each input also gets a clkdlybuf4s25_1 between its port buffer and its register, placed beside the
+# register, because the held path had only +0.026 ns of hold at ff on release 2.0. On a draw whose
+# clock balance delayed the input registers' leaf by 0.12 ns, a dlymetal6s4s_1 left +0.035 ns at ff;
+# the clkdlybuf4s25_1 adds about 0.04 ns more at ff and takes the path from 0.77 to 0.72 ns at ss
+# (record r30). Keep to buf, clkbuf, clkdlybuf or dlymetal cells here: the spare and clock balance
+# scripts find the input registers through those alone.
+set pad_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s25_1]
+if {$pad_master eq "NULL"} { error "port_registers: no sky130_fd_sc_hd__clkdlybuf4s25_1 in the kit" }
 set inputs 0
 foreach bterm [$block getBTerms] {
   if {![string match in_* [$bterm getName]]} continue

@@ -47,7 +47,8 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 
 # Put each revision tie cell back on the gate that it drives, which legalization may have moved, and
-# lock it there once legal, so that later legalizations leave it beside its load
+# lock it there once legal, with the site of padding that later steps keep round every tie cell, so
+# that later legalizations leave it beside its load
 set ties {}
 foreach inst [$block getInsts] {
   if {![string match {u_register_file.g_revision_minor*.u_tie} [$inst getName]]} continue
@@ -63,6 +64,7 @@ foreach inst [$block getInsts] {
   }
   lappend ties $inst
 }
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 foreach inst $ties {
   $inst setPlacementStatus LOCKED

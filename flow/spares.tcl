@@ -115,7 +115,7 @@ puts "spares: [llength $read_data] read data and [llength $status_copy] status c
 
 # Find the output registers back from the out_* ports, and the input registers forward from the
 # in_* ports, through buffers and inverters
-set repeater {__(buf|inv|clkbuf|dlygate4sd\d|dlymetal6s\ds)_\d+$}
+set repeater {__(buf|inv|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$}
 set out_registers {}
 set port_places {}
 foreach bterm [$block getBTerms] {
