@@ -162,7 +162,10 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
 puts "clock_balance: $resized SRAM clock drivers raised to 8x"
 estimate_parasitics -placement
 
-balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3 0.55
+# The input registers' branch is balanced like the others: their hold pads cover a branch at the
+# window's late end, and an early window of 0.55 ns set the pixel clock's skew at 0.62 to 0.64 ns at ss
+# (record r30)
+balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3
 balance_clock apb_clk {^apb_clk_root$} 0.3
 detailed_placement
 estimate_parasitics -placement
