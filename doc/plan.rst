@@ -1494,6 +1494,36 @@ the input side has room for padding. Any padding stands on the register side
 of the port path, beside the register, and the path with its padding must
 still be within 1.0 ns at ss and its register within 150 um of its pin.
 
+Each input port's path therefore has a ``clkdlybuf4s25_1`` beside its
+register, held from repair with the port buffer and both nets. It adds about
+0.15 ns at ff and 0.5 ns at ss, so hold at ff covers an input register on a
+late branch of the tree, and the path stays near 0.75 ns at ss. A
+``dlymetal6s4s_1`` left +0.035 ns on a draw whose clock balance delayed the
+input registers' branch, and the ``clkdlybuf4s25_1`` gave that draw about
+0.04 ns more at ff with a shorter path at ss (record r30). With the pads in
+place, the clock balance treats the input registers' branch like the others:
+revision 2.0 kept it up to 0.55 ns early for their hold, which set the skew
+at 0.62 to 0.64 ns at ss on revision 3.0's first trials.
+
+``make port-paths`` reads the extracted wires back before timing. Without
+them, revision 2.0's input paths all read 0.140 ns and its outputs at most
+0.992 ns; with them, three of its outputs took 1.033 to 1.036 ns. The four
+flag outputs (``out_valid``, ``out_frame_start``, ``out_line_end`` and
+``out_frame_end``) come from registers with an asynchronous reset, because the
+pixel reset clears them at once, and the fastest such scan flop of the
+library, ``sdfrtp_1``, takes about 0.77 ns from its clock to its output at
+ss, to which the port buffer adds 0.26 ns. Those four paths take 1.04 to
+1.06 ns on revision 3.0 and miss the 1.0 ns rule. A larger register
+(``sdfrtp_2`` 1.098 ns, ``sdfrtp_4`` 1.261 ns), another port buffer (``buf_2``
+to ``buf_12`` and ``clkbuf_8``, 1.085 ns at best against ``buf_6``'s 1.062 ns),
+and a lighter register output with a sharper clock (the scan branch moved off
+the register, 1.037 ns; a leaf buffer of its own for the four registers,
+1.018 to 1.039 ns) were tried on a trial layout, and none closes it. A register
+without a reset would, but the flags would then fall on the first clock
+edge of a pixel reset rather than at once, which the interface does not
+allow. The miss stays open. The pixel outputs, from registers without a
+reset, take at most 0.96 ns.
+
 SRAM clock pins
 ~~~~~~~~~~~~~~~
 
@@ -1501,9 +1531,15 @@ The memories' pins are on met4. In record r27 (trials 12 and 14) the router's
 own antenna check passed a met4 hop into a memory's ``clk1``, because it
 counts the driving inverter's diffusion at met4, and sign-off's check, which
 does not, failed it at a side-area ratio of 691.6 against 400. Each of the 18
-memory clock pins therefore gets an antenna diode on its net, placed in the
-free site nearest the pin before global routing and kept from repair, so that
-sign-off's check counts a diffusion at every layer of that net.
+memory clock pins therefore gets a ``diode_2`` on its net
+(``flow/sram_clock_pins.tcl``), placed before global routing straight out
+from the memory's edge beyond its halo, then legalized into the nearest free
+site, within 25 um of its pin (7.7 to 10.1 um on a trial), and kept from
+repair. Its 0.43 um2 of diffusion raises the side-area limit of a met3 or met4
+hop into the pin from 400 to about 2,770 without counting on the driver. On
+that trial the router read met4 ratios of 1,114 to 1,954 at five clock pins,
+and sign-off's antenna check passed. Whether a layout without the diodes
+would fail sign-off on the same draw was not tried.
 
 Draws
 ~~~~~

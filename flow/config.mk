@@ -90,8 +90,12 @@ export PDN_STRAPS = edges
 export PDN_STRAP_WIDTH = 1.6
 export PDN_STRAP_GAP = 3.2
 
-# Placement
+# Placement. Another draw of the layout sets PLACEMENT_SEED; the flow's scripts drop a seed given on
+# the command line, so it reaches the placer through this file
 export PLACE_DENSITY = 0.60
+ifneq ($(PLACEMENT_SEED),)
+export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACEMENT_SEED)
+endif
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/pre_detail_place.tcl
 export SPARE_PAD_SITES = 1
