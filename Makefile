@@ -341,10 +341,10 @@ signoff:
 	test $$failed -eq 0
 
 # Clock-to-output of every out_* port at three corners: release 1.0 and 1.1 from the table of record r26,
-# revision 2.0 from its views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
+# revision 3.0 from its views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
 # or unless the latest port at ss leaves before release 1.0's latest
 port-table:
-	python3 scripts/port_table.py --recorded runs/r26_metal_eco_trial.rst --new build/views/release --new-label 2.0 \
+	python3 scripts/port_table.py --recorded runs/r26_metal_eco_trial.rst --new build/views/release --new-label 3.0 \
 	  --table build/views/port_table.rst
 
 # Hand-off views and placement pictures
