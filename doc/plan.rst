@@ -1584,3 +1584,11 @@ the count taken from the values ahead of the output registers, and the
 STATUS fields cleared on one clock edge at a pixel reset (review case C2).
 Synthesis with the updated kit gives 19,221 cells, and the bench measures
 544 clocks a line and a latency of 3311 clocks.
+
+Revision 3.0's RTL is frozen at commit ``71d982f``. It holds two changes,
+each with its reason in its commit: the white-clip mode, whose active bit
+takes the active bank's reset, and the REVISION register with its eight tie
+cells. The flag outputs' port paths (section Hold and port paths) would call
+for a third, registers without a reset, which the interface does not allow,
+so none was made. Synthesis with the updated kit gives 19,142 cells, and the
+bench measures 544 clocks a line and a latency of 3311 clocks.
