@@ -315,9 +315,11 @@ clip-proofs:
 	python3 formal/clip_proofs.py --rtl rtl --work build/checks/clip_proofs
 
 # The whole sign-off of the routed layout, with its supply feed points written from that layout
+# A layout draw records its own figures with SIGNOFF_ARGS=--record
+SIGNOFF_ARGS ?=
 signoff-run: $(STAMPS)/final.done
 	python3 scripts/power_sources.py $(FINAL)/$(DESIGN).def signoff/power_sources.toml
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # Each step runs even when an earlier one fails, and the summary counts them
 ci:

@@ -38,6 +38,13 @@ proc clock_source {net} {
 }
 
 # Flop whose data comes straight from another clock or a constant: a synchronizer's first stage
+# Low bits of the registers of the units that move pixels on every clock of a line
+proc pipeline_register {inst} {
+  set name [$inst getName]
+  return [expr {[regexp {^u_(line_window|demosaic|color_convert|luma_pyramid|channel_delay|reconstruction)\.} $name] \
+    && [regexp {\\?\[0\\?\]\$_} $name]}]
+}
+
 proc first_stage {inst domain} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -146,12 +153,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # Keep the chain's end off a synchronizer's first stage
+  # End the chain on a register of the pixel pipeline, off a synchronizer's first stage. The scan
+  # check proves each scan_out gate by the chain end toggling in functional use, and a status count
+  # such as the clip counter's bit 16 never toggles in its run (record r31).
   set last [lindex $flops end]
-  if {[first_stage $last [dict get $domain_of $last]]} {
+  if {[first_stage $last [dict get $domain_of $last]] || ![pipeline_register $last]} {
     for {set at [expr {$length - 2}]} {$at >= 0} {incr at -1} {
       set other [lindex $flops $at]
-      if {[dict get $domain_of $other] eq [dict get $domain_of $last] && ![first_stage $other [dict get $domain_of $other]]} break
+      if {[dict get $domain_of $other] eq [dict get $domain_of $last] && ![first_stage $other [dict get $domain_of $other]] \
+          && [pipeline_register $other]} break
     }
     if {$at < 0} { error "scan_stitch: chain $chain has no flop to end on" }
     lset flops $at $last

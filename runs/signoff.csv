@@ -1,19 +1,19 @@
 name,figure,value
 debayer_engine,bench_latency_clocks,3311
 debayer_engine,bench_line_clocks,544
-debayer_engine,cell_area_um2,322235
+debayer_engine,cell_area_um2,314364
 debayer_engine,core_area_um2,3.28415e+06
 debayer_engine,die_area_um2,3.36284e+06
-debayer_engine,excepted_endpoints,200
+debayer_engine,excepted_endpoints,202
 debayer_engine,exceptions,10
-debayer_engine,hold_slack_ns,0.025854
+debayer_engine,hold_slack_ns,0.132159
 debayer_engine,max_delays_ns,32.121
 debayer_engine,period_ns,12.121
-debayer_engine,power_mw,129.225
-debayer_engine,setup_slack_ns,0.505402
-debayer_engine,synth_cells,19221
-debayer_engine,timed_endpoints,25573
-debayer_engine,wire_length_um,2.21717e+06
+debayer_engine,power_mw,128.496
+debayer_engine,setup_slack_ns,0.60372
+debayer_engine,synth_cells,19133
+debayer_engine,timed_endpoints,25578
+debayer_engine,wire_length_um,2.20843e+06
 debayer_engine_clip,bench_latency_clocks,3311
 debayer_engine_clip,bench_line_clocks,544
 debayer_engine_clip,cell_area_um2,320437
