@@ -8,6 +8,7 @@
     "build/eco_metal/src/rtl/sram_512x32.sv",
     "build/eco_metal/src/rtl/sram_256x32.sv",
     "build/eco_metal/src/rtl/clip_counter.sv",
+    "build/eco_metal/src/rtl/tie_cell.sv",
     "build/eco_metal/src/rtl/register_file.sv",
     "build/eco_metal/src/rtl/frame_control.sv",
     "build/eco_metal/src/rtl/line_window.sv",

@@ -1,4 +1,4 @@
-# Release 2.1: the white-clip mode by a metal-only ECO on revision 2.0's database
+# Metal-only ECO on the routed database: the rehearsal of a fix on revision 3.0
 
 METAL = $(ROOT)/build/eco_metal
 METAL_STAMPS = $(METAL)/stamps
@@ -18,8 +18,8 @@ $(METAL_STAMPS)/$(1).sha: FORCE $(foreach stage,$(2),$(METAL_STAMPS)/$(stage).sh
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco-metal $(1): inputs changed"; fi
 endef
 
-# Copy revision 2.0's RTL, bench, model, cases and proof harnesses, apply the patches of eco/metal in
-# name order, and write the new cases with the patched model
+# Copy the RTL, bench, model, cases and proof harnesses, apply the patches of eco/metal in name order,
+# and write new cases where a patched model brings a case script
 .PHONY: metal-src
 $(eval $(call metal_hash,src,,$(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard tb/models/*.v) $(wildcard formal/*) \
   $(wildcard model/*.py) $(wildcard scripts/*) $(wildcard tests/cases/*) $(METAL_PATCHES)))
@@ -58,11 +58,6 @@ $(METAL_STAMPS)/synth.done: $(METAL_STAMPS)/synth.sha
 .PHONY: metal-synth
 metal-synth: $(METAL_STAMPS)/synth.done
 
-# Sign-off's checks of the changed RTL that need only the sources
-.PHONY: metal-bench-check
-metal-bench-check: $(METAL_STAMPS)/src.done $(KIT_STAMPS)/kit_update.done
-	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci_metal
-
 # Layout stages
 METAL_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 METAL_SRAM_LIBS = $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
@@ -80,7 +75,7 @@ define metal_session
 	@grep "^eco_metal\|^\[ERROR" $(METAL_LOGS)/$(1).log || true
 endef
 
-# Copy revision 2.0's routed database, and stop unless its DEF is the one that release 2.0 signed
+# Copy the routed database, and stop unless its DEF is the release's own
 $(eval $(call metal_hash,0_start,,eco/metal/start.sha256 $(FINAL)/$(DESIGN).def))
 $(METAL_STAMPS)/0_start.sha: $(STAMPS)/final.done
 $(METAL_STAMPS)/0_start.done: $(METAL_STAMPS)/0_start.sha
@@ -177,14 +172,6 @@ $(METAL_STAMPS)/5_check.done: $(METAL_STAMPS)/5_check.sha | $(METAL_STAMPS)/4_gd
 
 .PHONY: eco-metal
 eco-metal: $(METAL_STAMPS)/5_check.done $(METAL_STAMPS)/synth.done
-
-# Hand mutants of the white-clip mode, each run through every bench run of the copy
-METAL_HAND_WORK ?= $(METAL)/hand_mutants
-METAL_HAND_JOBS ?= 2
-
-.PHONY: metal-hand-mutants
-metal-hand-mutants: $(METAL_STAMPS)/src.done
-	SIM_CMD="$(SIM_CMD)" python3 eco/metal/hand_mutants.py --design-first --jobs $(METAL_HAND_JOBS) --work $(METAL_HAND_WORK)
 
 # Logic checks of the rewired netlist, which hold before routing: four-state resets, with CONTROL read,
 # on the patched RTL and the netlist, and equivalence of the netlist with the patched RTL

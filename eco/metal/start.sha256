@@ -1,1 +1,1 @@
-ff0e7e58afbca42a7f8b2bd5d7f28fbe7fe6ca4bf3b01d307beb2c90bdbc67ee  debayer_engine.def
+5b6b86ce098e24864f7f0c0e769ababf9aa598725949cf55b74809b2f636bff4  debayer_engine.def
