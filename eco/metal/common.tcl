@@ -11,12 +11,27 @@ proc eco_read_constraints {mode} {
   source $::env(SDC_FILE)
 }
 
-# Routing and legalization settings of the flow, and its tool hook where the make file gives one
+# Routing and legalization settings of the flow, and its tool hook where the make file gives one.
+# The flow's SRAM clock pin script is skipped, because the start holds its 18 diodes already and the
+# script would add 18 more and legalize the layout.
 proc eco_route_settings {} {
-  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-    uplevel #0 [list source $::env(PRE_GLOBAL_ROUTE_TCL)]
-  } else {
-    uplevel #0 [list source $::env(PROJECT_DIR)/flow/pre_global_route.tcl]
+  set diodes [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] sram_clock_diode_*]]
+  if {$diodes != 18} { error "eco_route_settings: $diodes SRAM clock pin diodes in the start, 18 expected" }
+  set script [expr {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne "" ?
+    $::env(PRE_GLOBAL_ROUTE_TCL) : "$::env(PROJECT_DIR)/flow/pre_global_route.tcl"}]
+  rename ::source ::eco_source_file
+  proc ::source {args} {
+    if {[file tail [lindex $args end]] eq "sram_clock_pins.tcl"} {
+      puts "eco_route_settings: SRAM clock pin diodes kept from the start"
+      return
+    }
+    uplevel 1 [list ::eco_source_file {*}$args]
+  }
+  try {
+    uplevel #0 [list source $script]
+  } finally {
+    rename ::source {}
+    rename ::eco_source_file ::source
   }
 }
 
