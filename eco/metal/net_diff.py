@@ -35,7 +35,8 @@ def read_def(path):
     with open(path) as file:
         for number, line in enumerate(file, 1):
             words = tokens_of(line)
-            if not words:
+            # Skip comments, such as the writer's stamp that the flow's DEF carries and a session's does not
+            if not words or words[0].startswith("#"):
                 continue
             if section != "HEADER" and words[0] == "END" and len(words) > 1 and words[1] == section:
                 if statement:
