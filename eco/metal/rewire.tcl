@@ -1,4 +1,4 @@
-# White-clip mode from the spare cells
+# Metal fix from the spare cells
 
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
@@ -35,7 +35,8 @@ proc is_spare {inst} {
 }
 
 # Clock root behind a clock pin: the gate or port that the tree's buffers and inverters lead to,
-# with the number of inversions on the way
+# with the number of inversions on the way. The copies of a clock gate that the clock trunk makes
+# (u_cell_tap_N beside u_cell) share its clock and enable, so they count as one root.
 set root_of {}
 proc clock_root {net} {
   global root_of
@@ -56,7 +57,7 @@ proc clock_root {net} {
     if {$driver eq ""} { break }
     set master [[$driver getMaster] getName]
     if {[string match *dlclkp* $master]} {
-      dict set root_of $start [list gate:[$driver getName] [expr {$inversions % 2}]]
+      dict set root_of $start [list gate:[regsub {_tap_\d+$} [$driver getName] {}] [expr {$inversions % 2}]]
       return [dict get $root_of $start]
     }
     if {![regexp {__(clkbuf|clkinv|buf|inv|clkinvlp)_\d+$} $master]} { break }
@@ -144,17 +145,32 @@ foreach row $rows {
       error "eco_metal_rewire: $name/$pin already drives [$current getName]"
     }
   }
+  if {$net_name eq "open"} {
+    if {$current eq "NULL"} { error "eco_metal_rewire: $name/$pin is open already" }
+    continue
+  }
   if {[regexp {^(clock_of|scan_enable_of):} $net_name] || [string match metal_* $net_name]} continue
   if {[$block findNet $net_name] eq "NULL"} { error "eco_metal_rewire: no net $net_name in the start" }
 }
 
-# Cut each pin from its tie or old net and join it to its new one
+# Cut each pin from its tie or old net and join it to its new one, or leave it open. Cells and nets whose
+# dont_touch is lifted for this are noted and marked again afterwards.
 set used {}
 set flops {}
+set lifted {}
 foreach row $rows {
   lassign $row name pin net_name
   set inst [find_inst $name]
   set iterm [$inst findITerm $pin]
+  if {$net_name eq "open"} {
+    set current [$iterm getNet]
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; dict set lifted inst:$name $inst }
+    if {[$current isDoNotTouch]} { $current setDoNotTouch 0; dict set lifted net:[$current getName] $current }
+    dict set cut [$current getName] 1
+    $iterm disconnect
+    puts "eco_metal_rewire: $name/$pin left open"
+    continue
+  }
   if {[string match clock_of:* $net_name]} {
     lassign [nearest_leaf [string range $net_name 9 end] [centre $inst]] span net
     puts "eco_metal_rewire: $name/$pin on [$net getName], a register [format %.0f $span] um away"
@@ -174,8 +190,9 @@ foreach row $rows {
     dict set used $name 1
     continue
   }
-  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
-  if {$current ne "NULL" && [$current isDoNotTouch]} { $current setDoNotTouch 0 }
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0; dict set lifted inst:$name $inst }
+  if {$current ne "NULL" && [$current isDoNotTouch]} { $current setDoNotTouch 0; dict set lifted net:[$current getName] $current }
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0; dict set lifted net:[$net getName] $net }
   if {$current ne "NULL"} {
     dict set cut [$current getName] 1
     $iterm disconnect
@@ -194,6 +211,19 @@ foreach name [dict keys $created] {
     if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
   }
   if {$drivers != 1 || $loads < 1} { error "eco_metal_rewire: created net $name has $drivers drivers and $loads loads" }
+}
+
+# Every net of the map ends with one driver, since a pin moved onto a driven net, such as a revision
+# tie cell's HI onto its LO net, would short two outputs unless the old driver is left open
+foreach row $rows {
+  set net_name [lindex $row 2]
+  if {$net_name eq "open" || [regexp {^(clock_of|scan_enable_of):} $net_name]} continue
+  set drivers 0
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {[$iterm isOutputSignal]} { incr drivers }
+  }
+  incr drivers [llength [lmap port [[$block findNet $net_name] getBTerms] { expr {[$port getIoType] eq "INPUT" ? 1 : [continue]} }]]
+  if {$drivers != 1} { error "eco_metal_rewire: net $net_name has $drivers drivers after rewiring" }
 }
 
 # Every input of a used spare is in the map, since an input left on the tie net by mistake would
@@ -384,9 +414,13 @@ if {[llength [$block getInsts]] != [dict size $start_insts]} { error "eco_metal_
 set changed [eco_changed_insts $snapshot]
 if {[dict size $changed]} { error "eco_metal_rewire: [dict size $changed] cells changed" }
 
-# Mark the spares and the tie nets dont_touch again, so that repair neither uses nor removes them
+# Mark the spares and the tie nets dont_touch again, so that repair neither uses nor removes them, and
+# every other cell or net whose dont_touch was lifted, such as a revision tie cell
 foreach inst [$block getInsts] {
   if {[is_spare $inst]} { $inst setDoNotTouch 1 }
+}
+dict for {key object} $lifted {
+  if {[string match inst:* $key] || [llength [$object getITerms]] + [llength [$object getBTerms]]} { $object setDoNotTouch 1 }
 }
 foreach net [$block getNets] {
   if {[string match spare_g*_lo [$net getName]]} { $net setDoNotTouch 1 }
