@@ -20,12 +20,12 @@ lef = ["$kit/lef/sky130_fd_sc_hd.tlef", "$kit/lef/sky130_fd_sc_hd_merged.lef"]
 gds = ["$kit/platform/gds/sky130_fd_sc_hd.gds"]
 netlist = ["$kit/platform/cdl/sky130hd.cdl"]
 
-# Release 2.1 goes in on metal and via layers alone, from revision 2.0's spare cells
+# The rehearsal's fix goes in on metal and via layers alone, from revision 3.0's spare cells
 [frozen]
 start = "$start"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["via4", "met5"]
-reason = "metal-only ECO on revision 2.0's released database: spare cells are rewired on the routing layers that the change needs, and every base layer, pin and port is held"
+reason = "metal-only ECO on revision 3.0's routed database: spare cells and a revision tie cell are rewired on the routing layers that the change needs, and every base layer, pin and port is held"
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -74,8 +74,8 @@ reason = "four-phase commit handshake and toggle status handshake, each bit thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_register_file.hold_*", "u_register_file.status_hold", "spare_g18_sdfxtp_2"]
-reason = "held data: the hold bank changes only while the commit handshake is idle, the status word only while the status handshake waits, and each is sampled after its synchronized request or acknowledge; spare_g18_sdfxtp_2 is the hold bank's clip_all bit"
+from = ["u_register_file.hold_*", "u_register_file.status_hold", "spare_g17_sdfxtp_2"]
+reason = "held data: the hold bank changes only while the commit handshake is idle, the status word only while the status handshake waits, and each is sampled after its synchronized request or acknowledge; spare_g17_sdfxtp_2 is the hold bank's clip_pause bit"
 
 [[crossing]]
 scheme = "reset"
