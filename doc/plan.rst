@@ -1528,6 +1528,18 @@ violation on the touched nets, a clean whole-layout check, the rewired
 netlist equivalent to the rehearsal's RTL patch, and only the touched nets
 rerouted.
 
+Outcome
+^^^^^^^
+
+The fix routed at the first attempt (record r31). Seven spares of the read
+data groups ``spare_g17`` and ``spare_g11``, beside the registers that it
+touches, and the bit 0 tie cell's HI output carry it. Its 24 touched
+nets ended with no router or antenna violation, the whole layout checked
+clean, only those nets were rerouted, and every corner met timing. Spare
+plan 3 therefore serves a metal fix in the register file. The rewired
+netlist was not shown equal to the rehearsal's RTL: the check gave no answer
+within its budget, as it did for revision 3.0's own routed netlist.
+
 RTL freeze
 ----------
 
