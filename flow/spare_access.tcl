@@ -84,8 +84,20 @@ proc spare_distance_to {x y rect} {
   return [expr {hypot($dx, $dy)}]
 }
 
+# First track and pitch of a layer's routing grid, in database units
+proc spare_track {layer axis} {
+  if {![info exists ::spare_tracks($layer,$axis)]} {
+    set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    set lines [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set ::spare_tracks($layer,$axis) [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
+  }
+  return $::spare_tracks($layer,$axis)
+}
+
 # Via landing on a pin: a box of 0.56 by 0.40 um, which holds a via pad on met1 or met2 with room
-# round it, at the point of the pin farthest from the cell's other pins. The box is shifted to lie
+# round it, centred where a met2 track crosses a met1 track over the pin, so that a via there lies
+# wholly inside it, at the crossing farthest from the cell's other pins. A pin that no crossing
+# reaches takes its farthest point on a grid of 0.05 um. The box is shifted to lie
 # between the rails and, where the layer's shapes must keep off the other pins, cut back to keep a
 # spacing from them; the next point is taken when less than 0.36 by 0.34 um is left. The rest of the
 # pin stays free for the tie net.
@@ -99,8 +111,22 @@ proc spare_landing {iterm gap keep_off} {
   set half_y [expr {round(0.20 * $dbu)}]
   set others [spare_pin_rects $iterm 1]
   set clip_others [expr {$keep_off ? $others : {}}]
-  set step [expr {round(0.05 * $dbu)}]
+  lassign [spare_track met2 x] x_first x_pitch
+  lassign [spare_track met1 y] y_first y_pitch
   set points {}
+  foreach rect [spare_pin_rects $iterm 0] {
+    lassign $rect xl yl xh yh
+    set yl [expr {max($yl, $band_yl)}]
+    set yh [expr {min($yh, $band_yh)}]
+    for {set x [expr {$x_first + int(ceil(double($xl - $x_first) / $x_pitch)) * $x_pitch}]} {$x <= $xh} {incr x $x_pitch} {
+      for {set y [expr {$y_first + int(ceil(double($yl - $y_first) / $y_pitch)) * $y_pitch}]} {$y <= $yh} {incr y $y_pitch} {
+        set score 1e9
+        foreach other $others { set score [expr {min($score, [spare_distance_to $x $y $other])}] }
+        lappend points [list [expr {$score + 1e6}] $x $y]
+      }
+    }
+  }
+  set step [expr {round(0.05 * $dbu)}]
   foreach rect [spare_pin_rects $iterm 0] {
     lassign $rect xl yl xh yh
     for {set x $xl} {$x <= $xh} {incr x $step} {
