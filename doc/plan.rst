@@ -1567,7 +1567,7 @@ rerouted.
 Outcome
 ^^^^^^^
 
-The fix routed at the first attempt (record r31). Seven spares of the read
+The fix routed at the first attempt (record r32). Seven spares of the read
 data groups ``spare_g17`` and ``spare_g11``, beside the registers that it
 touches, and the bit 0 tie cell's HI output carry it. Its 24 touched
 nets ended with no router or antenna violation, the whole layout checked
