@@ -15,7 +15,7 @@ spare_g17_sdfxtp_2	D	metal_hold_clip_pause_next	u_register_file.hold_clip_pause
 spare_g17_sdfxtp_2	CLK	clock_of:u_register_file.hold_clip_all$_DFFE_PP_	u_register_file.hold_clip_pause
 spare_g17_sdfxtp_2	Q	metal_hold_clip_pause	u_register_file.hold_clip_pause
 # Active bit: the hold bit at a take, zero on every other clock of the active gate
-spare_g17_mux2_2	S	net530	hold bit at a take
+spare_g17_mux2_2	S	net531	hold bit at a take
 spare_g17_mux2_2	A0	spare_g17_lo	hold bit at a take
 spare_g17_mux2_2	A1	metal_hold_clip_pause	hold bit at a take
 spare_g17_mux2_2	X	metal_clip_pause_next	hold bit at a take
@@ -23,8 +23,9 @@ spare_g11_sdfxtp_1	D	metal_clip_pause_next	u_register_file.clip_pause
 spare_g11_sdfxtp_1	CLK	clock_of:u_register_file.clip_all$_DFFE_PP0P_	u_register_file.clip_pause
 spare_g11_sdfxtp_1	Q	metal_clip_pause	u_register_file.clip_pause
 # Read data bit 5: the staged bit while a read of CONTROL is sampled, when every other word's bit 5
-# term is low, and the old term otherwise. _00921_ is low on that read alone.
-spare_g11_mux2_1	S	_00921_	read data bit 5
+# term is low, and the old term otherwise. _00921_ is low on that read alone; net7327 is its buffered
+# copy beside the group, which keeps the or2_2 that drives _00921_ within its slew limit.
+spare_g11_mux2_1	S	net7327	read data bit 5
 spare_g11_mux2_1	A0	metal_staged_clip_pause	read data bit 5
 spare_g11_mux2_1	A1	_00956_	read data bit 5
 spare_g11_mux2_1	X	metal_read_data_5	read data bit 5
@@ -32,7 +33,7 @@ u_register_file.apb_prdata\[5\]$_SDFF_PP0_	D	metal_read_data_5	read data bit 5
 # Pixel class: no pixel counts while the active bit is set. The class register stands beside the
 # register file, at the end of the 700 um wire from the class logic beside the output group.
 spare_g11_mux2_2	S	metal_clip_pause	class kept while the pause is clear
-spare_g11_mux2_2	A0	net7401	class kept while the pause is clear
+spare_g11_mux2_2	A0	net7009	class kept while the pause is clear
 spare_g11_mux2_2	A1	spare_g11_lo	class kept while the pause is clear
 spare_g11_mux2_2	X	metal_clipped_next	class kept while the pause is clear
 u_clip_counter.clipped$_DFF_PP0_	D	metal_clipped_next	class kept while the pause is clear

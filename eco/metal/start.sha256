@@ -1,1 +1,1 @@
-5b6b86ce098e24864f7f0c0e769ababf9aa598725949cf55b74809b2f636bff4  debayer_engine.def
+4631cdc9feab851eff2e119b21d7ed2f1053d3922416ece6182c3a56fb08b756  debayer_engine.def
