@@ -3,7 +3,7 @@
 // The checker counts the clipped pixels of the frame in progress on its own, in a wider register that
 // holds at 2^21 - 1, and proves that the counter equals that count held at 0xFFFFF. It also proves the
 // pixel's class one clock after the inputs, the capture at the frame's last pixel, the clears, and that
-// the fields hold between captures. A frame of more than 2^20 pixels is too long for any run of the
+// the fields hold between captures, under either setting of the white-clip mode. A frame of more than 2^20 pixels is too long for any run of the
 // bench, so the proof starts from any count with the checker's own count equal to it.
 module clip_counter_check (
   input logic        clk,
@@ -14,6 +14,7 @@ module clip_counter_check (
   input logic [11:0] green,
   input logic [11:0] blue,
   input logic        frame_end,
+  input logic        clip_all,
   input logic        clipped,
   input logic        last_pixel,
   input logic        clear_status,
@@ -49,7 +50,8 @@ module clip_counter_check (
   always_ff @(posedge clk) begin
     started <= 1'b1;
     checked <= rst_n;
-    expected_clipped <= pixel_valid && (red == 12'hfff || green == 12'hfff || blue == 12'hfff);
+    expected_clipped <= pixel_valid && (clip_all ? (red == 12'hfff && green == 12'hfff && blue == 12'hfff)
+                                                  : (red == 12'hfff || green == 12'hfff || blue == 12'hfff));
     expected_last <= pixel_valid && frame_end;
     if (!clear_n) begin
       expected_count <= '0;
@@ -91,6 +93,7 @@ bind clip_counter clip_counter_check u_check (
   .green        (green),
   .blue         (blue),
   .frame_end    (frame_end),
+  .clip_all     (clip_all),
   .clipped      (clipped),
   .last_pixel   (last_pixel),
   .clear_status (clear_status),
