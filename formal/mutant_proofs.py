@@ -171,6 +171,8 @@ def sampling_proofs(work, rtl, results, timeout):
                              text.replace(SAMPLE_LINE, SAMPLE_MUTANT), count=1, flags=re.M))
     sources = [rtl / "clock_gate.sv", rtl / "sync_cell.sv", source, mutant, CELL_MODEL,
                FORMAL / "register_file_sampling.sv"]
+    if (rtl / "tie_cell.sv").exists():
+        sources.insert(2, rtl / "tie_cell.sv")
 
     # Compare both register files from a start of zeros, on two free clocks
     for name, defines, wanted in (("sampling", [], "PASS"), ("sampling_every_clock", ["COMPARE_EVERY_CLOCK"], "FAIL")):

@@ -36,6 +36,9 @@ def run(arguments, log, work, timeout):
 
 def sources(rtl):
     names = json.loads((ROOT / "design.json").read_text())["files"]
+    # An earlier release's register file has no revision tie cells, so it takes no tie cell model
+    if "sky130_fd_sc_hd__conb_1" not in (rtl / "register_file.sv").read_text():
+        names = [name for name in names if Path(name).name != "tie_cell.sv"]
     files = [rtl / Path(name).name for name in names] + sorted((ROOT / "tb/models").glob("*.v")) + [BENCH]
     for path in files:
         if not path.is_file():
