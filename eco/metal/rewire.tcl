@@ -361,15 +361,12 @@ foreach choice $choices {
   set final $lengths
   set longest 0
   set total 0
-  set partners {}
   foreach chain $choice option $options {
     lset final $chain [expr {[lindex $final $chain] + 1}]
     lassign [dict get $option $chain] span inst
-    lappend partners [$inst getName]
     set longest [expr {max($longest, $span)}]
     set total [expr {$total + $span}]
   }
-  if {[llength [lsort -unique $partners]] != [llength $partners]} continue
   if {[tcl::mathfunc::max {*}$final] - [tcl::mathfunc::min {*}$final] > 2} continue
   if {$best eq "" || $longest < [lindex $best 0] || ($longest == [lindex $best 0] && $total < [lindex $best 1])} {
     set best [list $longest $total $choice]
@@ -377,7 +374,8 @@ foreach choice $choices {
 }
 if {$best eq ""} { error "eco_metal_rewire: no way to splice the spare flops with level chains" }
 
-# Splice each flop in ahead of its partner, with the partner's scan enable
+# Splice each flop in ahead of its partner, with the partner's scan enable. Two flops that share a
+# partner go in one after the other, since each takes the partner's scan input as it then stands.
 foreach name $names chain [lindex $best 2] option $options {
   set spare [find_inst $name]
   lassign [dict get $option $chain] span successor

@@ -31,11 +31,15 @@ spare_g11_mux2_1	A1	_00956_	read data bit 5
 spare_g11_mux2_1	X	metal_read_data_5	read data bit 5
 u_register_file.apb_prdata\[5\]$_SDFF_PP0_	D	metal_read_data_5	read data bit 5
 # Pixel class: no pixel counts while the active bit is set. The class register stands beside the
-# register file, at the end of the 700 um wire from the class logic beside the output group.
-spare_g11_mux2_2	S	metal_clip_pause	class kept while the pause is clear
-spare_g11_mux2_2	A0	net7009	class kept while the pause is clear
-spare_g11_mux2_2	A1	spare_g11_lo	class kept while the pause is clear
-spare_g11_mux2_2	X	metal_clipped_next	class kept while the pause is clear
+# register file, at the end of the 700 um wire from the class logic beside the output group. A mux
+# there left the class path 0.10 ns short at ss, and a nor2 on the long wire's own net (net7930)
+# rerouted that net with 3 ns of slew, so the class value at the register (net7009) is inverted in
+# the group and the nor2_2 gives the class AND NOT the active bit.
+spare_g11_inv_1	A	net7009	class kept while the pause is clear
+spare_g11_inv_1	Y	metal_class_low	class kept while the pause is clear
+spare_g11_nor2_2	A	metal_class_low	class kept while the pause is clear
+spare_g11_nor2_2	B	metal_clip_pause	class kept while the pause is clear
+spare_g11_nor2_2	Y	metal_clipped_next	class kept while the pause is clear
 u_clip_counter.clipped$_DFF_PP0_	D	metal_clipped_next	class kept while the pause is clear
 # REVISION minor bit 0 reads 1: the tie cell's load moves from LO to HI, and LO is left open
 u_register_file.g_revision_minor\[0\].u_tie	LO	open	REVISION minor bit 0
