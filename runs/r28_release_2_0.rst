@@ -106,7 +106,7 @@ coverage (sign-off)                  lines 100%, branches 99.6%
 From the routed DEF, by the unit picture (``doc/images/placement_units_2_0.png``):
 487 scan-enable and reset buffers, against release 1.0's 1,823 (record r10).
 The spares picture is ``doc/images/spares_2_0.png``, the layout picture
-``doc/images/layout.png``; all three were drawn from trial 18's database of
+``doc/images/layout_2_0.png``; all three were drawn from trial 18's database of
 record r27, which has this run's DEF.
 
 Port table
