@@ -44,3 +44,33 @@ debayer_engine_eco,setup_slack_ns,0.120231
 debayer_engine_eco,synth_cells,18723
 debayer_engine_eco,timed_endpoints,25159
 debayer_engine_eco,wire_length_um,2.33417e+06
+debayer_engine_seed2,bench_latency_clocks,3311
+debayer_engine_seed2,bench_line_clocks,544
+debayer_engine_seed2,cell_area_um2,325801
+debayer_engine_seed2,core_area_um2,3.28415e+06
+debayer_engine_seed2,die_area_um2,3.36284e+06
+debayer_engine_seed2,excepted_endpoints,202
+debayer_engine_seed2,exceptions,10
+debayer_engine_seed2,hold_slack_ns,0.088383
+debayer_engine_seed2,max_delays_ns,32.121
+debayer_engine_seed2,period_ns,12.121
+debayer_engine_seed2,power_mw,129.614
+debayer_engine_seed2,setup_slack_ns,0.453353
+debayer_engine_seed2,synth_cells,19133
+debayer_engine_seed2,timed_endpoints,25582
+debayer_engine_seed2,wire_length_um,2.30721e+06
+debayer_engine_seed3,bench_latency_clocks,3311
+debayer_engine_seed3,bench_line_clocks,544
+debayer_engine_seed3,cell_area_um2,327219
+debayer_engine_seed3,core_area_um2,3.28415e+06
+debayer_engine_seed3,die_area_um2,3.36284e+06
+debayer_engine_seed3,excepted_endpoints,202
+debayer_engine_seed3,exceptions,10
+debayer_engine_seed3,hold_slack_ns,0.112708
+debayer_engine_seed3,max_delays_ns,32.121
+debayer_engine_seed3,period_ns,12.121
+debayer_engine_seed3,power_mw,131.041
+debayer_engine_seed3,setup_slack_ns,0.819764
+debayer_engine_seed3,synth_cells,19133
+debayer_engine_seed3,timed_endpoints,25582
+debayer_engine_seed3,wire_length_um,2.42032e+06
