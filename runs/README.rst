@@ -330,6 +330,56 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 149 on touched nets (router, last map)
      - n/a
      - n/a
+   * - r30
+     - revision 3.0 trials A to G to detailed route, sign-off slack groups
+     - 2220 x 1480
+     - +0.462 to +0.704
+     - 0
+     - +0.019 to +0.165
+     - n/a
+     - 0 (router, landings in place)
+     - n/a
+     - n/a
+   * - r31
+     - release 3.0, clean checkout, SIGNOFF OPEN (die area)
+     - 2220 x 1480
+     - +0.622
+     - 0
+     - +0.104
+     - 533 / 0
+     - 0 (router); sign-off DRC pass
+     - 315,693 (sign-off)
+     - 39.7%, 40.1% with spares
+   * - r31
+     - draw of seed 2, SIGNOFF OPEN (die area)
+     - 2220 x 1480
+     - +0.453
+     - 0
+     - +0.088
+     - 1,330 / 0
+     - 0 (router); sign-off DRC pass
+     - 325,801 (sign-off)
+     - 41.0%, 41.3% with spares
+   * - r31
+     - draw of seed 3, SIGNOFF FAIL (DRC)
+     - 2220 x 1480
+     - +0.820
+     - 0
+     - +0.113
+     - 1,664 / 0
+     - 0 (router); sign-off DRC 30 ``ct.1_b``
+     - 327,219 (sign-off)
+     - 41.2%, 41.5% with spares
+   * - r32
+     - rehearsal of a metal fix on r31's layout, routed and timed
+     - 2220 x 1480
+     - +0.113
+     - 0
+     - +0.114
+     - n/a
+     - 0 on touched nets, whole layout clean
+     - n/a
+     - n/a
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -361,3 +411,10 @@ SHA-256); its area is sign-off's ``cell_area_um2``, which leaves taps out.
 Run r29 is the metal-only ECO of release 2.1 on the layout that ``make gds``
 rebuilds from revision 2.0 (r28's DEF, by its SHA-256); no route of its
 touched nets closed, so it has no timing and no sign-off.
+
+Run r30 is revision 3.0's trials before the release settings; its row gives
+the range of trials A to G. Run r31 is the release run of commit ``29f3c4a``
+and its two draws of other placement seeds at the same settings, each a
+``make signoff`` of its own. Run r32 is
+the rehearsal of a metal fix on r31's release layout; its slack comes from the
+ECO's own timing stage, not from sign-off.

@@ -12,31 +12,31 @@ R3-1 to R3-6 of the design review). The release run is record r31.
 Trials
 ------
 
-===== ========= ================================================ =====================================================
-trial commit    settings                                         result
-===== ========= ================================================ =====================================================
-A     6a7bdb8   register file in segments 41 and 43 at a         router 0 violations; routing room met1 23.9% and
-                channel density of 50%, region inclusive; APB   met3 42.9% at worst; slack, electrical, antenna,
-                pins under the channel's mouth; spare plan 3    routing and clocks pass; setup +0.462 ns, hold
-                landings with one site of padding               +0.019 ns at ff (``in_pixel``); access probe 0 pins
-                                                                 without access in 50 sessions; one revision tie cell
-                                                                 24.8 um from its load
-B     6a7bdb8   as A, region exclusive in global placement       router 0 violations; room 23.6% and 43.9%; setup
-                                                                 +0.488 ns, hold +0.041 ns
-C     5e24eab   as A, tie cells put back and locked, input      router 0 violations; setup +0.684 ns, hold +0.165 ns;
-                hold pads ``dlymetal6s4s_1``, SRAM clock pin    floorplan check passes; skew 0.623 ns at ss
-                diodes, port paths read with extracted wires    (**over**); four flag outputs 1.041 to 1.062 ns
-                                                                 (**over**)
-D     5e24eab   as C, tie cells locked with their padding        first build stopped at global routing: a locked tie
-                                                                 cell against a tap (DPL-0033); rebuilt: setup +0.704
-                                                                 ns, hold +0.035 ns at ff (**under** 0.05), skew 0.641
-                                                                 ns (**over**)
-E     a04f63f   as D, input hold pads ``clkdlybuf4s25_1``        setup +0.663 ns, hold +0.148 ns, skew 0.511 ns
-G     f30f64a   as E, input registers' branch balanced like the  router 0 violations; the five groups pass; setup
-                others                                           +0.604 ns, hold +0.132 ns; insertion 2.917 ns and
-                                                                 skew 0.374 ns at ss; room met1 21.9% and met3 40.6%;
-                                                                 four flag outputs 1.037 to 1.054 ns (**over**)
-===== ========= ================================================ =====================================================
+===== ========= ============================================== ====================================================
+trial commit    settings                                       result
+===== ========= ============================================== ====================================================
+A     6a7bdb8   register file in segments 41 and 43 at a       router 0 violations; routing room met1 23.9% and
+                channel density of 50%, region inclusive; APB  met3 42.9% at worst; slack, electrical, antenna,
+                pins under the channel's mouth; spare plan 3   routing and clocks pass; setup +0.462 ns, hold
+                landings with one site of padding              +0.019 ns at ff (``in_pixel``); access probe 0 pins
+                                                               without access in 50 sessions; one revision tie cell
+                                                               24.8 um from its load
+B     6a7bdb8   as A, region exclusive in global placement     router 0 violations; room 23.6% and 43.9%; setup
+                                                               +0.488 ns, hold +0.041 ns
+C     5e24eab   as A, tie cells put back and locked, input     router 0 violations; setup +0.684 ns, hold +0.165
+                hold pads ``dlymetal6s4s_1``, SRAM clock pin   ns; floorplan check passes; skew 0.623 ns at ss
+                diodes, port paths read with extracted wires   (**over**); four flag outputs 1.041 to 1.062 ns
+                                                               (**over**)
+D     5e24eab   as C, tie cells locked with their padding      first build stopped at global routing: a locked tie
+                                                               cell against a tap (DPL-0033); rebuilt: setup +0.704
+                                                               ns, hold +0.035 ns at ff (**under** 0.05), skew
+                                                               0.641 ns (**over**)
+E     a04f63f   as D, input hold pads ``clkdlybuf4s25_1``      setup +0.663 ns, hold +0.148 ns, skew 0.511 ns
+G     f30f64a   as E, input registers' branch balanced like    router 0 violations; the five groups pass; setup
+                the others                                     +0.604 ns, hold +0.132 ns; insertion 2.917 ns and
+                                                               skew 0.374 ns at ss; room met1 21.9% and met3 40.6%;
+                                                               four flag outputs 1.037 to 1.054 ns (**over**)
+===== ========= ============================================== ====================================================
 
 Trials D and F were to be draws of seed 2. The flow's scripts drop a
 ``GLOBAL_PLACEMENT_ARGS`` given on the make command line, so both gave the

@@ -8,27 +8,29 @@ It adds ``clip_pause`` at CONTROL[5], a read-write bit whose active copy
 stops the clip counter's class register from counting any pixel, and sets
 REVISION's minor field to 1. The RTL patch is ``eco/metal/rtl.patch``.
 
-The fix routed at the first attempt: 0 router and 0 antenna violations on the
-24 touched nets, a clean check of the whole layout, only the touched nets
-rerouted and every corner met. Equivalence of the rewired netlist with the
+The fix routed at the first attempt on a release candidate, and again on the
+release layout (section Release layout, below): 0 router and 0 antenna
+violations on the touched nets, a clean check of the whole layout, only the
+touched nets rerouted and every corner met. Equivalence of the rewired netlist with the
 patched RTL gave no answer within its budget, and two of the project's checks
 of a base layout fail on the fixed one for reasons given below.
 
 Start
 -----
 
-The start is the routed DEF that ``make gds NUM_CORES=7`` rebuilt from commit
-``f30f64a`` in an empty build folder. Its SHA-256 is written to
-``eco/metal/start.sha256``:
+The first runs started from the routed DEF that ``make gds NUM_CORES=7``
+rebuilt from commit ``f30f64a``, the release candidate then
+(``5b6b86ce...``). The release layout came from a later commit, whose scan
+chains end elsewhere and whose routed repair keeps more slew in hand, so the
+rehearsal was run again from it (section Release layout), and
+``eco/metal/start.sha256`` holds the release DEF's SHA-256:
 
 .. code-block:: text
 
-   5b6b86ce098e24864f7f0c0e769ababf9aa598725949cf55b74809b2f636bff4  debayer_engine.def
+   4631cdc9feab851eff2e119b21d7ed2f1053d3922416ece6182c3a56fb08b756  debayer_engine.def
 
-No release DEF of revision 3.0 existed when the rehearsal ran, so this value
-comes from the rehearsal's own build. If the released layout is made from a
-later commit whose flow differs, the file must be rewritten from that DEF and
-the rehearsal run again.
+The sections from Spare map to Checks of the fixed layout describe the first
+runs.
 
 Spare map
 ---------
@@ -202,3 +204,49 @@ What failed or went unchecked
   ``metal-hand-mutants`` were removed with release 2.1's patches.
 - Sign-off was not run on the rehearsal's database, so its DRC, LVS, antenna
   and timing groups, IR drop, power and the views were not made for it.
+
+Release layout
+--------------
+
+On the release layout (record r31, commit ``29f3c4a``) the stages ran in the
+release run's own build folder, with the map's layout nets read again from
+its netlist. Three things changed:
+
+- Net names that repair gives differ between layouts. ``net7401``, the class
+  value of the first start, is a channel delay net in the release layout,
+  so the rewiring would have routed a wrong net without a fault. The commit
+  load (``net2873``), the take (``net531``), the CONTROL gate's leaf and the
+  class value (``net7009``) were read from the release netlist, and the read
+  term's select takes ``net7327``, the buffered copy of ``_00921_``, whose
+  ``or2_2`` missed its slew limit (1.68 ns) when it drove the spare too.
+- Both APB spare flops have the same nearest chain partner, which the
+  rewiring refused. Two flops that share a partner now go in one after the
+  other. The chains end at 1509, 1507, 1507 and 1509 flops.
+- The class gate: a ``mux2_2`` there left the class path 0.099 ns short at ss,
+  and a ``nor2_2`` on the long wire's own net rerouted that net with 2.98 ns
+  of slew (setup -2.078 ns). The group's ``inv_1`` inverts the class value at
+  the register and its ``nor2_2`` gives the class AND NOT the active bit.
+
+================================================ ====================================
+check                                            release layout
+================================================ ====================================
+spares used, nets created, nets cut              8, 8, 5
+router violations on touched nets                0 (4 between held wires or blockages
+                                                 alone)
+antenna violations on touched nets               0
+whole layout: router, antenna, wiring faults     0, 0, 0
+nets rerouted                                    25, all touched
+setup WNS func, ss / tt / ff (ns)                +0.113 / +2.481 / +2.982
+hold WNS func, ss / tt / ff (ns)                 +0.540 / +0.226 / +0.114
+shift, setup and hold WNS at ss (ns)             +16.671, +0.540
+slew, capacitance, fanout limits missed          0 at every corner and mode
+``make metal-xprop``                             PASS on RTL and netlist; REVISION
+                                                 reads 0x0301
+routing room (floorplan check)                   met1 22.2%, met3 40.5% at worst
+revision tie lines (floorplan check)             all eight pass, bit 0 from HI
+``make metal-equivalence``                       INCONCLUSIVE after 1091 s (exit 2)
+================================================ ====================================
+
+The floorplan check exits 1 on its flop count, as before, and the access
+probe of the fixed layout was not run again. Spare plan 3 serves the fix on
+the release layout too, with the class gate changed as above.
