@@ -10,18 +10,20 @@ the specification. Figures name the run record that measured them.
 Which database
 --------------
 
-Release 2.0 hands off the revision 2.0 database: the block laid out anew
-from its RTL with the updated kit, with the clipped-pixel count and the
-cut-short flag (CLIP_COUNT[28]) in its RTL, registers beside the pixel ports,
-and spare cells that a metal-only fix can reach (record r28). Its outline,
-macro grid and pin edges are release 1.0's; its pins moved along their edges
-(section Revision 2.0 below). The rest of this section and the sections after
-it describe releases 1.0 and 1.1, which their tags still build.
+Release 3.0 hands off the revision 3.0 database: the block laid out anew
+from its RTL with the updated kit, with the white-clip mode ``clip_all`` at
+CONTROL[4] and the REVISION register at 0x01C in its RTL, the register file in
+the eastern column channel with the APB pins under its mouth, spare cells
+whose inputs and outputs a metal-only fix can reach, and a diode at every
+SRAM clock pin (record r31). Its outline, macro grid and pin edges are
+release 1.0's; the APB pins moved east along the south edge (section
+Revision 3.0 below). Release 2.0 hands off the revision 2.0 database (section
+Revision 2.0), which tag ``v2.0`` still builds. The rest of this section and
+the sections after it up to Revision 2.0 describe releases 1.0 and 1.1.
 
-Release 2.1 was to add the white-clip mode ``clip_all`` at CONTROL[4] to the
-revision 2.0 database by a metal-only ECO. It is not made (record r29), so
-the revision 2.0 database stays the one to integrate, and its CONTROL[4]
-reads zero and ignores writes.
+Release 2.1 was to add the white-clip mode to the revision 2.0 database by a
+metal-only ECO. It was not made (record r29), so the mode ships in revision
+3.0, and revision 2.0's CONTROL[4] reads zero and ignores writes.
 
 Release 1.1 hands off the clipped-pixel database, which adds CLIP_COUNT (at
 0x018) to the kit-update database of release 1.0 by ECO, with spare cells for
@@ -307,3 +309,76 @@ Test. Four chains of 1506, 1507, 1506 and 1507 flops; chain 0 crosses from the
 APB clock to the pixel clock through one lockup latch. The 313 spare cells,
 31 scan flops among them, stand off the chains with their clocks tied.
 
+Revision 3.0
+------------
+
+The figures below come from the release run of record r31 and the checks of
+``make signoff`` in it. Power, IR drop and the arcs through the SRAMs rest on
+their typical-only model and are estimates.
+
+Views. ``make views`` writes the hand-off views of the 3.0 database into
+``build/views/release/``, with the files of the table in section Views and the
+updated kit's ``update_kit.tcl``, each corner's model in a session of its own.
+Use them with a top built on the updated kit.
+
+Pins. The edges stay, and so do the pixel pins. The APB pins moved under the
+mouth of the eastern column channel, where the register file stands, and the
+clock, reset, scan and test pins stay within 250 um of the middle of the
+south edge:
+
+============================ ====== ======================================
+pins                         edge   position along the edge (um)
+============================ ====== ======================================
+``in_*``                     west   462.74 to 536.86, as in revision 2.0
+``out_*``                    east   964.58 to 1035.30, as in revision 2.0
+``scan_in[3:0]``             south  870.09 to 872.85
+``scan_en``                  south  1110.21
+``pix_clk``                  south  1134.13
+``scan_out[3:0]``            south  1240.85 to 1257.41
+``pix_rst_n``, ``test_mode`` south  1292.37, 1305.25
+``apb_*``                    south  1402.77 to 1601.49
+``apb_pclk``                 south  1517.77
+============================ ====== ======================================
+
+``pin_order.csv`` in the views gives every pin. Each ``in_*`` port's first
+register and each ``out_*`` port's register stands within 69 um of its
+pin (the floorplan check). At ss every input path takes at most 0.698 ns and
+every pixel output at most 0.980 ns, but the four flag outputs take 1.040 to 1.057 ns,
+over the 1.0 ns rule (``make port-paths``, the specification, section Hold and
+port paths). Time them from the views, which hold those delays.
+
+Registers. The register map is that of the interface description: revision
+3.0 has ``clip_all`` at CONTROL[4] and REVISION at 0x01C, which reads 0x0300.
+Revision 2.0 reads CONTROL[4] as zero and answers 0x01C with
+``apb_pslverr``, so software can tell the two apart by a read of REVISION. A
+later metal fix of revision 3.0 reads REVISION's minor field as its number.
+
+Clock-to-output. Each ``out_*`` port's latest arc at the first load and slew
+of its table, in ns, as ``make port-table`` writes it: releases 1.0 (the
+kit-update views) and 1.1 from the table of record r26, revision 3.0 from its
+views (revision 2.0's are in record r28's table). The latest 3.0 port at ss
+leaves at 3.355 ns (``out_valid``), before release 1.0's latest, 5.125 ns
+(``out_frame_start``).
+
+.. include:: ../runs/r31_port_table.txt
+   :literal:
+
+Clocks. ``make clock-report`` on the 3.0 database, with late derates:
+
+============= ========= ========= =========
+corner        insertion mean      skew
+============= ========= ========= =========
+ss_100C_1v60  2.899 ns  2.687 ns  0.433 ns
+tt_025C_1v80  1.573 ns  1.461 ns  0.226 ns
+ff_n40C_1v95  1.028 ns  0.956 ns  0.146 ns
+============= ========= ========= =========
+
+Power. At the workload the 3.0 block takes 128.9 mW by sign-off's power group
+(mode ``func``, ss_100C_1v60), of which 87.4 mW is the memories'; its
+static drop is 0.73% (11.6 mV) at most, so the block leaves the top the rest of the 3%
+limit.
+
+Test. Four chains of 1507, 1507, 1507 and 1508 flops; chain 0 crosses from the APB clock to
+the pixel clock through one lockup latch, and each chain ends on a low bit of
+a pixel pipeline register. The 313 spare cells stand off the chains with
+their clocks tied.

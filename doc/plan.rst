@@ -1480,8 +1480,21 @@ tie wire is the only way into a spare:
 group it takes the inputs off the tie net, removes the tie net's wires, and
 routes the inputs and open outputs with every other net held, and it probes
 the revision tie cells' HI outputs. It fails on any pin without an access
-point. On revision 2.0's release layout it fails on the inputs of the
-``sdfxtp_1`` of ``spare_g14``, as the ECO of record r29 found.
+point. On revision 2.0's release layout it finds every input reachable,
+although the ECO of record r29 lost the access to three inputs of
+``spare_g14``'s ``sdfxtp_1`` after its own trimming and routing, which the
+probe does not redo, so the probe may read a crowded input as free. It was
+seen failing on outputs (``spare_g16`` on an early build of revision 3.0) and
+on a layout with seven of the eight revision tie cells, but on no input.
+
+On the release layout of revision 3.0 (record r31) the router ended with no
+violation, no spare input lacks an access point, and one open output,
+``spare_g01_inv_1/Y`` in a channel group of the south strip, has none; an
+``inv_1`` output was the one miss of the run before it too. The read data
+groups stand in the register file's channel:
+
+.. image:: images/spares_3_0.png
+   :alt: the nine SRAMs with revision 3.0's 21 spare groups framed, the read data groups in the eastern column channel
 
 Hold and port paths
 ~~~~~~~~~~~~~~~~~~~
@@ -1550,6 +1563,15 @@ the closing stage on the routed database included, and through the whole
 sign-off. Each must reach SIGNOFF OPEN on the die area alone with every own
 check passing. A draw that misses is a fault of the flow: its cause is fixed
 and all three are run again.
+
+Outcome: the release layout and the draw of seed 2 reached SIGNOFF OPEN on
+the die area alone, and the draw of seed 3 failed sign-off's DRC on 30
+mcons longer than 0.17 um. Each draw missed at least one own check: the four
+flag outputs' port paths on all three, the routing room in the row at the
+foot of segment 43 on seeds 2 and 3 (met3 52.9% and 60.6%), the scan check
+on seed 2, whose chain 2 ended on a per-frame count, and one spare output's
+access on the release layout. The flow was not changed and run again for
+them (record r31), so the flow does not yet close from more than one draw.
 
 Rehearsal of a metal fix
 ~~~~~~~~~~~~~~~~~~~~~~~~
