@@ -1461,10 +1461,12 @@ tie wire is the only way into a spare:
 - Each open output, and the HI output of each revision tie cell, gets a met1
   and a met2 blockage over a via landing on the pin during every detailed
   route. A landing is a box of 0.56 by 0.40 um, which holds a via pad with
-  room round it, placed at the point of the pin farthest from the cell's
-  other pins, shifted to lie between the rails and cut back to keep a spacing
-  from the other pins. A point that leaves less than 0.36 by 0.34 um gives
-  way to the next.
+  room round it, centred where a met2 track crosses a met1 track over the
+  pin, at the crossing farthest from the cell's other pins, so that a via
+  there lies wholly inside it (a pin that no crossing reaches takes its
+  farthest point). The box is shifted to lie between the rails and cut back
+  to keep a spacing from the other pins, and a point that leaves less than
+  0.36 by 0.34 um gives way to the next.
 - Each input gets a met2 landing of the same size. The tie net reaches the
   input on met1, and a fix that cuts the tie wire rises to met2 at that
   landing.
