@@ -7,7 +7,10 @@ Revision 3.0 is built from its RTL with the updated kit from synthesis on, by
 ``routing`` and ``clocks`` groups and the project's ``make port-paths``,
 ``make clock-report``, ``make check-floorplan-final`` and, where named,
 ``make access-probe``. Every trial came after the review of the plan (cases
-R3-1 to R3-6 of the design review). The release run is record r31.
+R3-1 to R3-6 of the design review), which read the specification's text on
+the register file, spare plan 3, hold and antennas in the working tree; that
+text was committed, with the review's corrections, after trials A and B had
+started (commit ``eaf2f62``). The release run is record r31.
 
 Trials
 ------
