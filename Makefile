@@ -243,7 +243,10 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
-                check-xprop-final equivalence-final clip-proofs mutant-proofs views port-table
+                check-xprop-final equivalence-final clip-proofs mutant-proofs views \
+                eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe \
+                metal-check-scan-final metal-check-xprop-final metal-equivalence-final metal-clip-proofs metal-views \
+                port-table
 
 .PHONY: cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
         equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
@@ -343,10 +346,11 @@ signoff:
 	test $$failed -eq 0
 
 # Clock-to-output of every out_* port at three corners: release 1.0 and 1.1 from the table of record r26,
-# revision 3.0 from its views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
+# revision 3.0 and its fix 3.1 from their views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
 # or unless the latest port at ss leaves before release 1.0's latest
 port-table:
 	python3 scripts/port_table.py --recorded runs/r26_metal_eco_trial.rst --new build/views/release --new-label 3.0 \
+	  --new build/views/fix --new-label 3.1 \
 	  --table build/views/port_table.rst
 
 # Hand-off views and placement pictures

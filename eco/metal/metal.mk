@@ -192,3 +192,55 @@ metal-access-probe: $(METAL_STAMPS)/3_final.done
 	python3 scripts/spare_access_probe.py $(METAL_FINAL)/$(DESIGN).def --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--sram-lef $(lef)) \
 	  --router "$(PNR_EXE) -no_init -no_splash -threads 2 -exit" --work $(METAL)/access_probe --jobs 4
+
+# Checks of the fixed layout, as make signoff runs them on revision 3.0's
+.PHONY: metal-signoff-run metal-clock-report metal-port-paths metal-check-scan-final metal-check-xprop-final \
+        metal-equivalence-final metal-clip-proofs metal-views metal-image metal-spares-image
+METAL_CHECKS = $(ROOT)/build/checks
+
+metal-signoff-run: $(METAL_STAMPS)/5_check.done $(METAL_STAMPS)/synth.done
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+metal-clock-report: $(METAL_STAMPS)/3_final.done
+	@status=0; \
+	for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  CORNER=$$corner PROJECT_DIR=$(ROOT) CELL_LIB_DIR=$(CELL_LIB_DIR) RULES_DIR=$(RCX_DIR) \
+	    ODB=$(METAL_FINAL)/$(DESIGN).odb $(PNR_CMD) flow/clock_report.tcl > $(METAL_LOGS)/clock_report_$$corner.log 2>&1 || status=1; \
+	  grep "^clock_report:" $(METAL_LOGS)/clock_report_$$corner.log || tail -20 $(METAL_LOGS)/clock_report_$$corner.log; \
+	done; \
+	exit $$status
+
+metal-port-paths: $(METAL_STAMPS)/3_final.done
+	CORNER=ss_100C_1v60 PORT_PATH_LIMIT=1.0 PROJECT_DIR=$(ROOT) CELL_LIB_DIR=$(CELL_LIB_DIR) RULES_DIR=$(RCX_DIR) \
+	  ODB=$(METAL_FINAL)/$(DESIGN).odb $(PNR_CMD) flow/port_paths.tcl > $(METAL_LOGS)/port_paths.log 2>&1; \
+	  status=$$?; grep "^port_paths:" $(METAL_LOGS)/port_paths.log || tail -20 $(METAL_LOGS)/port_paths.log; exit $$status
+
+metal-check-scan-final: $(METAL_STAMPS)/3_final.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py $(METAL_FINAL)/$(DESIGN).v --work $(METAL_CHECKS)/scan_shift_metal
+
+metal-check-xprop-final: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/3_final.done
+	$(MAKE) --no-print-directory metal-xprop METAL_NETLIST=$(METAL_FINAL)/$(DESIGN).v
+
+# The fixed netlist against the patched RTL, from both resets as for revision 3.0's routed netlist
+metal-equivalence-final: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/3_final.done
+	$(MAKE) --no-print-directory metal-equivalence METAL_NETLIST=$(METAL_FINAL)/$(DESIGN).v
+
+metal-clip-proofs: $(METAL_STAMPS)/src.done
+	python3 formal/clip_proofs.py --rtl $(METAL_SRC)/rtl --work $(METAL_CHECKS)/clip_proofs_metal
+
+# Views of the fixed database, with revision 3.0's kit copy and SRAM views
+FIX_DB = $(METAL_FINAL)
+FIX_LIB_DIR = $(RELEASE_LIB_DIR)
+FIX_RCX_DIR = $(RELEASE_RCX_DIR)
+FIX_PLATFORM = $(RELEASE_PLATFORM)
+FIX_SRAM_VIEWS = $(RELEASE_SRAM_VIEWS)
+FIX_EXTRA = $(RELEASE_EXTRA)
+FIX_VIEWS = $(ROOT)/build/views/fix
+$(eval $(call views_of,fix,FIX))
+
+metal-views: $(METAL_STAMPS)/4_gds.done
+	$(MAKE) --no-print-directory views-fix
+
+metal-image: $(METAL_STAMPS)/3_final.done
+	QT_QPA_PLATFORM=offscreen DEF=$(METAL_FINAL)/$(DESIGN).def PNG=$(METAL_FINAL)/$(DESIGN).png \
+	  openroad -no_init -no_splash -exit flow/image.tcl
