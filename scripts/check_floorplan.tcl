@@ -108,6 +108,7 @@ lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
 set standard_area 0.0
 set intruders 0
 set flops {}
+set spare_flops {}
 set cells 0
 set spares 0
 set spare_area 0.0
@@ -117,10 +118,11 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[regexp {__(fill|decap)_} $name]} continue
 
-  # Count spare cells apart: they hold no logic, and their flops stand off the chains
+  # Count spare cells apart, and keep their flops, since a metal fix can splice one into a chain
   if {[string match spare_* [$inst getName]]} {
     incr spares
     set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {__s?df} $name]} { lappend spare_flops $inst }
     continue
   }
   incr cells
@@ -447,6 +449,7 @@ set chain_count [dict get $settings SCAN_CHAINS]
 check [expr {$chain_count == 4}] "four scan chains in the settings"
 set lengths {}
 set on_chains 0
+set chained [dict create]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -480,6 +483,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$domain ne "" && $clock ne $domain} { incr crossings }
     set domain $clock
     set last $object
+    dict set chained [$object getName] 1
     incr length
     set net [[$object findITerm Q] getNet]
     if {$length > 1000000} { set broken "loop"; break }
@@ -495,7 +499,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
 set spread [expr {$mean > 0 ? 100.0 * ([tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]) / $mean : 100.0}]
 check [expr {$spread <= 2.0}] [format "chains balanced within 2%% (lengths %s, spread %.2f%%)" $lengths $spread]
-check [expr {$on_chains == [llength $flops]}] "all [llength $flops] flops on the chains ($on_chains)"
+
+# Every flop on a chain, with the spare flops that a metal fix put there
+set spare_on 0
+foreach inst $spare_flops {
+  if {[dict exists $chained [$inst getName]]} { incr spare_on }
+}
+set off [lmap inst $flops { expr {[dict exists $chained [$inst getName]] ? [continue] : [$inst getName]} }]
+check [expr {![llength $off] && $on_chains == [llength $flops] + $spare_on}] \
+  "all [llength $flops] flops and $spare_on spare flops on the chains ($on_chains found), [llength $off] flops and [expr {[llength $spare_flops] - $spare_on}] spare flops off them"
+foreach name [lrange $off 0 4] { puts "check_floorplan: flop off the chains: $name" }
 
 # Routed layout only: the final target names the flow's spare report
 if {[info exists ::env(SPARE_REPORT)]} {
