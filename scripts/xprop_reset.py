@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import signal
 import subprocess
@@ -12,6 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "scripts/xprop_reset_tb.sv"
+SPARE_MAP = ROOT / "eco/metal/spare_map.tsv"
+PAUSE_REVISION = 0x0301
 
 
 class CheckError(Exception):
@@ -42,6 +45,47 @@ def rtl_sources(replacements, design_file):
         sources[sources.index(original)] = copy
         say(f"using {copy} in place of {original.relative_to(ROOT)}")
     return sources, []
+
+
+def read_revision(sources):
+    """REVISION word of the register file among the sources, and whether it has the clip_pause output."""
+    files = [source for source in sources if source.name == "register_file.sv"]
+    if len(files) != 1:
+        raise CheckError(f"{len(files)} register_file.sv among the design's sources, one expected")
+    text = files[0].read_text()
+    fields = {}
+    for field in ("MAJOR", "MINOR"):
+        match = re.search(rf"REVISION_{field}\s*=\s*8'd(\d+)", text)
+        if not match:
+            raise CheckError(f"no REVISION_{field} in {files[0]}")
+        fields[field] = int(match.group(1))
+    has_pause = re.search(r"output\s+logic\s+clip_pause\b", text) is not None
+    return (fields["MAJOR"] << 8) | fields["MINOR"], has_pause, files[0]
+
+
+def find_pause_flop(netlist, spare_map):
+    """Spare flop that the spare map makes the active clip_pause bit, checked against the netlist."""
+    if not spare_map.is_file():
+        raise CheckError(f"no spare map {spare_map}")
+    rows = [line.split("\t") for line in spare_map.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    outputs = [row[:3] for row in rows if len(row) >= 4 and row[3] == "u_register_file.clip_pause" and row[1] == "Q"]
+    if len(outputs) != 1:
+        raise CheckError(f"{spare_map.name} gives {len(outputs)} Q pins for u_register_file.clip_pause, one expected")
+    instance, _pin, net = outputs[0]
+    text = netlist.read_text()
+    match = re.search(rf"^\s*(\S+)\s+{re.escape(instance)}\s*\((.*?)\);", text, re.M | re.S)
+    if not match:
+        raise CheckError(f"active clip_pause bit expected, but the netlist has no {instance} (from {spare_map.name})")
+    cell, body = match.groups()
+    pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+    if not re.search(r"__s?df", cell) or pins.get("Q") != net:
+        raise CheckError(f"active clip_pause bit expected, but {instance} is a {cell} with Q on "
+                         f"{pins.get('Q', 'nothing')}, not a flop driving {net}")
+    loads = len(re.findall(rf"\.\w+\(\s*{re.escape(net)}\s*\)", text)) - 1
+    if loads < 1:
+        raise CheckError(f"{instance} drives {net}, which has no load")
+    say(f"netlist: active clip_pause is {instance} ({cell}), Q on {net} with {loads} loads")
+    return f"dut.{instance}.Q"
 
 
 def netlist_sources(netlist):
@@ -83,11 +127,15 @@ def simulate(label, sources, defines, work, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Four-state run through both resets and each alone; no control output, "
                                                  "no bit of a CONTROL, STATUS, CLIP_COUNT or REVISION read, and not the "
-                                                 "active clip_all bit, may be unknown.")
+                                                 "active clip_all bit, may be unknown. CONTROL must read its reset value "
+                                                 "and REVISION the register file's; from revision 3.1 the active "
+                                                 "clip_pause bit must read zero.")
     parser.add_argument("--netlist", type=Path, help="also run this netlist with the cell library's models")
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design source SOURCE (a path from the project root)")
     parser.add_argument("--design", default="design.json", help="design description whose RTL runs, from the project root")
+    parser.add_argument("--spare-map", type=Path, default=SPARE_MAP,
+                        help="spare map that names the netlist's active clip_pause flop")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/xprop_reset")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for each simulation")
     arguments = parser.parse_args()
@@ -101,11 +149,26 @@ def main():
             if not copy:
                 raise CheckError(f"--replace takes SOURCE=COPY, not {item}")
             replacements[ROOT / original] = Path(copy).resolve()
-        runs.append(("rtl", *rtl_sources(replacements, arguments.design)))
+        sources, defines = rtl_sources(replacements, arguments.design)
+
+        # Expect the clip_pause bit from revision 3.1 on, and require it where expected
+        revision, has_pause, register_file = read_revision(sources)
+        expect_pause = revision >= PAUSE_REVISION
+        say(f"{arguments.design}: REVISION 0x{revision:04x} from {register_file}, "
+            f"{'with' if expect_pause else 'no'} active clip_pause bit expected")
+        if expect_pause != has_pause:
+            raise CheckError(f"revision 0x{revision:04x}, but the register file {'lacks' if expect_pause else 'has'} "
+                             f"a clip_pause output")
+        common = [f"+define+EXPECTED_REVISION={revision}"]
+        pause = ["+define+ACTIVE_CLIP_PAUSE=dut.u_register_file.clip_pause"] if expect_pause else []
+        runs.append(("rtl", sources, defines + common + pause))
         if arguments.netlist:
             if not arguments.netlist.is_file():
                 raise CheckError(f"no netlist {arguments.netlist}")
-            runs.append(("netlist", *netlist_sources(arguments.netlist.resolve())))
+            sources, defines = netlist_sources(arguments.netlist.resolve())
+            if expect_pause:
+                pause = [f"+define+ACTIVE_CLIP_PAUSE={find_pause_flop(arguments.netlist, arguments.spare_map)}"]
+            runs.append(("netlist", sources, defines + common + pause))
     except (CheckError, OSError, KeyError, ValueError) as error:
         say(f"FAIL: {error}")
         return 1
@@ -121,9 +184,11 @@ def main():
 
     ran = ", ".join(label for label, _sources, _defines in runs)
     if failures:
-        say(f"FAIL: unknown or unchecked outputs or reads in {', '.join(failures)} (ran {ran})")
+        say(f"FAIL: unknown outputs, reads or active bits, or a wrong read value, in {', '.join(failures)} (ran {ran})")
         return 1
-    say(f"PASS: no control output, read data or active clip_all bit unknown after the resets (ran {ran})")
+    bits = "clip_all and clip_pause bits" if expect_pause else "clip_all bit"
+    say(f"PASS: no control output, read data or active {bits} unknown after the resets, CONTROL and REVISION "
+        f"0x{revision:04x} as expected (ran {ran})")
     return 0
 
 

@@ -9,6 +9,13 @@
 `define ACTIVE_CLIP_ALL dut.u_register_file.clip_all
 `endif
 
+// The check script gives the revision that the design reads, and on revision 3.1 and later the
+// active clip_pause bit: a register of the RTL, or the spare flop that a metal fix made it from
+`ifndef EXPECTED_REVISION
+`define EXPECTED_REVISION 32'hxxxxxxxx
+`define NO_EXPECTED_REVISION
+`endif
+
 module xprop_reset_tb;
 
   localparam real PIX_HALF_PERIOD_NS = 6.0605;
@@ -23,6 +30,8 @@ module xprop_reset_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
   localparam logic [11:0] ADDR_REVISION = 12'h01C;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_0004;
+  localparam logic [31:0] REVISION_WORD = `EXPECTED_REVISION;
 
   logic pix_clk = 1'b0;
   logic apb_pclk = 1'b0;
@@ -33,8 +42,11 @@ module xprop_reset_tb;
   int samples = 0;
   int reads = 0;
   int unknown_reads = 0;
+  int wrong_reads = 0;
   int active_looks = 0;
   int unknown_active = 0;
+  int pause_looks = 0;
+  int wrong_pause = 0;
 
   // APB master, driven at the falling edge
   logic        apb_psel = 1'b0;
@@ -156,6 +168,10 @@ module xprop_reset_tb;
       unknown_reads++;
       $display("xprop_reset_tb: %0.1f ns: FAIL read of 0x%03h %s: pready %b after %0d waits, prdata %b, pslverr %b",
                $realtime, address, when, apb_pready, waits, data, error);
+    end else if (address == ADDR_CONTROL && data !== CONTROL_RESET || address == ADDR_REVISION && data !== REVISION_WORD) begin
+      wrong_reads++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL read of 0x%03h %s: prdata %h, expected %h", $realtime, address, when,
+               data, address == ADDR_CONTROL ? CONTROL_RESET : REVISION_WORD);
     end else begin
       $display("xprop_reset_tb: %0.1f ns: read of 0x%03h %s: prdata %h, pslverr %b, %0d waits", $realtime, address,
                when, data, error, waits);
@@ -173,8 +189,8 @@ module xprop_reset_tb;
     apb_read(ADDR_REVISION, when);
   endtask
 
-  // Look at the active clip_all bit, which reaches no port while no frame flows
-  task automatic look_active(string when);
+  // Look at the active clip_all and clip_pause bits, which reach no port while no frame flows
+  task automatic look_clip_all(string when);
     logic value;
     value = `ACTIVE_CLIP_ALL;
     active_looks++;
@@ -186,6 +202,25 @@ module xprop_reset_tb;
     end
   endtask
 
+  task automatic look_clip_pause(string when);
+`ifdef ACTIVE_CLIP_PAUSE
+    logic value;
+    value = `ACTIVE_CLIP_PAUSE;
+    pause_looks++;
+    if (value !== 1'b0) begin
+      wrong_pause++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL active clip_pause %s is %b", $realtime, when, value);
+    end else begin
+      $display("xprop_reset_tb: %0.1f ns: active clip_pause %s is %b", $realtime, when, value);
+    end
+`endif
+  endtask
+
+  task automatic look_active(string when);
+    look_clip_all(when);
+    look_clip_pause(when);
+  endtask
+
   // Assert both resets, release them apart, read at once, wait, then watch the outputs
   initial begin
     repeat (3) @(posedge apb_pclk);
@@ -193,7 +228,15 @@ module xprop_reset_tb;
     pix_rst_n = 1'b0;
     apb_presetn = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: both resets asserted", $realtime);
-    #1.0 look_active("in both resets");
+    #1.0 look_clip_all("in both resets");
+
+    // Look at clip_pause only after a pixel clock in the reset, because it has no reset pin and
+    // loads zero at that clock
+`ifdef ACTIVE_CLIP_PAUSE
+    $display("xprop_reset_tb: %0.1f ns: not checked: active clip_pause in both resets, before a pixel clock, is %b",
+             $realtime, `ACTIVE_CLIP_PAUSE);
+`endif
+    @(posedge pix_clk) #1.0 look_active("at the first pixel clock in both resets");
     repeat (RESET_CLOCKS) @(posedge apb_pclk);
     #4.7 pix_rst_n = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
@@ -247,13 +290,24 @@ module xprop_reset_tb;
     foreach (unknown_count[name]) begin
       $display("xprop_reset_tb: %s unknown in %0d samples from %0.1f ns", name, unknown_count[name], first_unknown[name]);
     end
-    if (unknown_samples != 0 || unknown_reads != 0 || unknown_active != 0) begin
-      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits, active clip_all unknown in %0d of %0d looks",
-             unknown_samples, samples, unknown_reads, reads, unknown_active, active_looks);
+`ifndef ACTIVE_CLIP_PAUSE
+    $display("xprop_reset_tb: no active clip_pause bit in this design");
+`endif
+`ifdef NO_EXPECTED_REVISION
+    $error("xprop_reset_tb: FAIL, no EXPECTED_REVISION given, so REVISION reads were not checked");
+`else
+    if (unknown_samples != 0 || unknown_reads != 0 || wrong_reads != 0 || unknown_active != 0 || wrong_pause != 0) begin
+      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits, %0d with a wrong CONTROL or REVISION value, active clip_all unknown in %0d of %0d looks, active clip_pause not zero in %0d of %0d looks",
+             unknown_samples, samples, unknown_reads, reads, wrong_reads, unknown_active, active_looks, wrong_pause,
+             pause_looks);
+    end else if (pause_looks != 0) begin
+      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL %h and REVISION %h as expected, active clip_all known in %0d looks, active clip_pause zero in %0d looks",
+               samples, reads, CONTROL_RESET, REVISION_WORD, active_looks, pause_looks);
     end else begin
-      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, active clip_all known in %0d looks", samples,
-               reads, active_looks);
+      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL %h and REVISION %h as expected, active clip_all known in %0d looks",
+               samples, reads, CONTROL_RESET, REVISION_WORD, active_looks);
     end
+`endif
     $finish;
   end
 
