@@ -182,9 +182,44 @@ metal-xprop: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/1_rewire.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --design $(METAL_DESIGN) --netlist $(METAL_NETLIST) \
 	  --work build/checks/xprop_reset_metal
 
+# Seen failing: copies of the netlist whose active clip_pause flop takes its own output or the hold bit
+# in place of the mux that loads zero while take is low, so the flop keeps its unknown power-up value.
+# The target passes only when the check fails on every copy.
+PAUSE_FLOP = $(shell awk -F'\t' '$$4 == "u_register_file.clip_pause" && $$2 == "Q" {print $$1}' eco/metal/spare_map.tsv)
+PAUSE_BAD_NETS = $(shell awk -F'\t' '$$2 == "Q" && ($$4 == "u_register_file.clip_pause" || $$4 == "u_register_file.hold_clip_pause") {print $$3}' eco/metal/spare_map.tsv)
+
+.PHONY: metal-xprop-bad
+metal-xprop-bad: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/1_rewire.done
+	@mkdir -p build/checks/xprop_reset_metal_bad
+	@test -n "$(PAUSE_FLOP)" -a -n "$(PAUSE_BAD_NETS)" || { echo "metal-xprop-bad: FAIL, the spare map names no clip_pause flop"; exit 1; }
+	@for net in $(PAUSE_BAD_NETS); do \
+	  copy=build/checks/xprop_reset_metal_bad/$$net.v; \
+	  sed '/ $(PAUSE_FLOP) (/s/\.D([^)]*)/.D('$$net')/' $(METAL_NETLIST) > $$copy; \
+	  if cmp -s $(METAL_NETLIST) $$copy; then echo "metal-xprop-bad: FAIL, no D pin of $(PAUSE_FLOP) to change"; exit 1; fi; \
+	  echo "metal-xprop-bad: $(PAUSE_FLOP) D on $$net in place of the mux that loads zero"; \
+	  if SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --design $(METAL_DESIGN) --netlist $$copy \
+	       --work build/checks/xprop_reset_metal_bad/$$net > build/checks/xprop_reset_metal_bad/$$net.log 2>&1; then \
+	    echo "metal-xprop-bad: FAIL, the check passed on that copy"; exit 1; fi; \
+	  grep "^xprop_reset: netlist: FAIL,\|^xprop_reset: FAIL" build/checks/xprop_reset_metal_bad/$$net.log; \
+	  grep -q "^xprop_reset: netlist: FAIL, .*active clip_pause not zero in [1-9]" build/checks/xprop_reset_metal_bad/$$net.log || \
+	    { echo "metal-xprop-bad: FAIL, the check failed on that copy for another reason than the active clip_pause bit"; exit 1; }; \
+	done; echo "metal-xprop-bad: pass, the check failed on every copy because the active clip_pause bit stayed unknown"
+
 metal-equivalence: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/1_rewire.done
 	EQCHECK_RESET=4 DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" NETLIST=$(METAL_NETLIST) STAGES=$(METAL)/synth/stages \
 	  WORK=$(ROOT)/build/checks/equivalence_metal NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
+
+# Four-state resets and the floorplan on the ECO's routed layout. The spare report stays the release's,
+# since the fix moves no cell.
+.PHONY: metal-xprop-final metal-floorplan-final
+metal-xprop-final: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/3_final.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --design $(METAL_DESIGN) --netlist $(METAL_FINAL)/$(DESIGN).v \
+	  --work build/checks/xprop_reset_metal_final
+
+metal-floorplan-final: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/3_final.done
+	DEF=$(METAL_FINAL)/$(DESIGN).def FINAL_DEF=$(METAL_FINAL)/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
+	  SPARE_REPORT=$(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv REVISION_RTL=$(METAL_SRC)/rtl/register_file.sv \
+	  $(PNR_CMD) scripts/check_floorplan.tcl
 
 # Access point of every spare output left open on the ECO's routed layout
 .PHONY: metal-access-probe
