@@ -245,7 +245,8 @@ CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final clip-proofs mutant-proofs views \
                 eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe \
-                metal-check-scan-final metal-check-xprop-final metal-equivalence-final metal-clip-proofs metal-views \
+                metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad metal-equivalence-final \
+                metal-clip-proofs metal-views \
                 port-table
 
 .PHONY: cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \

@@ -229,7 +229,7 @@ metal-access-probe: $(METAL_STAMPS)/3_final.done
 	  --router "$(PNR_EXE) -no_init -no_splash -threads 2 -exit" --work $(METAL)/access_probe --jobs 4
 
 # Checks of the fixed layout, as make signoff runs them on revision 3.0's
-.PHONY: metal-signoff-run metal-clock-report metal-port-paths metal-check-scan-final metal-check-xprop-final \
+.PHONY: metal-signoff-run metal-clock-report metal-port-paths metal-check-scan-final \
         metal-equivalence-final metal-clip-proofs metal-views metal-image metal-spares-image
 METAL_CHECKS = $(ROOT)/build/checks
 
@@ -252,9 +252,6 @@ metal-port-paths: $(METAL_STAMPS)/3_final.done
 
 metal-check-scan-final: $(METAL_STAMPS)/3_final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/scan_shift.py $(METAL_FINAL)/$(DESIGN).v --work $(METAL_CHECKS)/scan_shift_metal
-
-metal-check-xprop-final: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/3_final.done
-	$(MAKE) --no-print-directory metal-xprop METAL_NETLIST=$(METAL_FINAL)/$(DESIGN).v
 
 # The fixed netlist against the patched RTL, from both resets as for revision 3.0's routed netlist
 metal-equivalence-final: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/3_final.done
