@@ -62,29 +62,45 @@ if {[regexp {^spare_g\d+$} $session]} {
 
 } elseif {[regexp {^revision_minor_(\d+)$} $session -> index]} {
 
-  # Move the revision tie cell's load from LO to HI, as the metal fix of that bit does, with LO's wires off
+  # Find the revision tie cell
   set pattern [format {^u_register_file\.g_revision_minor\\?\[%d\\?\]\.u_tie$} $index]
   set tie {}
   foreach inst [$block getInsts] {
     if {[regexp $pattern [$inst getName]]} { set tie $inst }
   }
   if {$tie eq ""} { error "spare_access_probe: no revision tie cell $index" }
+
+  # Move the load to the free output with the used output's wires off. A released bit drives its load
+  # from LO and a fix moves it to HI; a bit that a fix already moved is probed the other way, since
+  # moving it back is the next fix of that bit.
   set hi [$tie findITerm HI]
   set lo [$tie findITerm LO]
-  if {[$hi getNet] ne "NULL"} { error "spare_access_probe: [$tie getName]/HI is in use on [[$hi getNet] getName]" }
-  if {[$lo getNet] eq "NULL"} { error "spare_access_probe: [$tie getName]/LO drives nothing" }
-  set tied [$lo getNet]
-  $hi connect $probe
-  lappend pins [$tie getName]/HI
+  if {[$hi getNet] ne "NULL" && [$lo getNet] ne "NULL"} {
+    error "spare_access_probe: [$tie getName] drives [[$hi getNet] getName] from HI and [[$lo getNet] getName] from LO"
+  } elseif {[$lo getNet] ne "NULL"} {
+    lassign [list $lo $hi LO HI] used free used_name free_name
+  } elseif {[$hi getNet] ne "NULL"} {
+    lassign [list $hi $lo HI LO] used free used_name free_name
+  } else {
+    error "spare_access_probe: [$tie getName] drives nothing from HI or LO"
+  }
+  set tied [$used getNet]
+  $free connect $probe
+  lappend pins [$tie getName]/$free_name
   foreach iterm [$tied getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {$iterm eq $used} continue
+    if {![$iterm isInputSignal]} {
+      error "spare_access_probe: [$tied getName] on [$tie getName]/$used_name has another driver,\
+        [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
     $iterm disconnect
     $iterm connect $probe
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
+  if {[llength [$tied getBTerms]]} { error "spare_access_probe: [$tied getName] on [$tie getName]/$used_name reaches a port" }
   cut_wires $tied
-  if {[llength $pins] < 2} { error "spare_access_probe: [$tie getName]/LO has no load" }
-  puts "spare_access_probe: $session HI and the LO loads on probe_$session"
+  if {[llength $pins] < 2} { error "spare_access_probe: [$tie getName]/$used_name has no load" }
+  puts "spare_access_probe: $session $free_name and the $used_name loads on probe_$session"
 
 } else {
   error "spare_access_probe: $session is no spare group and no revision tie cell"
