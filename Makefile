@@ -178,6 +178,33 @@ access-probe: $(STAMPS)/final.done
 	  --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--sram-lef $(lef)) \
 	  --router "$(PNR_EXE) -no_init -no_splash -threads 2 -exit" --work $(BUILD)/access_probe --jobs 4
 
+# Spoilt copies that the access probe must fail on: a met1 and met2 wire across one tied input's landing,
+# and revision tie cell 0 driving from both outputs, then from neither
+# No real layout has yet left a tied input without access, so the wire shows that the input sessions can fail
+BLOCKED_GROUP = spare_g05
+BLOCKED_INPUT = $(BLOCKED_GROUP)_inv_1/A
+PROBE_KIT = --tech-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --cell-lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+            $(foreach lef,$(SRAM_LEFS),--sram-lef $(lef)) --router "$(PNR_EXE) -no_init -no_splash -threads 2 -exit"
+define access_probe_bad
+	python3 scripts/spare_landing_wire.py $(1) $(2)/wire.def --pin $(BLOCKED_INPUT) $(PROBE_KIT)
+	python3 scripts/spare_access_probe.py $(2)/wire.def --only $(BLOCKED_GROUP) --expect-missing $(BLOCKED_INPUT) \
+	  $(PROBE_KIT) --work $(2)/wire --jobs 2
+	python3 scripts/revision_tie_copy.py $(1) $(2)/tie_both.def --bit 0 --outputs both
+	python3 scripts/spare_access_probe.py $(2)/tie_both.def --only revision_minor_0 \
+	  --expect-error "revision_minor_0:drives \S+ from HI and \S+ from LO" $(PROBE_KIT) --work $(2)/tie_both --jobs 1
+	python3 scripts/revision_tie_copy.py $(1) $(2)/tie_neither.def --bit 0 --outputs neither
+	python3 scripts/spare_access_probe.py $(2)/tie_neither.def --only revision_minor_0 \
+	  --expect-error "revision_minor_0:drives nothing from HI or LO" $(PROBE_KIT) --work $(2)/tie_neither --jobs 1
+endef
+
+.PHONY: access-probe-bad metal-access-probe-bad
+access-probe-bad: $(STAMPS)/final.done
+	$(call access_probe_bad,$(FINAL)/$(DESIGN).def,$(BUILD)/access_probe_bad)
+
+# The fixed layout is taken where make eco-metal leaves it, whose stamps are set further down
+metal-access-probe-bad:
+	$(call access_probe_bad,$(METAL_FINAL)/$(DESIGN).def,$(METAL)/access_probe_bad)
+
 # Picture of the spare groups on the routed layout
 spares-image: $(STAMPS)/final.done
 	$(PYTHON_EXE) flow/spares_image.py $(FINAL)/$(DESIGN).def $(FINAL)/spares.png \
