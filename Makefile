@@ -197,13 +197,25 @@ define access_probe_bad
 	  --expect-error "revision_minor_0:drives nothing from HI or LO" $(PROBE_KIT) --work $(2)/tie_neither --jobs 1
 endef
 
-.PHONY: access-probe-bad metal-access-probe-bad
+.PHONY: access-probe-bad metal-access-probe-bad pin-cut-vias
 access-probe-bad: $(STAMPS)/final.done
 	$(call access_probe_bad,$(FINAL)/$(DESIGN).def,$(BUILD)/access_probe_bad)
 
 # The fixed layout is taken where make eco-metal leaves it, whose stamps are set further down
 metal-access-probe-bad:
 	$(call access_probe_bad,$(METAL_FINAL)/$(DESIGN).def,$(METAL)/access_probe_bad)
+
+# Router contacts on or beside a cell contact that the cell LEF leaves out, which sign-off reads as one
+# long mcon (ct.1_b) or as mcon spacing
+pin-cut-vias: $(STAMPS)/final.done
+	@mkdir -p $(BUILD)/pin_cut_vias
+	klayout -b -r scripts/cell_contacts.py -rd gds=$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+	  -rd out=$(BUILD)/pin_cut_vias/cell_contacts.tsv
+	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	  SRAM_LEFS="$(SRAM_LEFS)" DEF_IN=$(FINAL)/$(DESIGN).def CELL_CONTACTS=$(BUILD)/pin_cut_vias/cell_contacts.tsv \
+	  $(PNR_EXE) -no_init -no_splash -threads 1 -exit scripts/pin_cut_vias.tcl > $(BUILD)/pin_cut_vias/pin_cut_vias.log 2>&1; \
+	  status=$$?; grep "^pin_cut_vias: [0-9]\|^Error" $(BUILD)/pin_cut_vias/pin_cut_vias.log || tail -5 $(BUILD)/pin_cut_vias/pin_cut_vias.log; \
+	  exit $$status
 
 # Picture of the spare groups on the routed layout
 spares-image: $(STAMPS)/final.done
