@@ -197,7 +197,7 @@ define access_probe_bad
 	  --expect-error "revision_minor_0:drives nothing from HI or LO" $(PROBE_KIT) --work $(2)/tie_neither --jobs 1
 endef
 
-.PHONY: access-probe-bad metal-access-probe-bad pin-cut-vias
+.PHONY: access-probe-bad metal-access-probe-bad pin-cut-vias metal-pin-cut-vias
 access-probe-bad: $(STAMPS)/final.done
 	$(call access_probe_bad,$(FINAL)/$(DESIGN).def,$(BUILD)/access_probe_bad)
 
@@ -207,15 +207,22 @@ metal-access-probe-bad:
 
 # Router contacts on or beside a cell contact that the cell LEF leaves out, which sign-off reads as one
 # long mcon (ct.1_b) or as mcon spacing
-pin-cut-vias: $(STAMPS)/final.done
-	@mkdir -p $(BUILD)/pin_cut_vias
+define pin_cut_vias
+	@mkdir -p $(2)
 	klayout -b -r scripts/cell_contacts.py -rd gds=$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
-	  -rd out=$(BUILD)/pin_cut_vias/cell_contacts.tsv
+	  -rd out=$(2)/cell_contacts.tsv
 	TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-	  SRAM_LEFS="$(SRAM_LEFS)" DEF_IN=$(FINAL)/$(DESIGN).def CELL_CONTACTS=$(BUILD)/pin_cut_vias/cell_contacts.tsv \
-	  $(PNR_EXE) -no_init -no_splash -threads 1 -exit scripts/pin_cut_vias.tcl > $(BUILD)/pin_cut_vias/pin_cut_vias.log 2>&1; \
-	  status=$$?; grep "^pin_cut_vias: [0-9]\|^Error" $(BUILD)/pin_cut_vias/pin_cut_vias.log || tail -5 $(BUILD)/pin_cut_vias/pin_cut_vias.log; \
+	  SRAM_LEFS="$(SRAM_LEFS)" DEF_IN=$(1) CELL_CONTACTS=$(2)/cell_contacts.tsv \
+	  $(PNR_EXE) -no_init -no_splash -threads 1 -exit scripts/pin_cut_vias.tcl > $(2)/pin_cut_vias.log 2>&1; \
+	  status=$$?; grep "^pin_cut_vias: [0-9]\|^Error" $(2)/pin_cut_vias.log || tail -5 $(2)/pin_cut_vias.log; \
 	  exit $$status
+endef
+
+pin-cut-vias: $(STAMPS)/final.done
+	$(call pin_cut_vias,$(FINAL)/$(DESIGN).def,$(BUILD)/pin_cut_vias)
+
+metal-pin-cut-vias:
+	$(call pin_cut_vias,$(METAL_FINAL)/$(DESIGN).def,$(METAL)/pin_cut_vias)
 
 # Picture of the spare groups on the routed layout
 spares-image: $(STAMPS)/final.done
@@ -281,9 +288,10 @@ FORCE:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
-SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
+SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final clip-proofs mutant-proofs views \
-                eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe \
+                eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe metal-access-probe-bad \
+                metal-pin-cut-vias \
                 metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad metal-equivalence-final \
                 metal-clip-proofs metal-views \
                 port-table
