@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a netlist with the RTL
 set -euo pipefail
 
 # eqcheck refuses paths through links and inputs in its working folder
@@ -36,6 +36,57 @@ open(sys.argv[2], "w").write(text)
 PYTHON
 cp -r "$STAGES" "$work/in/stages"
 
+# Merge the clock trunk's copies of each clock gate into their original, when EQCHECK_GATE_COPIES gives
+# the suffix of their names. With registers free the checker pairs no copy of a clock gate and finds no
+# relation for the registers behind them, so the copies are proven against the merged netlist register by
+# register, where it takes copies, and the merged netlist against the RTL.
+copies=0
+if [ -n "${EQCHECK_GATE_COPIES:-}" ]; then
+  echo "eqcheck: merging the copies of clock gates (names ending in ${EQCHECK_GATE_COPIES}N)"
+  mv "$work/in/net.v" "$work/in/routed.v"
+  copies=$(python3 - "$work/in/routed.v" "$work/in/net.v" "$EQCHECK_GATE_COPIES" "$work/copies.tsv" <<'PYTHON'
+import re, sys
+text = open(sys.argv[1]).read()
+suffix = re.escape(sys.argv[3])
+gate = re.compile(r" (sky130_fd_sc_hd__s?dlclkp_\d+) (\\?\S+?)\s+\((.*?)\);\n", re.S)
+cells = {}
+for match in gate.finditer(text):
+    pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+    cells[match.group(2)] = (match.group(0), pins)
+merged = []
+for name, (source, pins) in cells.items():
+    found = re.match(r"(.*)" + suffix + r"\d+$", name)
+    if not found:
+        continue
+    original = found.group(1)
+    if original not in cells:
+        sys.exit(f"eqcheck: copy {name} has no original {original}")
+    copy_clock = pins.get("GCLK")
+    gated_clock = cells[original][1].get("GCLK")
+    if not copy_clock or not gated_clock:
+        sys.exit(f"eqcheck: {name} or {original} drives no gated clock")
+    text = text.replace(source, "", 1)
+    text, count = re.subn(r"(?<![\w\\$])" + re.escape(copy_clock) + r"(?![\w\[$])", gated_clock, text)
+    if count < 2:
+        sys.exit(f"eqcheck: the gated clock {copy_clock} of {name} drives nothing")
+    merged.append(f"{name}\t{original}\t{copy_clock}\t{gated_clock}")
+lines, declared = [], set()
+for line in text.split("\n"):
+    wire = re.match(r"\s*wire\s+(\S+)\s*;", line)
+    if wire:
+        if wire.group(1) in declared:
+            continue
+        declared.add(wire.group(1))
+    lines.append(line)
+open(sys.argv[2], "w").write("\n".join(lines))
+open(sys.argv[4], "w").write("".join(line + "\n" for line in merged))
+print(len(merged))
+PYTHON
+) || exit 1
+  echo "eqcheck: $copies copies merged into their originals (copies.tsv)"
+  test "$copies" -gt 0 || { echo "eqcheck: EQCHECK_GATE_COPIES is set, but the netlist holds no copy"; exit 1; }
+fi
+
 # A routed netlist starts from both resets held for EQCHECK_RESET clocks of each clock
 reset_lines=""
 if [ -n "${EQCHECK_RESET:-}" ]; then
@@ -70,7 +121,7 @@ if [ -n "$reset_lines" ]; then
   echo "$reset_lines" >> "$work/job.yaml"
 fi
 
-echo "eqcheck: proving"
+echo "eqcheck: proving the netlist against the RTL"
 cd "$work"
 set +e
 start=$(date +%s)
@@ -79,4 +130,59 @@ status=$?
 set -e
 tail -5 run.log
 echo "eqcheck: exit $status after $(( $(date +%s) - start )) s"
-exit $status
+test "$copies" -gt 0 || exit $status
+test $status -eq 0 || exit $status
+
+# Copies against the merged netlist, register by register, each copy taken to power up as its original
+cat > copies.yaml <<JOB
+input_paths: ['in/net.v', 'in/routed.v']
+verilog_design1_top: '$DESIGN'
+verilog_design2_top: '$DESIGN'
+liberty_files: [${lib_list%, }]
+mode: strict
+clock: ['pix_clk', 'apb_pclk']
+control_rule: off
+constants: {scan_en: 0}
+cloned_gates: allow
+threads: $NUM_CORES
+budget_wall_s: 1200
+report_json: 'copies.json'
+log_file: 'copies.log'
+JOB
+echo "eqcheck: proving the routed netlist against the merged one, register by register"
+set +e
+start=$(date +%s)
+eqcheck --config copies.yaml > copies_run.log 2>&1
+status=$?
+set -e
+tail -2 copies_run.log
+echo "eqcheck: exit $status after $(( $(date +%s) - start )) s"
+test $status -eq 0 || exit $status
+
+# The copies power up apart from their original, so the reset must set each as it sets the original
+if [ -n "$reset_lines" ]; then
+  (sed 's#in/net.v#in/routed.v#' job.yaml) > resets.yaml
+  eqcheck resets --config resets.yaml --design 2 > resets.txt 2>&1 || { tail -5 resets.txt; exit 5; }
+  python3 - resets.txt copies.tsv <<'PYTHON' || exit 1
+import sys
+states = {}
+for line in open(sys.argv[1]):
+    words = line.split()
+    if len(words) >= 2 and words[0] in ("set", "unset", "shown"):
+        states[words[-1]] = " ".join(words[:-1])
+wrong = 0
+for line in open(sys.argv[2]):
+    copy, original = line.split("\t")[:2]
+    copy, original = copy.lstrip("\\"), original.lstrip("\\")
+    if copy not in states or original not in states:
+        sys.exit(f"eqcheck: the reset listing names no {copy} or {original}")
+    if not states[copy].startswith("set ") or states[copy] != states[original]:
+        print(f"eqcheck: {copy} is '{states[copy]}' after the reset, its original '{states[original]}'")
+        wrong += 1
+count = sum(1 for _ in open(sys.argv[2]))
+if wrong:
+    sys.exit(f"eqcheck: {wrong} of {count} copies are not set by the reset as their original")
+print(f"eqcheck: the reset sets each of the {count} copies as it sets the original")
+PYTHON
+fi
+echo "eqcheck: EQUIVALENT, the netlist against the RTL and the routed netlist against it"
