@@ -331,10 +331,12 @@ check-floorplan-final: $(STAMPS)/final.done
 	DEF=$(FINAL)/$(DESIGN).def FINAL_DEF=$(FINAL)/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
 	  SPARE_REPORT=$(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv $(PNR_CMD) scripts/check_floorplan.tcl
 
-# The routed netlist holds copies of each clock gate, whose latches can power up apart from the
-# original's, so the proof starts from both resets held for four clocks
+# The routed netlist holds the clock trunk's copies of each clock gate (flow/clock_trunk.tcl names them
+# GATE_tap_N), whose latches can power up apart from the original's. The proof starts from both resets
+# held for four clocks, and proves the copies against a netlist with them merged into their originals.
+GATE_COPY_SUFFIX = _tap_
 equivalence-final: $(STAMPS)/final.done
-	EQCHECK_RESET=4 DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(FINAL)/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
+	EQCHECK_RESET=4 EQCHECK_GATE_COPIES=$(GATE_COPY_SUFFIX) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(FINAL)/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
 	  WORK=$(BUILD)/equivalence_final NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
 
 netlist-bench: $(STAMPS)/final.done

@@ -206,7 +206,8 @@ metal-xprop-bad: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/1_rewire.done
 	done; echo "metal-xprop-bad: pass, the check failed on every copy because the active clip_pause bit stayed unknown"
 
 metal-equivalence: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/1_rewire.done
-	EQCHECK_RESET=4 DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" NETLIST=$(METAL_NETLIST) STAGES=$(METAL)/synth/stages \
+	EQCHECK_RESET=4 $(if $(filter %/final/$(DESIGN).v,$(METAL_NETLIST)),EQCHECK_GATE_COPIES=$(GATE_COPY_SUFFIX)) \
+	  DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" NETLIST=$(METAL_NETLIST) STAGES=$(METAL)/synth/stages \
 	  WORK=$(ROOT)/build/checks/equivalence_metal NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
 
 # Four-state resets and the floorplan on the ECO's routed layout. The spare report stays the release's,
