@@ -277,3 +277,19 @@ metal-views: $(METAL_STAMPS)/4_gds.done
 metal-image: $(METAL_STAMPS)/3_final.done
 	QT_QPA_PLATFORM=offscreen DEF=$(METAL_FINAL)/$(DESIGN).def PNG=$(METAL_FINAL)/$(DESIGN).png \
 	  openroad -no_init -no_splash -exit flow/image.tcl
+
+# Equivalence must find a wrong connection: a copy of the fixed netlist whose CONTROL[5] read-back takes
+# the hold bit in place of the staged bit
+METAL_BAD_NETLIST = $(METAL)/equivalence_bad/$(DESIGN).v
+.PHONY: metal-equivalence-bad
+metal-equivalence-bad: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/3_final.done
+	@mkdir -p $(dir $(METAL_BAD_NETLIST))
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r'(spare_g11_mux2_1 +\(\.A0\()metal_staged_clip_pause\)', r'\1metal_hold_clip_pause)', text); \
+	  sys.exit('metal-equivalence-bad: no A0 pin of spare_g11_mux2_1 on metal_staged_clip_pause') if count != 1 else None; \
+	  open(sys.argv[2], 'w').write(text)" $(METAL_FINAL)/$(DESIGN).v $(METAL_BAD_NETLIST)
+	@EQCHECK_RESET=4 EQCHECK_GATE_COPIES=$(GATE_COPY_SUFFIX) DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" \
+	  NETLIST=$(METAL_BAD_NETLIST) STAGES=$(METAL)/synth/stages WORK=$(ROOT)/build/checks/equivalence_metal_bad \
+	  NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD); status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "metal-equivalence-bad: pass, the wrong connection is found (exit 1)"; \
+	  else echo "metal-equivalence-bad: FAIL, exit $$status on the netlist with a wrong connection, 1 expected"; exit 1; fi
