@@ -114,7 +114,8 @@ APB reset. Addresses are byte addresses of 32-bit words.
 address   name          access reset   fields
 ========= ============= ====== ======= =========================================================
 0x000     CONTROL       rw             [1:0] ``bayer_order`` (0), [2] ``mask_enable`` (1),
-                                       [3] ``clear_status`` (0), [4] ``clip_all`` (0)
+                                       [3] ``clear_status`` (0), [4] ``clip_all`` (0),
+                                       [5] ``clip_pause`` (0)
 0x004     FINE_BAND     rw             [7:0] ``core0`` (2), [15:8] ``gain0`` (24)
 0x008     COARSE_BAND   rw             [7:0] ``core1`` (2), [15:8] ``gain1`` (20)
 0x00C     MOIRE         rw             [11:0] ``moire_threshold`` (256, signed), [14:12] ``moire_shift`` (4)
@@ -123,23 +124,25 @@ address   name          access reset   fields
                                        [17] ``frame_error``, [18] ``height_error``
 0x018     CLIP_COUNT    ro             [19:0] ``clip_count``, [27:24] ``clip_frame``,
                                        [28] ``clip_partial``
-0x01C     REVISION      ro     0x0300  [7:0] ``minor`` (0), [15:8] ``major`` (3)
+0x01C     REVISION      ro     0x0301  [7:0] ``minor`` (1), [15:8] ``major`` (3)
 ========= ============= ====== ======= =========================================================
 
 Unused bits read as zero and ignore writes. A read or write of any other
 address, and a write to STATUS, CLIP_COUNT or REVISION, completes with
 ``apb_pslverr`` high and has no effect.
 
-The registers differ between releases as follows:
+The table above gives release 3.1. The registers differ between releases as
+follows:
 
-======= ================================ ============================================
-release CONTROL[4] ``clip_all``          CLIP_COUNT[28] ``clip_partial``, REVISION
-======= ================================ ============================================
-1.0     reads 0, ignores writes          no CLIP_COUNT or REVISION (error response)
-1.1     reads 0, ignores writes          CLIP_COUNT[28] reads 0, no REVISION
-2.0     reads 0, ignores writes          ``clip_partial``, no REVISION
-3.0     white-clip mode                  ``clip_partial``, REVISION reads 0x0300
-======= ================================ ============================================
+======= ======================= ========================= ==========================================
+release CONTROL[4] ``clip_all`` CONTROL[5] ``clip_pause`` CLIP_COUNT[28] ``clip_partial``, REVISION
+======= ======================= ========================= ==========================================
+1.0     reads 0, ignores writes reads 0, ignores writes   no CLIP_COUNT or REVISION (error response)
+1.1     reads 0, ignores writes reads 0, ignores writes   CLIP_COUNT[28] reads 0, no REVISION
+2.0     reads 0, ignores writes reads 0, ignores writes   ``clip_partial``, no REVISION
+3.0     white-clip mode         reads 0, ignores writes   ``clip_partial``, REVISION reads 0x0300
+3.1     white-clip mode         clip pause                ``clip_partial``, REVISION reads 0x0301
+======= ======================= ========================= ==========================================
 
 Release 2.1, which was to add ``clip_all`` to revision 2.0 by a metal fix, was
 not made, and the mode ships in revision 3.0.
@@ -154,7 +157,7 @@ it to the fix's number, 1 for the first. Each bit of ``minor`` is driven by a
 tie cell of its own beside the read data logic, so the fix changes the bit in
 metal by taking the read data input from the cell's high output in place of
 its low one. A database with ``major`` 3 and ``minor`` 1 therefore holds
-revision 3.0's base layers and its first metal fix.
+revision 3.0's base layers and its first metal fix, which is release 3.1.
 
 Parameter sets
 ~~~~~~~~~~~~~~
@@ -219,6 +222,33 @@ frame start is accepted, ``clip_frame`` is the value of
 ``STATUS.frame_count[3:0]`` while that frame ran. Both fields hold until the
 next frame's last pixel.
 
+Release 3.1 adds the clip pause, so that exposure control can leave out
+frames that it marks, for example while the iris moves. While the active copy
+of ``clip_pause`` (CONTROL[5]) is 1, the count takes no pixel. The field is
+part of the parameter set like ``clip_all``: it is written to the staged bank
+and read back from it at CONTROL[5], taken into the hold bank by a commit and
+into the active bank at the first accepted frame start after the commit. A
+frame is therefore paused whole or not at all. The APB reset returns the
+staged bit to 0, the pixel reset returns the active bit to 0, and the hold
+bit has no reset. A paused frame is still captured at its last pixel, as
+follows:
+
+================ ===================================================================
+field            reads after a paused frame
+================ ===================================================================
+``clip_count``   0, whatever ``clip_all`` is and however many pixels were at 4095
+``clip_frame``   the frame's number, ``STATUS.frame_count[3:0]`` while it ran
+``clip_partial`` 1 if the frame was cut short, else 0, as for any frame
+================ ===================================================================
+
+The paused frame's capture replaces the last frame's, so CLIP_COUNT then reads
+0x0N000000, or 0x1N000000 for a frame cut short, where N is ``clip_frame``. It
+reaches the APB side in the STATUS copy within the same bound as any other
+capture. A paused frame and a frame with no clipped pixel read the same, so
+you tell them apart by ``clip_frame``: the first paused frame is the one
+that takes the commit, and CONTROL shows only the staged bit, not the
+active one.
+
 ``clip_partial`` tells exposure control that the captured frame was cut
 short, so that its count covers fewer pixels than a whole frame. A frame is
 cut short when, from its accepted frame start to the start of its flush,
@@ -242,14 +272,19 @@ frame start dropped (it falls in the flush, or during a frame)  no output and no
                                                                 committed set, as ``frame_count`` does; that frame is counted whole
                                                                 and captured at its end
 pixel reset                                                     the running count and the three fields return to zero; a frame cut off
-                                                                by the reset is never captured; the active ``clip_all`` returns to 0,
-                                                                so frames after the reset count any colour at 4095 until a commit
-                                                                carries ``clip_all`` 1
+                                                                by the reset is never captured; the active ``clip_all`` and
+                                                                ``clip_pause`` return to 0, so frames after the reset count any
+                                                                colour at 4095 until a commit carries a new setting
 ``clip_all`` changed by a commit between two frames             the frame that the commit's frame start takes is counted whole under
                                                                 the new setting, and the frame before it whole under the old one,
                                                                 since a frame's last pixel leaves before the next frame start is
                                                                 accepted
-APB reset                                                       CLIP_COUNT reads zero until the first copy arrives, as STATUS does
+frame counted with the active ``clip_pause`` at 1               ``clip_count`` 0, ``clip_frame`` the frame's number,
+                                                                ``clip_partial`` the frame's flag
+``clip_pause`` changed by a commit between two frames           the frame that the commit's frame start takes is paused or counted
+                                                                whole under the new setting, and the frame before it under the old
+APB reset                                                       CLIP_COUNT reads zero until the first copy arrives, as STATUS does;
+                                                                the active ``clip_all`` and ``clip_pause`` keep their values
 =============================================================== ===================================================================
 
 CLIP_COUNT is copied with STATUS, in the same toggle handshake and in the
@@ -272,18 +307,18 @@ second commit while pending                                     refused with ``a
 write to a staged register while a commit is pending            accepted; the pending commit carries the values of its own
                                                                 commit
 commit with no frames flowing                                   stays pending; the set takes effect at the next frame start
-commit that changes ``clip_all`` close to a frame start         as for any commit close to a frame start: the frame is counted whole
-                                                                under the old or the new setting, never partly under each
+commit that changes ``clip_all`` or ``clip_pause`` close to     as for any commit close to a frame start: the frame is counted whole
+a frame start                                                   under the old or the new setting, never partly under each
 ``clip_all`` and ``clear_status`` in one commit                 the three CLIP_COUNT fields read zero right after the frame start
                                                                 that takes the set, and that frame is counted whole under the new
                                                                 ``clip_all`` and captured at its end
-CONTROL read after a write of ``clip_all``                      returns the staged bit at once, whether or not it has been committed
-                                                                or taken
+CONTROL read after a write of ``clip_all`` or ``clip_pause``    returns the staged bits at once, whether or not they have been
+                                                                committed or taken
 STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
 CLIP_COUNT read while a frame's count is captured               returns either the last frame's or the new frame's count, each with
                                                                 its own ``clip_frame`` and ``clip_partial``
-REVISION read at any time                                       0x0300 on revision 3.0 as built, from the end of the APB reset on,
-                                                                whatever the pixel domain does
+REVISION read at any time                                       0x0300 on revision 3.0 and 0x0301 on release 3.1, from the end of
+                                                                the APB reset on, whatever the pixel domain does
 two APB accesses                                                APB serializes them
 =============================================================== ===================================================================
 
@@ -307,7 +342,8 @@ Pixel reset alone
 
 APB reset alone
   Drops a pending commit request and leaves the pixel pipeline running on its
-  active bank. If the pixel domain sees a frame start within three pixel
+  active bank. The active ``clip_pause`` therefore stays as it was, while
+  CONTROL[5] reads 0, and a commit is needed to resume the count. If the pixel domain sees a frame start within three pixel
   clocks of the reset's assertion, it can still take the hold bank, which is
   the whole set of the dropped commit. After the reset ends, the staged bank
   is loaded with its reset values once the handshake reads idle, and
