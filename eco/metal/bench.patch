@@ -207,7 +207,7 @@ diff -ruN a/tb/debayer_tb_pkg.sv b/tb/debayer_tb_pkg.sv
  
 diff -ruN a/tb/debayer_tb_runs.sv b/tb/debayer_tb_runs.sv
 --- a/tb/debayer_tb_runs.sv	2026-12-23 07:55:00.567486524 +0000
-+++ b/tb/debayer_tb_runs.sv	2026-12-23 07:58:06.240214769 +0000
++++ b/tb/debayer_tb_runs.sv	2026-12-23 08:05:32.184859475 +0000
 @@ -21,7 +21,8 @@
          "registers", "frame_edges", "pixel_reset", "apb_reset": return 3.0;
          "bands_unity", "mask_random": return 4.0;
@@ -233,7 +233,7 @@ diff -ruN a/tb/debayer_tb_runs.sv b/tb/debayer_tb_runs.sv
          "unity": run_unity();
          "tall": run_tall();
          "clip": run_clip();
-@@ -1612,6 +1621,369 @@
+@@ -1612,6 +1621,372 @@
                       $sformatf("an APB reset %0d clocks after the frame start's edge undid the commit it took", offset));
        end
      endtask
@@ -370,10 +370,12 @@ diff -ruN a/tb/debayer_tb_runs.sv b/tb/debayer_tb_runs.sv
 +      reg_write(ADDR_REVISION, 32'h0000_0020, 1'b1);
 +      reg_write(12'h024, 32'h0000_0020, 1'b1);
 +      pause_control_expect(32'h0000_0000, "other_registers/control_kept", "after writes with bit 5 set elsewhere");
-+      reg_write(ADDR_CONTROL, 32'h0000_003F);
-+      pause_reg_expect(ADDR_FINE_BAND, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x3F");
-+      pause_reg_expect(ADDR_COARSE_BAND, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x3F");
-+      pause_reg_expect(ADDR_MOIRE, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x3F");
++      reg_write(ADDR_CONTROL, 32'h0000_001F);
++      pause_reg_expect(ADDR_FINE_BAND, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x1F");
++      pause_reg_expect(ADDR_COARSE_BAND, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x1F");
++      pause_reg_expect(ADDR_MOIRE, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x1F");
++
++      // Bit 5 of the other registers is now clear while the staged bit is set, and set while it is clear
 +      reg_write(ADDR_CONTROL, 32'h0000_0020);
 +      reg_write(ADDR_FINE_BAND, 32'hFFFF_FFDF);
 +      reg_write(ADDR_COARSE_BAND, 32'hFFFF_FFDF);
@@ -381,10 +383,11 @@ diff -ruN a/tb/debayer_tb_runs.sv b/tb/debayer_tb_runs.sv
 +      reg_write(ADDR_COMMIT, 32'hFFFF_FFDE);
 +      reg_write(12'h024, 32'hFFFF_FFDF, 1'b1);
 +      pause_control_expect(32'h0000_0020, "other_registers/control_kept", "after writes with bit 5 clear elsewhere");
++      reg_write(ADDR_CONTROL, 32'h0000_003F);
++      pause_reg_expect(ADDR_FINE_BAND, 32'h0000_FFDF, "other_registers/others_kept", "after a CONTROL write of 0x3F");
++      pause_reg_expect(ADDR_COARSE_BAND, 32'h0000_FFDF, "other_registers/others_kept", "after a CONTROL write of 0x3F");
++      pause_reg_expect(ADDR_MOIRE, 32'h0000_7FDF, "other_registers/others_kept", "after a CONTROL write of 0x3F");
 +      reg_write(ADDR_CONTROL, 32'h0000_0000);
-+      pause_reg_expect(ADDR_FINE_BAND, 32'h0000_FFDF, "other_registers/others_kept", "after a CONTROL write of 0");
-+      pause_reg_expect(ADDR_COARSE_BAND, 32'h0000_FFDF, "other_registers/others_kept", "after a CONTROL write of 0");
-+      pause_reg_expect(ADDR_MOIRE, 32'h0000_7FDF, "other_registers/others_kept", "after a CONTROL write of 0");
 +      pause_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/no_commit", "writes with bit 0 clear");
 +      program_set(reset_set());
 +
