@@ -241,7 +241,7 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
+CI_STEPS = model-check bench-check hand-mutants metal-bench-check metal-hand-mutants clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final clip-proofs mutant-proofs views port-table
 

@@ -58,6 +58,17 @@ $(METAL_STAMPS)/synth.done: $(METAL_STAMPS)/synth.sha
 .PHONY: metal-synth
 metal-synth: $(METAL_STAMPS)/synth.done
 
+# Sign-off's checks of the 3.1 RTL that need only the sources, with the patched bench
+.PHONY: metal-bench-check
+metal-bench-check: $(METAL_STAMPS)/src.done $(KIT_STAMPS)/kit_update.done
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff_ci_metal
+
+# Hand mutants of clip_pause and REVISION minor, each through every bench run of the copy; fails on a survivor
+.PHONY: metal-hand-mutants
+metal-hand-mutants: $(METAL_STAMPS)/src.done
+	SIM_CMD="$(SIM_CMD)" python3 eco/metal/hand_mutants.py --design-first --jobs $(HAND_MUTANT_JOBS) \
+	  --work $(METAL)/hand_mutants
+
 # Layout stages
 METAL_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 METAL_SRAM_LIBS = $(foreach sram,$(SRAMS),$(BUILD)/kit/$(sram)_TT_1p8V_25C.lib)
