@@ -1600,6 +1600,94 @@ plan 3 therefore serves a metal fix in the register file. The rewired
 netlist was not shown equal to the rehearsal's RTL: the check gave no answer
 within its budget, as it did for revision 3.0's own routed netlist.
 
+Release 3.1
+-----------
+
+Release 3.1 is revision 3.0's first metal fix. It carries the fix that the
+rehearsal routed (section Rehearsal of a metal fix): the clip pause at
+CONTROL[5], and REVISION's minor field at 1, so that REVISION reads 0x0301
+(the interface description, sections Registers and Clipped pixels). It is
+made on revision 3.0's spare cells and the bit 0 revision tie cell, and every
+base layer is revision 3.0's. The RTL in ``rtl/`` stays revision 3.0's, and
+the 3.1 RTL is that RTL with ``eco/metal/rtl.patch`` applied, which ``make
+metal-src`` writes to ``build/eco_metal/src`` together with the patched
+model, cases and testbench.
+
+Clip pause
+~~~~~~~~~~
+
+While the active ``clip_pause`` is 1, the clip counter's class register
+takes ``pixel_valid`` AND NOT ``clip_pause`` AND the class of revision 3.0,
+so no pixel of the frame counts. The running count stays at zero, and the
+capture at the frame's last pixel loads ``clip_count`` 0 with the frame's
+number and cut-short flag, as for any frame. The output pixels, STATUS and
+the copy to the APB domain are unchanged. Since the active bit changes only
+at a take, which comes after the last frame's last pixel has left, a frame
+is paused whole or not at all.
+
+The field takes three registers. None has a reset pin, because the spare
+flops of the read data groups have none, so each reaches its reset value
+through its load path:
+
+========================= ============ ============================================ ===============================================
+register                  clock        loaded with                                  reaches its reset value
+========================= ============ ============================================ ===============================================
+``staged_clip_pause``     control gate write data bit 5 at a CONTROL write, and     at the restore after an APB reset, which comes
+(register file)           (apb_pclk)   0 at the restore                             before ``apb_pready`` rises, as the other
+                                                                                    staged fields
+``hold_clip_pause``       apb_pclk     ``staged_clip_pause`` at an accepted commit  only at the first commit after power-up. Until
+(register file)                                                                     then its value is unknown, and no reset changes
+                                                                                    it, as for every hold bit. Only a take reads
+                                                                                    it, and a take follows a commit
+``clip_pause``            active gate  ``take`` AND ``hold_clip_pause``, on every   at every gated clock while ``take`` is low,
+(register file, active    (pix_clk)    clock of the gate                            so on every pixel clock while ``pix_rst_n`` is
+bank)                                                                               low and on the first after its release
+========================= ============ ============================================ ===============================================
+
+The active gate passes the pixel clock at a take and, through
+``active_reset_clock``, on every clock while ``pix_rst_n`` is low and on the
+first clock after its release. In reset ``take`` is low, because the commit
+request's synchronizer is held at zero, so the active bit loads zero. The
+other active fields clear at once when the reset asserts. ``clip_pause``
+clears on the first pixel clock edge in reset, or on the first after the
+release when the reset is too short to hold one. No pixel counts in between,
+because the class register resets with the output registers, and no frame
+start is taken before the fourth edge after the release. The APB reset
+leaves the active bit, so a paused pipeline stays paused until a commit
+carries 0.
+
+CONTROL[5] reads the staged bit. REVISION's minor bit 0 takes its tie cell's
+HI output, and the other seven bits stay on LO.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model, its cases and the testbench are patched in
+``eco/metal`` like the RTL. The model takes ``clip_pause`` and counts a
+paused frame as zero, and ``model/make_metal_cases.py`` writes a schedule of
+twelve ``white_mix`` frames under all four settings of ``clip_all`` and
+``clip_pause`` with the model's counts, after checking that the model still
+gives the case's outputs and counts. The locked cases are not written. The
+testbench's run ``clip_modes`` holds the white-clip run of revision 3.0 and
+the clip pause, so sign-off keeps twelve runs. The testbench description
+lists its checks and the hand mutants of the new logic.
+
+=========================================== ================================ ================================
+check                                       revision 3.0 (``make             release 3.1 (``make
+                                            bench-check``)                   metal-bench-check``)
+=========================================== ================================ ================================
+RTL lines covered                           874 of 874                       880 of 880
+RTL branches covered                        254 of 255                       255 of 256
+sign-off mutants, all modules (bar 26)      29 of 30                         29 of 30
+sign-off mutants, control logic (bar 14)    19 of 20                         19 of 20
+simulation of the twelve runs               24.3 s                           24.7 s
+hand mutants of the new logic               35 of 35 (``make hand-mutants``) 36 of 36 (``make
+                                                                             metal-hand-mutants``)
+=========================================== ================================ ================================
+
+Sign-off's draw on 3.1 placed no mutant in the clip pause or REVISION, so the
+hand mutants are the only mutant test of the new logic.
+
 RTL freeze
 ----------
 
