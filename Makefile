@@ -287,13 +287,13 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci-flow ci-equivalence ci-early check-floorplan check-scan check-xprop
+CI_STEPS = model-check bench-check hand-mutants metal-bench-check metal-hand-mutants clip-proofs status-reset-skew ci-flow \
+           ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final clip-proofs mutant-proofs views \
                 eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe metal-access-probe-bad \
-                metal-pin-cut-vias \
-                metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad metal-equivalence-final \
-                metal-clip-proofs metal-views \
+                metal-pin-cut-vias metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad \
+                metal-equivalence-final metal-equivalence-bad metal-clip-proofs metal-views \
                 port-table
 
 .PHONY: cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
