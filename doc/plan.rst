@@ -1688,6 +1688,70 @@ hand mutants of the new logic               35 of 35 (``make hand-mutants``) 36 
 Sign-off's draw on 3.1 placed no mutant in the clip pause or REVISION, so the
 hand mutants are the only mutant test of the new logic.
 
+Equivalence of routed netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No routed netlist of revision 3.0 was proven equal to its RTL before 3.1,
+while the placed netlist proved in seconds. The cause is the clock trunk's
+copies of the clock gates. ``flow/clock_trunk.tcl`` puts a copy of a gate at
+each tap that serves its registers and names it after the gate with
+``_tap_N`` (26 copies: 21 of the pipeline gate, and copies of the half,
+output, even-line and active gates). The placed netlist has none. With
+registers free, as the check compares a netlist that synthesis has merged
+and copied, the equivalence checker pairs no copy of a clock gate, so it
+finds no relation for the registers behind them and ends without an answer
+(1,083 s in the release run of 3.0). The checker's own hint, a setting for
+registers that the reset leaves unset, does not help: with it the check also
+ended without an answer after 1,077 s.
+
+Three runs on revision 3.0's routed netlist isolate the cause:
+
+=============================================================== ==========================
+netlist against the RTL, both resets held for four clocks       result
+=============================================================== ==========================
+routed netlist as it is                                         no answer after 1,077 s
+routed netlist with each copy merged into its original          EQUIVALENT in 7 s
+routed netlist with each copy's enable, test enable and clock    no answer after 378 s (its
+on the original's nets                                           budget of 400 s)
+=============================================================== ==========================
+
+The check now proves a routed netlist in two steps, and passes only when
+both pass:
+
+1. The netlist with every ``_tap_N`` copy merged into its original (the
+   copy removed and its gated clock joined to the original's) is proven
+   against the RTL with registers free, from both resets held for four
+   clocks, as before.
+2. The routed netlist is proven against the merged one register by
+   register. There the checker takes the copies of a clock gate, on the
+   assumption that a copy powers up as its original.
+
+The two steps compose: every register of the routed netlist has its partner
+in the merged one, and the merged one acts as the RTL after the resets. The
+assumption of step 2 is checked as well. A copy's latch can power up apart
+from the original's, but it is open while the clock is low and takes the
+same enable, so the reset rounds set it. The check lists the registers that
+the reset sets in the routed netlist and fails unless every copy is set to
+its original's value. Merging is only a guide, since step 2 fails on a
+merge that changes the logic.
+
+Note that the check finds a difference only where a short run shows it. A
+copy of the fixed netlist whose class gate took the hold bit in place of the
+active bit, a fault that needs a commit, a frame and a status copy before a
+port shows it, gave no answer in 926 s.
+
+========================================================= ==========================
+check                                                     result
+========================================================= ==========================
+revision 3.0's routed netlist (``make equivalence-final``) EQUIVALENT in 18 s, the
+                                                          26 copies set by the reset
+                                                          as their originals
+the fixed netlist against the 3.1 RTL (``make             EQUIVALENT
+metal-equivalence-final``)
+a copy of the fixed netlist whose CONTROL[5] read-back    NOT EQUIVALENT in 11 s
+takes the hold bit (``make metal-equivalence-bad``)
+========================================================= ==========================
+
 RTL freeze
 ----------
 
