@@ -1743,8 +1743,8 @@ port shows it, gave no answer in 926 s.
 ========================================================= ==========================
 check                                                     result
 ========================================================= ==========================
-revision 3.0's routed netlist (``make equivalence-final``) EQUIVALENT in 18 s, the
-                                                          26 copies set by the reset
+revision 3.0's routed netlist (``make                     EQUIVALENT in 18 s, the
+equivalence-final``)                                      26 copies set by the reset
                                                           as their originals
 the fixed netlist against the 3.1 RTL (``make             EQUIVALENT
 metal-equivalence-final``)
