@@ -1740,17 +1740,17 @@ copy of the fixed netlist whose class gate took the hold bit in place of the
 active bit, a fault that needs a commit, a frame and a status copy before a
 port shows it, gave no answer in 926 s.
 
-========================================================= ==========================
-check                                                     result
-========================================================= ==========================
-revision 3.0's routed netlist (``make                     EQUIVALENT in 18 s, the
-equivalence-final``)                                      26 copies set by the reset
-                                                          as their originals
-the fixed netlist against the 3.1 RTL (``make             EQUIVALENT
-metal-equivalence-final``)
-a copy of the fixed netlist whose CONTROL[5] read-back    NOT EQUIVALENT in 11 s
-takes the hold bit (``make metal-equivalence-bad``)
-========================================================= ==========================
+====================================== ============================================
+check                                  result
+====================================== ============================================
+``make equivalence-final``             EQUIVALENT in 18 s, and the reset sets the
+                                       26 copies as their originals
+``make metal-equivalence-final``       EQUIVALENT, the fixed netlist against the
+                                       3.1 RTL
+``make metal-equivalence-bad``         NOT EQUIVALENT in 11 s on a copy of the
+                                       fixed netlist whose CONTROL[5] read-back
+                                       takes the hold bit
+====================================== ============================================
 
 RTL freeze
 ----------
