@@ -14,6 +14,7 @@ parser.add_argument("png")
 parser.add_argument("caption")
 parser.add_argument("--groups", required=True, help="spare report of the placement stage, with each group's kind and domain")
 parser.add_argument("--lef", action="append", required=True, help="LEF with the cells' sizes, repeated")
+parser.add_argument("--used", help="spare report of a metal fix, whose used cells are marked")
 parser.add_argument("--width", type=int, default=1600)
 arguments = parser.parse_args()
 
@@ -39,6 +40,18 @@ with open(arguments.groups) as report:
     for line in report:
         fields = line.rstrip("\n").split("\t")
         kinds[fields[4].removeprefix("spare_")] = (fields[5], fields[6])
+
+# Read the cells that a metal fix used, by group and cell name
+used = set()
+if arguments.used:
+    with open(arguments.used) as report:
+        if report.readline().rstrip("\n").split("\t")[:2] != ["group", "used"]:
+            raise SystemExit(f"spares_image: {arguments.used} is no report of used spares")
+        for line in report:
+            fields = line.rstrip("\n").split("\t")
+            used.update(f"{fields[0]}_{cell}" for cell in fields[1].split(",") if cell)
+    if not used:
+        raise SystemExit(f"spares_image: {arguments.used} names no used spare")
 
 # Read the outline, the rows and the placed components
 with open(arguments.def_file, "rb") as source:
@@ -88,7 +101,10 @@ if die is None or core is None or not components:
 macros = []
 logic = []
 groups = {}
+used_boxes = []
 for name, master, box in components:
+    if name in used:
+        used_boxes.append(box)
     if name.startswith("spare_"):
         group = re.match(r"spare_(g\d+)_", name)
         if not group:
@@ -100,6 +116,8 @@ for name, master, box in components:
         logic.append(box)
 if not groups:
     raise SystemExit(f"spares_image: no spare cells in {arguments.def_file}")
+if len(used_boxes) != len(used):
+    raise SystemExit(f"spares_image: {len(used)} used spares in the report, {len(used_boxes)} of them in the DEF")
 unknown = sorted(set(groups) - set(kinds))
 if unknown:
     raise SystemExit(f"spares_image: groups {' '.join(unknown)} are missing from {arguments.groups}")
@@ -112,6 +130,7 @@ macro_layer = layout.layer(2, 0)
 spare_layer = layout.layer(3, 0)
 kind_layers = {"channel": layout.layer(4, 0), "read data": layout.layer(7, 0), "output": layout.layer(8, 0),
                "input": layout.layer(9, 0)}
+used_layer = layout.layer(10, 0)
 outline_layer = layout.layer(5, 0)
 text_layer = layout.layer(6, 0)
 generator = db.TextGenerator.default_generator()
@@ -158,6 +177,11 @@ for group, boxes in sorted(groups.items()):
     label_boxes.append(text_box)
     label(f"{group} {domain}", text_box[0], text_box[1], 20)
 
+# Ring each used spare, since a cell is a few pixels wide
+for box in used_boxes:
+    centre_x, centre_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    top.shapes(used_layer).insert(frame((centre_x - 22, centre_y - 22, centre_x + 22, centre_y + 22), 5))
+
 # Put the legend right of the die and the caption below it
 legend_x = die[2] + 160
 cells = sum(len(boxes) for boxes in groups.values())
@@ -166,6 +190,8 @@ def count(kind):
 
 
 entries = [(spare_layer, f"spare cells ({cells})")]
+if used_boxes:
+    entries.append((used_layer, f"used by the metal fix ({len(used_boxes)})"))
 entries += [(layer, f"{kind} groups ({count(kind)})") for kind, layer in kind_layers.items()]
 entries += [
     (macro_layer, f"SRAMs ({len(macros)})"),
@@ -191,7 +217,7 @@ view.show_layout(layout, False)
 view.clear_layers()
 colours = [(logic_layer, 0x3C4A5A), (macro_layer, 0x707070), (outline_layer, 0x909090),
            (kind_layers["channel"], 0xFFD23F), (kind_layers["read data"], 0x4CD964), (kind_layers["output"], 0x5AC8FA),
-           (kind_layers["input"], 0xFF9500), (spare_layer, 0xFF3B30), (text_layer, 0xFFFFFF)]
+           (kind_layers["input"], 0xFF9500), (spare_layer, 0xFF3B30), (used_layer, 0xFF2DFF), (text_layer, 0xFFFFFF)]
 for layer, colour in colours:
     properties = lay.LayerPropertiesNode()
     info = layout.get_info(layer)

@@ -304,3 +304,10 @@ metal-equivalence-bad: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/3_final.done
 	  NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD); status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "metal-equivalence-bad: pass, the wrong connection is found (exit 1)"; \
 	  else echo "metal-equivalence-bad: FAIL, exit $$status on the netlist with a wrong connection, 1 expected"; exit 1; fi
+
+# Picture of the spare groups on the fixed layout, with the spares that the fix used ringed
+metal-spares-image: $(METAL_STAMPS)/3_final.done
+	$(PYTHON_EXE) flow/spares_image.py $(METAL_FINAL)/$(DESIGN).def $(METAL_FINAL)/spares.png \
+	  "debayer_engine release 3.1 spare groups, used spares ringed, drawn by flow/spares_image.py" \
+	  --groups $(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv --used $(METAL)/reports/spares_used.tsv \
+	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
