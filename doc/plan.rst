@@ -1575,6 +1575,30 @@ on seed 2, whose chain 2 ended on a per-frame count, and one spare output's
 access on the release layout. The flow was not changed and run again for
 them (record r31), so the flow does not yet close from more than one draw.
 
+The 30 markers of seed 3 are 15 mcons of 0.295 to 0.300 by 0.17 um, each
+marked on its two long edges (ct.1_b, an mcon at most 0.17 um long). Each is
+the router's single-cut ``L1M1_PR`` via on the first li1 port of the
+``SET_B`` pin of a set flop (14 ``sdfstp_1``, one ``sdfstp_2``), on the pixel
+reset's leaf nets, for example at (1837.745, 515.270) um on
+``u_channel_delay.line_clock[7]$_DFFE_PP1P_``. The cell's layout has an mcon
+at (6.640, 1.445) to (6.810, 1.615) um inside that port, but the merged
+cell LEF gives the port as li1 alone, so the router cannot see the cell's
+contact and places its own 0.125 to 0.13 um beside it, and the two merge
+into one long mcon. The same pin's met1 port covers that spot, so the via
+was not needed. The router keeps clear of every mcon that the LEF shows: no
+routed contact lies within 0.19 um of one in any of the three draws. The
+cell LEF leaves out 18 such contacts under signal pins' li1, on ``SET_B`` of
+the set flops, ``RESET_B`` of the reset flops and ``CLK`` of
+``dlclkp_2``. The metal fix's router reads the same LEF, so a touched net
+that reaches one of these pins could draw the same fault. ``make
+pin-cut-vias`` lists the hidden contacts from the cell layouts and fails on
+a routed contact on or beside one: it finds 15 on seed 3, none on release
+3.0 and none on the fixed layout of release 3.1. The flow change, the
+hidden contacts added to those ports in the kit update's copy of the cell
+LEF and ``make pin-cut-vias`` run after detailed routing, waits for the next
+base-layer revision with the draws of seeds 2 and 3, so that release 3.0
+still rebuilds to the same DEF.
+
 Rehearsal of a metal fix
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
