@@ -1,11 +1,12 @@
 # instance	pin	net	function
 # Staged bit: write data bit 5 at a CONTROL write, zero at the restore, which is the data net of the
-# staged bit 5 of FINE_BAND, COARSE_BAND and MOIRE. The clock is the leaf of the CONTROL gate that
-# serves staged_clip_all, named outright because clock_of: takes leaves of drive 6 or more and the
-# only such leaf of that gate stands 300 um away.
-spare_g17_sdfxtp_1	D	_01062_	u_register_file.staged_clip_pause
-spare_g17_sdfxtp_1	CLK	clknet_leaf_3__00580_	u_register_file.staged_clip_pause
-spare_g17_sdfxtp_1	Q	metal_staged_clip_pause	u_register_file.staged_clip_pause
+# staged bit 5 of FINE_BAND, COARSE_BAND and MOIRE. The clock is the CONTROL gate's leaf of
+# staged_bayer_order[1], a clkinvlp_4 25 um from spare_g18, named outright because clock_of: takes
+# leaves of drive 6 or more. On the inv_1 leaf of staged_clip_all beside spare_g17 the flop's clock
+# pin took 166 ps of slew at tt, over sign-off's 150 ps.
+spare_g18_sdfxtp_1	D	_01062_	u_register_file.staged_clip_pause
+spare_g18_sdfxtp_1	CLK	clknet_leaf_1__00580_	u_register_file.staged_clip_pause
+spare_g18_sdfxtp_1	Q	metal_staged_clip_pause	u_register_file.staged_clip_pause
 # Hold bit: the staged bit at an accepted commit, itself otherwise
 spare_g17_mux2_1	S	net2873	load at a commit
 spare_g17_mux2_1	A0	metal_hold_clip_pause	load at a commit
