@@ -290,13 +290,13 @@ SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check hand-mutants metal-bench-check metal-hand-mutants clip-proofs status-reset-skew ci-flow \
            ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
-                check-xprop-final equivalence-final clip-proofs mutant-proofs views \
+                check-xprop-final equivalence-final equivalence-bad-copy clip-proofs mutant-proofs views \
                 eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe metal-access-probe-bad \
                 metal-pin-cut-vias metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad \
                 metal-equivalence-final metal-equivalence-bad metal-clip-proofs metal-views \
                 port-table
 
-.PHONY: cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
+.PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
         equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
 
 # Test cases from the reference model
@@ -338,6 +338,27 @@ GATE_COPY_SUFFIX = _tap_
 equivalence-final: $(STAMPS)/final.done
 	EQCHECK_RESET=4 EQCHECK_GATE_COPIES=$(GATE_COPY_SUFFIX) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" NETLIST=$(FINAL)/$(DESIGN).v STAGES=$(BUILD)/synth/stages \
 	  WORK=$(BUILD)/equivalence_final NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD)
+
+# Equivalence must not pass a wrong gate copy: a copy of the routed netlist whose active gate copy
+# takes the CONTROL gate's enable, which the merge of the copies into their originals hides. The
+# register-by-register step then ends without an answer and names the copy as the suspect.
+BAD_COPY_NETLIST = $(BUILD)/equivalence_bad_copy/$(DESIGN).v
+equivalence-bad-copy: $(STAMPS)/final.done
+	@mkdir -p $(dir $(BAD_COPY_NETLIST))
+	python3 -c "import re, sys; text = open(sys.argv[1]).read(); \
+	  enable = re.search(r'u_control_gate\.u_cell +\(\.GATE\(([^)]+)\)', text); \
+	  sys.exit('equivalence-bad-copy: no CONTROL gate enable') if not enable else None; \
+	  text, count = re.subn(r'(u_active_gate\.u_cell_tap_1 +\(\.GATE\()[^)]+\)', lambda m: m.group(1) + enable.group(1) + ')', text); \
+	  sys.exit('equivalence-bad-copy: no GATE pin of u_active_gate.u_cell_tap_1') if count != 1 else None; \
+	  open(sys.argv[2], 'w').write(text)" $(FINAL)/$(DESIGN).v $(BAD_COPY_NETLIST)
+	@EQCHECK_RESET=4 EQCHECK_GATE_COPIES=$(GATE_COPY_SUFFIX) DESIGN=$(DESIGN) RTL_FILES="$(RTL_FILES)" \
+	  NETLIST=$(BAD_COPY_NETLIST) STAGES=$(BUILD)/synth/stages WORK=$(BUILD)/equivalence_bad_copy/work \
+	  NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD); status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "equivalence-bad-copy: pass, the wrong gate copy is found (exit 1)"; \
+	  elif [ $$status -eq 2 ] && grep -q "suspect: u_register_file.u_active_gate.u_cell_tap_1 " \
+	      $(BUILD)/equivalence_bad_copy/work/copies_run.log; then \
+	    echo "equivalence-bad-copy: pass, no answer (exit 2) with the wrong gate copy named as the suspect"; \
+	  else echo "equivalence-bad-copy: FAIL, exit $$status on the netlist with a wrong gate copy"; exit 1; fi
 
 netlist-bench: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
