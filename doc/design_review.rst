@@ -21,8 +21,11 @@ same way after the ECO's first trial routes, not before them, which added
 cases W1 to W12. Before the first placement of revision 3.0, its
 specification changes, RTL diff, the register file's floorplan, spare plan 3,
 and the antenna and hold plans were read the same way against the
-specification, which added cases R3-1 to R3-6. Each
-row gives the
+specification, which added cases R3-1 to R3-6. Before the first route of
+release 3.1, its specification changes, RTL patch, spare map, four-state
+plan and the cause of the undecided routed equivalence were read the same
+way against the specification, which added cases R31-1 and R31-2, and the
+first sign-off run of the fixed layout added case R31-3. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -532,3 +535,36 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - Corrected in the specification.
      - ``make port-paths``
+   * - R31-1
+     - The four-state check never writes or commits, so the active
+       ``clip_pause`` is already 0 before each reset alone, and the rule
+       that the APB reset keeps a set bit is never looked at. Its look in a
+       pixel reset alone comes 1 ns after ``pix_rst_n`` falls, before the
+       clock edge that clears a set bit, so a correct design holding 1
+       would fail it.
+     - minor
+     - The check sets ``clip_pause`` by a write, a commit and a frame start
+       before each reset alone, looks at the bit after the first pixel
+       clock edge in the pixel reset, and requires it to stay 1 through the
+       APB reset.
+     - R31-1-TEST
+   * - R31-2
+     - The merge of the clock trunk's gate copies in the routed equivalence
+       never compares a copy's enable with its original's, so a wrong copy
+       is hidden from the first step.
+     - minor
+     - None in the merge. The register-by-register step takes a copy only
+       where it computes its original's function. A copy of the routed
+       netlist whose active gate copy takes the CONTROL gate's enable ends
+       without an answer, with that copy named as the suspect, and cannot
+       pass.
+     - ``make equivalence-bad-copy``
+   * - R31-3
+     - The staged ``clip_pause`` flop on the CONTROL gate's ``inv_1`` leaf
+       beside ``spare_g17`` gives that leaf 166 ps of slew at tt on its
+       three clock pins, over sign-off's 150 ps (clocks group, first
+       sign-off of the fixed layout).
+     - serious
+     - The staged bit moves to ``spare_g18_sdfxtp_1``, 25 um from the
+       gate's ``clkinvlp_4`` leaf of ``staged_bayer_order[1]``.
+     - sign-off's clocks group in the release run of 3.1

@@ -429,17 +429,26 @@ def main():
             if not chain_flops:
                 raise CheckError(f"chain {chain} holds no flop")
 
-        # Set the spare flops apart: each must have its clock tied, and no spare may sit on a chain
-        spares = sorted(name for name in flops if name.startswith("spare_"))
-        for name in spares:
-            if name in on_chain:
-                raise CheckError(f"spare flop {name} is on chain {on_chain[name]}")
+        # Set the unused spare flops apart: each has its clock tied and sits on no chain. A spare flop that
+        # a metal fix has put to use has a clock and must sit on a chain like any other flop.
+        spares = []
+        used_spares = []
+        for name in sorted(name for name in flops if name.startswith("spare_")):
             clock = instances[name][1].get("CLK")
             driver = drivers.get(clock)
-            if driver is None or "__conb_" not in instances[driver[0]][0]:
-                raise CheckError(f"spare flop {name} has a clock that is not tied")
+            if driver is not None and "__conb_" in instances[driver[0]][0]:
+                if name in on_chain:
+                    raise CheckError(f"unused spare flop {name} is on chain {on_chain[name]}")
+                spares.append(name)
+            elif name not in on_chain:
+                raise CheckError(f"spare flop {name} has a clock but sits on no chain")
+            else:
+                used_spares.append(name)
         if spares:
             say(f"{len(spares)} spare flops off the chains, each with its clock tied")
+        if used_spares:
+            say(f"{len(used_spares)} spare flops in use, each on a chain: "
+                + ", ".join(f"{name} (chain {on_chain[name]})" for name in used_spares))
 
         # Check full scan and balance
         missing = sorted(flops - set(on_chain) - set(spares))
