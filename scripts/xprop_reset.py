@@ -128,8 +128,10 @@ def main():
     parser = argparse.ArgumentParser(description="Four-state run through both resets and each alone; no control output, "
                                                  "no bit of a CONTROL, STATUS, CLIP_COUNT or REVISION read, and not the "
                                                  "active clip_all bit, may be unknown. CONTROL must read its reset value "
-                                                 "and REVISION the register file's; from revision 3.1 the active "
-                                                 "clip_pause bit must read zero.")
+                                                 "and REVISION the register file's. From revision 3.1 the active "
+                                                 "clip_pause bit must read zero after the resets, and it is set by a "
+                                                 "write, a commit and a take before each reset alone: the pixel reset "
+                                                 "must clear it at its first pixel clock and the APB reset keep it.")
     parser.add_argument("--netlist", type=Path, help="also run this netlist with the cell library's models")
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design source SOURCE (a path from the project root)")
@@ -184,11 +186,16 @@ def main():
 
     ran = ", ".join(label for label, _sources, _defines in runs)
     if failures:
-        say(f"FAIL: unknown outputs, reads or active bits, or a wrong read value, in {', '.join(failures)} (ran {ran})")
+        say(f"FAIL: unknown outputs, reads or active bits, a wrong read or active bit, or a failed write or take, "
+            f"in {', '.join(failures)} (ran {ran})")
         return 1
-    bits = "clip_all and clip_pause bits" if expect_pause else "clip_all bit"
-    say(f"PASS: no control output, read data or active {bits} unknown after the resets, CONTROL and REVISION "
-        f"0x{revision:04x} as expected (ran {ran})")
+    if expect_pause:
+        say(f"PASS: no control output, read data or active clip_all and clip_pause bits unknown after the resets, "
+            f"CONTROL and REVISION 0x{revision:04x} as expected, a committed clip_pause cleared by the pixel reset "
+            f"and kept by the APB reset (ran {ran})")
+    else:
+        say(f"PASS: no control output, read data or active clip_all bit unknown after the resets, CONTROL and "
+            f"REVISION 0x{revision:04x} as expected (ran {ran})")
     return 0
 
 

@@ -26,11 +26,16 @@ module xprop_reset_tb;
   localparam int CHECK_CLOCKS = 64;
   localparam int ALONE_RESET_CLOCKS = 6;
   localparam int READY_TIMEOUT_CLOCKS = 64;
+  localparam int LINE_PIXELS = 512;
+  localparam int COMMIT_LEAD_CLOCKS = 6;
+  localparam int TAKE_TIMEOUT_READS = 16;
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
+  localparam logic [11:0] ADDR_COMMIT = 12'h010;
   localparam logic [11:0] ADDR_STATUS = 12'h014;
   localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
   localparam logic [11:0] ADDR_REVISION = 12'h01C;
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0004;
+  localparam logic [31:0] CONTROL_PAUSE = CONTROL_RESET | 32'h0000_0020;
   localparam logic [31:0] REVISION_WORD = `EXPECTED_REVISION;
 
   logic pix_clk = 1'b0;
@@ -46,12 +51,28 @@ module xprop_reset_tb;
   int active_looks = 0;
   int unknown_active = 0;
   int pause_looks = 0;
+  int pause_set_looks = 0;
+  int unknown_pause = 0;
   int wrong_pause = 0;
+  int writes = 0;
+  int failed_writes = 0;
+  int takes = 0;
+  int missed_takes = 0;
+  logic [31:0] control_expected = CONTROL_RESET;
+  logic pause_expected = 1'b0;
+  logic [31:0] last_read;
 
   // APB master, driven at the falling edge
   logic        apb_psel = 1'b0;
   logic        apb_penable = 1'b0;
   logic [11:0] apb_paddr = 12'd0;
+  logic        apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = 32'd0;
+
+  // Pixel input, driven at the falling edge
+  logic in_valid = 1'b0;
+  logic in_frame_start = 1'b0;
+  logic in_line_end = 1'b0;
 
   wire        out_valid;
   wire [11:0] out_red;
@@ -65,14 +86,14 @@ module xprop_reset_tb;
   wire        apb_pslverr;
   wire [3:0]  scan_out;
 
-  // Functional mode with every input known, the pixel input idle
+  // Functional mode with every input known
   debayer_engine dut (
     .pix_clk         (pix_clk),
     .pix_rst_n       (pix_rst_n),
-    .in_valid        (1'b0),
+    .in_valid        (in_valid),
     .in_pixel        (12'd0),
-    .in_frame_start  (1'b0),
-    .in_line_end     (1'b0),
+    .in_frame_start  (in_frame_start),
+    .in_line_end     (in_line_end),
     .in_frame_end    (1'b0),
     .out_valid       (out_valid),
     .out_red         (out_red),
@@ -85,9 +106,9 @@ module xprop_reset_tb;
     .apb_presetn     (apb_presetn),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
-    .apb_pwrite      (1'b0),
+    .apb_pwrite      (apb_pwrite),
     .apb_paddr       (apb_paddr),
-    .apb_pwdata      (32'd0),
+    .apb_pwdata      (apb_pwdata),
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
@@ -163,15 +184,16 @@ module xprop_reset_tb;
     end
     data = apb_prdata;
     error = apb_pslverr;
+    last_read = data;
     reads++;
     if (apb_pready !== 1'b1 || $isunknown(data) || $isunknown(error)) begin
       unknown_reads++;
       $display("xprop_reset_tb: %0.1f ns: FAIL read of 0x%03h %s: pready %b after %0d waits, prdata %b, pslverr %b",
                $realtime, address, when, apb_pready, waits, data, error);
-    end else if (address == ADDR_CONTROL && data !== CONTROL_RESET || address == ADDR_REVISION && data !== REVISION_WORD) begin
+    end else if (address == ADDR_CONTROL && data !== control_expected || address == ADDR_REVISION && data !== REVISION_WORD) begin
       wrong_reads++;
       $display("xprop_reset_tb: %0.1f ns: FAIL read of 0x%03h %s: prdata %h, expected %h", $realtime, address, when,
-               data, address == ADDR_CONTROL ? CONTROL_RESET : REVISION_WORD);
+               data, address == ADDR_CONTROL ? control_expected : REVISION_WORD);
     end else begin
       $display("xprop_reset_tb: %0.1f ns: read of 0x%03h %s: prdata %h, pslverr %b, %0d waits", $realtime, address,
                when, data, error, waits);
@@ -180,6 +202,53 @@ module xprop_reset_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_paddr = 12'd0;
+  endtask
+
+  // Write a register, requiring a known response with no error
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, string when);
+    int waits = 0;
+    @(negedge apb_pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_pready === 1'b1) break;
+      waits++;
+      if (apb_pready !== 1'b0 || waits > READY_TIMEOUT_CLOCKS) break;
+    end
+    writes++;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0) begin
+      failed_writes++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL write of %h to 0x%03h %s: pready %b after %0d waits, pslverr %b",
+               $realtime, data, address, when, apb_pready, waits, apb_pslverr);
+    end else begin
+      $display("xprop_reset_tb: %0.1f ns: wrote %h to 0x%03h %s", $realtime, data, address, when);
+    end
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'd0;
+    apb_pwdata = 32'd0;
+  endtask
+
+  // Send one whole line of zero pixels that opens a frame
+  task automatic send_frame_start();
+    @(negedge pix_clk);
+    $display("xprop_reset_tb: %0.1f ns: frame start", $realtime);
+    for (int column = 0; column < LINE_PIXELS; column++) begin
+      in_valid = 1'b1;
+      in_frame_start = column == 0;
+      in_line_end = column == LINE_PIXELS - 1;
+      @(negedge pix_clk);
+    end
+    in_valid = 1'b0;
+    in_frame_start = 1'b0;
+    in_line_end = 1'b0;
   endtask
 
   task automatic read_registers(string when);
@@ -207,9 +276,14 @@ module xprop_reset_tb;
     logic value;
     value = `ACTIVE_CLIP_PAUSE;
     pause_looks++;
-    if (value !== 1'b0) begin
-      wrong_pause++;
+    if (pause_expected) pause_set_looks++;
+    if ($isunknown(value)) begin
+      unknown_pause++;
       $display("xprop_reset_tb: %0.1f ns: FAIL active clip_pause %s is %b", $realtime, when, value);
+    end else if (value !== pause_expected) begin
+      wrong_pause++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL active clip_pause %s is %b, expected %b", $realtime, when, value,
+               pause_expected);
     end else begin
       $display("xprop_reset_tb: %0.1f ns: active clip_pause %s is %b", $realtime, when, value);
     end
@@ -219,6 +293,41 @@ module xprop_reset_tb;
   task automatic look_active(string when);
     look_clip_all(when);
     look_clip_pause(when);
+  endtask
+
+  // Set the clip pause through a write, a commit and the take at a frame start
+  task automatic set_clip_pause(string when);
+    int polls = 0;
+    apb_write(ADDR_CONTROL, CONTROL_PAUSE, when);
+    control_expected = CONTROL_PAUSE;
+    apb_write(ADDR_COMMIT, 32'd1, when);
+    apb_read(ADDR_COMMIT, {"with the commit pending ", when});
+    if (last_read !== 32'd1) begin
+      failed_writes++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL commit %s reads %h, expected pending", $realtime, when, last_read);
+    end
+
+    // Start the frame well after the commit, so that this frame start takes it
+    repeat (COMMIT_LEAD_CLOCKS) @(posedge apb_pclk);
+
+    // Poll for the handshake's return to idle, which follows the take, while the line goes in
+    fork
+      send_frame_start();
+      do begin
+        apb_read(ADDR_COMMIT, {"waiting for the take ", when});
+        polls++;
+      end while (last_read !== 32'd0 && polls < TAKE_TIMEOUT_READS);
+    join
+    takes++;
+    if (last_read !== 32'd0) begin
+      missed_takes++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL no take %s: commit still reads %h after %0d reads", $realtime, when,
+               last_read, polls);
+    end else begin
+      $display("xprop_reset_tb: %0.1f ns: take %s seen after %0d reads", $realtime, when, polls);
+    end
+    pause_expected = 1'b1;
+    look_active({"after the take ", when});
   endtask
 
   // Assert both resets, release them apart, read at once, wait, then watch the outputs
@@ -253,11 +362,24 @@ module xprop_reset_tb;
     read_registers("after both resets");
     look_active("after both resets");
 
+    // Set the clip pause, so that the pixel reset has a set bit to clear
+`ifdef ACTIVE_CLIP_PAUSE
+    set_clip_pause("before the pixel reset alone");
+`endif
+
     // Pixel reset alone, with both clocks running
     @(posedge pix_clk);
     #2.3 pix_rst_n = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n asserted alone", $realtime);
-    #1.0 look_active("in the pixel reset alone");
+    #1.0 look_clip_all("in the pixel reset alone");
+
+    // Look at a set clip_pause only after the first pixel clock in the reset, which loads it zero
+`ifdef ACTIVE_CLIP_PAUSE
+    $display("xprop_reset_tb: %0.1f ns: not checked: active clip_pause in the pixel reset alone, before a pixel clock, is %b",
+             $realtime, `ACTIVE_CLIP_PAUSE);
+    pause_expected = 1'b0;
+    @(posedge pix_clk) #1.0 look_active("at the first pixel clock in the pixel reset alone");
+`endif
     repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
     #4.7 pix_rst_n = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
@@ -267,10 +389,16 @@ module xprop_reset_tb;
     read_registers("after the pixel reset");
     look_active("after the pixel reset alone");
 
+    // Set it again, for the APB reset to keep
+`ifdef ACTIVE_CLIP_PAUSE
+    set_clip_pause("before the APB reset alone");
+`endif
+
     // APB reset alone
     @(posedge apb_pclk);
     #3.0 apb_presetn = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn asserted alone", $realtime);
+    control_expected = CONTROL_RESET;
     #1.0 look_active("in the APB reset alone");
     repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
     #2.9 apb_presetn = 1'b1;
@@ -296,13 +424,14 @@ module xprop_reset_tb;
 `ifdef NO_EXPECTED_REVISION
     $error("xprop_reset_tb: FAIL, no EXPECTED_REVISION given, so REVISION reads were not checked");
 `else
-    if (unknown_samples != 0 || unknown_reads != 0 || wrong_reads != 0 || unknown_active != 0 || wrong_pause != 0) begin
-      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits, %0d with a wrong CONTROL or REVISION value, active clip_all unknown in %0d of %0d looks, active clip_pause not zero in %0d of %0d looks",
-             unknown_samples, samples, unknown_reads, reads, wrong_reads, unknown_active, active_looks, wrong_pause,
-             pause_looks);
+    if (unknown_samples != 0 || unknown_reads != 0 || wrong_reads != 0 || unknown_active != 0 || unknown_pause != 0 ||
+        wrong_pause != 0 || failed_writes != 0 || missed_takes != 0) begin
+      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits, %0d with a wrong CONTROL or REVISION value, active clip_all unknown in %0d of %0d looks, active clip_pause unknown in %0d and wrong in %0d of %0d looks, %0d of %0d writes and commits failed, %0d of %0d takes not seen",
+             unknown_samples, samples, unknown_reads, reads, wrong_reads, unknown_active, active_looks, unknown_pause,
+             wrong_pause, pause_looks, failed_writes, writes, missed_takes, takes);
     end else if (pause_looks != 0) begin
-      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL %h and REVISION %h as expected, active clip_all known in %0d looks, active clip_pause zero in %0d looks",
-               samples, reads, CONTROL_RESET, REVISION_WORD, active_looks, pause_looks);
+      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL and REVISION %h as expected, active clip_all known in %0d looks, active clip_pause as expected in %0d looks (1 in %0d), %0d writes and %0d takes",
+               samples, reads, REVISION_WORD, active_looks, pause_looks, pause_set_looks, writes, takes);
     end else begin
       $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL %h and REVISION %h as expected, active clip_all known in %0d looks",
                samples, reads, CONTROL_RESET, REVISION_WORD, active_looks);

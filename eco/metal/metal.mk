@@ -212,7 +212,7 @@ metal-xprop-bad: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/1_rewire.done
 	       --work build/checks/xprop_reset_metal_bad/$$net > build/checks/xprop_reset_metal_bad/$$net.log 2>&1; then \
 	    echo "metal-xprop-bad: FAIL, the check passed on that copy"; exit 1; fi; \
 	  grep "^xprop_reset: netlist: FAIL,\|^xprop_reset: FAIL" build/checks/xprop_reset_metal_bad/$$net.log; \
-	  grep -q "^xprop_reset: netlist: FAIL, .*active clip_pause not zero in [1-9]" build/checks/xprop_reset_metal_bad/$$net.log || \
+	  grep -q "^xprop_reset: netlist: FAIL, .*active clip_pause unknown in [1-9]" build/checks/xprop_reset_metal_bad/$$net.log || \
 	    { echo "metal-xprop-bad: FAIL, the check failed on that copy for another reason than the active clip_pause bit"; exit 1; }; \
 	done; echo "metal-xprop-bad: pass, the check failed on every copy because the active clip_pause bit stayed unknown"
 
