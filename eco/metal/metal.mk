@@ -216,6 +216,27 @@ metal-xprop-bad: $(METAL_STAMPS)/src.done $(METAL_STAMPS)/1_rewire.done
 	    { echo "metal-xprop-bad: FAIL, the check failed on that copy for another reason than the active clip_pause bit"; exit 1; }; \
 	done; echo "metal-xprop-bad: pass, the check failed on every copy because the active clip_pause bit stayed unknown"
 
+# Seen failing on the RTL: a register file whose APB reset clears the active clip_pause
+BAD_RTL = build/checks/xprop_reset_metal_bad_rtl
+
+.PHONY: metal-xprop-bad-rtl
+metal-xprop-bad-rtl: $(METAL_STAMPS)/src.done
+	@mkdir -p $(BAD_RTL)
+	@sed -e 's/^  always_ff @(posedge active_clk) begin$$/  always_ff @(posedge active_clk or negedge apb_rst_n) begin/' \
+	  -e 's/^    clip_pause <= take && hold_clip_pause;$$/    clip_pause <= apb_rst_n \&\& take \&\& hold_clip_pause;/' \
+	  $(METAL_SRC)/rtl/register_file.sv > $(BAD_RTL)/register_file.sv
+	@test "$$(diff $(METAL_SRC)/rtl/register_file.sv $(BAD_RTL)/register_file.sv | grep -c '^>')" = 2 || \
+	  { echo "metal-xprop-bad-rtl: FAIL, no active clip_pause register to change"; exit 1; }
+	@echo "metal-xprop-bad-rtl: active clip_pause cleared by the APB reset"
+	@if SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --design $(METAL_DESIGN) \
+	     --replace $(filter %/register_file.sv,$(METAL_RTL_FILES))=$(BAD_RTL)/register_file.sv \
+	     --work $(BAD_RTL) > $(BAD_RTL)/check.log 2>&1; then \
+	  echo "metal-xprop-bad-rtl: FAIL, the check passed on that copy"; exit 1; fi
+	@grep "^xprop_reset: rtl: FAIL,\|^xprop_reset: FAIL" $(BAD_RTL)/check.log
+	@grep -q "^xprop_reset: rtl: .*FAIL active clip_pause in the APB reset alone is 0, expected 1" $(BAD_RTL)/check.log || \
+	  { echo "metal-xprop-bad-rtl: FAIL, the check failed on that copy for another reason than the APB reset"; exit 1; }
+	@echo "metal-xprop-bad-rtl: pass, the check failed because the APB reset cleared the active clip_pause bit"
+
 metal-equivalence: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/1_rewire.done
 	EQCHECK_RESET=4 $(if $(filter %/final/$(DESIGN).v,$(METAL_NETLIST)),EQCHECK_GATE_COPIES=$(GATE_COPY_SUFFIX)) \
 	  DESIGN=$(DESIGN) RTL_FILES="$(METAL_RTL_FILES)" NETLIST=$(METAL_NETLIST) STAGES=$(METAL)/synth/stages \
