@@ -292,7 +292,7 @@ CI_STEPS = model-check bench-check hand-mutants metal-bench-check metal-hand-mut
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final equivalence-bad-copy clip-proofs mutant-proofs views \
                 eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe metal-access-probe-bad \
-                metal-pin-cut-vias metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad \
+                metal-pin-cut-vias metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad metal-xprop-bad-rtl \
                 metal-equivalence-final metal-equivalence-bad metal-clip-proofs metal-views \
                 port-table
 

@@ -547,7 +547,9 @@ run that covers it. Bench runs are named by their ``+test`` argument.
        before each reset alone, looks at the bit after the first pixel
        clock edge in the pixel reset, and requires it to stay 1 through the
        APB reset.
-     - R31-1-TEST
+     - ``make metal-xprop-final`` (12 looks at the active bit, two takes),
+       ``make metal-xprop-bad-rtl`` (a register file copy whose APB reset
+       clears the active bit fails it)
    * - R31-2
      - The merge of the clock trunk's gate copies in the routed equivalence
        never compares a copy's enable with its original's, so a wrong copy
