@@ -44,6 +44,21 @@ debayer_engine_eco,setup_slack_ns,0.120231
 debayer_engine_eco,synth_cells,18723
 debayer_engine_eco,timed_endpoints,25159
 debayer_engine_eco,wire_length_um,2.33417e+06
+debayer_engine_metal,bench_latency_clocks,3311
+debayer_engine_metal,bench_line_clocks,544
+debayer_engine_metal,cell_area_um2,315693
+debayer_engine_metal,core_area_um2,3.28415e+06
+debayer_engine_metal,die_area_um2,3.36284e+06
+debayer_engine_metal,excepted_endpoints,204
+debayer_engine_metal,exceptions,10
+debayer_engine_metal,hold_slack_ns,0.103943
+debayer_engine_metal,max_delays_ns,32.121
+debayer_engine_metal,period_ns,12.121
+debayer_engine_metal,power_mw,128.942
+debayer_engine_metal,setup_slack_ns,0.223001
+debayer_engine_metal,synth_cells,19431
+debayer_engine_metal,timed_endpoints,25590
+debayer_engine_metal,wire_length_um,2.22418e+06
 debayer_engine_seed2,bench_latency_clocks,3311
 debayer_engine_seed2,bench_line_clocks,544
 debayer_engine_seed2,cell_area_um2,325801
