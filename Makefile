@@ -293,7 +293,7 @@ SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-ba
                 check-xprop-final equivalence-final equivalence-bad-copy clip-proofs mutant-proofs views \
                 eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe metal-access-probe-bad \
                 metal-pin-cut-vias metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad metal-xprop-bad-rtl \
-                metal-equivalence-final metal-equivalence-bad metal-clip-proofs metal-views \
+                metal-equivalence-final metal-equivalence-bad metal-clip-proofs metal-mutant-proofs metal-views \
                 port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \

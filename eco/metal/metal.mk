@@ -290,8 +290,9 @@ metal-check-scan-final: $(METAL_STAMPS)/3_final.done
 metal-equivalence-final: $(METAL_STAMPS)/synth.done $(METAL_STAMPS)/3_final.done
 	$(MAKE) --no-print-directory metal-equivalence METAL_NETLIST=$(METAL_FINAL)/$(DESIGN).v
 
+# The copy's own harness, whose checker takes clip_pause
 metal-clip-proofs: $(METAL_STAMPS)/src.done
-	python3 formal/clip_proofs.py --rtl $(METAL_SRC)/rtl --work $(METAL_CHECKS)/clip_proofs_metal
+	python3 $(METAL_SRC)/formal/clip_proofs.py --rtl $(METAL_SRC)/rtl --work $(METAL_CHECKS)/clip_proofs_metal
 
 # Views of the fixed database, with revision 3.0's kit copy and SRAM views
 FIX_DB = $(METAL_FINAL)
@@ -332,3 +333,9 @@ metal-spares-image: $(METAL_STAMPS)/3_final.done
 	  "debayer_engine release 3.1 spare groups, used spares ringed, drawn by flow/spares_image.py" \
 	  --groups $(BUILD)/reports/sky130hd/$(DESIGN)/base/spares.tsv --used $(METAL)/reports/spares_used.tsv \
 	  --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef --lef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(foreach lef,$(SRAM_LEFS),--lef $(lef))
+
+# Proofs of the surviving mutants on the patched RTL, which sign-off's draw leaves as on revision 3.0
+.PHONY: metal-mutant-proofs
+metal-mutant-proofs: $(METAL_STAMPS)/src.done
+	python3 formal/mutant_proofs.py --rtl $(METAL_SRC)/rtl --design $(METAL_DESIGN) --formal $(METAL_SRC)/formal \
+	  --work $(METAL_CHECKS)/mutant_proofs_metal
