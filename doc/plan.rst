@@ -1712,6 +1712,59 @@ hand mutants of the new logic               35 of 35 (``make hand-mutants``) 36 
 Sign-off's draw on 3.1 placed no mutant in the clip pause or REVISION, so the
 hand mutants are the only mutant test of the new logic.
 
+The fix on metal
+~~~~~~~~~~~~~~~~
+
+The fix starts from revision 3.0's routed DEF, whose SHA-256 must match
+``eco/metal/start.sha256``, and takes the rehearsal's spare map read again
+against that layout, with one change: the staged bit moved from
+``spare_g17`` to ``spare_g18``, because on the CONTROL gate's ``inv_1`` leaf
+beside ``spare_g17`` its clock pin took 166 ps of slew at tt, over
+sign-off's 150 ps (record r33).
+
+======================== ============================ ==============================================
+function                 spare                        nets of revision 3.0
+======================== ============================ ==============================================
+staged bit               ``spare_g18_sdfxtp_1``       D on ``_01062_`` (write data bit 5 AND
+                                                      ``restored``), clock ``clknet_leaf_1__00580_``
+                                                      (CONTROL gate, ``clkinvlp_4``)
+hold bit                 ``spare_g17_mux2_1``,        select ``net2873`` (commit), clock the APB
+                         ``spare_g17_sdfxtp_2``       leaf of ``hold_clip_all``
+active bit               ``spare_g17_mux2_2``,        select ``net531`` (take), A0 on the group's
+                         ``spare_g11_sdfxtp_1``       tie, clock the active gate copy's leaf
+read data bit 5          ``spare_g11_mux2_1``         select ``net7327`` (low on a sampled CONTROL
+                                                      read alone), A1 on the old term ``_00956_``,
+                                                      into ``apb_prdata[5]``'s D
+class gate               ``spare_g11_inv_1``,         the class value ``net7009`` inverted, NOR the
+                         ``spare_g11_nor2_2``         active bit, into ``clipped``'s D
+REVISION minor bit 0     tie cell ``g_revision_``     ``_00900_`` moves from LO to HI, LO open
+                         ``minor[0].u_tie``
+======================== ============================ ==============================================
+
+The rewiring splices the three spare flops into chains 0 and 3, trims the
+wire stubs left on cut pins, and routes the 28 touched nets alone with every
+other net held and the open spares' landings blocked. Sign-off's frozen
+group holds every base layer, via4, met5, the ports, the pins, their order
+and the outline against revision 3.0, and counts no cell added, removed,
+resized or moved and 28 nets rerouted. The wires changed are on met1 to
+met4, with their contacts and vias from mcon to via3, each mcon with its li1
+pad on a cell pin.
+
+What spare plan 3 gave
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fix of the kind that stopped release 2.1 took eight spares of three read
+data groups beside the registers that it touches, and routed at the first
+attempt with 0 router and 0 antenna violations on its nets. Over the
+register file the worst 20 um bin uses 22.2% of met1 and 42.2% of met3 after
+the fix, against 22.2% and 38.9% before, so the room stays under 40% and
+50%. Every unused spare input and every unused output but
+``spare_g01_inv_1/Y`` (as in 3.0) keeps an access point on the fixed layout,
+and so does the LO output of revision bit 0's tie cell, so a second fix can
+follow. The one change that the plan did not foresee was the clock: the
+leaves of the CONTROL gate are small inverters that drive one or two flops,
+so a spare flop on that gate must stand beside the leaf that it takes.
+
 Equivalence of routed netlists
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
