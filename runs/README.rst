@@ -380,6 +380,27 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 0 on touched nets, whole layout clean
      - n/a
      - n/a
+   * - r33
+     - release 3.1 trials: sign-off of the rehearsal's map (FAIL, clocks),
+       the moved staged bit (SIGNOFF OPEN, die area)
+     - 2220 x 1480
+     - +0.223
+     - 0
+     - +0.104
+     - n/a
+     - 0 on touched nets; sign-off DRC pass
+     - 315,693 (sign-off)
+     - 39.7%, 40.1% with spares
+   * - r34
+     - release 3.1, clean checkout, SIGNOFF OPEN (die area) on 3.0 and 3.1
+     - 2220 x 1480
+     - +0.223
+     - 0
+     - +0.104
+     - n/a
+     - 0 on touched nets; sign-off DRC pass
+     - 315,693 (sign-off)
+     - 39.7%, 40.1% with spares
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -418,3 +439,9 @@ and its two draws of other placement seeds at the same settings, each a
 ``make signoff`` of its own. Run r32 is
 the rehearsal of a metal fix on r31's release layout; its slack comes from the
 ECO's own timing stage, not from sign-off.
+
+Run r33 is release 3.1's trials on the layout that ``make gds`` rebuilds from
+commit ``29f3c4a``'s scripts (r31's DEF, by its SHA-256): the routed
+equivalence runs, the fix's first sign-off with the rehearsal's map and the
+sign-off with the staged bit moved, whose figures were recorded. Run r34 is
+the release run of release 3.1; its row gives the fixed layout's figures.
