@@ -10,6 +10,12 @@ the specification. Figures name the run record that measured them.
 Which database
 --------------
 
+Release 3.1 hands off revision 3.0's database with its first metal fix:
+``clip_pause`` at CONTROL[5] and REVISION 0x0301 (section Release 3.1
+below). Its base layers, via4, met5, outline, macros, pins and ports are
+revision 3.0's, so a top that places release 3.0 takes release 3.1 in its
+place with the new views and no other change.
+
 Release 3.0 hands off the revision 3.0 database: the block laid out anew
 from its RTL with the updated kit, with the white-clip mode ``clip_all`` at
 CONTROL[4] and the REVISION register at 0x01C in its RTL, the register file in
@@ -382,3 +388,48 @@ Test. Four chains of 1507, 1507, 1507 and 1508 flops; chain 0 crosses from the A
 the pixel clock through one lockup latch, and each chain ends on a low bit of
 a pixel pipeline register. The 313 spare cells stand off the chains with
 their clocks tied.
+
+Release 3.1
+-----------
+
+The figures below come from the release run of record r34 and the checks of
+``make signoff`` in it. Power, IR drop and the arcs through the SRAMs rest on
+their typical-only model and are estimates.
+
+What changed. The fix takes eight spare cells of the read data groups
+``spare_g11``, ``spare_g17`` and ``spare_g18`` and the bit 0 revision tie
+cell, and reroutes 28 nets on met1 to met4 with their contacts and vias from
+mcon to via3. No cell was added, moved or resized: 14 cells changed a
+connection, the eight spares, the tie cell, the class register and
+``apb_prdata[5]``, whose inputs now come from the fix, and three flops whose
+scan input now comes from a spare flop. Every base layer, via4 and met5 are
+revision 3.0's, and so are the ports, the pins and their order, and the
+outline (sign-off's frozen group).
+
+Registers. Release 3.1 reads REVISION as 0x0301 and has ``clip_pause`` at
+CONTROL[5] (the interface description, sections Registers and Clipped
+pixels). Software that finds 0x0300 must leave CONTROL[5] at 0, which
+revision 3.0 reads as 0 and ignores.
+
+Views. ``make signoff`` writes release 3.1's views into ``build/views/fix/``,
+with the files of the table in section Views, each corner's model in a
+session of its own, and ``make views-fix`` writes them again. The netlist and
+SPEF differ from 3.0's in the 28 nets and the spares, the LEF and pin order
+do not.
+
+Test. The three spare flops of the fix joined the scan chains, which now
+hold 1509, 1507, 1507 and 1509 flops, and every chain end toggles in the
+scan check. The other 28 spare flops stay off the chains with their clocks
+tied.
+
+Clock-to-output. Each ``out_*`` port's latest arc at the first load and slew
+of its table, in ns, as ``make port-table`` writes it: releases 1.0 and 1.1
+from the table of record r26, 3.0 and 3.1 from their views. The fix moves
+no output register, and its ports leave at most 8 ps later than 3.0's,
+because the clock tree's leaves carry the spare flops' pins.
+
+.. include:: ../runs/r34_port_table.txt
+   :literal:
+
+The four flag outputs still take 1.040 to 1.057 ns from their registers'
+clock pins to the ports at ss, over the 1.0 ns rule, as in 3.0.
