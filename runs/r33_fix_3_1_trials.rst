@@ -45,14 +45,16 @@ that the reset sets to show that it sets each copy as its original (the
 specification, section Release 3.1, Equivalence of routed netlists). On
 revision 3.0's routed netlist the whole check took 18 s:
 
-.. code-block:: text
-
-   eqcheck: 26 copies merged into their originals (copies.tsv)
-   eqcheck: exit 0 after 7 s
-   eqcheck: proving the routed netlist against the merged one, register by register
-   eqcheck: exit 0 after 1 s
-   eqcheck: the reset sets each of the 26 copies as it sets the original
-   eqcheck: EQUIVALENT, the netlist against the RTL and the routed netlist against it
+========================================================= ====================
+step                                                      result
+========================================================= ====================
+merge of the copies                                       26 copies merged
+merged netlist against the RTL, from both resets          EQUIVALENT in 7 s
+routed netlist against the merged one, register by        EQUIVALENT in 1 s
+register
+reset listing of the routed netlist                       each of the 26 copies
+                                                          set as its original
+========================================================= ====================
 
 On the rehearsal's fixed netlist against the 3.1 RTL it gave EQUIVALENT as
 well. Two copies with one wrong connection gave:
