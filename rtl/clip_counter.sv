@@ -13,6 +13,7 @@ module clip_counter (
   input  logic        frame_end,
   input  logic        frame_cut_short,
   input  logic        clip_all,
+  input  logic        clip_pause,
 
   input  logic        clear_status,
   input  logic [3:0]  frame_number,
@@ -40,7 +41,7 @@ module clip_counter (
       clipped <= 1'b0;
       last_pixel <= 1'b0;
     end else begin
-      clipped <= pixel_valid && (clip_all ? (red == FULL_SCALE && green == FULL_SCALE && blue == FULL_SCALE)
+      clipped <= pixel_valid && !clip_pause && (clip_all ? (red == FULL_SCALE && green == FULL_SCALE && blue == FULL_SCALE)
                                           : (red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE));
       last_pixel <= pixel_valid && frame_end;
     end

@@ -58,6 +58,7 @@ module debayer_engine
   // Status and parameters
   logic        clear_status;
   logic        clip_all;
+  logic        clip_pause;
   logic [15:0] frame_count;
   logic [19:0] clip_count;
   logic [3:0]  clip_frame;
@@ -184,6 +185,7 @@ module debayer_engine
     .moire_shift     (moire_shift),
     .clear_status    (clear_status),
     .clip_all        (clip_all),
+    .clip_pause      (clip_pause),
     .frame_count     (frame_count),
     .line_error      (line_error),
     .frame_error     (frame_error),
@@ -209,6 +211,7 @@ module debayer_engine
     .frame_end    (next_frame_end),
     .frame_cut_short (frame_cut_short),
     .clip_all     (clip_all),
+    .clip_pause   (clip_pause),
     .clear_status (clear_status),
     .frame_number (frame_count[3:0]),
     .clip_count   (clip_count),
@@ -344,6 +347,7 @@ module debayer_engine
     .free_clk         (pix_clk),
     .pipe_enable      (pipe_clock_enable),
     .rst_n            (pix_rst_n_sync),
+    .clear_n          (pix_clear_n),
     .scan_en          (scan_en),
     .front_active     (front_active),
     .front_line       (front_line),

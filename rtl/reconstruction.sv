@@ -7,6 +7,7 @@ module reconstruction
   input  logic               free_clk,
   input  logic               pipe_enable,
   input  logic               rst_n,
+  input  logic               clear_n,
   input  logic               scan_en,
   input  logic               front_active,
   input  logic [12:0]        front_line,
@@ -344,8 +345,13 @@ module reconstruction
     out_blue <= next_blue;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Clear the flags on the clock edge of clear_n
+  // A flop with an asynchronous reset is too slow from its clock to the port
+  // at ss, so the flags clear synchronously. The pipeline's clock runs while
+  // the pixel reset is asserted, and the flags are low from the second edge
+  // after it asserts.
+  always_ff @(posedge clk) begin
+    if (!clear_n) begin
       out_valid <= 1'b0;
       out_frame_start <= 1'b0;
       out_line_end <= 1'b0;

@@ -28,6 +28,7 @@ module register_file (
   output logic [2:0]  moire_shift,
   output logic        clear_status,
   output logic        clip_all,
+  output logic        clip_pause,
   input  logic [15:0] frame_count,
   input  logic        line_error,
   input  logic        frame_error,
@@ -51,7 +52,7 @@ module register_file (
   localparam logic [9:0] REVISION_WORD = 10'd7;
 
   // Revision
-  localparam logic [7:0] REVISION_MAJOR = 8'd3;
+  localparam logic [7:0] REVISION_MAJOR = 8'd4;
   localparam logic [7:0] REVISION_MINOR = 8'd0;
 
   // Reset values
@@ -59,6 +60,7 @@ module register_file (
   localparam logic        MASK_ENABLE_RESET = 1'b1;
   localparam logic        CLEAR_STATUS_RESET = 1'b0;
   localparam logic        CLIP_ALL_RESET = 1'b0;
+  localparam logic        CLIP_PAUSE_RESET = 1'b0;
   localparam logic [7:0]  CORE0_RESET = 8'd2;
   localparam logic [7:0]  GAIN0_RESET = 8'd24;
   localparam logic [7:0]  CORE1_RESET = 8'd2;
@@ -104,6 +106,7 @@ module register_file (
   logic        staged_mask_enable;
   logic        staged_clear_status;
   logic        staged_clip_all;
+  logic        staged_clip_pause;
   logic [7:0]  staged_core0;
   logic [7:0]  staged_gain0;
   logic [7:0]  staged_core1;
@@ -116,6 +119,7 @@ module register_file (
   logic        hold_mask_enable;
   logic        hold_clear_status;
   logic        hold_clip_all;
+  logic        hold_clip_pause;
   logic [7:0]  hold_core0;
   logic [7:0]  hold_gain0;
   logic [7:0]  hold_core1;
@@ -157,7 +161,8 @@ module register_file (
   always_comb begin
     read_word = '0;
     case (word)
-      CONTROL_WORD: read_word[4:0] = {staged_clip_all, staged_clear_status, staged_mask_enable, staged_bayer_order};
+      CONTROL_WORD: read_word[5:0] = {staged_clip_pause, staged_clip_all, staged_clear_status, staged_mask_enable,
+                                      staged_bayer_order};
       FINE_BAND_WORD: read_word[15:0] = {staged_gain0, staged_core0};
       COARSE_BAND_WORD: read_word[15:0] = {staged_gain1, staged_core1};
       MOIRE_WORD: read_word[14:0] = {staged_moire_shift, staged_moire_threshold};
@@ -261,11 +266,13 @@ module register_file (
       staged_mask_enable <= apb_pwdata[2];
       staged_clear_status <= apb_pwdata[3];
       staged_clip_all <= apb_pwdata[4];
+      staged_clip_pause <= apb_pwdata[5];
     end else begin
       staged_bayer_order <= BAYER_ORDER_RESET;
       staged_mask_enable <= MASK_ENABLE_RESET;
       staged_clear_status <= CLEAR_STATUS_RESET;
       staged_clip_all <= CLIP_ALL_RESET;
+      staged_clip_pause <= CLIP_PAUSE_RESET;
     end
   end
 
@@ -311,6 +318,7 @@ module register_file (
       hold_mask_enable <= staged_mask_enable;
       hold_clear_status <= staged_clear_status;
       hold_clip_all <= staged_clip_all;
+      hold_clip_pause <= staged_clip_pause;
       hold_core0 <= staged_core0;
       hold_gain0 <= staged_gain0;
       hold_core1 <= staged_core1;
@@ -401,6 +409,7 @@ module register_file (
       moire_threshold <= MOIRE_THRESHOLD_RESET;
       moire_shift <= MOIRE_SHIFT_RESET;
       clip_all <= CLIP_ALL_RESET;
+      clip_pause <= CLIP_PAUSE_RESET;
     end else if (take) begin
       bayer_order <= hold_bayer_order;
       mask_enable <= hold_mask_enable;
@@ -411,6 +420,7 @@ module register_file (
       moire_threshold <= hold_moire_threshold;
       moire_shift <= hold_moire_shift;
       clip_all <= hold_clip_all;
+      clip_pause <= hold_clip_pause;
     end
   end
 
