@@ -157,6 +157,10 @@ status=$?
 set -e
 tail -2 copies_run.log
 echo "eqcheck: exit $status after $(( $(date +%s) - start )) s"
+
+# List the instances that the checker suspects, one a line, for checks outside this folder
+sed -n 's/.*diagnosis: suspect: \([^ ]*\) .*/\1/p' copies_run.log > suspects.txt
+test -s suspects.txt && echo "eqcheck: $(wc -l < suspects.txt) suspects in suspects.txt"
 test $status -eq 0 || exit $status
 
 # The copies power up apart from their original, so the reset must set each as it sets the original
