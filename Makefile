@@ -290,11 +290,7 @@ SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check hand-mutants metal-bench-check metal-hand-mutants clip-proofs status-reset-skew ci-flow \
            ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
-                check-xprop-final equivalence-final equivalence-bad-copy clip-proofs mutant-proofs views \
-                eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe metal-access-probe-bad \
-                metal-pin-cut-vias metal-floorplan-final metal-check-scan-final metal-xprop-final metal-xprop-bad metal-xprop-bad-rtl \
-                metal-equivalence-final metal-equivalence-bad metal-clip-proofs metal-mutant-proofs metal-views \
-                port-table
+                check-xprop-final equivalence-final equivalence-bad-copy clip-proofs mutant-proofs views port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
         equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
@@ -355,8 +351,8 @@ equivalence-bad-copy: $(STAMPS)/final.done
 	  NETLIST=$(BAD_COPY_NETLIST) STAGES=$(BUILD)/synth/stages WORK=$(BUILD)/equivalence_bad_copy/work \
 	  NUM_CORES=$(NUM_CORES) $(EQCHECK_CMD); status=$$?; \
 	  if [ $$status -eq 1 ]; then echo "equivalence-bad-copy: pass, the wrong gate copy is found (exit 1)"; \
-	  elif [ $$status -eq 2 ] && grep -q "suspect: u_register_file.u_active_gate.u_cell_tap_1 " \
-	      $(BUILD)/equivalence_bad_copy/work/copies_run.log; then \
+	  elif [ $$status -eq 2 ] && grep -qx "u_register_file.u_active_gate.u_cell_tap_1" \
+	      $(BUILD)/equivalence_bad_copy/work/suspects.txt; then \
 	    echo "equivalence-bad-copy: pass, no answer (exit 2) with the wrong gate copy named as the suspect"; \
 	  else echo "equivalence-bad-copy: FAIL, exit $$status on the netlist with a wrong gate copy"; exit 1; fi
 
@@ -416,13 +412,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Clock-to-output of every out_* port at three corners: release 1.0 and 1.1 from the table of record r26,
-# revision 3.0 and its fix 3.1 from their views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
+# Clock-to-output of every out_* port at three corners: releases 1.0, 1.1 and 3.1 from the table of record
+# r34, this revision from its views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
 # or unless the latest port at ss leaves before release 1.0's latest
 port-table:
-	python3 scripts/port_table.py --recorded runs/r26_metal_eco_trial.rst --new build/views/release --new-label 3.0 \
-	  --new build/views/fix --new-label 3.1 \
-	  --table build/views/port_table.rst
+	python3 scripts/port_table.py --recorded runs/r34_port_table.txt --show-recorded 3.1 \
+	  --new build/views/release --new-label 4.0 --table build/views/port_table.rst
 
 # Hand-off views and placement pictures
 include flow/views.mk
