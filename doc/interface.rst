@@ -41,7 +41,8 @@ scan_out[3:0]                out              scan chain outputs
 
 All outputs are driven from registers. The flags ``in_*`` are taken only
 together with ``in_valid``, and ``out_*`` flags are high only with
-``out_valid``.
+``out_valid``, except in one clock after a pixel reset asserts (section
+Output flags in a pixel reset).
 
 Pixel input
 -----------
@@ -124,14 +125,14 @@ address   name          access reset   fields
                                        [17] ``frame_error``, [18] ``height_error``
 0x018     CLIP_COUNT    ro             [19:0] ``clip_count``, [27:24] ``clip_frame``,
                                        [28] ``clip_partial``
-0x01C     REVISION      ro     0x0301  [7:0] ``minor`` (1), [15:8] ``major`` (3)
+0x01C     REVISION      ro     0x0400  [7:0] ``minor`` (0), [15:8] ``major`` (4)
 ========= ============= ====== ======= =========================================================
 
 Unused bits read as zero and ignore writes. A read or write of any other
 address, and a write to STATUS, CLIP_COUNT or REVISION, completes with
 ``apb_pslverr`` high and has no effect.
 
-The table above gives release 3.1. The registers differ between releases as
+The table above gives release 4.0. The registers differ between releases as
 follows:
 
 ======= ======================= ========================= ==========================================
@@ -142,6 +143,7 @@ release CONTROL[4] ``clip_all`` CONTROL[5] ``clip_pause`` CLIP_COUNT[28] ``clip_
 2.0     reads 0, ignores writes reads 0, ignores writes   ``clip_partial``, no REVISION
 3.0     white-clip mode         reads 0, ignores writes   ``clip_partial``, REVISION reads 0x0300
 3.1     white-clip mode         clip pause                ``clip_partial``, REVISION reads 0x0301
+4.0     white-clip mode         clip pause                ``clip_partial``, REVISION reads 0x0400
 ======= ======================= ========================= ==========================================
 
 Release 2.1, which was to add ``clip_all`` to revision 2.0 by a metal fix, was
@@ -158,6 +160,7 @@ tie cell of its own beside the read data logic, so the fix changes the bit in
 metal by taking the read data input from the cell's high output in place of
 its low one. A database with ``major`` 3 and ``minor`` 1 therefore holds
 revision 3.0's base layers and its first metal fix, which is release 3.1.
+Revision 4.0 reads 0x0400.
 
 Parameter sets
 ~~~~~~~~~~~~~~
@@ -222,7 +225,8 @@ frame start is accepted, ``clip_frame`` is the value of
 ``STATUS.frame_count[3:0]`` while that frame ran. Both fields hold until the
 next frame's last pixel.
 
-Release 3.1 adds the clip pause, so that exposure control can leave out
+Release 3.1 added the clip pause by a metal fix, and revision 4.0 holds it in
+its base layers with the same behaviour. The pause lets exposure control leave out
 frames that it marks, for example while the iris moves. While the active copy
 of ``clip_pause`` (CONTROL[5]) is 1, the count takes no pixel. The field is
 part of the parameter set like ``clip_all``: it is written to the staged bank
@@ -317,7 +321,8 @@ CONTROL read after a write of ``clip_all`` or ``clip_pause``    returns the stag
 STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
 CLIP_COUNT read while a frame's count is captured               returns either the last frame's or the new frame's count, each with
                                                                 its own ``clip_frame`` and ``clip_partial``
-REVISION read at any time                                       0x0300 on revision 3.0 and 0x0301 on release 3.1, from the end of
+REVISION read at any time                                       0x0300 on revision 3.0, 0x0301 on release 3.1 and 0x0400 on
+                                                                revision 4.0, from the end of
                                                                 the APB reset on, whatever the pixel domain does
 two APB accesses                                                APB serializes them
 =============================================================== ===================================================================
@@ -330,8 +335,8 @@ behind it is in reset: ``in_*`` is ignored while the pixel domain is in
 reset, and ``apb_pready`` is low while the APB domain is in reset.
 
 Pixel reset alone
-  Empties the pipeline: the current frame, its flush and any output stop at
-  once, and ``out_valid`` falls. The input is dropped until the next frame
+  Empties the pipeline: the current frame and its flush stop at once, and
+  the output stops on the clock (see Output flags in a pixel reset below). The input is dropped until the next frame
   start, which must come on the fourth rising edge of ``pix_clk`` after
   ``pix_rst_n`` rises, or later. The release passes a two-stage synchronizer,
   so a frame start on the first two edges is always ignored with its whole
@@ -350,6 +355,33 @@ APB reset alone
   ``apb_pready`` stays low until then (at most eight APB clocks and four pixel
   clocks). An access that starts in the first clock after the reset ends is
   stretched until ``apb_pready`` rises and then completes normally.
+
+Output flags in a pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four flags ``out_valid``, ``out_frame_start``, ``out_line_end`` and
+``out_frame_end`` are cleared on the clock, not by the reset net, so that
+their registers meet the port timing. ``pix_clk`` must run while
+``pix_rst_n`` is low, for at least two rising edges.
+
+=========================================== ===========================================================
+time after ``pix_rst_n`` falls              flags
+=========================================== ===========================================================
+until the first rising edge of ``pix_clk``  the values from before the reset
+from the first to the second rising edge    not specified: each flag can be high or low, and
+                                            ``out_frame_start``, ``out_line_end`` and ``out_frame_end``
+                                            can be high without ``out_valid``
+from the second rising edge on              low, for as long as the reset lasts
+after ``pix_rst_n`` rises                   low until the first output row of the first frame that the
+                                            engine takes after the reset
+=========================================== ===========================================================
+
+A merger that is reset with the engines ignores the clock of unspecified
+flags. One that keeps running must ignore ``out_*`` in the clock period
+after the first rising edge of ``pix_clk`` once it has seen ``pix_rst_n``
+fall. The pixel outputs ``out_red``, ``out_green`` and ``out_blue`` are not
+specified while ``out_valid`` is low. Releases up to 3.1 cleared the flags
+at once as ``pix_rst_n`` fell.
 
 The hold bank and the STATUS holding register have no reset, so that a reset
 never changes data that the other domain may be sampling. The fields of

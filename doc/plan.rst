@@ -1829,6 +1829,68 @@ check                                  result
                                        takes the hold bit
 ====================================== ============================================
 
+Revision 4.0
+------------
+
+Revision 4.0 makes the block again from its RTL with the updated kit. It
+holds release 3.1's clip pause in its base layers, reads REVISION 0x0400,
+and clears the four flag outputs on the clock, so that their port paths meet
+the 1.0 ns rule. The interface, the pipeline and the floorplan are those of
+revision 3.0.
+
+Clip pause in base layers
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pause acts as in release 3.1 (section Clip pause). Its three registers
+now take the register file's usual resets:
+
+========================= ============ ============================================ ============================================
+register                  clock        loaded with                                  reset
+========================= ============ ============================================ ============================================
+``staged_clip_pause``     control gate write data bit 5 at a CONTROL write, and     0 at the restore after an APB reset; the
+                          (apb_pclk)   0 at the restore                             pixel reset leaves it
+``hold_clip_pause``       apb_pclk     ``staged_clip_pause`` at an accepted commit  none, as every hold bit; neither reset
+                                                                                    changes it
+``clip_pause``            active gate  ``hold_clip_pause`` at a take                0 at once when the pixel reset asserts; the
+(active bank)             (pix_clk)                                                 APB reset leaves it
+========================= ============ ============================================ ============================================
+
+The active bit thus clears with ``clip_all`` and the other active fields,
+not on the first gated clock in reset as in release 3.1. At the ports the
+two behave alike, since no pixel counts and no frame start is taken while
+the pixel reset is asserted or in the four clocks after it. REVISION's major
+field is 4 and its minor field 0, with each minor bit on its own tie cell's
+LO output as in revision 3.0.
+
+Output flags
+~~~~~~~~~~~~
+
+The four flag outputs (``out_valid``, ``out_frame_start``, ``out_line_end``
+and ``out_frame_end``) missed the 1.0 ns port rule on every layout since
+2.0, because each came from a scan flop with an asynchronous reset
+(section Hold and port paths). Revision 4.0 gives them registers without a
+reset, like the pixel outputs, and clears them synchronously from
+``pix_clear_n``, the flop that samples the synchronized pixel reset for the
+status fields:
+
+* The port path is the register's clock to output and the port buffer, as
+  for ``out_red``, which took at most 0.98 ns at ss on revision 3.0. The
+  clear is on the register's D side, where it has the whole pixel period.
+* No path from the reset reaches a port. A clear gate at the port, driven by
+  a local copy of the reset, would put that copy's clock-to-output (an
+  asynchronous-reset flop again) and a gate in front of the port buffer.
+* The pipeline clock runs while the pixel reset is asserted, because
+  ``pipe_reset_clock`` holds the pipeline gate open, so the flags see the
+  clear.
+
+``pix_clear_n`` goes low on the first rising edge of ``pix_clk`` after the
+synchronized reset asserts, and the flags load zero on the second. In the
+clock between, a flag loads from pipeline registers that the reset has just
+cleared asynchronously, so its value is not specified. From the second edge
+on the flags stay low for the rest of the reset, and after it until the
+first output row of the next frame. The interface gives this window
+(section Output flags in a pixel reset).
+
 RTL freeze
 ----------
 
