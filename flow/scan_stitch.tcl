@@ -37,14 +37,38 @@ proc clock_source {net} {
   return {}
 }
 
-# Flop whose data comes straight from another clock or a constant: a synchronizer's first stage
-# Low bits of the registers of the units that move pixels on every clock of a line
-proc pipeline_register {inst} {
-  set name [$inst getName]
-  return [expr {[regexp {^u_(line_window|demosaic|color_convert|luma_pyramid|channel_delay|reconstruction)\.} $name] \
-    && [regexp {\\?\[0\\?\]\$_} $name]}]
+# Registers a chain may end on: each loads pixel data on every clock of a line, with no enable, reset,
+# count or setting in its path. In a simulation of the RTL with the scan check's functional stimulus
+# (seeds 1 to 3), every bit of each toggled at least 1,500 times in 8,000 clocks. Counters, line and frame
+# state, masks and anything behind a gain, threshold or mode stay off, because they can hold for the
+# whole run on another stimulus or another draw.
+set chain_end_registers {
+  u_line_window {pixel_delay window write_pixel_delay}
+  u_demosaic {g_quads.quad center red green blue green_center green_average green_horizontal green_vertical
+    green_horizontal_held green_vertical_held horizontal_outer vertical_outer horizontal_outer_held
+    vertical_outer_held neighbours outer_neighbours ring horizontal_difference vertical_difference
+    diagonal_difference red_difference blue_difference red_difference_held blue_difference_held}
+  u_moire_detector {step}
+  u_color_convert {red_held blue_held green_product luma red_minus_luma blue_minus_luma red_scaled y cb cr}
+  u_luma_pyramid {luma_delay}
+  u_channel_delay {bus_word write_data luma_delay chroma_delay}
+  u_reconstruction {red_upper red_lower green_red green_blue blue_upper blue_lower red_term green_term
+    blue_term expanded_luma}
+}
+set chain_end_names [dict create]
+dict for {unit names} $chain_end_registers {
+  foreach name $names { dict set chain_end_names "$unit.$name" 0 }
 }
 
+# Register of a flop: its name without bit indices, escapes or the synthesis suffix
+proc register_of {inst} {
+  set name [string map {\\ ""} [$inst getName]]
+  regsub -all {\[[^]]*\]} $name "" name
+  regsub {\$_.*$} $name "" name
+  return $name
+}
+
+# Flop whose data comes straight from another clock or a constant: a synchronizer's first stage
 proc first_stage {inst domain} {
   set net [[$inst findITerm D] getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -119,7 +143,17 @@ foreach inst [$block getInsts] {
   set y [expr {int(1023.0 * ([$box yCenter] - [$die yMin]) / $span)}]
   dict lappend groups [list $domain $falling] [list [hilbert 10 $x $y] $inst]
   dict set domain_of $inst $domain
+  set register [register_of $inst]
+  if {[dict exists $chain_end_names $register]} { dict incr chain_end_names $register }
 }
+
+# Stop on a listed register that the netlist lacks, so that a renamed register cannot thin the list unseen
+set end_flops 0
+dict for {register count} $chain_end_names {
+  if {!$count} { error "scan_stitch: chain end register $register has no scan flop" }
+  incr end_flops $count
+}
+puts "scan_stitch: $end_flops flops of [dict size $chain_end_names] listed registers may end a chain"
 
 # Order: the APB domain first, falling edges before rising ones, each along the curve
 set order {}
@@ -153,17 +187,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set flops [lrange $order $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # End the chain on a register of the pixel pipeline, off a synchronizer's first stage. The scan
-  # check proves each scan_out gate by the chain end toggling in functional use, and a status count
-  # such as the clip counter's bit 16 never toggles in its run (record r31).
+  # End the chain on a listed register, off a synchronizer's first stage. The scan check proves each
+  # scan_out gate by the chain end toggling in functional use: the clip counter's bit 16 (record r31) and
+  # the frame row count on seed 2 never toggled in its run.
   set last [lindex $flops end]
-  if {[first_stage $last [dict get $domain_of $last]] || ![pipeline_register $last]} {
+  set domain [dict get $domain_of $last]
+  if {![dict exists $chain_end_names [register_of $last]] || [first_stage $last $domain]} {
     for {set at [expr {$length - 2}]} {$at >= 0} {incr at -1} {
       set other [lindex $flops $at]
-      if {[dict get $domain_of $other] eq [dict get $domain_of $last] && ![first_stage $other [dict get $domain_of $other]] \
-          && [pipeline_register $other]} break
+      if {[dict get $domain_of $other] eq $domain && [dict exists $chain_end_names [register_of $other]] \
+          && ![first_stage $other $domain]} break
     }
-    if {$at < 0} { error "scan_stitch: chain $chain has no flop to end on" }
+    if {$at < 0} { error "scan_stitch: chain $chain has no listed register on $domain to end on" }
     lset flops $at $last
     lset flops end $other
     set last $other
