@@ -199,8 +199,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
           && ![first_stage $other $domain]} break
     }
     if {$at < 0} { error "scan_stitch: chain $chain has no listed register on $domain to end on" }
-    lset flops $at $last
-    lset flops end $other
+    # Move it to the end rather than swap it with the last flop, which would leave two long hops where
+    # the last flop lands besides the one to the new end
+    set flops [linsert [lreplace $flops $at $at] end $other]
     set last $other
   }
 
