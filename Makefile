@@ -290,10 +290,10 @@ SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check hand-mutants metal-bench-check metal-hand-mutants clip-proofs status-reset-skew ci-flow \
            ci-equivalence ci-early check-floorplan check-scan check-xprop
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
-                check-xprop-final equivalence-final equivalence-bad-copy clip-proofs mutant-proofs views port-table
+                check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs mutant-proofs views port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
-        equivalence-final netlist-bench clip-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
+        equivalence-final netlist-bench clip-proofs flag-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
 
 # Test cases from the reference model
 cases:
@@ -383,6 +383,11 @@ status-reset-skew-1.1:
 # Saturation proof of the clipped-pixel counter, and its failure on a counter that wraps
 clip-proofs:
 	python3 formal/clip_proofs.py --rtl rtl --work build/checks/clip_proofs
+
+# Proof that the output flags, which have no reset, load zero on every clock of a pixel reset, and its
+# failure on a pipeline whose reset leaves a flag term high
+flag-proofs:
+	python3 formal/flag_proofs.py --rtl rtl --work build/checks/flag_proofs
 
 # The whole sign-off of the routed layout, with its supply feed points written from that layout
 # A layout draw records its own figures with SIGNOFF_ARGS=--record

@@ -34,8 +34,9 @@ module clip_counter (
 
   // Register the pixel's class beside the output registers
   // A pixel clips when any of its colours is at full scale, or with clip_all
-  // set, when all three are. These registers reset with the output registers,
-  // so they hold exactly what the ports show.
+  // set, when all three are. They take the same values as the output
+  // registers, and the counts clear from clear_n, so they hold what the ports
+  // show.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clipped <= 1'b0;

@@ -347,7 +347,6 @@ module debayer_engine
     .free_clk         (pix_clk),
     .pipe_enable      (pipe_clock_enable),
     .rst_n            (pix_rst_n_sync),
-    .clear_n          (pix_clear_n),
     .scan_en          (scan_en),
     .front_active     (front_active),
     .front_line       (front_line),

@@ -7,7 +7,6 @@ module reconstruction
   input  logic               free_clk,
   input  logic               pipe_enable,
   input  logic               rst_n,
-  input  logic               clear_n,
   input  logic               scan_en,
   input  logic               front_active,
   input  logic [12:0]        front_line,
@@ -345,23 +344,16 @@ module reconstruction
     out_blue <= next_blue;
   end
 
-  // Clear the flags on the clock edge of clear_n
+  // Flags without a reset
   // A flop with an asynchronous reset is too slow from its clock to the port
-  // at ss, so the flags clear synchronously. The pipeline's clock runs while
-  // the pixel reset is asserted, and the flags are low from the second edge
-  // after it asserts.
+  // at ss. The flag terms come from line_clock, line_number and bottom_line,
+  // whose reset values make every term zero, and the pipeline's clock runs
+  // while the pixel reset is asserted, so the flags load zero in the reset.
   always_ff @(posedge clk) begin
-    if (!clear_n) begin
-      out_valid <= 1'b0;
-      out_frame_start <= 1'b0;
-      out_line_end <= 1'b0;
-      out_frame_end <= 1'b0;
-    end else begin
-      out_valid <= next_valid;
-      out_frame_start <= first_row && (line_clock == 10'(FIRST_LOAD));
-      out_line_end <= output_line && (line_clock == 10'(LAST_LOAD));
-      out_frame_end <= next_frame_end;
-    end
+    out_valid <= next_valid;
+    out_frame_start <= first_row && (line_clock == 10'(FIRST_LOAD));
+    out_line_end <= output_line && (line_clock == 10'(LAST_LOAD));
+    out_frame_end <= next_frame_end;
   end
 
 endmodule
