@@ -376,12 +376,18 @@ after ``pix_rst_n`` rises                   low until the first output row of th
                                             engine takes after the reset
 =========================================== ===========================================================
 
-A merger that is reset with the engines ignores the clock of unspecified
-flags. One that keeps running must ignore ``out_*`` in the clock period
-after the first rising edge of ``pix_clk`` once it has seen ``pix_rst_n``
-fall. The pixel outputs ``out_red``, ``out_green`` and ``out_blue`` are not
-specified while ``out_valid`` is low. Releases up to 3.1 cleared the flags
-at once as ``pix_rst_n`` fell.
+At power-up the flags are unknown until the second rising edge of
+``pix_clk`` with ``pix_rst_n`` low. If ``pix_clk`` stops while the reset is
+asserted, the flags keep their values until it runs again. The pixel
+outputs ``out_red``, ``out_green`` and ``out_blue`` are not specified while
+``out_valid`` is low.
+
+A merger that is reset with the engines needs nothing more. One that keeps
+running must not take ``out_*`` at the second rising edge of ``pix_clk``
+after ``pix_rst_n`` falls. A two-stage synchronizer of ``pix_rst_n`` tells
+it too late, so qualify ``out_*`` with a copy of ``pix_rst_n`` that asserts
+asynchronously, as a reset synchronizer's output does. Releases up to 3.1
+cleared the flags at once as ``pix_rst_n`` fell.
 
 The hold bank and the STATUS holding register have no reset, so that a reset
 never changes data that the other domain may be sampling. The fields of

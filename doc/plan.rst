@@ -1869,27 +1869,33 @@ The four flag outputs (``out_valid``, ``out_frame_start``, ``out_line_end``
 and ``out_frame_end``) missed the 1.0 ns port rule on every layout since
 2.0, because each came from a scan flop with an asynchronous reset
 (section Hold and port paths). Revision 4.0 gives them registers without a
-reset, like the pixel outputs, and clears them synchronously from
-``pix_clear_n``, the flop that samples the synchronized pixel reset for the
-status fields:
+reset, like the pixel outputs:
 
 * The port path is the register's clock to output and the port buffer, as
-  for ``out_red``, which took at most 0.98 ns at ss on revision 3.0. The
-  clear is on the register's D side, where it has the whole pixel period.
+  for ``out_red``, which took at most 0.98 ns at ss on revision 3.0.
 * No path from the reset reaches a port. A clear gate at the port, driven by
   a local copy of the reset, would put that copy's clock-to-output (an
   asynchronous-reset flop again) and a gate in front of the port buffer.
-* The pipeline clock runs while the pixel reset is asserted, because
-  ``pipe_reset_clock`` holds the pipeline gate open, so the flags see the
-  clear.
+* Each flag's term comes from ``line_clock``, ``line_number`` and
+  ``bottom_line``, which reset asynchronously to the idle clock, row 0 and
+  0, and every term is zero at those values. The pipeline clock runs while
+  the pixel reset is asserted, because ``pipe_reset_clock`` holds the
+  pipeline gate open, so every edge in the reset loads the flags with zero.
+  ``make flag-proofs`` proves this on the RTL, and fails on a copy whose
+  pipeline resets to a frame's first output pixel.
 
-``pix_clear_n`` goes low on the first rising edge of ``pix_clk`` after the
-synchronized reset asserts, and the flags load zero on the second. In the
-clock between, a flag loads from pipeline registers that the reset has just
-cleared asynchronously, so its value is not specified. From the second edge
-on the flags stay low for the rest of the reset, and after it until the
-first output row of the next frame. The interface gives this window
-(section Output flags in a pixel reset).
+A synchronous clear from ``pix_clear_n`` was tried first and removed before
+the first placement: the terms are already zero by then, so a flag with or
+without the clear behaves the same in every run, and the clear could not be
+tested (review case R4-3).
+
+The reset reaches the terms asynchronously, so a flag loads an unspecified
+value on the first rising edge of ``pix_clk`` after ``pix_rst_n`` falls, and
+zero on the second and every later edge of the reset. After the reset the
+flags stay low until the first output row of the next frame. At power-up
+they are unknown until the first edge with the reset asserted, and a
+``pix_clk`` that stops during the reset holds them. The interface gives
+these rules (section Output flags in a pixel reset).
 
 RTL freeze
 ----------
