@@ -8,7 +8,8 @@ KIT_STAMPS = $(KIT_WORK)/stamps
 KIT_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
 KIT_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 KIT_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-KIT_INPUTS = $(KIT_ROOT)/kit/update_kit.tcl $(KIT_ROOT)/kit/banned_cells.txt \
+KIT_CONTACTS = $(KIT_WORK)/cell_contacts.tsv
+KIT_INPUTS = $(KIT_ROOT)/kit/update_kit.tcl $(KIT_ROOT)/kit/banned_cells.txt $(KIT_ROOT)/scripts/cell_contacts.py \
              $(foreach corner,$(KIT_CORNERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(corner).lib) \
              $(foreach rules,max nom min,$(KIT_RULES_DIR)/rules.openrcx.sky130A.$(rules).calibre)
 
@@ -24,8 +25,10 @@ $(KIT_STAMPS)/kit_update.sha: FORCE
 	@$(KIT_HASH) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "kit-update: inputs changed"; fi
 
+# The cell LEF leaves out some contacts of the cell layouts, which the copy adds from the cell GDS
 $(KIT_STAMPS)/kit_update.done: $(KIT_STAMPS)/kit_update.sha $(if $(wildcard $(KIT_UPDATE)/platform/config.mk),,FORCE)
-	tclsh $(KIT_ROOT)/kit/update_kit.tcl -out $(KIT_UPDATE)
+	klayout -b -r $(KIT_ROOT)/scripts/cell_contacts.py -rd gds=$(KIT_PLATFORM)/gds/sky130_fd_sc_hd.gds -rd out=$(KIT_CONTACTS)
+	tclsh $(KIT_ROOT)/kit/update_kit.tcl -out $(KIT_UPDATE) -contacts $(KIT_CONTACTS)
 	@touch $@
 
 kit-update: $(KIT_STAMPS)/kit_update.done

@@ -3,11 +3,13 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set out [file join $root build kit_update]
 set capacitance_only 0
+set contacts_table ""
 foreach {option value} $argv {
   switch -- $option {
     -out { set out [file normalize $value] }
     -capacitance_only { set capacitance_only [string is true -strict $value] }
-    default { error "kit_update: unknown option $option (use -out DIR, -capacitance_only 0|1)" }
+    -contacts { set contacts_table [file normalize $value] }
+    default { error "kit_update: unknown option $option (use -out DIR, -capacitance_only 0|1, -contacts TABLE)" }
   }
 }
 
@@ -113,6 +115,128 @@ proc strip_lef {text} {
   }
   if {$skipping ne ""} { error "kit_update: LEF ends inside MACRO $skipping" }
   list [join $kept \n] $removed
+}
+
+# Read the cell contacts that scripts/cell_contacts.py writes from the cell GDS, in nanometres
+proc read_contacts {path} {
+  set contacts [dict create]
+  foreach line [split [read_text $path] \n] {
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 5 || [lsearch -not -regexp [lrange $fields 1 end] {^-?[0-9]+$}] >= 0} {
+      error "kit_update: $path holds no contact row: $line"
+    }
+    dict lappend contacts [lindex $fields 0] [lrange $fields 1 end]
+  }
+  if {![dict size $contacts]} { error "kit_update: no contacts in $path" }
+  return $contacts
+}
+
+proc overlaps {first second} {
+  lassign $first axl ayl axh ayh
+  lassign $second bxl byl bxh byh
+  expr {$axl < $bxh && $axh > $bxl && $ayl < $byh && $ayh > $byl}
+}
+
+# Add each contact of the cell GDS that a MACRO leaves out. One under a signal pin's li1 joins that
+# port, as the kit shows such contacts on other ports; any other becomes an mcon obstruction.
+# Without them the router sees no contact there and may draw its own beside it, which merges
+# with the cell's into one mcon longer than the rule allows.
+proc add_contacts {text contacts} {
+  set lines [split $text \n]
+  set inserts {}
+  set added_ports {}
+  set added_obs {}
+  set macro ""
+  for {set index 0} {$index < [llength $lines]} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^MACRO\s+(\S+)\s*$} $line -> macro]} {
+      set shown {}
+      set ports {}
+      set pin ""
+      set section ""
+      set obs_mcon_end -1
+      set obs_end -1
+      continue
+    }
+    if {$macro eq ""} continue
+    if {[regexp {^  PIN\s+(\S+)\s*$} $line -> pin]} {
+      set use SIGNAL
+      set section pin
+      continue
+    }
+    if {[regexp {^  OBS\s*$} $line]} {
+      set section obs
+      set layer ""
+      continue
+    }
+    if {$section eq "pin" && [regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} continue
+    if {$section eq "pin" && [regexp {^\s*PORT\s*$} $line]} {
+      set section port
+      set layer ""
+      set li1 {}
+      continue
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+    if {$section in {port obs} && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> xl yl xh yh]} {
+      set rect {}
+      foreach figure [list $xl $yl $xh $yh] { lappend rect [expr {round($figure * 1000)}] }
+      if {$layer eq "mcon"} { lappend shown $rect }
+      if {$layer eq "li1" && $section eq "port"} { lappend li1 $rect }
+      if {$layer eq "mcon" && $section eq "obs"} { set obs_mcon_end $index }
+      continue
+    }
+    if {$section eq "port" && [regexp {^\s*END\s*$} $line]} {
+      lappend ports [list $pin $use $index $li1]
+      set section pin
+      continue
+    }
+    if {$section eq "obs" && [regexp {^  END\s*$} $line]} {
+      set obs_end $index
+      set section ""
+      continue
+    }
+    if {$line ne "END $macro"} continue
+
+    # Place the contacts that the MACRO leaves out
+    set cell $macro
+    set macro ""
+    if {![dict exists $contacts $cell]} continue
+    foreach contact [lsort -unique [dict get $contacts $cell]] {
+      if {$contact in $shown} continue
+      set port ""
+      foreach entry $ports {
+        lassign $entry pin_name pin_use end li1
+        if {$pin_use in {POWER GROUND}} continue
+        foreach rect $li1 {
+          if {[overlaps $contact $rect]} { set port $entry; break }
+        }
+        if {$port ne ""} break
+      }
+      set figures {}
+      foreach value $contact { lappend figures [expr {$value / 1000.0}] }
+      if {$port ne ""} {
+        lassign $port pin_name pin_use end
+        lappend inserts [list $end [list "      LAYER mcon ;" [format "        RECT %.6f %.6f %.6f %.6f ;" {*}$figures]]]
+        lappend added_ports $cell/$pin_name
+      } elseif {$obs_mcon_end >= 0} {
+        lappend inserts [list [expr {$obs_mcon_end + 1}] [list [format "      RECT %.6f %.6f %.6f %.6f ;" {*}$figures]]]
+        lappend added_obs $cell
+      } elseif {$obs_end >= 0} {
+        lappend inserts [list $obs_end [list "    LAYER mcon ;" [format "      RECT %.6f %.6f %.6f %.6f ;" {*}$figures]]]
+        lappend added_obs $cell
+      } else {
+        error "kit_update: $cell leaves out a contact at $contact and has no OBS to take it"
+      }
+    }
+  }
+
+  # Insert from the end, so that earlier line numbers hold
+  foreach insert [lsort -integer -decreasing -index 0 [lreverse $inserts]] {
+    lassign $insert at new_lines
+    set lines [linsert $lines $at {*}$new_lines]
+  }
+  list [join $lines \n] $added_ports $added_obs
 }
 
 # Scale CPERSQDIST and EDGECAPACITANCE in the routing layers of a technology LEF
@@ -261,11 +385,19 @@ if {!$capacitance_only} {
 
 # Strip the cell LEF and scale the technology LEF
 lassign [strip_lef [read_text [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]]] text removed
-write_text [file join $work lef sky130_fd_sc_hd_merged.lef] $text
-puts "kit_update: lef/sky130_fd_sc_hd_merged.lef, [llength $removed] macros removed"
 if {[lsort $removed] ne $banned_cells} {
   error "kit_update: LEF removed [lsort $removed], Liberty $banned_cells"
 }
+set contact_note ""
+if {$contacts_table ne ""} {
+  lassign [add_contacts $text [read_contacts $contacts_table]] text added_ports added_obs
+  set contact_note ", [llength $added_ports] contacts added to ports and [llength $added_obs] as obstructions"
+  foreach name [lsort -unique $added_ports] {
+    puts "kit_update: contact added to a port of $name"
+  }
+}
+write_text [file join $work lef sky130_fd_sc_hd_merged.lef] $text
+puts "kit_update: lef/sky130_fd_sc_hd_merged.lef, [llength $removed] macros removed$contact_note"
 lassign [scale_tlef [read_text [file join $platform_dir lef sky130_fd_sc_hd.tlef]]] text changed layers
 write_text [file join $work lef sky130_fd_sc_hd.tlef] $text
 puts "kit_update: lef/sky130_fd_sc_hd.tlef, $changed capacitances scaled on $layers routing layers"
