@@ -3,11 +3,13 @@
 set root [file dirname [file dirname [file normalize [info script]]]]
 set copy [file join $root build kit_update]
 set capacitance_only 0
+set contacts_table ""
 foreach {option value} $argv {
   switch -- $option {
     -copy { set copy [file normalize $value] }
     -capacitance_only { set capacitance_only [string is true -strict $value] }
-    default { error "check_kit: unknown option $option (use -copy DIR, -capacitance_only 0|1)" }
+    -contacts { set contacts_table [file normalize $value] }
+    default { error "check_kit: unknown option $option (use -copy DIR, -capacitance_only 0|1, -contacts TABLE)" }
   }
 }
 
@@ -91,16 +93,22 @@ proc check_no_banned {where lines} {
 }
 
 # Walk the kit file and the copy together: banned groups leave the kit side, every other line must match
-proc check_stripped {where old new start_pattern group_end} {
+# Where added says so, the copy may hold added lines that it names, which the walk steps over
+proc check_stripped {where old new start_pattern group_end {added ""}} {
   set removed {}
   set count [llength $old]
   set j 0
+  set extra 0
   for {set i 0} {$i < $count} {incr i} {
     set line [lindex $old $i]
     if {[regexp $start_pattern $line -> name] && $name in $::expect_removed} {
       lappend removed $name
       set i [$group_end $old $i $name]
       continue
+    }
+    while {$added ne "" && $j < [llength $new] && [lindex $new $j] ne $line && [$added [lindex $new $j]]} {
+      incr j
+      incr extra
     }
     if {$j >= [llength $new]} {
       problem "$where: copy ends at kit line [expr {$i + 1}]"
@@ -117,7 +125,7 @@ proc check_stripped {where old new start_pattern group_end} {
     problem "$where: removed [llength $removed] cells of [llength $::expect_removed]"
   }
   check_no_banned $where $new
-  puts "check_kit: $where, [llength $removed] cells removed, every other line as in the kit"
+  puts "check_kit: $where, [llength $removed] cells removed[expr {$added ne "" ? ", $extra lines added" : ""}], every other line as in the kit"
 }
 
 proc liberty_group_end {lines start name} {
@@ -156,9 +164,110 @@ foreach path [glob -directory $platform_dir/lib *.lib] {
     problem "platform/lib/$name differs from the platform's"
   }
 }
+# Lines that an added cell contact may bring
+proc contact_line {line} {
+  regexp {^\s*(LAYER mcon ;|RECT\s+\S+\s+\S+\s+\S+\s+\S+\s*;)\s*$} $line
+}
+
+# Contacts and li1 of each MACRO of a cell LEF: each mcon with the pin and port that hold it, or OBS
+proc lef_cells {lines} {
+  set cells [dict create]
+  set macro ""
+  foreach line $lines {
+    if {[regexp {^MACRO\s+(\S+)\s*$} $line -> macro]} {
+      dict set cells $macro {contacts {} li1 {}}
+      set owner ""
+      set port 0
+      continue
+    }
+    if {$macro eq ""} continue
+    if {$line eq "END $macro"} { set macro ""; continue }
+    if {[regexp {^  PIN\s+(\S+)\s*$} $line -> pin]} { set use SIGNAL; set owner ""; continue }
+    if {[regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} continue
+    if {[regexp {^\s*PORT\s*$} $line]} { set owner [list $pin $use [incr port]]; set layer ""; continue }
+    if {[regexp {^  OBS\s*$} $line]} { set owner OBS; set layer ""; continue }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} continue
+    if {$owner ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> xl yl xh yh]} {
+      set rect {}
+      foreach figure [list $xl $yl $xh $yh] { lappend rect [expr {round($figure * 1000)}] }
+      if {$layer eq "mcon"} { dict with cells $macro { lappend contacts [list $rect $owner] } }
+      if {$layer eq "li1" && $owner ne "OBS"} { dict with cells $macro { lappend li1 [list $rect $owner] } }
+    }
+  }
+  return $cells
+}
+
+proc overlaps {first second} {
+  lassign $first axl ayl axh ayh
+  lassign $second bxl byl bxh byh
+  expr {$axl < $bxh && $axh > $bxl && $ayl < $byh && $ayh > $byl}
+}
+
+# Check the added contacts against the cell GDS: every contact of a kept cell is shown, and each one
+# added lies in the li1 of the signal pin's port that takes it, or overlaps no signal pin's li1 as an
+# obstruction
+proc check_contacts {where old new table} {
+  set gds [dict create]
+  foreach line [read_lines $table] {
+    if {$line eq ""} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 5 || [lsearch -not -regexp [lrange $fields 1 end] {^-?[0-9]+$}] >= 0} {
+      problem "$table holds no contact row: $line"
+      return
+    }
+    dict lappend gds [lindex $fields 0] [lrange $fields 1 end]
+  }
+  if {![dict size $gds]} {
+    problem "$table holds no contacts"
+    return
+  }
+  set kit [lef_cells $old]
+  set ports 0
+  set obstructions 0
+  dict for {macro cell} [lef_cells $new] {
+    set before {}
+    foreach entry [dict get $kit $macro contacts] { lappend before [lindex $entry 0] }
+    set shown {}
+    foreach entry [dict get $cell contacts] {
+      lassign $entry rect owner
+      lappend shown $rect
+      if {$rect in $before} continue
+      if {![dict exists $gds $macro] || $rect ni [dict get $gds $macro]} {
+        problem "$where: $macro has an added contact at $rect that its layout lacks"
+        continue
+      }
+      set signal_li1 {}
+      foreach li1 [dict get $cell li1] {
+        lassign $li1 li1_rect li1_owner
+        if {[lindex $li1_owner 1] ni {POWER GROUND} && [overlaps $rect $li1_rect]} { lappend signal_li1 $li1_owner }
+      }
+      if {$owner eq "OBS"} {
+        if {[llength $signal_li1]} { problem "$where: $macro has an obstruction at $rect under the li1 of [lindex $signal_li1 0 0]" }
+        incr obstructions
+      } elseif {[lindex $owner 1] in {POWER GROUND} || $owner ni $signal_li1} {
+        problem "$where: $macro/[lindex $owner 0] has an added contact at $rect outside its port's li1"
+      } else {
+        incr ports
+      }
+    }
+    if {![dict exists $gds $macro]} continue
+    foreach rect [lsort -unique [dict get $gds $macro]] {
+      if {$rect ni $shown} { problem "$where: $macro leaves out its layout's contact at $rect" }
+    }
+  }
+  puts "check_kit: $where, $ports contacts added to ports and $obstructions as obstructions, every contact of the cell layouts shown"
+}
+
 set old_lef [read_lines $platform_dir/lef/sky130_fd_sc_hd_merged.lef]
 foreach where {lef platform/lef} {
-  check_stripped $where/sky130_fd_sc_hd_merged.lef $old_lef [read_lines $copy/$where/sky130_fd_sc_hd_merged.lef] $lef_macro lef_macro_end
+  check_stripped $where/sky130_fd_sc_hd_merged.lef $old_lef [read_lines $copy/$where/sky130_fd_sc_hd_merged.lef] $lef_macro lef_macro_end \
+    [expr {$contacts_table ne "" ? "contact_line" : ""}]
+}
+
+if {$contacts_table ne ""} {
+  foreach where {lef platform/lef} {
+    check_contacts $where/sky130_fd_sc_hd_merged.lef $old_lef [read_lines $copy/$where/sky130_fd_sc_hd_merged.lef] $contacts_table
+  }
 }
 
 # Compare two files line by line, where judge names the lines that must be scaled

@@ -17,7 +17,7 @@ KIT_INPUTS = $(KIT_ROOT)/kit/update_kit.tcl $(KIT_ROOT)/kit/banned_cells.txt $(K
 KIT_HASH = { echo "$(KIT_INPUTS)"; find -L $(KIT_PLATFORM) -type f | sort; \
              cat $(KIT_INPUTS) $$(find -L $(KIT_PLATFORM) -type f | sort); } | sha256sum
 
-.PHONY: kit-update check-kit kit-whatif
+.PHONY: kit-update check-kit check-kit-bad kit-whatif
 
 # Updated kit: banned cells out, wire capacitance raised
 $(KIT_STAMPS)/kit_update.sha: FORCE
@@ -34,7 +34,19 @@ $(KIT_STAMPS)/kit_update.done: $(KIT_STAMPS)/kit_update.sha $(if $(wildcard $(KI
 kit-update: $(KIT_STAMPS)/kit_update.done
 
 check-kit: $(KIT_STAMPS)/kit_update.done
-	tclsh $(KIT_ROOT)/kit/check_kit.tcl -copy $(KIT_UPDATE)
+	tclsh $(KIT_ROOT)/kit/check_kit.tcl -copy $(KIT_UPDATE) -contacts $(KIT_CONTACTS)
+
+# A spoilt copy that the check must fail on: the set flops' SET_B contact taken out of the cell LEF again
+KIT_BAD = $(KIT_WORK)/bad_contact
+check-kit-bad: $(KIT_STAMPS)/kit_update.done
+	rm -rf $(KIT_BAD) && cp -r $(KIT_UPDATE) $(KIT_BAD)
+	sed -i '/^ *RECT 6.640000 1.445000 6.810000 1.615000 ;$$/d' $(KIT_BAD)/lef/sky130_fd_sc_hd_merged.lef \
+	  $(KIT_BAD)/platform/lef/sky130_fd_sc_hd_merged.lef
+	@tclsh $(KIT_ROOT)/kit/check_kit.tcl -copy $(KIT_BAD) -contacts $(KIT_CONTACTS) > $(KIT_BAD).log; status=$$?; \
+	  grep "FAIL" $(KIT_BAD).log | tail -3; \
+	  if [ $$status -ne 0 ] && grep -q "sdfstp_1 leaves out its layout's contact at 6640 1445 6810 1615" $(KIT_BAD).log; then \
+	    echo "check-kit-bad: pass, the copy without the SET_B contact fails"; \
+	  else echo "check-kit-bad: FAIL, exit $$status on the copy without the SET_B contact"; exit 1; fi
 
 # Present kit with the raised wire capacitance alone, for the what-if
 $(KIT_STAMPS)/kit_whatif.sha: FORCE
