@@ -198,6 +198,10 @@ proc spare_block_outputs {} {
         incr added
       }
       dict incr counts $kind
+
+      # Lock the cell on its landings. A blockage stays where it was cut, and the legalization after
+      # repair had moved spare_g01_inv_1 2.3 um off its own, which left its output without access.
+      $inst setPlacementStatus LOCKED
     }
   }
   puts "spare_access: $added blockages over [dict get $counts output] open outputs (met1, met2) and\
