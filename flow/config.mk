@@ -78,6 +78,9 @@ export BOUNDARY_DEPTH = 40
 export UNIT_REGIONS = u_register_file:41,43
 export REGION_CHANNEL_DENSITY = 50
 export REGISTER_FILE_REGION_TYPE = INCLUSIVE
+# The region stops this far short of the row channels, so that the bins beside a crossing keep the
+# channel's own density limit and room for the crossing's traffic
+export REGISTER_FILE_ROW_KEEP = 20
 
 # Spare cells: 1% of the final instances, which are about 1.33 times those at global placement
 export SPARE_GROWTH = 1.33

@@ -221,6 +221,23 @@ if {$depth > 0} {
   }
 }
 
+# Pull a box's edges back from the row channels that they meet. With the register file's cells at the
+# crossing's edge, their wires and the row channel's overflow shared the bins at the foot of segment 43,
+# and seeds 2 and 3 used 52.9% and 60.6% of met3 there (record r31).
+proc clear_row_channels {box rows keep} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keep [expr {round($keep * $dbu)}]
+  lassign $box xl yl xh yh
+  foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+    set channel_low [lindex $low 1]
+    set channel_high [lindex $high 0]
+    if {$yl == $channel_high} { set yl [expr {$yl + $keep}] }
+    if {$yh == $channel_low} { set yh [expr {$yh - $keep}] }
+  }
+  if {$yh <= $yl} { error "regions: box $box leaves no room $keep units from the row channels" }
+  return [list $xl $yl $xh $yh]
+}
+
 # Unit regions from UNIT_REGIONS: UNIT:SEGMENT,SEGMENT,... entries separated by semicolons, or none
 if {[string trim $::env(UNIT_REGIONS)] ne "none"} {
   set units {u_line_window u_demosaic u_moire_detector u_color_convert u_luma_pyramid u_channel_delay
@@ -244,6 +261,7 @@ if {[string trim $::env(UNIT_REGIONS)] ne "none"} {
     set density $::env(CHANNEL_DENSITY)
     set type INCLUSIVE
     if {$name eq "u_register_file"} {
+      set boxes [lmap box $boxes { clear_row_channels $box $rows $::env(REGISTER_FILE_ROW_KEEP) }]
       set density $::env(REGION_CHANNEL_DENSITY)
       set type $::env(REGISTER_FILE_REGION_TYPE)
       split_channel_limit $boxes $density
