@@ -1897,6 +1897,67 @@ they are unknown until the first edge with the reset asserted, and a
 ``pix_clk`` that stops during the reset holds them. The interface gives
 these rules (section Output flags in a pixel reset).
 
+Flow fixes
+~~~~~~~~~~
+
+Each miss of record r31's draws has its cause fixed in the flow before the
+first placement of revision 4.0.
+
+Router contacts beside hidden cell contacts (seed 3, ct.1_b)
+  The kit's cell LEF leaves out 23 of the 11,865 mcons of the cell layouts,
+  18 of them under the li1 of a signal pin (``SET_B`` of ``sdfsbp`` and
+  ``sdfstp``, ``RESET_B`` of the reset flops, ``CLK`` of ``dlclkp_2``) and
+  five under internal li1 (``dlclkp_4``, ``fah_1``, ``mux4_1``,
+  ``xor2_2``). The kit update now reads every mcon from the cell GDS at run
+  time (``scripts/cell_contacts.py``) and adds each missing one to its kit
+  copy of the cell LEF: under a signal pin as an mcon shape of that pin's
+  port, as the kit already draws the second port of ``SET_B``, and otherwise
+  as an mcon obstruction. ``make check-kit`` checks every added shape
+  against the GDS, and ``make check-kit-bad`` shows it failing on a copy
+  without the ``SET_B`` contact. On seed 3 at revision 3.0's RTL, ``make
+  pin-cut-vias`` found 15 contacts before and none after.
+
+Tie cells added by the routed repair (npc.2)
+  The same seed 3 layout then failed npc.2 once, where a ``conb_1`` that the
+  repair after detailed routing added stood against an ``o21ai_0`` and left
+  a notch 0.255 um wide in the npc layer. That repair now pads ``conb_1`` by
+  a site on each side, as every earlier stage does.
+
+Routing room at the foot of segment 43 (seeds 2 and 3)
+  The register file's cells crowded the 40 um above the southern row
+  channel's crossing (29.6 to 54.1% of the column channel's area on seeds 2
+  and 3), where the crossing's horizontal traffic overflowed in global
+  routing. The register file's region now stops 20 um short of each row
+  channel (``REGISTER_FILE_ROW_KEEP``). The bands keep the channel's 40%
+  density limit, and the register file fills 54.8% of its region in place
+  of 50.8%. At revision 3.0's RTL the worst bins read met1 27.4, 38.8 and
+  35.1% and met3 44.6, 45.4 and 47.5% on the release draw and seeds 2 and 3.
+  The check still measures the whole segments, so it counts the bands that
+  the region has left. A fourth seed, tried only to see the margin, read
+  met3 50.0% at the foot of segment 43, from passing traffic.
+
+Scan chain ends (seed 2)
+  The stitcher ended each chain on a low bit of any pipeline register, and
+  on seed 2 took ``u_luma_pyramid.frame_rows[0]``, which never toggles in
+  the scan check's 8,000 functional clocks. A chain now ends only on one of
+  54 listed pixel data registers (2,092 flops), each loaded on every clock
+  of a line with no enable, count, setting or reset in its path. Every bit
+  of each toggled at least 1,500 times in an RTL run of the check's own
+  stimulus. The stitcher moves the nearest listed flop of the chain's clock
+  domain, never a synchronizer's first stage, to the chain's end, and stops
+  if a listed register is missing or a chain holds none. On the three draws
+  at revision 3.0's RTL the chain ends toggled 1,692 to 2,746 times. A
+  netlist copy whose chain 2 ends on ``frame_rows[0]`` fails the check.
+
+Spare output access along the south edge (``spare_g01_inv_1/Y``)
+  The via landings are cut before global routing, and do not follow their
+  cells. Legalization after global routing then moved 12 to 16 spare cells
+  a draw, and ``spare_g01_inv_1`` by 2.3 um, so its landing lay beside the
+  cell and wires took its output. The cause was not the south edge. Each
+  spare cell is now locked when its landings are cut, and no landing lies
+  off its cell on any draw. The access probe found every output reachable
+  on the three draws at revision 3.0's RTL.
+
 RTL freeze
 ----------
 
