@@ -105,7 +105,7 @@ $(eval $(call flow_stage,4_1_cts,3_5_place_dp,flow/pre_cts.tcl flow/clock_trunk.
   $(SDC) tools/tools.mk,do-4_cts))
 
 $(eval $(call flow_stage,5_1_grt,4_1_cts,flow/pre_global_route.tcl flow/sram_clock_pins.tcl flow/post_global_route.tcl flow/spare_access.tcl tools/pre_global_route.tcl tools/tools.mk))
-$(eval $(call flow_stage,5_2_route,5_1_grt,tools/post_detail_route.tcl))
+$(eval $(call flow_stage,5_2_route,5_1_grt,tools/post_detail_route.tcl flow/tie_padding.tcl))
 $(eval $(call flow_stage,5_3_fillcell,5_2_route,,do-5_route do-5_route.sdc))
 $(eval $(call flow_stage,6_1_fill,5_3_fillcell,,do-6_1_fill.sdc do-6_final.sdc do-6_report))
 $(eval $(call flow_stage,gds,6_1_fill,))

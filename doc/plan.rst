@@ -445,7 +445,7 @@ frame in CLIP_COUNT (the interface description, section Registers). Release
 In revision 2.0 ``u_clip_counter`` takes the values that enter the output
 registers, the reconstruction's clamp results and the next ``out_valid`` and
 ``out_frame_end``, and registers a pixel's class (clipped, last pixel) on its
-own. The two registers take the pipeline clock and the reset of the output
+own. The two registers take the pipeline clock and the values of the output
 registers, so they hold exactly what the ports show, the count is captured
 on the same clock as before, and every output register drives its port
 alone. The count has 20 bits and holds at 0xFFFFF. When the pixel
@@ -1893,7 +1893,7 @@ The reset reaches the terms asynchronously, so a flag loads an unspecified
 value on the first rising edge of ``pix_clk`` after ``pix_rst_n`` falls, and
 zero on the second and every later edge of the reset. After the reset the
 flags stay low until the first output row of the next frame. At power-up
-they are unknown until the first edge with the reset asserted, and a
+they are unknown until the second edge with the reset asserted, and a
 ``pix_clk`` that stops during the reset holds them. The interface gives
 these rules (section Output flags in a pixel reset).
 

@@ -235,6 +235,9 @@ proc clear_row_channels {box rows keep} {
     if {$yh == $channel_low} { set yh [expr {$yh - $keep}] }
   }
   if {$yh <= $yl} { error "regions: box $box leaves no room $keep units from the row channels" }
+  if {[list $xl $yl $xh $yh] ne $box} {
+    puts [format "regions: register file box %s kept %d units from the row channels: %s" $box $keep [list $xl $yl $xh $yh]]
+  }
   return [list $xl $yl $xh $yh]
 }
 

@@ -139,9 +139,11 @@ module debayer_engine
     pix_clear_n <= pix_rst_n_sync;
   end
 
-  // Stop the pipeline between frames. The clock also runs for a cycle in
-  // reset, so that a two-state simulation that starts in reset still resets
-  // every stage; a flop keeps the reset off the gate's enable path.
+  // Stop the pipeline between frames. The clock also runs while the pixel
+  // reset is asserted and for a cycle after it, so that the flag outputs,
+  // which have no reset, load zero, and a two-state simulation that starts in
+  // reset still resets every stage; a flop keeps the reset off the gate's
+  // enable path.
   always_ff @(posedge pix_clk or negedge pix_rst_n_sync) begin
     if (!pix_rst_n_sync) begin
       pipe_reset_clock <= 1'b1;
