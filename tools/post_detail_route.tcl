@@ -5,9 +5,7 @@
 # that a few paths and SRAM pins were left over their limits. Slew keeps 30% in hand: with 20%, an
 # 800 um APB input net up the register file's channel met the repair's view and read 1.506 ns in
 # sign-off, over 1.5 ns (record r31).
-# Keep a site free beside each conb_1 that the repair adds: one placed against an o21ai_0 left an npc
-# notch of 0.255 um (npc.2) on a draw of seed 3
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow tie_padding.tcl]
 
 set rules $::env(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 repair_routed_timing -setup_margin 0.3 -hold_margin 0.15 -more_rounds -all_gains \
