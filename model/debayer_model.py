@@ -32,8 +32,8 @@ ADDRESSES = {"CONTROL": 0x000, "FINE_BAND": 0x004, "COARSE_BAND": 0x008, "MOIRE"
              "STATUS": 0x014, "CLIP_COUNT": 0x018, "REVISION": 0x01C}
 READ_ONLY = ("STATUS", "CLIP_COUNT", "REVISION")
 
-# Revision 3.0 as built; a metal fix sets the minor number
-REVISION_MAJOR = 3
+# Revision 4.0 as built; a metal fix sets the minor number
+REVISION_MAJOR = 4
 REVISION_MINOR = 0
 
 # Frame heights that the interface accepts
@@ -58,13 +58,14 @@ class Registers:
     moire_threshold: int = 256
     moire_shift: int = 4
     clip_all: int = 0
+    clip_pause: int = 0
 
     def check(self):
         limits = {"bayer_order": (0, 3), "mask_enable": (0, 1),
                   "core0": (0, 255), "gain0": (0, 255),
                   "core1": (0, 255), "gain1": (0, 255),
                   "moire_threshold": (-2048, 2047), "moire_shift": (0, 7),
-                  "clip_all": (0, 1)}
+                  "clip_all": (0, 1), "clip_pause": (0, 1)}
         for name, (low, high) in limits.items():
             value = getattr(self, name)
             if not low <= value <= high:
@@ -274,15 +275,18 @@ class Frame:
     rgb: np.ndarray
     planes: dict
     clip_all: int = 0
+    clip_pause: int = 0
 
     @property
     def clipped(self):
-        return clip_count(self.rgb, self.clip_all)
+        return clip_count(self.rgb, self.clip_all, self.clip_pause)
 
 
-def clip_count(rgb, clip_all=0):
+def clip_count(rgb, clip_all=0, clip_pause=0):
     # A pixel counts once, however many of its colours are at full scale.
-    # In the white-clip mode all three must be.
+    # In the white-clip mode all three must be. A paused frame counts none.
+    if clip_pause:
+        return 0
     full = np.asarray(rgb) == MAX_CODE
     clipped = int((full.all(axis=-1) if clip_all else full.any(axis=-1)).sum())
     return min(clipped, CLIP_LIMIT)
@@ -314,7 +318,7 @@ def revision_word(major=REVISION_MAJOR, minor=REVISION_MINOR):
 
 def control_word(registers, clear_status=0):
     return (registers.bayer_order | registers.mask_enable << 2 | int(bool(clear_status)) << 3
-            | registers.clip_all << 4)
+            | registers.clip_all << 4 | registers.clip_pause << 5)
 
 
 def write_error(name, pending=False, data=0):
@@ -324,8 +328,8 @@ def write_error(name, pending=False, data=0):
     return name == "COMMIT" and bool(data & 1) and pending
 
 
-def clip_word(rgb, frame_count, partial=0, clip_all=0):
-    return (clip_count(rgb, clip_all) | clip_frame(frame_count) << 24
+def clip_word(rgb, frame_count, partial=0, clip_all=0, clip_pause=0):
+    return (clip_count(rgb, clip_all, clip_pause) | clip_frame(frame_count) << 24
             | int(bool(partial)) << CLIP_PARTIAL_BIT)
 
 
@@ -390,7 +394,7 @@ def run_frame(bayer, registers=None, edge_directions=None, outside=0):
         "Yr": yr[:, full],
     }
     columns = slice(MARGIN + FIRST_OUT, MARGIN + LAST_OUT + 1)
-    return Frame(out[:, columns], planes, registers.clip_all)
+    return Frame(out[:, columns], planes, registers.clip_all, registers.clip_pause)
 
 
 def run(frames, registers=None, edge_directions=None):

@@ -521,19 +521,52 @@ def clip_all_mode():
         raise AssertionError("clip_all 2 is accepted")
 
 
-@check("REVISION reads 0x0300, and only the staged registers and COMMIT take writes")
+@check("REVISION reads 0x0400, and only the staged registers and COMMIT take writes")
 def registers_map():
-    expect(model.revision_word() == 0x0300, f"REVISION word 0x{model.revision_word():08x}")
+    expect(model.revision_word() == 0x0400, f"REVISION word 0x{model.revision_word():08x}")
+    expect(model.revision_word(3, 0) == 0x0300, f"revision 3.0 word 0x{model.revision_word(3, 0):08x}")
     expect(model.revision_word(3, 1) == 0x0301, f"revision 3.1 word 0x{model.revision_word(3, 1):08x}")
     expect(model.ADDRESSES["REVISION"] == 0x01C, "REVISION is not at 0x01C")
     expect(len(set(model.ADDRESSES.values())) == len(model.ADDRESSES), "two registers share an address")
     expect(model.control_word(model.Registers()) == 0x04, "CONTROL does not reset to 0x04")
     expect(model.control_word(model.Registers(clip_all=1), 1) == 0x1C, "clip_all does not read at CONTROL[4]")
+    expect(model.control_word(model.Registers(clip_pause=1)) == 0x24, "clip_pause does not read at CONTROL[5]")
+    expect(model.control_word(model.Registers(clip_all=1, clip_pause=1)) == 0x34, "CONTROL with both modes")
     for name in model.ADDRESSES:
         expect(model.write_error(name) == (name in model.READ_ONLY), f"a write to {name} answers wrongly")
     expect(model.write_error("COMMIT", pending=True, data=1), "a second commit is accepted")
     expect(not model.write_error("COMMIT", pending=True, data=0), "a COMMIT write of 0 is refused")
     expect(model.write_error("UNMAPPED"), "an unmapped write is accepted")
+
+
+@check("a paused frame counts no pixel under either clip_all, and keeps its output and framing")
+def clip_pause_mode():
+    rgb = np.full((8, 480, 3), model.MAX_CODE, dtype=np.int64)
+    for clip_all in (0, 1):
+        expect(model.clip_count(rgb, clip_all, 0) == 8 * 480, f"clip_all {clip_all}: a white frame counts wrongly")
+        expect(model.clip_count(rgb, clip_all, 1) == 0, f"clip_all {clip_all}: a paused white frame counts")
+        word = model.clip_word(rgb, 0x1235, 1, clip_all, 1)
+        expect(word == 5 << 24 | 1 << model.CLIP_PARTIAL_BIT, f"clip_all {clip_all}: paused CLIP_COUNT word 0x{word:08x}")
+    pixels = np.full((model.CLIP_LIMIT + 2, 3), model.MAX_CODE, dtype=np.int64)
+    expect(model.clip_count(pixels, 0, 1) == 0, "a paused frame of more than 0xFFFFF clipped pixels counts")
+
+    # Check that the pause changes the count alone
+    generator = random.Random(31)
+    for seed in range(3):
+        registers = random_registers(generator)
+        image = np.clip(cases.natural(8, seed, registers.bayer_order) * 3 - 2000, 0, model.MAX_CODE)
+        result = model.run_frame(image, registers)
+        paused = model.run_frame(image, dataclasses.replace(registers, clip_pause=1))
+        expect((result.rgb == paused.rgb).all(), f"seed {seed}: clip_pause changes the output")
+        expect(result.clipped > 0, f"seed {seed}: the frame has no clipped pixel, so it tests nothing")
+        expect(paused.clipped == 0, f"seed {seed}: a paused frame counts {paused.clipped}")
+    expect(model.Registers().clip_pause == 0, "clip_pause does not reset to 0")
+    try:
+        model.Registers(clip_pause=2).check()
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("clip_pause 2 is accepted")
 
 
 def figures():
