@@ -15,6 +15,7 @@ module clip_counter_check (
   input logic [11:0] blue,
   input logic        frame_end,
   input logic        clip_all,
+  input logic        clip_pause,
   input logic        clipped,
   input logic        last_pixel,
   input logic        clear_status,
@@ -50,7 +51,7 @@ module clip_counter_check (
   always_ff @(posedge clk) begin
     started <= 1'b1;
     checked <= rst_n;
-    expected_clipped <= pixel_valid && (clip_all ? (red == 12'hfff && green == 12'hfff && blue == 12'hfff)
+    expected_clipped <= pixel_valid && !clip_pause && (clip_all ? (red == 12'hfff && green == 12'hfff && blue == 12'hfff)
                                                   : (red == 12'hfff || green == 12'hfff || blue == 12'hfff));
     expected_last <= pixel_valid && frame_end;
     if (!clear_n) begin
@@ -94,6 +95,7 @@ bind clip_counter clip_counter_check u_check (
   .blue         (blue),
   .frame_end    (frame_end),
   .clip_all     (clip_all),
+  .clip_pause   (clip_pause),
   .clipped      (clipped),
   .last_pixel   (last_pixel),
   .clear_status (clear_status),
