@@ -71,7 +71,7 @@
       "+test=mask_random",
       "+test=tall",
       "+test=clip",
-      "+test=clip_all_mode"
+      "+test=clip_modes"
     ]
   },
   "spec": "doc/plan.rst",

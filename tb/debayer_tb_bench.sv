@@ -67,6 +67,8 @@ package debayer_tb_bench_pkg;
     int clip_left = 0;
     bit clip_watch = 1'b1;
     int pixel_resets = 0;
+    int unsigned reset_edges = FLAG_CLEAR_EDGE;
+    int flag_window_samples = 0;
     int apb_resets = 0;
     realtime access_end = 0.0;
 
@@ -98,6 +100,7 @@ package debayer_tb_bench_pkg;
       item.set.mask_enable = load_config[3][0];
       item.set.clear_status = 1'b0;
       item.set.clip_all = 1'b0;
+      item.set.clip_pause = 1'b0;
       item.set.core0 = load_config[4][7:0];
       item.set.gain0 = load_config[5][7:0];
       item.set.core1 = load_config[6][7:0];
@@ -569,9 +572,18 @@ package debayer_tb_bench_pkg;
       end
     endfunction
 
+    // The flags may take any value until the second rising edge after pix_rst_n falls, and are low from
+    // there while the reset is asserted
     function automatic void monitor_step();
-      if (vif.pix_rst_n !== 1'b1) begin
-        if (vif.out_valid !== 1'b0) fail("out_valid is not low during the pixel reset");
+      logic [3:0] flags = {vif.out_valid, vif.out_frame_start, vif.out_line_end, vif.out_frame_end};
+      if (reset_edges < FLAG_CLEAR_EDGE) begin
+        flag_window_samples++;
+        clip_running = 0;
+        clip_running_all = 0;
+      end else if (vif.pix_rst_n !== 1'b1) begin
+        if (flags !== 4'b0000)
+          fail($sformatf("flags in_reset/low: valid, start, line_end, frame_end %b at edge %0d or later after pix_rst_n fell",
+                         flags, FLAG_CLEAR_EDGE));
         clip_running = 0;
         clip_running_all = 0;
       end else if (vif.out_valid !== 1'b1) begin
@@ -635,6 +647,7 @@ package debayer_tb_bench_pkg;
       clip_captured++;
       clip_last_count = clip_running;
       if (current_frame != null && current_frame.clip_all == 1) clip_last_count = clip_running_all;
+      if (current_frame != null && current_frame.clip_pause == 1) clip_last_count = 0;
       clip_running = 0;
       clip_running_all = 0;
     endfunction
@@ -678,21 +691,30 @@ package debayer_tb_bench_pkg;
       end
     endtask
 
-    // The count must be the one under the frame's setting of clip_all. Where either setting is allowed, it must be
-    // one of the two whole counts, so a frame counted partly under each is caught.
+    // The count must be the one under the frame's setting of clip_all, or zero with clip_pause. Where either
+    // setting is allowed, it must be one of the whole counts, so a frame counted partly under each is caught.
     function automatic void clip_check(expected_frame frame, clip_capture_t capture, logic [31:0] data,
                                        logic [31:0] status);
       int setting = frame != null ? frame.clip_setting() : clip_setting;
+      int pause = frame != null ? frame.pause_setting() : 0;
       logic [31:0] any_word = clip_word(capture.count, int'(status[3:0]), capture.partial);
       logic [31:0] all_word = clip_word(capture.count_all, int'(status[3:0]), capture.partial);
+      logic [31:0] paused_word = clip_word(0, int'(status[3:0]), capture.partial);
       string name = frame != null ? frame.name : "with no frame expected";
       int seen = CLIP_EITHER;
-      if (data === any_word && data !== all_word) seen = 0;
-      if (data === all_word && data !== any_word) seen = 1;
-      if (setting == CLIP_EITHER) begin
-        if (data !== any_word && data !== all_word)
-          fail($sformatf("CLIP_COUNT reads %s after frame %s ending at cycle %0d, neither %s with clip_all 0 nor %s with clip_all 1, so the frame is not counted whole under one setting (STATUS %s)",
+      if (data === any_word && data !== all_word && data !== paused_word) seen = 0;
+      if (data === all_word && data !== any_word && data !== paused_word) seen = 1;
+      if (data === paused_word && data !== any_word && data !== all_word) seen = CLIP_PAUSED;
+      if (pause == 1) begin
+        if (data !== paused_word)
+          fail($sformatf("CLIP_COUNT reads %s after frame %s ending at cycle %0d, expected %s with clip_pause 1, where the frame leaves %0d clipped pixels (clip_all 0) and %0d (clip_all 1) (STATUS %s)",
+                         clip_text(data), name, capture.cycle, clip_text(paused_word), capture.count,
+                         capture.count_all, status_text(status)));
+      end else if (setting == CLIP_EITHER || pause == CLIP_EITHER) begin
+        if (data !== any_word && data !== all_word && (pause != CLIP_EITHER || data !== paused_word))
+          fail($sformatf("CLIP_COUNT reads %s after frame %s ending at cycle %0d, neither %s with clip_all 0 nor %s with clip_all 1%s, so the frame is not counted whole under one setting (STATUS %s)",
                          clip_text(data), name, capture.cycle, clip_text(any_word), clip_text(all_word),
+                         pick(pause == CLIP_EITHER, $sformatf(" nor %s with clip_pause 1", clip_text(paused_word)), ""),
                          status_text(status)));
       end else if (data !== (setting == 1 ? all_word : any_word)) begin
         fail($sformatf("CLIP_COUNT reads %s after frame %s ending at cycle %0d, expected count %0d (clip_all %0d), frame %0d and partial %0d (STATUS %s)",
@@ -707,7 +729,11 @@ package debayer_tb_bench_pkg;
 
     task automatic reset_counter();
       fork
-        forever @(negedge vif.pix_rst_n) pixel_resets++;
+        forever @(negedge vif.pix_rst_n) begin
+          pixel_resets++;
+          reset_edges = 0;
+        end
+        forever @(posedge vif.pix_clk) if (reset_edges < FLAG_CLEAR_EDGE) reset_edges++;
         forever @(negedge vif.apb_presetn) apb_resets++;
       join_none
     endtask

@@ -17,6 +17,12 @@ package debayer_tb_pkg;
   localparam int LATENCY_EXTRA_CLOCKS = 64;
   localparam int RESET_SETTLE_CLOCKS = 8;
 
+  // Rising edge of pix_clk after pix_rst_n falls from which the out_* flags must be low
+  localparam int FLAG_CLEAR_EDGE = 2;
+  localparam int FLAG_BIT_VALID = 3;
+  localparam int FLAG_BIT_START = 2;
+  localparam int FLAG_BIT_LINE_END = 1;
+
   // Case files, read from the project root
   localparam string CASE_FOLDER = "tests/cases";
   localparam int CONFIG_WORDS = 10;
@@ -36,7 +42,7 @@ package debayer_tb_pkg;
   localparam logic [11:0] ADDR_CLIP_COUNT = 12'h018;
   localparam logic [11:0] ADDR_REVISION = 12'h01C;
 
-  localparam logic [31:0] MASK_CONTROL = 32'h0000_001F;
+  localparam logic [31:0] MASK_CONTROL = 32'h0000_003F;
   localparam logic [31:0] MASK_BAND = 32'h0000_FFFF;
   localparam logic [31:0] MASK_MOIRE = 32'h0000_7FFF;
 
@@ -44,7 +50,7 @@ package debayer_tb_pkg;
   localparam logic [31:0] RESET_FINE_BAND = 32'h0000_1802;
   localparam logic [31:0] RESET_COARSE_BAND = 32'h0000_1402;
   localparam logic [31:0] RESET_MOIRE = 32'h0000_4100;
-  localparam logic [31:0] RESET_REVISION = 32'h0000_0300;
+  localparam logic [31:0] RESET_REVISION = 32'h0000_0400;
 
   localparam int FLAG_LINE = 0;
   localparam int FLAG_FRAME = 1;
@@ -67,6 +73,7 @@ package debayer_tb_pkg;
     logic        mask_enable;
     logic        clear_status;
     logic        clip_all;
+    logic        clip_pause;
     logic [7:0]  core0;
     logic [7:0]  gain0;
     logic [7:0]  core1;
@@ -81,6 +88,7 @@ package debayer_tb_pkg;
     set.mask_enable = 1'b1;
     set.clear_status = 1'b0;
     set.clip_all = 1'b0;
+    set.clip_pause = 1'b0;
     set.core0 = 8'd2;
     set.gain0 = 8'd24;
     set.core1 = 8'd2;
@@ -91,7 +99,7 @@ package debayer_tb_pkg;
   endfunction
 
   function automatic logic [31:0] control_word(param_set_t set);
-    return {27'd0, set.clip_all, set.clear_status, set.mask_enable, set.bayer_order};
+    return {26'd0, set.clip_pause, set.clip_all, set.clear_status, set.mask_enable, set.bayer_order};
   endfunction
 
   function automatic logic [31:0] fine_word(param_set_t set);
@@ -111,9 +119,9 @@ package debayer_tb_pkg;
   endfunction
 
   function automatic string set_text(param_set_t set);
-    return $sformatf("order %0d mask %0d clear %0d clip_all %0d core0 %0d gain0 %0d core1 %0d gain1 %0d threshold %0d shift %0d",
-                     set.bayer_order, set.mask_enable, set.clear_status, set.clip_all, set.core0, set.gain0, set.core1,
-                     set.gain1, $signed(set.moire_threshold), set.moire_shift);
+    return $sformatf("order %0d mask %0d clear %0d clip_all %0d clip_pause %0d core0 %0d gain0 %0d core1 %0d gain1 %0d threshold %0d shift %0d",
+                     set.bayer_order, set.mask_enable, set.clear_status, set.clip_all, set.clip_pause, set.core0,
+                     set.gain0, set.core1, set.gain1, $signed(set.moire_threshold), set.moire_shift);
   endfunction
 
   // A conditional on strings, which some simulators pad to the longer literal
@@ -164,6 +172,17 @@ package debayer_tb_pkg;
     int height;
     bit partial;
   } framing_t;
+
+  // A frame of the clip pause schedule: the source frame, both modes and the model's count
+  localparam int SCHEDULE_WORDS = 4;
+  localparam int MAX_SCHEDULE = 16;
+
+  typedef struct {
+    int frame;
+    int clip_all;
+    int clip_pause;
+    int count;
+  } pause_step_t;
 
   // Bayer layout: 0 red, 1 green, 2 blue
   function automatic int site_colour(int order, int row, int column);
@@ -248,6 +267,9 @@ package debayer_tb_pkg;
   localparam int CLIP_EITHER = -1;
   localparam int CLIP_AS_FRAME = -2;
 
+  // A paused frame's CLIP_COUNT is seen as this setting
+  localparam int CLIP_PAUSED = 2;
+
   typedef struct {
     reference_kind_t kind;
     string label;
@@ -255,6 +277,7 @@ package debayer_tb_pkg;
     int frame;
     logic [35:0] constant;
     int clip_all;
+    int clip_pause;
   } reference_t;
 
   // What a frame must give at the output, and what it gave
@@ -275,6 +298,7 @@ package debayer_tb_pkg;
     bit input_ended;
     bit early_end;
     int clip_all;
+    int clip_pause;
     int clip_seen;
     bit clip_done;
 
@@ -289,6 +313,7 @@ package debayer_tb_pkg;
       input_ended = 1'b0;
       early_end = 1'b0;
       clip_all = CLIP_AS_FRAME;
+      clip_pause = 0;
       clip_seen = CLIP_EITHER;
       clip_done = 1'b0;
     endfunction
@@ -297,6 +322,11 @@ package debayer_tb_pkg;
     function automatic int clip_setting();
       if (matched >= 0 && references[matched].clip_all != CLIP_AS_FRAME) return references[matched].clip_all;
       return clip_all;
+    endfunction
+
+    function automatic int pause_setting();
+      if (matched >= 0 && references[matched].clip_pause != CLIP_AS_FRAME) return references[matched].clip_pause;
+      return clip_pause;
     endfunction
 
     function automatic bit partial();
@@ -330,6 +360,7 @@ package debayer_tb_pkg;
     entry.frame = frame;
     entry.constant = '0;
     entry.clip_all = CLIP_AS_FRAME;
+    entry.clip_pause = CLIP_AS_FRAME;
     return entry;
   endfunction
 
@@ -341,6 +372,7 @@ package debayer_tb_pkg;
     entry.frame = 0;
     entry.constant = value;
     entry.clip_all = CLIP_AS_FRAME;
+    entry.clip_pause = CLIP_AS_FRAME;
     return entry;
   endfunction
 

@@ -21,7 +21,8 @@ package debayer_tb_runs_pkg;
         "registers", "frame_edges", "pixel_reset", "apb_reset": return 3.0;
         "bands_unity", "mask_random": return 4.0;
         "clip": return 9.0;
-        "clip_all_mode": return 5.0;
+        "clip_all_mode", "clip_pause": return 5.0;
+        "clip_modes": return 9.0;
         "clip_over_height": return 70.0;
         default: return 5.0;
       endcase
@@ -57,6 +58,14 @@ package debayer_tb_runs_pkg;
           run_random();
         end
         "clip_all_mode": run_clip_all_mode();
+        "clip_pause": run_clip_pause();
+        "clip_modes": begin
+          run_clip_all_mode();
+          wait_outputs();
+          idle_clocks(MIN_FRAME_GAP);
+          reset_both();
+          run_clip_pause();
+        end
         "unity": run_unity();
         "tall": run_tall();
         "clip": run_clip();
@@ -567,6 +576,113 @@ package debayer_tb_runs_pkg;
       wait_outputs();
       reg_expect(ADDR_COMMIT, 32'd0, "taken after the reset");
       status_expect(1, FLAGS_NONE, "the frame on the fourth edge is counted");
+
+      // Resets alone while pixels and flags leave and lines go in, at three places of the output
+      flag_reset_at("frame_start", stripes, case_frame(alternate, 0), FLAG_BIT_START, 1, 0);
+      flag_reset_at("line_end", stripes, case_frame(stripes, 0), FLAG_BIT_LINE_END, 3, 0);
+      flag_reset_at("mid_row", stripes, case_frame(stripes, 0), FLAG_BIT_VALID, 4 * OUT_PIXELS + 240, 0);
+      flag_reset_at("after_line_end", stripes, case_frame(stripes, 0), FLAG_BIT_LINE_END, 5, 1);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // The out_* flags in a pixel reset alone, each check named flags PHASE/CHECK
+
+    bit flag_quiet = 1'b0;
+
+    function automatic logic [3:0] flag_bits();
+      return {vif.out_valid, vif.out_frame_start, vif.out_line_end, vif.out_frame_end};
+    endfunction
+
+    // Wait for the falling edge at which a flag is high for the given time
+    task automatic wait_flag_high(int index, int occurrence);
+      int seen = 0;
+      while (seen < occurrence) begin
+        @(negedge vif.pix_clk);
+        if (flag_bits()[index] === 1'b1) seen++;
+      end
+    endtask
+
+    // Assert the reset now and hold it over a number of rising edges, judging the flags after each
+    task automatic flag_reset_pulse(string phase, int hold_edges);
+      int edge_number = 0;
+      logic [3:0] flags = flag_bits();
+      abort_expected($sformatf("pixel reset at %s", phase));
+      vif.pix_rst_n = 1'b0;
+      note($sformatf("flags %s: pix_rst_n falls with valid, start, line_end, frame_end %b", phase, flags));
+      repeat (hold_edges) begin
+        @(posedge vif.pix_clk);
+        edge_number++;
+        @(negedge vif.pix_clk);
+        flags = flag_bits();
+        if (edge_number < FLAG_CLEAR_EDGE)
+          note($sformatf("flags %s: %b after edge %0d of the reset, any value allowed", phase, flags, edge_number));
+        else if (flags !== 4'b0000)
+          fail($sformatf("flags %s/low_in_reset: valid, start, line_end, frame_end %b after edge %0d of the reset",
+                         phase, flags, edge_number));
+      end
+
+      // Release in the low phase, and look at the first clock after it
+      #1.7 vif.pix_rst_n = 1'b1;
+      @(posedge vif.pix_clk);
+      @(negedge vif.pix_clk);
+      flags = flag_bits();
+      if (flags !== 4'b0000)
+        fail($sformatf("flags %s/first_clock: valid, start, line_end, frame_end %b in the first clock after the reset",
+                       phase, flags));
+    endtask
+
+    // Require every flag low from the release until the next frame goes in
+    task automatic flags_quiet(string phase);
+      int clocks = 0;
+      while (flag_quiet) begin
+        @(negedge vif.pix_clk);
+        if (flag_bits() !== 4'b0000) begin
+          fail($sformatf("flags %s/after_reset: valid, start, line_end, frame_end %b %0d clocks after the reset, before the next frame",
+                         phase, flag_bits(), clocks));
+          break;
+        end
+        clocks++;
+      end
+      note($sformatf("flags %s: low over %0d clocks after the reset", phase, clocks));
+    endtask
+
+    // A frame cut by a pixel reset at the given output flag, then the next frame whole
+    task automatic flag_reset_at(string phase, bench_case source, expected_frame cut, int index, int occurrence,
+                                 int extra_clocks);
+      expected_frame next = case_frame(source, 0);
+      logic [31:0] data;
+      cut.name = $sformatf("flags %s/cut %s", phase, cut.name);
+      next.name = $sformatf("flags %s/next_frame %s", phase, next.name);
+      note($sformatf("flags: pixel reset alone at %s, with lines going in", phase));
+      fork
+        stream_frame(source, 0, cut);
+        begin
+          wait_flag_high(index, occurrence);
+          repeat (extra_clocks) @(negedge vif.pix_clk);
+          #1.3;
+          if (extra_clocks == 0 && flag_bits()[index] !== 1'b1)
+            fail($sformatf("bench: the flag of %s is not high as the reset falls", phase));
+          flag_reset_pulse(phase, 6);
+          flag_quiet = 1'b1;
+          fork
+            flags_quiet(phase);
+          join_none
+        end
+      join
+      if (cut.rows_done >= cut.height)
+        fail($sformatf("bench: %s had every row out before the reset", cut.name));
+      reg_read(ADDR_STATUS, data);
+      if (data[15:0] !== 16'd0)
+        fail($sformatf("flags %s/dropped: STATUS reads %s after the reset and the rest of the cut frame, expected count 0",
+                       phase, status_text(data)));
+      idle_clocks(MIN_FRAME_GAP);
+      flag_quiet = 1'b0;
+      stream_frame(source, 0, next);
+      wait_outputs();
+      if (!next.finished || next.aborted || next.rows_done != next.height || next.matched < 0)
+        fail($sformatf("flags %s/next_frame: %0d of %0d rows, %s", phase, next.rows_done, next.height,
+                       next.matched < 0 ? "not matching its reference" : "matching"));
+      count_expect(1, $sformatf("flags %s/next_frame: the frame after the reset is counted", phase));
     endtask
 
     // -------------------------------------------------------------------------
@@ -1609,6 +1725,372 @@ package debayer_tb_runs_pkg;
         if (frame.matched == 1) active = fresh;
         if (offset >= 0 && frame.matched != 1)
           white_fail("commit_timing/kept_at_apb_reset",
+                     $sformatf("an APB reset %0d clocks after the frame start's edge undid the commit it took", offset));
+      end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // clip_pause: CONTROL[5] through its three banks, with clip_all, and around each reset
+
+    logic [23:0] load_schedule [MAX_SCHEDULE * SCHEDULE_WORDS + 1];
+
+    // Checks of this part are named part/check too
+    function automatic void pause_fail(string check, string text);
+      fail($sformatf("clip_pause %s: %s", check, text));
+    endfunction
+
+    task automatic pause_control_expect(logic [31:0] expected, string check, string what);
+      logic [31:0] data;
+      reg_read(ADDR_CONTROL, data);
+      if (data !== expected)
+        pause_fail(check, $sformatf("CONTROL reads 0x%08h, expected 0x%08h (%s)", data, expected, what));
+    endtask
+
+    task automatic pause_reg_expect(logic [11:0] address, logic [31:0] expected, string check, string what);
+      logic [31:0] data;
+      reg_read(address, data);
+      if (data !== expected)
+        pause_fail(check, $sformatf("%s reads 0x%08h, expected 0x%08h (%s)", register_name(address), data, expected,
+                                    what));
+    endtask
+
+    function automatic logic [31:0] modes_word(int clip_all, int clip_pause);
+      param_set_t set = reset_set();
+      set.clip_all = 1'(clip_all);
+      set.clip_pause = 1'(clip_pause);
+      return control_word(set);
+    endfunction
+
+    // A frame to be counted under one setting of each mode
+    function automatic expected_frame pause_frame(string part, bench_case source, int index, int clip_all,
+                                                  int clip_pause);
+      expected_frame frame = case_frame(source, index);
+      frame.name = $sformatf("clip_pause %s/count %s/%0d", part, source.name, index);
+      frame.clip_all = clip_all;
+      frame.clip_pause = clip_pause;
+      return frame;
+    endfunction
+
+    task automatic pause_stream(string part, bench_case source, int index, int clip_all, int clip_pause);
+      stream_frame(source, index, pause_frame(part, source, index, clip_all, clip_pause));
+    endtask
+
+    // Stream a frame, and write CONTROL and commit nine lines after its start
+    task automatic pause_commit_mid_frame(expected_frame frame, bench_case source, int index, logic [31:0] control,
+                                          bit with_commit = 1'b1);
+      fork
+        stream_frame(source, index, frame);
+        begin
+          wait_frame_start(frame_starts);
+          wait_cycle(frame_start_cycle + 9 * MIN_LINE_PERIOD);
+          if (frame.rows_done == 0 || frame.rows_done >= frame.height)
+            fail($sformatf("bench: %0d rows of %s left before the write in mid-frame", frame.rows_done, frame.name));
+          reg_write(ADDR_CONTROL, control);
+          if (with_commit) commit();
+        end
+      join
+    endtask
+
+    // The model's schedule, each frame checked against the bench's own count of the expected output
+    task automatic load_pause_schedule(bench_case source, ref pause_step_t steps[$]);
+      int entries;
+      foreach (load_schedule[i]) load_schedule[i] = '1;
+      $readmemh({CASE_FOLDER, "/pause_schedule.pause.hex"}, load_schedule);
+      for (entries = 0; entries < MAX_SCHEDULE; entries++)
+        if (load_schedule[entries * SCHEDULE_WORDS] === '1) break;
+      if (entries == 0 || load_schedule[MAX_SCHEDULE * SCHEDULE_WORDS] !== '1)
+        fail($sformatf("pause_schedule.pause.hex: no steps, or more than %0d", MAX_SCHEDULE));
+      steps.delete();
+      for (int i = 0; i < entries; i++) begin
+        pause_step_t step;
+        int own;
+        step.frame = int'(load_schedule[i * SCHEDULE_WORDS]);
+        step.clip_all = int'(load_schedule[i * SCHEDULE_WORDS + 1]);
+        step.clip_pause = int'(load_schedule[i * SCHEDULE_WORDS + 2]);
+        step.count = int'(load_schedule[i * SCHEDULE_WORDS + 3]);
+        if (step.frame >= source.frames || step.clip_all > 1 || step.clip_pause > 1) begin
+          fail($sformatf("pause_schedule.pause.hex: step %0d is malformed", i));
+          continue;
+        end
+        own = step.clip_pause == 1 ? 0 : source.clip_count(step.frame, 1'(step.clip_all));
+        if (step.count != own)
+          fail($sformatf("pause_schedule step %0d: the model counts %0d, the expected output of %s/%0d gives %0d with clip_all %0d clip_pause %0d",
+                         i, step.count, source.name, step.frame, own, step.clip_all, step.clip_pause));
+        steps.push_back(step);
+      end
+      note($sformatf("loaded pause_schedule.pause.hex: %0d steps", entries));
+    endtask
+
+    task automatic run_clip_pause();
+      logic [31:0] words[$] = '{32'h0000_0020, 32'h0000_003F, 32'hFFFF_FFDF, 32'hFFFF_FFE0, 32'h0000_0000,
+                                32'h0000_0024, 32'h0000_0030, 32'h0000_001B, 32'hFFFF_FF7F, 32'h0000_0040};
+      pause_step_t steps[$];
+      logic [31:0] data, status;
+      expected_frame frame;
+      framing_t framing;
+      line_queue_t lines;
+
+      if (!cases.exists("white_mix")) load_case("white_mix");
+      if (!cases.exists("white_sets")) load_case("white_sets");
+      if (!cases.exists("white_sets_alt")) load_case("white_sets_alt", CASE_FOLDER, CASE_FOLDER, "white_sets");
+      white_mix = get_case("white_mix");
+      white_sets = get_case("white_sets");
+      white_alt = get_case("white_sets_alt");
+      if (white_mix == null || white_sets == null || white_alt == null) return;
+      load_pause_schedule(white_mix, steps);
+
+      // Staged bit at once after every write, with the unused bits zero
+      note("clip_pause: CONTROL read back right after each write");
+      pause_control_expect(RESET_CONTROL, "readback/reset_value", "after both resets");
+      foreach (words[i]) begin
+        reg_write(ADDR_CONTROL, words[i]);
+        pause_control_expect(words[i] & MASK_CONTROL, "readback/after_write",
+                             $sformatf("right after writing 0x%08h", words[i]));
+      end
+      reg_write(12'h001, 32'h0000_0020);
+      pause_control_expect(32'h0000_0020, "readback/address_bits", "written at 0x001");
+
+      note("clip_pause: writes elsewhere leave CONTROL[5], and CONTROL writes leave the other registers");
+      reg_write(ADDR_CONTROL, 32'h0000_0000);
+      reg_write(ADDR_FINE_BAND, 32'h0000_0020);
+      reg_write(ADDR_COARSE_BAND, 32'h0000_0020);
+      reg_write(ADDR_MOIRE, 32'h0000_0020);
+      reg_write(ADDR_COMMIT, 32'h0000_0020);
+      reg_write(ADDR_STATUS, 32'h0000_0020, 1'b1);
+      reg_write(ADDR_CLIP_COUNT, 32'h0000_0020, 1'b1);
+      reg_write(ADDR_REVISION, 32'h0000_0020, 1'b1);
+      reg_write(12'h024, 32'h0000_0020, 1'b1);
+      pause_control_expect(32'h0000_0000, "other_registers/control_kept", "after writes with bit 5 set elsewhere");
+      reg_write(ADDR_CONTROL, 32'h0000_001F);
+      pause_reg_expect(ADDR_FINE_BAND, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x1F");
+      pause_reg_expect(ADDR_COARSE_BAND, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x1F");
+      pause_reg_expect(ADDR_MOIRE, 32'h0000_0020, "other_registers/others_kept", "after a CONTROL write of 0x1F");
+
+      // Bit 5 of the other registers is now clear while the staged bit is set, and set while it is clear
+      reg_write(ADDR_CONTROL, 32'h0000_0020);
+      reg_write(ADDR_FINE_BAND, 32'hFFFF_FFDF);
+      reg_write(ADDR_COARSE_BAND, 32'hFFFF_FFDF);
+      reg_write(ADDR_MOIRE, 32'hFFFF_FFDF);
+      reg_write(ADDR_COMMIT, 32'hFFFF_FFDE);
+      reg_write(12'h024, 32'hFFFF_FFDF, 1'b1);
+      pause_control_expect(32'h0000_0020, "other_registers/control_kept", "after writes with bit 5 clear elsewhere");
+      reg_write(ADDR_CONTROL, 32'h0000_003F);
+      pause_reg_expect(ADDR_FINE_BAND, 32'h0000_FFDF, "other_registers/others_kept", "after a CONTROL write of 0x3F");
+      pause_reg_expect(ADDR_COARSE_BAND, 32'h0000_FFDF, "other_registers/others_kept", "after a CONTROL write of 0x3F");
+      pause_reg_expect(ADDR_MOIRE, 32'h0000_7FDF, "other_registers/others_kept", "after a CONTROL write of 0x3F");
+      reg_write(ADDR_CONTROL, 32'h0000_0000);
+      pause_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/no_commit", "writes with bit 0 clear");
+      program_set(reset_set());
+
+      // The model's schedule: each frame's settings are written and committed in mid-frame of the frame before
+      note("clip_pause: the schedule of pause and clip_all, each change committed in mid-frame");
+      if (steps.size() > 0) commit_between(modes_word(steps[0].clip_all, steps[0].clip_pause));
+      foreach (steps[i]) begin
+        logic [31:0] next = i + 1 < steps.size() ? modes_word(steps[i + 1].clip_all, steps[i + 1].clip_pause)
+                                                 : RESET_CONTROL;
+        frame = pause_frame("schedule", white_mix, steps[i].frame, steps[i].clip_all, steps[i].clip_pause);
+        frame.name = $sformatf("%s step %0d", frame.name, i);
+        note($sformatf("clip_pause: step %0d, clip_all %0d clip_pause %0d, then CONTROL 0x%02h in mid-frame%s", i,
+                       steps[i].clip_all, steps[i].clip_pause, next, pick(i + 1 < steps.size(), " with a commit", "")));
+        pause_commit_mid_frame(frame, white_mix, steps[i].frame, next, i + 1 < steps.size());
+        wait_outputs();
+        wait_clip(frame);
+        reg_read(ADDR_STATUS, status);
+        pause_reg_expect(ADDR_CLIP_COUNT, clip_word(steps[i].count, int'(status[3:0])), "schedule/model_count",
+                         $sformatf("the model's count of step %0d", i));
+      end
+      pause_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/after_schedule", "every commit of the schedule taken");
+
+      // A commit pending with no frames flowing carries its own staged bit, and later writes wait for a commit
+      note("clip_pause: commit of clip_pause 1 with no frames flowing, then CONTROL writes while it is pending");
+      reg_write(ADDR_CONTROL, modes_word(0, 1));
+      commit();
+      reg_write(ADDR_CONTROL, RESET_CONTROL);
+      pause_control_expect(RESET_CONTROL, "readback_pending/at_once", "right after a write while a commit is pending");
+      commit(1'b1);
+      reg_write(ADDR_CONTROL, modes_word(1, 1));
+      pause_control_expect(modes_word(1, 1), "readback_pending/at_once", "right after a write while a commit is pending");
+      reg_write(ADDR_CONTROL, RESET_CONTROL);
+      idle_clocks(1000);
+      pause_reg_expect(ADDR_COMMIT, 32'd1, "commit_state/waits", "the commit waits for a frame");
+      fork
+        pause_stream("pending_commit", white_mix, 0, 0, 1);
+        begin
+          wait_frame_start(frame_starts);
+          @(posedge vif.pix_clk);
+          pause_control_expect(RESET_CONTROL, "readback_pending/after_take", "after the frame start that takes the commit");
+        end
+      join
+      wait_outputs();
+      pause_stream("staged_only", white_mix, 2, 0, 1);
+      wait_outputs();
+
+      // A paused frame cut short is captured with its flag
+      note("clip_pause: a paused frame cut short by an early in_frame_end");
+      framing.rows = 8;
+      framing.end_row = 7;
+      framing.end_column = 300;
+      framing.height = 8;
+      framing.partial = 1'b1;
+      frame = new_frame("clip_pause cut_short/count white_mix/0", 8);
+      frame.clip_pause = 1;
+      expect_frame(frame);
+      note($sformatf("frame %s: input white_mix/0, %s, framing only", frame.name, framing_text(framing)));
+      send_frame(case_content(white_mix, 0), framing_lines(framing, MIN_BLANKING), frame);
+      wait_outputs();
+      wait_clip(frame);
+      reg_read(ADDR_STATUS, status);
+      pause_reg_expect(ADDR_CLIP_COUNT, clip_word(0, int'(status[3:0]), 1'b1), "cut_short/capture",
+                       "a paused frame cut short");
+
+      // Resume: a commit of the staged 0 counts again from the next frame
+      commit_between(RESET_CONTROL);
+      pause_stream("resume", white_mix, 0, 0, 0);
+      wait_outputs();
+      pause_reset_parts();
+      pause_apb_reset_sweep();
+    endtask
+
+    // Each reset alone and both together, with clip_pause 1 active
+    task automatic pause_reset_parts();
+      logic [31:0] data;
+      logic error;
+      int waits;
+      expected_frame frame;
+
+      // APB reset in mid-frame: the staged bit returns to 0, and the active bit stays until a commit
+      note("clip_pause: APB reset in mid-frame with clip_pause 1 active and staged");
+      commit_between(modes_word(1, 1));
+      pause_stream("apb_reset_before", white_mix, 2, 1, 1);
+      wait_outputs();
+      pause_control_expect(modes_word(1, 1), "apb_reset/staged_before", "before the APB reset");
+      frame = pause_frame("apb_reset", white_mix, 0, 1, 1);
+      fork
+        stream_frame(white_mix, 0, frame);
+        begin
+          wait_frame_start(frame_starts);
+          wait_cycle(frame_start_cycle + 9 * MIN_LINE_PERIOD);
+          @(posedge vif.apb_pclk);
+          #3.0 vif.apb_presetn = 1'b0;
+          apb_clocks(4);
+          #2.0 vif.apb_presetn = 1'b1;
+          apb_transfer(1'b0, ADDR_CONTROL, 32'd0, data, error, waits);
+          if (error !== 1'b0 || data !== RESET_CONTROL)
+            pause_fail("apb_reset/staged", $sformatf("the access stretched to pready reads CONTROL 0x%08h, pslverr %b",
+                                                     data, error));
+          pause_control_expect(RESET_CONTROL, "apb_reset/staged", "after the APB reset");
+          revision_expect("apb_reset/after", "after an APB reset with clip_pause 1 active");
+        end
+      join
+      wait_outputs();
+      pause_stream("apb_reset_held", white_mix, 2, 1, 1);
+      wait_outputs();
+
+      // Pixel reset with the input idle: the active bit returns to 0 and the staged bit stays
+      note("clip_pause: pixel reset with clip_pause 1 active and staged");
+      commit_between(modes_word(0, 1));
+      pause_stream("pixel_reset_before", white_mix, 2, 0, 1);
+      wait_outputs();
+      idle_clocks(100);
+      pixel_reset_pulse(16 * pix_period_ns);
+      pause_control_expect(modes_word(0, 1), "pixel_reset/staged", "after the pixel reset");
+      pause_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/after_pixel_reset", "no commit pending");
+      next_frame_cycle = vif.pix_cycle + 20;
+      pause_stream("pixel_reset", white_mix, 2, 0, 0);
+      wait_outputs();
+
+      // Pixel reset in mid-frame with clip_pause 1 active: the frame is cut off and the next one counts
+      note("clip_pause: pixel reset in mid-frame with clip_pause 1 active");
+      commit_between(modes_word(0, 1));
+      pause_stream("pixel_reset_mid_before", white_mix, 0, 0, 1);
+      wait_outputs();
+      frame = pause_frame("pixel_reset_mid_cut", white_mix, 2, 0, 1);
+      fork
+        stream_frame(white_mix, 2, frame);
+        begin
+          wait_frame_start(frame_starts);
+          wait_cycle(frame_start_cycle + 9 * MIN_LINE_PERIOD + 200);
+          @(posedge vif.pix_clk);
+          #2.3;
+          abort_expected("pixel reset");
+          pixel_reset_pulse(6.5 * pix_period_ns);
+        end
+      join
+      if (frame.rows_done == 0 || frame.rows_done >= frame.height)
+        fail($sformatf("%0d rows left before the pixel reset, so it did not fall in the output", frame.rows_done));
+      idle_clocks(MIN_FRAME_GAP);
+      next_frame_cycle = vif.pix_cycle + 20;
+      pause_stream("pixel_reset_mid_frame", white_mix, 0, 0, 0);
+      wait_outputs();
+
+      // Pixel reset with a commit of clip_pause 1 pending: the hold bit stays and is taken at the next frame
+      note("clip_pause: pixel reset with a commit of clip_pause 1 pending");
+      commit();
+      idle_clocks(100);
+      pixel_reset_pulse(6.5 * pix_period_ns);
+      pause_reg_expect(ADDR_COMMIT, 32'd1, "commit_state/pending_across_reset", "the commit stays pending");
+      pause_control_expect(modes_word(0, 1), "pixel_reset_pending/staged", "after the pixel reset");
+      next_frame_cycle = vif.pix_cycle + 20;
+      pause_stream("pixel_reset_pending", white_mix, 2, 0, 1);
+      wait_outputs();
+
+      // Both resets: the staged and the active bit return to 0
+      note("clip_pause: both resets with clip_pause 1 active and staged");
+      idle_clocks(MIN_FRAME_GAP);
+      reset_both();
+      pause_control_expect(RESET_CONTROL, "both_resets/staged", "after both resets");
+      pause_stream("both_resets", white_mix, 0, 0, 0);
+      wait_outputs();
+    endtask
+
+    // APB reset across a frame start with a commit of clip_pause 1 pending: the frame takes one whole set, the
+    // pause included, since the hold bit has no reset
+    task automatic pause_apb_reset_sweep();
+      bench_case sets[2];
+      int clips[2] = '{0, 1};
+      int pauses[2] = '{0, 0};
+      int active = 0;
+      sets[0] = white_sets;
+      sets[1] = white_alt;
+      note("clip_pause: the reset set active, then APB resets close to frame starts");
+      stream_frame(white_sets, 0, pause_frame("apb_reset_sweep", white_sets, 0, 0, 0));
+      wait_outputs();
+      for (int offset = -1; offset <= 1; offset++) begin
+        int fresh = 1 - active;
+        param_set_t set = sets[fresh].set;
+        expected_frame frame;
+        int unsigned start;
+        pauses[fresh] = 1;
+        note($sformatf("clip_pause: APB reset %0d pixel clocks from a frame start, %s with clip_all %0d clip_pause 1 pending",
+                       offset, sets[fresh].name, clips[fresh]));
+        set.clip_all = 1'(clips[fresh]);
+        set.clip_pause = 1'b1;
+        program_set(set);
+        commit();
+        apb_clocks(20);
+        start = vif.pix_cycle + 200 > next_frame_cycle ? vif.pix_cycle + 200 : next_frame_cycle;
+        frame = either_frame($sformatf("clip_pause apb_reset_sweep/whole offset %0d", offset), sets, clips, active,
+                             fresh);
+        frame.references[0].clip_pause = pauses[active];
+        frame.references[1].clip_pause = pauses[fresh];
+        frame.clip_pause = CLIP_EITHER;
+        fork
+          stream_frame(white_sets, 0, frame, MIN_BLANKING, start);
+          begin
+            at_pixel_edge(start + 1 + offset, 3.0);
+            apb_reset_pulse(57.0);
+            wait_pready(40);
+            pause_reg_expect(ADDR_COMMIT, 32'd0, "commit_state/after_apb_reset", "the APB reset leaves no commit pending");
+            pause_control_expect(RESET_CONTROL, "apb_reset_sweep/staged", "after the APB reset");
+          end
+        join
+        wait_outputs();
+        wait_clip(frame);
+        note($sformatf("clip_pause: APB reset at %0d, the frame took the %s, CLIP_COUNT seen as %0d", offset,
+                       frame.matched >= 0 ? frame.references[frame.matched].label : "neither set", frame.clip_seen));
+        if (frame.matched == 1) active = fresh;
+        if (offset >= 0 && frame.matched != 1)
+          pause_fail("commit_timing/kept_at_apb_reset",
                      $sformatf("an APB reset %0d clocks after the frame start's edge undid the commit it took", offset));
       end
     endtask
