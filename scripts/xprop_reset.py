@@ -15,6 +15,8 @@ ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "scripts/xprop_reset_tb.sv"
 SPARE_MAP = ROOT / "eco/metal/spare_map.tsv"
 PAUSE_REVISION = 0x0301
+BASE_PAUSE_REVISION = 0x0400
+PAUSE_COPIES = ("clip_pause", "staged_clip_pause", "hold_clip_pause")
 
 
 class CheckError(Exception):
@@ -88,6 +90,17 @@ def find_pause_flop(netlist, spare_map):
     return f"dut.{instance}.Q"
 
 
+def netlist_copies(netlist):
+    """Check that a synthesized netlist keeps the three clip_pause registers under their names."""
+    text = netlist.read_text()
+    for name in PAUSE_COPIES:
+        net = f"\\u_register_file.{name} "
+        if not re.search(rf"\.Q\(\s*{re.escape(net)}\)", text):
+            raise CheckError(f"netlist: no flop drives {net.strip()}, so the {name} register cannot be looked at")
+        say(f"netlist: {name} is the flop on {net.strip()}")
+    return ["+define+BASE_CLIP_PAUSE"]
+
+
 def netlist_sources(netlist):
     cells = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "sky130A/libs.ref/sky130_fd_sc_hd/verilog"
     # Take only the memories from tb/models, because its clock gate model would clash with the cell library's
@@ -144,6 +157,7 @@ def main():
 
     failures = []
     runs = []
+    base_pause = False
     try:
         replacements = {}
         for item in arguments.replace:
@@ -162,13 +176,18 @@ def main():
             raise CheckError(f"revision 0x{revision:04x}, but the register file {'lacks' if expect_pause else 'has'} "
                              f"a clip_pause output")
         common = [f"+define+EXPECTED_REVISION={revision}"]
+        base_pause = revision >= BASE_PAUSE_REVISION
         pause = ["+define+ACTIVE_CLIP_PAUSE=dut.u_register_file.clip_pause"] if expect_pause else []
+        if base_pause:
+            pause = ["+define+BASE_CLIP_PAUSE"]
         runs.append(("rtl", sources, defines + common + pause))
         if arguments.netlist:
             if not arguments.netlist.is_file():
                 raise CheckError(f"no netlist {arguments.netlist}")
             sources, defines = netlist_sources(arguments.netlist.resolve())
-            if expect_pause:
+            if base_pause:
+                pause = netlist_copies(arguments.netlist)
+            elif expect_pause:
                 pause = [f"+define+ACTIVE_CLIP_PAUSE={find_pause_flop(arguments.netlist, arguments.spare_map)}"]
             runs.append(("netlist", sources, defines + common + pause))
     except (CheckError, OSError, KeyError, ValueError) as error:
@@ -189,7 +208,12 @@ def main():
         say(f"FAIL: unknown outputs, reads or active bits, a wrong read or active bit, or a failed write or take, "
             f"in {', '.join(failures)} (ran {ran})")
         return 1
-    if expect_pause:
+    if base_pause:
+        say(f"PASS: no control output, read data, flag or clip_pause copy unknown after the resets, the flags low "
+            f"from the second pixel clock of each pixel reset, CONTROL and REVISION 0x{revision:04x} as expected, "
+            f"a committed clip_pause cleared in the active bank by the pixel reset and kept by the APB reset, the "
+            f"staged bit cleared by the APB reset, the hold bit kept by both (ran {ran})")
+    elif expect_pause:
         say(f"PASS: no control output, read data or active clip_all and clip_pause bits unknown after the resets, "
             f"CONTROL and REVISION 0x{revision:04x} as expected, a committed clip_pause cleared by the pixel reset "
             f"and kept by the APB reset (ran {ran})")

@@ -9,8 +9,22 @@
 `define ACTIVE_CLIP_ALL dut.u_register_file.clip_all
 `endif
 
+// From revision 4.0 the three clip_pause registers are in the register file under their own names
+`ifdef BASE_CLIP_PAUSE
+`ifdef XPROP_NETLIST
+`define ACTIVE_CLIP_PAUSE dut.\u_register_file.clip_pause
+`define STAGED_CLIP_PAUSE dut.\u_register_file.staged_clip_pause
+`define HOLD_CLIP_PAUSE dut.\u_register_file.hold_clip_pause
+`else
+`define ACTIVE_CLIP_PAUSE dut.u_register_file.clip_pause
+`define STAGED_CLIP_PAUSE dut.u_register_file.staged_clip_pause
+`define HOLD_CLIP_PAUSE dut.u_register_file.hold_clip_pause
+`endif
+`endif
+
 // The check script gives the revision that the design reads, and on revision 3.1 and later the
-// active clip_pause bit: a register of the RTL, or the spare flop that a metal fix made it from
+// active clip_pause bit: a register of the RTL, or the spare flop that a metal fix made it from.
+// From revision 4.0 it also gives the staged and hold bits.
 `ifndef EXPECTED_REVISION
 `define EXPECTED_REVISION 32'hxxxxxxxx
 `define NO_EXPECTED_REVISION
@@ -54,6 +68,14 @@ module xprop_reset_tb;
   int pause_set_looks = 0;
   int unknown_pause = 0;
   int wrong_pause = 0;
+  int copy_looks = 0;
+  int unknown_copies = 0;
+  int wrong_copies = 0;
+  int hold_loaded = 0;
+  bit staged_restored = 1'b0;
+  int flag_looks = 0;
+  int unknown_flags = 0;
+  int wrong_flags = 0;
   int writes = 0;
   int failed_writes = 0;
   int takes = 0;
@@ -186,6 +208,7 @@ module xprop_reset_tb;
     error = apb_pslverr;
     last_read = data;
     reads++;
+    if (apb_pready === 1'b1 && apb_presetn === 1'b1) staged_restored = 1'b1;
     if (apb_pready !== 1'b1 || $isunknown(data) || $isunknown(error)) begin
       unknown_reads++;
       $display("xprop_reset_tb: %0.1f ns: FAIL read of 0x%03h %s: pready %b after %0d waits, prdata %b, pslverr %b",
@@ -290,9 +313,61 @@ module xprop_reset_tb;
 `endif
   endtask
 
+  // Look at the staged and hold clip_pause bits. The staged bit is loaded at the APB domain's restore, so
+  // it is judged once a read has completed after the last APB reset, and the hold bit has no reset, so it is
+  // judged once a commit has loaded it.
+  task automatic look_copy(string name, logic value, logic expected, string when);
+    copy_looks++;
+    if ($isunknown(value)) begin
+      unknown_copies++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL %s clip_pause %s is %b", $realtime, name, when, value);
+    end else if (value !== expected) begin
+      wrong_copies++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL %s clip_pause %s is %b, expected %b", $realtime, name, when, value,
+               expected);
+    end else begin
+      $display("xprop_reset_tb: %0.1f ns: %s clip_pause %s is %b", $realtime, name, when, value);
+    end
+  endtask
+
+  task automatic look_copies(string when);
+`ifdef STAGED_CLIP_PAUSE
+    if (staged_restored) look_copy("staged", `STAGED_CLIP_PAUSE, control_expected[5], when);
+    else $display("xprop_reset_tb: %0.1f ns: not checked: staged clip_pause %s, before the restore, is %b", $realtime,
+                  when, `STAGED_CLIP_PAUSE);
+    if (hold_loaded != 0) look_copy("hold", `HOLD_CLIP_PAUSE, 1'b1, when);
+    else $display("xprop_reset_tb: %0.1f ns: not checked: hold clip_pause %s, before any commit, is %b", $realtime,
+                  when, `HOLD_CLIP_PAUSE);
+`endif
+  endtask
+
+  // Look at the four flags, which must be known and low while no frame leaves
+  task automatic look_flags(string when);
+    logic [3:0] flags = {out_valid, out_frame_start, out_line_end, out_frame_end};
+    flag_looks++;
+    if ($isunknown(flags)) begin
+      unknown_flags++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL flags %s are %b (valid, start, line_end, frame_end)", $realtime,
+               when, flags);
+    end else if (flags !== 4'b0000) begin
+      wrong_flags++;
+      $display("xprop_reset_tb: %0.1f ns: FAIL flags %s are %b, expected low", $realtime, when, flags);
+    end else begin
+      $display("xprop_reset_tb: %0.1f ns: flags %s are %b", $realtime, when, flags);
+    end
+  endtask
+
   task automatic look_active(string when);
     look_clip_all(when);
     look_clip_pause(when);
+    look_copies(when);
+  endtask
+
+  // The flags may take any value until the second rising edge of pix_clk after pix_rst_n falls
+  task automatic look_flags_in_reset(string when);
+    $display("xprop_reset_tb: %0.1f ns: not checked: flags at the first pixel clock %s are %b", $realtime, when,
+             {out_valid, out_frame_start, out_line_end, out_frame_end});
+    @(posedge pix_clk) #1.0 look_flags({"at the second pixel clock ", when});
   endtask
 
   // Set the clip pause through a write, a commit and the take at a frame start
@@ -327,6 +402,7 @@ module xprop_reset_tb;
       $display("xprop_reset_tb: %0.1f ns: take %s seen after %0d reads", $realtime, when, polls);
     end
     pause_expected = 1'b1;
+    hold_loaded++;
     look_active({"after the take ", when});
   endtask
 
@@ -336,6 +412,7 @@ module xprop_reset_tb;
     #3.1;
     pix_rst_n = 1'b0;
     apb_presetn = 1'b0;
+    staged_restored = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: both resets asserted", $realtime);
     #1.0 look_clip_all("in both resets");
 
@@ -346,14 +423,17 @@ module xprop_reset_tb;
              $realtime, `ACTIVE_CLIP_PAUSE);
 `endif
     @(posedge pix_clk) #1.0 look_active("at the first pixel clock in both resets");
+    look_flags_in_reset("in both resets");
     repeat (RESET_CLOCKS) @(posedge apb_pclk);
     #4.7 pix_rst_n = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
     @(posedge pix_clk) #1.0 look_active("at the first pixel clock after the pixel reset");
+    look_flags("at the first pixel clock after the pixel reset");
     repeat (3) @(posedge apb_pclk);
     #2.9 apb_presetn = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn released", $realtime);
     look_active("right after both resets");
+    look_flags("right after both resets");
     read_registers("in the first clock after both resets");
     repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
     checking = 1'b1;
@@ -361,6 +441,7 @@ module xprop_reset_tb;
     repeat (CHECK_CLOCKS) @(posedge apb_pclk);
     read_registers("after both resets");
     look_active("after both resets");
+    look_flags("after both resets");
 
     // Set the clip pause, so that the pixel reset has a set bit to clear
 `ifdef ACTIVE_CLIP_PAUSE
@@ -379,15 +460,21 @@ module xprop_reset_tb;
              $realtime, `ACTIVE_CLIP_PAUSE);
     pause_expected = 1'b0;
     @(posedge pix_clk) #1.0 look_active("at the first pixel clock in the pixel reset alone");
+    look_flags_in_reset("in the pixel reset alone");
+`else
+    @(posedge pix_clk);
+    look_flags_in_reset("in the pixel reset alone");
 `endif
     repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
     #4.7 pix_rst_n = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: pix_rst_n released", $realtime);
     @(posedge pix_clk) #1.0 look_active("at the first pixel clock after the pixel reset alone");
+    look_flags("at the first pixel clock after the pixel reset alone");
     read_registers("in the first clock after the pixel reset");
     repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
     read_registers("after the pixel reset");
     look_active("after the pixel reset alone");
+    look_flags("after the pixel reset alone");
 
     // Set it again, for the APB reset to keep
 `ifdef ACTIVE_CLIP_PAUSE
@@ -397,9 +484,11 @@ module xprop_reset_tb;
     // APB reset alone
     @(posedge apb_pclk);
     #3.0 apb_presetn = 1'b0;
+    staged_restored = 1'b0;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn asserted alone", $realtime);
     control_expected = CONTROL_RESET;
     #1.0 look_active("in the APB reset alone");
+    look_flags("in the APB reset alone");
     repeat (ALONE_RESET_CLOCKS) @(posedge apb_pclk);
     #2.9 apb_presetn = 1'b1;
     $display("xprop_reset_tb: %0.1f ns: apb_presetn released", $realtime);
@@ -408,6 +497,7 @@ module xprop_reset_tb;
     repeat (SETTLE_CLOCKS) @(posedge apb_pclk);
     read_registers("after the APB reset");
     look_active("after the APB reset alone");
+    look_flags("after the APB reset alone");
     checking = 1'b0;
 
     $display("xprop_reset_tb: out_valid %b, out_frame_start %b, out_line_end %b, out_frame_end %b",
@@ -425,13 +515,16 @@ module xprop_reset_tb;
     $error("xprop_reset_tb: FAIL, no EXPECTED_REVISION given, so REVISION reads were not checked");
 `else
     if (unknown_samples != 0 || unknown_reads != 0 || wrong_reads != 0 || unknown_active != 0 || unknown_pause != 0 ||
-        wrong_pause != 0 || failed_writes != 0 || missed_takes != 0) begin
-      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits, %0d with a wrong CONTROL or REVISION value, active clip_all unknown in %0d of %0d looks, active clip_pause unknown in %0d and wrong in %0d of %0d looks, %0d of %0d writes and commits failed, %0d of %0d takes not seen",
+        wrong_pause != 0 || unknown_copies != 0 || wrong_copies != 0 || unknown_flags != 0 || wrong_flags != 0 ||
+        failed_writes != 0 || missed_takes != 0) begin
+      $error("xprop_reset_tb: FAIL, %0d of %0d samples unknown, %0d of %0d reads with unknown bits, %0d with a wrong CONTROL or REVISION value, active clip_all unknown in %0d of %0d looks, active clip_pause unknown in %0d and wrong in %0d of %0d looks, staged and hold clip_pause unknown in %0d and wrong in %0d of %0d looks, flags unknown in %0d and high in %0d of %0d looks, %0d of %0d writes and commits failed, %0d of %0d takes not seen",
              unknown_samples, samples, unknown_reads, reads, wrong_reads, unknown_active, active_looks, unknown_pause,
-             wrong_pause, pause_looks, failed_writes, writes, missed_takes, takes);
+             wrong_pause, pause_looks, unknown_copies, wrong_copies, copy_looks, unknown_flags, wrong_flags,
+             flag_looks, failed_writes, writes, missed_takes, takes);
     end else if (pause_looks != 0) begin
-      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL and REVISION %h as expected, active clip_all known in %0d looks, active clip_pause as expected in %0d looks (1 in %0d), %0d writes and %0d takes",
-               samples, reads, REVISION_WORD, active_looks, pause_looks, pause_set_looks, writes, takes);
+      $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL and REVISION %h as expected, active clip_all known in %0d looks, active clip_pause as expected in %0d looks (1 in %0d), staged and hold clip_pause as expected in %0d looks, flags known and low in %0d looks, %0d writes and %0d takes",
+               samples, reads, REVISION_WORD, active_looks, pause_looks, pause_set_looks, copy_looks, flag_looks,
+               writes, takes);
     end else begin
       $display("xprop_reset_tb: PASS, %0d samples known, %0d reads known, CONTROL %h and REVISION %h as expected, active clip_all known in %0d looks",
                samples, reads, CONTROL_RESET, REVISION_WORD, active_looks);
