@@ -496,12 +496,27 @@ package debayer_tb_runs_pkg;
       line_queue_t lines = standard_lines(8, MIN_BLANKING);
       line_queue_t outside;
       logic [31:0] data;
+      string only_phase;
 
       load_case("stripes");
       load_case("stripes_alternate", CASE_FOLDER, CASE_FOLDER, "stripes");
       stripes = get_case("stripes");
       alternate = get_case("stripes_alternate");
       if (stripes == null || alternate == null) return;
+
+      // Resets alone while pixels and flags leave and lines go in, at three places of the output and in the
+      // blanking. They come first, so that a fault of the flags fails their named checks before it fails
+      // the frames of the later parts.
+      // +flag_phase=NAME keeps that place alone
+      if (!$value$plusargs("flag_phase=%s", only_phase)) only_phase = "";
+      if (only_phase inside {"", "frame_start"})
+        flag_reset_at("frame_start", stripes, case_frame(stripes, 0), FLAG_BIT_START, 1, 0);
+      if (only_phase inside {"", "line_end"})
+        flag_reset_at("line_end", stripes, case_frame(stripes, 0), FLAG_BIT_LINE_END, 3, 0);
+      if (only_phase inside {"", "mid_row"})
+        flag_reset_at("mid_row", stripes, case_frame(stripes, 0), FLAG_BIT_VALID, 4 * OUT_PIXELS + 240, 0);
+      if (only_phase inside {"", "after_line_end"})
+        flag_reset_at("after_line_end", stripes, case_frame(stripes, 0), FLAG_BIT_LINE_END, 5, 1);
 
       commit_set(alternate.set, "alternate");
       stream_frame(stripes, 0, case_frame(alternate, 0));
@@ -576,12 +591,6 @@ package debayer_tb_runs_pkg;
       wait_outputs();
       reg_expect(ADDR_COMMIT, 32'd0, "taken after the reset");
       status_expect(1, FLAGS_NONE, "the frame on the fourth edge is counted");
-
-      // Resets alone while pixels and flags leave and lines go in, at three places of the output
-      flag_reset_at("frame_start", stripes, case_frame(alternate, 0), FLAG_BIT_START, 1, 0);
-      flag_reset_at("line_end", stripes, case_frame(stripes, 0), FLAG_BIT_LINE_END, 3, 0);
-      flag_reset_at("mid_row", stripes, case_frame(stripes, 0), FLAG_BIT_VALID, 4 * OUT_PIXELS + 240, 0);
-      flag_reset_at("after_line_end", stripes, case_frame(stripes, 0), FLAG_BIT_LINE_END, 5, 1);
     endtask
 
     // -------------------------------------------------------------------------
