@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Hand mutants of the white-clip mode and REVISION
+# Hand mutants of the clip modes, REVISION and the flags in a pixel reset
 
 import argparse
 import json
@@ -18,7 +18,7 @@ DESIGN = ROOT / "design.json"
 TOOLS = ROOT / "tools/tools.mk"
 MODELS = ["tb/models/sky130_fd_sc_hd__sdlclkp_2.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
           "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-CHECK_NAME = re.compile(r"\b((?:clip_all|revision) [a-z_]+/[a-z_]+)")
+CHECK_NAME = re.compile(r"\b((?:clip_all|clip_pause|revision|flags) [a-z_]+/[a-z_]+)")
 
 # Checks that test the new logic, each of which some mutant must fail
 NEW_CHECKS = {
@@ -47,7 +47,7 @@ NEW_CHECKS = {
     "clip_all commit_sweep/count": "the frame after a commit that its frame start did not take",
     "clip_all apb_reset_sweep/whole": "an APB reset close to a frame start gives one whole set, clip_all included",
     "clip_all apb_reset_sweep/staged": "CONTROL reads 0x04 after each APB reset of the sweep",
-    "revision reset/value": "REVISION reads 0x0300 after both resets",
+    "revision reset/value": "REVISION reads 0x0400 after both resets",
     "revision address/bits": "REVISION read at 0x01D and 0x01F",
     "revision write/pslverr": "writes to REVISION complete with pslverr",
     "revision write/no_effect": "writes to REVISION leave it and every other register",
@@ -57,20 +57,77 @@ NEW_CHECKS = {
     "revision pixel_reset/after": "REVISION read after the pixel reset",
     "revision apb_reset/first_access": "REVISION in the access stretched to pready after an APB reset",
     "revision apb_reset/after": "REVISION read after an APB reset in mid-frame",
+    "clip_pause readback/reset_value": "CONTROL reads 0x04 after both resets",
+    "clip_pause readback/after_write": "CONTROL right after each of ten writes, bits 5 to 0 as written",
+    "clip_pause readback/address_bits": "a CONTROL write at 0x001",
+    "clip_pause other_registers/control_kept": "writes to other addresses leave CONTROL[5]",
+    "clip_pause other_registers/others_kept": "CONTROL writes leave FINE_BAND, COARSE_BAND and MOIRE",
+    "clip_pause schedule/count": "twelve frames, each under the pause and clip_all committed in mid-frame before it",
+    "clip_pause schedule/model_count": "each schedule frame's CLIP_COUNT against the model's count",
+    "clip_pause readback_pending/at_once": "CONTROL right after writes while a commit of the pause is pending",
+    "clip_pause readback_pending/after_take": "CONTROL after the frame start that takes the commit",
+    "clip_pause pending_commit/count": "the frame takes the committed pause, not the later writes",
+    "clip_pause staged_only/count": "a staged write without a commit leaves the next frame paused",
+    "clip_pause cut_short/count": "a paused frame cut short counts nothing",
+    "clip_pause cut_short/capture": "and is captured with clip_partial 1 and its frame number",
+    "clip_pause resume/count": "a commit of 0 counts again from the next frame",
+    "clip_pause apb_reset_before/count": "the frame that takes pause 1 with clip_all 1",
+    "clip_pause apb_reset/staged_before": "CONTROL reads 0x34 before the APB reset",
+    "clip_pause apb_reset/staged": "CONTROL reads 0x04 after the APB reset, the stretched access included",
+    "clip_pause apb_reset/count": "the frame across the APB reset stays paused",
+    "clip_pause apb_reset_held/count": "the frame after the APB reset, with no commit, stays paused",
+    "clip_pause pixel_reset_before/count": "the frame that takes pause 1 with clip_all 0",
+    "clip_pause pixel_reset/staged": "CONTROL keeps the pause across a pixel reset",
+    "clip_pause pixel_reset/count": "the frame after a pixel reset counts",
+    "clip_pause pixel_reset_mid_before/count": "the paused frame before the pixel reset in mid-frame",
+    "clip_pause pixel_reset_mid_frame/count": "the frame after a pixel reset in mid-frame counts",
+    "clip_pause pixel_reset_pending/staged": "CONTROL keeps the pause across a pixel reset with a commit pending",
+    "clip_pause pixel_reset_pending/count": "a commit pending across a pixel reset carries the pause",
+    "clip_pause both_resets/staged": "CONTROL reads 0x04 after both resets with the pause set",
+    "clip_pause both_resets/count": "the frame after both resets counts",
+    "clip_pause apb_reset_sweep/whole": "an APB reset close to a frame start gives one whole set, the pause included",
+    "clip_pause apb_reset_sweep/staged": "CONTROL reads 0x04 after each APB reset of the sweep",
+    "flags in_reset/low": "every flag low from the second rising edge after pix_rst_n falls, in any run",
+    "flags frame_start/low_in_reset": "a reset at out_frame_start: flags low from its second edge",
+    "flags line_end/low_in_reset": "a reset at out_line_end: flags low from its second edge",
+    "flags mid_row/low_in_reset": "a reset in mid-row: flags low from its second edge",
+    "flags frame_start/first_clock": "and low in the first clock after it",
+    "flags line_end/first_clock": "and low in the first clock after it",
+    "flags mid_row/first_clock": "and low in the first clock after it",
+    "flags frame_start/after_reset": "and low until the next frame goes in",
+    "flags line_end/after_reset": "and low until the next frame goes in",
+    "flags mid_row/after_reset": "and low until the next frame goes in",
+    "flags frame_start/next_frame": "the next frame whole and exact, and counted",
+    "flags line_end/next_frame": "the next frame whole and exact, and counted",
+    "flags mid_row/next_frame": "the next frame whole and exact, and counted",
 }
 
-# Checks that repeat revision 2.0's commit and clear logic around the new field
+# Checks that repeat the commit and clear logic around the new fields, and those of the flags that no mutant
+# reaches: in the blanking the flags are low already, and a mutant that leaves them high after the reset fails
+# the frames of the part first
 CONTEXT_CHECKS = {
     "clip_all commit_state/no_commit", "clip_all commit_state/waits", "clip_all commit_state/after_pixel_reset",
     "clip_all commit_state/pending_across_reset", "clip_all commit_state/before_step",
     "clip_all commit_state/after_step", "clip_all commit_state/after_apb_reset", "clip_all commit_timing/must_take",
     "clip_all commit_timing/must_wait", "clip_all commit_timing/kept_at_apb_reset",
     "clip_all clear_status/start_status", "clip_all clear_status/start_clip",
+    "clip_pause commit_state/no_commit", "clip_pause commit_state/after_schedule", "clip_pause commit_state/waits",
+    "clip_pause commit_state/after_pixel_reset", "clip_pause commit_state/pending_across_reset",
+    "clip_pause commit_state/after_apb_reset", "clip_pause commit_timing/kept_at_apb_reset",
+    "clip_pause apb_reset_sweep/count",
+    "flags after_line_end/low_in_reset", "flags after_line_end/first_clock", "flags after_line_end/after_reset",
+    "flags after_line_end/next_frame", "flags frame_start/dropped", "flags line_end/dropped", "flags mid_row/dropped",
+    "flags after_line_end/dropped", "flags frame_start/cut", "flags line_end/cut", "flags mid_row/cut",
+    "flags after_line_end/cut",
 }
 
 CLASS_ANY = "(red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE)"
 CLASS_ALL = "(red == FULL_SCALE && green == FULL_SCALE && blue == FULL_SCALE)"
-READ_BACK = "read_word[4:0] = {staged_clip_all, staged_clear_status, staged_mask_enable, staged_bayer_order};"
+COUNTER_CLASS = "clipped <= pixel_valid && !clip_pause && (clip_all ?"
+LAST_PIXEL = "last_pixel <= pixel_valid && frame_end;"
+PARTIAL_CAPTURE = "clip_partial <= frame_cut_short;"
+READ_BACK = ("read_word[5:0] = {staged_clip_pause, staged_clip_all, staged_clear_status, staged_mask_enable,\n"
+             "                                      staged_bayer_order};")
 STAGED_LOAD = "      staged_clip_all <= apb_pwdata[4];\n"
 STAGED_RESET = "      staged_clip_all <= CLIP_ALL_RESET;\n"
 HOLD_LOAD = "      hold_clip_all <= staged_clip_all;\n"
@@ -81,20 +138,42 @@ STATUS_LABEL = "  // Request a status copy whenever the last one has been answer
 REVISION_READ = "REVISION_WORD: read_word[15:0] = {REVISION_MAJOR, revision_minor};"
 REVISION_ERROR = "      CLIP_WORD,\n      REVISION_WORD: access_error = apb_pwrite;\n"
 CONTROL_LOAD = "assign control_load = restore || (write_access && word == CONTROL_WORD);"
+PAUSE_STAGED_LOAD = "      staged_clip_pause <= apb_pwdata[5];\n"
+PAUSE_STAGED_RESET = "      staged_clip_pause <= CLIP_PAUSE_RESET;\n"
+PAUSE_HOLD_LOAD = "      hold_clip_pause <= staged_clip_pause;\n"
+PAUSE_ACTIVE_RESET = "      clip_pause <= CLIP_PAUSE_RESET;\n"
+PAUSE_ACTIVE_LOAD = "      clip_pause <= hold_clip_pause;\n"
+MINOR = "REVISION_MINOR = 8'd0;"
+MINOR_SELECT = "REVISION_MINOR[index] ? minor_high[index] : minor_low[index]"
+FLAG_CLEAR = "    if (!clear_n) begin\n      out_valid <= 1'b0;\n"
+FLAG_CLEAR_LINK = ".clear_n          (pix_clear_n),\n    .scan_en          (scan_en),\n    .front_active"
+PIPE_ENABLE = "assign pipe_clock_enable = pipeline_busy | pipe_reset_clock;"
 
 
-def active_flop(text):
+# The four-state start leaves a stopped pipeline clock's flags unknown, which fails every run at its first
+# reset and stops it at its failure limit. From a start of zeros the flags are known, so each place of the
+# flag part of pixel_reset is reached, and each is run alone.
+FLAG_PHASES = ["frame_start", "line_end", "mid_row"]
+ZERO_START = {"options": ["--two-state=0", "--two-state-module", "debayer_engine"],
+              "runs": [("pixel_reset", [f"+flag_phase={phase}"]) for phase in FLAG_PHASES]}
+
+
+def active_flop(text, reset=ACTIVE_RESET, load=ACTIVE_LOAD):
     # Take the active bit out of the active bank into a flop of its own
-    return [("register_file.sv", ACTIVE_RESET, ""), ("register_file.sv", ACTIVE_LOAD, ""),
+    return [("register_file.sv", reset, ""), ("register_file.sv", load, ""),
             ("register_file.sv", STATUS_LABEL, text + "\n" + STATUS_LABEL)]
+
+
+def pause_flop(text):
+    return active_flop(text, PAUSE_ACTIVE_RESET, PAUSE_ACTIVE_LOAD)
 
 
 # Name, change, and the edits as (file, text in rtl/, mutated text)
 MUTANTS = [
     ("clip_all_ignored", "the count takes any colour whatever clip_all is",
-     [("clip_counter.sv", "pixel_valid && (clip_all ?", "pixel_valid && (1'b0 ?")]),
+     [("clip_counter.sv", "!clip_pause && (clip_all ?", "!clip_pause && (1'b0 ?")]),
     ("clip_all_stuck_on", "the count takes three colours whatever clip_all is",
-     [("clip_counter.sv", "pixel_valid && (clip_all ?", "pixel_valid && (1'b1 ?")]),
+     [("clip_counter.sv", "!clip_pause && (clip_all ?", "!clip_pause && (1'b1 ?")]),
     ("all_any_swapped", "clip_all 1 counts any colour and 0 all three",
      [("clip_counter.sv", f"(clip_all ? {CLASS_ALL}\n                                          : {CLASS_ANY})",
        f"(clip_all ? {CLASS_ANY}\n                                          : {CLASS_ALL})")]),
@@ -105,13 +184,13 @@ MUTANTS = [
     ("blue_dropped", "blue left out of the test for all three",
      [("clip_counter.sv", CLASS_ALL, "(red == FULL_SCALE && green == FULL_SCALE)")]),
     ("staged_not_read_back", "CONTROL[4] reads 0",
-     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_all,", "{1'b0,"))]),
-    ("read_back_at_bit_5", "the staged bit reads at CONTROL[5]",
-     [("register_file.sv", READ_BACK, READ_BACK.replace("[4:0] = {staged_clip_all,", "[5:0] = {staged_clip_all, 1'b0,"))]),
+     [("register_file.sv", READ_BACK, READ_BACK.replace(" staged_clip_all,", " 1'b0,"))]),
+    ("read_back_at_bit_5", "the staged bit reads at CONTROL[5] in place of clip_pause, and CONTROL[4] reads 0",
+     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_pause, staged_clip_all,", "{staged_clip_all, 1'b0,"))]),
     ("read_back_hold_bit", "CONTROL[4] reads the hold bit",
-     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_all,", "{hold_clip_all,"))]),
+     [("register_file.sv", READ_BACK, READ_BACK.replace(" staged_clip_all,", " hold_clip_all,"))]),
     ("read_back_active_bit", "CONTROL[4] reads the active bit",
-     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_all,", "{clip_all,"))]),
+     [("register_file.sv", READ_BACK, READ_BACK.replace(" staged_clip_all,", " clip_all,"))]),
     ("read_back_in_fine_band", "the staged bit also reads at FINE_BAND[4]",
      [("register_file.sv", "FINE_BAND_WORD: read_word[15:0] = {staged_gain0, staged_core0};",
        "FINE_BAND_WORD: read_word[15:0] = {staged_gain0, staged_core0} | {11'd0, staged_clip_all, 4'd0};")]),
@@ -172,8 +251,8 @@ MUTANTS = [
      [("register_file.sv", REVISION_READ, REVISION_READ.replace("revision_minor}", "revision_minor[7:1], 1'b1}"))]),
     ("minor_bit_7_high", "bit 7 of minor taken from the tie cell's high output",
      [("register_file.sv", REVISION_READ, REVISION_READ.replace("revision_minor}", "1'b1, revision_minor[6:0]}"))]),
-    ("major_wrong", "major reads 2",
-     [("register_file.sv", "REVISION_MAJOR = 8'd3;", "REVISION_MAJOR = 8'd2;")]),
+    ("major_wrong", "major reads 3",
+     [("register_file.sv", "REVISION_MAJOR = 8'd4;", "REVISION_MAJOR = 8'd3;")]),
     ("major_at_bits_23_16", "major reads at bits 23 to 16",
      [("register_file.sv", REVISION_READ, "REVISION_WORD: read_word[23:0] = {REVISION_MAJOR, 8'd0, revision_minor};")]),
     ("minor_from_status", "minor reads the low byte of the status copy",
@@ -186,6 +265,136 @@ MUTANTS = [
        "assign control_load = restore || (write_access && (word == CONTROL_WORD || word == REVISION_WORD));")]),
     ("revision_decode_moved", "REVISION decoded at 0x020",
      [("register_file.sv", "REVISION_WORD = 10'd7;", "REVISION_WORD = 10'd8;")]),
+    # clip_pause, folded from release 3.1's metal fix
+    ("pause_gate_left_out", "the count takes every pixel whatever clip_pause is",
+     [("clip_counter.sv", COUNTER_CLASS, "clipped <= pixel_valid && (clip_all ?")]),
+    ("pause_gate_inverted", "the count takes pixels only while clip_pause is set",
+     [("clip_counter.sv", COUNTER_CLASS, "clipped <= pixel_valid && clip_pause && (clip_all ?")]),
+    ("pause_gate_on_clip_all", "the gate reads clip_all in place of clip_pause",
+     [("clip_counter.sv", COUNTER_CLASS, "clipped <= pixel_valid && !clip_all && (clip_all ?")]),
+    ("pause_gate_in_white_mode_only", "the pause gates the count only with clip_all 1",
+     [("clip_counter.sv", COUNTER_CLASS, "clipped <= pixel_valid && (clip_all ? !clip_pause &&")]),
+    ("pause_gate_in_any_mode_only", "the pause gates the count only with clip_all 0",
+     [("clip_counter.sv", COUNTER_CLASS, "clipped <= pixel_valid && (clip_all ?"),
+      ("clip_counter.sv", f": {CLASS_ANY}", f": !clip_pause && {CLASS_ANY}")]),
+    ("pause_gate_on_capture", "the pause stops the capture at the frame's last pixel, not the count",
+     [("clip_counter.sv", COUNTER_CLASS, "clipped <= pixel_valid && (clip_all ?"),
+      ("clip_counter.sv", LAST_PIXEL, "last_pixel <= pixel_valid && frame_end && !clip_pause;")]),
+    ("pause_gate_clears_partial", "a paused frame is captured with clip_partial 0",
+     [("clip_counter.sv", PARTIAL_CAPTURE, "clip_partial <= frame_cut_short && !clip_pause;")]),
+    ("pause_staged_not_read_back", "CONTROL[5] reads 0",
+     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_pause,", "{1'b0,"))]),
+    ("pause_read_back_hold_bit", "CONTROL[5] reads the hold bit",
+     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_pause,", "{hold_clip_pause,"))]),
+    ("pause_read_back_active_bit", "CONTROL[5] reads the active bit",
+     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_pause,", "{clip_pause,"))]),
+    ("pause_read_back_at_bit_6", "the staged bit reads at CONTROL[6]",
+     [("register_file.sv", READ_BACK,
+       READ_BACK.replace("[5:0] = {staged_clip_pause,", "[6:0] = {staged_clip_pause, 1'b0,"))]),
+    ("pause_read_back_swapped", "CONTROL[5] and CONTROL[4] read each other's staged bit",
+     [("register_file.sv", READ_BACK, READ_BACK.replace("{staged_clip_pause, staged_clip_all,",
+                                                        "{staged_clip_all, staged_clip_pause,"))]),
+    ("pause_read_back_in_fine_band", "the staged bit also reads at FINE_BAND[5]",
+     [("register_file.sv", "FINE_BAND_WORD: read_word[15:0] = {staged_gain0, staged_core0};",
+       "FINE_BAND_WORD: read_word[15:0] = {staged_gain0, staged_core0} | {10'd0, staged_clip_pause, 5'd0};")]),
+    ("pause_staged_from_bit_4", "the staged bit takes write data bit 4",
+     [("register_file.sv", PAUSE_STAGED_LOAD, PAUSE_STAGED_LOAD.replace("[5]", "[4]"))]),
+    ("pause_staged_from_bit_6", "the staged bit takes write data bit 6",
+     [("register_file.sv", PAUSE_STAGED_LOAD, PAUSE_STAGED_LOAD.replace("[5]", "[6]"))]),
+    ("pause_staged_on_fine_band", "the staged bit loads with FINE_BAND instead of CONTROL",
+     [("register_file.sv", PAUSE_STAGED_LOAD, ""), ("register_file.sv", PAUSE_STAGED_RESET, ""),
+      ("register_file.sv", "      staged_core0 <= apb_pwdata[7:0];\n",
+       "      staged_core0 <= apb_pwdata[7:0];\n" + PAUSE_STAGED_LOAD),
+      ("register_file.sv", "      staged_core0 <= CORE0_RESET;\n", "      staged_core0 <= CORE0_RESET;\n" + PAUSE_STAGED_RESET)]),
+    ("pause_staged_frozen_while_pending", "writes leave the staged bit while a commit is pending",
+     [("register_file.sv", PAUSE_STAGED_LOAD, "      staged_clip_pause <= pending ? staged_clip_pause : apb_pwdata[5];\n")]),
+    ("pause_staged_not_reset", "the restore after an APB reset leaves the staged bit",
+     [("register_file.sv", PAUSE_STAGED_RESET, "      staged_clip_pause <= staged_clip_pause;\n")]),
+    ("pause_staged_set_at_restore", "the restore loads 1 into the staged bit",
+     [("register_file.sv", PAUSE_STAGED_RESET, "      staged_clip_pause <= 1'b1;\n")]),
+    ("pause_staged_restore_from_data", "the restore loads write data bit 5",
+     [("register_file.sv", PAUSE_STAGED_RESET, PAUSE_STAGED_LOAD)]),
+    ("pause_hold_without_commit", "the hold bit follows the staged bit on every APB clock",
+     [("register_file.sv", PAUSE_HOLD_LOAD, ""),
+      ("register_file.sv", REQUEST_LABEL,
+       "  always_ff @(posedge apb_clk) hold_clip_pause <= staged_clip_pause;\n\n" + REQUEST_LABEL)]),
+    ("pause_hold_never_loaded", "a commit leaves the hold bit",
+     [("register_file.sv", PAUSE_HOLD_LOAD, "      hold_clip_pause <= hold_clip_pause;\n")]),
+    ("pause_hold_from_clip_all", "the hold bit takes the staged clip_all",
+     [("register_file.sv", PAUSE_HOLD_LOAD, "      hold_clip_pause <= staged_clip_all;\n")]),
+    ("pause_hold_reset_by_apb_reset", "the APB reset clears the hold bit",
+     [("register_file.sv", PAUSE_HOLD_LOAD, ""),
+      ("register_file.sv", REQUEST_LABEL,
+       "  always_ff @(posedge apb_clk or negedge apb_rst_n) begin\n"
+       "    if (!apb_rst_n) hold_clip_pause <= 1'b0;\n"
+       "    else if (commit_write) hold_clip_pause <= staged_clip_pause;\n"
+       "  end\n\n" + REQUEST_LABEL)]),
+    ("pause_take_left_out", "the active bit takes the hold bit whenever its gate opens, right after a pixel reset too",
+     pause_flop("  always_ff @(posedge active_clk or negedge pix_rst_n) begin\n"
+                "    if (!pix_rst_n) clip_pause <= 1'b0;\n"
+                "    else clip_pause <= hold_clip_pause;\n"
+                "  end\n")),
+    ("pause_active_follows_hold", "the active bit takes the hold bit on every pixel clock",
+     pause_flop("  always_ff @(posedge pix_clk) clip_pause <= hold_clip_pause;\n")),
+    ("pause_active_at_request", "the active bit takes the hold bit when the request arrives, before the frame start",
+     pause_flop("  always_ff @(posedge pix_clk or negedge pix_rst_n) begin\n"
+                "    if (!pix_rst_n) clip_pause <= 1'b0;\n"
+                "    else if (commit_request_seen && !commit_ack) clip_pause <= hold_clip_pause;\n"
+                "  end\n")),
+    ("pause_active_not_cleared", "the pixel reset leaves the active bit",
+     pause_flop("  always_ff @(posedge active_clk) begin\n"
+                "    if (take) clip_pause <= hold_clip_pause;\n"
+                "  end\n")),
+    ("pause_active_set_by_reset", "the pixel reset sets the active bit",
+     [("register_file.sv", PAUSE_ACTIVE_RESET, "      clip_pause <= 1'b1;\n")]),
+    ("pause_active_takes_staged", "the active bit takes the staged bit at a take",
+     [("register_file.sv", PAUSE_ACTIVE_LOAD, "      clip_pause <= staged_clip_pause;\n")]),
+    ("pause_active_takes_hold_clip_all", "the active bit takes the hold clip_all at a take",
+     [("register_file.sv", PAUSE_ACTIVE_LOAD, "      clip_pause <= hold_clip_all;\n")]),
+    ("pause_active_cleared_by_apb_reset", "the APB reset also clears the active bit",
+     pause_flop("  always_ff @(posedge active_clk or negedge pix_rst_n or negedge apb_rst_n) begin\n"
+                "    if (!pix_rst_n || !apb_rst_n) clip_pause <= 1'b0;\n"
+                "    else if (take) clip_pause <= hold_clip_pause;\n"
+                "  end\n")),
+    ("pause_minor_set_to_1", "REVISION minor reads 1, bit 0's tie cell on its high output as in release 3.1",
+     [("register_file.sv", MINOR, "REVISION_MINOR = 8'd1;")]),
+    ("pause_minor_bit_1_high", "bit 1 of minor taken from the tie cell's high output",
+     [("register_file.sv", MINOR, "REVISION_MINOR = 8'd2;")]),
+    ("pause_minor_bit_7_high", "bit 7 of minor taken from the tie cell's high output by its select",
+     [("register_file.sv", MINOR, "REVISION_MINOR = 8'h80;")]),
+    ("pause_minor_outputs_swapped", "each minor bit reads the other output of its tie cell",
+     [("register_file.sv", MINOR_SELECT, "REVISION_MINOR[index] ? minor_low[index] : minor_high[index]")]),
+
+    # Flags in a pixel reset
+    ("flags_clear_inverted", "the flags clear while clear_n is high and load while it is low",
+     [("reconstruction.sv", FLAG_CLEAR, FLAG_CLEAR.replace("if (!clear_n)", "if (clear_n)"))]),
+    ("flags_valid_set_by_clear", "the clear loads 1 into out_valid",
+     [("reconstruction.sv", FLAG_CLEAR, FLAG_CLEAR.replace("out_valid <= 1'b0;", "out_valid <= 1'b1;"))]),
+    ("flags_line_end_set_by_clear", "the clear loads 1 into out_line_end",
+     [("reconstruction.sv", "      out_line_end <= 1'b0;\n", "      out_line_end <= 1'b1;\n")]),
+    ("flags_clear_from_apb_reset", "the flags clear from the APB domain's synchronized reset",
+     [("debayer_engine.sv", FLAG_CLEAR_LINK, FLAG_CLEAR_LINK.replace("(pix_clear_n)", "(apb_rst_n_sync)"))]),
+    ("flags_clock_stopped_in_reset", "the pipeline clock stops in the pixel reset, so the flags hold",
+     [("debayer_engine.sv", PIPE_ENABLE, "assign pipe_clock_enable = pipeline_busy;")]),
+    ("flags_clock_stopped_zero_start", "the same, from a start of zeros, through each place of pixel_reset alone",
+     [("debayer_engine.sv", PIPE_ENABLE, "assign pipe_clock_enable = pipeline_busy;")], ZERO_START),
+]
+
+# Mutants that change nothing at the ports by the reasoning given, which must survive: the values that the
+# flags load, from the line timer and row count, are held at zero by the pixel reset from its assertion, and
+# the pipeline clock runs through the reset, so the flags are low from its first rising edge whatever the
+# synchronous clear does. No proof stands behind this; a kill means the reasoning is wrong.
+EXPECTED_SURVIVORS = [
+    ("flags_clear_ignored", "the synchronous clear never acts",
+     [("reconstruction.sv", FLAG_CLEAR, FLAG_CLEAR.replace("if (!clear_n)", "if (1'b0)"))]),
+    ("flags_frame_end_not_cleared", "the clear leaves out_frame_end",
+     [("reconstruction.sv", "      out_frame_end <= 1'b0;\n", "      out_frame_end <= out_frame_end;\n")]),
+    ("flags_clear_late", "the flags clear from a copy of pix_clear_n one pixel clock later",
+     [("reconstruction.sv", FLAG_CLEAR,
+       "    if (!clear_late_n) begin\n      out_valid <= 1'b0;\n"),
+      ("reconstruction.sv", "  always_ff @(posedge clk) begin\n    out_red <= next_red;",
+       "  logic clear_late_n;\n  always_ff @(posedge clk) clear_late_n <= clear_n;\n\n"
+       "  always_ff @(posedge clk) begin\n    out_red <= next_red;")]),
 ]
 
 
@@ -208,6 +417,8 @@ def edit(folder, file, old, new):
     text = path.read_text()
     if text.count(old) != 1:
         raise SystemExit(f"hand_mutants: {file} does not hold exactly one {old!r}")
+    if new == old:
+        raise SystemExit(f"hand_mutants: an edit of {file} leaves {old!r} as it is")
     path.write_text(text.replace(old, new))
 
 
@@ -223,28 +434,36 @@ def file_list(work, rtl, design):
     return path
 
 
-def run_one(command, test, period, log, timeout):
+def run_one(command, run, period, log, timeout):
+    test, plusargs = run
     try:
         with open(log, "w") as output:
-            subprocess.run(command + [f"+test={test}", f"+period_ns={period}"], stdout=output,
+            subprocess.run(command + [f"+test={test}"] + plusargs + [f"+period_ns={period}"], stdout=output,
                            stderr=subprocess.STDOUT, cwd=ROOT, timeout=timeout)
     except subprocess.TimeoutExpired:
         return {"test": test, "verdict": "BENCH FAIL time-out", "checks": set(), "started": True, "misses": 0}
     lines = log.read_text(errors="replace").splitlines()
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     misses = [line for line in lines if " MISS " in line]
+    test = " ".join([test] + plusargs)
     return {"test": test, "verdict": verdicts[-1] if verdicts else "BENCH FAIL no verdict",
             "checks": {name for line in misses for name in CHECK_NAME.findall(line)},
             "started": any(" ns] " in line for line in lines), "misses": len(misses)}
 
 
-def run_all(rtl, work, design, tests, pool, timeout):
+def log_name(run):
+    test, plusargs = run
+    return "_".join([test] + [argument.lstrip("+").replace("=", "_") for argument in plusargs]) + ".log"
+
+
+def run_all(rtl, work, design, tests, pool, timeout, options=()):
     work.mkdir(parents=True, exist_ok=True)
-    command = simulator() + ["-f", str(file_list(work, rtl, design)), "--top", design["bench"]["top"]]
+    command = simulator() + list(options) + ["-f", str(file_list(work, rtl, design)), "--top", design["bench"]["top"]]
     period = design["clocks"][0]["period_ns"]
-    results = list(pool.map(lambda test: run_one(command, test, period, work / f"{test}.log", timeout), tests))
+    runs = [test if isinstance(test, tuple) else (test, []) for test in tests]
+    results = list(pool.map(lambda run: run_one(command, run, period, work / log_name(run), timeout), runs))
     if not any(result["started"] for result in results):
-        raise SystemExit(f"hand_mutants: no run reached the bench in {work}, see {work / (tests[0] + '.log')}")
+        raise SystemExit(f"hand_mutants: no run reached the bench in {work}, see {work / log_name(runs[0])}")
     return results
 
 
@@ -258,7 +477,8 @@ def mutate(name, edits, work_root):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the bench on hand mutants of the white-clip mode and REVISION.")
+    parser = argparse.ArgumentParser(description="Run the bench on hand mutants of the clip modes, REVISION and the "
+                                                 "flags in a pixel reset.")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/hand_mutants")
     parser.add_argument("--only", nargs="*", help="mutant names; none runs no mutant")
     parser.add_argument("--runs", nargs="*", help="run names (default: every run of the design description)")
@@ -276,19 +496,24 @@ def main():
     for check in list(NEW_CHECKS) + sorted(CONTEXT_CHECKS):
         prefix, name = check.split(" ")
         part = name.split("/")[0]
+        suffix = name.split("/")[1]
         if f'"{name}"' not in bench_text and check not in bench_text and \
-                not (prefix == "clip_all" and name.endswith("/count") and f'"{part}"' in bench_text):
+                not (name.endswith("/count") and f'"{part}"' in bench_text) and \
+                not (prefix == "flags" and f'"{part}"' in bench_text and f"{prefix} %s/{suffix}" in bench_text):
             raise SystemExit(f"hand_mutants: the bench has no check {check}")
 
-    selected = [mutant for mutant in MUTANTS if arguments.only is None or mutant[0] in arguments.only]
-    unknown_names = sorted(set(arguments.only or []) - {mutant[0] for mutant in MUTANTS})
+    everything = MUTANTS + EXPECTED_SURVIVORS
+    expected = {mutant[0] for mutant in EXPECTED_SURVIVORS}
+    selected = [mutant for mutant in everything if arguments.only is None or mutant[0] in arguments.only]
+    unknown_names = sorted(set(arguments.only or []) - {mutant[0] for mutant in everything})
     if unknown_names:
         raise SystemExit(f"hand_mutants: no mutant named {', '.join(unknown_names)}")
-    say(f"{len(selected)} mutants of rtl/, runs {', '.join(tests)}, {arguments.jobs} simulations at once, "
+    say(f"{len(selected)} mutants of rtl/, {len(expected & {mutant[0] for mutant in selected})} of them expected to survive, runs {', '.join(tests)}, {arguments.jobs} simulations at once, "
         f"work in {work_root}")
 
     # Apply every edit first, so that a stale mutant stops the check before any simulation
-    works = {name: mutate(name, edits, work_root) for name, _change, edits in selected}
+    works = {mutant[0]: mutate(mutant[0], mutant[2], work_root) for mutant in selected}
+    trials = {mutant[0]: mutant[3] for mutant in selected if len(mutant) > 3}
 
     with ThreadPoolExecutor(arguments.jobs) as pool:
         # Run the RTL as it is
@@ -304,13 +529,27 @@ def main():
                 say("FAIL: the unchanged RTL must pass every run")
                 return 1
 
+            # Run it under each set of simulator options that a mutant takes
+            for index, trial in enumerate({repr(trial): trial for trial in trials.values()}.values()):
+                work = work_root / f"design_trial_{index}"
+                shutil.rmtree(work, ignore_errors=True)
+                results = run_all(ROOT / "rtl", work, design, trial["runs"], pool, arguments.timeout, trial["options"])
+                failed = [result for result in results if result["verdict"] != "BENCH PASS"]
+                say(f"unchanged RTL with {' '.join(trial['options'])}: {len(failed)} of {len(results)} runs fail")
+                for result in failed:
+                    say(f"  {result['test']}: {result['verdict'][:220]}")
+                if failed:
+                    say("FAIL: the unchanged RTL must pass every run")
+                    return 1
+
         # Build and run each mutant, every run of one mutant at once
         rows = []
         seen = {}
-        for name, change, _edits in selected:
+        for name, change, *_rest in selected:
             work = works[name]
             say(f"{name}: {change}")
-            results = run_all(work / "rtl", work, design, tests, pool, arguments.timeout)
+            trial = trials.get(name, {"options": [], "runs": tests})
+            results = run_all(work / "rtl", work, design, trial["runs"], pool, arguments.timeout, trial["options"])
             failed = [result for result in results if result["verdict"] != "BENCH PASS"]
             checks = set()
             for result in failed:
@@ -325,10 +564,17 @@ def main():
     # Summarize by mutant, then by check
     say("results:")
     for name, runs, _checks in rows:
-        say(f"  {name:<30} {', '.join(runs) if runs else 'SURVIVES'}")
-    survivors = [name for name, runs, _ in rows if not runs]
+        verdict = ', '.join(runs) if runs else 'SURVIVES'
+        say(f"  {name:<34} {verdict}{' (expected to survive)' if name in expected else ''}")
+    survivors = [name for name, runs, _ in rows if not runs and name not in expected]
+    equivalent = [name for name, runs, _ in rows if not runs and name in expected]
+    wrongly_killed = [name for name, runs, _ in rows if runs and name in expected]
     missed = [check for check in NEW_CHECKS if check not in seen]
-    say(f"{len(rows) - len(survivors)} of {len(rows)} mutants killed; survivors: {', '.join(survivors) or 'none'}")
+    counted = [row for row in rows if row[0] not in expected]
+    say(f"{len(counted) - len(survivors)} of {len(counted)} mutants killed; survivors: {', '.join(survivors) or 'none'}")
+    if equivalent or wrongly_killed:
+        say(f"expected survivors that survived: {', '.join(equivalent) or 'none'}; "
+            f"that were killed, against the reasoning: {', '.join(wrongly_killed) or 'none'}")
     say("named checks and the mutants that fail them:")
     for check, text in NEW_CHECKS.items():
         say(f"  {check:<40} {', '.join(seen.get(check, [])) or 'NOT SEEN FAILING'} ({text})")
@@ -341,7 +587,7 @@ def main():
     if whole:
         say(f"new checks never seen failing: {', '.join(missed) or 'none'}")
     say(f"done in {time.monotonic() - started:.0f} s")
-    failed = bool(survivors or unknown or (whole and missed))
+    failed = bool(survivors or wrongly_killed or unknown or (whole and missed))
     say("FAIL" if failed else "PASS")
     return 1 if failed else 0
 
