@@ -287,8 +287,8 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check hand-mutants metal-bench-check metal-hand-mutants clip-proofs status-reset-skew ci-flow \
-           ci-equivalence ci-early check-floorplan check-scan check-xprop
+CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci-flow \
+           ci-equivalence ci-early check-floorplan check-scan check-xprop check-xprop-synth check-xprop-bad-rtl
 SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final equivalence-bad-copy clip-proofs mutant-proofs views \
                 eco-metal metal-signoff-run metal-clock-report metal-port-paths metal-access-probe metal-access-probe-bad \
@@ -324,6 +324,38 @@ check-xprop:
 
 check-xprop-final: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(FINAL)/$(DESIGN).v --work build/checks/xprop_reset_final
+
+check-xprop-synth: $(STAMPS)/synth.done
+	SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --netlist $(BUILD)/synth/$(DESIGN).v --work build/checks/xprop_reset_synth
+
+# Seen failing on the RTL: a register file whose active clip_pause has no reset, and an engine whose pipeline
+# clock stops in the pixel reset, so the flags are never cleared. The target passes only when the check fails
+# on each copy at the bit that the copy spoils.
+XPROP_BAD = build/checks/xprop_reset_bad_rtl
+xprop_bad_copy = \
+	echo "check-xprop-bad-rtl: $(3)"; \
+	if SIM_CMD="$(SIM_CMD)" python3 scripts/xprop_reset.py --replace rtl/$(2)=$(XPROP_BAD)/$(1)/$(2) \
+	     --work $(XPROP_BAD)/$(1) > $(XPROP_BAD)/$(1).log 2>&1; then \
+	  echo "check-xprop-bad-rtl: FAIL, the check passed on that copy"; exit 1; fi; \
+	grep "^xprop_reset: rtl: FAIL," $(XPROP_BAD)/$(1).log | cut -c1-400; \
+	grep -q "^xprop_reset: rtl: FAIL, .*$(4)" $(XPROP_BAD)/$(1).log || \
+	  { echo "check-xprop-bad-rtl: FAIL, the check failed on that copy for another reason"; exit 1; }
+
+.PHONY: check-xprop-synth check-xprop-bad-rtl
+check-xprop-bad-rtl:
+	@rm -rf $(XPROP_BAD) && mkdir -p $(XPROP_BAD)/pause $(XPROP_BAD)/clock
+	@sed -e '/^      clip_pause <= CLIP_PAUSE_RESET;$$/d' -e '/^      clip_pause <= hold_clip_pause;$$/d' \
+	  -e 's|^  // Request a status copy whenever the last one has been answered$$|  always_ff @(posedge active_clk) if (take) clip_pause <= hold_clip_pause;\n\n&|' \
+	  rtl/register_file.sv > $(XPROP_BAD)/pause/register_file.sv
+	@test "$$(diff rtl/register_file.sv $(XPROP_BAD)/pause/register_file.sv | grep -c '^[<>]')" = 4 || \
+	  { echo "check-xprop-bad-rtl: FAIL, no active clip_pause register to change"; exit 1; }
+	@sed 's/^  assign pipe_clock_enable = pipeline_busy | pipe_reset_clock;$$/  assign pipe_clock_enable = pipeline_busy;/' \
+	  rtl/debayer_engine.sv > $(XPROP_BAD)/clock/debayer_engine.sv
+	@! cmp -s rtl/debayer_engine.sv $(XPROP_BAD)/clock/debayer_engine.sv || \
+	  { echo "check-xprop-bad-rtl: FAIL, no pipeline clock enable to change"; exit 1; }
+	@$(call xprop_bad_copy,pause,register_file.sv,active clip_pause without its pixel reset,active clip_pause unknown in [1-9])
+	@$(call xprop_bad_copy,clock,debayer_engine.sv,pipeline clock stopped in the pixel reset,flags unknown in [1-9])
+	@echo "check-xprop-bad-rtl: pass, the check failed on the active clip_pause without its reset and on the flags that the stopped clock leaves unknown"
 
 # The routed layout's floorplan check also measures the routing room over the register file and its read
 # data spare groups, and checks the revision tie cells
@@ -363,7 +395,8 @@ equivalence-bad-copy: $(STAMPS)/final.done
 netlist-bench: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
 
-# Hand mutants of the white-clip mode and REVISION, each through every bench run; fails on a survivor
+# Hand mutants of the clip modes, REVISION and the flags in a pixel reset, each through every bench run; fails
+# on a survivor, and on a kill of a mutant that is expected to survive
 HAND_MUTANT_JOBS ?= 12
 hand-mutants:
 	SIM_CMD="$(SIM_CMD)" python3 tb/hand_mutants.py --design-first --jobs $(HAND_MUTANT_JOBS) --work build/checks/hand_mutants
