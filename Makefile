@@ -198,13 +198,9 @@ define access_probe_bad
 	  --expect-error "revision_minor_0:drives nothing from HI or LO" $(PROBE_KIT) --work $(2)/tie_neither --jobs 1
 endef
 
-.PHONY: access-probe-bad metal-access-probe-bad pin-cut-vias metal-pin-cut-vias
+.PHONY: access-probe-bad pin-cut-vias
 access-probe-bad: $(STAMPS)/final.done
 	$(call access_probe_bad,$(FINAL)/$(DESIGN).def,$(BUILD)/access_probe_bad)
-
-# The fixed layout is taken where make eco-metal leaves it, whose stamps are set further down
-metal-access-probe-bad:
-	$(call access_probe_bad,$(METAL_FINAL)/$(DESIGN).def,$(METAL)/access_probe_bad)
 
 # Router contacts on or beside a cell contact that the cell LEF leaves out, which sign-off reads as one
 # long mcon (ct.1_b) or as mcon spacing
@@ -221,9 +217,6 @@ endef
 
 pin-cut-vias: $(STAMPS)/final.done
 	$(call pin_cut_vias,$(FINAL)/$(DESIGN).def,$(BUILD)/pin_cut_vias)
-
-metal-pin-cut-vias:
-	$(call pin_cut_vias,$(METAL_FINAL)/$(DESIGN).def,$(METAL)/pin_cut_vias)
 
 # Picture of the spare groups on the routed layout
 spares-image: $(STAMPS)/final.done
@@ -288,9 +281,9 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check hand-mutants clip-proofs status-reset-skew ci-flow \
+CI_STEPS = model-check bench-check hand-mutants clip-proofs flag-proofs status-reset-skew check-kit check-kit-bad ci-flow \
            ci-equivalence ci-early check-floorplan check-scan check-xprop check-xprop-synth check-xprop-bad-rtl
-SIGNOFF_STEPS = signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
+SIGNOFF_STEPS = check-kit check-kit-bad signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs mutant-proofs views port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
@@ -461,4 +454,3 @@ port-table:
 # Hand-off views and placement pictures
 include flow/views.mk
 include flow/unit_image.mk
-include eco/metal/metal.mk

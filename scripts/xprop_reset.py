@@ -13,7 +13,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "scripts/xprop_reset_tb.sv"
-SPARE_MAP = ROOT / "eco/metal/spare_map.tsv"
 PAUSE_REVISION = 0x0301
 BASE_PAUSE_REVISION = 0x0400
 PAUSE_COPIES = ("clip_pause", "staged_clip_pause", "hold_clip_pause")
@@ -67,6 +66,8 @@ def read_revision(sources):
 
 def find_pause_flop(netlist, spare_map):
     """Spare flop that the spare map makes the active clip_pause bit, checked against the netlist."""
+    if spare_map is None:
+        raise CheckError("a release 3.1 netlist needs --spare-map, the metal fix's spare map (tag v3.1)")
     if not spare_map.is_file():
         raise CheckError(f"no spare map {spare_map}")
     rows = [line.split("\t") for line in spare_map.read_text().splitlines() if line.strip() and not line.startswith("#")]
@@ -149,7 +150,7 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="SOURCE=COPY",
                         help="simulate COPY in place of the design source SOURCE (a path from the project root)")
     parser.add_argument("--design", default="design.json", help="design description whose RTL runs, from the project root")
-    parser.add_argument("--spare-map", type=Path, default=SPARE_MAP,
+    parser.add_argument("--spare-map", type=Path,
                         help="spare map that names the netlist's active clip_pause flop")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/xprop_reset")
     parser.add_argument("--timeout", type=float, default=1800, help="seconds for each simulation")

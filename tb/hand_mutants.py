@@ -145,8 +145,9 @@ PAUSE_ACTIVE_RESET = "      clip_pause <= CLIP_PAUSE_RESET;\n"
 PAUSE_ACTIVE_LOAD = "      clip_pause <= hold_clip_pause;\n"
 MINOR = "REVISION_MINOR = 8'd0;"
 MINOR_SELECT = "REVISION_MINOR[index] ? minor_high[index] : minor_low[index]"
-FLAG_CLEAR = "    if (!clear_n) begin\n      out_valid <= 1'b0;\n"
-FLAG_CLEAR_LINK = ".clear_n          (pix_clear_n),\n    .scan_en          (scan_en),\n    .front_active"
+FLAG_LOAD = "  always_ff @(posedge clk) begin\n    out_valid <= next_valid;\n"
+LINE_CLOCK_RESET = "      line_clock <= IDLE_CLOCK;\n"
+LINE_NUMBER_RESET = "      line_number <= 13'd0;\n"
 PIPE_ENABLE = "assign pipe_clock_enable = pipeline_busy | pipe_reset_clock;"
 
 
@@ -366,36 +367,26 @@ MUTANTS = [
      [("register_file.sv", MINOR_SELECT, "REVISION_MINOR[index] ? minor_low[index] : minor_high[index]")]),
 
     # Flags in a pixel reset
-    ("flags_clear_inverted", "the flags clear while clear_n is high and load while it is low",
-     [("reconstruction.sv", FLAG_CLEAR, FLAG_CLEAR.replace("if (!clear_n)", "if (clear_n)"))]),
-    ("flags_valid_set_by_clear", "the clear loads 1 into out_valid",
-     [("reconstruction.sv", FLAG_CLEAR, FLAG_CLEAR.replace("out_valid <= 1'b0;", "out_valid <= 1'b1;"))]),
-    ("flags_line_end_set_by_clear", "the clear loads 1 into out_line_end",
-     [("reconstruction.sv", "      out_line_end <= 1'b0;\n", "      out_line_end <= 1'b1;\n")]),
-    ("flags_clear_from_apb_reset", "the flags clear from the APB domain's synchronized reset",
-     [("debayer_engine.sv", FLAG_CLEAR_LINK, FLAG_CLEAR_LINK.replace("(pix_clear_n)", "(apb_rst_n_sync)"))]),
+    ("flags_valid_set_in_reset", "out_valid takes an asynchronous set from the pixel reset",
+     [("reconstruction.sv", FLAG_LOAD,
+       "  always_ff @(posedge clk or negedge rst_n) begin\n    if (!rst_n) out_valid <= 1'b1;\n"
+       "    else out_valid <= next_valid;\n  end\n\n  always_ff @(posedge clk) begin\n")]),
+    ("flags_line_reset_on_output_row", "the pipeline resets to a frame's first output pixel, so out_valid and "
+     "out_frame_start load 1 in the reset",
+     [("reconstruction.sv", LINE_CLOCK_RESET, "      line_clock <= 10'(FIRST_LOAD);\n"),
+      ("reconstruction.sv", LINE_NUMBER_RESET, "      line_number <= 13'(OUTPUT_ROW_LAG);\n")]),
+    ("flags_line_clock_reset_to_line_end", "the line timer resets to a line's last output pixel, so out_line_end "
+     "loads 1 in the reset on an output row",
+     [("reconstruction.sv", LINE_CLOCK_RESET, "      line_clock <= 10'(LAST_LOAD);\n"),
+      ("reconstruction.sv", LINE_NUMBER_RESET, "      line_number <= 13'(OUTPUT_ROW_LAG) + 13'd1;\n")]),
     ("flags_clock_stopped_in_reset", "the pipeline clock stops in the pixel reset, so the flags hold",
      [("debayer_engine.sv", PIPE_ENABLE, "assign pipe_clock_enable = pipeline_busy;")]),
     ("flags_clock_stopped_zero_start", "the same, from a start of zeros, through each place of pixel_reset alone",
      [("debayer_engine.sv", PIPE_ENABLE, "assign pipe_clock_enable = pipeline_busy;")], ZERO_START),
 ]
 
-# Mutants that change nothing at the ports by the reasoning given, which must survive: the values that the
-# flags load, from the line timer and row count, are held at zero by the pixel reset from its assertion, and
-# the pipeline clock runs through the reset, so the flags are low from its first rising edge whatever the
-# synchronous clear does. No proof stands behind this; a kill means the reasoning is wrong.
-EXPECTED_SURVIVORS = [
-    ("flags_clear_ignored", "the synchronous clear never acts",
-     [("reconstruction.sv", FLAG_CLEAR, FLAG_CLEAR.replace("if (!clear_n)", "if (1'b0)"))]),
-    ("flags_frame_end_not_cleared", "the clear leaves out_frame_end",
-     [("reconstruction.sv", "      out_frame_end <= 1'b0;\n", "      out_frame_end <= out_frame_end;\n")]),
-    ("flags_clear_late", "the flags clear from a copy of pix_clear_n one pixel clock later",
-     [("reconstruction.sv", FLAG_CLEAR,
-       "    if (!clear_late_n) begin\n      out_valid <= 1'b0;\n"),
-      ("reconstruction.sv", "  always_ff @(posedge clk) begin\n    out_red <= next_red;",
-       "  logic clear_late_n;\n  always_ff @(posedge clk) clear_late_n <= clear_n;\n\n"
-       "  always_ff @(posedge clk) begin\n    out_red <= next_red;")]),
-]
+# Mutants that change nothing at the ports by the reasoning given, which must survive
+EXPECTED_SURVIVORS = []
 
 
 def say(text):
