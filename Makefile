@@ -294,6 +294,7 @@ cases:
 	python3 model/make_cases.py
 	python3 model/make_bench_cases.py
 	python3 model/make_white_cases.py
+	python3 model/make_pause_cases.py
 
 model-check:
 	python3 model/test_model.py
