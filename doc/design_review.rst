@@ -25,7 +25,11 @@ specification, which added cases R3-1 to R3-6. Before the first route of
 release 3.1, its specification changes, RTL patch, spare map, four-state
 plan and the cause of the undecided routed equivalence were read the same
 way against the specification, which added cases R31-1 and R31-2, and the
-first sign-off run of the fixed layout added case R31-3. Each row gives the
+first sign-off run of the fixed layout added case R31-3. Before the first
+placement of revision 4.0, a reviewer new to the block read its RTL diff
+(the clip pause folded in and the flag outputs), the flags' behaviour in a
+pixel reset and the flow fixes against the specification, which added cases
+R4-1 to R4-15. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -570,3 +574,100 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - The staged bit moves to ``spare_g18_sdfxtp_1``, 25 um from the
        gate's ``clkinvlp_4`` leaf of ``staged_bayer_order[1]``.
      - sign-off's clocks group in the release run of 3.1
+   * - R4-1
+     - The testbench, model and counter proof were still revision 3.0's, so
+       four of the twelve bench runs failed on the 4.0 RTL (the flags judged
+       at the first falling edge in a pixel reset, REVISION 0x0300, CONTROL
+       without bit 5) and the counter proof failed its base case.
+     - serious
+     - Release 3.1's model, cases, ``clip_modes`` run and proof harness are
+       folded in, REVISION reads 0x0400, and the flags are judged from the
+       second rising edge after ``pix_rst_n`` falls.
+     - sign-off's bench, coverage and mutants groups, ``make clip-proofs``,
+       ``make hand-mutants``
+   * - R4-2
+     - The four-state check found the active ``clip_pause`` of a netlist
+       through release 3.1's spare map, so it could not run on a 4.0
+       netlist.
+     - serious
+     - The check finds the three ``clip_pause`` registers by name and looks
+       at them and at the four flags after both resets and each alone.
+     - ``make check-xprop-synth``, ``make check-xprop-final``, ``make
+       check-xprop-bad-rtl`` (an active bit without reset and a pipeline
+       clock that stops in reset each fail it)
+   * - R4-3
+     - The flags' first design cleared them synchronously from
+       ``pix_clear_n``, but their terms are already zero from the pipeline's
+       own reset, so a copy without the clear passed every run and the clear
+       could not be tested.
+     - minor
+     - The clear is removed. The flags are registers without a reset, and a
+       proof shows that every edge in the reset loads them with zero.
+     - ``make flag-proofs`` (fails on a pipeline that resets onto a frame's
+       first output pixel), hand mutants ``flags_valid_set_in_reset``,
+       ``flags_line_reset_on_output_row``,
+       ``flags_line_clock_reset_to_line_end``
+   * - R4-4
+     - The flags are unknown at power-up until clock edges arrive in the
+       reset, and hold while ``pix_clk`` is stopped, where release 3.1
+       cleared them at once.
+     - minor
+     - The interface states both cases and the clock rule.
+     - interface, section Output flags in a pixel reset
+   * - R4-5, R4-6, R4-8
+     - Notes: the flags' table holds in six reset cases on the RTL and the
+       synthesized netlist; the ``clip_pause`` registers, REVISION, the
+       crossing, scan and gating agree with the specification, and a
+       co-simulation of the 3.1 and 4.0 RTL on random traffic with resets
+       showed no difference at the ports; no timing exception named the old
+       flag registers.
+     - note
+     - None needed. A timed gate-level run was not made.
+     - the reviewer's runs only
+   * - R4-7, R4-10
+     - The specification's clip counter text still gave the class registers
+       the output registers' reset, and gave the flags' power-up rule as the
+       first edge where the interface says the second.
+     - note
+     - Both texts corrected.
+     - none
+   * - R4-9
+     - A merger that keeps running and synchronizes ``pix_rst_n`` in two
+       stages learns of the reset after the clock of unspecified flags.
+     - note
+     - The interface tells the merger to qualify ``out_*`` with an
+       asynchronously asserted copy of the reset.
+     - interface, section Output flags in a pixel reset
+   * - R4-11
+     - The flags go low in reset only because ``pipe_reset_clock`` keeps the
+       pipeline clock running, and the flag proof does not cover that.
+     - minor
+     - The gate's comment now says so.
+     - hand mutants ``flags_clock_stopped_in_reset`` and
+       ``flags_clock_stopped_zero_start``, ``make check-xprop-bad-rtl``
+   * - R4-12
+     - The ``conb_1`` padding for the repair after detailed routing (npc.2
+       on seed 3) had no run behind it and stood in a tool hook.
+     - serious
+     - The padding is a flow script sourced by the hook.
+     - sign-off's drc group on the three draws of revision 4.0
+   * - R4-13
+     - The routing-room fix leaves little margin: a fourth seed read met3
+       50.0% at the foot of segment 43, from the crossing's passing traffic,
+       and the region's pull-back reported nothing.
+     - minor
+     - The region script reports each box it pulls back. The traffic itself
+       is not moved.
+     - ``make check-floorplan-final`` on the three draws
+   * - R4-14
+     - The kit's contact checks ran in neither CI nor sign-off, and the
+       toggle run behind the scan chain-end list has no make target.
+     - minor
+     - ``make ci`` and ``make signoff`` run ``check-kit`` and
+       ``check-kit-bad``. The toggle run was not committed.
+     - ``make check-kit``, ``make check-kit-bad``
+   * - R4-15
+     - Each flow fix was shown only at revision 3.0's RTL.
+     - note
+     - The three draws of revision 4.0 run through the whole sign-off.
+     - records of the draws
