@@ -401,6 +401,16 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 0 on touched nets; sign-off DRC pass
      - 315,693 (sign-off)
      - 39.7%, 40.1% with spares
+   * - r35
+     - revision 4.0 flow fixes on the 3.0 RTL, three draws to routing
+     - 2220 x 1480
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - seed 3: 0 ``ct.1_b``, 1 ``npc.2``; release pass
+     - n/a
+     - n/a
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -445,3 +455,7 @@ commit ``29f3c4a``'s scripts (r31's DEF, by its SHA-256): the routed
 equivalence runs, the fix's first sign-off with the rehearsal's map and the
 sign-off with the staged bit moved, whose figures were recorded. Run r34 is
 the release run of release 3.1; its row gives the fixed layout's figures.
+
+Run r35 is revision 4.0's flow fixes, each tried alone on revision 3.0's RTL
+with the release's placement and seeds 2 and 3, through routing; its DRC
+figures are sign-off's drc group alone.
