@@ -11,22 +11,6 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# Cut met1 and met3 in the bands between the register file's region and the row channels' crossings,
-# and a quarter bin into the channel. The crossings' passing traffic spread there and took up to 42% of
-# met1 and 60% of met3 in the bins that the routing room check counts over the register file.
-set block [ord::get_db_block]
-set bands [odb::dbStringProperty_find $block register_file_row_bands]
-if {$bands eq "NULL"} { error "pre_global_route: the floorplan noted no register file bands" }
-set dbu [$block getDbUnitsPerMicron]
-foreach band [$bands getValue] {
-  lassign [lmap value [lrange $band 0 3] { expr {double($value) / $dbu} }] xl yl xh yh
-  if {[lindex $band 4] eq "below"} { set yl [expr {$yl - 5.0}] } else { set yh [expr {$yh + 5.0}] }
-  set box [list $xl $yl $xh $yh]
-  set_global_routing_region_adjustment $box -layer met1 -adjustment 0.7
-  set_global_routing_region_adjustment $box -layer met3 -adjustment 0.6
-  puts [format "pre_global_route: met1 and met3 capacity cut in %.2f %.2f %.2f %.2f um" {*}$box]
-}
-
 # Keep every open spare output free of wires, so that a metal fix can reach it
 source [file join [file dirname [file normalize [info script]]] spare_access.tcl]
 spare_block_outputs

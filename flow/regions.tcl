@@ -231,14 +231,8 @@ proc clear_row_channels {box rows keep} {
   foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
     set channel_low [lindex $low 1]
     set channel_high [lindex $high 0]
-    if {$yl == $channel_high} {
-      lappend ::register_file_row_bands [list $xl $yl $xh [expr {$yl + $keep}] below]
-      set yl [expr {$yl + $keep}]
-    }
-    if {$yh == $channel_low} {
-      lappend ::register_file_row_bands [list $xl [expr {$yh - $keep}] $xh $yh above]
-      set yh [expr {$yh - $keep}]
-    }
+    if {$yl == $channel_high} { set yl [expr {$yl + $keep}] }
+    if {$yh == $channel_low} { set yh [expr {$yh - $keep}] }
   }
   if {$yh <= $yl} { error "regions: box $box leaves no room $keep units from the row channels" }
   if {[list $xl $yl $xh $yh] ne $box} {
@@ -276,10 +270,5 @@ if {[string trim $::env(UNIT_REGIONS)] ne "none"} {
       split_channel_limit $boxes $density
     }
     make_region $name $boxes $members $density $type
-  }
-
-  # Note the bands left to the row channels' crossings, whose routing capacity the global route cuts
-  if {[info exists ::register_file_row_bands]} {
-    odb::dbStringProperty_create $block register_file_row_bands $::register_file_row_bands
   }
 }
