@@ -535,6 +535,10 @@ if {[info exists ::env(SPARE_REPORT)]} {
 
   # Find the register file's segments in UNIT_REGIONS
   set segments {}
+  set bands {}
+  if {![dict exists $settings REGISTER_FILE_ROW_KEEP]} {
+    error "check_floorplan: flow/config.mk gives no REGISTER_FILE_ROW_KEEP"
+  }
   if {[dict exists $settings UNIT_REGIONS]} {
     foreach entry [split [dict get $settings UNIT_REGIONS] ";"] {
       lassign [split [string trim $entry] :] name list
@@ -552,9 +556,24 @@ if {[info exists ::env(SPARE_REPORT)]} {
         check 0 "routing room: u_register_file segment $segment names no segment"
         continue
       }
+      set yl [lindex $y_edges $row]
+      set yh [lindex $y_edges [expr {$row + 1}]]
+
+      # Pull the box back from the row channels as the region is
+      set keep [expr {round([dict get $settings REGISTER_FILE_ROW_KEEP] * $dbu)}]
+      foreach low [lrange $rows 0 end-1] high [lrange $rows 1 end] {
+        if {$yl == [lindex $high 0]} {
+          lappend bands [list $segment $yl [expr {$yl + $keep}]]
+          set yl [expr {$yl + $keep}]
+        }
+        if {$yh == [lindex $low 1]} {
+          lappend bands [list $segment [expr {$yh - $keep}] $yh]
+          set yh [expr {$yh - $keep}]
+        }
+      }
       lappend boxes [list u_register_file:$segment \
-        [expr {[lindex $x_edges $column] / $dbu}] [expr {[lindex $y_edges $row] / $dbu}] \
-        [expr {[lindex $x_edges [expr {$column + 1}]] / $dbu}] [expr {[lindex $y_edges [expr {$row + 1}]] / $dbu}]]
+        [expr {[lindex $x_edges $column] / $dbu}] [expr {$yl / $dbu}] \
+        [expr {[lindex $x_edges [expr {$column + 1}]] / $dbu}] [expr {$yh / $dbu}]]
     }
   }
 
@@ -597,6 +616,23 @@ if {[info exists ::env(SPARE_REPORT)]} {
     set status [catch {exec {*}$command 2>@1} output]
     puts [regsub {\n?child process exited abnormally$} $output ""]
     check [expr {$status == 0}] "routing room: at most 40% of met1 and 50% of met3 track length in use in every bin over the register file"
+  }
+
+  # Show the bands between the region and the row channels, which the crossings' traffic uses and the
+  # limits do not cover
+  if {[llength $bands]} {
+    set command [list python3 [file join [file dirname [file normalize [info script]]] check_routing_room.py] $::env(DEF) \
+      --limit met1=100 --limit met3=100 --bin 20 --list 2]
+    foreach band $bands {
+      lassign $band segment yl yh
+      lassign [split $segment ""] column
+      lappend command --box band:$segment [expr {[lindex $x_edges $column] / $dbu}] [expr {$yl / $dbu}] \
+        [expr {[lindex $x_edges [expr {$column + 1}]] / $dbu}] [expr {$yh / $dbu}]
+    }
+    set status [catch {exec {*}$command 2>@1} output]
+    puts "check_floorplan: bands beside the row channels, shown only:"
+    puts [regsub {\n?child process exited abnormally$} $output ""]
+    check [expr {$status == 0}] "routing room: the bands beside the row channels measured"
   }
 
   # Revision tie cells: the output that REVISION_MINOR selects drives one input pin within 20 um, and
