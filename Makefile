@@ -283,11 +283,11 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check hand-mutants clip-proofs flag-proofs status-reset-skew check-kit check-kit-bad ci-flow \
            ci-equivalence ci-early check-floorplan check-scan check-xprop check-xprop-synth check-xprop-bad-rtl
-SIGNOFF_STEPS = check-kit check-kit-bad signoff-run clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
+SIGNOFF_STEPS = check-kit check-kit-bad signoff-run hold-margin clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
                 check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs mutant-proofs views port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
-        equivalence-final netlist-bench clip-proofs flag-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run signoff port-table
+        equivalence-final netlist-bench clip-proofs flag-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run hold-margin signoff port-table
 
 # Test cases from the reference model
 cases:
@@ -423,6 +423,10 @@ SIGNOFF_ARGS ?=
 signoff-run: $(STAMPS)/final.done
 	python3 scripts/power_sources.py $(FINAL)/$(DESIGN).def signoff/power_sources.toml
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Hold slack of the sign-off run against the specification's margin of 0.05 ns, in every mode and corner
+hold-margin:
+	python3 scripts/hold_margin.py build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))/report.json --limit 0.05
 
 # Each step runs even when an earlier one fails, and the summary counts them
 ci:

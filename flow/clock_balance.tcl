@@ -162,10 +162,11 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
 puts "clock_balance: $resized SRAM clock drivers raised to 8x"
 estimate_parasitics -placement
 
-# The input registers' branch is balanced like the others: their hold pads cover a branch at the
-# window's late end, and an early window of 0.55 ns set the pixel clock's skew at 0.62 to 0.64 ns at ss
-# (record r30)
-balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3
+# The input registers' branch may stay up to 0.45 ns early at ss. Balanced like the others, it came
+# 0.16 ns after the mean arrival at ff on a draw of seed 2 and left +0.035 ns of hold at its input
+# registers, where their pads cover about 0.15 ns. An early window of 0.55 ns set the pixel clock's
+# skew at 0.62 to 0.64 ns at ss (record r30).
+balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3 0.45
 balance_clock apb_clk {^apb_clk_root$} 0.3
 detailed_placement
 estimate_parasitics -placement
