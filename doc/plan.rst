@@ -1930,11 +1930,20 @@ Routing room at the foot of segment 43 (seeds 2 and 3)
   routing. The register file's region now stops 20 um short of each row
   channel (``REGISTER_FILE_ROW_KEEP``). The bands keep the channel's 40%
   density limit, and the register file fills 54.8% of its region in place
-  of 50.8%. At revision 3.0's RTL the worst bins read met1 27.4, 38.8 and
-  35.1% and met3 44.6, 45.4 and 47.5% on the release draw and seeds 2 and 3.
-  The check still measures the whole segments, so it counts the bands that
-  the region has left. A fourth seed, tried only to see the margin, read
-  met3 50.0% at the foot of segment 43, from passing traffic.
+  of 50.8%. The register file's cells then leave the bands, but the
+  crossings' passing traffic still uses them: on the first draws of
+  revision 4.0 (record r36) the bin from 540 to 560 um read met3 53.9 to
+  60.5%, and met1 42.0% on seed 2, carried by pipeline nets between the
+  middle and east columns. A cut of met1 and met3 capacity in the bands
+  for the global route moved that traffic one bin up, into the region
+  (met3 51.2 and 53.1% at 560 to 600 um), and gave the release draw a
+  4 mm detour that failed sign-off's slew limit, so it was taken out again.
+  The check measures the bins over the region, as the section Register file
+  defines them, so it follows the region's pull-back. It had taken the
+  whole segments, which equalled the region until 4.0. The bands beside the
+  crossings are measured too and shown without a limit. A metal fix of the
+  register file works in the region, whose room is the check's, while the
+  bands hold only the crossings' traffic and channel logic.
 
 Scan chain ends (seed 2)
   The stitcher ended each chain on a low bit of any pipeline register, and
@@ -1957,6 +1966,18 @@ Spare output access along the south edge (``spare_g01_inv_1/Y``)
   spare cell is now locked when its landings are cut, and no landing lies
   off its cell on any draw. The access probe found every output reachable
   on the three draws at revision 3.0's RTL.
+
+Hold at the input registers (seeds 2 and 3)
+  The pixel clock's balance treated the input registers' branch like the
+  others, and on the first draws of seeds 2 and 3 delayed it to 0.16 ns
+  after the tree's mean arrival at ff, which the input delays take as their
+  reference. The ``clkdlybuf4s25_1`` pads then left +0.030 and +0.036 ns of
+  hold, under the 0.05 ns rule, while sign-off, whose limit is 0, passed.
+  The balance now leaves a branch with input registers up to 0.45 ns early
+  at ss, against 0.3 ns for the others. An early window of 0.55 ns had set
+  the skew at 0.62 to 0.64 ns (record r30). ``make hold-margin`` holds
+  sign-off's worst hold slack over every mode and corner to 0.05 ns, and
+  fails on seed 2's first draw.
 
 RTL freeze
 ----------
