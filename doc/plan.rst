@@ -1518,7 +1518,8 @@ input registers' branch, and the ``clkdlybuf4s25_1`` gave that draw about
 0.04 ns more at ff with a shorter path at ss (record r30). With the pads in
 place, the clock balance treats the input registers' branch like the others:
 revision 2.0 kept it up to 0.55 ns early for their hold, which set the skew
-at 0.62 to 0.64 ns at ss on revision 3.0's first trials.
+at 0.62 to 0.64 ns at ss on revision 3.0's first trials. Revision 4.0
+gives the branch an early window of 0.45 ns again (section Flow fixes).
 
 ``make port-paths`` reads the extracted wires back before timing. Without
 them, revision 2.0's input paths all read 0.140 ns and its outputs at most
@@ -1534,10 +1535,11 @@ to ``buf_12`` and ``clkbuf_8``, 1.085 ns at best against ``buf_6``'s 1.062 ns),
 and a lighter register output with a sharper clock (the scan branch moved off
 the register, 1.037 ns; a leaf buffer of its own for the four registers,
 1.018 to 1.039 ns) were tried on a trial layout, and none closes it. A register
-without a reset would, but the flags would then fall on the first clock
-edge of a pixel reset rather than at once, which the interface does not
-allow. The miss stays open. The pixel outputs, from registers without a
-reset, take at most 0.96 ns.
+without a reset would, but the flags would then fall on a clock edge of a
+pixel reset rather than at once, which the interface did not allow. The
+miss stayed open on revisions 3.0 and 3.1. The pixel outputs, from
+registers without a reset, take at most 0.96 ns. Revision 4.0 changes the
+interface and the flags' registers (section Output flags).
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
