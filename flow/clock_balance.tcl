@@ -90,8 +90,12 @@ proc balance_clock {clock trunk window {port_window 0}} {
   for {set round 1} {$round <= 7} {incr round} {
     set spans [dict create]
     set latest 0.0
+    set total 0.0
+    set count 0
     dict for {name pins} $branches {
       set arrivals [lmap pin $pins { late_arrival $pin $clock }]
+      set total [expr {$total + [tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]]}]
+      incr count [llength $arrivals]
       set span [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
       dict set spans $name $span
       set latest [expr {max($latest, [lindex $span 1])}]
@@ -102,10 +106,13 @@ proc balance_clock {clock trunk window {port_window 0}} {
 
     # A branch is delayed only by the room below the latest sink, so that no sink comes later. At
     # the slow corner a clkbuf_1 adds about 0.25 ns, a clkbuf_2 0.35 ns and a clkdlybuf4s50_2 0.9 ns.
+    # A branch with input registers takes only the room below the mean arrival, which the input
+    # delays take as their reference, so that their hold pads keep their margin.
+    set mean [expr {$total / $count}]
     set early {}
     dict for {name span} $spans {
       lassign $span first last
-      set room [expr {$latest - $last}]
+      set room [expr {[dict exists $port_branches $name] ? $mean - $last : $latest - $last}]
       set allowed [expr {[dict exists $port_branches $name] ? $port_window : $window}]
       if {$latest - $first > $allowed && $room > 0.28} { lappend early [list $name $room] }
     }
@@ -162,11 +169,11 @@ foreach inst [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
 puts "clock_balance: $resized SRAM clock drivers raised to 8x"
 estimate_parasitics -placement
 
-# The input registers' branch may stay up to 0.45 ns early at ss. Balanced like the others, it came
-# 0.16 ns after the mean arrival at ff on a draw of seed 2 and left +0.035 ns of hold at its input
-# registers, where their pads cover about 0.15 ns. An early window of 0.55 ns set the pixel clock's
-# skew at 0.62 to 0.64 ns at ss (record r30).
-balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3 0.45
+# The input registers' branch is delayed up to the mean arrival at most. Delayed towards the latest
+# sink, it came 0.16 ns after the mean at ff on a draw of seed 2 and left +0.030 ns of hold at its
+# input registers, whose pads cover about 0.15 ns; an early window of 0.45 ns still let a 0.9 ns delay
+# cell in. An early window of 0.55 ns set the pixel clock's skew at 0.62 to 0.64 ns at ss (record r30).
+balance_clock pix_clk {^pix_clk_spine_\d+_(lower|upper)$} 0.3 0.3
 balance_clock apb_clk {^apb_clk_root$} 0.3
 detailed_placement
 estimate_parasitics -placement
