@@ -1519,7 +1519,7 @@ input registers' branch, and the ``clkdlybuf4s25_1`` gave that draw about
 place, the clock balance treats the input registers' branch like the others:
 revision 2.0 kept it up to 0.55 ns early for their hold, which set the skew
 at 0.62 to 0.64 ns at ss on revision 3.0's first trials. Revision 4.0
-gives the branch an early window of 0.45 ns again (section Flow fixes).
+delays that branch only up to the mean arrival (section Flow fixes).
 
 ``make port-paths`` reads the extracted wires back before timing. Without
 them, revision 2.0's input paths all read 0.140 ns and its outputs at most
@@ -1971,15 +1971,23 @@ Spare output access along the south edge (``spare_g01_inv_1/Y``)
 
 Hold at the input registers (seeds 2 and 3)
   The pixel clock's balance treated the input registers' branch like the
-  others, and on the first draws of seeds 2 and 3 delayed it to 0.16 ns
-  after the tree's mean arrival at ff, which the input delays take as their
-  reference. The ``clkdlybuf4s25_1`` pads then left +0.030 and +0.036 ns of
-  hold, under the 0.05 ns rule, while sign-off, whose limit is 0, passed.
-  The balance now leaves a branch with input registers up to 0.45 ns early
-  at ss, against 0.3 ns for the others. An early window of 0.55 ns had set
-  the skew at 0.62 to 0.64 ns (record r30). ``make hold-margin`` holds
-  sign-off's worst hold slack over every mode and corner to 0.05 ns, and
-  fails on seed 2's first draw.
+  others, and on the first draws of seeds 2 and 3 a 0.9 ns delay cell
+  (``clkdlybuf4s50_2``) took it to 0.16 ns after the tree's mean arrival at
+  ff, which the input delays take as their reference. The
+  ``clkdlybuf4s25_1`` pads then left +0.030 and +0.036 ns of hold, under the
+  0.05 ns rule, while sign-off, whose limit is 0, passed. An early window of
+  0.45 ns for that branch still let the same cell in. The balance now gives
+  a branch with input registers only the room below the mean arrival, so
+  that it ends no later than the mean. ``make hold-margin`` holds sign-off's
+  worst hold slack over every mode and corner to 0.05 ns, and fails on seed
+  2's first draw.
+
+Slew after the routed repair (release draw)
+  Twice, a net that the routed repair's last buffers or its antenna buffers
+  left was routed after the repair's last extraction, round the crowded
+  channels (3 to 4 mm for a span of 0.4 to 0.9 mm), and read 1.517 and
+  1.574 ns of slew in sign-off, over 1.5 ns. The repair now measures once
+  more after its rounds and mends what they left, in a round of its own.
 
 RTL freeze
 ----------
