@@ -10,6 +10,12 @@ the specification. Figures name the run record that measured them.
 Which database
 --------------
 
+Release 4.0 hands off the revision 4.0 database: the block laid out anew
+from its RTL with the updated kit, with release 3.1's clip pause in its
+base layers, REVISION 0x0400, and flag outputs from registers without a
+reset (section Release 4.0 below). Its outline, macro grid, pins and pin
+order are revision 3.0's.
+
 Release 3.1 hands off revision 3.0's database with its first metal fix:
 ``clip_pause`` at CONTROL[5] and REVISION 0x0301 (section Release 3.1
 below). Its base layers, via4, met5, outline, macros, pins and ports are
@@ -141,6 +147,13 @@ Each reset is asynchronous and is released inside the block through a
 two-stage synchronizer. Release ``pix_rst_n`` on all eight engines together
 and give the first ``in_frame_start`` no earlier than the fourth rising edge
 of ``pix_clk`` after the release, so that every engine takes the frame.
+
+From release 4.0 on, the four flag outputs clear on the clock: keep
+``pix_clk`` running while ``pix_rst_n`` is low, for at least two rising
+edges, and note that the flags are unknown at power-up until then. A merger
+that keeps running through an engine's pixel reset must qualify ``out_*``
+with a copy of ``pix_rst_n`` that asserts asynchronously (the interface
+description, section Output flags in a pixel reset).
 
 Power
 -----
