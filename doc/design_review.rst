@@ -606,7 +606,7 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - ``make flag-proofs`` (fails on a pipeline that resets onto a frame's
        first output pixel), hand mutants ``flags_valid_set_in_reset``,
        ``flags_line_reset_on_output_row``,
-       ``flags_line_clock_reset_to_line_end``
+       ``flags_timer_reset_to_line_end``
    * - R4-4
      - The flags are unknown at power-up until clock edges arrive in the
        reset, and hold while ``pix_clk`` is stopped, where release 3.1

@@ -375,7 +375,7 @@ MUTANTS = [
      "out_frame_start load 1 in the reset",
      [("reconstruction.sv", LINE_CLOCK_RESET, "      line_clock <= 10'(FIRST_LOAD);\n"),
       ("reconstruction.sv", LINE_NUMBER_RESET, "      line_number <= 13'(OUTPUT_ROW_LAG);\n")]),
-    ("flags_line_clock_reset_to_line_end", "the line timer resets to a line's last output pixel, so out_line_end "
+    ("flags_timer_reset_to_line_end", "the line timer resets to a line's last output pixel, so out_line_end "
      "loads 1 in the reset on an output row",
      [("reconstruction.sv", LINE_CLOCK_RESET, "      line_clock <= 10'(LAST_LOAD);\n"),
       ("reconstruction.sv", LINE_NUMBER_RESET, "      line_number <= 13'(OUTPUT_ROW_LAG) + 13'd1;\n")]),
