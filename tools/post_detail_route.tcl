@@ -8,13 +8,12 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow tie_padding.tcl]
 
 set rules $::env(RCX_DIR)/rules.openrcx.sky130A.max.calibre
-repair_routed_timing -setup_margin 0.3 -hold_margin 0.15 -more_rounds -all_gains \
-  -extract_args [list -ext_model_file $rules] -design_args {-slew_margin 30 -cap_margin 20}
 
-# Measure once more and mend the limits that the last round's own repairs left. Its buffers and
-# antenna buffers are routed after the round's last extraction, round the crowded channels: one such
-# net ran 3 mm and read 1.574 ns of slew in sign-off on a draw of revision 4.0.
-repair_routed_timing -rounds 1 -skip_hold -setup_margin 0.3 \
+# Repair slew to 1.25 ns in place of the SDC's 1.5 ns. The router's extraction reads long detoured nets
+# about 15% under sign-off's (1.363 against 1.574 ns on an antenna buffer's input of a draw of revision
+# 4.0), and the repair's slew margin applies only once a limit is broken.
+set_max_transition 1.25 [current_design]
+repair_routed_timing -setup_margin 0.3 -hold_margin 0.15 -more_rounds -all_gains \
   -extract_args [list -ext_model_file $rules] -design_args {-slew_margin 30 -cap_margin 20}
 
 # Take the routing blockages off the spare outputs once the last detailed route is done
