@@ -1984,10 +1984,13 @@ Hold at the input registers (seeds 2 and 3)
 
 Slew after the routed repair (release draw)
   Twice, a net that the routed repair's last buffers or its antenna buffers
-  left was routed after the repair's last extraction, round the crowded
-  channels (3 to 4 mm for a span of 0.4 to 0.9 mm), and read 1.517 and
-  1.574 ns of slew in sign-off, over 1.5 ns. The repair now measures once
-  more after its rounds and mends what they left, in a round of its own.
+  left was routed round the crowded channels (3 to 4 mm for a span of 0.4
+  to 0.9 mm) and read 1.517 and 1.574 ns of slew in sign-off, over 1.5 ns.
+  The router's own extraction read the second net at 1.363 ns, about 15%
+  under sign-off's, and the repair's 30% slew margin acts only on a net
+  that breaks the limit, so it never saw it. A second measurement after the
+  repair's rounds found nothing either. The routed repair now works to a
+  slew limit of 1.25 ns, set in its session alone.
 
 RTL freeze
 ----------

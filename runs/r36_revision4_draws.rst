@@ -56,3 +56,15 @@ eastern column channel. Seeds 2 and 3 passed every group that had finished,
 with hold +0.030 and +0.036 ns again: the 0.9 ns delay cell still went in
 ahead of the input registers' branch. The round was stopped before the own
 steps.
+
+Round 4, commit ``3a837f0``
+---------------------------
+
+The input registers' branch delayed only up to the tree's mean arrival, and
+a second measurement by the routed repair after its rounds. The release
+draw's layout kept the same net and failed electrical at 1.574 ns again;
+the router's own extraction read that pin at 1.363 ns, and the second
+measurement found nothing to mend. Seed 2 failed electrical (1.549 ns at a
+repair buffer's input) and slack (-0.001 ns from ``u_reconstruction.luma[0]``
+to the clip counter's class register at ss). Seed 3 passed every group
+that finished before the round was stopped.
