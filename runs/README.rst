@@ -411,6 +411,16 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - seed 3: 0 ``ct.1_b``, 1 ``npc.2``; release pass
      - n/a
      - n/a
+   * - r36
+     - revision 4.0, three draws in five rounds; round 5 release SIGNOFF OPEN (die area)
+     - 2220 x 1480
+     - +0.272
+     - 0
+     - +0.145
+     - n/a
+     - 0; sign-off DRC pass
+     - 321,089 (sign-off)
+     - 40.4%, 40.8% with spares
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -459,3 +469,7 @@ the release run of release 3.1; its row gives the fixed layout's figures.
 Run r35 is revision 4.0's flow fixes, each tried alone on revision 3.0's RTL
 with the release's placement and seeds 2 and 3, through routing; its DRC
 figures are sign-off's drc group alone.
+
+Run r36 is revision 4.0's three draws (the release's placement and seeds 2
+and 3) in five rounds of ``make signoff`` from clean clones; its row gives
+round 5's release draw, which is release 4.0's run.

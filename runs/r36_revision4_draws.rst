@@ -68,3 +68,52 @@ measurement found nothing to mend. Seed 2 failed electrical (1.549 ns at a
 repair buffer's input) and slack (-0.001 ns from ``u_reconstruction.luma[0]``
 to the clip counter's class register at ss). Seed 3 passed every group
 that finished before the round was stopped.
+
+Round 5, commit ``4e3e092``: the release run
+--------------------------------------------
+
+The routed repair works to a slew limit of 1.25 ns. The release draw of
+this round is release 4.0's run: a clean clone, ``build/`` empty, the locked
+limits beside it, 7 threads, its figures recorded with ``--record``.
+
+.. code-block:: text
+
+   OPEN  goals        2 of 3 items passed, 0 s
+   SIGNOFF OPEN debayer_engine (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+   hold_margin: pass: worst hold slack +0.145 ns over every mode and corner of debayer_engine, at least +0.050 ns
+   routing_room: pass met3 worst bin x 1480-1500 y 560-580 um at 41.0%, 0 of 156 bins over 50%, mean 15.8%
+   port_table: PASS: every out_* port within its bound
+   19 passed, 0 failed
+
+================================ ================== ================== ==================
+figure                           release            seed 2             seed 3
+================================ ================== ================== ==================
+sign-off verdict                 OPEN, die area     OPEN, die area     OPEN, die area
+                                 alone              alone              alone
+own steps                        19 passed          19 passed          18 passed, 1
+                                                                       failed
+setup at ss, hold (ns)           +0.272, +0.145     +0.400, +0.129     +0.169, +0.133
+flag outputs at ss               0.943 to 0.956 ns  0.955 to 0.969 ns  0.942 to 0.951 ns
+clock at ss: insertion, skew     2.975, 0.498 ns    3.055, 0.402 ns    3.016, 0.350 ns
+routing room met1 / met3, worst  22.4 / 41.0%       29.5 / 38.3%       25.7 / **54.8%**
+bands beside the crossings       32.0 / 53.7%       34.5 / 60.0%       32.6 / 48.2%
+(shown only)
+access probe, pin-cut-vias       0 missing, 0       0 missing, 0       0 missing, 0
+utilization (with spares)        40.4% (40.8%)      41.0% (41.3%)      40.2% (40.6%)
+power, IR drop (estimates)       129.8 mW, 0.64%    129.9 mW           128.9 mW
+scan chain ends toggled          1,759 to 2,495     1,896 to 2,560     2,064 to 2,489
+four-state check, equivalence    pass, EQUIVALENT   pass, EQUIVALENT   pass, EQUIVALENT
+================================ ================== ================== ==================
+
+Seed 3 misses the routing room at 560 to 580 um, one bin above the band
+that the region leaves beside the southern crossing, so the flow closes
+from two of the three draws. Its cause, the crossing's passing traffic, is
+the one that the region and the capacity cut did not move. ``make
+hold-margin`` was seen failing on round 2's seed 2 (+0.035 ns). The
+release run's port table is ``runs/r36_port_table.txt``.
+
+Not run
+-------
+
+No round 6 was made for seed 3's routing room. The views of each draw were
+written and checked by ``make signoff``; only the release's are handed off.
