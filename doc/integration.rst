@@ -402,6 +402,39 @@ the pixel clock through one lockup latch, and each chain ends on a low bit of
 a pixel pipeline register. The 313 spare cells stand off the chains with
 their clocks tied.
 
+Release 4.0
+-----------
+
+The figures below come from the release run of record r36 (round 5) and
+the checks of ``make signoff`` in it. Power, IR drop and the arcs through the
+SRAMs rest on their typical-only model and are estimates.
+
+What changed for you from 3.1:
+
+- Registers: REVISION reads 0x0400. CONTROL[5] ``clip_pause`` behaves as in
+  release 3.1 at the ports; its active bit now clears at once when the pixel
+  reset asserts.
+- Flags: ``out_valid``, ``out_frame_start``, ``out_line_end`` and
+  ``out_frame_end`` clear on the clock in a pixel reset. Keep ``pix_clk``
+  running through the reset (section Resets). They now take 0.943 to
+  0.956 ns from their registers' clock pins to the ports at ss, within the
+  1.0 ns rule.
+- Layout: a new database. Outline, macro grid, pins and pin order are those
+  of revision 3.0, and the views replace 3.1's. Clock insertion is 2.975 ns
+  and skew 0.498 ns at ss.
+- Test: four chains of 1508 flops each, every chain ending on a pixel data
+  register.
+- Views: ``make signoff`` writes them into ``build/views/release/``, each
+  corner's model in a session of its own.
+
+Clock-to-output. Each ``out_*`` port's latest arc at the first load and
+slew of its table, in ns, as ``make port-table`` writes it: releases 1.0,
+1.1 and 3.1 from the table of record r34, 4.0 from its views. Release 4.0's
+ports leave about 0.17 ns later than 3.1's at ss, all within the bounds.
+
+.. include:: ../runs/r36_port_table.txt
+   :literal:
+
 Release 3.1
 -----------
 

@@ -1992,6 +1992,18 @@ Slew after the routed repair (release draw)
   repair's rounds found nothing either. The routed repair now works to a
   slew limit of 1.25 ns, set in its session alone.
 
+Draws of revision 4.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The release layout and seeds 2 and 3 ran through the whole ``make signoff``
+in five rounds (record r36). In the last, all three reached SIGNOFF OPEN on
+the die area alone, and the release layout and seed 2 passed every own
+check. Seed 3 missed the routing room at 54.8% of met3 in the bin from 560
+to 580 um, over the register file's upper segment next to the band beside
+the southern crossing. The crossing's passing traffic is the cause, which
+neither the region's pull-back nor a cut of routing capacity in the band
+removed, so the flow closes from two of three draws.
+
 RTL freeze
 ----------
 
@@ -2020,3 +2032,11 @@ cells. The flag outputs' port paths (section Hold and port paths) would call
 for a third, registers without a reset, which the interface does not allow,
 so none was made. Synthesis with the updated kit gives 19,142 cells, and the
 bench measures 544 clocks a line and a latency of 3311 clocks.
+
+Revision 4.0's RTL is frozen at commit ``946ce39``. It holds the changes
+that revision 4.0 makes, each with its reason in its commit: the clip pause
+folded in with the register file's usual resets, REVISION 0x0400, and the
+flag outputs from registers without a reset (review case R4-3 removed their
+first, synchronous clear). Only a comment on the pipeline gate changed
+after it. Synthesis gives 19,137 cells, and the bench measures 544 clocks a
+line and a latency of 3311 clocks.
