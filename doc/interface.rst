@@ -65,7 +65,9 @@ The output of row r leaves in the line period in which input row r+6 arrives,
 or the corresponding flush line, at a fixed number of clocks behind the same
 column of the input. The delay from an input pixel to the output pixel of the
 same row and column is therefore at most six line periods plus 64 clocks:
-3328 clocks with lines of 544 clocks. Each output row carries columns 16 to
+3328 clocks with lines of 544 clocks. It is counted from the rising edge of
+``pix_clk`` that takes the input pixel to the edge at which the merger takes
+the output pixel of the same row and column. Each output row carries columns 16 to
 495 on 480 consecutive clocks.
 
 Input errors
@@ -73,25 +75,23 @@ Input errors
 
 Each error has a defined outcome and sets a sticky flag in ``STATUS``.
 
-=========================================== ================================================================ ====================
-case                                        outcome                                                          flag
-=========================================== ================================================================ ====================
-``in_valid`` low inside a line (short line) the line keeps its 512 clocks, and each missing pixel repeats    ``line_error``
-                                            the last pixel taken
-``in_line_end`` not on the 512th pixel      ignored                                                          ``line_error``
-``in_valid`` in the 32 clocks after a line  dropped (a long line, or blanking too short)                      ``line_error``
-a line with no frame open                   dropped                                                          ``frame_error``
-``in_frame_start`` in a frame               ignored: the line is the next row of the open frame              ``frame_error``
-(``in_frame_end`` missing)
-``in_frame_start`` during the flush         the whole new frame is dropped, until a frame start arrives      ``frame_error``
-                                            while the engine is idle
-``in_frame_start`` not on a line's first    ignored                                                          ``frame_error``
-pixel
-``in_frame_end`` not on a line's last pixel the frame ends with that line                                    ``frame_error``
-a line during the flush                     dropped                                                          ``frame_error``
-H not a multiple of 4, under 8 or over 4092 the frame gives H output rows with their flags, and the values   ``height_error``
-                                            of its pixels are not specified
-=========================================== ================================================================ ====================
+========================================================== ============================================================== ====================
+case                                                       outcome                                                        flag
+========================================================== ============================================================== ====================
+``in_valid`` low inside a line (short line)                the line keeps its 512 clocks, and each missing pixel repeats  ``line_error``
+                                                           the last pixel taken
+``in_line_end`` not on the 512th pixel, or missing from it ignored: the line still ends after 512 clocks                  ``line_error``
+``in_valid`` in the 32 clocks after a line                 dropped with its flags (a long line, or blanking too short)    ``line_error``, and ``frame_error`` if it carries ``in_frame_start`` or ``in_frame_end``
+a line with no frame open                                  dropped                                                        ``frame_error``
+``in_frame_start`` in a frame (``in_frame_end`` missing)   ignored: the line is the next row of the open frame            ``frame_error``
+``in_frame_start`` during the flush                        the whole new frame is dropped, until a frame start arrives    ``frame_error``
+                                                           while the engine is idle
+``in_frame_start`` not on a line's first pixel             ignored                                                        ``frame_error``
+``in_frame_end`` not on a line's last pixel                the frame ends with that line                                  ``frame_error``
+a line during the flush                                    dropped                                                        ``frame_error``
+H not a multiple of 4, under 8 or over 4092                the frame gives H output rows with their flags, and the values ``height_error``
+                                                           of its pixels are not specified
+========================================================== ============================================================== ====================
 
 A frame start that comes earlier than 3808 clocks after the last pixel of the
 previous frame falls in the flush, so it is dropped with its frame.
@@ -125,14 +125,14 @@ address   name          access reset   fields
                                        [17] ``frame_error``, [18] ``height_error``
 0x018     CLIP_COUNT    ro             [19:0] ``clip_count``, [27:24] ``clip_frame``,
                                        [28] ``clip_partial``
-0x01C     REVISION      ro     0x0400  [7:0] ``minor`` (0), [15:8] ``major`` (4)
+0x01C     REVISION      ro     0x0500  [7:0] ``minor`` (0), [15:8] ``major`` (5)
 ========= ============= ====== ======= =========================================================
 
 Unused bits read as zero and ignore writes. A read or write of any other
 address, and a write to STATUS, CLIP_COUNT or REVISION, completes with
 ``apb_pslverr`` high and has no effect.
 
-The table above gives release 4.0. The registers differ between releases as
+The table above gives release 5.0. The registers differ between releases as
 follows:
 
 ======= ======================= ========================= ==========================================
@@ -144,6 +144,7 @@ release CONTROL[4] ``clip_all`` CONTROL[5] ``clip_pause`` CLIP_COUNT[28] ``clip_
 3.0     white-clip mode         reads 0, ignores writes   ``clip_partial``, REVISION reads 0x0300
 3.1     white-clip mode         clip pause                ``clip_partial``, REVISION reads 0x0301
 4.0     white-clip mode         clip pause                ``clip_partial``, REVISION reads 0x0400
+5.0     white-clip mode         clip pause                ``clip_partial``, REVISION reads 0x0500
 ======= ======================= ========================= ==========================================
 
 Release 2.1, which was to add ``clip_all`` to revision 2.0 by a metal fix, was
@@ -160,7 +161,7 @@ tie cell of its own beside the read data logic, so the fix changes the bit in
 metal by taking the read data input from the cell's high output in place of
 its low one. A database with ``major`` 3 and ``minor`` 1 therefore holds
 revision 3.0's base layers and its first metal fix, which is release 3.1.
-Revision 4.0 reads 0x0400.
+Revision 5.0 reads 0x0500.
 
 Parameter sets
 ~~~~~~~~~~~~~~
@@ -177,14 +178,17 @@ The fields of CONTROL, FINE_BAND, COARSE_BAND and MOIRE stand in three banks:
 A write of 1 to ``COMMIT[0]`` while no commit is pending copies the staged
 bank into the hold bank and sets ``pending``. ``pending`` stays set until the
 pixel domain has taken the hold bank and the handshake has returned to idle,
-which is 2 to 4 pixel clocks plus 3 to 8 APB clocks after the frame start. A second commit while
+which is 2 to 4 pixel clocks plus 5 to 10 APB clocks after the frame start. A second commit while
 ``pending`` is set completes with ``apb_pslverr`` high and has no effect;
 writes to the staged bank are still accepted, and a later commit carries
 them.
 
-``clear_status`` sets the frame count and the sticky flags to zero right
-after the frame start that takes the committed set, so that frame start is
-not counted. The bit acts once for each commit that carries it.
+``clear_status`` sets the frame count and the sticky flags to zero on the
+third rising edge of ``pix_clk`` after the one that takes the frame start's
+pixel, so that frame start is not counted. Until then a STATUS copy can show
+that frame start counted. Errors before the frame start and on its first two
+pixels are cleared, and errors from its third pixel on stay set. The bit acts
+once for each take of a commit that carries it.
 
 STATUS is copied continuously from the pixel domain through a toggle
 handshake. It is never more than nine APB clocks plus four pixel clocks old,
@@ -272,9 +276,9 @@ frame cut short by an early ``in_frame_end`` or a height error  the frame gives 
                                                                 count is captured as for any other frame, with ``clip_partial`` 1
 whole frame after a frame cut short                             captured with ``clip_partial`` 0
 frame start dropped (it falls in the flush, or during a frame)  no output and no capture: the fields keep the last frame's values
-``clear_status``                                                the three fields read zero right after the frame start that takes the
-                                                                committed set, as ``frame_count`` does; that frame is counted whole
-                                                                and captured at its end
+``clear_status``                                                the three fields read zero from the third rising edge of ``pix_clk``
+                                                                after the one that takes the frame start's pixel, as ``frame_count``
+                                                                does; that frame is counted whole and captured at its end
 pixel reset                                                     the running count and the three fields return to zero; a frame cut off
                                                                 by the reset is never captured; the active ``clip_all`` and
                                                                 ``clip_pause`` return to 0, so frames after the reset count any
@@ -303,7 +307,7 @@ When requests meet
 =============================================================== ===================================================================
 case                                                            outcome
 =============================================================== ===================================================================
-commit and frame start close together                           a commit whose access ends at least 3 APB clocks and 4 pixel
+commit and frame start close together                           a commit whose access ends at least 3 APB clocks plus 4 pixel
                                                                 clocks before the frame start's first pixel takes effect at that
                                                                 frame; one that ends after it, at the next frame. In between, the
                                                                 order is free, and either outcome is one whole set.
@@ -321,8 +325,8 @@ CONTROL read after a write of ``clip_all`` or ``clip_pause``    returns the stag
 STATUS read while the pixel domain updates it                   returns either the old or the new copy, each whole
 CLIP_COUNT read while a frame's count is captured               returns either the last frame's or the new frame's count, each with
                                                                 its own ``clip_frame`` and ``clip_partial``
-REVISION read at any time                                       0x0300 on revision 3.0, 0x0301 on release 3.1 and 0x0400 on
-                                                                revision 4.0, from the end of
+REVISION read at any time                                       0x0300 on revision 3.0, 0x0301 on release 3.1, 0x0400 on
+                                                                revision 4.0 and 0x0500 on revision 5.0, from the end of
                                                                 the APB reset on, whatever the pixel domain does
 two APB accesses                                                APB serializes them
 =============================================================== ===================================================================
@@ -342,8 +346,22 @@ Pixel reset alone
   so a frame start on the first two edges is always ignored with its whole
   frame, and one on the third edge may be. Eight engines whose resets are
   released together therefore all take a frame that keeps this gap. The active bank, the frame count, the sticky flags
-  and the clipped-pixel count return to their reset values. APB accesses go on. A pending commit stays
-  pending, and takes effect at the first frame start after the reset.
+  and the clipped-pixel count return to their reset values. APB accesses go on.
+
+  A commit that is pending when ``pix_rst_n`` falls stays pending, even if
+  the pixel domain had already taken it, and takes effect at the first frame
+  start after the reset that also comes at least 7 APB clocks plus 4 pixel
+  clocks after ``pix_rst_n`` falls. An earlier frame start after the reset
+  runs either with the reset values or with the committed set, each whole.
+  The set's ``clear_status`` acts again at the frame start that takes it.
+  ``pending`` then clears at most 10 APB clocks plus 4 pixel clocks after
+  that frame start, or 12 APB clocks plus 10 pixel clocks after ``pix_rst_n``
+  rises, whichever is later. The one exception is a reset that falls in the
+  last 3 APB clocks before ``pending`` would clear: the pixel domain has then
+  finished its side of the handshake, and the set is lost with the rest of
+  the active bank. A read of COMMIT that starts at least 3 APB clocks after
+  ``pix_rst_n`` falls tells you which case holds, since it returns 1 only
+  for a commit that takes effect after the reset.
 
 APB reset alone
   Drops a pending commit request and leaves the pixel pipeline running on its
@@ -352,8 +370,9 @@ APB reset alone
   clocks of the reset's assertion, it can still take the hold bank, which is
   the whole set of the dropped commit. After the reset ends, the staged bank
   is loaded with its reset values once the handshake reads idle, and
-  ``apb_pready`` stays low until then (at most eight APB clocks and four pixel
-  clocks). An access that starts in the first clock after the reset ends is
+  ``apb_pready`` stays low until then. That takes at most 10 APB clocks plus
+  4 pixel clocks, and while the pixel domain is in reset at most 8 APB clocks,
+  whether or not ``pix_clk`` runs. An access that starts in the first clock after the reset ends is
   stretched until ``apb_pready`` rises and then completes normally.
 
 Output flags in a pixel reset

@@ -140,8 +140,9 @@ The coefficients are those of ITU-R BT.709, scaled to 8 fractional bits::
     Cb = clamp((138*(B - Y) + 512) >> 10, -512, 511)
     Cr = clamp((163*(R - Y) + 512) >> 10, -512, 511)
 
-Y has 12 bits and Cb and Cr are 10-bit two's complement values, so one step of
-Cb or Cr is about four codes of B - Y or R - Y.
+Y has 12 bits and Cb and Cr are 10-bit two's complement values. One step of
+Cb is 1024/138, about 7.4 codes of B - Y, and one step of Cr is 1024/163,
+about 6.3 codes of R - Y.
 
 Moire mask
 ~~~~~~~~~~
@@ -326,10 +327,10 @@ The testbench checks the bound on every output pixel.
 
 At a frame's end the engine produces its last six output rows from its own
 line timer, in lines H to H+5, at the input's cadence of 544 clocks a line.
-In lines H and H+1 the window takes its bottom rows by mirroring. The flush has
-finished when the frame's last output pixel has left. The interface therefore
-requires at least seven line periods (3808 clocks) between a frame's last
-pixel and the next frame start. A 2160-line frame at 60 frames per second
+In lines H and H+1 the window takes its bottom rows by mirroring. The flush
+lasts seven line periods (3808 clocks) from the frame's last pixel, and a
+frame start before its end is dropped, so the interface requires at least that
+gap between a frame's last pixel and the next frame start. A 2160-line frame at 60 frames per second
 leaves about 367 line periods.
 
 Memories

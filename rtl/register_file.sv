@@ -52,7 +52,7 @@ module register_file (
   localparam logic [9:0] REVISION_WORD = 10'd7;
 
   // Revision
-  localparam logic [7:0] REVISION_MAJOR = 8'd4;
+  localparam logic [7:0] REVISION_MAJOR = 8'd5;
   localparam logic [7:0] REVISION_MINOR = 8'd0;
 
   // Reset values
@@ -81,8 +81,9 @@ module register_file (
   logic        pending;
   logic        commit_write;
   logic        commit_request;
-  logic        commit_release;
+  logic [1:0]  commit_ack_late;
   logic        commit_ack_seen;
+  logic        pixel_reset_seen;
   logic        status_turn;
   logic        status_request;
   logic        status_primed;
@@ -132,6 +133,8 @@ module register_file (
   logic        commit_request_seen;
   logic        commit_ack;
   logic        take;
+  logic        pixel_reset_mark;
+  logic        pixel_reset_echo;
   logic        active_load;
   logic        active_clk;
   logic        status_request_seen;
@@ -142,7 +145,7 @@ module register_file (
   assign word = apb_paddr[11:2];
   assign sample_access = apb_psel && !(apb_penable && apb_pready);
   assign write_access = apb_psel && apb_penable && apb_pready && apb_pwrite;
-  assign pending = commit_request || commit_ack_seen || commit_release;
+  assign pending = commit_request || commit_ack_seen || (|commit_ack_late);
 
   always_comb begin
     case (word)
@@ -329,16 +332,21 @@ module register_file (
   end
 
   // Raise the commit request, drop it at the acknowledge
-  // A pixel reset drops the acknowledge early, so pending is held one more
-  // clock after the request falls. The pixel domain then no longer sees the
-  // old request when the next commit rewrites the hold bank.
+  // A pixel reset clears the active bank, so a commit that is still pending
+  // when the APB domain sees the reset raises its request again and keeps it
+  // up while the reset is seen. The reset's mark passes a synchronizer as
+  // deep as the acknowledge's, which the reset may drop at the same moment,
+  // so pending lasts two clocks beyond the acknowledge and the mark always
+  // arrives first.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       commit_request <= 1'b0;
-      commit_release <= 1'b0;
+      commit_ack_late <= '0;
     end else begin
-      commit_release <= commit_request && commit_ack_seen;
+      commit_ack_late <= {commit_ack_late[0], commit_ack_seen};
       if (commit_write) begin
+        commit_request <= 1'b1;
+      end else if (pixel_reset_seen && pending && restored) begin
         commit_request <= 1'b1;
       end else if (commit_ack_seen) begin
         commit_request <= 1'b0;
@@ -362,6 +370,31 @@ module register_file (
   );
 
   assign take = frame_taken && commit_request_seen && !commit_ack;
+
+  // Mark each pixel reset for the APB domain
+  // The mark holds from the reset's assertion until the APB domain's echo
+  // returns, so even a reset shorter than an APB clock is seen.
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      pixel_reset_mark <= 1'b1;
+    end else if (pixel_reset_echo) begin
+      pixel_reset_mark <= 1'b0;
+    end
+  end
+
+  sync_cell u_reset_mark_sync (
+    .clk      (apb_clk),
+    .rst_n    (apb_rst_n),
+    .data_in  (pixel_reset_mark),
+    .data_out (pixel_reset_seen)
+  );
+
+  sync_cell u_reset_echo_sync (
+    .clk      (pix_clk),
+    .rst_n    (pix_rst_n),
+    .data_in  (pixel_reset_seen),
+    .data_out (pixel_reset_echo)
+  );
 
   // Clock the active bank once in reset as well
   // A two-state simulator that starts in reset sees no reset edge, and a
