@@ -2005,6 +2005,70 @@ the southern crossing. The crossing's passing traffic is the cause, which
 neither the region's pull-back nor a cut of routing capacity in the band
 removed, so the flow closes from two of three draws.
 
+Revision 5.0
+------------
+
+Revision 5.0 makes the block again from its RTL with the updated kit. It
+keeps a pending commit through a pixel reset, reads REVISION 0x0500, times
+``scan_en`` in mode ``shift``, and holds the SRAM address and mask pins to
+0.5 ns of slew at sign-off. The interface, the pipeline and the floorplan are
+those of revision 4.0.
+
+Commit through a pixel reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pixel reset clears the active bank and ``commit_ack``, while the hold bank
+keeps the committed set, because a second commit is refused while
+``pending`` is set. The register file carries the reset across to the APB
+domain, which then raises the commit request again:
+
+=========================== ============ ============================================== =====================================
+register                    clock        loaded with                                    reset
+=========================== ============ ============================================== =====================================
+``pixel_reset_mark``        pix_clk      0 once ``pixel_reset_echo`` is high            1 at once when the pixel reset
+                                                                                        asserts
+``pixel_reset_seen``        apb_pclk     ``pixel_reset_mark``, through the two-stage    0 in the APB reset
+(``u_reset_mark_sync``)                  ``sync_cell``
+``pixel_reset_echo``        pix_clk      ``pixel_reset_seen``, through the two-stage    0 in the pixel reset
+(``u_reset_echo_sync``)                  ``sync_cell``
+``commit_ack_late[1:0]``    apb_pclk     ``commit_ack_seen`` delayed by one and two     0 in the APB reset
+                                         clocks
+=========================== ============ ============================================== =====================================
+
+``pending`` is ``commit_request``, ``commit_ack_seen`` or either bit of
+``commit_ack_late``. The request rises at an accepted commit, and again on
+every clock at which ``pixel_reset_seen`` and ``pending`` are both high
+after the restore. It falls at ``commit_ack_seen`` only while
+``pixel_reset_seen`` is low, so an acknowledge from before the reset can
+never end the handshake. The pixel domain takes the hold bank at the first
+frame start that sees the request, as for any commit. The mark holds from
+the reset's assertion until the echo returns, so the APB domain sees even a
+reset shorter than one of its clocks.
+
+The mark and the acknowledge's fall each pass a two-stage synchronizer, and
+either may take one clock more than the other. ``pending`` therefore holds
+two clocks beyond ``commit_ack_seen``, so that the mark always arrives while
+``pending`` is still set. The bounds of the interface description follow:
+
+- The mark is seen by the third APB edge after the reset asserts, and the
+  request is up by the fourth. With the 3 APB clocks plus 4 pixel clocks that
+  a commit needs ahead of a frame start, the set takes effect at the first
+  frame start at least 7 APB clocks plus 4 pixel clocks after the reset
+  asserts.
+- If ``pending`` clears by the third APB edge after the reset asserts, the
+  pixel domain had lowered ``commit_ack`` before the reset, and the set is
+  lost with the active bank. That is the last 3 APB clocks of ``pending``.
+- The request stays up until the mark is seen low: 3 pixel clocks for the
+  echo after the synchronized release, 1 for the mark, 3 APB clocks for its
+  fall. The handshake then ends as usual in 1 APB, 4 pixel and 5 APB clocks,
+  so ``pending`` clears at most 12 APB clocks plus 10 pixel clocks after
+  ``pix_rst_n`` rises.
+- In normal use ``pending`` clears two APB clocks later than in revision 4.0:
+  2 to 4 pixel clocks plus 5 to 10 APB clocks after the frame start.
+
+The mark and the echo are crossings of the synchronizer scheme, as the
+handshakes' other bits are.
+
 RTL freeze
 ----------
 
