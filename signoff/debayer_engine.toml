@@ -60,8 +60,9 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_file.commit_request", "u_register_file.commit_ack",
-        "u_register_file.status_request", "u_register_file.status_ack"]
-reason = "four-phase commit handshake and toggle status handshake, each bit through a two-stage sync_cell"
+        "u_register_file.status_request", "u_register_file.status_ack",
+        "u_register_file.pixel_reset_mark", "u_register_file.u_reset_mark_sync.data_out"]
+reason = "four-phase commit handshake, toggle status handshake, and the pixel reset's mark with its echo, each bit through a two-stage sync_cell"
 
 [[crossing]]
 scheme = "qualified"
