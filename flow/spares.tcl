@@ -166,10 +166,11 @@ dict for {name place} $out_registers {
 puts "spares: [dict size $out_registers] output registers, $near_port of them within 150 um of their port;\
   [dict size $in_registers] input registers"
 
-# Cover the read data and status copy registers with groups. A register is covered within 80 um of
-# the group's point, which leaves 20 um of the 100 um reach for the group's own extent and legalization.
+# Cover the read data and status copy registers with groups. A register is covered within 70 um of
+# the group's point, because the group's flop may stand 20 um from the point and 5 um beyond its
+# register, which leaves 5 um of the 100 um reach for legalization.
 set groups {}
-set cover [expr {80 * $um}]
+set cover [expr {70 * $um}]
 set uncovered [concat $read_data $status_copy]
 while {[llength $uncovered]} {
   set best {}
