@@ -59,8 +59,9 @@ if {$mode eq "func" && $signoff_mode} {
 
 # Shift mode controls
 if {$mode eq "shift"} {
-  # Every flop shifts and every clock gate is open while scan_en is held high
-  set_case_analysis 1 [get_ports scan_en]
+  # scan_en is left free, so that its tree to the scan enables, the clock gates' test enables and the
+  # scan_out gates is timed from its 8 ns input delay. The functional and crossing paths are timed at
+  # 40 ns with both clocks in phase as well, as the capture clock of a scan test takes them.
   # Test mode bypasses both reset synchronizers, so the tester owns the resets
   set_case_analysis 1 [get_ports test_mode]
   # The tester holds the pixel reset inactive for the whole shift
@@ -125,12 +126,10 @@ if {$mode eq "func" && !$signoff_mode && [info exists ::env(PORT_PATH_LIMIT)]} {
 
 # In the flow's view scan_en and test_mode are free, so scan_en reaches every scan flop's enable, and
 # test_mode and pix_rst_n every reset pin through the synchronizers' bypass, 8 ns after the clock.
-# Sign-off never times a path from them in one pixel period: mode func holds scan_en and test_mode at
-# 0, so the bypass is closed, and mode shift holds test_mode and pix_rst_n at 1 and times scan_en
-# against the 40 ns shift period, without this exception. Where
-# TEST_INPUT_CYCLES asks for it (at most 3, or 36.4 ns, less than one shift period), the flow gives
-# these paths that many pixel periods, because the scan enable and reset trees are built by plan for
-# load and slew rather than for speed.
+# Where TEST_INPUT_CYCLES asks for it (at most 3, or 36.4 ns, less than one shift period), the flow
+# gives these paths that many pixel periods, because the scan enable and reset trees are built by plan
+# for load and slew rather than for speed. Sign-off needs no such exception, because mode func holds
+# scan_en and test_mode at 0 and mode shift runs at the shift period.
 if {$mode eq "func" && !$signoff_mode && [info exists ::env(TEST_INPUT_CYCLES)] && $::env(TEST_INPUT_CYCLES) > 1} {
   if {$::env(TEST_INPUT_CYCLES) * $pix_period >= 40.0} { error "TEST_INPUT_CYCLES reaches the shift period" }
   set_multicycle_path -setup $::env(TEST_INPUT_CYCLES) -from [get_ports {scan_en test_mode pix_rst_n}]
@@ -145,9 +144,9 @@ set_output_delay {*}$pix_arrival -max 8.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$pix_arrival -min 0.0 [get_ports {scan_out[*]}]
 if {$mode eq "func" && !$signoff_mode} {
   # Each scan_out is its chain's last flop gated by scan_en, so in functional use, where scan_en is
-  # low, the port only holds 0. The gate's scan_en input matters while shifting, which mode shift times.
-  # Sign-off holds scan_en low in this mode, so only the flow needs this. The scan shift check
-  # (scripts/scan_shift.py) shows on the routed netlist that every scan_out holds 0 while scan_en is 0.
+  # low, the port only holds 0, and the gate's scan_en input is timed in mode shift. Sign-off holds
+  # scan_en low in this mode, so only the flow needs this. The scan shift check (scripts/scan_shift.py)
+  # shows on the routed netlist that every scan_out holds 0 while scan_en is 0.
   set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
 
