@@ -66,8 +66,9 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 synth: $(STAMPS)/synth.done
 
 # Netlist into the flow, with SRAM views whose address and mask pins take 0.5 ns in place of 0.04 ns,
-# and SRAM abstracts whose inputs carry a gate area, so that antenna repair protects them. The
-# database takes the cell LEF here, so a change to the kit copy's LEF starts the layout again.
+# which sign-off reads as well, and SRAM abstracts whose inputs carry a gate area, so that antenna
+# repair protects them. The database takes the cell LEF here, so a change to the kit copy's LEF starts
+# the layout again.
 $(eval $(call stage_hash,1_synth,synth,$(sort flow/config.mk $(FLOW_CONFIG) $(if $(filter flow/study/%,$(FLOW_CONFIG)),$(wildcard flow/study/*.mk))) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(if $(PLACEMENT_SEED),PLACEMENT_SEED=$(PLACEMENT_SEED))))
 $(STAMPS)/1_synth.done: $(STAMPS)/1_synth.sha | $(STAMPS)/synth.done
 	@mkdir -p $(BUILD)/kit $(RESULTS)

@@ -45,15 +45,19 @@ sdc = ["constraints/debayer_engine.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # Memories, simulated by the project's models of the kit macros, with the run-time copies of their
-# abstracts that give their inputs a gate area for the antenna rules
+# abstracts that give their inputs a gate area for the antenna rules, and of their typical Liberty.
+# The Liberty copies limit the address and mask pins to 0.5 ns in place of the kit's 0.04 ns, which
+# no cell meets at the slow corner, because the SDC cannot give a macro pin a limit of its own.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { typical = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lib = { typical = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 # Crossings between the pixel and APB domains
@@ -86,11 +90,6 @@ reason = "scan flops, chains and the scan_out gates are added by the flow after 
 what = "latch"
 names = ["scan_chain0_lockup"]
 reason = "lockup latch where scan chain 0 changes clock domain"
-
-# SRAM address and mask pins
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM Liberty sets 0.04 ns on these pins, which no cell meets at the slow corner; they are held to the SDC's limit"
 
 [power]
 workload = "test=workload"
