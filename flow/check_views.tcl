@@ -501,7 +501,10 @@ if {!($slow > $typical && $typical > $fast)} {
 
 # Read each mode's constraints without sign-off's SDC procedures, and check clocks, case analysis and port delays
 set clock_ports {pix_clk apb_pclk}
-foreach {mode period scan_enable} {func 12.1210 0 shift 40.0000 1} {
+foreach {mode period held free} {
+  func 12.1210 {scan_en 0 test_mode 0} {}
+  shift 40.0000 {test_mode 1 pix_rst_n 1 apb_presetn 1} {scan_en}
+} {
   set sdc debayer_engine_$mode.sdc
   set text [read_text $views/$sdc]
   if {[info commands at_mean_arrival] ne "" || [namespace exists ::clock_arrival]} {
@@ -524,8 +527,15 @@ foreach {mode period scan_enable} {func 12.1210 0 shift 40.0000 1} {
   if {[string first "create_clock -name pix_clk -period $period " $text] < 0} {
     fail "$sdc has no pix_clk of $period ns"
   }
-  if {[string first "set_case_analysis $scan_enable \[get_ports {scan_en}\]" $text] < 0} {
-    fail "$sdc does not hold scan_en at $scan_enable"
+  dict for {port value} $held {
+    if {[string first "set_case_analysis $value \[get_ports {$port}\]" $text] < 0} {
+      fail "$sdc does not hold $port at $value"
+    }
+  }
+  foreach port $free {
+    if {[regexp -line "^set_case_analysis \\S+ \\\[get_ports \\{$port\\}\\\]" $text]} {
+      fail "$sdc holds $port, whose paths mode $mode times"
+    }
   }
   set delays {}
   foreach {line command rest port} [regexp -all -line -inline {^(set_input_delay|set_output_delay) (.*) \[get_ports \{([^\}]+)\}\]$} $text] {
@@ -554,7 +564,10 @@ foreach {mode period scan_enable} {func 12.1210 0 shift 40.0000 1} {
   if {[llength $unconstrained]} {
     fail "$sdc lacks a -min or -max delay on [llength $unconstrained] ports, first [lindex $unconstrained 0]"
   }
-  puts "check_views: $sdc reads without sign-off's SDC procedures, pix_clk $period ns, scan_en $scan_enable, [dict size $delays] ports with delays from a register clock pin"
+  set controls [lmap {port value} $held { string cat "$port $value" }]
+  lappend controls {*}[lmap port $free { string cat "$port free" }]
+  puts "check_views: $sdc reads without sign-off's SDC procedures, pix_clk $period ns, [join $controls {, }],\
+    [dict size $delays] ports with delays from a register clock pin"
 }
 
 # Check the pin order against the floorplan's edges, and its numbering along each edge
