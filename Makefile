@@ -156,6 +156,46 @@ check-floorplan: $(STAMPS)/export.done
 	DEF=$(PLACED_DEF) FINAL_DEF=$(ROOT)/build/flow/final/$(DESIGN).def CONFIG=$(ROOT)/flow/config.mk \
 	  $(PNR_CMD) scripts/check_floorplan.tcl
 
+# Constraints on the placed design in both modes, with the SRAM views that sign-off reads: paths from
+# scan_en to every scan enable and clock gate test enable in mode shift, and at most 0.5 ns of slew at
+# every SRAM address and mask pin. $(1) SDC, $(2) sign-off configuration, $(3) work folder
+define check_constraints
+	@mkdir -p $(3)
+	@status=0; for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode SDC_FILE=$(1) SIGNOFF_CONFIG=$(2) WORK=$(3) DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CELL_LIB_DIR=$(CELL_LIB_DIR) $(PNR_CMD) scripts/check_constraints.tcl > $(3)/$$mode.log 2>&1 || status=1; \
+	  grep "^check_constraints:" $(3)/$$mode.log || tail -20 $(3)/$$mode.log; \
+	done; exit $$status
+endef
+
+check-constraints: $(STAMPS)/export.done
+	$(call check_constraints,$(SDC),$(SIGNOFF_CONFIG),build/checks/constraints)
+
+# Release 4.0's constraints and sign-off configuration, which the check must fail on: its mode shift held
+# scan_en at 1, and sign-off held the SRAM address and mask pins to the SDC's 1.5 ns. Each copy is tried
+# with the present other file, and the target passes only when the check fails on each for its own reason.
+CONSTRAINTS_BAD = build/checks/constraints_bad
+constraints_bad_copy = \
+	echo "check-constraints-bad: $(4)"; \
+	if $(MAKE) --no-print-directory check-constraints-run CHECK_SDC=$(1) CHECK_CONFIG=$(2) CHECK_WORK=$(3) > $(3).log 2>&1; then \
+	  grep "^check_constraints:" $(3).log; echo "check-constraints-bad: FAIL, the check passed on that copy"; exit 1; fi; \
+	grep "^check_constraints: FAIL" $(3).log; \
+	grep -Eq "^check_constraints: FAIL  ($(5))" $(3).log && \
+	  ! grep "^check_constraints: FAIL" $(3).log | grep -Evq "FAIL  ($(5))" || \
+	  { echo "check-constraints-bad: FAIL, the check failed on that copy for another reason"; exit 1; }
+
+.PHONY: check-constraints check-constraints-bad check-constraints-run
+check-constraints-run:
+	$(call check_constraints,$(CHECK_SDC),$(CHECK_CONFIG),$(CHECK_WORK))
+
+check-constraints-bad: $(STAMPS)/export.done
+	@rm -rf $(CONSTRAINTS_BAD) && mkdir -p $(CONSTRAINTS_BAD)
+	@git show v4.0:$(SDC) > $(CONSTRAINTS_BAD)/debayer_engine.sdc
+	@git show v4.0:$(SIGNOFF_CONFIG) > $(CONSTRAINTS_BAD)/debayer_engine.toml
+	@$(call constraints_bad_copy,$(CONSTRAINTS_BAD)/debayer_engine.sdc,$(SIGNOFF_CONFIG),$(CONSTRAINTS_BAD)/sdc,v4.0 SDC,shift: (setup|hold) from scan_en)
+	@$(call constraints_bad_copy,$(SDC),$(CONSTRAINTS_BAD)/debayer_engine.toml,$(CONSTRAINTS_BAD)/config,v4.0 sign-off configuration,(func|shift): SRAM address and mask pins held)
+	@echo "check-constraints-bad: pass, the check fails on the v4.0 SDC for scan_en and on the v4.0 configuration for the SRAM pins"
+
 
 # Pixel clock tree on the routed layout, at each corner
 clock-report: $(STAMPS)/final.done
@@ -283,9 +323,11 @@ FORCE:
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 CI_STEPS = model-check bench-check hand-mutants clip-proofs flag-proofs status-reset-skew check-kit check-kit-bad ci-flow \
-           ci-equivalence ci-early check-floorplan check-scan check-xprop check-xprop-synth check-xprop-bad-rtl
+           ci-equivalence ci-early check-floorplan check-constraints check-constraints-bad check-scan check-xprop check-xprop-synth \
+           check-xprop-bad-rtl
 SIGNOFF_STEPS = check-kit check-kit-bad signoff-run hold-margin clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
-                check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs mutant-proofs views port-table
+                check-constraints check-constraints-bad check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs mutant-proofs \
+                views port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
         equivalence-final netlist-bench clip-proofs flag-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run hold-margin signoff port-table
