@@ -98,9 +98,11 @@ with only that corner's cell library loaded, so the fast model never takes
 the slow corner's clock-to-output. The models were written from the block's
 constraints without ``set_driving_cell``, so the only driver in front of a
 port is the one that your top places. The models hold ``scan_en`` and
-``test_mode`` low: ``scan_out`` has no arcs, and scan shift is timed from the
-netlist, the SPEF and ``debayer_engine_shift.sdc``. Arcs through the SRAMs
-rest on their typical-only model and are estimates at ss and ff.
+``test_mode`` low, so ``scan_out`` has no arcs. Time scan shift from the
+netlist, the SPEF and ``debayer_engine_shift.sdc``. After release 4.0 that
+file leaves ``scan_en`` free, so that the paths from it are timed too
+(section Test). Arcs through the SRAMs rest on their typical-only model and
+are estimates at ss and ff.
 
 Pins and metal
 --------------
@@ -192,6 +194,22 @@ stand off the chains with their clocks tied low.
 Each ``scan_out`` is its chain's last flop gated by ``scan_en``, so it is low
 while ``scan_en`` is low. In functional use hold ``scan_en`` and
 ``test_mode`` low.
+
+Your tester must change ``scan_en`` after a rising edge of ``pix_clk`` and
+at least **SETTLE_NS** before the next one. SETTLE_NS stands for a figure that
+is not measured yet, which the sign-off run of the routed layout of the
+revision after 4.0 will give. The shift constraints launch each change of
+``scan_en`` 8 ns after a rising edge and require it, with setup time and
+uncertainty, at every scan flop's scan enable, every clock gate's test enable
+and every ``scan_out`` gate by the next edge, 40 ns later. The worst setup
+slack *S* of those paths at the slow corner is how much later the change
+could still come, so SETTLE_NS is 40 - 8 - *S* ns, counted, as the port
+budgets are, from the mean arrival of ``pix_clk`` at the registers (section
+Clocks). The hold check of the same paths allows the change from the rising
+edge on. As an estimate only, the flow's placed design
+(``build/flow/placed.def``, timed by ``make check-constraints`` at the slow
+corner with estimated wires and ideal clocks) gives *S* = 26.6 ns, or about
+5.4 ns. The clock tree and the routed wires will move it.
 
 Kit update
 ----------
@@ -423,7 +441,9 @@ What changed for you from 3.1:
   of revision 3.0, and the views replace 3.1's. Clock insertion is 2.975 ns
   and skew 0.498 ns at ss.
 - Test: four chains of 1508 flops each, every chain ending on a pixel data
-  register.
+  register. Release 4.0's shift constraints hold ``scan_en`` at 1, so its
+  sign-off timed no path from ``scan_en``, and only the flow's own view timed
+  the scan enable tree. The settling time of section Test is not known for it.
 - Views: ``make signoff`` writes them into ``build/views/release/``, each
   corner's model in a session of its own.
 

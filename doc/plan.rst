@@ -401,6 +401,13 @@ pix_clk    pix_clk      12.121 ns (82.5 MHz)        40 ns
 apb_clk    apb_pclk     20 ns, asynchronous         40 ns, in phase with pix_clk
 ========== ============ =========================== ===========================
 
+Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift`` holds
+``test_mode`` and both resets at 1 and leaves ``scan_en`` free, so that it
+times ``scan_en`` from its 8 ns input delay to every scan flop's scan enable,
+every clock gate's test enable and the ``scan_out`` gates. It also times the
+functional paths and the crossings at 40 ns with both clocks in phase, as the
+capture clock of a scan test takes them.
+
 Each domain has its own asynchronous reset, asserted at once and released
 through a two-stage synchronizer. In ``test_mode`` the synchronizers are
 bypassed, so that the tester controls the resets. The register file is the
@@ -823,15 +830,16 @@ reaches its farthest flop about 12.3 ns after the clock at the slow corner,
 one level deeper than the repaired tree. That is within the 40 ns of mode
 ``shift``, and mode ``func`` holds ``scan_en`` at 0, so the flow gives the
 test inputs, and ``pix_rst_n`` through the synchronizers' test bypass, two
-pixel periods in its own view (the constraints give the reason), and
-sign-off times them in its modes as before. On the release layout (record
-r28) the plan built 391 scan-enable, 46 pixel-reset and 11 APB-reset buffers
-(448) after global placement. The trees' trunk and root nets are then freed
-for the repair after global routing, which sees their routes: the pixel
-reset's root net had run 4.06 mm round the crowded south edge for a span of
-1.23 mm and left a slew over the limit while it was held (record r27, trials
-12 and 13). The routed database holds 487 scan-enable and reset buffers,
-against release 1.0's 1,823.
+pixel periods in its own view (the constraints give the reason). Sign-off
+times no path through the bypass, because both of its modes hold
+``test_mode``. On the release layout (record r28) the plan built 391
+scan-enable, 46 pixel-reset and 11 APB-reset buffers (448) after global
+placement. The trees' trunk and root nets are then freed for the repair after
+global routing, which sees their routes: the pixel reset's root net had run
+4.06 mm round the crowded south edge for a span of 1.23 mm and left a slew
+over the limit while it was held (record r27, trials 12 and 13). The routed
+database holds 487 scan-enable and reset buffers, against release 1.0's
+1,823.
 
 Routing at the 45% outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
