@@ -3,8 +3,8 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow pre_global_route.tcl]
 
 # Keep the reset trees and the clock gates' test enables on met3 and met4, whose resistance is a sixth of
-# met1's and met2's. Both cross the die from the south pins, and their recovery and enable checks are
-# timed from the 8 ns port delays of test_mode and scan_en.
+# met1's and met2's. Both cross the die from the south pins, and the flow's view times their recovery
+# and enable checks from the 8 ns port delays of test_mode and scan_en.
 set block [ord::get_db_block]
 proc fanin_nets {net} {
   set found {}
