@@ -65,18 +65,13 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sha
 
 synth: $(STAMPS)/synth.done
 
-# Netlist into the flow, with SRAM views whose address and mask pins take 0.5 ns in place of 0.04 ns,
-# which sign-off reads as well, and SRAM abstracts whose inputs carry a gate area, so that antenna
-# repair protects them. The database takes the cell LEF here, so a change to the kit copy's LEF starts
-# the layout again.
-$(eval $(call stage_hash,1_synth,synth,$(sort flow/config.mk $(FLOW_CONFIG) $(if $(filter flow/study/%,$(FLOW_CONFIG)),$(wildcard flow/study/*.mk))) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(if $(PLACEMENT_SEED),PLACEMENT_SEED=$(PLACEMENT_SEED))))
+# Netlist into the flow, with SRAM views whose signal inputs take 0.5 ns, which sign-off reads as well,
+# and SRAM abstracts whose inputs carry a gate area, so that antenna repair protects them. The database
+# takes the cell LEF here, so a change to the kit copy's LEF starts the layout again.
+$(eval $(call stage_hash,1_synth,synth,$(sort flow/config.mk $(FLOW_CONFIG) $(if $(filter flow/study/%,$(FLOW_CONFIG)),$(wildcard flow/study/*.mk))) flow/sram_views.sh $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef,$(if $(PLACEMENT_SEED),PLACEMENT_SEED=$(PLACEMENT_SEED))))
 $(STAMPS)/1_synth.done: $(STAMPS)/1_synth.sha | $(STAMPS)/synth.done
 	@mkdir -p $(BUILD)/kit $(RESULTS)
-	for sram in $(SRAMS); do \
-	  sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $(SRAM_DIR)/lib/$${sram}_TT_1p8V_25C.lib > $(BUILD)/kit/$${sram}_TT_1p8V_25C.lib; \
-	  sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $(SRAM_DIR)/lef/$${sram}.lef > $(BUILD)/kit/$${sram}.lef; \
-	  grep -c ANTENNAGATEAREA $(BUILD)/kit/$${sram}.lef | grep -qv '^0$$' || exit 1; \
-	done
+	flow/sram_views.sh $(SRAM_DIR) $(BUILD)/kit $(SRAMS)
 	cp $(BUILD)/synth/$(DESIGN).v $(RESULTS)/1_2_yosys.v
 	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth
@@ -158,7 +153,7 @@ check-floorplan: $(STAMPS)/export.done
 
 # Constraints on the placed design in both modes, with the SRAM views that sign-off reads: paths from
 # scan_en to every scan enable and clock gate test enable in mode shift, and at most 0.5 ns of slew at
-# every SRAM address and mask pin. $(1) SDC, $(2) sign-off configuration, $(3) work folder
+# every SRAM signal input. $(1) SDC, $(2) sign-off configuration, $(3) work folder
 define check_constraints
 	@mkdir -p $(3)
 	@status=0; for mode in func shift; do \
@@ -171,9 +166,10 @@ endef
 check-constraints: $(STAMPS)/export.done
 	$(call check_constraints,$(SDC),$(SIGNOFF_CONFIG),build/checks/constraints)
 
-# Release 4.0's constraints and sign-off configuration, which the check must fail on: its mode shift held
-# scan_en at 1, and sign-off held the SRAM address and mask pins to the SDC's 1.5 ns. Each copy is tried
-# with the present other file, and the target passes only when the check fails on each for its own reason.
+# Copies of the constraints and the sign-off configuration that the check must fail on, made from the
+# present files as release 4.0 had them: mode shift holding scan_en at 1, and the SRAM signal inputs
+# waived to the SDC's 1.5 ns. Each copy is tried with the present other file, and the target passes only
+# when the check fails on each for its own reason.
 CONSTRAINTS_BAD = build/checks/constraints_bad
 constraints_bad_copy = \
 	echo "check-constraints-bad: $(4)"; \
@@ -190,11 +186,14 @@ check-constraints-run:
 
 check-constraints-bad: $(STAMPS)/export.done
 	@rm -rf $(CONSTRAINTS_BAD) && mkdir -p $(CONSTRAINTS_BAD)
-	@git show v4.0:$(SDC) > $(CONSTRAINTS_BAD)/debayer_engine.sdc
-	@git show v4.0:$(SIGNOFF_CONFIG) > $(CONSTRAINTS_BAD)/debayer_engine.toml
-	@$(call constraints_bad_copy,$(CONSTRAINTS_BAD)/debayer_engine.sdc,$(SIGNOFF_CONFIG),$(CONSTRAINTS_BAD)/sdc,v4.0 SDC,shift: (setup|hold) from scan_en)
-	@$(call constraints_bad_copy,$(SDC),$(CONSTRAINTS_BAD)/debayer_engine.toml,$(CONSTRAINTS_BAD)/config,v4.0 sign-off configuration,(func|shift): SRAM address and mask pins held)
-	@echo "check-constraints-bad: pass, the check fails on the v4.0 SDC for scan_en and on the v4.0 configuration for the SRAM pins"
+	@sed 's/^  set_case_analysis 1 \[get_ports test_mode\]$$/  set_case_analysis 1 [get_ports scan_en]\n&/' $(SDC) > $(CONSTRAINTS_BAD)/debayer_engine.sdc
+	@test "$$(grep -c 'set_case_analysis 1 \[get_ports scan_en\]' $(CONSTRAINTS_BAD)/debayer_engine.sdc)" = 1 || \
+	  { echo "check-constraints-bad: FAIL, no shift mode test_mode line to hold scan_en beside"; exit 1; }
+	@{ cat $(SIGNOFF_CONFIG); printf '\n[[timing.macro_pin]]\nname = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*", "*u_macro/din0*", "*u_macro/csb0", "*u_macro/csb1", "*u_macro/web0"]\nreason = "held to the SDC limit"\n'; } \
+	  > $(CONSTRAINTS_BAD)/debayer_engine.toml
+	@$(call constraints_bad_copy,$(CONSTRAINTS_BAD)/debayer_engine.sdc,$(SIGNOFF_CONFIG),$(CONSTRAINTS_BAD)/sdc,SDC with scan_en held at 1 in mode shift,shift: (setup|hold) from scan_en)
+	@$(call constraints_bad_copy,$(SDC),$(CONSTRAINTS_BAD)/debayer_engine.toml,$(CONSTRAINTS_BAD)/config,configuration that waives the SRAM inputs to the SDC's limit,(func|shift): SRAM signal inputs held)
+	@echo "check-constraints-bad: pass, the check fails with scan_en held in mode shift and with the SRAM inputs waived to the SDC's limit"
 
 
 # Pixel clock tree on the routed layout, at each corner

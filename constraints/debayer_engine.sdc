@@ -74,9 +74,10 @@ if {$mode eq "shift"} {
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The cell library's slew limit. The SRAM address and mask pins take 0.5 ns from the copy of the SRAM
-# Liberty that the flow and sign-off read, in place of the kit's 0.04 ns, which no cell meets at the
-# slow corner. set_max_transition takes no pins, only clocks, ports and the design.
+# The cell library's slew limit. The SRAM signal inputs take 0.5 ns from the copy of the SRAM Liberty
+# that the flow and sign-off read, in place of the kit's 0.04 ns on the address and mask pins, which
+# no cell meets at the slow corner, and no limit on the others. set_max_transition takes no pins, only
+# clocks, ports and the design.
 set_max_transition 1.5 [current_design]
 
 # Port budgets from the mean clock arrival

@@ -2018,9 +2018,9 @@ Revision 5.0
 
 Revision 5.0 makes the block again from its RTL with the updated kit. It
 keeps a pending commit through a pixel reset, reads REVISION 0x0500, times
-``scan_en`` in mode ``shift``, and holds the SRAM address and mask pins to
-0.5 ns of slew at sign-off. The interface, the pipeline and the floorplan are
-those of revision 4.0.
+``scan_en`` in mode ``shift``, and holds every SRAM signal input to 0.5 ns
+of slew in the flow and at sign-off. The interface, the pipeline and the
+floorplan are those of revision 4.0.
 
 Commit through a pixel reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

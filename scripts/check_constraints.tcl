@@ -140,11 +140,11 @@ if {$mode eq "shift"} {
   }
 }
 
-# Check the slew limit that the timer applies at every SRAM address and mask pin
+# Check the slew limit that the timer applies at every SRAM signal input
 set sram_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sky130_sram_*" *] \
                  -filter "direction == input"]
 set sram_pins [lmap pin $sram_pins {
-  expr {[regexp {/(addr0|addr1|wmask0)\[\d+\]$} [get_full_name $pin]] ? $pin : [continue]}
+  expr {[regexp {/(addr0|addr1|wmask0|din0)\[\d+\]$|/(csb0|csb1|web0)$} [get_full_name $pin]] ? $pin : [continue]}
 }]
 set limits {}
 foreach net [lsort -unique [lmap pin $sram_pins { get_full_name [get_nets -of_objects $pin] }]] {
@@ -167,9 +167,9 @@ foreach pin $sram_pins {
   if {$limit > 0.5 + 1e-6} { lappend over "$name $limit" }
 }
 check [expr {[llength $sram_pins] && ![llength $unread]}] \
-  "$mode: slew limit read at [llength $values] of [llength $sram_pins] SRAM address and mask pins"
+  "$mode: slew limit read at [llength $values] of [llength $sram_pins] SRAM signal inputs"
 check [expr {[llength $values] && ![llength $over] && ![llength $unread]}] \
-  "$mode: SRAM address and mask pins held to 0.5 ns or less\
+  "$mode: SRAM signal inputs held to 0.5 ns or less\
    ([llength $over] over, limits [join [lsort -real -unique $values] {, }] ns)"
 foreach line [lrange $over 0 4] { puts "check_constraints: over 0.5 ns: $line" }
 

@@ -46,8 +46,9 @@ vars = { SIGNOFF_MODE = "shift" }
 
 # Memories, simulated by the project's models of the kit macros, with the run-time copies of their
 # abstracts that give their inputs a gate area for the antenna rules, and of their typical Liberty.
-# The Liberty copies limit the address and mask pins to 0.5 ns in place of the kit's 0.04 ns, which
-# no cell meets at the slow corner, because the SDC cannot give a macro pin a limit of its own.
+# The Liberty copies limit every signal input to the macro's default 0.5 ns, in place of the kit's
+# 0.04 ns on the address and mask pins, which no cell meets at the slow corner, and no limit on the
+# others, because the SDC cannot give a macro pin a limit of its own.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
