@@ -28,7 +28,10 @@ foreach bterm [$block getBTerms] {
   }
   # The scan chain's next flop can stand far away (the stitch took u_reconstruction.luma[1], 440 um
   # from out_red[10]'s register), and its wire loaded the port path with 0.09 pF. A buffer beside the
-  # register takes the other sinks, so that the register's net stays short; its own net is repaired.
+  # port buffer takes the other sinks from the port's net, so that the register drives the port buffer
+  # alone. The register's clock-to-output is most of the port path and grows by about 7 ps a fF at ss,
+  # while the port buffer drives the scan buffer's input for under 2 ps a fF. The scan buffer's own net
+  # is repaired.
   set others {}
   foreach iterm [$inner getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getInst] eq $buffer} continue
@@ -37,11 +40,11 @@ foreach bterm [$block getBTerms] {
   if {[llength $others]} {
     set name "port_scan_buf_$paths"
     set split [odb::dbInst_create $block $scan_buffer $name]
-    set place [$register getLocation]
+    set place [$buffer getLocation]
     $split setLocation [lindex $place 0] [lindex $place 1]
     $split setPlacementStatus PLACED
     set far [odb::dbNet_create $block "${name}_out"]
-    [$split findITerm A] connect $inner
+    [$split findITerm A] connect $net
     [$split findITerm X] connect $far
     foreach iterm $others {
       $iterm disconnect
