@@ -52,6 +52,21 @@ foreach bterm [$block getBTerms] {
     }
     incr split_count
   }
+  # Put the port buffer beside its register on the pin's side, and the scan buffer beyond it, for the
+  # legalizer to settle. The register's net then stays short, and the port buffer drives the longer
+  # wire to the pin, which costs it far less.
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lassign [$register getLocation] register_x register_y
+  if {$pin_x > $register_x} {
+    set buffer_x [expr {$register_x + [[$register getMaster] getWidth]}]
+    set scan_x [expr {$buffer_x + [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {$register_x - [[$buffer getMaster] getWidth]}]
+    set scan_x [expr {$buffer_x - [$scan_buffer getWidth]}]
+  }
+  $buffer setLocation $buffer_x $register_y
+  if {[llength $others]} { $split setLocation $scan_x $register_y }
+
   $net setDoNotTouch 1
   $inner setDoNotTouch 1
   incr paths
