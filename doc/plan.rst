@@ -2071,11 +2071,47 @@ two clocks beyond ``commit_ack_seen``, so that the mark always arrives while
   fall. The handshake then ends as usual in 1 APB, 4 pixel and 5 APB clocks,
   so ``pending`` clears at most 12 APB clocks plus 10 pixel clocks after
   ``pix_rst_n`` rises.
-- In normal use ``pending`` clears two APB clocks later than in revision 4.0:
-  2 to 4 pixel clocks plus 5 to 10 APB clocks after the frame start.
+- In normal use ``pending`` clears 2 to 4 pixel clocks plus 5 to 10 APB
+  clocks after the frame start, which the two clocks beyond the acknowledge
+  account for.
 
 The mark and the echo are crossings of the synchronizer scheme, as the
 handshakes' other bits are.
+
+SRAM input slew
+~~~~~~~~~~~~~~~
+
+The SRAM Liberty characterizes every input only up to 0.04 ns of slew. It
+sets 0.04 ns as the limit of the address and mask pins, which no cell meets
+at the slow corner, and gives the other inputs none, so that the timer holds
+them to the design's 1.5 ns. The flow and sign-off therefore read a run-time
+copy of the Liberty (``flow/sram_views.sh``) in which every signal input,
+``din0``, ``addr0``, ``addr1``, ``wmask0``, ``csb0``, ``csb1`` and ``web0``,
+takes the macro's default limit of 0.5 ns. The SDC cannot do this, because
+``set_max_transition`` takes no pins. Arcs at slews above 0.04 ns are read
+from the tables' edge, so the SRAM timing stays an estimate.
+
+Output port paths
+~~~~~~~~~~~~~~~~~
+
+An output register's clock-to-output is most of its 1.0 ns port path and
+grows by about 7 ps for each fF on its net at ss, while the port buffer
+grows by under 2 ps a fF. Two placement steps keep the register's net
+short:
+
+#. The scan buffer that takes the chain's next scan input hangs on the
+   port's net beside the port buffer, not on the register's net.
+#. After global placement the port buffer is set beside its register on the
+   pin's side and the scan buffer beyond it, for the legalizer to settle.
+
+Spare cells
+~~~~~~~~~~~
+
+A read data group covers the registers within 70 um of its point. The
+group's flop stands up to 20 um from the point and 5 um beyond its
+register, so 70 um keeps every read data and STATUS copy register within the
+100 um reach of a spare flop and a gate of drive 2, with 5 um left for
+legalization.
 
 RTL freeze
 ----------
