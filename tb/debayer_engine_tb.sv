@@ -92,13 +92,13 @@ module debayer_engine_tb;
     end
   end
 
-  // APB clock at 20 ns, at an odd offset from the pixel clock
+  // APB clock, 20 ns unless a run sets another period, at an odd offset from the pixel clock
   initial begin
     #(7.3);
     forever begin
       bus.apb_pclk = 1'b1;
-      #(APB_PERIOD_NS / 2.0) bus.apb_pclk = 1'b0;
-      #(APB_PERIOD_NS / 2.0);
+      #(bus.apb_period_ns / 2.0) bus.apb_pclk = 1'b0;
+      #(bus.apb_period_ns / 2.0);
     end
   end
 

@@ -7,7 +7,6 @@ package debayer_tb_bench_pkg;
 
   import debayer_tb_pkg::*;
 
-  localparam real APB_PERIOD_NS = 20.0;
   localparam real SAMPLE_LEAD_NS = 1.0;
   localparam int APB_TIMEOUT_CLOCKS = 2000;
 
@@ -826,6 +825,15 @@ package debayer_tb_bench_pkg;
       repeat (count) @(posedge vif.apb_pclk);
     endtask
 
+    // The clock generator reads the period at each edge, so the high half after this edge keeps the old one
+    task automatic set_apb_period(real period_ns);
+      while (apb_busy) @(negedge vif.apb_pclk);
+      @(posedge vif.apb_pclk);
+      vif.apb_period_ns = period_ns;
+      apb_clocks(2);
+      note($sformatf("apb_pclk period %0.3f ns", period_ns));
+    endtask
+
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output logic error, output int waits,
                                 input bit background = 1'b0);
@@ -846,7 +854,7 @@ package debayer_tb_bench_pkg;
       vif.apb_penable = 1'b1;
       waits = 0;
       forever begin
-        #(APB_PERIOD_NS / 2.0 - SAMPLE_LEAD_NS);
+        #(vif.apb_period_ns / 2.0 - SAMPLE_LEAD_NS);
         if (vif.apb_pready === 1'b1) break;
         waits++;
         if (waits > APB_TIMEOUT_CLOCKS) begin

@@ -30,7 +30,7 @@ package debayer_tb_runs_pkg;
 
     task automatic run(string name);
       run_name = name;
-      note($sformatf("run %s, pix_clk %0.3f ns, apb_pclk %0.1f ns", name, pix_period_ns, APB_PERIOD_NS));
+      note($sformatf("run %s, pix_clk %0.3f ns, apb_pclk %0.1f ns", name, pix_period_ns, vif.apb_period_ns));
       reset_all();
       case (name)
         "workload": run_workload();
@@ -735,13 +735,13 @@ package debayer_tb_runs_pkg;
             apb_transfer(1'b0, ADDR_CONTROL, 32'd0, data, error, waits);
             begin
               do @(negedge vif.apb_pclk); while (vif.apb_pready !== 1'b1 && $realtime < release_time + 2000.0);
-              ready_time = $realtime - APB_PERIOD_NS / 2.0;
+              ready_time = $realtime - vif.apb_period_ns / 2.0;
             end
           join
           note($sformatf("apb_reset: the access after the release took %0d wait states, pready rose %0.1f ns after it",
                          waits, ready_time - release_time));
           if (waits < 1) fail("the access in the first clock after the APB reset was not stretched");
-          if (ready_time - release_time > 8 * APB_PERIOD_NS + 4 * pix_period_ns + APB_PERIOD_NS)
+          if (ready_time - release_time > 8 * vif.apb_period_ns + 4 * pix_period_ns + vif.apb_period_ns)
             fail($sformatf("apb_pready rose %0.1f ns after the release, later than 8 APB and 4 pixel clocks allow",
                            ready_time - release_time));
           if (error !== 1'b0) fail("the stretched access completed with pslverr");
@@ -763,7 +763,7 @@ package debayer_tb_runs_pkg;
       apb_clocks(20);
       @(posedge vif.apb_pclk);
       #4.0;
-      apb_reset_pulse(3 * APB_PERIOD_NS + 5.0);
+      apb_reset_pulse(3 * vif.apb_period_ns + 5.0);
       wait_pready(40);
       reg_expect(ADDR_COMMIT, 32'd0, "the reset drops the commit");
       reg_expect(ADDR_FINE_BAND, RESET_FINE_BAND, "reset value after the APB reset");
@@ -1229,7 +1229,7 @@ package debayer_tb_runs_pkg;
       logic [31:0] data;
       logic error;
       int waits;
-      if (RESET_CLOCKS * pix_period_ns < 9 * APB_PERIOD_NS + 4 * pix_period_ns)
+      if (RESET_CLOCKS * pix_period_ns < 9 * vif.apb_period_ns + 4 * pix_period_ns)
         fail("bench: the pixel reset is shorter than the age of a copy");
       @(posedge vif.pix_clk);
       #2.0 vif.pix_rst_n = 1'b0;
@@ -1290,7 +1290,7 @@ package debayer_tb_runs_pkg;
       int straddled = 0;
       int earliest_new = 1000000;
       int latest_old = -1000000;
-      int late_bound = int'((9 * APB_PERIOD_NS + 4 * pix_period_ns) * 10.0);
+      int late_bound = int'((9 * vif.apb_period_ns + 4 * pix_period_ns) * 10.0);
       clip_watch = 1'b0;
       for (int step = 0; step < STEPS; step++) begin
         bit whole = step % 2 == 0;
@@ -1318,7 +1318,7 @@ package debayer_tb_runs_pkg;
               logic [31:0] data;
               int after;
               reg_read(ADDR_CLIP_COUNT, data);
-              after = int'(($realtime - APB_PERIOD_NS / 2.0 - end_time) * 10.0);
+              after = int'(($realtime - vif.apb_period_ns / 2.0 - end_time) * 10.0);
               if (data === old_pair) begin
                 olds++;
                 if (news != 0) fail($sformatf("sweep step %0d: CLIP_COUNT went back to %s after %s", step,
@@ -1632,7 +1632,7 @@ package debayer_tb_runs_pkg;
     // Commits that change clip_all and the rest of the set, ending from 150 ns before to 20 ns after a frame start
     task automatic clip_commit_sweep();
       real targets[5] = '{150.0, 60.0, 20.0, 5.0, -20.0};
-      real bound = 3 * APB_PERIOD_NS + 4 * pix_period_ns;
+      real bound = 3 * vif.apb_period_ns + 4 * pix_period_ns;
       bench_case sets[2];
       int clips[2] = '{0, 1};
       int active = 0;
@@ -1662,7 +1662,7 @@ package debayer_tb_runs_pkg;
           end
           begin
             at_pixel_edge(start + 1 - 40, 0.0);
-            #(40 * pix_period_ns - targets[step] - 2.0 * APB_PERIOD_NS);
+            #(40 * pix_period_ns - targets[step] - 2.0 * vif.apb_period_ns);
             commit();
             commit_end = access_end;
           end
