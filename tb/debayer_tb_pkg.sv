@@ -50,7 +50,7 @@ package debayer_tb_pkg;
   localparam logic [31:0] RESET_FINE_BAND = 32'h0000_1802;
   localparam logic [31:0] RESET_COARSE_BAND = 32'h0000_1402;
   localparam logic [31:0] RESET_MOIRE = 32'h0000_4100;
-  localparam logic [31:0] RESET_REVISION = 32'h0000_0400;
+  localparam logic [31:0] RESET_REVISION = 32'h0000_0500;
 
   localparam int FLAG_LINE = 0;
   localparam int FLAG_FRAME = 1;
