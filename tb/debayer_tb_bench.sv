@@ -834,6 +834,56 @@ package debayer_tb_bench_pkg;
       note($sformatf("apb_pclk period %0.3f ns", period_ns));
     endtask
 
+    // Stretch one low half of apb_pclk so that a rising edge comes exactly at the given time, at least two
+    // periods ahead. The bus is held meanwhile, because a transfer samples half a period after the falling edge.
+    task automatic apb_align(realtime edge_time);
+      real period = vif.apb_period_ns;
+      real stretch;
+      while (apb_busy || apb_background_waiting) @(negedge vif.apb_pclk);
+      apb_busy = 1'b1;
+      @(posedge vif.apb_pclk);
+      if (edge_time - $realtime < 2.0 * period)
+        fail($sformatf("bench: an APB edge at %0.3f ns is too close to align to", edge_time));
+      stretch = edge_time - $realtime - period * $floor((edge_time - $realtime) / period);
+      #1.0 vif.apb_period_ns = period + 2.0 * stretch;
+      @(negedge vif.apb_pclk);
+      #1.0 vif.apb_period_ns = period;
+      apb_busy = 1'b0;
+    endtask
+
+    // Read COMMIT back to back, one read every two APB clocks, until the time limit has passed or the given
+    // number of reads have returned zero
+    task automatic commit_poll(realtime stop_time, int zeros_wanted, ref commit_reads_t reads);
+      int zeros = 0;
+      while (apb_busy || apb_background_waiting) @(negedge vif.apb_pclk);
+      apb_busy = 1'b1;
+      @(negedge vif.apb_pclk);
+      while ($realtime < stop_time && zeros < zeros_wanted) begin
+        commit_read_t entry;
+        entry.start = $realtime;
+        vif.apb_psel = 1'b1;
+        vif.apb_penable = 1'b0;
+        vif.apb_pwrite = 1'b0;
+        vif.apb_paddr = ADDR_COMMIT;
+        vif.apb_pwdata = $urandom;
+        @(negedge vif.apb_pclk);
+        vif.apb_penable = 1'b1;
+        #(vif.apb_period_ns / 2.0 - SAMPLE_LEAD_NS);
+        entry.edge_time = $realtime + SAMPLE_LEAD_NS;
+        entry.data = vif.apb_prdata;
+        if (vif.apb_pready !== 1'b1 || vif.apb_pslverr !== 1'b0) begin
+          fail($sformatf("COMMIT read back to back: pready %b pslverr %b", vif.apb_pready, vif.apb_pslverr));
+          break;
+        end
+        if (entry.data !== 32'd0 && entry.data !== 32'd1) fail($sformatf("COMMIT reads 0x%08h", entry.data));
+        reads.push_back(entry);
+        if (entry.data === 32'd0) zeros++;
+        @(negedge vif.apb_pclk);
+      end
+      apb_idle();
+      apb_busy = 1'b0;
+    endtask
+
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 output logic [31:0] read_data, output logic error, output int waits,
                                 input bit background = 1'b0);

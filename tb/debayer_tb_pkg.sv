@@ -388,6 +388,15 @@ package debayer_tb_pkg;
     int unsigned frame_starts;
   } clip_capture_t;
 
+  // A read of COMMIT: when its setup phase started, the edge that completed it, and what it returned
+  typedef struct {
+    realtime start;
+    realtime edge_time;
+    logic [31:0] data;
+  } commit_read_t;
+
+  typedef commit_read_t commit_reads_t[$];
+
   // One input line, as the bench drives it
   typedef struct {
     int length;

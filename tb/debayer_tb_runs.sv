@@ -19,6 +19,7 @@ package debayer_tb_runs_pkg;
       case (name)
         "workload", "bands", "mask", "random", "unity": return 2.0;
         "registers", "frame_edges", "pixel_reset", "apb_reset": return 3.0;
+        "reset_sweep": return 25.0;
         "bands_unity", "mask_random": return 4.0;
         "clip": return 9.0;
         "clip_all_mode", "clip_pause": return 5.0;
@@ -891,6 +892,415 @@ package debayer_tb_runs_pkg;
         if (seen_reset == 0) fail("STATUS never read zero after the pixel reset");
         status_expect(0, FLAGS_NONE, "after the pixel reset");
       end
+
+      load_case("white_sets");
+      load_case("white_sets_alt", CASE_FOLDER, CASE_FOLDER, "white_sets");
+      handshake_sweep(get_case("white_sets"), get_case("white_sets_alt"));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Pixel resets across the commit handshake (section Resets), each check named handshake part/check
+
+    // Every trial puts an APB rising edge this long before the edge that takes the frame start, so that up to
+    // the reset the handshake runs exactly as in the reference without one
+    localparam real HANDSHAKE_LEAD_NS = 4.1;
+
+    typedef struct {
+      int unsigned start;
+      realtime take_time;
+      realtime apb_edge;
+      int cut_columns;
+      realtime fall_time;
+      realtime rise_time;
+      realtime keep_bound;
+      int unsigned next_start;
+      realtime next_take_time;
+      realtime clear_bound;
+      bit release_bound;
+    } handshake_plan_t;
+
+    bench_case handshake_reset_case, handshake_set_case;
+    int handshake_first_zero;
+    realtime handshake_keep_offset;
+    int handshake_kept;
+    int handshake_lost;
+    real handshake_after_take;
+    real handshake_after_release;
+    real handshake_margin;
+    real handshake_latest_kept;
+    real handshake_earliest_lost;
+
+    function automatic void handshake_fail(string check, string text);
+      fail($sformatf("handshake %s: %s", check, text));
+    endfunction
+
+    // pending clears 2 to 4 pixel clocks plus 5 to 10 APB clocks after the frame start (section Parameter sets)
+    function automatic void pending_bound_check(commit_reads_t reads, realtime take_time, string where);
+      real period = vif.apb_period_ns;
+      realtime earliest = take_time + 2 * pix_period_ns + 5 * period;
+      realtime latest = take_time + 4 * pix_period_ns + 10 * period;
+      bit late_read = 1'b0;
+      int first_zero = -1;
+      foreach (reads[i]) begin
+        if (reads[i].data === 32'd0 && first_zero < 0) first_zero = i;
+        if (reads[i].data === 32'd0 && reads[i].edge_time - SAMPLE_LEAD_NS < earliest)
+          handshake_fail("pending/early", $sformatf("%s: COMMIT read zero %0.1f ns after the frame start, before 2 pixel and 5 APB clocks (%0.1f ns)",
+                                                    where, reads[i].edge_time - take_time, earliest - take_time));
+        if (reads[i].data !== 32'd0 && reads[i].start >= latest)
+          handshake_fail("pending/late", $sformatf("%s: a read of COMMIT that started %0.1f ns after the frame start returned %0d, after 4 pixel and 10 APB clocks (%0.1f ns)",
+                                                   where, reads[i].start - take_time, reads[i].data, latest - take_time));
+        if (reads[i].start >= latest) late_read = 1'b1;
+      end
+      if (!late_read) fail($sformatf("bench: %s: no read of COMMIT started after the bound", where));
+      if (first_zero > 0)
+        note($sformatf("%s: COMMIT read 1 up to %0.1f ns and zero from %0.1f ns after the frame start, %0.2f and %0.2f APB clocks",
+                       where, reads[first_zero - 1].edge_time - take_time, reads[first_zero].edge_time - take_time,
+                       (reads[first_zero - 1].edge_time - take_time) / period,
+                       (reads[first_zero].edge_time - take_time) / period));
+    endfunction
+
+    // Edges of a trial, counted from a known edge. The frame start leaves time to align the APB clock, and the
+    // frame after the reset comes on the first edge that the interface allows, or with early set on the fourth
+    // edge after the release.
+    task automatic handshake_plan(real offset, real width, bit early, output handshake_plan_t plan);
+      real period = vif.apb_period_ns;
+      int lead = int'($ceil(3.0 * period / pix_period_ns)) + 4;
+      int unsigned known, release_edge, next_edge;
+      realtime known_time;
+      @(negedge vif.pix_clk);
+      known = vif.pix_cycle + 2;
+      at_pixel_edge(known, 0.0);
+      known_time = $realtime;
+      plan.start = known + lead > next_frame_cycle ? known + lead : next_frame_cycle;
+      plan.take_time = known_time + (plan.start + 1 - known) * pix_period_ns;
+      plan.apb_edge = plan.take_time - HANDSHAKE_LEAD_NS;
+      plan.fall_time = plan.take_time + offset;
+      plan.rise_time = plan.fall_time + width;
+      plan.cut_columns = int'($floor(offset / pix_period_ns)) + 1;
+      if (plan.cut_columns < 1) plan.cut_columns = 1;
+      plan.keep_bound = plan.fall_time + 7 * period + 4 * pix_period_ns;
+      release_edge = known + int'($floor((plan.rise_time - known_time) / pix_period_ns)) + 1;
+      next_edge = release_edge + 3;
+      if (!early)
+        while (known_time + (next_edge - known) * pix_period_ns < plan.keep_bound) next_edge++;
+      else if (known_time + (next_edge - known) * pix_period_ns >= plan.keep_bound)
+        fail("bench: the early frame start is not before 7 APB and 4 pixel clocks after the fall");
+      plan.next_start = next_edge - 1;
+      plan.next_take_time = known_time + (next_edge - known) * pix_period_ns;
+      plan.clear_bound = plan.next_take_time + 10 * period + 4 * pix_period_ns;
+      plan.release_bound = plan.rise_time + 12 * period + 10 * pix_period_ns > plan.clear_bound;
+      if (plan.release_bound) plan.clear_bound = plan.rise_time + 12 * period + 10 * pix_period_ns;
+    endtask
+
+    // A frame start that takes the commit, and no reset until long after pending has cleared. The reads of
+    // COMMIT complete at APB edges of one parity, counted from the aligned edge.
+    task automatic handshake_reference(int parity, output int first_zero, output int last_one);
+      real period = vif.apb_period_ns;
+      handshake_plan_t plan;
+      commit_reads_t reads;
+      line_queue_t line = standard_lines(1, 0);
+      line[0].frame_end = 1'b0;
+      first_zero = 1000;
+      last_one = -1000;
+      commit();
+      apb_clocks(3);
+      pixel_clocks(4);
+      handshake_plan(0.0, 0.0, 1'b0, plan);
+      fork
+        send_frame(case_content(handshake_reset_case, 0), line, null, plan.start);
+        begin
+          apb_align(plan.apb_edge);
+          #(plan.apb_edge + (parity - 0.75) * period - $realtime);
+          commit_poll(plan.take_time + 12 * period + 6 * pix_period_ns, 1000, reads);
+        end
+      join
+      pending_bound_check(reads, plan.take_time, $sformatf("handshake reference, parity %0d", parity));
+      foreach (reads[i]) begin
+        int edge_number = int'($floor((reads[i].edge_time - plan.apb_edge) / period + 0.5));
+        if (reads[i].data === 32'd0 && edge_number < first_zero) first_zero = edge_number;
+        if (reads[i].data === 32'd1 && edge_number > last_one) last_one = edge_number;
+      end
+      if (last_one > first_zero)
+        handshake_fail("clear/stays", $sformatf("in the reference, COMMIT read 1 at APB edge %0d after zero at edge %0d",
+                                                last_one, first_zero));
+      idle_clocks(20);
+      pixel_reset_pulse(5 * pix_period_ns);
+      next_frame_cycle = vif.pix_cycle + 20;
+    endtask
+
+    // One trial: a commit, the frame start that takes it, a pixel reset at the offset after that frame start's
+    // edge, a read of COMMIT 3 APB clocks after the fall, the frame after the reset and a later one
+    task automatic handshake_trial(real offset, real width, bit early);
+      real period = vif.apb_period_ns;
+      handshake_plan_t plan;
+      commit_reads_t reads;
+      line_queue_t cut = standard_lines(1, 0);
+      expected_frame after, later;
+      logic [31:0] after_status, later_status, later_commit;
+      int unsigned starts = frame_starts;
+      string where;
+      bit must_keep, read_kept, taken_after, taken_later;
+      int first_zero = -1;
+      int last_one = -1;
+
+      commit();
+      apb_clocks(3);
+      pixel_clocks(4);
+      handshake_plan(offset, width, early, plan);
+      where = $sformatf("apb_pclk %0.3f ns, reset %0.1f ns after the frame start's edge for %0.1f ns%s", period, offset,
+                        width, pick(early, ", early frame start", ""));
+      cut[0].frame_end = 1'b0;
+      cut[0].length = plan.cut_columns;
+      after = case_frame(handshake_reset_case, 0, handshake_set_case, "reset values", "committed set");
+      after.name = $sformatf("handshake %s offset %0.1f", pick(early, "early/whole", "take/whole"), offset);
+      later = case_frame(handshake_reset_case, 0, handshake_set_case, "reset values", "committed set");
+      later.name = $sformatf("handshake later/whole offset %0.1f", offset);
+      must_keep = plan.fall_time < handshake_keep_offset + plan.take_time;
+
+      fork
+        begin
+          send_frame(case_content(handshake_reset_case, 0), cut, null, plan.start);
+          stream_frame(handshake_reset_case, 0, after, MIN_BLANKING, plan.next_start);
+          stream_frame(handshake_reset_case, 0, later);
+        end
+        begin
+          apb_align(plan.apb_edge);
+          #(plan.fall_time - $realtime);
+          pixel_reset_pulse(width);
+        end
+        begin
+          #(plan.fall_time + 3 * period - $realtime);
+          commit_poll(plan.clear_bound + 2 * period, 1000, reads);
+          status_settle();
+          reg_read(ADDR_STATUS, after_status);
+          while (frame_starts < starts + 3) @(negedge vif.pix_clk);
+          @(posedge vif.pix_clk);
+          #(10 * period + 4 * pix_period_ns);
+          reg_read(ADDR_COMMIT, later_commit);
+          status_settle();
+          reg_read(ADDR_STATUS, later_status);
+        end
+      join
+      wait_outputs();
+      wait_clip(later);
+
+      // The read that starts 3 APB clocks after the fall tells whether the commit survives the reset
+      if (reads.size() == 0 || reads[0].start < plan.fall_time + 3 * period) begin
+        fail($sformatf("bench: %s: no read of COMMIT started 3 APB clocks after the fall", where));
+        return;
+      end
+      read_kept = reads[0].data === 32'd1;
+      if (read_kept) begin
+        handshake_kept++;
+        if (!early && offset > handshake_latest_kept) handshake_latest_kept = offset;
+      end else begin
+        handshake_lost++;
+        if (!early && offset < handshake_earliest_lost) handshake_earliest_lost = offset;
+      end
+      if (must_keep && !read_kept)
+        handshake_fail("reset_read/pending", $sformatf("%s: COMMIT reads %0d %0.1f ns after the fall, though the reset fell more than 3 APB clocks before pending clears",
+                                                       where, reads[0].data, reads[0].start - plan.fall_time));
+
+      // The first frame start that the interface allows takes the set that the read promised
+      taken_after = after.matched == 1;
+      taken_later = later.matched == 1;
+      if (must_keep && !early && after.matched == 0)
+        handshake_fail("take/kept", $sformatf("%s: the frame after the reset took the reset values, though the reset fell more than 3 APB clocks before pending clears",
+                                              where));
+      if (after.matched >= 0 && (early ? taken_after && !read_kept : taken_after != read_kept))
+        handshake_fail("take/frame", $sformatf("%s: COMMIT read %0d, and the frame after the reset took the %s", where,
+                                               reads[0].data, after.references[after.matched].label));
+      if (later.matched >= 0 && taken_later != read_kept)
+        handshake_fail("later/frame", $sformatf("%s: COMMIT read %0d, and the later frame took the %s", where,
+                                                reads[0].data, later.references[later.matched].label));
+
+      // clear_status of the set acts at the frame start that takes it, and only there
+      if (after_status[15:0] !== (taken_after ? 16'd0 : 16'd1))
+        handshake_fail("take/count", $sformatf("%s: STATUS reads %s after the frame start after the reset, which took the %s",
+                                               where, status_text(after_status), pick(taken_after, "committed set", "reset values")));
+      // An early frame start may take the set, and the later one may take it again
+      if (later_status[15:0] !== (taken_after ? 16'd1 : taken_later ? 16'd0 : 16'd2) &&
+          !(early && taken_after && later_status[15:0] === 16'd0))
+        handshake_fail("later/count", $sformatf("%s: STATUS reads %s after the later frame start (frames took the %s, then the %s)",
+                                                where, status_text(later_status), pick(taken_after, "committed set", "reset values"),
+                                                pick(taken_later, "committed set", "reset values")));
+      if (later_commit !== 32'd0)
+        handshake_fail("later/pending", $sformatf("%s: COMMIT reads 0x%08h 10 APB and 4 pixel clocks after the later frame start",
+                                                  where, later_commit));
+
+      // pending clears once, within the bound after the frame start that takes the set, and not before it
+      foreach (reads[i]) begin
+        if (reads[i].data === 32'd0 && first_zero < 0) begin
+          first_zero = i;
+          if (read_kept && (early ? !taken_after : reads[i].edge_time - SAMPLE_LEAD_NS < plan.next_take_time))
+            handshake_fail(pick(early, "early/pending", "clear/early"),
+                           $sformatf("%s: COMMIT reads zero %0.1f ns after the fall, before a frame start has taken the set",
+                                     where, reads[i].start - plan.fall_time));
+        end
+        if (reads[i].data !== 32'd0) begin
+          last_one = i;
+          if (first_zero >= 0)
+            handshake_fail("clear/stays", $sformatf("%s: COMMIT reads 1 again %0.1f ns after the fall", where,
+                                                    reads[i].start - plan.fall_time));
+          if (reads[i].start >= plan.clear_bound && !early)
+            handshake_fail("clear/bound", $sformatf("%s: a read of COMMIT that started %0.1f ns after the frame start after the reset returned 1, later than the bound at %0.1f ns",
+                                                    where, reads[i].start - plan.next_take_time,
+                                                    plan.clear_bound - plan.next_take_time));
+        end
+      end
+      if (last_one >= 0 && taken_after && !early) begin
+        real after_take = (reads[last_one].edge_time - plan.next_take_time) / period;
+        real after_release = (reads[last_one].edge_time - plan.rise_time) / period;
+        real margin = plan.clear_bound - reads[last_one].start;
+        if (!plan.release_bound && after_take > handshake_after_take) handshake_after_take = after_take;
+        if (plan.release_bound && after_release > handshake_after_release) handshake_after_release = after_release;
+        if (margin < handshake_margin) handshake_margin = margin;
+      end
+      note($sformatf("handshake: %s: COMMIT read %0d %0.1f ns after the fall; the frame after the reset took the %s, the later frame the %s; pending read 1 until %0.1f ns after the frame start after the reset%s",
+                     where, reads[0].data, reads[0].start - plan.fall_time,
+                     after.matched >= 0 ? after.references[after.matched].label : "neither set",
+                     later.matched >= 0 ? later.references[later.matched].label : "neither set",
+                     last_one >= 0 ? reads[last_one].edge_time - plan.next_take_time : 0.0,
+                     pick(must_keep, ", must be kept", "")));
+      next_frame_cycle = next_frame_cycle > vif.pix_cycle + 20 ? next_frame_cycle : vif.pix_cycle + 20;
+    endtask
+
+    // The sweep at one APB period, from before the take until after pending would clear. Resets fall on each
+    // APB clock of the handshake, short and long in turn, and on both sides of the last offset that must keep
+    // the commit.
+    task automatic handshake_period(real period, real example = 0.0);
+      real short_reset = 12 * pix_period_ns;
+      real long_reset = 16 * period + 3.3;
+      real offsets[$] = '{-0.6 * pix_period_ns, 0.4 * pix_period_ns, 2.4 * pix_period_ns};
+      real widths[$];
+      int first_zero[2], last_one[2], repeat_zero, repeat_one;
+      int latest_one;
+      param_set_t set = handshake_set_case.set;
+      set.clear_status = 1'b1;
+      set_apb_period(period);
+      program_set(set);
+
+      // References at both parities give the first APB edge at which COMMIT reads zero
+      for (int parity = 0; parity < 2; parity++) handshake_reference(parity, first_zero[parity], last_one[parity]);
+      handshake_first_zero = first_zero[0] < first_zero[1] ? first_zero[0] : first_zero[1];
+      latest_one = last_one[0] > last_one[1] ? last_one[0] : last_one[1];
+      if (latest_one + 1 != handshake_first_zero)
+        handshake_fail("reference/repeat", $sformatf("the references disagree: COMMIT read 1 up to edges %0d and %0d, zero from %0d and %0d",
+                                                     last_one[0], last_one[1], first_zero[0], first_zero[1]));
+      handshake_keep_offset = (handshake_first_zero - 4) * period - HANDSHAKE_LEAD_NS - SAMPLE_LEAD_NS;
+      note($sformatf("handshake: apb_pclk %0.3f ns, without a reset COMMIT reads zero from APB edge %0d after the frame start's edge, so a reset before %0.1f ns must keep the commit",
+                     period, handshake_first_zero, handshake_keep_offset));
+
+      // Offsets after the frame start's edge
+      for (int k = 1; k < handshake_first_zero - 4; k++) offsets.push_back(k * period + 0.4 * pix_period_ns);
+      foreach (offsets[i]) widths.push_back(i % 2 == 0 ? short_reset : long_reset);
+      if (example != 0.0) begin
+        offsets.push_back(example);
+        widths.push_back(short_reset);
+      end
+      offsets.push_back(handshake_keep_offset - 0.6 * pix_period_ns);
+      widths.push_back(short_reset);
+      offsets.push_back(handshake_keep_offset - 0.6 * pix_period_ns);
+      widths.push_back(long_reset);
+      offsets.push_back(handshake_keep_offset + 0.4 * pix_period_ns);
+      widths.push_back(short_reset);
+      offsets.push_back(handshake_keep_offset + 1.5 * period);
+      widths.push_back(long_reset);
+      offsets.push_back(handshake_first_zero * period + 0.4 * pix_period_ns);
+      widths.push_back(short_reset);
+      handshake_latest_kept = -1.0e9;
+      handshake_earliest_lost = 1.0e9;
+      handshake_kept = 0;
+      handshake_lost = 0;
+      handshake_after_take = 0.0;
+      handshake_after_release = 0.0;
+      handshake_margin = 1.0e9;
+      foreach (offsets[i]) handshake_trial(offsets[i], widths[i], 1'b0);
+      note($sformatf("handshake: apb_pclk %0.3f ns, %0d resets kept the commit and %0d lost it. The latest that kept it fell %0.1f ns after the frame start's edge, the earliest that lost it %0.1f ns",
+                     period, handshake_kept, handshake_lost, handshake_latest_kept, handshake_earliest_lost));
+      note($sformatf("handshake: apb_pclk %0.3f ns, after a reset COMMIT read 1 at most %0.2f APB clocks after the frame start that took the set where that bound holds, %0.2f after the release where that bound holds, and the last read of 1 started %0.1f ns before its bound",
+                     period, handshake_after_take, handshake_after_release, handshake_margin));
+
+      // The reference again, to show that the alignment repeats the handshake
+      handshake_reference(0, repeat_zero, repeat_one);
+      if (repeat_zero != first_zero[0] || repeat_one != last_one[0])
+        handshake_fail("reference/repeat", $sformatf("the reference gave edges %0d and %0d, then %0d and %0d", last_one[0],
+                                                     first_zero[0], repeat_one, repeat_zero));
+    endtask
+
+    // A short pixel reset with a commit pending, a frame start on the fourth edge after it that takes the
+    // commit, and an APB reset just before the next APB edge. That edge is the first at which the APB domain
+    // samples the acknowledge and the reset's mark, while it waits to restore.
+    task automatic handshake_apb_reset_after_take();
+      real period = vif.apb_period_ns;
+      expected_frame first, next;
+      int unsigned known, start;
+      realtime apb_edge, release_time, ready_time;
+      logic [31:0] data;
+      int lead = int'($ceil(3.0 * period / pix_period_ns)) + 4;
+      note("handshake: APB reset right after a frame start that takes a commit kept through a pixel reset");
+      commit();
+      apb_clocks(3);
+      pixel_clocks(4);
+      @(negedge vif.pix_clk);
+      known = vif.pix_cycle + 2 + lead > next_frame_cycle ? vif.pix_cycle + 2 + lead : next_frame_cycle;
+      start = known + 6;
+      first = case_frame(handshake_reset_case, 0, handshake_set_case, "reset values", "committed set");
+      first.name = "handshake apb_reset/whole";
+      next = case_frame(handshake_reset_case, 0, handshake_set_case, "reset values", "committed set");
+      next.name = "handshake apb_reset/next_whole";
+      fork
+        begin
+          stream_frame(handshake_reset_case, 0, first, MIN_BLANKING, start);
+          stream_frame(handshake_reset_case, 0, next);
+        end
+        begin
+          at_pixel_edge(known - lead, 0.0);
+          apb_edge = $realtime + lead * pix_period_ns - 2.0;
+          apb_align(apb_edge);
+          #(apb_edge + 10.0 - $realtime);
+          pixel_reset_pulse(3 * pix_period_ns);
+          #(apb_edge + period - 20.0 - $realtime);
+          apb_reset_pulse(12.0);
+          release_time = $realtime;
+          do @(negedge vif.apb_pclk); while (vif.apb_pready !== 1'b1 && $realtime < release_time + 40 * period);
+          ready_time = $realtime - period / 2.0;
+          note($sformatf("handshake: pready rose %0.1f ns (%0.2f APB clocks) after the APB reset's release", ready_time - release_time,
+                         (ready_time - release_time) / period));
+          if (vif.apb_pready !== 1'b1 || ready_time - release_time > 10 * period + 4 * pix_period_ns)
+            handshake_fail("apb_reset/ready", $sformatf("apb_pready %b %0.1f ns after the APB reset's release, later than 10 APB and 4 pixel clocks allow",
+                                                        vif.apb_pready, ready_time - release_time));
+          reg_read(ADDR_COMMIT, data, 1'b0, 1'b1);
+          if (data !== 32'd0) handshake_fail("apb_reset/dropped", $sformatf("COMMIT reads 0x%08h after the APB reset", data));
+          reg_read(ADDR_CONTROL, data, 1'b0, 1'b1);
+          if (data !== RESET_CONTROL)
+            handshake_fail("apb_reset/dropped", $sformatf("CONTROL reads 0x%08h after the APB reset", data));
+        end
+      join
+      wait_outputs();
+      wait_clip(next);
+      note($sformatf("handshake: the frame start on the fourth edge took the %s, the next frame the %s",
+                     first.matched >= 0 ? first.references[first.matched].label : "neither set",
+                     next.matched >= 0 ? next.references[next.matched].label : "neither set"));
+      if (first.matched >= 0 && next.matched >= 0 && next.matched != first.matched)
+        handshake_fail("apb_reset/kept", "the frame after the APB reset took another set, though the APB reset dropped the commit");
+      next_frame_cycle = next_frame_cycle > vif.pix_cycle + 20 ? next_frame_cycle : vif.pix_cycle + 20;
+    endtask
+
+    task automatic handshake_sweep(bench_case reset_case, bench_case set_case);
+      if (reset_case == null || set_case == null) return;
+      if (reset_case.set != reset_set() || set_case.set == reset_set())
+        fail($sformatf("bench: %s is not at the reset values, or %s is", reset_case.name, set_case.name));
+      handshake_reset_case = reset_case;
+      handshake_set_case = set_case;
+      reset_both();
+      handshake_period(400.0);
+      handshake_trial(0.4 * pix_period_ns, 12 * pix_period_ns, 1'b1);
+      handshake_trial(2 * 400.0 + 3.7, 12 * pix_period_ns, 1'b1);
+      handshake_apb_reset_after_take();
+      handshake_period(20.0);
+      handshake_period(36.364, 7.5 * pix_period_ns);
+      set_apb_period(20.0);
     endtask
 
     // -------------------------------------------------------------------------
