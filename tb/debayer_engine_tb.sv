@@ -79,7 +79,8 @@ module debayer_engine_tb;
     .scan_out        (scan_out)
   );
 
-  // Pixel clock: the two halves are rounded so that the period is exact to the picosecond
+  // Pixel clock: the two halves are rounded so that the period is exact to the picosecond. A run can stop it
+  // low, and its edges keep their times when it runs again.
   real pix_period_ns;
   initial begin
     int period_ps, high_ps;
@@ -87,7 +88,7 @@ module debayer_engine_tb;
     period_ps = int'(pix_period_ns * 1000.0);
     high_ps = period_ps / 2;
     forever begin
-      #((period_ps - high_ps) / 1000.0) bus.pix_clk = 1'b1;
+      #((period_ps - high_ps) / 1000.0) bus.pix_clk = bus.pix_clk_running;
       #(high_ps / 1000.0) bus.pix_clk = 1'b0;
     end
   end

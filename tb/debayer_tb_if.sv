@@ -13,8 +13,9 @@ interface debayer_tb_if;
   int unsigned pix_cycle = 0;
   int unsigned apb_cycle = 0;
 
-  // APB clock period, which the clock generator reads every half period
+  // The clock generators read these every half period
   real apb_period_ns = 20.0;
+  bit pix_clk_running = 1'b1;
 
   // Pixel input
   logic        in_valid = 1'b0;

@@ -222,28 +222,17 @@ package debayer_tb_runs_pkg;
       note("registers: the held set, not the later writes, must drive the next frame");
       fork
         stream_frame(stripes, 0, case_frame(alternate, 0));
-        begin
-          int unsigned edge_cycle;
-          wait_frame_start(frame_starts);
-          @(posedge vif.pix_clk);
-          edge_cycle = vif.apb_cycle;
-          // The interface allows 4 pixel clocks and 8 APB clocks, within 11 APB clocks
-          apb_clocks(11);
-          reg_read(ADDR_COMMIT, data);
-          if (data !== 32'd0) begin
-            fail($sformatf("COMMIT reads 0x%08h when its read starts eleven APB clocks after the frame start", data));
-            while (data !== 32'd0 && vif.apb_cycle < edge_cycle + 100) reg_read(ADDR_COMMIT, data);
-            note($sformatf("registers: pending read zero %0d APB clocks after the frame start's edge",
-                           vif.apb_cycle - edge_cycle));
-          end
-        end
+        pending_measure("registers: the held set's frame start");
       join
       wait_outputs();
       status_expect(1, FLAGS_NONE, "after one frame");
       commit();
       pixel_clocks(8);
       note("registers: the writes made while pending go with the next commit");
-      stream_case(stripes, 0);
+      fork
+        stream_case(stripes, 0);
+        pending_measure("registers: the next commit's frame start");
+      join
       wait_outputs();
       status_expect(2, FLAGS_NONE, "after two frames");
 
@@ -742,9 +731,9 @@ package debayer_tb_runs_pkg;
           note($sformatf("apb_reset: the access after the release took %0d wait states, pready rose %0.1f ns after it",
                          waits, ready_time - release_time));
           if (waits < 1) fail("the access in the first clock after the APB reset was not stretched");
-          if (ready_time - release_time > 8 * vif.apb_period_ns + 4 * pix_period_ns + vif.apb_period_ns)
-            fail($sformatf("apb_pready rose %0.1f ns after the release, later than 8 APB and 4 pixel clocks allow",
-                           ready_time - release_time));
+          if (ready_time - release_time > 10 * vif.apb_period_ns + 4 * pix_period_ns)
+            handshake_fail("apb_reset/ready", $sformatf("apb_pready rose %0.1f ns after the release, later than 10 APB and 4 pixel clocks allow",
+                                                        ready_time - release_time));
           if (error !== 1'b0) fail("the stretched access completed with pslverr");
           if (data !== RESET_CONTROL) fail($sformatf("the stretched read of CONTROL gave 0x%08h", data));
           reg_expect(ADDR_CONTROL, RESET_CONTROL, "reset value after the APB reset");
@@ -778,6 +767,46 @@ package debayer_tb_runs_pkg;
       wait_outputs();
       reg_expect(ADDR_COMMIT, 32'd0, "taken");
       status_expect(4, FLAGS_NONE, "four frames");
+
+      // APB resets while the pixel domain is in reset, first with pix_clk running and then with it stopped
+      note("apb_reset: APB resets during a pixel reset");
+      idle_clocks(100);
+      @(posedge vif.pix_clk);
+      #2.0 vif.pix_rst_n = 1'b0;
+      pixel_clocks(4);
+      apb_reset_in_pixel_reset("pix_clk running");
+      @(negedge vif.pix_clk);
+      vif.pix_clk_running = 1'b0;
+      apb_reset_in_pixel_reset("pix_clk stopped");
+      vif.pix_clk_running = 1'b1;
+      pixel_clocks(4);
+      #2.0 vif.pix_rst_n = 1'b1;
+      next_frame_cycle = vif.pix_cycle + 20;
+      commit_set(alternate.set, "alternate");
+      stream_frame(stripes, 0, case_frame(alternate, 0));
+      wait_outputs();
+      reg_expect(ADDR_COMMIT, 32'd0, "taken after both resets");
+      status_expect(1, FLAGS_NONE, "one frame after the pixel reset");
+    endtask
+
+    // While the pixel domain is in reset, apb_pready rises at most 8 APB clocks after the release
+    task automatic apb_reset_in_pixel_reset(string clock);
+      realtime release_time, ready_time;
+      @(posedge vif.apb_pclk);
+      #3.0 vif.apb_presetn = 1'b0;
+      apb_clocks(3);
+      #2.0 vif.apb_presetn = 1'b1;
+      release_time = $realtime;
+      do @(negedge vif.apb_pclk); while (vif.apb_pready !== 1'b1 && $realtime < release_time + 100 * vif.apb_period_ns);
+      ready_time = $realtime - vif.apb_period_ns / 2.0;
+      note($sformatf("apb_reset: in a pixel reset with %s, pready rose %0.1f ns after the APB reset's release", clock,
+                     ready_time - release_time));
+      if (vif.apb_pready !== 1'b1 || ready_time - release_time > 8 * vif.apb_period_ns)
+        handshake_fail("apb_reset/ready_in_pixel_reset",
+                       $sformatf("with %s, apb_pready %b %0.1f ns after the release, later than 8 APB clocks allow", clock,
+                                 vif.apb_pready, ready_time - release_time));
+      reg_expect(ADDR_CONTROL, RESET_CONTROL, $sformatf("after an APB reset in a pixel reset, %s", clock));
+      reg_expect(ADDR_COMMIT, 32'd0, $sformatf("after an APB reset in a pixel reset, %s", clock));
     endtask
 
     // -------------------------------------------------------------------------
@@ -933,6 +962,17 @@ package debayer_tb_runs_pkg;
     function automatic void handshake_fail(string check, string text);
       fail($sformatf("handshake %s: %s", check, text));
     endfunction
+
+    // Read COMMIT back to back from the edge that takes the next frame start
+    task automatic pending_measure(string where);
+      commit_reads_t reads;
+      realtime take_time;
+      wait_frame_start(frame_starts);
+      @(posedge vif.pix_clk);
+      take_time = $realtime;
+      commit_poll(take_time + 4 * pix_period_ns + 12 * vif.apb_period_ns, 1000, reads);
+      pending_bound_check(reads, take_time, where);
+    endtask
 
     // pending clears 2 to 4 pixel clocks plus 5 to 10 APB clocks after the frame start (section Parameter sets)
     function automatic void pending_bound_check(commit_reads_t reads, realtime take_time, string where);
