@@ -386,7 +386,7 @@ equivalence-bad-copy: $(STAMPS)/final.done
 netlist-bench: $(STAMPS)/final.done
 	SIM_CMD="$(SIM_CMD)" python3 scripts/netlist_bench.py $(FINAL)/$(DESIGN).v --work build/checks/netlist_bench
 
-# Hand mutants of the clip modes, REVISION and the flags in a pixel reset, each through every bench run; fails
+# Hand mutants of the clip modes, REVISION, the flags in a pixel reset and the commit handshake, each through every bench run; fails
 # on a survivor, and on a kill of a mutant that is expected to survive
 HAND_MUTANT_JOBS ?= 12
 hand-mutants:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Hand mutants of the clip modes, REVISION and the flags in a pixel reset
+# Hand mutants of the clip modes, REVISION, the flags in a pixel reset and the commit handshake
 
 import argparse
 import json
@@ -18,7 +18,7 @@ DESIGN = ROOT / "design.json"
 TOOLS = ROOT / "tools/tools.mk"
 MODELS = ["tb/models/sky130_fd_sc_hd__sdlclkp_2.v", "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
           "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
-CHECK_NAME = re.compile(r"\b((?:clip_all|clip_pause|revision|flags) [a-z_]+/[a-z_]+)")
+CHECK_NAME = re.compile(r"\b((?:clip_all|clip_pause|revision|flags|handshake) [a-z_]+/[a-z_]+)")
 
 # Checks that test the new logic, each of which some mutant must fail
 NEW_CHECKS = {
@@ -100,6 +100,12 @@ NEW_CHECKS = {
     "flags frame_start/next_frame": "the next frame whole and exact, and counted",
     "flags line_end/next_frame": "the next frame whole and exact, and counted",
     "flags mid_row/next_frame": "the next frame whole and exact, and counted",
+    "handshake reset_read/pending": "COMMIT reads 1 3 APB clocks after a pixel reset that fell more than 3 APB clocks "
+                                    "before pending clears",
+    "handshake take/kept": "after such a reset, the first frame start that the interface allows takes the committed set",
+    "handshake take/frame": "that frame takes the set that the read of COMMIT promised",
+    "handshake later/frame": "and a later frame keeps it",
+    "handshake clear/early": "pending stays set until the frame start after the reset takes the set",
 }
 
 # Checks that repeat the commit and clear logic around the new fields, and those of the flags that no mutant
@@ -119,6 +125,11 @@ CONTEXT_CHECKS = {
     "flags after_line_end/next_frame", "flags frame_start/dropped", "flags line_end/dropped", "flags mid_row/dropped",
     "flags after_line_end/dropped", "flags frame_start/cut", "flags line_end/cut", "flags mid_row/cut",
     "flags after_line_end/cut",
+    "handshake take/count", "handshake later/count", "handshake later/pending", "handshake clear/stays",
+    "handshake clear/bound", "handshake early/pending", "handshake reference/repeat", "handshake pending/early",
+    "handshake pending/late", "handshake apb_reset/ready", "handshake apb_reset/ready_in_pixel_reset",
+    "handshake apb_reset/dropped", "handshake apb_reset/kept", "handshake take/whole", "handshake later/whole",
+    "handshake early/whole", "handshake apb_reset/whole", "handshake apb_reset/next_whole",
 }
 
 CLASS_ANY = "(red == FULL_SCALE || green == FULL_SCALE || blue == FULL_SCALE)"
@@ -149,6 +160,13 @@ FLAG_LOAD = "  always_ff @(posedge clk) begin\n    out_valid <= next_valid;\n"
 LINE_CLOCK_RESET = "      line_clock <= IDLE_CLOCK;\n"
 LINE_NUMBER_RESET = "      line_number <= 13'd0;\n"
 PIPE_ENABLE = "assign pipe_clock_enable = pipeline_busy | pipe_reset_clock;"
+RERAISE_TERMS = "pixel_reset_seen && pending && restored"
+RERAISE = f"      end else if ({RERAISE_TERMS}) begin\n        commit_request <= 1'b1;\n"
+ACK_DROP = "      end else if (commit_ack_seen) begin\n        commit_request <= 1'b0;\n"
+PENDING = "assign pending = commit_request || commit_ack_seen || (|commit_ack_late);"
+MARK_CLEAR = "    end else if (pixel_reset_echo) begin\n      pixel_reset_mark <= 1'b0;\n"
+MARK_FLOP = ("  always_ff @(posedge pix_clk or negedge pix_rst_n) begin\n    if (!pix_rst_n) begin\n"
+             "      pixel_reset_mark <= 1'b1;\n" + MARK_CLEAR + "    end\n  end\n")
 
 
 # The four-state start leaves a stopped pipeline clock's flags unknown, which fails every run at its first
@@ -366,6 +384,30 @@ MUTANTS = [
     ("pause_minor_outputs_swapped", "each minor bit reads the other output of its tie cell",
      [("register_file.sv", MINOR_SELECT, "REVISION_MINOR[index] ? minor_low[index] : minor_high[index]")]),
 
+    # Commit handshake through a pixel reset
+    ("handshake_no_reraise", "the request is not raised again when the APB domain sees a pixel reset",
+     [("register_file.sv", RERAISE, "")]),
+    # Survives: pending clears one APB clock earlier, and the commit is lost for a reset in the APB clock after
+    # the pixel domain's acknowledge falls, both within what the interface allows. The second clock covers the
+    # two synchronizers taking one change on different edges, which a zero-delay simulation never shows.
+    ("handshake_pending_one_late", "pending lasts one clock beyond the acknowledge instead of two",
+     [("register_file.sv", PENDING, "assign pending = commit_request || commit_ack_seen || commit_ack_late[0];")]),
+    ("handshake_mark_without_echo", "the mark clears at the first pixel clock after the reset, without the echo",
+     [("register_file.sv", MARK_CLEAR, "    end else begin\n      pixel_reset_mark <= 1'b0;\n")]),
+    ("handshake_mark_without_reset", "the mark has no reset, so no pixel reset sets it",
+     [("register_file.sv", MARK_FLOP,
+       "  always_ff @(posedge pix_clk) begin\n    if (pixel_reset_echo) begin\n      pixel_reset_mark <= 1'b0;\n"
+       "    end\n  end\n")]),
+    ("handshake_reraise_without_pending", "the request is raised again at every seen reset, with no commit pending",
+     [("register_file.sv", RERAISE_TERMS, "pixel_reset_seen && restored")]),
+    # Survives: the two branches meet only when the APB domain sees the reset's mark and the acknowledge of a
+    # frame start earlier than 7 APB and 4 pixel clocks after the fall, where the interface lets that frame run
+    # the committed set and the later frame start take it again or not
+    ("handshake_ack_before_reraise", "the acknowledge drops the request ahead of the re-raise",
+     [("register_file.sv", RERAISE + ACK_DROP,
+       "      end else if (commit_ack_seen) begin\n        commit_request <= 1'b0;\n"
+       "      end else if (pixel_reset_seen && pending && restored) begin\n        commit_request <= 1'b1;\n")]),
+
     # Flags in a pixel reset
     ("flags_valid_set_in_reset", "out_valid takes an asynchronous set from the pixel reset",
      [("reconstruction.sv", FLAG_LOAD,
@@ -386,7 +428,13 @@ MUTANTS = [
 ]
 
 # Mutants that change nothing at the ports by the reasoning given, which must survive
-EXPECTED_SURVIVORS = []
+EXPECTED_SURVIVORS = [
+    # After an APB reset pending can be set before the restore only through the acknowledge, which the APB domain
+    # samples from its third clock after the release. The pixel domain drops it three pixel clocks after the reset
+    # asserts, so while pix_clk runs faster than apb_pclk (82.5 MHz against at most 50 MHz) the term never decides.
+    ("handshake_reraise_without_restored", "the request is raised again at a seen reset before the restore too",
+     [("register_file.sv", RERAISE_TERMS, "pixel_reset_seen && pending")]),
+]
 
 
 def say(text):
@@ -468,8 +516,8 @@ def mutate(name, edits, work_root):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the bench on hand mutants of the clip modes, REVISION and the "
-                                                 "flags in a pixel reset.")
+    parser = argparse.ArgumentParser(description="Run the bench on hand mutants of the clip modes, REVISION, the "
+                                                 "flags in a pixel reset and the commit handshake.")
     parser.add_argument("--work", type=Path, default=ROOT / "build/checks/hand_mutants")
     parser.add_argument("--only", nargs="*", help="mutant names; none runs no mutant")
     parser.add_argument("--runs", nargs="*", help="run names (default: every run of the design description)")
