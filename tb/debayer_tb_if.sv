@@ -13,6 +13,10 @@ interface debayer_tb_if;
   int unsigned pix_cycle = 0;
   int unsigned apb_cycle = 0;
 
+  // The clock generators read these every half period
+  real apb_period_ns = 20.0;
+  bit pix_clk_running = 1'b1;
+
   // Pixel input
   logic        in_valid = 1'b0;
   logic [11:0] in_pixel = '0;

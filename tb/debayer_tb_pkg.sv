@@ -50,7 +50,7 @@ package debayer_tb_pkg;
   localparam logic [31:0] RESET_FINE_BAND = 32'h0000_1802;
   localparam logic [31:0] RESET_COARSE_BAND = 32'h0000_1402;
   localparam logic [31:0] RESET_MOIRE = 32'h0000_4100;
-  localparam logic [31:0] RESET_REVISION = 32'h0000_0400;
+  localparam logic [31:0] RESET_REVISION = 32'h0000_0500;
 
   localparam int FLAG_LINE = 0;
   localparam int FLAG_FRAME = 1;
@@ -387,6 +387,15 @@ package debayer_tb_pkg;
     int apb_resets;
     int unsigned frame_starts;
   } clip_capture_t;
+
+  // A read of COMMIT: when its setup phase started, the edge that completed it, and what it returned
+  typedef struct {
+    realtime start;
+    realtime edge_time;
+    logic [31:0] data;
+  } commit_read_t;
+
+  typedef commit_read_t commit_reads_t[$];
 
   // One input line, as the bench drives it
   typedef struct {
