@@ -321,15 +321,15 @@ FORCE:
 # Project checks
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
-CI_STEPS = model-check bench-check hand-mutants clip-proofs flag-proofs status-reset-skew check-kit check-kit-bad ci-flow \
+CI_STEPS = model-check bench-check hand-mutants clip-proofs flag-proofs handshake-proofs status-reset-skew check-kit check-kit-bad ci-flow \
            ci-equivalence ci-early check-floorplan check-constraints check-constraints-bad check-scan check-xprop check-xprop-synth \
            check-xprop-bad-rtl
 SIGNOFF_STEPS = check-kit check-kit-bad signoff-run hold-margin clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
-                check-constraints check-constraints-bad check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs mutant-proofs \
+                check-constraints check-constraints-bad check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs handshake-proofs mutant-proofs \
                 views port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
-        equivalence-final netlist-bench clip-proofs flag-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run hold-margin signoff port-table
+        equivalence-final netlist-bench clip-proofs flag-proofs handshake-proofs status-reset-skew status-reset-skew-1.1 mutant-proofs signoff-run hold-margin signoff port-table
 
 # Test cases from the reference model
 cases:
@@ -458,6 +458,11 @@ clip-proofs:
 # failure on a pipeline whose reset leaves a flag term high
 flag-proofs:
 	python3 formal/flag_proofs.py --rtl rtl --work build/checks/flag_proofs
+
+# Proofs of the commit handshake through a pixel reset, with synchronizers that may take a change a clock
+# late, and their failure on four register files that lose or mix a set
+handshake-proofs:
+	python3 formal/handshake_proofs.py --rtl rtl --work build/checks/handshake_proofs
 
 # The whole sign-off of the routed layout, with its supply feed points written from that layout
 # A layout draw records its own figures with SIGNOFF_ARGS=--record

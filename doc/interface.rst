@@ -352,16 +352,18 @@ Pixel reset alone
   the pixel domain had already taken it, and takes effect at the first frame
   start after the reset that also comes at least 7 APB clocks plus 4 pixel
   clocks after ``pix_rst_n`` falls. An earlier frame start after the reset
-  runs either with the reset values or with the committed set, each whole.
-  The set's ``clear_status`` acts again at the frame start that takes it.
-  ``pending`` then clears at most 10 APB clocks plus 4 pixel clocks after
-  that frame start, or 12 APB clocks plus 10 pixel clocks after ``pix_rst_n``
-  rises, whichever is later. The one exception is a reset that falls in the
-  last 3 APB clocks before ``pending`` would clear: the pixel domain has then
-  finished its side of the handshake, and the set is lost with the rest of
-  the active bank. A read of COMMIT that starts at least 3 APB clocks after
-  ``pix_rst_n`` falls tells you which case holds, since it returns 1 only
-  for a commit that takes effect after the reset.
+  runs either with the reset values or with the committed set, each whole. If
+  the reset falls within 2 APB clocks after the edge that takes a frame start,
+  the set can be taken at two frame starts after the reset. Each take loads
+  the same set, and the set's ``clear_status`` acts at each. ``pending`` then
+  clears at most 10 APB clocks plus 4 pixel clocks after the last frame start
+  that takes the set, or 13 APB clocks plus 10 pixel clocks after
+  ``pix_rst_n`` rises, whichever is later. The one exception is a reset that
+  falls in the last 3 APB clocks before ``pending`` would clear: the pixel
+  domain has then finished its side of the handshake, and the set is lost
+  with the rest of the active bank. A read of COMMIT that starts at least 3
+  APB clocks after ``pix_rst_n`` falls tells you which case holds, since it
+  returns 1 only for a commit that takes effect after the reset.
 
 APB reset alone
   Drops a pending commit request and leaves the pixel pipeline running on its

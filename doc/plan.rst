@@ -2039,24 +2039,34 @@ register                    clock        loaded with                            
 (``u_reset_mark_sync``)                  ``sync_cell``
 ``pixel_reset_echo``        pix_clk      ``pixel_reset_seen``, through the two-stage    0 in the pixel reset
 (``u_reset_echo_sync``)                  ``sync_cell``
-``commit_ack_late[1:0]``    apb_pclk     ``commit_ack_seen`` delayed by one and two     0 in the APB reset
+``pixel_reset_late[1:0]``   apb_pclk     ``pixel_reset_seen`` delayed by one and two    0 in the APB reset
                                          clocks
+``commit_ack_late``         apb_pclk     ``commit_ack_seen`` delayed by one clock       0 in the APB reset
 =========================== ============ ============================================== =====================================
 
-``pending`` is ``commit_request``, ``commit_ack_seen`` or either bit of
-``commit_ack_late``. The request rises at an accepted commit, and again on
-every clock at which ``pixel_reset_seen`` and ``pending`` are both high
+``pending`` is ``commit_request``, ``commit_ack_seen`` or
+``commit_ack_late``. The mark holds from the reset's assertion until the
+echo returns, so the APB domain sees even a reset shorter than one of its
+clocks. ``pixel_reset_held`` is ``pixel_reset_seen`` or either bit of
+``pixel_reset_late``. The request rises at an accepted commit, and again on
+every clock at which ``pixel_reset_held`` and ``pending`` are both high
 after the restore. It falls at ``commit_ack_seen`` only while
-``pixel_reset_seen`` is low, so an acknowledge from before the reset can
-never end the handshake. The pixel domain takes the hold bank at the first
-frame start that sees the request, as for any commit. The mark holds from
-the reset's assertion until the echo returns, so the APB domain sees even a
-reset shorter than one of its clocks.
+``pixel_reset_held`` is low. The pixel domain takes the hold bank at the
+first frame start that sees the request, as for any commit.
 
-The mark and the acknowledge's fall each pass a two-stage synchronizer, and
-either may take one clock more than the other. ``pending`` therefore holds
-two clocks beyond ``commit_ack_seen``, so that the mark always arrives while
-``pending`` is still set. The bounds of the interface description follow:
+The two clocks after the mark are needed because a reset can fall while the
+last reset's mark is still seen and about to fall. The mark then reads low
+again before an acknowledge from before the reset has left the APB domain,
+and that acknowledge would end the handshake. ``commit_ack_late`` keeps
+``pending`` one clock beyond the acknowledge, so that the pixel domain no
+longer sees an old request when the next commit rewrites the hold bank.
+
+An acknowledge from a take just before the reset can still reach the APB
+domain ahead of the mark. The request then falls for a few clocks and rises
+again. If the pixel domain took the set from the old request after the
+reset, it takes it a second time from the new one. Both takes load the same
+set, and the interface description allows it. The bounds of the interface
+description follow:
 
 - The mark is seen by the third APB edge after the reset asserts, and the
   request is up by the fourth. With the 3 APB clocks plus 4 pixel clocks that
@@ -2065,15 +2075,25 @@ two clocks beyond ``commit_ack_seen``, so that the mark always arrives while
   asserts.
 - If ``pending`` clears by the third APB edge after the reset asserts, the
   pixel domain had lowered ``commit_ack`` before the reset, and the set is
-  lost with the active bank. That is the last 3 APB clocks of ``pending``.
-- The request stays up until the mark is seen low: 3 pixel clocks for the
-  echo after the synchronized release, 1 for the mark, 3 APB clocks for its
-  fall. The handshake then ends as usual in 1 APB, 4 pixel and 5 APB clocks,
-  so ``pending`` clears at most 12 APB clocks plus 10 pixel clocks after
-  ``pix_rst_n`` rises.
-- In normal use ``pending`` clears 2 to 4 pixel clocks plus 5 to 10 APB
-  clocks after the frame start, which the two clocks beyond the acknowledge
-  account for.
+  lost with the active bank.
+- The request stays up until the mark has been seen low for two clocks: 3
+  pixel clocks for the echo after the synchronized release, 1 for the mark,
+  3 APB clocks for its fall and 2 more. The handshake then ends in 1 APB, 4
+  pixel and 4 APB clocks, so ``pending`` clears at most 13 APB clocks plus 10
+  pixel clocks after ``pix_rst_n`` rises.
+
+``make handshake-proofs`` proves the register file alone on two free clocks
+(``formal/commit_reset.sv``), with every synchronizer free to take a change
+one clock late, as a first stage that settles to the old value would, and
+at least one pixel edge in each APB period, as the interface's rates give.
+It proves that ``pending`` clears more than 3 APB edges after a pixel reset
+only once a take has followed the reset, that it clears only once a take has
+answered the last commit, and that no commit is accepted while the pixel
+domain sees a request that it has not answered. It also shows each property
+failing on a register file without ``commit_ack_late``, without the two
+clocks after the mark or with one of them, and with the acknowledge ahead of
+the request's rise. The bench's handshake sweep (``tb/README.rst``) checks
+the bounds at three APB clock rates.
 
 The mark and the echo are crossings of the synchronizer scheme, as the
 handshakes' other bits are.

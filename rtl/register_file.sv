@@ -81,9 +81,11 @@ module register_file (
   logic        pending;
   logic        commit_write;
   logic        commit_request;
-  logic [1:0]  commit_ack_late;
+  logic        commit_ack_late;
   logic        commit_ack_seen;
   logic        pixel_reset_seen;
+  logic [1:0]  pixel_reset_late;
+  logic        pixel_reset_held;
   logic        status_turn;
   logic        status_request;
   logic        status_primed;
@@ -145,7 +147,8 @@ module register_file (
   assign word = apb_paddr[11:2];
   assign sample_access = apb_psel && !(apb_penable && apb_pready);
   assign write_access = apb_psel && apb_penable && apb_pready && apb_pwrite;
-  assign pending = commit_request || commit_ack_seen || (|commit_ack_late);
+  assign pending = commit_request || commit_ack_seen || commit_ack_late;
+  assign pixel_reset_held = pixel_reset_seen || (|pixel_reset_late);
 
   always_comb begin
     case (word)
@@ -333,20 +336,24 @@ module register_file (
 
   // Raise the commit request, drop it at the acknowledge
   // A pixel reset clears the active bank, so a commit that is still pending
-  // when the APB domain sees the reset raises its request again and keeps it
-  // up while the reset is seen. The reset's mark passes a synchronizer as
-  // deep as the acknowledge's, which the reset may drop at the same moment,
-  // so pending lasts two clocks beyond the acknowledge and the mark always
-  // arrives first.
+  // when the APB domain sees the reset raises its request again, and keeps
+  // it up while the reset is seen and for two clocks after. The reset's mark
+  // and the fall of the acknowledge cross apart, and a reset during the last
+  // one's echo finds the mark seen and about to fall, so the two clocks
+  // outlast an acknowledge from before the reset. Pending lasts one clock
+  // beyond the acknowledge, so that the pixel domain no longer sees an old
+  // request when the next commit rewrites the hold bank.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       commit_request <= 1'b0;
-      commit_ack_late <= '0;
+      commit_ack_late <= 1'b0;
+      pixel_reset_late <= '0;
     end else begin
-      commit_ack_late <= {commit_ack_late[0], commit_ack_seen};
+      commit_ack_late <= commit_ack_seen;
+      pixel_reset_late <= {pixel_reset_late[0], pixel_reset_seen};
       if (commit_write) begin
         commit_request <= 1'b1;
-      end else if (pixel_reset_seen && pending && restored) begin
+      end else if (pixel_reset_held && pending && restored) begin
         commit_request <= 1'b1;
       end else if (commit_ack_seen) begin
         commit_request <= 1'b0;

@@ -1028,8 +1028,8 @@ package debayer_tb_runs_pkg;
       plan.next_start = next_edge - 1;
       plan.next_take_time = known_time + (next_edge - known) * pix_period_ns;
       plan.clear_bound = plan.next_take_time + 10 * period + 4 * pix_period_ns;
-      plan.release_bound = plan.rise_time + 12 * period + 10 * pix_period_ns > plan.clear_bound;
-      if (plan.release_bound) plan.clear_bound = plan.rise_time + 12 * period + 10 * pix_period_ns;
+      plan.release_bound = plan.rise_time + 13 * period + 10 * pix_period_ns > plan.clear_bound;
+      if (plan.release_bound) plan.clear_bound = plan.rise_time + 13 * period + 10 * pix_period_ns;
     endtask
 
     // A frame start that takes the commit, and no reset until long after pending has cleared. The reads of

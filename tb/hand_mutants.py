@@ -160,10 +160,11 @@ FLAG_LOAD = "  always_ff @(posedge clk) begin\n    out_valid <= next_valid;\n"
 LINE_CLOCK_RESET = "      line_clock <= IDLE_CLOCK;\n"
 LINE_NUMBER_RESET = "      line_number <= 13'd0;\n"
 PIPE_ENABLE = "assign pipe_clock_enable = pipeline_busy | pipe_reset_clock;"
-RERAISE_TERMS = "pixel_reset_seen && pending && restored"
+RERAISE_TERMS = "pixel_reset_held && pending && restored"
 RERAISE = f"      end else if ({RERAISE_TERMS}) begin\n        commit_request <= 1'b1;\n"
 ACK_DROP = "      end else if (commit_ack_seen) begin\n        commit_request <= 1'b0;\n"
-PENDING = "assign pending = commit_request || commit_ack_seen || (|commit_ack_late);"
+PENDING = "assign pending = commit_request || commit_ack_seen || commit_ack_late;"
+HELD = "assign pixel_reset_held = pixel_reset_seen || (|pixel_reset_late);"
 MARK_CLEAR = "    end else if (pixel_reset_echo) begin\n      pixel_reset_mark <= 1'b0;\n"
 MARK_FLOP = ("  always_ff @(posedge pix_clk or negedge pix_rst_n) begin\n    if (!pix_rst_n) begin\n"
              "      pixel_reset_mark <= 1'b1;\n" + MARK_CLEAR + "    end\n  end\n")
@@ -387,26 +388,16 @@ MUTANTS = [
     # Commit handshake through a pixel reset
     ("handshake_no_reraise", "the request is not raised again when the APB domain sees a pixel reset",
      [("register_file.sv", RERAISE, "")]),
-    # Survives: pending clears one APB clock earlier, and the commit is lost for a reset in the APB clock after
-    # the pixel domain's acknowledge falls, both within what the interface allows. The second clock covers the
-    # two synchronizers taking one change on different edges, which a zero-delay simulation never shows.
-    ("handshake_pending_one_late", "pending lasts one clock beyond the acknowledge instead of two",
-     [("register_file.sv", PENDING, "assign pending = commit_request || commit_ack_seen || commit_ack_late[0];")]),
     ("handshake_mark_without_echo", "the mark clears at the first pixel clock after the reset, without the echo",
      [("register_file.sv", MARK_CLEAR, "    end else begin\n      pixel_reset_mark <= 1'b0;\n")]),
     ("handshake_mark_without_reset", "the mark has no reset, so no pixel reset sets it",
      [("register_file.sv", MARK_FLOP,
        "  always_ff @(posedge pix_clk) begin\n    if (pixel_reset_echo) begin\n      pixel_reset_mark <= 1'b0;\n"
        "    end\n  end\n")]),
+    ("handshake_pending_without_late", "pending ends with the acknowledge, without its clock beyond it",
+     [("register_file.sv", PENDING, "assign pending = commit_request || commit_ack_seen;")]),
     ("handshake_reraise_without_pending", "the request is raised again at every seen reset, with no commit pending",
-     [("register_file.sv", RERAISE_TERMS, "pixel_reset_seen && restored")]),
-    # Survives: the two branches meet only when the APB domain sees the reset's mark and the acknowledge of a
-    # frame start earlier than 7 APB and 4 pixel clocks after the fall, where the interface lets that frame run
-    # the committed set and the later frame start take it again or not
-    ("handshake_ack_before_reraise", "the acknowledge drops the request ahead of the re-raise",
-     [("register_file.sv", RERAISE + ACK_DROP,
-       "      end else if (commit_ack_seen) begin\n        commit_request <= 1'b0;\n"
-       "      end else if (pixel_reset_seen && pending && restored) begin\n        commit_request <= 1'b1;\n")]),
+     [("register_file.sv", RERAISE_TERMS, "pixel_reset_held && restored")]),
 
     # Flags in a pixel reset
     ("flags_valid_set_in_reset", "out_valid takes an asynchronous set from the pixel reset",
@@ -433,7 +424,17 @@ EXPECTED_SURVIVORS = [
     # samples from its third clock after the release. The pixel domain drops it three pixel clocks after the reset
     # asserts, so while pix_clk runs faster than apb_pclk (82.5 MHz against at most 50 MHz) the term never decides.
     ("handshake_reraise_without_restored", "the request is raised again at a seen reset before the restore too",
-     [("register_file.sv", RERAISE_TERMS, "pixel_reset_seen && pending")]),
+     [("register_file.sv", RERAISE_TERMS, "pixel_reset_held && pending")]),
+    # Survive the bench, which cannot make two synchronizers take one change on different edges, and fail
+    # make handshake-proofs, whose synchronizers may take a change one clock late
+    ("handshake_held_without_late", "the request is held only while the reset's mark is seen, not two clocks after",
+     [("register_file.sv", HELD, "assign pixel_reset_held = pixel_reset_seen;")]),
+    ("handshake_held_one_late", "the request is held one clock after the reset's mark instead of two",
+     [("register_file.sv", HELD, "assign pixel_reset_held = pixel_reset_seen || pixel_reset_late[0];")]),
+    ("handshake_ack_before_reraise", "the acknowledge drops the request ahead of the re-raise",
+     [("register_file.sv", RERAISE + ACK_DROP,
+       "      end else if (commit_ack_seen) begin\n        commit_request <= 1'b0;\n"
+       "      end else if (pixel_reset_held && pending && restored) begin\n        commit_request <= 1'b1;\n")]),
 ]
 
 
