@@ -166,6 +166,18 @@ endef
 check-constraints: $(STAMPS)/export.done
 	$(call check_constraints,$(SDC),$(SIGNOFF_CONFIG),build/checks/constraints)
 
+# The same on the routed layout with its tree and sign-off's slow-corner parasitics, which gives the
+# settling time of scan_en in mode shift
+SIGNOFF_OUT = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+check-constraints-final: $(STAMPS)/final.done
+	@test -f $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef || \
+	  { echo "check-constraints-final: FAIL, no sign-off parasitics in $(SIGNOFF_OUT); run make signoff-run first"; exit 1; }
+	@mkdir -p build/checks/constraints_final
+	@SIGNOFF_MODE=shift SDC_FILE=$(SDC) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) WORK=build/checks/constraints_final DEF=$(FINAL)/$(DESIGN).def \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef PLATFORM_DIR=$(PLATFORM_DIR) CELL_LIB_DIR=$(CELL_LIB_DIR) \
+	  $(PNR_CMD) scripts/check_constraints.tcl > build/checks/constraints_final/shift.log 2>&1; status=$$?; \
+	  grep "^check_constraints:" build/checks/constraints_final/shift.log || tail -20 build/checks/constraints_final/shift.log; exit $$status
+
 # Copies of the constraints and the sign-off configuration that the check must fail on, made from the
 # present files as release 4.0 had them: mode shift holding scan_en at 1, and the SRAM signal inputs
 # waived to the SDC's 1.5 ns. Each copy is tried with the present other file, and the target passes only
@@ -325,7 +337,7 @@ CI_STEPS = model-check bench-check hand-mutants clip-proofs flag-proofs handshak
            ci-equivalence ci-early check-floorplan check-constraints check-constraints-bad check-scan check-xprop check-xprop-synth \
            check-xprop-bad-rtl
 SIGNOFF_STEPS = check-kit check-kit-bad signoff-run hold-margin clock-report port-paths access-probe access-probe-bad pin-cut-vias check-floorplan-final check-scan-final \
-                check-constraints check-constraints-bad check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs handshake-proofs mutant-proofs \
+                check-constraints check-constraints-bad check-constraints-final check-xprop-final equivalence-final equivalence-bad-copy clip-proofs flag-proofs handshake-proofs mutant-proofs \
                 views port-table
 
 .PHONY: equivalence-bad-copy cases model-check bench-check hand-mutants check-scan check-scan-final check-xprop check-xprop-final check-floorplan-final \
@@ -496,12 +508,12 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Clock-to-output of every out_* port at three corners: releases 1.0, 1.1 and 3.1 from the table of record
-# r34, this revision from its views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
+# Clock-to-output of every out_* port at three corners: releases 1.0, 1.1 and 4.0 from the table of record
+# r36, this revision from its views; fails on a port later than 1.0 + 0.1 ns at ss or than 1.1 at tt and ff,
 # or unless the latest port at ss leaves before release 1.0's latest
 port-table:
-	python3 scripts/port_table.py --recorded runs/r34_port_table.txt --show-recorded 3.1 \
-	  --new build/views/release --new-label 4.0 --table build/views/port_table.rst
+	python3 scripts/port_table.py --recorded runs/r36_port_table.txt --show-recorded 4.0 \
+	  --new build/views/release --new-label 5.0 --table build/views/port_table.rst
 
 # Hand-off views and placement pictures
 include flow/views.mk

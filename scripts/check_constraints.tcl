@@ -82,10 +82,18 @@ foreach sram $srams {
 }
 read_def $::env(DEF)
 
-# Read the constraints and estimate the wires
-source $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Read the constraints and estimate the wires, or on a routed layout take its clock tree and the
+# parasitics that sign-off extracted
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+  source $::env(SDC_FILE)
+  read_spef $::env(SPEF)
+  puts "check_constraints: routed layout, parasitics from [file tail $::env(SPEF)]"
+} else {
+  source $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Check in mode shift that scan_en is timed for setup and hold to every scan flop's scan enable and
 # every clock gate's test enable but the spares', whose clocks are tied, and to the four scan_out ports
