@@ -10,7 +10,15 @@ the specification. Figures name the run record that measured them.
 Which database
 --------------
 
-Release 4.0 hands off the revision 4.0 database: the block laid out anew
+Release 5.0 hands off the revision 5.0 database: the block laid out anew
+from its RTL with the updated kit, with a commit handshake that keeps a
+pending commit through a pixel reset, REVISION 0x0500, ``scan_en`` timed in
+mode ``shift`` and every SRAM signal input held to 0.5 ns of slew (section
+Release 5.0 below). Its outline, macro grid, pins and pin order are revision
+3.0's, so a top that places release 4.0 takes release 5.0 in its place with
+the new views.
+
+Release 4.0 handed off the revision 4.0 database: the block laid out anew
 from its RTL with the updated kit, with release 3.1's clip pause in its
 base layers, REVISION 0x0400, and flag outputs from registers without a
 reset (section Release 4.0 below). Its outline, macro grid, pins and pin

@@ -105,7 +105,6 @@ NEW_CHECKS = {
     "handshake take/kept": "after such a reset, the first frame start that the interface allows takes the committed set",
     "handshake take/frame": "that frame takes the set that the read of COMMIT promised",
     "handshake later/frame": "and a later frame keeps it",
-    "handshake clear/early": "pending stays set until the frame start after the reset takes the set",
 }
 
 # Checks that repeat the commit and clear logic around the new fields, and those of the flags that no mutant
@@ -125,6 +124,10 @@ CONTEXT_CHECKS = {
     "flags after_line_end/next_frame", "flags frame_start/dropped", "flags line_end/dropped", "flags mid_row/dropped",
     "flags after_line_end/dropped", "flags frame_start/cut", "flags line_end/cut", "flags mid_row/cut",
     "flags after_line_end/cut",
+    # No mutant of this register file fails clear/early: pending cannot fall and rise again without a
+    # commit, so it falls before the take only where the set is lost, which reset_read/pending and
+    # take/kept report first
+    "handshake clear/early",
     "handshake take/count", "handshake later/count", "handshake later/pending", "handshake clear/stays",
     "handshake clear/bound", "handshake early/pending", "handshake reference/repeat", "handshake pending/early",
     "handshake pending/late", "handshake apb_reset/ready", "handshake apb_reset/ready_in_pixel_reset",
@@ -396,6 +399,15 @@ MUTANTS = [
        "    end\n  end\n")]),
     ("handshake_pending_without_late", "pending ends with the acknowledge, without its clock beyond it",
      [("register_file.sv", PENDING, "assign pending = commit_request || commit_ack_seen;")]),
+    ("handshake_reraise_late", "the request is raised again two clocks after the reset's mark is seen",
+     [("register_file.sv", RERAISE_TERMS, "pixel_reset_late[1] && pending && restored")]),
+    ("handshake_pending_without_request", "pending leaves out the request, so COMMIT reads 0 until the acknowledge",
+     [("register_file.sv", PENDING, "assign pending = commit_ack_seen || commit_ack_late;")]),
+    ("handshake_ack_without_take", "the pixel domain acknowledges a request at once, without waiting for a frame start",
+     [("register_file.sv", "      if (take) begin\n        commit_ack <= 1'b1;\n",
+       "      if (take || commit_request_seen) begin\n        commit_ack <= 1'b1;\n")]),
+    ("handshake_request_only_while_held", "the request falls on every clock without a commit or a seen reset",
+     [("register_file.sv", ACK_DROP, "      end else begin\n        commit_request <= 1'b0;\n")]),
     ("handshake_reraise_without_pending", "the request is raised again at every seen reset, with no commit pending",
      [("register_file.sv", RERAISE_TERMS, "pixel_reset_held && restored")]),
 
