@@ -159,6 +159,14 @@ if {$mode eq "func"} {
   set_max_delay -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks apb_clk] $apb_period
   # The request and the held registers read by the pixel domain get one pixel period
   set_max_delay -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks pix_clk] $pix_period
+  # The commit handshake holds only while each of its four bits reaches its synchronizer at most one
+  # clock late, and a wire long against the capturing period would add a clock to a metastable one.
+  # Their first stages get 3 ns, a quarter of the pixel period.
+  set handshake_stages [get_pins {u_register_file.u_commit_ack_sync.first_stage*/D
+                                  u_register_file.u_reset_mark_sync.first_stage*/D
+                                  u_register_file.u_commit_request_sync.first_stage*/D
+                                  u_register_file.u_reset_echo_sync.first_stage*/D}]
+  set_max_delay -ignore_clock_latency 3.0 -to $handshake_stages
   if {$signoff_mode} {
     # The two edges have no fixed relation, so hold between the clocks is meaningless
     set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks apb_clk]

@@ -29,7 +29,11 @@ first sign-off run of the fixed layout added case R31-3. Before the first
 placement of revision 4.0, a reviewer new to the block read its RTL diff
 (the clip pause folded in and the flag outputs), the flags' behaviour in a
 pixel reset and the flow fixes against the specification, which added cases
-R4-1 to R4-15. Each row gives the
+R4-1 to R4-15. Before the first layout of revision 5.0, a reviewer new to
+the block worked the changed commit handshake through both clock orders,
+late synchronizers and APB clocks from 2.5 to 50 MHz, against the
+interface description and the specification, which added cases R5-1 to
+R5-7. Each row gives the
 failing case, its severity, the fix or the reason for none, and the test or
 run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -671,3 +675,58 @@ run that covers it. Bench runs are named by their ``+test`` argument.
      - note
      - The three draws of revision 4.0 run through the whole sign-off.
      - records of the draws
+   * - R5-1
+     - Two pixel resets about 1 us apart at 2.5 to 10 MHz lose a kept set:
+       the echo of the first clears the second's mark before any APB edge
+       samples it, and the APB domain drops the request on the acknowledge
+       of a take that the second reset wiped (54 losses in 300 random runs).
+     - critical
+     - The request is held two APB clocks after the mark falls, which
+       covers the new reset while the last one's mark is still seen. The
+       handshake proof found the same case first.
+     - ``make handshake-proofs`` (design PASS, ``held_without_late`` and
+       ``held_one_late`` FAIL)
+   * - R5-2
+     - A short reset just after a take, followed by a frame start on the
+       fourth edge, takes the set at two frame starts, and ``pending``
+       stays set until the second; ``clear_status`` acts at both.
+     - serious
+     - None in the RTL. Both takes load the same set, and the interface
+       description now allows them. A pixel-side retake that avoids the
+       second take was simulated in review; it was not proved, synthesized
+       or laid out, and stays open.
+     - interface description, section Resets; open item in the README
+   * - R5-3
+     - The crossings' maximum delay of one capturing period lets a long
+       wire make a metastable handshake bit a clock later still: with 19.95
+       ns on the mark's wire at 50 MHz a kept set was lost.
+     - serious
+     - The four handshake bits' first stages take a maximum delay of 3 ns.
+     - sign-off's slack group, mode ``func``
+   * - R5-4
+     - No bound was given for a commit written during a pixel reset or
+       while the request is held after it, and ``pending`` then outlasts the
+       usual bound.
+     - minor
+     - The interface gives such a commit the bound after the reset's rise.
+     - ``reset_sweep``
+   * - R5-5
+     - Three sentences of the specification and the RTL's comments were
+       false: an acknowledge from before the reset could end the handshake,
+       a short reset could go unseen, and the mark did not always arrive
+       first.
+     - minor
+     - Reworded as the proof shows the handshake.
+     - ``make handshake-proofs``
+   * - R5-6
+     - A reset 2 to 3 APB clocks before ``pending`` would clear can still
+       keep the set, where the interface said that it is lost.
+     - minor
+     - The interface says that it can be lost, and that COMMIT tells which.
+     - ``reset_sweep``
+   * - R5-7
+     - Several bounds are loose (7 APB plus 4 pixel clocks where about 4
+       plus 1 serve, the COMMIT read at 3 APB clocks where 2 serve).
+     - note
+     - None. They hold with margin.
+     - ``reset_sweep``

@@ -358,10 +358,11 @@ Pixel reset alone
   the same set, and the set's ``clear_status`` acts at each. ``pending`` then
   clears at most 10 APB clocks plus 4 pixel clocks after the last frame start
   that takes the set, or 13 APB clocks plus 10 pixel clocks after
-  ``pix_rst_n`` rises, whichever is later. The one exception is a reset that
-  falls in the last 3 APB clocks before ``pending`` would clear: the pixel
-  domain has then finished its side of the handshake, and the set is lost
-  with the rest of the active bank. A read of COMMIT that starts at least 3
+  ``pix_rst_n`` rises, whichever is later, and so does a commit written during
+  the reset or before that bound. The one exception is a reset that falls in
+  the last 3 APB clocks before ``pending`` would clear: the pixel domain has
+  then finished its side of the handshake, and the set can be lost with the
+  rest of the active bank. A read of COMMIT that starts at least 3
   APB clocks after ``pix_rst_n`` falls tells you which case holds, since it
   returns 1 only for a commit that takes effect after the reset.
 

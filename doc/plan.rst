@@ -2046,8 +2046,10 @@ register                    clock        loaded with                            
 
 ``pending`` is ``commit_request``, ``commit_ack_seen`` or
 ``commit_ack_late``. The mark holds from the reset's assertion until the
-echo returns, so the APB domain sees even a reset shorter than one of its
-clocks. ``pixel_reset_held`` is ``pixel_reset_seen`` or either bit of
+echo returns, so the APB domain sees a reset shorter than one of its clocks
+too. An echo of the last reset can clear a new mark before it is seen, but
+only while that reset's mark is still seen, and the hold after it then
+covers the new reset. ``pixel_reset_held`` is ``pixel_reset_seen`` or either bit of
 ``pixel_reset_late``. The request rises at an accepted commit, and again on
 every clock at which ``pixel_reset_held`` and ``pending`` are both high
 after the restore. It falls at ``commit_ack_seen`` only while
@@ -2074,13 +2076,19 @@ description follow:
   frame start at least 7 APB clocks plus 4 pixel clocks after the reset
   asserts.
 - If ``pending`` clears by the third APB edge after the reset asserts, the
-  pixel domain had lowered ``commit_ack`` before the reset, and the set is
-  lost with the active bank.
+  pixel domain had lowered ``commit_ack`` before the reset, and the set can
+  be lost with the active bank. A reset 2 to 3 APB clocks before the clear
+  can still be seen in time, and the set is then taken again.
 - The request stays up until the mark has been seen low for two clocks: 3
   pixel clocks for the echo after the synchronized release, 1 for the mark,
   3 APB clocks for its fall and 2 more. The handshake then ends in 1 APB, 4
   pixel and 4 APB clocks, so ``pending`` clears at most 13 APB clocks plus 10
-  pixel clocks after ``pix_rst_n`` rises.
+  pixel clocks after ``pix_rst_n`` rises. A commit written while the request
+  is held this way waits as long.
+- The proof takes each synchronizer to catch a change at most one clock
+  late. A long wire to a first stage would add a clock to a metastable one,
+  so the four handshake bits' first stages have a maximum delay of 3 ns in
+  the constraints, a quarter of the pixel period.
 
 ``make handshake-proofs`` proves the register file alone on two free clocks
 (``formal/commit_reset.sv``), with every synchronizer free to take a change

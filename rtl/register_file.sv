@@ -380,7 +380,9 @@ module register_file (
 
   // Mark each pixel reset for the APB domain
   // The mark holds from the reset's assertion until the APB domain's echo
-  // returns, so even a reset shorter than an APB clock is seen.
+  // returns, so a reset shorter than an APB clock is seen too. An echo of
+  // the last reset can clear it early, while that reset's mark is still
+  // seen, and the request's hold after the mark covers the new reset.
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
       pixel_reset_mark <= 1'b1;
