@@ -128,27 +128,26 @@ Clocks
 
 ``pix_clk`` runs at 82.5 MHz and ``apb_pclk`` at 50 MHz, asynchronous to it.
 The pixel clock's insertion delay, mean arrival and skew over every register
-and SRAM clock pin, with late derates, as ``make clock-report`` and
-``make eco-clock-report`` measure them:
+and SRAM clock pin of release 5.0, with late derates, as ``make
+clock-report`` measures them at each corner in a session of its own (record
+r37):
 
-=========== ============= ========= ========= =========
-database    corner        insertion mean      skew
-=========== ============= ========= ========= =========
-frozen      ss_100C_1v60  2.961 ns  2.722 ns  0.418 ns
-frozen      tt_025C_1v80  1.609 ns  1.481 ns  0.226 ns
-frozen      ff_n40C_1v95  1.052 ns  0.973 ns  0.142 ns
-ECO         ss_100C_1v60  3.067 ns  2.805 ns  0.455 ns
-ECO         tt_025C_1v80  1.663 ns  1.524 ns  0.245 ns
-ECO         ff_n40C_1v95  1.087 ns  0.999 ns  0.154 ns
-=========== ============= ========= ========= =========
+============= ========= ========= =========
+corner        insertion mean      skew
+============= ========= ========= =========
+ss_100C_1v60  3.123 ns  2.859 ns  0.543 ns
+tt_025C_1v80  1.710 ns  1.555 ns  0.293 ns
+ff_n40C_1v95  1.133 ns  1.018 ns  0.197 ns
+============= ========= ========= =========
 
-The ECO figures use the updated kit's Liberty and extraction rules (record
-r13). The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss.
-Balance the splitter, the merger and the other engines to the mean arrival.
-The port budgets, 5.5 ns from the splitter, 6.1 ns to the merger and 8 ns
-each way on APB, count from the mean arrival of the port's clock at the
-block's registers. In the delivered SDC each budget counts from the clock pin
-of one register whose arrival is nearest that mean at every corner.
+The limits are 3.5 ns of insertion delay and 0.6 ns of skew at ss. Balance
+the splitter, the merger and the other engines to the mean arrival. The port
+budgets, 5.5 ns from the splitter, 6.1 ns to the merger and 8 ns each way on
+APB, count from the mean arrival of the port's clock at the block's
+registers. In the delivered SDC each budget counts from the clock pin of one
+register whose arrival is nearest that mean at every corner. The figures of
+earlier releases are in their sections below; release 1.0's frozen and ECO
+databases read 2.722 and 2.805 ns of mean arrival at ss.
 
 Resets
 ------
@@ -170,13 +169,13 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, fed through the ends of
 its met5 straps at the west and east edges of the core. Connect both ends.
-At the workload (the bench's sustained run) the block takes 127.9 mW
-(frozen) or 129.0 mW (ECO) at the typical corner, of which 87.4 mW is the
-memories'. Its own static drop is 3.2 mV, 0.20% of the supply, at the slow
-corner, with each 512x32 memory taken at 6 mW and the 256x32 at 4 mW (record
-r13). These are estimates, since the SRAMs have a typical-only model. The
-top's grid drop adds to the block's, so share the 3% limit out between the
-levels: the block leaves you 2.8%.
+At the workload (the bench's sustained run) release 5.0 takes 130.2 mW at
+ss, of which 87.4 mW is the memories'. Its own static drop is 10.7 mV, 0.67%
+of the supply, at the slow corner, with each 512x32 memory taken at 6 mW and
+the 256x32 at 4 mW (sign-off's ir group, record r37). The top's grid drop
+adds to the block's, so share the 3% limit out between the levels: release
+5.0 leaves you 2.33%. These are estimates, since the SRAMs have a
+typical-only model. Release 1.0 dropped 0.20% and left 2.8%.
 
 Test
 ----
@@ -204,20 +203,18 @@ while ``scan_en`` is low. In functional use hold ``scan_en`` and
 ``test_mode`` low.
 
 Your tester must change ``scan_en`` after a rising edge of ``pix_clk`` and
-at least **SETTLE_NS** before the next one. SETTLE_NS stands for a figure that
-is not measured yet, which the sign-off run of the routed layout of the
-revision after 4.0 will give. The shift constraints launch each change of
-``scan_en`` 8 ns after a rising edge and require it, with setup time and
-uncertainty, at every scan flop's scan enable, every clock gate's test enable
-and every ``scan_out`` gate by the next edge, 40 ns later. The worst setup
-slack *S* of those paths at the slow corner is how much later the change
-could still come, so SETTLE_NS is 40 - 8 - *S* ns, counted, as the port
-budgets are, from the mean arrival of ``pix_clk`` at the registers (section
-Clocks). The hold check of the same paths allows the change from the rising
-edge on. As an estimate only, the flow's placed design
-(``build/flow/placed.def``, timed by ``make check-constraints`` at the slow
-corner with estimated wires and ideal clocks) gives *S* = 26.6 ns, or about
-5.4 ns. The clock tree and the routed wires will move it.
+at least 6.55 ns before the next one on release 5.0 (``make
+check-constraints-final``, record r37). The shift constraints launch each
+change of ``scan_en`` 8 ns after a rising edge and require it, with setup
+time and uncertainty, at every scan flop's scan enable, every clock gate's
+test enable and every ``scan_out`` gate by the next edge, 40 ns later. The
+worst setup slack of those paths at the slow corner, with sign-off's
+parasitics, is 25.45 ns, at ``u_register_file.staged_core0[0]``, so the
+change needs 40 - 8 - 25.45 ns, counted, as the port budgets are, from the
+mean arrival of ``pix_clk`` at the registers (section Clocks). The hold
+check of the same paths allows the change from the rising edge on, with
+1.97 ns to spare. Releases up to 4.0 gave no figure, since their sign-off
+timed no path from ``scan_en``.
 
 Kit update
 ----------
@@ -427,6 +424,49 @@ Test. Four chains of 1507, 1507, 1507 and 1508 flops; chain 0 crosses from the A
 the pixel clock through one lockup latch, and each chain ends on a low bit of
 a pixel pipeline register. The 313 spare cells stand off the chains with
 their clocks tied.
+
+Release 5.0
+-----------
+
+The figures below come from the release run of record r37 and the checks of
+``make signoff`` in it. Power, IR drop and the arcs through the SRAMs rest
+on their typical-only model and are estimates.
+
+What changed for you from 4.0:
+
+- Commit through a pixel reset: a commit that is pending when ``pix_rst_n``
+  falls stays pending and takes effect at the first frame start after the
+  reset that comes at least 7 APB clocks plus 4 pixel clocks after the fall,
+  where release 4.0 could lose it. ``pending`` can then stay set up to 13 APB
+  clocks plus 10 pixel clocks after the reset ends, and a reset just after a
+  take can take the set at two frame starts (the interface description,
+  section Resets). In normal use ``pending`` clears 2 to 4 pixel clocks plus
+  5 to 10 APB clocks after the frame start.
+- Registers: REVISION reads 0x0500. The register map is release 4.0's.
+- Test: ``scan_en`` is timed in mode ``shift``, and the hand-off shift
+  constraints leave it free, so your top can time it too. Allow 6.55 ns
+  from a change of ``scan_en`` to the next clock edge (section Test). Four
+  chains of 1509, 1510, 1510 and 1510 flops, each ending on a pixel data
+  register.
+- Layout: a new database. Outline, macro grid, pins and pin order are those
+  of revision 3.0, and the views replace 4.0's. Every SRAM signal input is
+  held to 0.5 ns of slew. Clock figures are in section Clocks, and the
+  static drop in section Power.
+- Views: ``make signoff`` writes them into ``build/views/release/``, each
+  corner's model in a session of its own.
+
+Port paths at ss: inputs at most 0.727 ns to their registers, pixel outputs
+at most 0.965 ns and the four flags 0.934 to 0.948 ns from their registers'
+clock pins, within the 1.0 ns rule. Setup slack is +0.395 ns at ss and hold
++0.141 ns at ff.
+
+Clock-to-output. Each ``out_*`` port's latest arc at the first load and
+slew of its table, in ns, as ``make port-table`` writes it: releases 1.0,
+1.1 and 4.0 from the table of record r36, 5.0 from its views. Release 5.0's
+ports leave about 0.14 ns earlier than 4.0's at ss.
+
+.. include:: ../runs/r37_port_table.txt
+   :literal:
 
 Release 4.0
 -----------

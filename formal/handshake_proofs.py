@@ -8,7 +8,8 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from mutant_proofs import ProofError, expect, read_command, run_sby, say  # noqa: E402
+import mutant_proofs  # noqa: E402
+from mutant_proofs import ProofError, read_command, run_sby  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 FORMAL = ROOT / "formal"
@@ -25,6 +26,16 @@ MUTANTS = {
                                     "      end else if (pixel_reset_held && pending && restored) begin\n"
                                     "        commit_request <= 1'b1;\n"),
 }
+
+
+def say(text):
+    print(f"handshake_proofs: {text}", flush=True)
+
+
+def expect(name, status, wanted, results):
+    ok = status == wanted
+    results.append(ok)
+    say(f"{name}: {status}, {'as expected' if ok else 'expected ' + wanted}")
 
 
 def register_file(rtl, work, name):
@@ -51,7 +62,8 @@ def main():
     work = Path(arguments.work).resolve()
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
-    say(f"handshake: RTL from {rtl}, work in {work}")
+    mutant_proofs.say = say
+    say(f"RTL from {rtl}, work in {work}")
 
     # The design must keep and take each commit once; each mutant must break one of the two
     results = []
