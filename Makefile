@@ -2,8 +2,8 @@
 
 ROOT := $(abspath .)
 # Thread count of the layout tools. The router and the repairs give the same layout at a fixed count, and
-# revision 2.0's release layout is made at 7 (record r28)
-NUM_CORES ?= 7
+# revision 5.0's release layout is made at 4 (record r37)
+NUM_CORES ?= 4
 BUILD = $(ROOT)/build/flow
 STAMPS = $(BUILD)/stamps
 DESIGN = debayer_engine

@@ -2132,6 +2132,9 @@ short:
 #. After global placement the port buffer is set beside its register on the
    pin's side and the scan buffer beyond it, for the legalizer to settle.
 
+On the three draws of revision 5.0 the pixel outputs take at most 0.951 to
+0.974 ns and the flags 0.931 to 0.957 ns at ss (record r37).
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -2140,6 +2143,15 @@ group's flop stands up to 20 um from the point and 5 um beyond its
 register, so 70 um keeps every read data and STATUS copy register within the
 100 um reach of a spare flop and a gate of drive 2, with 5 um left for
 legalization.
+
+Draws of revision 5.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The release layout and seeds 2 and 3 of commit ``0f08ed7`` ran through the
+whole ``make signoff`` side by side (record r37). All three reached SIGNOFF
+OPEN on the die area alone, and all three passed every own check, the
+routing room over the register file among them (met3 at most 45.4, 47.4 and
+41.8%). The flow thus closes from all three draws.
 
 RTL freeze
 ----------
@@ -2177,3 +2189,9 @@ flag outputs from registers without a reset (review case R4-3 removed their
 first, synchronous clear). Only a comment on the pipeline gate changed
 after it. Synthesis gives 19,137 cells, and the bench measures 544 clocks a
 line and a latency of 3311 clocks.
+
+Revision 5.0's RTL is frozen at commit ``0f08ed7``. It holds the commit
+handshake through a pixel reset and REVISION 0x0500, each with its reason in
+its commit, and the review's cases R5-1 to R5-7. Synthesis gives 19,256
+cells, and the bench measures 544 clocks a line and a latency of 3311
+clocks.

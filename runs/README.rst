@@ -421,6 +421,16 @@ Area is the standard-cell area, taps included, fill and decap left out.
      - 0; sign-off DRC pass
      - 321,089 (sign-off)
      - 40.4%, 40.8% with spares
+   * - r37
+     - revision 5.0, release draw and seeds 2 and 3 of one commit; each SIGNOFF OPEN (die area)
+     - 2220 x 1480
+     - +0.395
+     - 0
+     - +0.141
+     - n/a
+     - 0; sign-off DRC pass
+     - 320,374 (sign-off)
+     - 40.3%, 40.7% with spares
 
 Runs r03 to r05 read the netlist of r02. The area of r06 and r07 is sign-off's
 ``cell_area_um2``, which leaves taps out; the utilization is that of
@@ -473,3 +483,8 @@ figures are sign-off's drc group alone.
 Run r36 is revision 4.0's three draws (the release's placement and seeds 2
 and 3) in five rounds of ``make signoff`` from clean clones; its row gives
 round 5's release draw, which is release 4.0's run.
+
+Run r37 is revision 5.0: the trials that decided its register file and flow
+changes, and the release draw with seeds 2 and 3 of one commit, each a
+whole ``make signoff`` from a clean clone; its row gives the release draw,
+which is release 5.0's run.
