@@ -312,6 +312,8 @@ commit and frame start close together                           a commit whose a
                                                                 frame; one that ends after it, at the next frame. In between, the
                                                                 order is free, and either outcome is one whole set.
 second commit while pending                                     refused with ``apb_pslverr``
+pixel reset while a commit is pending                           the commit stays pending and takes effect after the reset, but for a
+                                                                reset in the last 3 APB clocks of ``pending`` (section Resets)
 write to a staged register while a commit is pending            accepted; the pending commit carries the values of its own
                                                                 commit
 commit with no frames flowing                                   stays pending; the set takes effect at the next frame start
