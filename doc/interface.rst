@@ -355,7 +355,7 @@ Pixel reset alone
   start after the reset that also comes at least 7 APB clocks plus 4 pixel
   clocks after ``pix_rst_n`` falls. An earlier frame start after the reset
   runs either with the reset values or with the committed set, each whole. If
-  the reset falls within 2 APB clocks after the edge that takes a frame start,
+  the reset falls within 4 APB clocks after the edge that takes a frame start,
   the set can be taken at two frame starts after the reset. Each take loads
   the same set, and the set's ``clear_status`` acts at each. ``pending`` then
   clears at most 10 APB clocks plus 4 pixel clocks after the last frame start
