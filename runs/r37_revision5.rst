@@ -145,7 +145,15 @@ bin at y 260 to 280 um) and the clock skew on a seed 2 draw of the commit
 before (0.734 ns); the commits after them changed the RTL and the
 constraints, and the figures above are the final draws'.
 
-Not run: a second release run comparing against the recorded figures (the
-record group was not applicable, since the run recorded its own), a timed
-gate-level run of the handshake or the flags, and the pixel-side retake of
-review case R5-2.
+A second sign-off of the release draw's database (``make signoff-run
+SIGNOFF_JOBS=10`` in the same clone, without ``--record``) compared it with
+the recorded figures:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN debayer_engine (not signed off): 29 passed; open: goals; not applicable: frozen,
+   rebuilt, levels, faults
+
+Not run: a timed gate-level run of the handshake or the flags, and the
+pixel-side retake of review case R5-2.
